@@ -1,0 +1,613 @@
+=====================================
+LYCHEE-DBF interface specification
+=====================================
+
+LYCHEE-DBF takes four dishes' DIFI packet streams on four 64-bit AXI4-Stream inputs and
+sends two beams as DIFI packets on one 64-bit AXI4-Stream output. It is configured over
+AHB-Lite on the fabric clock. The dish partition ``dbf_dish`` is hardened on its own, so
+its ports are specified here as well. The arithmetic that the outputs must match, the
+pipeline offsets and the derivations of the figures below are in the Specification.
+
+Top ports
+=========
+
+``D`` is 0 to 3. Inputs of the packet ports are sampled and outputs driven on the rising
+edge of ``clk_pkt``, and the AHB-Lite ports on ``hclk``.
+
+==================  ===  =====  ===========  ========================================
+Port                Dir  Width  Clock        Meaning
+==================  ===  =====  ===========  ========================================
+``clk_dsp``         in   1                   core clock, 135 MHz
+``rst_dsp_n``       in   1      async        core reset, active low
+``clk_pkt``         in   1                   packet clock, 125 MHz, from the neighbor
+``rst_pkt_n``       in   1      async        packet-side reset, active low
+``hclk``            in   1                   fabric clock, 100 MHz
+``hresetn``         in   1      async        AHB-Lite reset, active low
+``sD_axis_tdata``   in   64     ``clk_pkt``  dish D input data
+``sD_axis_tkeep``   in   8      ``clk_pkt``  byte enables
+``sD_axis_tlast``   in   1      ``clk_pkt``  last beat of a packet
+``sD_axis_tvalid``  in   1      ``clk_pkt``  beat valid
+``sD_axis_tready``  out  1      ``clk_pkt``  ready, driven from a register
+``m_axis_tdata``    out  64     ``clk_pkt``  beam output data
+``m_axis_tkeep``    out  8      ``clk_pkt``  byte enables
+``m_axis_tlast``    out  1      ``clk_pkt``  last beat of a packet
+``m_axis_tvalid``   out  1      ``clk_pkt``  beat valid
+``m_axis_tready``   in   1      ``clk_pkt``  ready from the neighbor
+``ahb_hsel``        in   1      ``hclk``     slave select
+``ahb_haddr``       in   32     ``hclk``     address, bits 15 to 0 decoded
+``ahb_htrans``      in   2      ``hclk``     transfer type
+``ahb_hwrite``      in   1      ``hclk``     write
+``ahb_hsize``       in   3      ``hclk``     size, only 2 (word) accepted
+``ahb_hburst``      in   3      ``hclk``     ignored
+``ahb_hprot``       in   4      ``hclk``     ignored
+``ahb_hmastlock``   in   1      ``hclk``     ignored
+``ahb_hwdata``      in   32     ``hclk``     write data
+``ahb_hready``      in   1      ``hclk``     previous transfer complete
+``ahb_hreadyout``   out  1      ``hclk``     this slave ready
+``ahb_hrdata``      out  32     ``hclk``     read data
+``ahb_hresp``       out  1      ``hclk``     1 for ERROR
+``scan_en``         in   1                   scan shift enable, 0 in ``func``
+``test_mode``       in   1                   reset synchronizer bypass, 0 in ``func``
+``scan_in``         in   8                   scan chain inputs
+``scan_out``        out  8                   scan chain outputs
+==================  ===  =====  ===========  ========================================
+
+Dish input buses
+================
+
+Each ``sD_axis`` bus follows AXI4-Stream. A beat is transferred in a cycle in which
+``tvalid`` and ``tready`` are both 1. ``tdata``, ``tkeep`` and ``tlast`` must be stable
+while ``tvalid`` is 1 and ``tready`` is 0, and ``tvalid`` may be 0 between any two beats.
+``tready`` is driven from a register, and every beat offered while it is 1 is taken.
+
+While ``rst_pkt_n`` is asserted, and until the packet side has released, every
+``tready`` is 0.
+
+The neighbor must:
+
+* send complete DIFI packets in the format of the section DIFI packets,
+* alternate polarizations packet by packet on each bus, because the full rate of 135 Msps
+  per dish is sustained only then (two packets of one polarization in a row are taken
+  without loss but with back-pressure, and counted in ``COUNT_ORDER``),
+* continue each stream's sample index from packet to packet, so that each packet's first
+  index is the previous packet's first index plus 128, because a break makes that
+  polarization's buffer restart and its reads stay invalid until it has refilled,
+* send in real time, one packet per polarization per 128 sample times on average, with
+  the arrival lag of the packets and the dish delays in the range given in the
+  Specification, section Read window.
+
+A dish that is not present drains its bus at full rate and counts each packet in
+``COUNT_DISCARD``.
+
+Beam output bus
+===============
+
+``m_axis`` follows AXI4-Stream. The block sends the packet of beam 0 for sample times
+128n to 128n + 127 before the packet of beam 1 for the same n, and starts a packet only
+when all 128 of its samples are in the beam buffer. ``m_axis_tvalid`` may be 0 between
+beats of one packet, because after its prefetch is spent a packet continues at the
+buffer's read rate of one sample per cycle. A packet holds the bus for about 108 cycles.
+
+The neighbor may hold ``m_axis_tready`` at 0 for up to 16 cycles in any 237 consecutive
+``clk_pkt`` cycles without any packet being lost. Beyond that the output falls behind, and
+a packet whose buffer space is still occupied when its first sample is due is dropped
+whole. It is counted in ``PACK_DROP0`` or ``PACK_DROP1``, its packet count is used up, so
+the gap shows in the next packet header, and no partial packet ever appears on the bus.
+
+While ``rst_pkt_n`` is asserted, ``m_axis_tvalid`` is 0. A packet that was on the bus when
+``rst_pkt_n`` was asserted ends there without ``tlast``, and the neighbor is expected to be
+reset with it.
+
+DIFI packets
+============
+
+A packet is 135 words of 32 bits, sent as 68 beats. Word 2n is in ``tdata[31:0]`` and word
+2n + 1 in ``tdata[63:32]`` of beat n. Beats 0 to 66 have ``tkeep`` = 0xFF. Beat 67 carries
+word 134 in ``tdata[31:0]`` with ``tkeep`` = 0x0F and ``tlast`` = 1.
+
+=====  ========  ==========================================================
+Word   Bits      Content
+=====  ========  ==========================================================
+0      31 to 28  packet type, 0x1
+0      27        C (class ID present), 1
+0      26 to 24  0
+0      23 to 22  TSI, 0b01
+0      21 to 20  TSF, 0b01 (sample count)
+0      19 to 16  packet count
+0      15 to 0   packet size in words, 135
+1      31 to 0   stream ID, bit 0 is the polarization on input
+2      31 to 24  0
+2      23 to 0   OUI
+3      31 to 16  information class, 0x0000
+3      15 to 0   packet class, 0x0002
+4      31 to 0   integer seconds
+5      31 to 0   fractional timestamp, upper word, 0
+6      31 to 0   fractional timestamp, lower word, samples since the second
+7-134  31 to 0   samples 0 to 127, {I[15:0], Q[15:0]}
+=====  ========  ==========================================================
+
+Input acceptance
+----------------
+
+A packet is accepted when type is 0x1, C is 1, TSF is 0b01, the size is 135, the packet
+class is 0x0002, word 5 is 0, word 6 is below 67,500,000, ``tlast`` is 1 on beat 67 and on
+no other beat, and ``tkeep`` is 0xFF on beats 0 to 66 and 0x0F on beat 67. TSI, the
+stream ID apart from bit 0, the OUI, the information class and the packet count are not
+checked. A packet that fails is dropped whole and counted in ``COUNT_BAD``. A packet whose
+first beat arrives while the dish is absent is drained and counted in ``COUNT_DISCARD``.
+
+Payload word j of an accepted packet (j = 0 to 127) has the sample index
+
+  (seconds x 67,500,000 + count + j) mod 2^32,
+
+where seconds is word 4 and count is word 6. The index, not the timestamp, places the
+sample in the alignment buffer.
+
+Output packets
+--------------
+
+Beam b sends packets with stream ID ``BEAMb_ID``, the OUI from ``CLASS_OUI``, TSI 0b01,
+TSF 0b01 and a 4-bit packet count of its own that starts at 0 after ``rst_dsp_n`` and
+advances for every packet, sent or dropped. Words 4 and 6 are the seconds and count of the
+packet's first sample time, and word 5 is 0. A packet holds y(b, T) for T = 128n to
+128n + 127. On beat 67, ``tdata[63:32]`` is 0.
+
+AHB-Lite
+========
+
+A transfer is taken in its address phase when ``ahb_hsel``, ``ahb_hready`` and
+``ahb_htrans[1]`` are 1 (NONSEQ or SEQ). IDLE and BUSY transfers, and cycles with
+``ahb_hsel`` = 0, get a zero-wait OKAY. Bursts are taken beat by beat, each beat as a
+single access. ``ahb_hburst``, ``ahb_hprot`` and ``ahb_hmastlock`` are ignored. Write
+data is taken from ``ahb_hwdata`` in the first cycle of the data phase.
+
+The block decodes ``ahb_haddr[15:0]``. A transfer gets an ERROR response without reaching
+any register when
+
+* ``ahb_hsize`` is not 2,
+* ``ahb_haddr[1:0]`` is not 0,
+* the address is not in the register map (0x000C, 0x002C, 0x0038, 0x003C, 0x004C,
+  0x0060 to 0x00FC, 0x0140 to 0x07FC and 0x5000 to 0xFFFC).
+
+An ERROR response takes two cycles as AHB-Lite requires, first ``ahb_hreadyout`` = 0
+with ``ahb_hresp`` = 1 and then ``ahb_hreadyout`` = 1 with ``ahb_hresp`` = 1. The master may
+cancel the following transfer after the first cycle.
+
+Every other transfer crosses into ``clk_dsp``, one at a time, and ``ahb_hreadyout`` is 0
+from the first cycle of its data phase until it completes. A plain register access takes
+about 10 to 14 wait states. It takes longer when it waits for the LMS engine, for an odd
+cycle at a partition, for a fresh counter snapshot, or for a gate to open. In ``func``
+with all clocks running and no reset asserted, every transfer completes within 64
+``hclk`` cycles. The testbench must accept any number of wait states up to that bound.
+
+A transfer to a mapped address also ends with ERROR, and changes nothing, when
+
+* it writes a weight or a pilot entry while ``CTRL.pilot_enable`` is 1,
+* it writes ``TIME_COUNT`` with a value of 67,500,000 or more,
+* the ``clk_dsp`` side is reset while it is in flight, or is seen in reset when it is
+  taken,
+* it reads a packet-side counter (``COUNT_GOOD``, ``COUNT_BAD``, ``COUNT_ORDER``,
+  ``COUNT_DISCARD``, ``COUNT_RESYNC``, ``PACK_SENT0``, ``PACK_SENT1``) while the
+  ``clk_pkt`` side is reset or is reset during the read.
+
+Writes to read-only registers and to unused dish offsets are ignored with OKAY. Reads of
+write-only registers and of unused dish offsets return 0 with OKAY. ``ahb_hrdata`` is 0
+except in the last cycle of a read that ends with OKAY.
+
+Registers
+=========
+
+Addresses are byte addresses. Every register is 32 bits wide, and bits not listed read 0
+and ignore writes. The 16-bit counters wrap.
+Reset values are those after ``rst_dsp_n``, which clears every register that holds state
+in ``clk_dsp``. The packet-side counters are cleared by ``rst_pkt_n``. ``hresetn`` clears
+no register. Memory contents (pilot stores and delay-phase tables) are not cleared by any
+reset and are undefined until written.
+
+Register map
+------------
+
+================  ================  ======  ==========  =========================================
+Address           Name              Access  Reset       Contents
+================  ================  ======  ==========  =========================================
+0x0000            ``ID``            RO      0x4C594348  block identity
+0x0004            ``CTRL``          RW      0           see below
+0x0008            ``STATUS``        RO      0           see below
+0x0010            ``TIME_SEC``      RW      0           seconds for the next load, reads the
+                                                        current seconds
+0x0014            ``TIME_COUNT``    RW      0           count for the next load, below
+                                                        67,500,000, reads the current count
+0x0018            ``TIME_LOAD``     WO      none        a 1 in bit 0 loads the time at the next
+                                                        sample time
+0x001C            ``TIME_SAMPLE``   RO      0           current sample time T
+0x0020            ``PILOT_START``   RW      0           first window start S
+0x0024            ``PILOT_LENGTH``  RW      0           window length L in sample times
+0x0028            ``PILOT_PERIOD``  RW      0           window period P, 0 for one window
+0x0030            ``SWAP_TIME``     RW      0           a write arms a swap at that sample time,
+                                                        a read returns the last written time
+0x0034            ``SWAP_CANCEL``   WO      none        a 1 in bit 0 disarms the swap
+0x0040            ``BEAM0_ID``      RW      0           output stream ID, beam 0
+0x0044            ``BEAM1_ID``      RW      0           output stream ID, beam 1
+0x0048            ``CLASS_OUI``     RW      0           output OUI in bits 23 to 0
+0x0050            ``PACK_SENT0``    RO      0           packets sent, beam 0, bits 15 to 0
+0x0054            ``PACK_SENT1``    RO      0           packets sent, beam 1
+0x0058            ``PACK_DROP0``    RO      0           packets dropped for lack of room, beam 0,
+                                                        bits 15 to 0
+0x005C            ``PACK_DROP1``    RO      0           same, beam 1
+0x0100 + 4k       ``WEIGHT[k]``     RW      0           master weight of slot k = 8c + 2d + p,
+                                                        {I[15:0], Q[15:0]}, k = 0 to 15
+0x0800 + 4i       ``PILOT0[i]``     RW      undefined   pilot store of set 0, entry i = 0 to 255
+0x0C00 + 4i       ``PILOT1[i]``     RW      undefined   pilot store of set 1
+0x1000 x (d + 1)  dish d window                         partition registers, d = 0 to 3, see
++ offset                                                Dish registers
+================  ================  ======  ==========  =========================================
+
+CTRL
+----
+
+=======  =================  ===========================================================
+Bits     Field              Meaning
+=======  =================  ===========================================================
+3 to 0   ``dish_enable``    Bit d brings dish d up when it rises and shuts it down when
+                            it falls.
+4        ``output_enable``  When set, the packer starts at the next sample time T with
+                            T mod 128 = 0. When cleared, the packet being written is
+                            finished and sent, and no further packet is started.
+5        ``pilot_enable``   When set, pilot windows follow the schedule. When cleared,
+                            a window ends at the next sample time and a running round
+                            finishes.
+11 to 8  ``mu``             LMS step, 0 to 15, latched by each round at its start.
+=======  =================  ===========================================================
+
+STATUS
+------
+
+======  ====================================================
+Bits    Meaning
+======  ====================================================
+3 to 0  present, bit d is the dish's ``ctl_present``
+7 to 4  unmasked, bit 4 + d is 1 while the hub adds dish d
+8       a pilot window is active
+9       the LMS engine is busy (a round is running)
+10      the beam-to-set map m
+11      a swap is armed or waiting for the engine to be idle
+12      the packer is writing or draining
+======  ====================================================
+
+Time
+----
+
+The timebase keeps the seconds, the count since the second (which wraps at 67,500,000 and
+then advances the seconds) and T = (seconds x 67,500,000 + count) mod 2^32. Reset sets all
+three to 0. A write of 1 to ``TIME_LOAD`` loads the seconds and count last written to
+``TIME_SEC`` and ``TIME_COUNT`` at the next sample time, and T with them.
+
+Pilot schedule
+--------------
+
+While ``CTRL.pilot_enable`` is 1, a window opens when T equals the next start, and stays
+open for L sample times. The next start is set to S when ``pilot_enable`` rises, when
+``PILOT_START`` is written and after a time load. At each opening it advances by P. With
+P = 0 there is one window. If a new opening falls inside an open window, the window stays
+open for L sample times from the new opening. With L = 0 no window opens. Because starts
+are found by equality, a start in the past is reached only after T wraps, which takes
+2^32 sample times (63.6 s).
+
+Swap
+----
+
+A write to ``SWAP_TIME`` arms a swap and replaces any swap already armed or waiting. When
+T equals the armed time, the swap becomes due. It is carried out at the first sample time
+boundary at which it is due, no window is active and no round is running, and then m
+toggles. A write of 1 to ``SWAP_CANCEL`` disarms an armed or due swap. As with window
+starts, an armed time in the past is reached only after T wraps.
+
+Weights and pilots
+------------------
+
+``WEIGHT[k]`` is the master copy of slot k = 8c + 2d + p (set c, dish d, polarization p).
+A write is sent on the weight bus to dish d when the dish is present, and otherwise
+changes only the master copy, which the dish's next bring-up loads. Writes of weights and
+pilot entries get ERROR while ``CTRL.pilot_enable`` is 1. Otherwise they wait until the
+LMS engine is idle. Reads of weights and pilot entries are allowed while windows are
+enabled, and also wait while the engine is busy, so a read never sees a round half done.
+
+Dish registers
+--------------
+
+Dish d's registers are at byte address 0x1000 x (d + 1) + offset. An access to an absent
+dish opens its gate for the access.
+
+==============  ===================  ======  =========  =====  ==============================================
+Offset          Name                 Access  Reset      Bits   Contents
+==============  ===================  ======  =========  =====  ==============================================
+0x000 + 8r      ``TABLE[r]`` word 0  RW      undefined  31-0   A write sets the holding register for bits 31
+                                                               to 0 of row r. A read returns bits 31 to 0 of
+                                                               the stored row.
+0x004 + 8r      ``TABLE[r]`` word 1  RW      undefined  31-0   A write stores row r as {this word, holding
+                                                               register}. A read returns bits 63 to 32 of the
+                                                               stored row.
+0x800           ``DELAY_INT``        RW      0          15-0   Integer delay. A write commits the delay, as
+                                                               described below. A read returns the last
+                                                               written value.
+0x804           ``DELAY_FRAC``       RW      0          23-0   Fractional delay, holding register.
+0x808           ``RATE``             RW      0          24-0   Signed rate in 2^-24 samples per sample time,
+                                                               magnitude below 2^24, holding register. A read
+                                                               returns it sign-extended to 32 bits.
+0x80C           ``DELAY_NOW``        RO      0          31-16  Current Dint.
+0x80C           ``DELAY_NOW``        RO      0          15-0   Current Dfrac bits 23 to 8.
+0x810           ``COUNT_GOOD``       RO      0          15-0   Packets accepted.
+0x814           ``COUNT_BAD``        RO      0          15-0   Packets dropped by the checks.
+0x818           ``COUNT_ORDER``      RO      0          15-0   Packets with the same polarization as the
+                                                               packet before.
+0x81C           ``COUNT_DISCARD``    RO      0          15-0   Packets drained while absent or dropped at
+                                                               shut-down.
+0x820           ``COUNT_UNDERRUN``   RO      0          15-0   Invalid reads while present.
+0x824           ``COUNT_RESYNC``     RO      0          15-0   Descriptors sent.
+0x828 to 0xFFC  unused               none    0          31-0   Reads return 0 and writes are ignored.
+==============  ===================  ======  =========  =====  ==============================================
+
+The counters wrap. ``COUNT_UNDERRUN`` counts each
+read that enters a FIR history while the dish is present and is invalid, including the
+extra read of a skipped sample. A sample that the history holds is not counted again.
+
+A write to ``DELAY_INT`` commits {``DELAY_INT``, ``DELAY_FRAC`` holding, ``RATE``
+holding} as one value. D takes the written value at the next sample time and then moves
+by the committed rate. A rate can therefore only be changed together with the delay, and
+software that changes the rate must write the delay it wants at the commit.
+
+Read validity
+=============
+
+Each partition keeps, per polarization, W (the write index as seen in ``clk_dsp``), R
+(the run start, the W of the last descriptor) and a flag called mature. Mature is set once
+(W - R) mod 2^32 reaches 256 and cleared by the next descriptor. A read of sample s, with
+d = (W - s) mod 2^32, is good when
+
+* 1 <= d <= 248, and
+* mature is set or d <= (W - R) mod 2^32.
+
+Every read is invalid before the first descriptor after reset, after ``ctl_present``
+rises and after a reset of the packet side. An invalid read gives 0.
+
+Resets
+======
+
+Each of ``rst_dsp_n``, ``rst_pkt_n`` and ``hresetn`` may be asserted at any time,
+asynchronously. The minimum assertion is the same for all three, alone or together:
+
+* 320 ns in ``func``,
+* 1.28 us in ``shift``.
+
+The Specification, section Crossings and resets, derives it. Release may happen in any
+order, at any time relative to the clocks.
+
+While a reset is asserted, the ports behind it take nothing.
+
+=============  =======================================================================
+Reset          Ports while asserted
+=============  =======================================================================
+``rst_dsp_n``  AHB transfers end with ERROR, the input buses are drained
+``rst_pkt_n``  every ``sD_axis_tready`` and ``m_axis_tvalid`` is 0
+``hresetn``    ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0, and no transfer is taken
+=============  =======================================================================
+
+rst_dsp_n alone
+---------------
+
+The timebase (T, seconds and count), every register held in ``clk_dsp``, the map m, the
+swap, the hub, the LMS engine, the packer and each partition's ``clk_dsp`` side (delay,
+FIR history, weights, W view and ``COUNT_UNDERRUN``) return to their reset state. All six
+gates are open until every partition has released.
+
+No dish is present after the reset. Each dish's packet side drops the packet in progress
+and then drains its bus, counting each packet in ``COUNT_DISCARD``. The egress finishes a
+packet that is already on ``m_axis``, because all its samples are in the buffer, then
+clears its pointers and acknowledges. The packer stays cleared until it sees that
+acknowledge. An AHB transfer in flight ends with ERROR, and so does every transfer taken
+while ``hclk`` still sees the reset.
+
+rst_pkt_n alone
+---------------
+
+The ingress stage, each partition's packet side (receive FIFO, parser, staging FIFOs,
+write engines and packet-side counters), the egress, ``PACK_SENT0`` and ``PACK_SENT1``
+return to their reset state.
+
+Each partition's ``clk_dsp`` side clears its W view. Its reads are invalid until the next
+descriptor, and count as underruns while the dish is present. The packer drops the packet
+it is writing, whose packet count is used up, and restarts with equal pointers at the next
+T with T mod 128 = 0. The gates of absent dishes and of the packer open until their sides
+of the crossings are cleared. Reads of packet-side counters end with ERROR.
+
+hresetn alone
+-------------
+
+The AHB-Lite slave and the ``hclk`` side of the bridge return to their reset state. The
+bridge's ``clk_dsp`` side completes a transfer that is in flight there, so a write takes
+effect and read data is dropped, and then clears. Registers keep their values.
+
+Together
+--------
+
+When several resets are asserted together, every domain is cleared as above. Each domain
+that releases first waits for its partners through the same handshakes, so the order of
+release is free. The block then starts from its reset state with the memory contents
+kept.
+
+First access after release
+--------------------------
+
+* After ``hresetn``, a transfer may be started in the first cycle. It is held with
+  ``ahb_hreadyout`` = 0 until the slave's internal reset has released and the bridge's
+  ``clk_dsp`` side is clear, and is then carried out.
+* After ``rst_dsp_n``, a transfer gets ERROR until ``hclk`` sees the ``clk_dsp`` side out
+  of reset, which happens within 20 ``hclk`` cycles of the release, and is carried out
+  normally after that.
+* After ``rst_pkt_n``, ``sD_axis_tready`` stays 0 until the packet side has released,
+  within 8 ``clk_pkt`` cycles. A beat offered in the first cycle waits for it. The first
+  packet on each stream sends a descriptor.
+
+Where requests meet
+===================
+
+AHB transfers are carried out one at a time, so two register accesses never meet. The
+cases below are the places where an access meets the datapath, or two events of the
+datapath meet on one resource.
+
+=============================================  =================================================================
+Case                                           Outcome
+=============================================  =================================================================
+weight write during an LMS round               While ``pilot_enable`` is 1 it ends with ERROR and changes
+                                               nothing. With windows disabled it waits until the round has
+                                               finished, then writes the master copy and sends it to a present
+                                               dish.
+weight or pilot read during a round            It waits until the engine is idle.
+weight write during the same dish's bring-up   It waits until the dish's four weights have been loaded and is
+                                               then written and sent, so the dish ends with the written value.
+weight write to a dish being shut down         The master copy is written. The weight is also sent if the dish
+                                               is still present when the write is carried out, and which of the
+                                               two happens is free.
+table word 1 write against the even-cycle      The row is written in an odd cycle, so a sample time reads either
+read                                           the whole old row or the whole new row. A row written in sample
+                                               time T is read from T + 1 on.
+table word 1 written twice without a word 0    Both writes use the same holding word.
+``DELAY_INT`` commit against the sample-time   The commit lands whole between two sample times and applies to
+boundary                                       both polarizations and both beams from the same T. Which boundary
+                                               it lands on, seen from AHB, is free.
+``DELAY_FRAC`` or ``RATE`` write alone         Only the holding register changes, and the running delay is kept.
+swap due inside a window or while a round      It waits until no window is active and no round runs. Then m
+runs                                           toggles at the next boundary, at all partitions and the engine at
+                                               the same T.
+round start against a swap                     A round latches m at its start and addresses weights by set, so a
+                                               later swap does not change which weights it updates.
+``SWAP_TIME`` write while a swap is armed or   The new time replaces the old one.
+due
+``SWAP_CANCEL`` in the cycle the swap would    The cancel wins.
+be carried out
+``pilot_enable`` cleared inside a window       The window ends at the next sample time and no round starts. A
+                                               running round finishes.
+``dish_enable`` bit changed during that        The bring-up or shut-down in progress finishes, and then the new
+dish's bring-up or shut-down                   value is acted on.
+AHB access to a dish being shut down or        The gate opens for the access, which completes normally. The
+absent                                         shut-down goes on, and the gate closes after both.
+packet arriving while its dish comes up        A packet whose first beat arrived before ``ctl_present`` rose is
+                                               drained and counted in ``COUNT_DISCARD``. The next one is taken.
+two packets of the same polarization in a row  Both are taken. The second waits behind the first with
+                                               back-pressure and is counted in ``COUNT_ORDER``, and no data is
+                                               lost.
+packet that does not continue W                A descriptor restarts the run. Samples before the run start are
+                                               invalid until the buffer is mature.
+counter read during its snapshot               The read waits for a snapshot that starts after the read reached
+                                               the partition, so it includes every packet counted before the
+                                               access began. Packets counted during the access may or may not be
+                                               included.
+``TIME_LOAD`` with the output or windows       T jumps at the next boundary. The packet being written is dropped
+enabled                                        and counted in ``PACK_DROP0`` and ``PACK_DROP1``, with its packet
+                                               count used up. The window schedule restarts from S, a running
+                                               round finishes, and an armed swap is still found by equality.
+``output_enable`` set or cleared mid packet    When set, the first packet starts at the next T with
+                                               T mod 128 = 0. When cleared, the packet being written is finished
+                                               and sent.
+beam buffer without room for a new packet      The whole packet is dropped and counted, and its packet count is
+                                               used up.
+beam 0 and beam 1 packets ready together       Beam 0 is sent first.
+AHB transfer while ``clk_dsp`` is in reset     ERROR.
+packet-side counter read while ``clk_pkt`` is  ERROR.
+in reset
+resets asserted or released together           Each domain is cleared, and the release order is free.
+=============================================  =================================================================
+
+Rules from the second review
+----------------------------
+
+A second review of the plan worked six further cases through it. Each is now a rule of the
+interface.
+
+1. The run-start test of a read applies only until 256 samples have been written since
+   the last descriptor (the mature flag of the section Read validity). An unbroken stream
+   therefore stays readable however long it runs.
+2. An AHB transfer in flight when the ``clk_dsp`` side, or for a packet-side counter the
+   ``clk_pkt`` side, is reset ends with ERROR. It never hangs and never ends with a false
+   OKAY. The acknowledge path is one stage longer than the reset synchronizer, so the reset
+   is always seen first.
+3. After a ``clk_dsp`` reset alone, the packer stays cleared until the packet side has
+   finished the packet on ``m_axis``, cleared its pointers and acknowledged this through a
+   synchronizer. Only then does it write the beam buffer again.
+4. Partner resets are detected on the ungated ``clk_dsp``, and the dish and packer gates
+   open for them until the gated side of each crossing has been clocked and cleared.
+5. The AHB address-phase capture and ``ahb_hreadyout`` are reset directly by ``hresetn``.
+   A transfer taken while the internal reset is still releasing is held with
+   ``ahb_hreadyout`` = 0 until it has released, and is then carried out.
+6. ``time_swap`` is the level m(T), aligned with ``time_sample``. Partitions keep no map
+   state, so a partition that is reset or brought up always follows the top.
+
+Partition ports
+===============
+
+The partition ``dbf_dish`` sees only the top. Every output except ``scan_out`` is driven
+straight from a flop. The timing of ``tap_``, ``sum_``, ``wt_`` and delay commits is
+given in the Specification, section Pipeline offsets.
+
+===============  ===  =====  ===========  =====================================================
+Port             Dir  Width  Clock        Meaning
+===============  ===  =====  ===========  =====================================================
+``clk_dsp``      in   1                   gated core clock from ``u_cg_dishN``
+``clk_pkt``      in   1                   packet clock
+``rst_dsp_n``    in   1      ``clk_dsp``  released, pipelined core reset, retimed once inside
+``rst_pkt_n``    in   1      ``clk_pkt``  released, pipelined packet reset, retimed once inside
+``in_tdata``     in   64     ``clk_pkt``  qualified beat from the top's ingress stage
+``in_tkeep``     in   8      ``clk_pkt``
+``in_tlast``     in   1      ``clk_pkt``
+``in_tvalid``    in   1      ``clk_pkt``  a beat, which the partition must take
+``in_tready``    out  1      ``clk_pkt``  registered, 1 while at least 4 of the 8 FIFO entries
+                                          are free
+``time_sample``  in   32     ``clk_dsp``  sample time T
+``time_phase``   in   1      ``clk_dsp``  0 in the even cycle (polarization 0), 1 in the odd
+``time_swap``    in   1      ``clk_dsp``  m(T), a level aligned with ``time_sample``
+``cfg_req``      in   1      ``clk_dsp``  request, held until the cycle after ``cfg_ack``
+``cfg_we``       in   1      ``clk_dsp``  write
+``cfg_addr``     in   10     ``clk_dsp``  word address in the dish window (byte offset / 4)
+``cfg_wdata``    in   32     ``clk_dsp``  write data
+``cfg_ack``      out  1      ``clk_dsp``  one-cycle pulse, ``cfg_rdata`` valid with it
+``cfg_rdata``    out  32     ``clk_dsp``  read data
+``ctl_present``  in   1      ``clk_dsp``  dish present, set after the bring-up load
+``ctl_idle``     out  1      ``clk_dsp``  packet side idle and drained, synchronized
+``wt_valid``     in   1      ``clk_dsp``  weight bus valid
+``wt_sel``       in   2      ``clk_dsp``  {set, polarization}
+``wt_data``      in   32     ``clk_dsp``  weight {I, Q}
+``sum_valid``    out  1      ``clk_dsp``  once per sample time
+``sum_beam0_i``  out  24     ``clk_dsp``  P(d, 0, T), real part
+``sum_beam0_q``  out  24     ``clk_dsp``  P(d, 0, T), imaginary part
+``sum_beam1_i``  out  24     ``clk_dsp``  P(d, 1, T), real part
+``sum_beam1_q``  out  24     ``clk_dsp``  P(d, 1, T), imaginary part
+``tap_valid``    out  1      ``clk_dsp``  every cycle in steady state
+``tap_pol``      out  1      ``clk_dsp``  polarization of ``tap_data``
+``tap_data``     out  32     ``clk_dsp``  f_p(T), {I, Q}
+``scan_en``      in   1                   scan shift enable
+``test_mode``    in   1                   reset synchronizer bypass
+``scan_in``      in   4                   chains 1 to 0 on ``clk_dsp``, 3 to 2 on ``clk_pkt``
+``scan_out``     out  4                   tied 0 in the RTL, driven by the stitched chains
+===============  ===  =====  ===========  =====================================================
+
+Configuration port
+------------------
+
+``cfg_req`` is a level with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` held stable. The
+partition answers with a one-cycle ``cfg_ack`` after any number of cycles, and
+``cfg_rdata`` is valid in that cycle. ``cfg_req`` falls in the cycle after ``cfg_ack``.
+Table accesses are carried out in an odd cycle. A read of a packet-side counter waits for
+a fresh snapshot. The partition never refuses an access.
+
+Weight bus and control
+----------------------
+
+A cycle with ``wt_valid`` = 1 loads ``wt_data`` into the weight register selected by
+``wt_sel``, whether or not the dish is present. While ``ctl_present`` is 0 every read is
+invalid and the packet side drains its input. When ``ctl_present`` falls, the packet side
+drops the packet in progress at once (counted in ``COUNT_DISCARD``), and ``ctl_idle``
+rises once it is idle. When ``ctl_present`` rises, the read side's view of W is cleared
+and the packet side starts at the next packet start.
+
+At the partition ports, each reset is asserted asynchronously and released synchronously
+to its own clock, with the minimum length of the section Resets.

@@ -1,0 +1,756 @@
+=========================
+LYCHEE-DBF specification
+=========================
+
+LYCHEE-DBF combines four dishes of a satellite gateway into two beams. Each dish sends
+two polarizations as DIFI signal-data packets on its own 64-bit AXI4-Stream. The block
+aligns the streams in time, applies a fractional delay and two complex weights per
+polarization, adds the four dishes per beam and sends each beam out as DIFI packets on one
+64-bit AXI4-Stream. During pilot windows a serial LMS engine adapts the sixteen weights
+against a stored pilot waveform. The chip carries one such block, built in IHP SG13G2 from
+about 93,500 placed instances and 16 SRAM macros.
+
+What is seen at the ports and registers, and what happens when two requests meet, is
+specified in the Interface specification. This document explains how the design works
+and where its sizes and margins come from.
+
+Normal operation
+================
+
+In steady state all four dishes are present, the neighbor sends each dish's two
+polarizations in alternating packets, and every dish has its delay, delay-phase table and
+weights loaded. The top's timebase counts sample times. A sample time lasts two cycles of
+``clk_dsp``, and the two polarizations of a dish share the datapath, polarization 0 in the
+even cycle and polarization 1 in the odd one.
+
+In every sample time each partition reads both polarizations of the sample that its delay
+selects from its alignment buffers, filters them with the fractional-delay FIR, weights
+them for both beams and adds the pair. The top adds the four partial sums per beam, and
+the packer writes the two beam samples into the beam buffers. Every 128 sample times each
+beam buffer holds a complete packet, which the egress sends on ``m_axis``, beam 0 first.
+
+Inside a pilot window the top also subtracts the stored pilot from each beam and forms the
+error. Every 16 sample times the LMS engine takes one snapshot of the error and the taps
+and updates the sixteen weights in turn, one per cycle, sending each new value to its
+partition. A handover exchanges the two weight sets (and their pilots) between the beams at
+a programmed sample time.
+
+Software sets everything up over AHB-Lite. A typical start loads the delay-phase tables and
+delays, writes the master weights, loads the time, enables the dishes, enables the output
+and finally enables the pilot windows.
+
+Levels and clocks
+=================
+
+=========  ==============  ==========================  =====================  ======
+Level      Module          Instances                   Planned size           Macros
+=========  ==============  ==========================  =====================  ======
+top        ``lychee_dbf``  1                           13,500 own instances   4
+partition  ``dbf_dish``    ``u_dish0`` to ``u_dish3``  20,000 instances each  3 each
+=========  ==============  ==========================  =====================  ======
+
+The partition is hardened once and placed four times. Its filter length ``TAPS`` is the
+sizing parameter, planned at 3 and accepted from 2 to 4 after trial synthesis. It changes
+the number of multipliers and never the throughput.
+
+===========  ===========================  ========  ===============  =============================
+Clock        Source                       Period    Uncertainty      Reaches
+                                                    (setup / hold)
+===========  ===========================  ========  ===============  =============================
+``clk_dsp``  chip PLL, west edge          7.407 ns  0.223 / 0.05 ns  datapath, through six gates
+``clk_pkt``  packet neighbor, south edge  8.0 ns    0.24 / 0.05 ns   ingress, egress, buffer ports
+``hclk``     fabric, west edge            10.0 ns   0.30 / 0.05 ns   AHB-Lite slave
+===========  ===========================  ========  ===============  =============================
+
+The three clocks are mutually asynchronous. ``clk_dsp`` at 135 MHz is twice the
+67.5 Msps rate of a 54 MHz transponder. There are two modes. In ``func`` the clocks run as
+above and ``test_mode`` is 0. In ``shift`` every clock runs at 25 MHz (40 ns),
+``scan_en`` is 1 and the six regional gates are forced on.
+
+Rates and the rate converters
+=============================
+
+A dish needs two polarizations of 67.5 Msps, or 135 Msps in total. Its 64-bit bus carries
+two 32-bit samples per beat at 125 MHz, which is 250 Msps, so the bus itself is not the
+limit. The limit is the alignment buffer, whose write port takes one 32-bit word per
+``clk_pkt`` cycle.
+
+A packet is 68 beats. The seven header words and the first sample fill beats 0 to 3, and
+beats 4 to 67 carry the other 127 samples. If each packet were written to its buffer
+before the next one was accepted, a packet would take 128 write cycles plus about 4 header
+cycles in which nothing is written, and the dish would reach
+
+  125 MHz x 128 / 132 = 121 Msps,
+
+short of the 135 Msps needed. Each polarization therefore has a 24-sample staging FIFO in
+front of its write engine. The bus delivers two samples per beat and the engine writes one
+per cycle, so the staging FIFO fills while the packet arrives. Once it holds 24 samples the
+rest of the packet arrives at the write rate, and the bus is free again when only 24
+samples are left to write. A packet then holds the bus for
+
+  4 + 128 - 24 = 108 cycles,
+
+and the next packet, of the other polarization, goes to the other write engine at once.
+This sustains
+
+  125 MHz x 128 / 108 = 148 Msps
+
+per dish against the 135 Msps needed. A packet of each polarization is due every 128
+sample times, which is 256 core cycles or 1.896 us, or 237.0 ``clk_pkt`` cycles. Two
+packets take 216 of them, which leaves 21 cycles (9%) for gaps on the input bus.
+
+The figure holds while the neighbor alternates polarizations packet by packet. Two packets
+of one polarization share one write port. The second one waits for the first to drain
+from the staging FIFO, an order of 0, 0, 1, 1 costs about 123 cycles per packet (130 Msps),
+and the staging back-pressures the bus without losing data.
+
+The egress has the mirror problem. A beam packet leaves at two samples per beat from a
+buffer read at one word per cycle. Each beam has a 24-sample prefetch FIFO behind its
+buffer's read port, and a packet again holds the bus for about 108 cycles. For this to
+hold for beam 0, the prefetch reads the first samples of a packet as soon as they are
+written, before the packet is complete. The packet itself is not started on ``m_axis``
+until all 128 samples are in the buffer. After the prefetch is spent, a packet continues
+at the read rate. The prefetch runs dry near beat 28, and each of the last 40 or so beats
+follows two cycles after the one before.
+
+The beam buffer holds two packets per beam. Packet n + 2 of a beam is written only if
+packet n has been read out of the buffer by the time its first sample arrives, which is
+239 ``clk_pkt`` cycles after packet n is complete. In that time the egress sends packet n
+of beam 0 (108 cycles) and reads packet n of beam 1 (108 cycles, the last read about one
+cycle before its last beat). The write pointer crossing into ``clk_pkt`` and the read
+pointer crossing back cost about 7 cycles. That leaves
+
+  239 - 7 - 216 = 16 cycles
+
+in which ``m_axis_tready`` may be low in each packet period. Without the crossings the
+figure would be 237 - 216 = 21 cycles, the usual "about 20". The Interface specification,
+section Beam output bus, states the 16 cycles as the guaranteed tolerance.
+
+Read window
+-----------
+
+A buffer keeps the last 256 samples of its polarization. A read is good while the sample
+is at most 248 behind the write index as seen in ``clk_dsp``, and the 8 samples of guard
+cover the writes made while the index crosses. For a steady stream, let L be the number of
+sample times from the nominal time of a packet's first sample to the arrival of its first
+beat. Polarization 1 of the same samples arrives 108 ``clk_pkt`` cycles (0.864 us, 58
+sample times) later, and its first sample is written and seen in ``clk_dsp`` about 63
+sample times after the packet start. The first samples of polarization 0 expire when
+sample 120 of its next packet is written, about 193 sample times after the start. Every
+read of both polarizations is therefore good for an integer delay from about L + 63 to
+L + 193 sample times, a common window of about 1.9 us. Testbench sweeps keep 4 sample
+times away from either end.
+
+Data flow
+=========
+
+Partition data flow
+-------------------
+
+1. Ingress (``clk_pkt``). An 8-beat receive FIFO takes the qualified beats from the top's
+   ingress stage. Its registered ready is 1 while at least 4 entries are free, which covers
+   the three beats that can still arrive after it falls (the partition's ready register,
+   the top's ready register and the top's input register).
+2. Parser. It checks type, class, size and timestamp form, forms the sample index of
+   every payload word, drops and counts bad packets and hands the samples of each packet
+   to its polarization's staging FIFO and write engine. Polarization is bit 0 of the
+   stream ID.
+3. Alignment buffers. One two-port 256x32 macro per polarization, written on ``clk_pkt``
+   and read on ``clk_dsp``. Sample i is stored at address i mod 256.
+4. Write index. Each write engine keeps W, the index of the next sample it will write.
+   Ordinary writes step W by one, and its low 8 bits cross to ``clk_dsp`` Gray-coded.
+   When a packet does not continue W (the first packet, or one after a loss), the engine
+   sends the new W as a descriptor with a toggle request and waits for the acknowledge
+   before its first write. The read side rebuilds W from the last descriptor and the Gray
+   count, and keeps the run start R, the W of the last descriptor.
+5. Read (``clk_dsp``). The dish reads sample s = T - Dint, where Dint is the integer
+   part of its delay. The validity rule is in the Interface specification, section Read
+   validity. A read outside the window gives zero and counts as an underrun.
+6. Delay tracking. The delay D has 16 integer and 24 fractional bits. A signed rate below
+   one sample per sample time is added every sample time, so s advances by 0, 1 or 2.
+   When it advances by two, the idle read cycle of that polarization reads the skipped
+   sample. When it stays, the FIR history holds.
+7. Fractional-delay FIR. The delay-phase table holds 256 rows of four 16-bit taps, of
+   which ``TAPS`` are used. The row is selected by the top 8 fractional bits of D and read
+   once per sample time in the even cycle. The odd cycle is left to configuration
+   accesses. Real taps times complex samples need 2 x ``TAPS`` multipliers.
+8. Weighting. Two complex weights per polarization (one per set) and eight real
+   multipliers form both beams. The polarization pair is summed per beam and leaves on
+   the ``sum_`` port as 24-bit I and Q. The FIR output leaves on the ``tap_`` port for the
+   LMS engine.
+
+Top data flow
+-------------
+
+1. Ingress stage (``clk_pkt``). Input registers beside the striped pins, a registered
+   ``tready`` per bus and the qualified beats (``tvalid`` and ``tready``) carried to the
+   partitions.
+2. Timebase and control (``clk_dsp``, ungated). Sample time T, phase, seconds and count,
+   the beam-to-set map, the pilot-window schedule, dish bring-up and shut-down, and the six
+   registered gate enables.
+3. Hub (``clk_dsp``). Registers the eight complex partial sums, masks absent dishes, adds
+   four per beam, subtracts the pilot in pilot windows and forms the error.
+4. Pilot stores. One single-port 256x32 macro per weight set, read at address T mod 256.
+5. LMS engine. One complex multiply-accumulate updates the sixteen master weights in turn
+   and sends each new value to its partition on the weight bus.
+6. Packer and egress. One two-port 256x32 beam buffer per beam, written on ``clk_dsp`` and
+   read on ``clk_pkt`` through the prefetch FIFO, and the DIFI framing on ``m_axis``.
+7. AHB-Lite slave (``hclk``) and configuration bridge. One access at a time crosses into
+   ``clk_dsp`` by toggle request and acknowledge.
+
+Number formats and arithmetic
+=============================
+
+The reference model and the RTL agree bit for bit on the following.
+
+* A sample is 16-bit two's complement I and Q packed as {I[15:0], Q[15:0]}, I in bits 31
+  to 16. Full scale 1.0 is 2^15 (Q1.15).
+* rnd(v, n) = (v + 2^(n-1)) >> n with an arithmetic shift, rounding half up.
+  sat16(v) clamps to [-32768, 32767].
+* Table row r holds tap k (k = 0 to 3) in bits 16k + 15 to 16k, signed Q1.15. Only taps 0
+  to ``TAPS`` - 1 are used.
+* Weights are complex Q1.15 {I, Q}. Each dish d has w[c][d][p] for set c and
+  polarization p.
+* The beam-to-set map m(T) is 0 or 1. Output beam b uses set c = b XOR m(T), for the
+  weights and for the pilot.
+
+FIR
+---
+
+For dish d, polarization p and sample time T, separately for I and Q:
+
+* s = T - Dint(T) (32-bit modular) and phase = Dfrac(T)[23:16].
+* Each polarization keeps a history h[0..3] of read values (zero for an invalid read).
+  With s' the s of the previous sample time and delta = (s - s') mod 2^32:
+
+  - delta = 0: h is unchanged,
+  - delta = 1: h becomes {x(s), h[0], h[1], h[2]},
+  - delta = 2: h becomes {x(s), x(s - 1), h[0], h[1]},
+  - any other delta (only after a delay commit or a time load):
+    h becomes {x(s), h[0], h[1], h[2]}.
+
+* acc = sum over k < ``TAPS`` of tap[phase][k] x h[k], and f_p(T) = sat16(rnd(acc, 15)).
+
+In normal tracking the history is x(s), x(s - 1), ... x(s - ``TAPS`` + 1). After a jump
+it holds older samples for ``TAPS`` - 1 sample times, and the model does the same. Reset
+clears the history, and the first sample time after reset counts as delta = 1.
+
+Weighting and hub
+-----------------
+
+For dish d and beam b with set c = b XOR m(T):
+
+* prod_p = f_p(T) x w[c][d][p] in full precision, re = fi wi - fq wq and
+  im = fi wq + fq wi (33 bits each).
+* P(d, b, T) = rnd(prod_0 + prod_1, 10), re and im separately. The result fits 24 bits
+  and never saturates, because the magnitude of prod_0 + prod_1 is at most 2^32.
+* S(b, T) = sum of P(d, b, T) over the unmasked dishes (26 bits).
+* y(b, T) = sat16(rnd(S(b, T), 5)) is the beam output sample.
+
+Error and LMS
+-------------
+
+Inside pilot windows the error is e(b, T) = pilot_c(T) - y(b, T) with c = b XOR m(T) and
+pilot_c(T) the entry T mod 256 of pilot store c (17 bits per component). Outside windows
+the pilot is zero.
+
+A round starts at every sample time T0 with T0 mod 16 = 0 inside a window. It latches
+m(T0), ``CTRL.mu`` and the eight taps f_p(T0), and updates the sixteen master weights in
+slot order k = 8c + 2d + p. For each present dish:
+
+* e = e(b, T0) with b = c XOR m(T0),
+* x = f_p(T0) of dish d,
+* g = e x conj(x), gre = ere xre + eim xim and gim = eim xre - ere xim (34 bits),
+* w_new = sat16(w + rnd(g, 15 + mu)) for each component, mu from 0 to 15.
+
+The slot of an absent dish keeps its place in the order but changes nothing and sends
+nothing.
+
+Delay
+-----
+
+D is a 40-bit unsigned 16.24 value. Each sample time D(T + 1) = D(T) + rate, a 40-bit
+two's complement add, with the rate a signed 25-bit value in units of 2^-24 samples per
+sample time and a magnitude below 2^24. A committed delay replaces D at the next sample
+time boundary (see Pipeline offsets).
+
+Pipeline offsets
+================
+
+The time bus (``time_sample``, ``time_phase``, ``time_swap``) is driven from registers in
+the top and is equal at all four partitions in every cycle. Let a(T) be the cycle in which
+``time_sample`` = T and ``time_phase`` = 0 at the partition ports. All offsets below are
+exact, because the hub and the LMS engine count on them.
+
+======================  =========  =============================================
+Cycle (polarization 0)  Level      Step
+======================  =========  =============================================
+end of a                partition  time inputs registered
+a + 1                   partition  s, buffer address and validity
+end of a + 1            partition  buffer read (the macro takes the address)
+end of a + 2            partition  read data register
+end of a + 3, a + 4     partition  FIR multiply
+end of a + 5            partition  tap sum
+end of a + 6            partition  rounding, f_0(T) registered
+a + 7                   partition  f_0(T) on ``tap_`` (f_1(T) in a + 8)
+end of a + 7, a + 8     partition  weight multiply
+end of a + 9            partition  complex add (polarization 1 one cycle later)
+end of a + 11           partition  pair sum
+end of a + 12           partition  24-bit rounding
+a + 13                  partition  P(d, b, T) on ``sum_``
+end of a + 13           top        hub input register
+end of a + 14, a + 15   top        adder tree, y(b, T) visible in a + 16
+end of a + 16           top        error register, visible in a + 17
+end of a + 17, a + 18   top        e x conj(x) for slot 0
+end of a + 19           top        scale and accumulate, master weight of slot 0
+end of a + 20           top        weight bus register
+a + 21 + k              top        slot k on ``wt_``
+end of a + 21 + k       partition  slot k in the partition's weight register
+======================  =========  =============================================
+
+Polarization 1 runs one cycle behind polarization 0 up to the pair sum. The port rules
+that follow from the table are:
+
+* ``tap_valid`` = 1 with ``tap_pol`` = p and ``tap_data`` = f_p(T) in cycle a(T) + 7 + p.
+* ``sum_valid`` = 1 with P(d, 0, T) and P(d, 1, T) in cycle a(T) + 13.
+* A weight presented with ``wt_valid`` = 1 in cycle w is used for polarization p of
+  sample time T exactly when w <= a(T) + 6 + p, because it is registered at the end of
+  cycle w and the weight multiply of (T, p) starts in cycle a(T) + 7 + p.
+* A delay commit whose ``cfg_ack`` falls in either cycle of sample time T at the
+  partition sets D(T + 1) to the written value. D(T) is unchanged, and both polarizations
+  of every sample time use one D.
+
+Weight-update loop
+==================
+
+The loop runs from the read of a sample in the alignment buffer to the last updated weight
+of its round standing in the partition's weight register. The requirements allow 38 core
+cycles and the loop cannot be pipelined deeper. Every macro output goes straight into a
+register, because the SRAM clock-to-output time is 5.15 to 5.40 ns at the slow corner.
+
+=============================================================  =========  ======
+Step                                                           Level      Cycles
+=============================================================  =========  ======
+buffer read, read data register                                partition  1
+FIR multiply (2), tap sum (1), rounding (1)                    partition  4
+weight multiply (2), complex add (1)                           partition  3
+polarization 1 arrives, pair sum, 24-bit rounding to the port  partition  3
+hub input register                                             top        1
+adder tree and beam-sum register                               top        2
+pilot subtraction, error register                              top        1
+error times conjugate tap (2), scale and accumulate (1)        top        3
+slots for the 2nd to 16th weight                               top        15
+weight bus register, partition weight register                 both       2
+total, end of a(T0) + 1 to end of a(T0) + 36                              35
+allowed                                                                   38
+=============================================================  =========  ======
+
+Three cycles stay in reserve for layout. Any register added on the partition-to-hub wires
+or on the weight bus spends them, and none may be added without updating this table and
+the offsets above.
+
+Effect-time rule
+----------------
+
+Slot k = 8c + 2d + p of the round starting at T0 is on the weight bus in cycle
+a(T0) + 21 + k, and a(T) = a(T0) + 2 (T - T0). It is first used at the smallest T with
+21 + k <= 2 (T - T0) + 6 + p, which gives
+
+  T = T0 + 8 + 4c + d.
+
+Both polarizations of dish d see their own slot at the same sample time. The last slot
+(c = 1, d = 3) is in use from T0 + 15, so every update of a round is in use before the
+next round starts at T0 + 16. A round keeps the engine busy until its last slot is on the
+bus in cycle a(T0 + 18).
+
+Loop figure
+-----------
+
+The testbench prints ``FIGURE lms_loop_cycles`` from the outputs. It takes T_last, the
+first output sample time that shows the update of the round's last present slot, and adds
+the fixed offset from the buffer read (end of a(T) + 1) to the last cycle in which the
+weight can be registered for (T, p), the end of a(T) + 6 + p:
+
+  lms_loop_cycles = 2 (T_last - T0) + 5 + p.
+
+With all dishes present, T_last = T0 + 15 and p = 1, which gives 36. The figure is the
+35-cycle loop rounded up to the sample-time grid, and the limit is 38.
+
+Memories
+========
+
+Sizes are from the macros' LEF views.
+
+=================  ===================================  =====  ===============  ==========
+Memory             Macro                                Count  Size (um)        Area (um2)
+=================  ===================================  =====  ===============  ==========
+alignment buffer   ``RM_IHPSG13_2P_256x32_c2_bm_bist``  8      702.83 x 136.97  96,267
+delay-phase table  ``RM_IHPSG13_1P_256x64_c2_bm_bist``  4      784.48 x 118.78  93,181
+pilot store        ``RM_IHPSG13_1P_256x32_c2_bm_bist``  2      416.64 x 118.78  49,488
+beam buffer        ``RM_IHPSG13_2P_256x32_c2_bm_bist``  2      702.83 x 136.97  96,267
+=================  ===================================  =====  ===============  ==========
+
+A partition holds two alignment buffers and one table, 285,714 um2 of macros. The top
+holds two pilot stores and two beam buffers, 291,510 um2.
+
+=================  =======================================  ==========================
+Memory             Ports and clocks                         Access
+=================  =======================================  ==========================
+alignment buffer   A write ``clk_pkt``, B read ``clk_dsp``  one write per cycle, reads
+                                                            in both cycles
+delay-phase table  ``clk_dsp`` (dish gate)                  read in the even cycle,
+                                                            configuration in the odd
+pilot store        ``clk_dsp`` (LMS gate)                   read in the even cycle,
+                                                            configuration in the odd
+beam buffer        A write ``clk_dsp`` (packer gate),       one write per sample time,
+                   B read ``clk_pkt``                       prefetch reads
+=================  =======================================  ==========================
+
+Every macro sits behind its wrapper. BIST inputs are tied inactive and the delay pins are
+tied to 1 as the datasheet requires. Macro contents are not cleared by any reset.
+
+Clock trunk and budgets
+=======================
+
+``clk_dsp`` enters on the west edge and runs as a placed and buffered trunk to six
+regional gates, each a ``sg13g2_slgcp_1`` in the clock gate wrapper with ``SCE`` on
+``scan_en``. No other clock gates are inferred.
+
+===========  ================  ===============================================
+Gate         Instance          Enabled while
+===========  ================  ===============================================
+dish d       ``u_cg_dishD``    the dish is present, during its bring-up and
+                               shut-down, for a configuration access to it,
+                               and while a partner reset is being cleared
+LMS          ``u_cg_lms``      a pilot window, with one round of lead and 24
+                               sample times of tail, and for a weight or pilot
+                               access
+packer       ``u_cg_pack``     the output is enabled or draining, and while a
+                               partner reset is being cleared
+===========  ================  ===============================================
+
+Each enable is a flop in the control logic, placed beside its gate, clocked from the
+ungated tree and fed a cycle early by the control state. All six are 1 from reset until
+every partition's pipelined reset has released, so all partitions leave reset in the same
+cycle.
+
+Budgets
+-------
+
+All figures are for the slow corner.
+
+=======================================================  ==============================
+Stage                                                    Budget
+=======================================================  ==============================
+trunk, west root to each gate's clock pin                1.6 to 2.0 ns, aimed at 1.8 to
+                                                         1.95 ns
+gate cell                                                0.3 to 0.4 ns
+arrival at each partition's ``clk_dsp`` pin              2.0 to 2.3 ns, the four within
+                                                         0.15 ns
+partition tree, ``clk_dsp`` pin to every flop and macro  2.2 to 2.55 ns, skew 0.35 ns
+leaf window, every flop and macro pin in the block       4.2 to 4.85 ns
+leaf insertion, everywhere                               5.1 ns at most, skew 0.7 ns
+=======================================================  ==============================
+
+The first plan placed the gates anywhere in 1.6 to 2.0 ns with a 0.25 ns gate cell and
+partition leaves at 2.1 to 2.6 ns. Dish 0's earliest flop then landed at
+1.6 + 0.25 + 2.1 = 3.95 ns and dish 1's latest at 2.0 + 0.25 + 2.6 = 4.85 ns, a skew of
+0.9 ns against 0.7 ns (Design review, R8).
+
+The four partitions are copies of one layout, so their internal trees are equal and the
+spread of dish leaves across the block is the spread of the arrivals at their
+``clk_dsp`` pins plus the partition skew, 0.15 + 0.35 = 0.5 ns. We measure the 0.15 ns
+at the partition pins, after the gate cells, so that any difference between the four gate
+cells counts against it. For the dish leaves to stay inside 4.2 to 4.85 ns, the arrival at
+a partition pin must lie between 4.2 - 2.2 = 2.0 ns and 4.85 - 2.55 = 2.3 ns. The upper
+ends of the trunk, gate and partition budgets add to 1.95 + 0.4 + 2.55 = 4.9 ns, so they
+cannot all be used at once. A trunk at 1.95 ns needs a gate of 0.35 ns at most, or a
+partition tree of 2.5 ns at most. The window is 0.65 ns wide, the dish leaves use 0.5 ns
+of it, and the ungated top leaves, the LMS and the packer leaves take any place inside
+it. The 0.25 ns between 4.85 ns and the 5.1 ns insertion limit is margin.
+
+Fast corner
+-----------
+
+Kit cells are about 2.05 times faster at the fast corner than at the slow one, while the
+gate-arrival window 1.6 to 2.0 ns has a ratio of only 1.25. A trunk that reaches a gate at
+t ns at the slow corner reaches it at about t / 2.05 at the fast corner. The latest
+allowed slow arrival, 2.0 ns, gives about 0.98 ns at fast. Meeting 1.6 ns at fast would
+need 1.6 x 2.05 = 3.3 ns at slow, beyond the window, and leaves at
+3.3 + 0.35 + 2.55 = 6.2 ns, beyond the 5.1 ns insertion limit. No trunk meets the window
+at both corners. We aim the slow trunk at the top of its window, which gives the best fast
+figure (about 1.0 ns), and the fast-corner arrival stands as an open item with its
+measured figure and this cause (Design review, R9).
+
+Gate enables
+------------
+
+An enable is launched by an ungated leaf and captured by its gate's latch at the next
+rising edge at the gate's clock pin. In the worst case the launch is at the latest leaf,
+4.85 ns, and the capture at the earliest gate arrival one period later,
+1.6 + 7.407 = 9.007 ns, which leaves 4.16 ns. The enable flop's clock-to-output
+(about 0.45 ns), the gate's setup (about 0.3 ns) and the setup uncertainty (0.223 ns)
+take about 1.0 ns, so about 3.2 ns remain for the wire. The flop sits beside its gate, so
+the wire takes little of this. The aimed figures (launch at 4.6 ns, gate at 1.8 ns) give
+about 0.4 ns more.
+
+Hold is easy at both corners, because the enable changes after a leaf edge, at 4.2 ns or
+later, well after the gate edge it must not disturb (2.0 ns at most). At the fast corner
+the same holds at about half these times. In ``shift`` the gates are forced on through
+``SCE`` and the enables do not matter.
+
+Packet clock
+------------
+
+``clk_pkt`` is one balanced tree. Its port registers lie within 0.3 ns of the mean
+arrival at them. ``hclk`` reaches only the AHB slave and the hclk side of the bridge.
+
+Crossings and resets
+====================
+
+Crossings
+---------
+
+====================================================  ======================================
+Crossing                                              Scheme
+====================================================  ======================================
+sample data ``clk_pkt`` to ``clk_dsp``                through the alignment buffers
+beam data ``clk_dsp`` to ``clk_pkt``                  through the beam buffers
+write index of each alignment buffer                  Gray-coded low 8 bits, descriptor by
+                                                      toggle request and acknowledge
+packet-side counters to the configuration path        snapshot by toggle request and
+                                                      acknowledge
+beam buffer pointers                                  Gray-coded, two-flop synchronizers
+packet first-sample time                              toggle handshake, qualified data
+AHB access to ``clk_dsp`` and back                    toggle request and acknowledge,
+                                                      qualified address and data
+dish present into ``clk_pkt``, packet side idle back  two-flop synchronizers
+each domain's reset into the other domains            two-flop synchronizers that clear that
+                                                      side of every crossing
+====================================================  ======================================
+
+The acknowledge of the AHB crossing passes one stage more than the reset synchronizer on
+the same path, so that ``hclk`` always sees a ``clk_dsp`` reset before a false
+acknowledge.
+
+Reset structure
+---------------
+
+Each of ``rst_dsp_n``, ``rst_pkt_n`` and ``hresetn`` is asserted asynchronously and
+released through a two-stage synchronizer in the top. The ``clk_dsp`` and ``clk_pkt``
+resets then pass two pipeline stages in the top on the ungated clock of their domain and
+one local stage in each partition. Every stage is cleared asynchronously, so assertion
+reaches every flop of the domain at once, and release takes 2 + 2 + 1 = 5 cycles of the
+domain's clock. The AHB address-phase capture and ``hreadyout`` are reset directly by
+``hresetn``.
+
+A domain's reset clears its side of every crossing. The partner side sees it through its
+synchronizer, which for the gated ``clk_dsp`` regions sits on the ungated clock in the
+top, opens the gates and clears its own side. The framing next to a crossing restarts
+with it. What each reset does alone and together is listed in the Interface
+specification, section Resets.
+
+Minimum reset length
+--------------------
+
+Because assertion is asynchronous, the reset domain itself is cleared at once. The pin
+must stay asserted until every partner side has seen the reset, cleared its half of each
+crossing, and had that clear acknowledged back, because the domain may start a new
+handshake as soon as it releases. The longest chain is ``rst_pkt_n`` against the
+``clk_dsp`` side of an absent dish, whose gate is closed.
+
+==================================================================  ======
+Step                                                                Stages
+==================================================================  ======
+top synchronizer on the ungated ``clk_dsp``, one more for sampling  3
+control decision and registered gate enable                         2
+first gated edge                                                    1
+partition's synchronizer of its ``rst_pkt_n`` on the gated clock    2
+clear of the partition's side of each crossing                      1
+clear acknowledged to ``clk_pkt``, one stage more than a reset      4
+synchronizer, with sampling
+total                                                               13
+==================================================================  ======
+
+The other chains are shorter. ``rst_dsp_n`` against ``hclk`` takes 3 stages of
+synchronizer, 1 of clear, 2 for the ERROR response and 4 of acknowledge (10), and
+``hresetn`` against the bridge's ``clk_dsp`` side takes 3 + 1 + 4 = 8. We count every
+stage at one period of the slowest clock of the mode, which bounds stages on faster
+clocks, and we do not credit the 5-cycle release of the reset domain. We then double the
+13 periods and round up to 32, because the pipeline depth of the partition resets is set
+in layout and may grow. The minimum length of each reset is therefore
+
+* 32 x 10 ns = 320 ns in ``func``, where ``hclk`` is the slowest clock,
+* 32 x 40 ns = 1.28 us in ``shift``.
+
+Two handshakes are not bounded by this figure and wait on their own acknowledge instead.
+After a ``clk_dsp`` reset the packer stays cleared until the egress has finished a packet
+already on ``m_axis``, which back-pressure can stretch. After ``hresetn`` the slave holds a
+new access until the bridge's ``clk_dsp`` side has finished any access still in flight.
+
+Mode changes
+============
+
+Bring-up of dish d (``CTRL.dish_enable`` bit d rises) opens its gate, clears the read
+side's view of W, sends the dish's four master weights on the weight bus and then sets
+``ctl_present``. The packet side starts at the next packet start, and the hub unmasks the
+dish 16 sample times later, once its pipeline has flushed. Shut-down clears
+``ctl_present``. The packet side drops any packet in progress at once and reports idle,
+the hub masks the dish, and the gate closes once ``ctl_idle`` is seen. An absent dish's
+input bus is drained and its packets are counted as discarded.
+
+Weight and pilot writes while pilot windows are enabled get an ERROR response. Once
+windows are disabled, they wait until the LMS engine is idle, at most one round's tail of
+18 sample times. A weight write to an absent dish updates only the master copy, which
+reaches the partition at bring-up. Delay-phase rows and delays are committed whole from
+holding registers.
+
+A beam swap exchanges which weight set and pilot serve output beam 0, in every partition
+and the LMS engine at once, through the ``time_swap`` level. The partitions keep no map of
+their own. A swap due inside a pilot window, or while a round is still running, waits
+until the engine is idle.
+
+Pilot windows open and close on sample times from the schedule. Outside them the pilot is
+zero and no round starts.
+
+Floorplan
+=========
+
+The block is 3.7 mm wide and 1.8 mm tall. The four partitions, each 1.6 mm by 0.71 mm,
+stand in two rows of two on either side of a north-south spine 0.5 mm wide, which gives
+the width 1.6 + 0.5 + 1.6 = 3.7 mm. A strip 0.3 mm tall runs along the whole south edge.
+The height 0.3 + 2 x 0.71 = 1.72 mm leaves 80 um, of which 40 um is the channel between
+the two rows and 40 um lies along the north edge. Channels between partitions are plain
+and at most 40 um wide.
+
+===========  ==========  ===========  ==========
+Instance     Place       Orientation  Corner
+===========  ==========  ===========  ==========
+``u_dish0``  south-west  R0           north-east
+``u_dish1``  south-east  MY           north-west
+``u_dish2``  north-west  MX           south-east
+``u_dish3``  north-east  R180         south-west
+===========  ==========  ===========  ==========
+
+The last column names the corner that carries the partition's interface, which in every
+case lies at the hub in the middle of the spine.
+
+Partition layout
+----------------
+
+Utilization is standard-cell area (clock and repair buffers included, fill excluded) over
+the core area less the macros, on the routed layout. With 440,000 um2 of cells at 52% and
+285,714 um2 of macros the core needs
+
+  440,000 / 0.52 + 285,714 = 1,131,868 um2, about 1.13 mm2.
+
+The 1.6 mm by 0.71 mm outline is 1.136 mm2, which leaves about 4,000 um2 (0.4%). Cell area
+above about 442,000 um2, for example with ``TAPS`` = 4, raises utilization above 52% unless
+the partition grows.
+
+Inside, the two alignment buffers lie side by side along the long edge away from the strip
+(2 x 702.83 = 1,406 um of the 1,600 um), with their pins facing inward. The delay-phase
+table lies along the opposite long edge, flipped so that its pins face inward too. The
+macros take 137 + 119 = 256 um of the 710 um height, and the datapath runs in the 454 um
+between them, from the interface corner and back.
+
+Top layout
+----------
+
+The striped pin order drags every dish's input bus along the whole south edge. The input
+registers follow the stripes along the strip, each dish's bus is gathered from the whole
+edge to its partition, and the four buses climb the spine's south half to the hub. The
+pilot stores, 416.64 um wide, stand unrotated in the spine's north half above the hub,
+where no bus passes, with about 40 um to spare on each side of the 500 um spine. The beam
+buffers and the packer are at the east end of the strip, and AHB and control at its west
+end. Long buses pass the beam buffers on Metal5 and TopMetal1.
+
+The top has about 2.1 mm2 outside the partitions, of which 0.29 mm2 is macros, for 13,500
+instances. Its cells are spread along the buses, and its placement is set by wiring rather
+than by area.
+
+Pins
+----
+
+======================  ============================================================
+Edge                    Top ports
+======================  ============================================================
+south                   ``s0_axis_*`` to ``s3_axis_*`` striped byte by byte in the
+                        neighbor's order, then ``m_axis_*`` at the east end, with
+                        ``clk_pkt`` and ``rst_pkt_n`` among the stripes
+west, within the strip  ``clk_dsp``, ``rst_dsp_n``, ``hclk``, ``hresetn``, ``ahb_*``
+north, at the spine     ``scan_en``, ``test_mode``, ``scan_in*``, ``scan_out*``
+======================  ============================================================
+
+The striped order is, for byte k from 0 to 7 and for dish d from 0 to 3,
+``sD_axis_tdata`` bits 8k + 7 to 8k and ``sD_axis_tkeep[k]``, then each bus's
+``tvalid``, ``tlast`` and ``tready``, then ``m_axis_*`` in the same byte order.
+
+Partitions route Metal1 to Metal5. The top routes up to TopMetal1, and TopMetal2 carries
+chip power.
+
+Power grid
+==========
+
+Partitions have Metal1 rails, Metal5 straps, which also cross every macro's Metal4 supply
+pins, and TopMetal1 straps, which are the partition's supply pins. The top runs TopMetal2
+straps over the whole block that join the partitions' TopMetal1 pins, with TopMetal1 and
+Metal5 straps over its own logic. TopMetal2 lines wider than 5 um keep 5 um apart wherever
+they run side by side for more than 50 um, in straps and rings alike.
+
+The static drops of the two levels add, so the 3% limit per rail is shared. The partition
+may drop 1.5% and the top 1.5%, which is 18 mV of the 1.2 V supply for each level and
+rail. Strap widths and pitches are set from the first static analysis, with the activity
+of the testbench's workload run.
+
+Scan
+====
+
+Every flop is on a chain, and a chain stays in one clock domain. Partitions have four
+chains, with ``scan_in[1:0]`` on ``clk_dsp`` and ``scan_in[3:2]`` on ``clk_pkt``. The top
+has eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, and joins the partition chains
+through the partition ports. Top chain 7 holds the ``hclk`` flops alone. The other seven
+are shared between the ``clk_dsp`` and ``clk_pkt`` domains in proportion to their flop
+counts, and each passes partition chains of its own domain only. ``test_mode`` makes the
+reset synchronizers pass the pin resets, and is 0 in ``func``. Flops are swapped after the
+floorplan and chains are stitched by location after global placement. ``scan_out`` is tied
+to 0 in the RTL and driven by the stitched chains.
+
+Ports and registers
+===================
+
+The ports by interface are summarized below. Every port with its width, direction and
+rules is in the Interface specification, sections Top ports and Partition ports.
+
+=========  ==============================================  ===========  =================
+Level      Prefix or name                                  Clock        Meaning
+=========  ==============================================  ===========  =================
+top        ``s0_axis_`` to ``s3_axis_``                    ``clk_pkt``  dish input buses
+top        ``m_axis_``                                     ``clk_pkt``  beam output bus
+top        ``ahb_``                                        ``hclk``     configuration
+both       ``clk_dsp``, ``clk_pkt``, ``rst_dsp_n``,        none         clocks and resets
+           ``rst_pkt_n`` (top also ``hclk``, ``hresetn``)
+both       ``scan_en``, ``test_mode``, ``scan_in``,        none         test
+           ``scan_out``
+partition  ``in_``                                         ``clk_pkt``  qualified beats
+partition  ``time_``                                       ``clk_dsp``  timebase
+partition  ``cfg_``                                        ``clk_dsp``  configuration
+partition  ``ctl_present``, ``ctl_idle``                   ``clk_dsp``  bring-up
+partition  ``wt_``                                         ``clk_dsp``  weight bus
+partition  ``sum_``                                        ``clk_dsp``  partial sums
+partition  ``tap_``                                        ``clk_dsp``  FIR output
+=========  ==============================================  ===========  =================
+
+================  ======================================================
+AHB byte address  Contents
+================  ======================================================
+0x0000 to 0x005C  identity, control, status, time, pilot schedule, swap,
+                  output headers and packet counters
+0x0100 to 0x013C  sixteen master weights
+0x0800 to 0x0FFC  pilot stores, set 0 then set 1
+0x1000 to 0x4FFF  one 4 KiB window per dish with its delay-phase table,
+                  delay and counters
+================  ======================================================
+
+Fields, reset values and access types are in the Interface specification, section
+Registers.
