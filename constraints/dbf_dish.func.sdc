@@ -1,0 +1,71 @@
+# Dish partition, functional mode
+source /opt/signoff/sdc.tcl
+
+# Clocks
+create_clock -name clk_dsp -period 7.407 [get_ports clk_dsp]
+set_clock_uncertainty -setup 0.223 [get_clocks clk_dsp]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_dsp]
+
+create_clock -name clk_pkt -period 8.0 [get_ports clk_pkt]
+set_clock_uncertainty -setup 0.24 [get_clocks clk_pkt]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_pkt]
+
+# Test pins
+# The layout flow leaves scan_en and test_mode free, so that its repairs also see the shift paths.
+if {![info exists ::env(FLOW_FREE_TEST_PINS)]} {
+  # Scan shift is off and the reset bypass is closed in functional mode
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# Derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Port budgets
+# Every port is launched or captured by a register of the top beside the spine, on
+# leaves within 0.35 ns of ours. On clk_dsp the top needs 0.45 ns clock-to-output,
+# up to 1.2 ns of buffered wire along the spine and 0.35 ns of skew, about 2.0 ns;
+# we give it 40% of the period (2.96 ns) and keep 4.2 ns inside for a 32-bit add
+# behind an input. The packet ports run to the ingress registers along the south
+# strip, up to 2.7 mm away (0.45 + 2.2 + 0.3 ns), so they get half of 8 ns.
+set dsp_budget [expr {0.40 * 7.407}]
+set pkt_budget [expr {0.50 * 8.0}]
+
+set dsp [at_mean_arrival clk_dsp]
+set dsp_inputs [get_ports {rst_dsp_n time_* cfg_req cfg_we cfg_addr* cfg_wdata* ctl_present wt_* scan_in[0] scan_in[1]}]
+set dsp_outputs [get_ports {cfg_ack cfg_rdata* ctl_idle sum_* tap_* scan_out[0] scan_out[1]}]
+set_input_delay {*}$dsp -max $dsp_budget $dsp_inputs
+set_input_delay {*}$dsp -min 0.0 $dsp_inputs
+set_output_delay {*}$dsp -max $dsp_budget $dsp_outputs
+set_output_delay {*}$dsp -min 0.0 $dsp_outputs
+
+set pkt [at_mean_arrival clk_pkt]
+set pkt_inputs [get_ports {rst_pkt_n in_tdata* in_tkeep* in_tlast in_tvalid scan_in[2] scan_in[3]}]
+set pkt_outputs [get_ports {in_tready scan_out[2] scan_out[3]}]
+set_input_delay {*}$pkt -max $pkt_budget $pkt_inputs
+set_input_delay {*}$pkt -min 0.0 $pkt_inputs
+set_output_delay {*}$pkt -max $pkt_budget $pkt_outputs
+set_output_delay {*}$pkt -min 0.0 $pkt_outputs
+
+if {[info exists ::env(FLOW_FREE_TEST_PINS)]} {
+  set test_pins [get_ports {scan_en test_mode}]
+  set_input_delay {*}$dsp -max $dsp_budget $test_pins
+  set_input_delay {*}$dsp -min 0.0 $test_pins
+  set_input_delay {*}$pkt -max $pkt_budget -add_delay $test_pins
+  set_input_delay {*}$pkt -min 0.0 -add_delay $test_pins
+}
+
+# Crossings
+# clk_dsp and clk_pkt are asynchronous. Gray counts, handshake data and synchronized
+# levels cross between them: each path is bounded to one clk_dsp period, so a Gray
+# count never skews by a step, and hold is left to the synchronizers.
+set_max_delay 7.407 -ignore_clock_latency -from [get_clocks clk_pkt] -to [get_clocks clk_dsp]
+set_max_delay 7.407 -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_clocks clk_pkt]
+# No hold relation exists between the asynchronous clocks
+set_false_path -hold -from [get_clocks clk_pkt] -to [get_clocks clk_dsp]
+set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks clk_pkt]

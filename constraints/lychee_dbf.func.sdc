@@ -1,0 +1,96 @@
+# Top level, functional mode
+source /opt/signoff/sdc.tcl
+
+# Clocks
+create_clock -name clk_dsp -period 7.407 [get_ports clk_dsp]
+set_clock_uncertainty -setup 0.223 [get_clocks clk_dsp]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_dsp]
+
+create_clock -name clk_pkt -period 8.0 [get_ports clk_pkt]
+set_clock_uncertainty -setup 0.24 [get_clocks clk_pkt]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_pkt]
+
+create_clock -name hclk -period 10.0 [get_ports hclk]
+set_clock_uncertainty -setup 0.30 [get_clocks hclk]
+set_clock_uncertainty -hold 0.05 [get_clocks hclk]
+
+# Test pins
+# The layout flow leaves scan_en and test_mode free, so that its repairs also see the shift paths.
+if {![info exists ::env(FLOW_FREE_TEST_PINS)]} {
+  # Scan shift is off and the reset bypasses are closed in functional mode
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_load 0.020 [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp}]
+
+# Derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Packet buses: the neighbor abuts the block
+set pkt [at_mean_arrival clk_pkt]
+set packet_inputs [get_ports {s*_axis_tdata* s*_axis_tkeep* s*_axis_tlast s*_axis_tvalid m_axis_tready}]
+set packet_outputs [get_ports {s*_axis_tready}]
+set_input_delay {*}$pkt -max 3.2 $packet_inputs
+set_input_delay {*}$pkt -min 0.0 $packet_inputs
+set_output_delay {*}$pkt -max 3.2 $packet_outputs
+set_output_delay {*}$pkt -min 0.0 $packet_outputs
+
+# Beam output bus
+set beam_outputs [get_ports {m_axis_tdata* m_axis_tkeep* m_axis_tlast m_axis_tvalid}]
+set_output_delay {*}$pkt -max 3.6 $beam_outputs
+set_output_delay {*}$pkt -min 0.0 $beam_outputs
+
+# AHB-Lite
+set fabric [at_mean_arrival hclk]
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hmastlock ahb_hwdata* ahb_hready}]
+set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp}]
+set_input_delay {*}$fabric -max 5.0 $ahb_inputs
+set_input_delay {*}$fabric -min 0.0 $ahb_inputs
+set_output_delay {*}$fabric -max 5.0 $ahb_outputs
+set_output_delay {*}$fabric -min 0.0 $ahb_outputs
+
+if {[info exists ::env(FLOW_FREE_TEST_PINS)]} {
+  set dsp [at_mean_arrival clk_dsp]
+  set test_pins [get_ports {scan_en test_mode}]
+  set_input_delay {*}$dsp -max [expr {0.40 * 7.407}] $test_pins
+  set_input_delay {*}$dsp -min 0.0 $test_pins
+}
+
+# Scan ports
+# The chains carry no functional data: scan_en holds every scan mux off, and each
+# scan output only shows the last flop of its chain.
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]
+
+# Resets
+# The three resets assert asynchronously and release through synchronizers in the top
+# (the AHB capture registers see hresetn, which AHB-Lite releases on hclk): each path
+# from a reset pin is bounded to one period of its clock, and hold is left to the synchronizers.
+set_max_delay 7.407 -ignore_clock_latency -from [get_ports rst_dsp_n]
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_pkt_n]
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports hresetn]
+# No hold relation exists between an asynchronous reset pin and the clocks
+set_false_path -hold -from [get_ports {rst_dsp_n rst_pkt_n hresetn}]
+
+# Crossings
+# The three clocks are asynchronous. Gray pointers, handshake data and synchronized
+# levels cross between them: each path is bounded to the shorter period of its pair,
+# so a Gray pointer never skews by a step, and hold is left to the synchronizers.
+set_max_delay 7.407 -ignore_clock_latency -from [get_clocks clk_pkt] -to [get_clocks clk_dsp]
+set_max_delay 7.407 -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_clocks clk_pkt]
+set_max_delay 7.407 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_dsp]
+set_max_delay 7.407 -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_clocks hclk]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_pkt]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_pkt] -to [get_clocks hclk]
+# No hold relation exists between the asynchronous clocks
+set_false_path -hold -from [get_clocks clk_pkt] -to [get_clocks clk_dsp]
+set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks clk_pkt]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_dsp]
+set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_pkt]
+set_false_path -hold -from [get_clocks clk_pkt] -to [get_clocks hclk]

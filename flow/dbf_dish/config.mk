@@ -1,0 +1,70 @@
+# Dish partition layout settings, by stage of the flow
+export DISH_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(DISH_FLOW_DIR)/../..)
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+export DESIGN_NAME = dbf_dish
+export DESIGN_NICKNAME = dbf_dish
+export PLATFORM = ihp-sg13g2
+export NUM_CORES = 8
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/dbf_dish/synth/synth.v
+export SDC_FILE = $(PROJECT_ROOT)/constraints/dbf_dish.func.sdc
+export FLOW_FREE_TEST_PINS = 1
+
+# Macros and corners
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+                         $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+                        $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
+                        $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds \
+                        $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
+
+# Floorplan
+# Utilization is standard-cell area over the core less the macros, 52% on the
+# routed layout. TAPS = 3 synthesizes to 619,000 um2 of cells; scan flops add
+# 116,000 and repair and the clock tree about 60,000, so 795,000 um2 at 52% plus
+# 285,700 um2 of macros give a core of 1.81 mm2. It keeps the planned shape of
+# about 2.25 to 1: 4200 sites of 0.48 um by 238 rows of 3.78 um.
+export DIE_AREA = 0 0 2025.60 907.20
+export CORE_AREA = 4.80 3.78 2020.80 903.42
+export ROUTING_LAYER_ADJUSTMENT = 0.3
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export UTILIZATION_TARGET = 52
+export POST_FLOORPLAN_TCL = $(DISH_FLOW_DIR)/floorplan.tcl
+
+# Scan
+# Chains 0 and 1 shift on clk_dsp, 2 and 3 on clk_pkt, as the constraints assume;
+# the two domains hold about as many flops each
+export SCAN_CHAIN_CLOCKS = clk_dsp clk_dsp clk_pkt clk_pkt
+export POST_GLOBAL_PLACE_TCL = $(DISH_FLOW_DIR)/scan_stitch.tcl
+
+# Pins on the spine-side edge
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2
+export DISH_PIN_EDGES = -exclude top:* -exclude bottom:* -exclude left:*
+export PLACE_PINS_ARGS = $(DISH_PIN_EDGES)
+
+# Macros and keep-outs
+export MACRO_PLACEMENT_TCL = $(DISH_FLOW_DIR)/macros.tcl
+export MACRO_HALO_X = 10
+export MACRO_HALO_Y = 16
+export MACRO_PLACE_HALO = $(MACRO_HALO_X) $(MACRO_HALO_Y)
+export TAPCELL_TCL = $(DISH_FLOW_DIR)/rows.tcl
+
+# Power grid
+export PDN_TCL = $(DISH_FLOW_DIR)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.62
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+export TNS_END_PERCENT = 100
+export SKIP_REPORT_METRICS = 1
