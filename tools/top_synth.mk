@@ -1,0 +1,11 @@
+# Top synthesis with the partitions as boxes, timed by the partition's view once it exists
+TOP_PARTITION_LIB = $(firstword $(wildcard $(PARTITION_VIEWS)/dbf_dish_slow.lib) -)
+TOP_RTL = $(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv) rtl/dish/dbf_dish.sv
+
+build/lychee_dbf/synth/synth.v: tools/top_synth.tcl constraints/lychee_dbf.func.sdc $(TOP_RTL) \
+  $(wildcard $(PARTITION_VIEWS)/dbf_dish_slow.lib)
+	mkdir -p build/lychee_dbf/synth
+	$(SYNTH_EXE) --run-record build/lychee_dbf/synth/run.json tools/top_synth.tcl constraints/lychee_dbf.func.sdc \
+	  build/lychee_dbf/synth $(TOP_PARTITION_LIB) $(TOP_RTL) \
+	  > build/lychee_dbf/synth/synth.log 2>&1 || (tail -20 build/lychee_dbf/synth/synth.log; exit 1)
+	tail -12 build/lychee_dbf/synth/synth.log
