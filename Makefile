@@ -1,0 +1,48 @@
+# LYCHEE-DBF: RTL to placed layout, checks and sign-off
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
+include tools/tools.mk
+include tools/top_synth.mk
+include flow/dbf_dish.mk
+include flow/lychee_dbf.mk
+
+.PHONY: help model-test bench ci signoff-quick-top signoff-quick-dish early-dish early-top clean
+
+help:
+	@echo "make bench        testbench, every run"
+	@echo "make model-test   reference model checks"
+	@echo "make ci           the landing checks (README, section Tests)"
+	@echo "make dish-through-place / top-through-place   layouts through placement"
+
+model-test:
+	python3 -m pytest -q model
+
+bench:
+	tb/run.sh
+
+# Sign-off groups that need only the sources
+signoff-quick-top:
+	signoff run signoff/lychee_dbf.toml --only $(QUICK_CHECKS) --out build/signoff/quick-lychee_dbf
+
+signoff-quick-dish:
+	signoff run signoff/dbf_dish.toml --only lock,design --out build/signoff/quick-dbf_dish
+
+QUICK_CHECKS ?= lock,design,bench,mutants
+
+# Constraints and taps before routing, on the placed partition and the synthesized top
+early-dish: build/dbf_dish/placed/timing.rpt
+	signoff run signoff/dbf_dish.toml --early build/dbf_dish/placed/dbf_dish.def --out build/signoff/early-dbf_dish
+
+early-top: build/lychee_dbf/synth/synth.v
+	signoff run signoff/lychee_dbf.toml --early build/lychee_dbf/synth/synth.v --out build/signoff/early-lychee_dbf
+
+ci:
+	scripts/ci.sh
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,55 @@
+# Top: floorplan to placement, driven from the root Makefile, on the partition's views
+TOP_BUILD = build/lychee_dbf
+TOP_CONFIG = $(CURDIR)/flow/lychee_dbf/config.mk
+PARTITION_VIEWS ?= build/dbf_dish/views
+TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(TOP_CONFIG) \
+  TOP_BUILD=$(CURDIR)/$(TOP_BUILD) \
+  PARTITION_VIEWS=$(CURDIR)/$(PARTITION_VIEWS) \
+  WORK_HOME=$(CURDIR)/$(TOP_BUILD) \
+  RESULTS_DIR=$(CURDIR)/$(TOP_BUILD)/results \
+  LOG_DIR=$(CURDIR)/$(TOP_BUILD)/logs \
+  REPORTS_DIR=$(CURDIR)/$(TOP_BUILD)/reports \
+  OBJECTS_DIR=$(CURDIR)/$(TOP_BUILD)/objects \
+  $(LAYOUT_TOOL_VARIABLES)
+
+.PHONY: synth-top floorplan-top place-top timing-top picture-top top-through-place
+
+synth-top: $(TOP_BUILD)/synth/synth.v
+
+flow/lychee_dbf/pin_order.txt: flow/lychee_dbf/pin_order.py
+	python3 $<
+
+# The flow takes the netlist as its own synthesis result
+$(TOP_BUILD)/results/1_synth.odb: $(TOP_BUILD)/synth/synth.v constraints/lychee_dbf.func.sdc $(PARTITION_VIEWS)/dbf_dish.lef
+	mkdir -p $(TOP_BUILD)/results
+	cp $(TOP_BUILD)/synth/synth.v $(TOP_BUILD)/results/1_2_yosys.v
+	cp constraints/lychee_dbf.func.sdc $(TOP_BUILD)/results/1_2_yosys.sdc
+	$(TOP_FLOW) do-1_synth
+
+$(TOP_BUILD)/results/2_floorplan.odb: $(TOP_BUILD)/results/1_synth.odb flow/lychee_dbf/pin_order.txt \
+  $(wildcard flow/lychee_dbf/*.tcl) flow/lychee_dbf/outline.py flow/lychee_dbf/config.mk
+	$(TOP_FLOW) do-floorplan
+
+$(TOP_BUILD)/results/3_place.odb: $(TOP_BUILD)/results/2_floorplan.odb
+	$(TOP_FLOW) do-place
+
+floorplan-top: $(TOP_BUILD)/results/2_floorplan.odb
+
+place-top: $(TOP_BUILD)/results/3_place.odb
+
+# Placed timing at the slow corner, the worst paths and the placed DEF
+timing-top: $(TOP_BUILD)/placed/timing.rpt
+
+$(TOP_BUILD)/placed/timing.rpt: $(TOP_BUILD)/results/3_place.odb flow/lychee_dbf/report_placed.tcl
+	mkdir -p $(TOP_BUILD)/placed
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lychee_dbf/report_placed.tcl RUN_LOG_NAME_STEM=report_placed \
+	  PLACED_DIR=$(CURDIR)/$(TOP_BUILD)/placed
+
+picture-top: $(TOP_BUILD)/placed/lychee_dbf.png
+
+$(TOP_BUILD)/placed/lychee_dbf.png: $(TOP_BUILD)/placed/timing.rpt flow/lychee_dbf/picture.tcl
+	PICTURE_DEF=$(TOP_BUILD)/placed/lychee_dbf.def PICTURE_PNG=$@ PARTITION_LEF=$(PARTITION_VIEWS)/dbf_dish.lef \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/lychee_dbf/picture.tcl
+
+top-through-place: place-top timing-top picture-top

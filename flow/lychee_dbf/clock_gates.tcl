@@ -1,0 +1,68 @@
+# Regional clock gates where their regions start, so the trunk ends where each gated tree begins
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set offset [expr {round(20 * $dbu)}]
+
+# The nearest free stretch of row, since the rows beside the pilot stores are cut away
+proc place_in_row {block inst x y} {
+  set width [[$inst getMaster] getWidth]
+  set best {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set along [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
+    set distance [expr {abs($along - $x) + abs([$box yMin] - $y)}]
+    if {![llength $best] || $distance < [lindex $best 0]} {
+      set best [list $distance $row $along]
+    }
+  }
+  lassign $best distance row along
+  set box [$row getBBox]
+  set site [[$row getSite] getWidth]
+  $inst setOrient [$row getOrient]
+  $inst setLocation [expr {[$box xMin] + ($along - [$box xMin]) / $site * $site}] [$box yMin]
+  $inst setPlacementStatus FIRM
+}
+
+proc box_centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set gates {}
+set stores {}
+set buffers {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "sg13g2_slgcp_1" && [regexp {^u_cg_(dish[0-3]|lms|pack)\.} [$inst getName] -> region]} {
+    dict set gates $region $inst
+  } elseif {$master eq "RM_IHPSG13_1P_256x32_c2_bm_bist"} {
+    lappend stores [$inst getBBox]
+  } elseif {$master eq "RM_IHPSG13_2P_256x32_c2_bm_bist"} {
+    lappend buffers [$inst getBBox]
+  }
+}
+if {[dict size $gates] != 6} {
+  utl::error FLW 702 "expected the six regional clock gates, found [dict keys $gates]"
+}
+
+# Dish gates in the spine, beside each partition's clock pin
+foreach dish {0 1 2 3} {
+  set partition [$block findInst u_dish$dish]
+  lassign [box_centre [[$partition findITerm clk_dsp] getBBox]] x y
+  set inward [expr {$x < [[$block getCoreArea] xCenter] ? $offset : -$offset}]
+  place_in_row $block [dict get $gates dish$dish] [expr {$x + $inward}] $y
+}
+
+# LMS gate under the lower pilot store, where the LMS engine sits between it and the hub
+set lower [lindex [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $stores] 0]
+place_in_row $block [dict get $gates lms] [$lower xCenter] [expr {[$lower yMin] - 2 * $offset}]
+
+# Packer gate between the beam buffers, under their pin edges
+set west [tcl::mathfunc::min {*}[lmap box $buffers {$box xMax}]]
+set east [tcl::mathfunc::max {*}[lmap box $buffers {$box xMin}]]
+set pins [tcl::mathfunc::min {*}[lmap box $buffers {$box yMin}]]
+place_in_row $block [dict get $gates pack] [expr {($west + $east) / 2}] [expr {$pins - 2 * $offset}]
+
+dict for {region inst} $gates {
+  set box [$inst getBBox]
+  utl::info FLW 703 [format "%s at %.2f %.2f" [$inst getName] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+}
