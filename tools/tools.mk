@@ -5,7 +5,7 @@ EQUIV_EXE := eqcheck
 LAYOUT_TOOL_VARIABLES = OPENROAD_EXE=$(PNR_EXE)
 
 # Dish partition synthesis
-DISH_TAPS ?= 3
+DISH_TAPS ?= 2
 build/dbf_dish/synth/synth.v: tools/synth.tcl constraints/dbf_dish.func.sdc $(wildcard rtl/common/*.sv) $(wildcard rtl/dish/*.sv)
 	mkdir -p build/dbf_dish/synth
 	$(SYNTH_EXE) --run-record build/dbf_dish/synth/run.json tools/synth.tcl dbf_dish constraints/dbf_dish.func.sdc \
