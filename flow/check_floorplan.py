@@ -5,7 +5,11 @@ import re
 import sys
 
 SPINE_EDGE_TOLERANCE_UM = 1.0
-UTILIZATION_WINDOW = {"placed": (46.0, 52.0), "routed": (50.0, 54.0)}
+SITE_UM = 0.48
+ROW_UM = 3.78
+ASPECT = (2.15, 2.35)
+# The clock tree and its repairs add about two points between placement and routing
+UTILIZATION_WINDOW = {"placed": (48.0, 52.0), "routed": (50.0, 54.0)}
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 BUFFER = re.compile(r"sg13g2_buf_\d+$")
 
@@ -95,8 +99,23 @@ def main():
     if missing:
         sys.exit("no LEF size for %s" % ", ".join(missing))
 
-    # Utilization
+    # Outline on the site and row grid, at the planned shape
     core = [float(v) for v in settings["CORE_AREA"].split()]
+    planned_die = [float(v) for v in settings["DIE_AREA"].split()]
+    def on_grid(length, pitch):
+        return abs(length / pitch - round(length / pitch)) < 1e-6
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    core_width, core_height = core[2] - core[0], core[3] - core[1]
+    check.judge(all(abs(a - b) < 0.005 for a, b in zip(die, planned_die)), "outline",
+                "die %.2f by %.2f um, flow settings %.2f by %.2f" % (
+                    die_width, die_height, planned_die[2] - planned_die[0], planned_die[3] - planned_die[1]))
+    check.judge(all(on_grid(v, SITE_UM) for v in (die_width, core[0], core_width))
+                and all(on_grid(v, ROW_UM) for v in (die_height, core[1], core_height))
+                and ASPECT[0] <= core_width / core_height <= ASPECT[1], "shape",
+                "core %d sites by %d rows, %.2f to 1, planned %.2f to %.2f" % (
+                    round(core_width / SITE_UM), round(core_height / ROW_UM), core_width / core_height, *ASPECT))
+
+    # Utilization
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     macros = {n: c for n, c in components.items() if sizes[c["master"]][2] == "BLOCK"}
     macro_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in macros.values())

@@ -10,7 +10,7 @@ DISH_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OBJECTS_DIR=$(CURDIR)/$(DISH_BUILD)/objects \
   $(LAYOUT_TOOL_VARIABLES)
 
-.PHONY: synth-dish floorplan-dish place-dish timing-dish picture-dish check-dish-floorplan dish-through-place
+.PHONY: synth-dish floorplan-dish place-dish timing-dish picture-dish check-dish-floorplan dish-through-place views-dish
 
 synth-dish: $(DISH_BUILD)/synth/synth.v
 
@@ -55,3 +55,27 @@ check-dish-floorplan: $(DISH_BUILD)/placed/timing.rpt flow/check_floorplan.py
 	  --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 
 dish-through-place: place-dish timing-dish picture-dish check-dish-floorplan
+
+# Abstract and timing views of the placed partition, so the top can be placed before the
+# partition is routed: make place-top PARTITION_VIEWS=build/dbf_dish/views. Each corner's
+# Liberty comes from a session of its own, since with several corners loaded every view
+# gets the slow clock-to-output.
+DISH_VIEWS = $(DISH_BUILD)/views
+DISH_VIEW_CORNERS = slow typ fast
+
+views-dish: $(DISH_VIEWS)/dbf_dish.lef $(foreach corner,$(DISH_VIEW_CORNERS),$(DISH_VIEWS)/dbf_dish_$(corner).lib)
+
+$(DISH_VIEWS)/dbf_dish.sdc: constraints/dbf_dish.func.sdc
+	mkdir -p $(DISH_VIEWS)
+	sed '/set_driving_cell/d' $< > $@
+
+$(DISH_VIEWS)/dbf_dish_%.lib: $(DISH_BUILD)/results/3_place.odb $(DISH_VIEWS)/dbf_dish.sdc flow/dbf_dish/timing_view.tcl
+	$(DISH_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dbf_dish/timing_view.tcl RUN_LOG_NAME_STEM=view_$* \
+	  VIEW_CORNER=$* VIEWS_DIR=$(CURDIR)/$(DISH_VIEWS)
+	test -s $@
+
+$(DISH_VIEWS)/dbf_dish.lef: $(DISH_BUILD)/results/3_place.odb flow/dbf_dish/abstract.tcl
+	mkdir -p $(DISH_VIEWS)
+	$(DISH_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dbf_dish/abstract.tcl RUN_LOG_NAME_STEM=abstract \
+	  VIEWS_DIR=$(CURDIR)/$(DISH_VIEWS)
+	test -s $@

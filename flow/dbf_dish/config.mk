@@ -23,18 +23,22 @@ export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
                         $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib \
+                       $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
 export LIB_FILES = $(SLOW_LIB_FILES)
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds \
                         $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
 
 # Floorplan
 # Utilization is standard-cell area over the core less the macros, 52% on the
-# routed layout. TAPS = 3 synthesizes to 619,000 um2 of cells; scan flops add
-# 116,000 and repair and the clock tree about 60,000, so 795,000 um2 at 52% plus
-# 285,700 um2 of macros give a core of 1.81 mm2. It keeps the planned shape of
-# about 2.25 to 1: 4200 sites of 0.48 um by 238 rows of 3.78 um.
-export DIE_AREA = 0 0 2025.60 907.20
-export CORE_AREA = 4.80 3.78 2020.80 903.42
+# routed layout. TAPS = 2 synthesizes to 576,200 um2 of cells. Scan flops add
+# 80,600 (5,553 flops at 14.5 um2 each), placement repair about 6% and the clock
+# tree with its repairs about 30,000 more, so about 728,000 um2 at 52% plus
+# 285,700 um2 of macros give a core of 1.686 mm2. At the planned shape of about
+# 2.25 to 1 that is 4057 sites of 0.48 um by 229 rows of 3.78 um.
+export DIE_AREA = 0 0 1956.96 873.18
+export CORE_AREA = 4.80 3.78 1952.16 869.40
 export ROUTING_LAYER_ADJUSTMENT = 0.3
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
@@ -62,6 +66,7 @@ export TAPCELL_TCL = $(DISH_FLOW_DIR)/rows.tcl
 
 # Power grid
 export PDN_TCL = $(DISH_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(DISH_FLOW_DIR)/grid_check.tcl
 
 # Placement
 export PLACE_DENSITY = 0.62

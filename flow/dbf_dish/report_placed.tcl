@@ -18,6 +18,11 @@ if {[file size $out/check_setup.rpt] > 0} {
   utl::error FLW 401 "check_setup found problems, see $out/check_setup.rpt"
 }
 
+# Every placed cell's supply pins on the rails, and every rail and macro pin on the grid
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $out/grid_$net.rpt
+}
+
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out/timing.paths.rpt
 report_checks -path_delay max -group_path_count 1 -digits 3 -format end > $out/timing.ends.rpt
 
