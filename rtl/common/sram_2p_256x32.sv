@@ -10,7 +10,10 @@ module sram_2p_256x32 (
   output logic [31:0] read_data
 );
 
-  logic [31:0] port_a_dout;
+  // Port A only writes; its read data is left open
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] unused_port_a_data;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // BIST inputs held inactive, delay pins tied high as the datasheet requires
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
@@ -21,7 +24,7 @@ module sram_2p_256x32 (
     .A_ADDR      (write_addr),
     .A_DIN       (write_data),
     .A_DLY       (1'b1),
-    .A_DOUT      (port_a_dout),
+    .A_DOUT      (unused_port_a_data),
     .A_BM        ({32{1'b1}}),
     .A_BIST_CLK  (1'b0),
     .A_BIST_EN   (1'b0),

@@ -59,7 +59,6 @@ module egress (
   logic [1:0]       ready_delay;
   logic             packer_running;
   logic             cleared_seen;
-  logic             toggle_sync;
   logic             toggle_seen;
   logic [1:0][8:0]  write_gray_seen;
   logic [1:0][8:0]  write_pointer;
@@ -79,14 +78,13 @@ module egress (
 
   // Readers
   logic [1:0][8:0]  read_pointer;
-  logic [1:0]       read_en;
-  logic [1:0][7:0]  read_addr;
   logic [1:0]       read_stage;
   logic [1:0]       data_valid;
   logic [1:0][31:0] data_word;
   logic [1:0][31:0] read_data;
   logic [1:0]       issue;
   logic [1:0][1:0]  inflight;
+  logic [1:0][8:0]  read_next;
 
   // Prefetch FIFOs
   logic [31:0]      fifo_word [2][FIFO_DEPTH];
@@ -94,6 +92,7 @@ module egress (
   logic [1:0][4:0]  fifo_read;
   logic [1:0][4:0]  fifo_count;
   logic [1:0][1:0]  pop;
+  logic [1:0][5:0]  available;
   logic [1:0][31:0] first_word;
   logic [1:0][31:0] second_word;
 
@@ -108,6 +107,8 @@ module egress (
   logic [7:0]       beat_keep;
   logic             beat_last;
   logic [1:0]       head_valid;
+  logic             start_ready;
+  logic [1:0]       start_valid;
   logic [1:0][15:0] sent_count;
 
   // Output stage
@@ -132,11 +133,13 @@ module egress (
     .q     (cleared_seen)
   );
 
+  // A toggle that a packer reset clears arrives with desc_valid 0, so it starts nothing and
+  // needs no ordering against the cleared flag
   sync_2ff u_sync_toggle (
     .clk   (clk_pkt),
     .rst_n (rst_n),
     .d     (desc_toggle),
-    .q     (toggle_sync)
+    .q     (toggle_seen)
   );
 
   for (genvar bit_index = 0; bit_index < 9; bit_index++) begin : g_write_sync
@@ -153,15 +156,6 @@ module egress (
       .d     (write_gray1[bit_index]),
       .q     (write_gray_seen[1][bit_index])
     );
-  end
-
-  // Extra toggle stage, so the packer's cleared flag is always seen before its cleared toggle
-  always_ff @(posedge clk_pkt or negedge rst_n) begin
-    if (!rst_n) begin
-      toggle_seen <= 1'b0;
-    end else begin
-      toggle_seen <= toggle_sync;
-    end
   end
 
   always_comb begin
@@ -261,63 +255,63 @@ module egress (
 
   always_comb begin
     for (int beam = 0; beam < 2; beam++) begin
-      inflight[beam] = {1'b0, read_en[beam]} + {1'b0, read_stage[beam]} + {1'b0, data_valid[beam]};
-      // While draining, the rest of the packet on m_axis is read without the cleared pointer
+      inflight[beam] = {1'b0, read_stage[beam]} + {1'b0, data_valid[beam]};
+      // A read goes out in the cycle that a beat frees its room. Every cycle between the last
+      // read of beam 0 and the last read of beam 1 is taken from the neighbor's tready-low time.
+      // While draining, the rest of the packet on m_axis is read without the cleared pointer.
       issue[beam]    = ((mode == MODE_RUN && write_pointer[beam] != read_pointer[beam]) || mode == MODE_DRAIN)
-                       && ({1'b0, fifo_count[beam]} + {4'd0, inflight[beam]} < 6'(FIFO_DEPTH));
+                       && ({1'b0, fifo_count[beam]} + {4'd0, inflight[beam]} - {4'd0, pop[beam]} < 6'(FIFO_DEPTH));
+      read_next[beam] = flush ? 9'd0 : read_pointer[beam] + {8'd0, issue[beam]};
     end
   end
 
   always_ff @(posedge clk_pkt or negedge rst_n) begin
     if (!rst_n) begin
       read_pointer <= '0;
-      read_en      <= 2'b00;
-      read_addr    <= '0;
       read_stage   <= 2'b00;
       data_valid   <= 2'b00;
       data_word    <= '0;
     end else if (flush) begin
       read_pointer <= '0;
-      read_en      <= 2'b00;
       read_stage   <= 2'b00;
       data_valid   <= 2'b00;
     end else begin
       for (int beam = 0; beam < 2; beam++) begin
-        read_en[beam]    <= issue[beam];
-        read_stage[beam] <= read_en[beam];
+        read_stage[beam] <= issue[beam];
         data_valid[beam] <= read_stage[beam];
 
         // Macro output straight into a register
         data_word[beam] <= read_data[beam];
 
-        if (issue[beam]) begin
-          read_addr[beam]    <= read_pointer[beam][7:0];
-          read_pointer[beam] <= read_pointer[beam] + 9'd1;
-        end
+        read_pointer[beam] <= read_next[beam];
       end
     end
   end
 
+  // Read pointers to the core clock
   always_ff @(posedge clk_pkt or negedge rst_n) begin
     if (!rst_n) begin
       read_gray0 <= 9'd0;
       read_gray1 <= 9'd0;
     end else begin
-      read_gray0 <= read_pointer[0] ^ (read_pointer[0] >> 1);
-      read_gray1 <= read_pointer[1] ^ (read_pointer[1] >> 1);
+      read_gray0 <= read_next[0] ^ (read_next[0] >> 1);
+      read_gray1 <= read_next[1] ^ (read_next[1] >> 1);
     end
   end
 
-  assign beam0_read_en   = read_en[0];
-  assign beam0_read_addr = read_addr[0];
-  assign beam1_read_en   = read_en[1];
-  assign beam1_read_addr = read_addr[1];
+  assign beam0_read_en   = issue[0];
+  assign beam0_read_addr = read_pointer[0][7:0];
+  assign beam1_read_en   = issue[1];
+  assign beam1_read_addr = read_pointer[1][7:0];
 
-  // Prefetch FIFOs
+  // Prefetch FIFOs, with the read data register as the word after the last entry
   always_comb begin
     for (int beam = 0; beam < 2; beam++) begin
-      first_word[beam]  = fifo_word[beam][fifo_read[beam]];
-      second_word[beam] = fifo_word[beam][(fifo_read[beam] == 5'(FIFO_DEPTH - 1)) ? 5'd0 : fifo_read[beam] + 5'd1];
+      available[beam]   = {1'b0, fifo_count[beam]} + {5'd0, data_valid[beam]};
+      first_word[beam]  = (fifo_count[beam] != 5'd0) ? fifo_word[beam][fifo_read[beam]] : data_word[beam];
+      second_word[beam] = (fifo_count[beam] >= 5'd2)
+                          ? fifo_word[beam][(fifo_read[beam] == 5'(FIFO_DEPTH - 1)) ? 5'd0 : fifo_read[beam] + 5'd1]
+                          : data_word[beam];
     end
   end
 
@@ -354,7 +348,9 @@ module egress (
   end
 
   // Beat of the packet being sent
-  assign head_valid = entry_valid[queue_head[1:0]];
+  assign head_valid  = entry_valid[queue_head[1:0]];
+  assign start_ready = (mode == MODE_RUN) && ((queue_head != queue_write) || capture);
+  assign start_valid = (queue_head != queue_write) ? head_valid : desc_valid;
 
   always_comb begin
     if (beat < 7'd3) begin
@@ -381,7 +377,7 @@ module egress (
     endcase
 
     emit    = !entry_discard[queue_head[1:0]];
-    beat_go = send_active && (!skid_valid || !emit) && ({3'd0, fifo_count[send_beam]} >= {6'd0, need});
+    beat_go = send_active && (!skid_valid || !emit) && (available[send_beam] >= {4'd0, need});
 
     pop = '0;
     if (beat_go) begin
@@ -399,12 +395,12 @@ module egress (
     end else if (flush) begin
       queue_head <= 3'd0;
     end else if (!send_active) begin
-      if (mode == MODE_RUN && queue_head != queue_write) begin
-        if (head_valid == 2'b00) begin
+      if (start_ready) begin
+        if (start_valid == 2'b00) begin
           queue_head <= queue_head + 3'd1;
         end else begin
           send_active <= 1'b1;
-          send_beam   <= !head_valid[0];
+          send_beam   <= !start_valid[0];
           beat        <= 7'd0;
         end
       end
