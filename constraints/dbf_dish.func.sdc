@@ -58,6 +58,11 @@ if {[info exists ::env(FLOW_FREE_TEST_PINS)]} {
   set_input_delay {*}$dsp -min 0.0 $test_pins
   set_input_delay {*}$pkt -max $pkt_budget -add_delay $test_pins
   set_input_delay {*}$pkt -min 0.0 -add_delay $test_pins
+  # The test pins are static in every mode, so each clock's budget stands for paths into
+  # its own domain only. Through the clk_dsp root delay a crossing would be timed from
+  # the later edge and fill the packet side's resets with buffers.
+  set_false_path -from [get_clocks clk_dsp] -through $test_pins -to [get_clocks clk_pkt]
+  set_false_path -from [get_clocks clk_pkt] -through $test_pins -to [get_clocks clk_dsp]
 }
 
 # Crossings

@@ -5,13 +5,18 @@ import re
 import sys
 
 SPINE_EDGE_TOLERANCE_UM = 1.0
+# The top's routing tracks on Metal1 to Metal5, which the partition's pins must land on
+TRACK_Y_UM = 0.42
 SITE_UM = 0.48
 ROW_UM = 3.78
 ASPECT = (2.15, 2.35)
 # The clock tree and its repairs add about two points between placement and routing
 UTILIZATION_WINDOW = {"placed": (48.0, 52.0), "routed": (50.0, 54.0)}
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
-BUFFER = re.compile(r"sg13g2_buf_\d+$")
+# Buffers and the delay cells of hold repair, which the chains pass through after the tree
+BUFFER = re.compile(r"sg13g2_(buf_\d+|dlygate4sd\d_1)$")
+# Repairs also carry a chain through pairs of inverters
+INVERTER = re.compile(r"sg13g2_inv_\d+$")
 
 
 def read_config(path):
@@ -173,6 +178,22 @@ def main():
         len([n for n in pins if n not in ("VDD", "VSS")]), len(off_edge), len(unplaced),
         (": " + ", ".join((off_edge + unplaced)[:3])) if off_edge or unplaced else ""))
 
+    # Pins on the top's tracks, in the north half, next to the interface corner,
+    # with clk_dsp nearest the corner and the input bus south of the others
+    placed_pins = {n: p for n, p in pins.items() if p and n not in ("VDD", "VSS")}
+    off_track = [n for n, p in placed_pins.items() if not on_grid(p["y"], TRACK_Y_UM)]
+    check.judge(not off_track, "pin tracks", "%d pins off the %.2f um grid%s" % (
+        len(off_track), TRACK_Y_UM, (": " + ", ".join(sorted(off_track)[:3])) if off_track else ""))
+    if placed_pins:
+        lowest = min(p["y"] for p in placed_pins.values())
+        highest = max(placed_pins, key=lambda n: placed_pins[n]["y"])
+        inputs = [p["y"] for n, p in placed_pins.items() if n.startswith("in_")]
+        others = [p["y"] for n, p in placed_pins.items()
+                  if re.match(r"(sum|tap|wt|time|cfg)_", n)]
+        check.judge(lowest >= (die[1] + die[3]) / 2 and highest == "clk_dsp" and max(inputs) < min(others),
+                    "pin order", "pins from y %.2f to %.2f um, %s at the corner, input bus below the datapath ports" % (
+                        lowest, placed_pins[highest]["y"], highest))
+
     # Scan chains
     loads = {}
     drivers = {}
@@ -198,7 +219,8 @@ def main():
             if ports:
                 return ports[0]
             driver = drivers.get(net)
-            if driver is None or not BUFFER.match(components[driver[0]]["master"]):
+            if driver is None or not (BUFFER.match(components[driver[0]]["master"])
+                                      or INVERTER.match(components[driver[0]]["master"])):
                 return None
             net = net_of.get((driver[0], "A"))
         return None
@@ -207,19 +229,22 @@ def main():
     chain_clocks = settings["SCAN_CHAIN_CLOCKS"].split()
     on_chains = set()
     def reach(net):
-        """Scan inputs and ports that a net reaches, through buffers."""
-        scan_inputs, ports, frontier, seen = [], [], [net], set()
+        """Scan inputs and ports that a net reaches in its own polarity, through buffers and inverters."""
+        scan_inputs, ports, frontier, seen = [], [], [(net, 0)], set()
         while frontier:
-            current = frontier.pop()
-            if current is None or current in seen:
+            current, inverted = frontier.pop()
+            if current is None or (current, inverted) in seen:
                 continue
-            seen.add(current)
-            ports += [p for i, p in nets[current] if i == "PIN"]
+            seen.add((current, inverted))
+            if not inverted:
+                ports += [p for i, p in nets[current] if i == "PIN"]
             for instance, pin in loads.get(current, []):
-                if pin == "SCD" and instance in flops:
+                if pin == "SCD" and instance in flops and not inverted:
                     scan_inputs.append(instance)
                 elif pin == "A" and BUFFER.match(components[instance]["master"]):
-                    frontier.append(net_of.get((instance, "X")))
+                    frontier.append((net_of.get((instance, "X")), inverted))
+                elif pin == "A" and INVERTER.match(components[instance]["master"]):
+                    frontier.append((net_of.get((instance, "Y")), 1 - inverted))
         return scan_inputs, ports
 
     for index, clock in enumerate(chain_clocks):

@@ -1,4 +1,4 @@
-# Dish partition: synthesis to placement, driven from the root Makefile
+# Dish partition: synthesis to GDS and views, driven from the root Makefile
 DISH_BUILD = build/dbf_dish
 DISH_CONFIG = $(CURDIR)/flow/dbf_dish/config.mk
 DISH_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -10,7 +10,8 @@ DISH_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OBJECTS_DIR=$(CURDIR)/$(DISH_BUILD)/objects \
   $(LAYOUT_TOOL_VARIABLES)
 
-.PHONY: synth-dish floorplan-dish place-dish timing-dish picture-dish check-dish-floorplan dish-through-place views-dish
+.PHONY: synth-dish floorplan-dish place-dish timing-dish picture-dish check-dish-floorplan dish-through-place views-dish \
+  cts-dish grt-dish route-dish final-dish gds-dish dish-through-gds check-dish-routed
 
 synth-dish: $(DISH_BUILD)/synth/synth.v
 
@@ -21,10 +22,13 @@ $(DISH_BUILD)/results/1_synth.odb: $(DISH_BUILD)/synth/synth.v constraints/dbf_d
 	cp constraints/dbf_dish.func.sdc $(DISH_BUILD)/results/1_2_yosys.sdc
 	$(DISH_FLOW) do-1_synth
 
-$(DISH_BUILD)/results/2_floorplan.odb: $(DISH_BUILD)/results/1_synth.odb $(wildcard flow/dbf_dish/*)
+DISH_FLOORPLAN_SCRIPTS = $(addprefix flow/dbf_dish/,config.mk floorplan.tcl scan_swap.tcl pins.tcl tracks.tcl \
+  macros.tcl rows.tcl pdn.tcl grid_check.tcl)
+
+$(DISH_BUILD)/results/2_floorplan.odb: $(DISH_BUILD)/results/1_synth.odb $(DISH_FLOORPLAN_SCRIPTS)
 	$(DISH_FLOW) do-floorplan
 
-$(DISH_BUILD)/results/3_place.odb: $(DISH_BUILD)/results/2_floorplan.odb
+$(DISH_BUILD)/results/3_place.odb: $(DISH_BUILD)/results/2_floorplan.odb flow/dbf_dish/scan_stitch.tcl
 	$(DISH_FLOW) do-place
 
 floorplan-dish: $(DISH_BUILD)/results/2_floorplan.odb
@@ -56,10 +60,63 @@ check-dish-floorplan: $(DISH_BUILD)/placed/timing.rpt flow/check_floorplan.py
 
 dish-through-place: place-dish timing-dish picture-dish check-dish-floorplan
 
-# Abstract and timing views of the placed partition, so the top can be placed before the
-# partition is routed: make place-top PARTITION_VIEWS=build/dbf_dish/views. Each corner's
-# Liberty comes from a session of its own, since with several corners loaded every view
-# gets the slow clock-to-output.
+# Clock tree with timing repair, global route, detailed route with fill, and the final
+# database with its extraction, DEF and GDS. Each stage keeps its database, and each
+# rule starts from the stage before it.
+DISH_STAGE_REPORT = $(DISH_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dbf_dish/report_stage.tcl \
+  STAGE_DIR=$(CURDIR)/$(DISH_BUILD)/stages
+
+cts-dish: $(DISH_BUILD)/stages/4_cts.rpt
+
+$(DISH_BUILD)/results/4_cts.odb: $(DISH_BUILD)/results/3_place.odb constraints/dbf_dish.func.sdc \
+  $(addprefix flow/dbf_dish/,clock_layers.tcl clock_sinks.tcl clock_root.tcl post_cts.tcl)
+	$(DISH_FLOW) do-cts
+
+grt-dish: $(DISH_BUILD)/stages/5_1_grt.rpt
+
+$(DISH_BUILD)/results/5_1_grt.odb: $(DISH_BUILD)/results/4_cts.odb flow/dbf_dish/global_route.tcl
+	$(DISH_FLOW) do-grt
+
+# The congestion map of the global route, from OpenROAD itself
+$(DISH_BUILD)/stages/congestion.png: $(DISH_BUILD)/results/5_1_grt.odb flow/dbf_dish/congestion.tcl
+	mkdir -p $(DISH_BUILD)/stages
+	$(DISH_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dbf_dish/write_def.tcl RUN_LOG_NAME_STEM=grt_def \
+	  STAGE=5_1_grt STAGE_DIR=$(CURDIR)/$(DISH_BUILD)/stages
+	QT_QPA_PLATFORM=offscreen $(DISH_FLOW) OPENROAD_EXE=$(shell command -v openroad) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/dbf_dish/congestion.tcl RUN_LOG_NAME_STEM=congestion \
+	  STAGE_DIR=$(CURDIR)/$(DISH_BUILD)/stages
+
+route-dish: $(DISH_BUILD)/stages/5_route.rpt
+
+$(DISH_BUILD)/results/5_route.odb: $(DISH_BUILD)/results/5_1_grt.odb
+	$(DISH_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+final-dish: $(DISH_BUILD)/stages/6_final.rpt
+
+$(DISH_BUILD)/results/6_final.odb $(DISH_BUILD)/results/6_final.def &: $(DISH_BUILD)/results/5_route.odb
+	$(DISH_FLOW) do-finish
+
+gds-dish: $(DISH_BUILD)/results/6_final.gds
+
+$(DISH_BUILD)/results/6_final.gds: $(DISH_BUILD)/results/6_final.def
+	$(DISH_FLOW) do-gds
+
+# Timing, clock tree and utilization of one stage's database, at both corners
+$(DISH_BUILD)/stages/%.rpt: $(DISH_BUILD)/results/%.odb flow/dbf_dish/report_stage.tcl flow/dbf_dish/clock_sinks.tcl
+	mkdir -p $(DISH_BUILD)/stages
+	$(DISH_STAGE_REPORT) RUN_LOG_NAME_STEM=report_$* STAGE=$*
+
+dish-through-gds: final-dish gds-dish $(DISH_BUILD)/stages/congestion.png check-dish-routed
+
+check-dish-routed: $(DISH_BUILD)/results/6_final.def flow/check_floorplan.py
+	python3 flow/check_floorplan.py --stage routed --def $(DISH_BUILD)/results/6_final.def --config flow/dbf_dish/config.mk \
+	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	  --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+	  --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+
+# Abstract and timing views of the routed partition for the top. Each corner's Liberty
+# comes from a session of its own, since with several corners loaded every view gets
+# the slow clock-to-output.
 DISH_VIEWS = $(DISH_BUILD)/views
 DISH_VIEW_CORNERS = slow typ fast
 
@@ -69,12 +126,12 @@ $(DISH_VIEWS)/dbf_dish.sdc: constraints/dbf_dish.func.sdc
 	mkdir -p $(DISH_VIEWS)
 	sed '/set_driving_cell/d' $< > $@
 
-$(DISH_VIEWS)/dbf_dish_%.lib: $(DISH_BUILD)/results/3_place.odb $(DISH_VIEWS)/dbf_dish.sdc flow/dbf_dish/timing_view.tcl
+$(DISH_VIEWS)/dbf_dish_%.lib: $(DISH_BUILD)/results/6_final.odb $(DISH_VIEWS)/dbf_dish.sdc flow/dbf_dish/timing_view.tcl
 	$(DISH_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dbf_dish/timing_view.tcl RUN_LOG_NAME_STEM=view_$* \
 	  VIEW_CORNER=$* VIEWS_DIR=$(CURDIR)/$(DISH_VIEWS)
 	test -s $@
 
-$(DISH_VIEWS)/dbf_dish.lef: $(DISH_BUILD)/results/3_place.odb flow/dbf_dish/abstract.tcl
+$(DISH_VIEWS)/dbf_dish.lef: $(DISH_BUILD)/results/6_final.odb flow/dbf_dish/abstract.tcl
 	mkdir -p $(DISH_VIEWS)
 	$(DISH_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dbf_dish/abstract.tcl RUN_LOG_NAME_STEM=abstract \
 	  VIEWS_DIR=$(CURDIR)/$(DISH_VIEWS)

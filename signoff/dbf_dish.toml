@@ -43,9 +43,13 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# The pilot stores are the top's, but the partition's power workload runs in the top's bench
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 [files]
 synth = "build/dbf_dish/synth/synth.v"
-def = "build/dbf_dish/final/dbf_dish.def"
+def = "build/dbf_dish/results/6_final.def"
 gds = "build/dbf_dish/results/6_final.gds"
 
 [[inserted]]

@@ -39,7 +39,7 @@ export ADDITIONAL_GDS = $(SRAM_DIR)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds \
 # 2.25 to 1 that is 4057 sites of 0.48 um by 229 rows of 3.78 um.
 export DIE_AREA = 0 0 1956.96 873.18
 export CORE_AREA = 4.80 3.78 1952.16 869.40
-export ROUTING_LAYER_ADJUSTMENT = 0.3
+export MAKE_TRACKS = $(DISH_FLOW_DIR)/tracks.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export UTILIZATION_TARGET = 52
@@ -50,12 +50,19 @@ export POST_FLOORPLAN_TCL = $(DISH_FLOW_DIR)/floorplan.tcl
 # the two domains hold about as many flops each
 export SCAN_CHAIN_CLOCKS = clk_dsp clk_dsp clk_pkt clk_pkt
 export POST_GLOBAL_PLACE_TCL = $(DISH_FLOW_DIR)/scan_stitch.tcl
+export SCAN_PORT_BUFFER = sg13g2_buf_4
 
 # Pins on the spine-side edge
+# Every pin is fixed by the floorplan hook, on every second Metal3 track (0.84 um) from
+# 5 um below the north-east corner, with 8 tracks between groups and around each clock.
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
-export DISH_PIN_EDGES = -exclude top:* -exclude bottom:* -exclude left:*
-export PLACE_PINS_ARGS = $(DISH_PIN_EDGES)
+export DISH_PIN_LAYER = Metal3
+export DISH_PIN_TRACK = 0.42
+export DISH_PIN_PITCH = 2
+export DISH_PIN_GROUP_GAP = 8
+export DISH_PIN_CORNER_CLEARANCE = 5.0
+export PLACE_PINS_ARGS = -exclude top:* -exclude bottom:* -exclude left:*
 
 # Macros and keep-outs
 export MACRO_PLACEMENT_TCL = $(DISH_FLOW_DIR)/macros.tcl
@@ -73,3 +80,42 @@ export PLACE_DENSITY = 0.62
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree
+# Leaf clusters of 8 at most, the library's fanout limit, which binds clock nets too.
+# The skew bound keeps the tree builder from spending skew on timing, within the
+# partition's 0.35 ns with room for routing. Trunks run on Metal4 and Metal5.
+export CTS_CLUSTER_SIZE = 8
+export CTS_MAX_SKEW = 0.2
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew $(CTS_MAX_SKEW) -repair_clock_nets
+export DISH_SIGNAL_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+export DISH_CLOCK_LAYERS = Metal4-Metal5
+export PRE_CTS_TCL = $(DISH_FLOW_DIR)/clock_layers.tcl
+
+# The partition's share of the clk_dsp insertion budget at the slow corner
+# (Specification, section Clock trunk and budgets), reached by a buffer chain at the
+# root. The chain is sized on placement estimates, which read the tree about 0.05 ns
+# earlier than the routed wires at the slow corner's RC, so it aims that much below
+# the middle of the window.
+export DISH_DSP_TREE_WINDOW = 2.2 2.55
+export DISH_DSP_ROOT_AIM = 2.33
+export DISH_DSP_ROOT_CELL = sg13g2_buf_4
+export DISH_DSP_ROOT_MAX_CELLS = 40
+
+# Timing repair after the tree, with the port budgets taken from the built tree
+# (the flow has dropped SDC_FILE by then). Hold into the SRAMs needs 0.1 ns in hand.
+export SKIP_CTS_REPAIR_TIMING = 1
+export DISH_SDC = $(PROJECT_ROOT)/constraints/dbf_dish.func.sdc
+export POST_CTS_TCL = $(DISH_FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
+# Global route
+export DISH_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export PRE_GLOBAL_ROUTE_TCL = $(DISH_FLOW_DIR)/global_route.tcl
+
+# Detailed route and fill
+export DISH_EXTRACTION_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+export DISH_ROUTED_HOLD_MARGIN = 0.05
+export POST_DETAIL_ROUTE_TCL = $(DISH_FLOW_DIR)/post_route.tcl
+# Plain fill cells only: decap cells break the kit's Metal1 spacing rule (M1.b)
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

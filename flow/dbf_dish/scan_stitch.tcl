@@ -186,3 +186,40 @@ dict for {index order} $chains {
   ::scan_drop_ties $old
   utl::info FLW 303 "chain $index: [llength $order] flops on [lindex $chain_clocks $index], last [[lindex $order end] getName]"
 }
+
+# Port buffers at both ends of each chain, kept from later repairs. The ports had no
+# loads or only a tie when the flow buffered the ports, so the stitch left flops straight
+# on them.
+proc ::scan_buffer_port {block master bterm} {
+  set dbu [$block getDbUnitsPerMicron]
+  set outer [$bterm getNet]
+  set others [lmap iterm [$outer getITerms] {[$iterm getInst] getMaster}]
+  if {[llength $others] == 1 && [string match sg13g2_buf* [[lindex $others 0] getName]]} {
+    return
+  }
+  set label [string map {[ _ ] {}} [$bterm getName]]
+  set inner [odb::dbNet_create $block "${label}_buffered"]
+  set buffer [odb::dbInst_create $block $master "${label}_port_buffer"]
+  foreach iterm [$outer getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $outer
+    [$buffer findITerm X] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm X] connect $outer
+  }
+  set box [$bterm getBBox]
+  $buffer setLocation [expr {[$box xMin] - 20 * $dbu}] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+}
+
+set buffer_master [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
+dict for {index order} $chains {
+  foreach port [list "scan_in\[$index\]" "scan_out\[$index\]"] {
+    ::scan_buffer_port $block $buffer_master [$block findBTerm $port]
+  }
+}
