@@ -111,22 +111,33 @@ module ahb_slave (
     end
   end
 
-  // Address phase capture, response and hreadyout, reset by the bus reset itself
+  // Address phase capture, reset by the bus reset itself. It takes every address phase
+  // aimed at us without waiting for hready, which is safe because AHB-Lite holds the
+  // address until hready rises. With hready looped back from our own hreadyout, the bench
+  // simulator updated hready before this capture read it and lost the address.
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      req_addr  <= 13'd0;
+      req_write <= 1'b0;
+    end else if (ahb_hsel && ahb_htrans[1] && (state == STATE_IDLE || state == STATE_ERROR2)) begin
+      req_addr  <= ahb_haddr[14:2];
+      req_write <= ahb_hwrite;
+    end
+  end
+
+  // Response and hreadyout, reset by the bus reset itself
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       state         <= STATE_IDLE;
       ahb_hreadyout <= 1'b1;
       ahb_hresp     <= 1'b0;
       ahb_hrdata    <= 32'd0;
-      req_addr      <= 13'd0;
-      req_write     <= 1'b0;
       req_wdata     <= 32'd0;
     end else begin
       case (state)
         STATE_IDLE, STATE_ERROR2: begin
+          ahb_hrdata <= 32'd0;
           if (address_phase) begin
-            req_addr  <= ahb_haddr[14:2];
-            req_write <= ahb_hwrite;
             if (transfer_ok) begin
               state         <= STATE_DATA;
               ahb_hreadyout <= 1'b0;
