@@ -57,3 +57,26 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after global placement; scan_out is tied low in the RTL"
+
+# Crossings between clk_pkt and clk_dsp (Specification, section Crossings and resets)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.idle_pkt", "u_ingress.present_dsp", "u_ingress.u_counters.ack", "u_ingress.u_counters.request", "u_ingress.u_engine0.desc_req", "u_ingress.u_engine0.write_count_gray", "u_ingress.u_engine1.desc_req", "u_ingress.u_engine1.write_count_gray", "u_ingress.u_receiver0.desc_ack", "u_ingress.u_receiver1.desc_ack"]
+reason = "levels, toggle requests and acknowledges, and the Gray write count of each alignment buffer, each through two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ingress.dsp_alive", "u_ingress.pkt_alive"]
+reason = "each side's released reset, seen by the other side through two flops, clears its half of every handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress.u_engine0.desc_index", "u_ingress.u_engine1.desc_index"]
+to = ["u_ingress.u_receiver0.window_run_start", "u_ingress.u_receiver0.window_write_index", "u_ingress.u_receiver1.window_run_start", "u_ingress.u_receiver1.window_write_index"]
+reason = "the resync descriptor is held from its toggle request until the acknowledge returns, and taken on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress.u_counters.snapshot"]
+to = ["u_ingress.u_counters.count_bad", "u_ingress.u_counters.count_discard", "u_ingress.u_counters.count_good", "u_ingress.u_counters.count_order", "u_ingress.u_counters.count_resync"]
+reason = "the counter snapshot is held from its toggle until the acknowledge, and copied on the synchronized toggle"
