@@ -361,7 +361,7 @@ a(T0) + 21 + k, and a(T) = a(T0) + 2 (T - T0). It is first used at the smallest 
 Both polarizations of dish d see their own slot at the same sample time. The last slot
 (c = 1, d = 3) is in use from T0 + 15, so every update of a round is in use before the
 next round starts at T0 + 16. A round keeps the engine busy until its last slot is on the
-bus in cycle a(T0 + 18).
+bus in cycle a(T0 + 18), so the engine is idle again from sample time T0 + 19.
 
 Loop figure
 -----------

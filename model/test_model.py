@@ -222,10 +222,10 @@ def test_pilot_windows_and_errors():
 
 @pytest.mark.parametrize("length, armed, expected", [
     (16, 20, 20),
-    (16, 40, 50),
-    (16, 48, 50),
+    (16, 40, 51),
+    (16, 48, 51),
     (16, 55, 55),
-    (17, 40, 66),
+    (17, 40, 67),
 ])
 def test_swap_deferral(length, armed, expected):
     block = lms_block()
