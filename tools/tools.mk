@@ -4,12 +4,11 @@ PNR_EXE := $(shell command -v laypnr)
 EQUIV_EXE := eqcheck
 LAYOUT_TOOL_VARIABLES = OPENROAD_EXE=$(PNR_EXE)
 
-# Dish partition synthesis
-DISH_TAPS ?= 2
+# Dish partition synthesis, with the RTL's own parameter values
 build/dbf_dish/synth/synth.v: tools/synth.tcl constraints/dbf_dish.func.sdc $(wildcard rtl/common/*.sv) $(wildcard rtl/dish/*.sv)
 	mkdir -p build/dbf_dish/synth
 	$(SYNTH_EXE) --run-record build/dbf_dish/synth/run.json tools/synth.tcl dbf_dish constraints/dbf_dish.func.sdc \
-	  build/dbf_dish/synth TAPS=$(DISH_TAPS) $(wildcard rtl/common/*.sv) $(wildcard rtl/dish/*.sv) \
+	  build/dbf_dish/synth "" $(wildcard rtl/common/*.sv) $(wildcard rtl/dish/*.sv) \
 	  > build/dbf_dish/synth/synth.log 2>&1 || (tail -20 build/dbf_dish/synth/synth.log; exit 1)
 	grep -E "FLOW-040|^(cells|registers|area|worst slack)" build/dbf_dish/synth/synth.log
 
@@ -23,7 +22,7 @@ SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C
 .PHONY: equivalence-dish
 equivalence-dish: build/dbf_dish/placed/timing.rpt tools/dbf_dish.eq.yaml
 	rm -rf $(DISH_EQ) && mkdir -p $(DISH_EQ)/in
-	$(SYNTH_EXE) ref --top dbf_dish -G TAPS=$(DISH_TAPS) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+	$(SYNTH_EXE) ref --top dbf_dish $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
 	  --remove-port scan_out -o $(DISH_EQ)/in/ref.v $(wildcard rtl/common/*.sv) $(wildcard rtl/dish/*.sv) \
 	  > $(DISH_EQ)/ref.log 2>&1 || (cat $(DISH_EQ)/ref.log; exit 1)
 	python3 tools/drop_port.py scan_out build/dbf_dish/placed/dbf_dish.v $(DISH_EQ)/in/net.v
