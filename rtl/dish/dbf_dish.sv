@@ -4,7 +4,7 @@
 // delay, the FIR applies the fractional delay from the phase table, and the weighting forms
 // both beams' partial sums. The scan chains are stitched by the flow.
 module dbf_dish #(
-  parameter int TAPS = 3
+  parameter int TAPS = 2
 ) (
   input  logic        clk_dsp,
   input  logic        clk_pkt,
