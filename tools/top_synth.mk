@@ -1,4 +1,5 @@
 # Top synthesis with the partitions as boxes, timed by the partition's view once it exists
+PARTITION_VIEWS ?= build/dbf_dish/views
 TOP_PARTITION_LIB = $(firstword $(wildcard $(PARTITION_VIEWS)/dbf_dish_slow.lib) -)
 TOP_RTL = $(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv) rtl/dish/dbf_dish.sv
 
