@@ -54,18 +54,35 @@ set_input_delay {*}$fabric -min 0.0 $ahb_inputs
 set_output_delay {*}$fabric -max 5.0 $ahb_outputs
 set_output_delay {*}$fabric -min 0.0 $ahb_outputs
 
+# Scan ports
+# Chains 0 to 3 shift on clk_dsp, 4 to 6 on clk_pkt and 7 on hclk. Each port keeps the
+# tester's 40% share of its chain clock's period, so the stitched chain ends stay timed.
+set dsp [at_mean_arrival clk_dsp]
+set dsp_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set dsp_chain_ends [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_input_delay {*}$dsp -max [expr {0.40 * 7.407}] $dsp_chains
+set_input_delay {*}$dsp -min 0.0 $dsp_chains
+set_output_delay {*}$dsp -max [expr {0.40 * 7.407}] $dsp_chain_ends
+set_output_delay {*}$dsp -min 0.0 $dsp_chain_ends
+
+set pkt_chains [get_ports {scan_in[4] scan_in[5] scan_in[6]}]
+set pkt_chain_ends [get_ports {scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$pkt -max [expr {0.40 * 8.0}] $pkt_chains
+set_input_delay {*}$pkt -min 0.0 $pkt_chains
+set_output_delay {*}$pkt -max [expr {0.40 * 8.0}] $pkt_chain_ends
+set_output_delay {*}$pkt -min 0.0 $pkt_chain_ends
+
+set_input_delay {*}$fabric -max [expr {0.40 * 10.0}] [get_ports {scan_in[7]}]
+set_input_delay {*}$fabric -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$fabric -max [expr {0.40 * 10.0}] [get_ports {scan_out[7]}]
+set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[7]}]
+
+# Test pins left free for the layout flow
 if {[info exists ::env(FLOW_FREE_TEST_PINS)]} {
-  set dsp [at_mean_arrival clk_dsp]
   set test_pins [get_ports {scan_en test_mode}]
   set_input_delay {*}$dsp -max [expr {0.40 * 7.407}] $test_pins
   set_input_delay {*}$dsp -min 0.0 $test_pins
 }
-
-# Scan ports
-# The chains carry no functional data: scan_en holds every scan mux off, and each
-# scan output only shows the last flop of its chain.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
 
 # Resets
 # The three resets assert asynchronously and release through synchronizers in the top
@@ -81,16 +98,13 @@ set_false_path -hold -from [get_ports {rst_dsp_n rst_pkt_n hresetn}]
 # The three clocks are asynchronous. Gray pointers, handshake data and synchronized
 # levels cross between them: each path is bounded to the shorter period of its pair,
 # so a Gray pointer never skews by a step, and hold is left to the synchronizers.
+# hclk meets only clk_dsp, at the configuration bridge, so no bound joins hclk and clk_pkt.
 set_max_delay 7.407 -ignore_clock_latency -from [get_clocks clk_pkt] -to [get_clocks clk_dsp]
 set_max_delay 7.407 -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_clocks clk_pkt]
 set_max_delay 7.407 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_dsp]
 set_max_delay 7.407 -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_clocks hclk]
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_pkt]
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_pkt] -to [get_clocks hclk]
 # No hold relation exists between the asynchronous clocks
 set_false_path -hold -from [get_clocks clk_pkt] -to [get_clocks clk_dsp]
 set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks clk_pkt]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_dsp]
 set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks hclk]
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_pkt]
-set_false_path -hold -from [get_clocks clk_pkt] -to [get_clocks hclk]

@@ -47,11 +47,26 @@ set_input_delay {*}$fabric -min 0.0 $ahb_inputs
 set_output_delay {*}$fabric -max $shift_budget $ahb_outputs
 set_output_delay {*}$fabric -min 0.0 $ahb_outputs
 
+# Scan ports, each on its chain's clock: chains 0 to 3 on clk_dsp, 4 to 6 on clk_pkt, 7 on hclk
 set dsp [at_mean_arrival clk_dsp]
-set_input_delay {*}$dsp -max $shift_budget [get_ports scan_in*]
-set_input_delay {*}$dsp -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$dsp -max $shift_budget [get_ports scan_out*]
-set_output_delay {*}$dsp -min 0.0 [get_ports scan_out*]
+set dsp_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set dsp_chain_ends [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_input_delay {*}$dsp -max $shift_budget $dsp_chains
+set_input_delay {*}$dsp -min 0.0 $dsp_chains
+set_output_delay {*}$dsp -max $shift_budget $dsp_chain_ends
+set_output_delay {*}$dsp -min 0.0 $dsp_chain_ends
+
+set pkt_chains [get_ports {scan_in[4] scan_in[5] scan_in[6]}]
+set pkt_chain_ends [get_ports {scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$pkt -max $shift_budget $pkt_chains
+set_input_delay {*}$pkt -min 0.0 $pkt_chains
+set_output_delay {*}$pkt -max $shift_budget $pkt_chain_ends
+set_output_delay {*}$pkt -min 0.0 $pkt_chain_ends
+
+set_input_delay {*}$fabric -max $shift_budget [get_ports {scan_in[7]}]
+set_input_delay {*}$fabric -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$fabric -max $shift_budget [get_ports {scan_out[7]}]
+set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[7]}]
 
 # Resets
 # With test_mode the reset pins reach the flops straight; they stay static during
@@ -61,19 +76,14 @@ set_max_delay 40.0 -ignore_clock_latency -from [get_ports {rst_dsp_n rst_pkt_n h
 set_false_path -hold -from [get_ports {rst_dsp_n rst_pkt_n hresetn}]
 
 # Crossings
-# The clocks stay asynchronous in shift. Chains whose domain differs from clk_dsp
-# meet their scan ports across clocks, and paths between domains (synchronized
-# resets, macro inputs) are bounded to one shift period.
+# The clocks stay asynchronous in shift, and paths between domains (synchronized
+# resets, macro inputs) are bounded to one shift period. hclk meets only clk_dsp.
 set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk_pkt] -to [get_clocks clk_dsp]
 set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_clocks clk_pkt]
 set_max_delay 40.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_dsp]
 set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_clocks hclk]
-set_max_delay 40.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_pkt]
-set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk_pkt] -to [get_clocks hclk]
 # No hold relation exists between the asynchronous clocks
 set_false_path -hold -from [get_clocks clk_pkt] -to [get_clocks clk_dsp]
 set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks clk_pkt]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_dsp]
 set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks hclk]
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_pkt]
-set_false_path -hold -from [get_clocks clk_pkt] -to [get_clocks hclk]

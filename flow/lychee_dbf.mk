@@ -13,7 +13,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OBJECTS_DIR=$(CURDIR)/$(TOP_BUILD)/objects \
   $(LAYOUT_TOOL_VARIABLES)
 
-.PHONY: synth-top floorplan-top place-top timing-top picture-top top-through-place
+.PHONY: synth-top floorplan-top place-top timing-top picture-top route-check-top top-through-place
 
 synth-top: $(TOP_BUILD)/synth/synth.v
 
@@ -27,11 +27,15 @@ $(TOP_BUILD)/results/1_synth.odb: $(TOP_BUILD)/synth/synth.v constraints/lychee_
 	cp constraints/lychee_dbf.func.sdc $(TOP_BUILD)/results/1_2_yosys.sdc
 	$(TOP_FLOW) do-1_synth
 
+TOP_FLOORPLAN_SCRIPTS = $(addprefix flow/lychee_dbf/,floorplan.tcl tracks.tcl macros.tcl rows.tcl guides.tcl \
+  clock_gates.tcl regions.tcl pdn.tcl)
+TOP_PLACE_SCRIPTS = $(addprefix flow/lychee_dbf/,global_place_done.tcl scan_stitch.tcl repair_placed.tcl)
+
 $(TOP_BUILD)/results/2_floorplan.odb: $(TOP_BUILD)/results/1_synth.odb flow/lychee_dbf/pin_order.txt \
-  $(wildcard flow/lychee_dbf/*.tcl) flow/lychee_dbf/outline.py flow/lychee_dbf/config.mk
+  $(TOP_FLOORPLAN_SCRIPTS) flow/lychee_dbf/outline.py flow/lychee_dbf/config.mk
 	$(TOP_FLOW) do-floorplan
 
-$(TOP_BUILD)/results/3_place.odb: $(TOP_BUILD)/results/2_floorplan.odb
+$(TOP_BUILD)/results/3_place.odb: $(TOP_BUILD)/results/2_floorplan.odb $(TOP_PLACE_SCRIPTS)
 	$(TOP_FLOW) do-place
 
 floorplan-top: $(TOP_BUILD)/results/2_floorplan.odb
@@ -52,4 +56,17 @@ $(TOP_BUILD)/placed/lychee_dbf.png: $(TOP_BUILD)/placed/timing.rpt flow/lychee_d
 	PICTURE_DEF=$(TOP_BUILD)/placed/lychee_dbf.def PICTURE_PNG=$@ PARTITION_LEF=$(PARTITION_VIEWS)/dbf_dish.lef \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/lychee_dbf/picture.tcl
 
-top-through-place: place-top timing-top picture-top
+# Global route of the placed top, judged by its congestion report and picture
+route-check-top: $(TOP_BUILD)/placed/congestion.png
+
+$(TOP_BUILD)/placed/congestion.rpt: $(TOP_BUILD)/placed/timing.rpt flow/lychee_dbf/route_check.tcl flow/lychee_dbf/route_layers.tcl
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lychee_dbf/route_check.tcl RUN_LOG_NAME_STEM=route_check \
+	  PLACED_DIR=$(CURDIR)/$(TOP_BUILD)/placed
+	grep -A8 "Final congestion report" $(TOP_BUILD)/logs/route_check.log
+
+$(TOP_BUILD)/placed/congestion.png: $(TOP_BUILD)/placed/congestion.rpt flow/lychee_dbf/congestion_picture.tcl
+	PICTURE_DEF=$(TOP_BUILD)/placed/lychee_dbf.def PICTURE_PNG=$@ PARTITION_LEF=$(PARTITION_VIEWS)/dbf_dish.lef \
+	  CONGESTION_REPORT=$(TOP_BUILD)/placed/congestion.rpt \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/lychee_dbf/congestion_picture.tcl
+
+top-through-place: place-top timing-top picture-top route-check-top

@@ -9,6 +9,13 @@ sdc = ["constraints/lychee_dbf.func.sdc"]
 name = "shift"
 sdc = ["constraints/lychee_dbf.shift.sdc"]
 
+# Scan ports in functional mode: the tester's 40% share of each chain clock's period
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 

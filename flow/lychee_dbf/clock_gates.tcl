@@ -1,7 +1,9 @@
-# Regional clock gates where their regions start, so the trunk ends where each gated tree begins
+# Regional clock gates where their regions start, so the trunk ends where each gated tree begins,
+# with their enable registers beside them
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set offset [expr {round(20 * $dbu)}]
+set site [expr {round(0.48 * $dbu)}]
 
 # The nearest free stretch of row, since the rows beside the pilot stores are cut away
 proc place_in_row {block inst x y} {
@@ -61,6 +63,41 @@ set west [tcl::mathfunc::min {*}[lmap box $buffers {$box xMax}]]
 set east [tcl::mathfunc::max {*}[lmap box $buffers {$box xMin}]]
 set pins [tcl::mathfunc::min {*}[lmap box $buffers {$box yMin}]]
 place_in_row $block [dict get $gates pack] [expr {($west + $east) / 2}] [expr {$pins - 2 * $offset}]
+
+# Each enable register one row above its gate, so the enable's wire stays short. An
+# enable that is 1 from reset is held inverted in a reset flop, behind an inverter that
+# goes with it, three sites away so the detailed placer's padding of one site holds.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+set row [expr {round(3.78 * $dbu)}]
+dict for {region inst} $gates {
+  set box [$inst getBBox]
+  set x [$box xMin]
+  set y [expr {[$box yMin] + $row}]
+  set driver [net_driver [[$inst findITerm GATE] getNet]]
+  set inward [expr {$x < [[$block getCoreArea] xCenter]}]
+  if {$driver ne "" && [string match sg13g2_inv_* [[$driver getMaster] getName]]} {
+    place_in_row $block $driver $x $y
+    set inverter $driver
+    set driver [net_driver [[$driver findITerm A] getNet]]
+    if {$driver ne ""} {
+      set gap [expr {3 * $site}]
+      set step [expr {$inward ? [[$inverter getMaster] getWidth] + $gap : -[[$driver getMaster] getWidth] - $gap}]
+      set x [expr {[[$inverter getBBox] xMin] + $step}]
+    }
+  }
+  if {$driver eq "" || ![string match u_control.gate_* [$driver getName]]} {
+    utl::error FLW 704 "the enable of [$inst getName] does not come from a control register"
+  }
+  place_in_row $block $driver $x $y
+}
 
 dict for {region inst} $gates {
   set box [$inst getBBox]

@@ -63,7 +63,7 @@ export SCAN_SWAP_TCL = $(PROJECT_ROOT)/flow/dbf_dish/scan_swap.tcl
 # out to the chains of their clock
 export SCAN_CHAIN_CLOCKS = clk_dsp clk_dsp clk_dsp clk_dsp clk_pkt clk_pkt clk_pkt hclk
 export PARTITION_SCAN_CHAIN_CLOCKS := $(shell sed -n 's/^export SCAN_CHAIN_CLOCKS *= *//p' $(PROJECT_ROOT)/flow/dbf_dish/config.mk)
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_done.tcl
 
 # Pins
 export PIN_ORDER = $(FLOW_DIR)/pin_order.txt
@@ -76,10 +76,13 @@ export MACRO_HALO_X = 10
 export MACRO_HALO_Y = 16
 export MACRO_PLACE_HALO = $(MACRO_HALO_X) $(MACRO_HALO_Y)
 export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
-export POST_TAPCELL_TCL = $(FLOW_DIR)/clock_gates.tcl
+export POST_TAPCELL_TCL = $(FLOW_DIR)/guides.tcl
 
 # Power grid
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
 
 # Placement
 export PLACE_DENSITY = 0.55

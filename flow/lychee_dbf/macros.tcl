@@ -53,20 +53,33 @@ foreach inst $partitions {
 }
 set spine_west [expr {[$core xMin] + $partition_width}]
 set spine_east [expr {[$core xMax] - $partition_width}]
-set hub_y [expr {$south_row + $partition_height + $channel / 2}]
 
 # Pilot stores
-# Unrotated in the spine's north half, pins down: beam 0's store 30 rows above the
-# hub, which leaves the hub's registers room under it, and beam 1's ten rows under the
-# north edge, so the scan pins pass beside it.
+# Unrotated in the spine's north half, pins down: beam 0's store clear above the north
+# partitions' interface pins, so no bus between the hub and a partition passes it, and
+# beam 1's ten rows under the north edge, so the scan pins pass beside it.
+proc signal_pin_top {inst} {
+  set top 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set top [expr {max($top, [[$iterm getBBox] yMax])}]
+  }
+  return $top
+}
+set pin_top [expr {max([signal_pin_top [$block findInst u_dish2]], [signal_pin_top [$block findInst u_dish3]])}]
 set store_master [[lindex $pilot_stores 0] getMaster]
 set store_width [$store_master getWidth]
 set store_height [$store_master getHeight]
 set store_x [expr {($spine_west + $spine_east - $store_width) / 2 / $site * $site}]
-set hub_clearance [expr {30 * $row}]
+set pin_clearance [expr {round($::env(MACRO_HALO_Y) * $dbu) + 10 * $row}]
 set store_y [list \
-  [expr {($hub_y + $hub_clearance) / $row * $row}] \
+  [expr {($pin_top + $pin_clearance + $row - 1) / $row * $row}] \
   [expr {([$core yMax] - $store_height - 10 * $row) / $row * $row}]]
+if {[lindex $store_y 0] + $store_height > [lindex $store_y 1]} {
+  utl::error FLW 305 "the pilot stores do not fit above the north partitions' pins"
+}
 foreach inst $pilot_stores y $store_y {
   place_at $inst $store_x $y R0
 }
