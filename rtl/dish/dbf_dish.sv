@@ -84,6 +84,8 @@ module dbf_dish #(
   logic [15:0] count_discard;
   logic [15:0] count_resync;
   logic [15:0] count_underrun;
+  logic        snapshot_taken;
+  logic        snapshot_live;
 
   logic        phase;
   logic [7:0]  table_row;
@@ -166,7 +168,9 @@ module dbf_dish #(
     .count_bad           (count_bad),
     .count_order         (count_order),
     .count_discard       (count_discard),
-    .count_resync        (count_resync)
+    .count_resync        (count_resync),
+    .snapshot_taken      (snapshot_taken),
+    .snapshot_live       (snapshot_live)
   );
 
   // Alignment buffers
@@ -317,7 +321,9 @@ module dbf_dish #(
     .count_order    (count_order),
     .count_discard  (count_discard),
     .count_underrun (count_underrun),
-    .count_resync   (count_resync)
+    .count_resync   (count_resync),
+    .snapshot_taken (snapshot_taken),
+    .snapshot_live  (snapshot_live)
   );
 
   // Scan chains are stitched after placement

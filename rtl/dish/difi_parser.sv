@@ -3,8 +3,10 @@
 // stage routes the samples to the staging FIFO of the packet's polarization. Packets
 // that fail a header check are dropped before any sample moves, a framing fault later
 // in the packet leaves an abort mark behind the samples already passed on, and packets
-// are drained while the dish is absent. The index of the first sample, seconds times
-// 67,500,000 plus the count (low 32 bits), is built over the header beats.
+// are drained while the dish is absent. A packet cut off by the dish leaving is drained
+// only until the dish is back, and the next beat then starts a packet. The index of the
+// first sample, seconds times 67,500,000 plus the count (low 32 bits), is built over the
+// header beats.
 module difi_parser (
   input  logic        clk,
   input  logic        rst_n,
@@ -39,10 +41,12 @@ module difi_parser (
   localparam logic [6:0]  LastBeat = 7'd67;
   localparam logic [6:0]  BeyondLast = 7'd68;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     MODE_IDLE,
     MODE_ACCEPT,
-    MODE_DRAIN
+    MODE_REJECT,
+    MODE_DRAIN,
+    MODE_DROP
   } mode_t;
 
   logic [31:0] head_low;
@@ -50,15 +54,19 @@ module difi_parser (
   logic        keep_full;
   logic        keep_half;
   logic        word0_ok;
+  logic        held_word0_ok;
   logic        head_ok;
   logic        beat_load;
   logic        beat_take;
+  logic        restart;
+  logic [6:0]  load_index;
   logic [6:0]  next_index;
 
   logic        beat_valid;
   logic [63:0] beat_data;
   logic [6:0]  beat_index;
   logic        beat_last;
+  logic        beat_keep_full;
   logic        beat_ok;
   logic [31:0] seconds_part_a;
   logic [31:0] seconds_part_b;
@@ -87,8 +95,17 @@ module difi_parser (
                  && (head_low[21:20] == 2'b01)
                  && (head_low[15:0] == PacketWords);
 
+  assign held_word0_ok = (beat_data[31:28] == 4'h1)
+                      && beat_data[27]
+                      && (beat_data[21:20] == 2'b01)
+                      && (beat_data[15:0] == PacketWords);
+
+  // framing restarts when the dish is back after a packet was cut off
+  assign restart    = (mode == MODE_DROP) && enable;
+  assign load_index = restart ? 7'd0 : next_index;
+
   always_comb begin
-    case (next_index)
+    case (load_index)
       7'd0:      head_ok = keep_full && word0_ok;
       7'd1:      head_ok = keep_full && (head_high[15:0] == PacketClass);
       7'd2:      head_ok = keep_full && (head_high == 32'd0);
@@ -105,24 +122,33 @@ module difi_parser (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      beat_valid <= 1'b0;
-      beat_data  <= '0;
-      beat_index <= '0;
-      beat_last  <= 1'b0;
-      beat_ok    <= 1'b0;
-      next_index <= '0;
+      beat_valid     <= 1'b0;
+      beat_data      <= '0;
+      beat_index     <= '0;
+      beat_last      <= 1'b0;
+      beat_keep_full <= 1'b0;
+      beat_ok        <= 1'b0;
+      next_index     <= '0;
     end else begin
       if (beat_load) begin
-        beat_valid <= 1'b1;
-        beat_data  <= fifo_data;
-        beat_index <= next_index;
-        beat_last  <= fifo_last;
-        beat_ok    <= head_ok;
+        beat_valid     <= 1'b1;
+        beat_data      <= fifo_data;
+        beat_index     <= load_index;
+        beat_last      <= fifo_last;
+        beat_keep_full <= keep_full;
+        beat_ok        <= head_ok;
         if (fifo_last) begin
           next_index <= 7'd0;
-        end else if (next_index != BeyondLast) begin
-          next_index <= next_index + 7'd1;
+        end else if (load_index != BeyondLast) begin
+          next_index <= load_index + 7'd1;
         end
+      end else if (restart && beat_valid) begin
+        // the beat already held was placed by the old framing, so check it again as beat 0
+        beat_index <= 7'd0;
+        beat_ok    <= beat_keep_full && held_word0_ok;
+        next_index <= beat_last ? 7'd0 : 7'd1;
+      end else if (restart) begin
+        next_index <= 7'd0;
       end else if (beat_take) begin
         beat_valid <= 1'b0;
       end
@@ -137,12 +163,12 @@ module difi_parser (
       seconds_low    <= '0;
       count_offset   <= '0;
     end else if (beat_load) begin
-      if (next_index == 7'd2) begin
+      if (load_index == 7'd2) begin
         seconds_part_a <= (head_low << 18) + (head_low << 17);
         seconds_part_b <= (head_low << 11) + (head_low << 5);
         seconds_low    <= head_low[5:0];
       end
-      if (next_index == 7'd3) begin
+      if (load_index == 7'd3) begin
         count_offset <= {head_low[31:26] + seconds_low, head_low[25:0]};
       end
     end
@@ -187,7 +213,7 @@ module difi_parser (
           end else if (!beat_ok) begin
             packet_bad = 1'b1;
             if (!beat_last) begin
-              mode_next = MODE_DRAIN;
+              mode_next = MODE_REJECT;
             end
           end else begin
             mode_next = MODE_ACCEPT;
@@ -198,7 +224,7 @@ module difi_parser (
       MODE_ACCEPT: begin
         if (!enable) begin
           packet_discard = 1'b1;
-          mode_next      = MODE_DRAIN;
+          mode_next      = MODE_DROP;
         end else if (beat_valid && ((beat_index < 7'd3) || space_selected)) begin
           beat_take = 1'b1;
           if (!beat_ok) begin
@@ -207,7 +233,7 @@ module difi_parser (
               push        = 1'b1;
               stage_abort = 1'b1;
             end
-            mode_next = beat_last ? MODE_IDLE : MODE_DRAIN;
+            mode_next = beat_last ? MODE_IDLE : MODE_REJECT;
           end else if (beat_index == 7'd3) begin
             push        = 1'b1;
             first       = 1'b1;
@@ -225,6 +251,31 @@ module difi_parser (
         end
       end
 
+      // a bad packet is drained to its end, unless the dish leaves first
+      MODE_REJECT: begin
+        if (!enable) begin
+          mode_next = MODE_DROP;
+        end else if (beat_valid) begin
+          beat_take = 1'b1;
+          if (beat_last) begin
+            mode_next = MODE_IDLE;
+          end
+        end
+      end
+
+      // the source may never finish a dropped packet, so its end is awaited only while absent
+      MODE_DROP: begin
+        if (enable) begin
+          mode_next = MODE_IDLE;
+        end else if (beat_valid) begin
+          beat_take = 1'b1;
+          if (beat_last) begin
+            mode_next = MODE_IDLE;
+          end
+        end
+      end
+
+      // a packet that started while absent is drained to its end, even if the dish comes up
       default: begin
         if (beat_valid) begin
           beat_take = 1'b1;

@@ -1,8 +1,8 @@
 // Register port of the dish partition.
 // A request is taken once and answered with a one-cycle acknowledge. Table words go to the
-// phase table, which answers in its own time, and every other register is answered in the
-// next cycle. A write of DELAY_INT commits the integer delay with the fractional delay and
-// rate holding registers to the delay tracker.
+// phase table, which answers in its own time, and a read of a packet-side counter waits for
+// a fresh snapshot. Every other register is answered in the next cycle. A write of DELAY_INT
+// commits the integer delay with the fractional delay and rate holding registers.
 module dish_config (
   input  logic        clk,
   input  logic        rst_n,
@@ -32,7 +32,9 @@ module dish_config (
   input  logic [15:0] count_order,
   input  logic [15:0] count_discard,
   input  logic [15:0] count_underrun,
-  input  logic [15:0] count_resync
+  input  logic [15:0] count_resync,
+  input  logic        snapshot_taken,
+  input  logic        snapshot_live
 );
 
   localparam logic [8:0] DELAY_INT      = 9'h000;
@@ -50,6 +52,11 @@ module dish_config (
   logic        start;
   logic        table_access;
   logic        register_write;
+  logic        counter_read;
+  logic        immediate;
+  logic        counter_wait;
+  logic        counter_copied;
+  logic        counter_done;
   logic [31:0] register_value;
 
   // Request decode
@@ -57,6 +64,18 @@ module dish_config (
   assign table_access   = !cfg_addr[9];
   assign register_write = start && !table_access && cfg_we;
   assign delay_commit   = register_write && (cfg_addr[8:0] == DELAY_INT);
+  assign immediate      = start && !table_access && !counter_read;
+
+  always_comb begin
+    case (cfg_addr[8:0])
+      COUNT_GOOD,
+      COUNT_BAD,
+      COUNT_ORDER,
+      COUNT_DISCARD,
+      COUNT_RESYNC: counter_read = !table_access && !cfg_we;
+      default:      counter_read = 1'b0;
+    endcase
+  end
 
   assign table_we    = cfg_we;
   assign table_addr  = cfg_addr[8:0];
@@ -98,12 +117,38 @@ module dish_config (
         table_req <= 1'b0;
       end
 
-      cfg_ack <= (start && !table_access) || table_ack;
+      cfg_ack <= immediate || table_ack || counter_done;
 
-      if (start && !table_access) begin
+      if (immediate || counter_done) begin
         cfg_rdata <= register_value;
       end else if (table_ack) begin
         cfg_rdata <= table_rdata;
+      end
+    end
+  end
+
+  // Packet-side counter reads
+  // The first copy after the request may hold a snapshot loaded long before, for example
+  // while the gate was closed. The second one was loaded after the first was acknowledged,
+  // so it counts every packet seen before the request. A packet side in reset has nothing
+  // to copy, and the read is answered at once so that the bridge can refuse it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      counter_wait   <= 1'b0;
+      counter_copied <= 1'b0;
+      counter_done   <= 1'b0;
+    end else begin
+      counter_done <= 1'b0;
+      if (start && counter_read) begin
+        counter_wait   <= 1'b1;
+        counter_copied <= 1'b0;
+      end else if (counter_wait) begin
+        if (!snapshot_live || (snapshot_taken && counter_copied)) begin
+          counter_wait <= 1'b0;
+          counter_done <= 1'b1;
+        end else if (snapshot_taken) begin
+          counter_copied <= 1'b1;
+        end
       end
     end
   end

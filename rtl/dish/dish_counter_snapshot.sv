@@ -1,6 +1,7 @@
 // Packet counters on clk_pkt, copied to clk_dsp by a repeating snapshot handshake.
 // The packet side loads a snapshot, toggles the request and waits for the acknowledge
 // before it loads the next one, so the snapshot is stable whenever clk_dsp takes it.
+// Each copy raises snapshot_taken for one cycle, together with the new counter values.
 module dish_counter_snapshot (
   input  logic        clk_pkt,
   input  logic        rst_pkt_n,
@@ -20,7 +21,8 @@ module dish_counter_snapshot (
   output logic [15:0] count_bad,
   output logic [15:0] count_order,
   output logic [15:0] count_discard,
-  output logic [15:0] count_resync
+  output logic [15:0] count_resync,
+  output logic        snapshot_taken
 );
 
   logic [15:0] good;
@@ -93,15 +95,17 @@ module dish_counter_snapshot (
 
   always_ff @(posedge clk_dsp or negedge rst_dsp_n) begin
     if (!rst_dsp_n) begin
-      request_seen  <= 1'b0;
-      ack           <= 1'b0;
-      count_good    <= '0;
-      count_bad     <= '0;
-      count_order   <= '0;
-      count_discard <= '0;
-      count_resync  <= '0;
+      request_seen   <= 1'b0;
+      ack            <= 1'b0;
+      snapshot_taken <= 1'b0;
+      count_good     <= '0;
+      count_bad      <= '0;
+      count_order    <= '0;
+      count_discard  <= '0;
+      count_resync   <= '0;
     end else begin
-      request_seen <= request_stage;
+      request_seen   <= request_stage;
+      snapshot_taken <= pkt_alive && (request_seen != ack);
       if (!pkt_alive) begin
         ack <= request_seen;
       end else if (request_seen != ack) begin

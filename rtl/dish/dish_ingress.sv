@@ -39,7 +39,9 @@ module dish_ingress (
   output logic [15:0] count_bad,
   output logic [15:0] count_order,
   output logic [15:0] count_discard,
-  output logic [15:0] count_resync
+  output logic [15:0] count_resync,
+  output logic        snapshot_taken,
+  output logic        snapshot_live
 );
 
   logic        pkt_alive;
@@ -266,8 +268,11 @@ module dish_ingress (
     .count_bad      (count_bad),
     .count_order    (count_order),
     .count_discard  (count_discard),
-    .count_resync   (count_resync)
+    .count_resync   (count_resync),
+    .snapshot_taken (snapshot_taken)
   );
+
+  assign snapshot_live = pkt_alive_dsp;
 
   // idle back to clk_dsp
   always_ff @(posedge clk_pkt or negedge rst_pkt_n) begin
