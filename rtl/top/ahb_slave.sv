@@ -4,7 +4,8 @@
 // the core clock by a toggle request with its address and data held still, and completes when
 // the acknowledge toggle returns. A core-clock reset seen while an access waits ends it with
 // ERROR, and the acknowledge path has one stage more than the reset path so the reset is always
-// seen first.
+// seen first. A packet-side reset seen during a read of a packet-side counter turns its answer
+// into ERROR in the same way.
 module ahb_slave (
   input  logic        hclk,
   input  logic        hresetn,
@@ -26,7 +27,8 @@ module ahb_slave (
   input  logic        ack_toggle,
   input  logic [31:0] ack_rdata,
   input  logic        ack_error,
-  input  logic        bridge_rst_n
+  input  logic        bridge_rst_n,
+  input  logic        pkt_rst_n
 );
 
   typedef enum logic [2:0] {
@@ -50,6 +52,9 @@ module ahb_slave (
   logic        dsp_alive;
   logic        link_up;
   logic [11:2] offset;
+  logic        pkt_alive;
+  logic        counter_read;
+  logic        counter_lost;
 
   // Address phase check
   assign address_phase = ahb_hsel && (ahb_htrans inside {2'b10, 2'b11}) && ahb_hready;
@@ -80,6 +85,13 @@ module ahb_slave (
     .q     (dsp_alive)
   );
 
+  sync_2ff u_sync_pkt (
+    .clk   (hclk),
+    .rst_n (ahb_rst_n),
+    .d     (pkt_rst_n),
+    .q     (pkt_alive)
+  );
+
   sync_2ff u_sync_ack (
     .clk   (hclk),
     .rst_n (ahb_rst_n),
@@ -87,15 +99,36 @@ module ahb_slave (
     .q     (ack_sync)
   );
 
+  // Packet-side counter reads: PACK_SENT0 and PACK_SENT1, and each dish's counters of its
+  // packet side (COUNT_GOOD, COUNT_BAD, COUNT_ORDER, COUNT_DISCARD and COUNT_RESYNC)
+  always_comb begin
+    counter_read = 1'b0;
+    if (!req_write) begin
+      if (req_addr[12:10] == 3'd0) begin
+        counter_read = (req_addr[9:1] == 9'h00A);
+      end else if (req_addr[12:10] <= 3'd4) begin
+        counter_read = (req_addr[9:2] == 8'h81) || (req_addr[9:0] == 10'h209);
+      end
+    end
+  end
+
   // Extra acknowledge stage, so a reset of the core side is seen before its cleared toggle
   always_ff @(posedge hclk or negedge ahb_rst_n) begin
     if (!ahb_rst_n) begin
-      ack_seen <= 1'b0;
-      link_up  <= 1'b0;
+      ack_seen     <= 1'b0;
+      link_up      <= 1'b0;
+      counter_lost <= 1'b0;
     end else begin
       ack_seen <= ack_sync;
       if (dsp_alive) begin
         link_up <= 1'b1;
+      end
+
+      // The access still waits for its acknowledge, so the core side stays in step
+      if (state == STATE_IDLE || state == STATE_ERROR2) begin
+        counter_lost <= 1'b0;
+      end else if (counter_read && !pkt_alive) begin
+        counter_lost <= 1'b1;
       end
     end
   end
@@ -178,7 +211,7 @@ module ahb_slave (
             state     <= STATE_ERROR1;
             ahb_hresp <= 1'b1;
           end else if (ack_seen == req_toggle) begin
-            if (ack_error) begin
+            if (ack_error || counter_lost || (counter_read && !pkt_alive)) begin
               state     <= STATE_ERROR1;
               ahb_hresp <= 1'b1;
             end else begin

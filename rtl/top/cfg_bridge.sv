@@ -4,11 +4,15 @@
 // holding req until that target acknowledges. The gated targets get their gate request a cycle
 // before req and keep it a few cycles after, so they are clocked when req rises and falls. A
 // reset of either side clears the crossing state, and an access that a reset interrupted still
-// completes towards its target but is never acknowledged.
+// completes towards its target but is never acknowledged. A read of a packet-side counter is
+// refused while the packet side is seen in reset, and ends with an error if that reset comes
+// before the target answers.
 module cfg_bridge (
   input  logic             clk_dsp,
   input  logic             dsp_rst_n,
   input  logic             bridge_rst_n,
+  input  logic             answer_rst_n,
+  input  logic             pkt_reset,
   input  logic             req_toggle,
   input  logic [12:0]      req_addr,
   input  logic             req_write,
@@ -46,6 +50,15 @@ module cfg_bridge (
   localparam logic [1:0] TARGET_DISH    = 2'd2;
   localparam logic [1:0] TARGET_NONE    = 2'd3;
 
+  // Word addresses of the packet-side counters
+  localparam logic [9:0] WORD_PACK_SENT0    = 10'h014;
+  localparam logic [9:0] WORD_PACK_SENT1    = 10'h015;
+  localparam logic [9:0] WORD_COUNT_GOOD    = 10'h204;
+  localparam logic [9:0] WORD_COUNT_BAD     = 10'h205;
+  localparam logic [9:0] WORD_COUNT_ORDER   = 10'h206;
+  localparam logic [9:0] WORD_COUNT_DISCARD = 10'h207;
+  localparam logic [9:0] WORD_COUNT_RESYNC  = 10'h209;
+
   state_t      state;
   logic        req_sync;
   logic        seen_toggle;
@@ -60,6 +73,10 @@ module cfg_bridge (
   logic        any_ack;
   logic [31:0] result_data;
   logic        result_error;
+  logic        counter_read;
+  logic        counter_q;
+  logic        refused;
+  logic        answer_error;
 
   sync_2ff u_sync_req (
     .clk   (clk_dsp),
@@ -81,6 +98,20 @@ module cfg_bridge (
       end
     end else if (req_addr[12:10] <= 3'd4) begin
       target = TARGET_DISH;
+    end
+  end
+
+  // Packet-side counter reads
+  always_comb begin
+    counter_read = 1'b0;
+    if (!req_write) begin
+      if (target == TARGET_CONTROL) begin
+        counter_read = (req_addr[9:0] == WORD_PACK_SENT0) || (req_addr[9:0] == WORD_PACK_SENT1);
+      end else if (target == TARGET_DISH) begin
+        counter_read = (req_addr[9:0] == WORD_COUNT_GOOD) || (req_addr[9:0] == WORD_COUNT_BAD)
+                       || (req_addr[9:0] == WORD_COUNT_ORDER) || (req_addr[9:0] == WORD_COUNT_DISCARD)
+                       || (req_addr[9:0] == WORD_COUNT_RESYNC);
+      end
     end
   end
 
@@ -112,14 +143,14 @@ module cfg_bridge (
     endcase
   end
 
+  assign answer_error = result_error || refused || (counter_q && pkt_reset);
+
   // Crossing state, cleared by a reset of either side
   always_ff @(posedge clk_dsp or negedge bridge_rst_n) begin
     if (!bridge_rst_n) begin
       seen_toggle <= 1'b0;
       owner       <= 1'b0;
       ack_toggle  <= 1'b0;
-      ack_rdata   <= 32'd0;
-      ack_error   <= 1'b0;
     end else begin
       if (start) begin
         seen_toggle <= req_sync;
@@ -127,9 +158,20 @@ module cfg_bridge (
       end else if (finish && owner) begin
         owner      <= 1'b0;
         ack_toggle <= seen_toggle;
-        ack_rdata  <= result_data;
-        ack_error  <= result_error;
       end
+    end
+  end
+
+  // The answer is qualified by the acknowledge toggle and read on hclk without a synchronizer.
+  // A core reset clears the toggle but must leave the answer alone, because an acknowledge
+  // that is already crossing would otherwise complete with cleared data.
+  always_ff @(posedge clk_dsp or negedge answer_rst_n) begin
+    if (!answer_rst_n) begin
+      ack_rdata <= 32'd0;
+      ack_error <= 1'b0;
+    end else if (finish && owner) begin
+      ack_rdata <= result_data;
+      ack_error <= answer_error;
     end
   end
 
@@ -148,10 +190,22 @@ module cfg_bridge (
       lms_access   <= 1'b0;
       dish_access  <= 4'b0000;
       tail_count   <= 2'd0;
+      counter_q    <= 1'b0;
+      refused      <= 1'b0;
     end else begin
+      if (start) begin
+        counter_q <= counter_read;
+        refused   <= 1'b0;
+      end else if (counter_q && pkt_reset && state != STATE_IDLE) begin
+        refused <= 1'b1;
+      end
+
       case (state)
         STATE_IDLE: begin
-          if (start) begin
+          if (start && counter_read && pkt_reset) begin
+            target_q <= TARGET_NONE;
+            state    <= STATE_REFUSE;
+          end else if (start) begin
             target_q     <= target;
             dish_q       <= dish_index;
             target_we    <= req_write;

@@ -68,18 +68,21 @@ module lychee_dbf (
 
   // Resets
   logic             dsp_rst_n;
-  logic             pkt_rst_n;
   logic             ahb_rst_n;
-  // The AHB side samples this reset through a synchronizer to see the core side in reset
+  // The AHB side samples these resets through synchronizers to see the core side and the
+  // packet side in reset
   /* verilator lint_off SYNCASYNCNET */
+  logic             pkt_rst_n;
   logic             bridge_rst_n;
   /* verilator lint_on SYNCASYNCNET */
+  logic             answer_rst_n;
   logic [3:0]       dish_dsp_rst_n;
   logic [3:0]       dish_pkt_rst_n;
   logic             lms_rst_n;
   logic             pack_rst_n;
   logic             release_hold;
   logic             pkt_partner_reset;
+  logic             pkt_reset_seen;
 
   // Gated clocks
   logic [3:0]       gate_dish;
@@ -227,12 +230,14 @@ module lychee_dbf (
     .pkt_rst_n         (pkt_rst_n),
     .ahb_rst_n         (ahb_rst_n),
     .bridge_rst_n      (bridge_rst_n),
+    .answer_rst_n      (answer_rst_n),
     .dish_dsp_rst_n    (dish_dsp_rst_n),
     .dish_pkt_rst_n    (dish_pkt_rst_n),
     .lms_rst_n         (lms_rst_n),
     .pack_rst_n        (pack_rst_n),
     .release_hold      (release_hold),
-    .pkt_partner_reset (pkt_partner_reset)
+    .pkt_partner_reset (pkt_partner_reset),
+    .pkt_reset_seen    (pkt_reset_seen)
   );
 
   // Regional clock gates
@@ -300,13 +305,16 @@ module lychee_dbf (
     .ack_toggle    (ack_toggle),
     .ack_rdata     (ack_rdata),
     .ack_error     (ack_error),
-    .bridge_rst_n  (bridge_rst_n)
+    .bridge_rst_n  (bridge_rst_n),
+    .pkt_rst_n     (pkt_rst_n)
   );
 
   cfg_bridge u_bridge (
     .clk_dsp      (clk_dsp),
     .dsp_rst_n    (dsp_rst_n),
     .bridge_rst_n (bridge_rst_n),
+    .answer_rst_n (answer_rst_n),
+    .pkt_reset    (pkt_reset_seen),
     .req_toggle   (req_toggle),
     .req_addr     (req_addr),
     .req_write    (req_write),

@@ -3,7 +3,8 @@
 // partitions, the LMS engine and the packer get released resets two stages later, which they
 // retime once more on their gated clocks, so the gate enables are held open until those local
 // stages have released too. A packet-side reset is seen on the ungated core clock and held for
-// a few cycles after it ends, so the gates stay open while the gated side of each crossing clears.
+// a few cycles after it ends, so the gates stay open while the gated side of each crossing clears,
+// and the register path refuses packet-side counter reads until the partitions have released.
 module top_reset (
   input  logic       clk_dsp,
   input  logic       clk_pkt,
@@ -16,12 +17,14 @@ module top_reset (
   output logic       pkt_rst_n,
   output logic       ahb_rst_n,
   output logic       bridge_rst_n,
+  output logic       answer_rst_n,
   output logic [3:0] dish_dsp_rst_n,
   output logic [3:0] dish_pkt_rst_n,
   output logic       lms_rst_n,
   output logic       pack_rst_n,
   output logic       release_hold,
-  output logic       pkt_partner_reset
+  output logic       pkt_partner_reset,
+  output logic       pkt_reset_seen
 );
 
   logic       bridge_rst_in_n;
@@ -36,6 +39,9 @@ module top_reset (
   logic       pkt_released_seen;
   logic [3:0] partner_count;
   logic       partner_q;
+  logic       pkt_running_seen;
+  logic [2:0] counter_hold;
+  logic       counter_block;
 
   // Domain synchronizers
   reset_sync u_sync_dsp (
@@ -68,6 +74,14 @@ module top_reset (
     .rst_in_n  (bridge_rst_in_n),
     .test_mode (test_mode),
     .rst_out_n (bridge_rst_n)
+  );
+
+  // The answer of the AHB crossing is cleared by the bus reset alone
+  reset_sync u_sync_answer (
+    .clk       (clk_dsp),
+    .rst_in_n  (hresetn),
+    .test_mode (test_mode),
+    .rst_out_n (answer_rst_n)
   );
 
   // Pipelined core resets
@@ -138,5 +152,35 @@ module top_reset (
   end
 
   assign pkt_partner_reset = partner_q;
+
+  // Packet side in reset, for refusing counter reads. Unlike the gate hold, this view starts
+  // released after a core reset, so a counter read right after one is carried out. The hold
+  // after release covers the partitions' own release stage and their synchronizer, which lag
+  // this view by about three cycles.
+  sync_2ff #(
+    .RESET_VALUE (1'b1)
+  ) u_sync_running (
+    .clk   (clk_dsp),
+    .rst_n (dsp_rst_n),
+    .d     (pkt_released_q),
+    .q     (pkt_running_seen)
+  );
+
+  always_ff @(posedge clk_dsp or negedge dsp_rst_n) begin
+    if (!dsp_rst_n) begin
+      counter_hold  <= 3'd0;
+      counter_block <= 1'b0;
+    end else begin
+      if (!pkt_running_seen) begin
+        counter_hold <= 3'd7;
+      end else if (counter_hold != 3'd0) begin
+        counter_hold <= counter_hold - 3'd1;
+      end
+
+      counter_block <= !pkt_running_seen || (counter_hold != 3'd0);
+    end
+  end
+
+  assign pkt_reset_seen = counter_block;
 
 endmodule
