@@ -4,7 +4,8 @@ Runs
 One row per run that reached a stage worth recording. Slack is at the slow corner with
 5% derates and the specification's uncertainty; before the clock tree the clocks are
 ideal and hold is not yet repaired. Area is standard-cell area (scan flops included,
-macros excluded). The records beside this table give the cause and the fix.
+macros excluded). The records beside this table give the cause and the fix. Overflow counts gcell edges
+over the reduced capacity that global route works with; n/r means not recorded.
 
 ====  ==========  =========================  ===========  ==========  ========  ============  ========  =====  ===========  ==========================
 run   level       change                     stage        WNS (ns)    TNS (ns)  hold (ns)     overflow  DRC    area (um2)   record
@@ -12,8 +13,8 @@ run   level       change                     stage        WNS (ns)    TNS (ns)  
 P1    dbf_dish    first synthesis, TAPS 3    synthesis    n/a         n/a       n/a           n/a       n/a    619,397      `first_synthesis`_
 P2    dbf_dish    2025.6 x 907.2 um, TAPS 3  placement    +0.361      0         -0.617 ideal  n/a       n/a    747,591      `first_synthesis`_
 P3    dbf_dish    TAPS 2, 1956.96 x 873.18   placement    +0.409      0         -0.642 ideal  n/a       n/a    696,875      `placement`_
-P4    dbf_dish    clock tree, route, GDS     GDS          +0.603      0         +0.083 fast   0         0      723,410      `partition_route`_
-P5    dbf_dish    RTL fixes, same flow       GDS          +0.730      0         +0.083 fast   0         0      718,722      `partition_route`_
+P4    dbf_dish    clock tree, route, GDS     GDS          +0.603      0         +0.083 fast   1         0      723,410      `partition_route`_
+P5    dbf_dish    RTL fixes, same flow       GDS          +0.730      0         +0.083 fast   n/r       0      718,722      `partition_route`_
 T1    lychee_dbf  first top placement        placement    +0.158      0         -0.190 ideal  45,589    n/a    732,154      `placement`_
 T2    lychee_dbf  grid and regions           placement    +0.162      0         -0.245 ideal  313       n/a    739,813      `placement`_
 ====  ==========  =========================  ===========  ==========  ========  ============  ========  =====  ===========  ==========================
