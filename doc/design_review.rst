@@ -3,10 +3,15 @@ Design review
 =============
 
 The plan was reviewed before design work by readers who had only the requirements and the
-plan, and who worked concrete cases through it. A second review of the corrected plan
-added six cases on resets, the read window and the beam map. Every finding changed the
-plan. The table gives each failing case, its severity, the fix and what covers it.
-Testbench runs are named by their ``+test=`` argument.
+plan, and who worked concrete cases through it. Every finding of that first review changed
+the plan. A second review of the corrected plan worked six more cases on resets, the read
+window and the beam map, and a third review checked the change of the filter length and of
+the floorplan sizes that followed the first synthesis. Each table gives the failing case,
+its severity, the fix or the reason for none, and what covers it. Testbench runs are named
+by their ``+test=`` argument.
+
+Review of the plan
+==================
 
 .. list-table::
    :header-rows: 1
@@ -23,11 +28,11 @@ Testbench runs are named by their ``+test=`` argument.
        Both are read at one sample time, so one of them read zeros at the head or tail of
        every packet, at any delay.
      - high
-     - Validity per sample. The write index crosses Gray-coded with a descriptor on a
-       break, and sample i lives at address i mod 256. Both polarizations are now readable
-       together for about 1.9 us.
-     - ``+test=delay_ramp``, with polarization 1 trailing by the bus time, both packet
-       orders and the delay swept over the usable range, zero underruns in range
+     - Validity per sample. The write index crosses as a descriptor on a break plus a
+       Gray-coded count of writes, and sample i lives at address i mod 256. Both
+       polarizations are now readable together for about 1.9 us.
+     - ``+test=read_window``, the delay swept over the read window in both packet
+       orders with zero underruns
    * - R2
      - The sample count of a DIFI timestamp wraps at 67,500,000 = 527,343 x 128 + 96, so
        after the first second no packet met the rule that indices are multiples of 128,
@@ -36,8 +41,8 @@ Testbench runs are named by their ``+test=`` argument.
      - Accept packet class 0x0002 with TSF = 1, form the continuous index
        (seconds x 67,500,000 + count) mod 2^32, and keep seconds and count in the
        timebase for the output headers.
-     - ``+test=timestamps``, a stream across two second boundaries with the output
-       timestamps checked
+     - ``+test=seconds``, streams across the 2^32 wrap of T and two second boundaries
+       with the output timestamps checked
    * - R3
      - One read per polarization per sample time skipped a sample when the integer delay
        stepped down and repeated one when it stepped up, so the FIR saw non-consecutive
@@ -45,7 +50,8 @@ Testbench runs are named by their ``+test=`` argument.
      - high
      - The rate stays below one sample per sample time, the idle read cycle reads the
        skipped sample, and the history holds when s repeats.
-     - ``+test=delay_ramp``, ramps of both signs across integer steps against the model
+     - ``+test=read_window`` (a falling delay ramp) and ``+test=writes`` (a rising one),
+       both across integer steps against the model
    * - R4
      - Weights written while every dish was absent went to stopped partitions and were
        never reloaded. In pilot windows an absent dish's frozen taps moved its master
@@ -53,8 +59,8 @@ Testbench runs are named by their ``+test=`` argument.
      - high
      - Bring-up loads the dish's four weights from the master copies, the LMS engine
        skips absent dishes, and a write to an absent dish updates only the master.
-     - ``+test=bringup`` (weights written with all dishes absent, then bring-up) and
-       ``+test=window`` (a pilot window with one dish absent)
+     - ``+test=bringup`` (weights written with all dishes absent, then bring-up, and a
+       window with dish 3 absent)
    * - R5
      - With ``rst_dsp_n`` alone a write engine waited forever for an acknowledge that the
        reset had cleared. With ``rst_pkt_n`` alone the packer went on writing a half packet
@@ -64,8 +70,9 @@ Testbench runs are named by their ``+test=`` argument.
        in progress and resynchronize with a descriptor, and the packer drops a partial
        packet. A packet already on ``m_axis`` is finished when only ``rst_dsp_n`` is
        asserted.
-     - ``+test=resets``, each reset alone in mid-traffic and in each cycle of each
-       handshake, outputs matching the model from the next packet on
+     - ``+test=resets_dsp`` and ``+test=resets_pkt``, each reset alone at its minimum
+       length in traffic and against each handshake, outputs matching the model from the
+       next whole packet on
    * - R6
      - A round's updates land up to about 17 cycles after its window ends. A deferred swap
        at the window end applied beam 0's steps to the handover set, and a weight write
@@ -73,8 +80,8 @@ Testbench runs are named by their ``+test=`` argument.
      - medium to high
      - Each round latches the beam-to-set map and addresses weights by set. Swaps,
        weight writes and pilot writes wait until the engine is idle.
-     - ``+test=swap`` (a swap due inside a window) and ``+test=config_traffic`` (a weight
-       write right after windows are disabled)
+     - ``+test=swap`` (a swap due inside a window, and every weight written right after
+       windows are disabled in the middle of a round)
    * - R7
      - Shut-down waited for a packet boundary that never came when the source stopped
        mid-packet, so the dish stayed unmasked with its gate open.
@@ -96,8 +103,8 @@ Testbench runs are named by their ``+test=`` argument.
        insertion.
      - high
      - None possible within the 5.1 ns insertion limit. The window is checked at both
-       corners, the slow trunk is aimed at the top of its window, and the fast arrival
-       stands as an open item with its measured figure and this cause.
+       corners, the slow trunk is aimed high in its window, and the fast arrival stands
+       as an open item with its measured figure and this cause.
      - the trunk report at both corners, and a pending entry while it misses
    * - R10
      - Two packets of one polarization in a row share one write port, so the order
@@ -105,21 +112,21 @@ Testbench runs are named by their ``+test=`` argument.
      - medium
      - The interface requires alternating polarizations, the parser counts violations,
        and without alternation the staging back-pressures with no loss.
-     - ``+test=packets`` (both orders, ``COUNT_ORDER``) and ``+test=dish_rate`` (the dish
-       throughput figure with alternation)
+     - ``+test=dish_rate`` (both orders back to back, ``COUNT_ORDER``, and the dish
+       throughput figure, 0.935 cycles per sample)
    * - R11
      - A 256x32 pilot store is 416.64 um wide, wider than a 0.4 mm spine. In the strip
        under the spine it blocked Metal1 to Metal4 where 300 input signals climb.
      - medium
      - The spine is 0.5 mm wide and the stores stand unrotated in its north half, above
        the hub.
-     - the floorplan check and the first global route's congestion map
+     - the floorplan check and the top's global-route congestion (runs T1 and T2)
    * - lesser
      - A 64-bit table row or the 40-bit delay, written as 32-bit words, could be read
        half old and half new.
      - medium
      - Holding registers, committed whole.
-     - ``+test=config_traffic``, table and delay writes during traffic
+     - ``+test=writes``, table and delay writes during traffic
    * - lesser
      - Bring-up could unmask a dish before its pipeline had flushed, adding stale partial
        sums to the beams.
@@ -131,84 +138,129 @@ Testbench runs are named by their ``+test=`` argument.
        dish's partition kept part of its logic in reset.
      - medium
      - All enables stay 1 from reset until every partition has released.
-     - ``+test=resets``, reset release with all dishes absent
+     - ``+test=bringup``, which starts from all three resets with every dish absent
    * - lesser
      - SRAM clock-to-output is 5.15 to 5.40 ns at the slow corner, which leaves no room
        for logic behind a macro output in a 7.407 ns cycle.
      - medium
      - Every macro output goes straight into a register.
-     - slow-corner timing of the placed design
+     - slow-corner timing of the placed and routed partition (run P3 and later)
    * - lesser
      - The packet-side counters had no crossing to the configuration path, so reads could
        catch a counter mid-change.
      - medium
      - Snapshot by toggle request and acknowledge.
-     - ``+test=config_traffic``, counter readback
+     - counter reads in ``+test=packets``, ``+test=bringup`` and ``+test=workload``
    * - lesser
      - A beam packet could start before it was complete and run dry on the bus, and the
        tolerated ``m_axis_tready`` low time was not stated.
      - medium
      - A packet leaves only when complete, and the tolerance is stated (16 cycles in any
        237).
-     - ``+test=backpressure``, which also drives past the limit and expects whole packets
-       dropped with the packet count advancing
+     - ``+test=packets``, 16 cycles low in every 237 with nothing lost, then beyond the
+       limit with whole packets dropped and the packet count advancing
    * - lesser
      - A loop figure read at the outputs misses the fixed offset from the buffer read to
        the weighting.
      - low
      - The figure adds that fixed offset.
-     - ``+test=window``, which prints the loop figure
+     - ``+test=workload``, which prints the loop figure (36 cycles)
    * - lesser
      - Staging and receive FIFOs took about 38% of the partition's cell area.
      - medium
      - Staging cut from 32 to 24 samples (148 Msps), receive FIFO sized to the beats in
        flight (8).
-     - the first synthesis cell count
-   * - case 1
-     - The run-start test compared the distance from the run start for ever, so after
-       about 32 s of unbroken stream (2^31 samples at 67.5 Msps) the comparison wrapped
-       and every read turned invalid.
-     - high
-     - The run-start test applies only until 256 samples have been written since the
-       descriptor, through a sticky mature flag.
-     - ``+test=review_cases`` (mature set after 256 samples and cleared by a descriptor),
-       and a formal check of the validity rule for distances beyond 2^31, which no
-       simulation reaches
-   * - case 2
-     - An AHB access in flight when ``clk_dsp`` was reset could hang the fabric, or end
-       with OKAY when nothing had been done.
-     - high
-     - Such an access ends with ERROR. The acknowledge path is one stage longer than the
-       reset synchronizer, so the reset is seen first.
-     - ``+test=review_cases``, ``rst_dsp_n`` asserted in each cycle of an access
-   * - case 3
+     - the first synthesis cell count (run P1)
+
+Second review
+=============
+
+The six cases of the second review were worked against the corrected plan. The plan
+already handled five of them, and case 2 needed a fix in the RTL. Each case is now a rule
+of the Interface specification, section Rules from the second review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 22 28
+
+   * - Case
+     - Failing case
+     - Outcome
+     - Covered by
+   * - 1
+     - A run-start test kept for ever would wrap after about 32 s of unbroken stream
+       (2^31 samples at 67.5 Msps) and turn every read invalid.
+     - already handled: the test applies only until the sticky mature flag is set, 256
+       samples after a descriptor
+     - ``+test=read_window``, reads across the run start after a descriptor. No
+       simulation reaches 31.8 s, so the long case rests on the rule and was not
+       simulated.
+   * - 2
+     - An AHB access in flight when ``clk_dsp`` or, for a packet-side counter, ``clk_pkt``
+       was reset could end with OKAY and cleared data, because the core reset cleared the
+       answer while its acknowledge was crossing.
+     - fixed: such accesses end with ERROR, and the answer registers are reset only by
+       ``hresetn``
+     - ``+test=resets_dsp`` (a reset in each of 16 cycles of an access, and during a
+       counter read) and ``+test=resets_pkt`` (counter reads during a packet-side reset)
+   * - 3
      - After a ``clk_dsp`` reset alone, the packer could write the beam buffer while the
        packet side was still sending the old packet from unreset pointers.
-     - high
-     - The packer stays cleared until the packet side has finished the packet on
-       ``m_axis``, cleared its pointers and acknowledged.
-     - ``+test=resets``, ``rst_dsp_n`` alone while a packet is on ``m_axis`` under
-       back-pressure
-   * - case 4
+     - already handled: the packer stays cleared until the packet side acknowledges
+     - ``+test=resets_dsp``, ``rst_dsp_n`` while a packet is held on ``m_axis``
+   * - 4
      - A partner reset reached a gated side whose gate was closed, so its half of the
-       crossing was never cleared and the dish stayed dead after bring-up.
-     - high
-     - Partner resets are detected on the ungated clock, and the dish and packer gates
-       open until the gated sides are clocked and cleared.
-     - ``+test=resets``, ``rst_pkt_n`` alone with dishes absent and the output disabled,
-       then bring-up
-   * - case 5
-     - With ``ahb_hreadyout`` behind the synchronized reset, a transfer in the first
-       cycles after ``hresetn`` was lost or answered before the slave was ready.
+       crossing was never cleared.
+     - already handled: the gates open for partner resets
+     - ``+test=resets_pkt``, ``rst_pkt_n`` with the output disabled and the packer gate
+       closed, then no stale packet
+   * - 5
+     - With ``hreadyout`` behind the synchronized reset, a transfer in the first cycles
+       after ``hresetn`` could be lost or answered before the slave was ready.
+     - already handled: ``hresetn`` directly resets the AHB capture and ``hreadyout``
+     - ``+test=resets_bus``, a transfer in the first cycle after the release
+   * - 6
+     - Partitions keeping their own copy of the beam map could disagree with the top after
+       a reset or bring-up across a swap.
+     - already handled: ``time_swap`` is a level and partitions keep no map state
+     - ``+test=swap`` and ``+test=bringup`` (a dish brought up after a swap)
+
+Review of the size change
+=========================
+
+The first synthesis put both levels at about twice their planned size, which led to
+``TAPS`` = 2, a larger partition outline and a larger block. A reviewer who had no part in
+that change worked the new sizes and the trunk through the plan in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - S1
+     - The block grew to 4.4 mm wide. On the lower routing layers the wire of a trunk
+       across it is too slow to reach the regional gates within the 2.0 ns bound at the
+       slow corner, and only the upper metal layers meet it.
      - medium
-     - Address capture and ``ahb_hreadyout`` are reset directly by ``hresetn``, and a
-       transfer taken while the internal reset releases is held and then carried out.
-     - ``+test=resets``, a transfer in the first cycle after ``hresetn``
-   * - case 6
-     - Partitions keeping their own copy of the beam map could disagree with the top
-       after a partition was reset or brought up across a swap, putting one dish on the
-       wrong weight set.
+     - The trunk is routed on TopMetal1 and Metal5 under a non-default rule of twice the
+       width and spacing.
+     - the trunk report at both corners
+   * - S2
+     - ``TAPS`` = 2 costs band-edge response. At a half-sample delay and 0.4 of the
+       sample rate a two-tap interpolator has a gain of 0.31, against 0.62 with three
+       taps.
      - medium
-     - ``time_swap`` carries the level m(T) with ``time_sample``, and partitions keep no
-       map state.
-     - ``+test=swap``, a dish brought up after a swap
+     - No change. The requirements' sizing rule picks the value nearest the planned size,
+       and no filter response is specified. The Specification lists the loss as a
+       consequence of the choice.
+     - the first synthesis record (run P1)
+   * - S3
+     - The partition core was sized with a scan-flop cost of 20 um2 per flop, where the
+       kit's figure is 14.5 um2, which made the core about 3.5% larger than needed.
+     - low
+     - The outline was derived again with the kit's figure: 1956.96 x 873.18 um.
+     - run P3, 49.8% placed, and the floorplan check on the placed partition

@@ -34,7 +34,7 @@ Port                Dir  Width  Clock        Meaning
 ``m_axis_tvalid``   out  1      ``clk_pkt``  beat valid
 ``m_axis_tready``   in   1      ``clk_pkt``  ready from the neighbor
 ``ahb_hsel``        in   1      ``hclk``     slave select
-``ahb_haddr``       in   32     ``hclk``     address, bits 15 to 0 decoded
+``ahb_haddr``       in   32     ``hclk``     address, bits 14 to 0 decoded
 ``ahb_htrans``      in   2      ``hclk``     transfer type
 ``ahb_hwrite``      in   1      ``hclk``     write
 ``ahb_hsize``       in   3      ``hclk``     size, only 2 (word) accepted
@@ -86,10 +86,13 @@ Beam output bus
 128n to 128n + 127 before the packet of beam 1 for the same n, and starts a packet only
 when all 128 of its samples are in the beam buffer. ``m_axis_tvalid`` may be 0 between
 beats of one packet, because after its prefetch is spent a packet continues at the
-buffer's read rate of one sample per cycle. A packet holds the bus for about 108 cycles.
+buffer's read rate of one sample per cycle. A packet holds the bus for 109 cycles, so the
+two packets of one 128-sample period take 218 of its 237 ``clk_pkt`` cycles.
 
 The neighbor may hold ``m_axis_tready`` at 0 for up to 16 cycles in any 237 consecutive
-``clk_pkt`` cycles without any packet being lost. Beyond that the output falls behind, and
+``clk_pkt`` cycles, in one burst or spread out, without any packet being lost. The design
+was measured to tolerate 18 cycles in one burst per period, which leaves 2 cycles of
+margin. Beyond that the output falls behind, and
 a packet whose buffer space is still occupied when its first sample is due is dropped
 whole. It is counted in ``PACK_DROP0`` or ``PACK_DROP1``, its packet count is used up, so
 the gap shows in the next packet header, and no partial packet ever appears on the bus.
@@ -136,6 +139,28 @@ stream ID apart from bit 0, the OUI, the information class and the packet count 
 checked. A packet that fails is dropped whole and counted in ``COUNT_BAD``. A packet whose
 first beat arrives while the dish is absent is drained and counted in ``COUNT_DISCARD``.
 
+A fault in beats 0 to 3 drops the packet before any of its samples is written. A framing
+fault found later (``tlast`` early, ``tlast`` missing on beat 67, or another ``tkeep``)
+drops the packet too, but its samples up to that beat have been written. The write engine
+then sends its write index again as a descriptor, which ends the run, so from the moment
+that descriptor is seen no sample of the partial packet is read. The next packet starts a
+new run, and the samples before it are read again only once the buffer is mature (section
+Read validity). At the lower end of the read window a sample is read a few sample times
+after it is written, so samples of the partial packet may have been read before the fault
+was found. The beam samples that read a packet dropped this way, or the packet before it
+on the same polarization, are therefore not specified.
+
+``ctl_present`` cuts packets as follows. When ``ctl_present`` falls, the packet side drops
+the packet in progress at once and counts it in ``COUNT_DISCARD``. While the dish stays
+absent, the rest of that packet is drained up to its ``tlast`` and is not counted again.
+If ``ctl_present`` rises before that ``tlast``, the packet side takes the next beat as the
+first beat of a packet, so a continuation of the dropped packet fails the header checks,
+is drained up to its ``tlast`` and is counted in ``COUNT_BAD``. A packet whose first beat
+arrived while the dish was absent is drained up to its ``tlast`` even if ``ctl_present``
+rises meanwhile, and is counted in ``COUNT_DISCARD``. Absent and present mean here the
+value of ``ctl_present`` as the packet side sees it, a few ``clk_pkt`` cycles after it
+changes.
+
 Payload word j of an accepted packet (j = 0 to 127) has the sample index
 
   (seconds x 67,500,000 + count + j) mod 2^32,
@@ -161,13 +186,19 @@ A transfer is taken in its address phase when ``ahb_hsel``, ``ahb_hready`` and
 single access. ``ahb_hburst``, ``ahb_hprot`` and ``ahb_hmastlock`` are ignored. Write
 data is taken from ``ahb_hwdata`` in the first cycle of the data phase.
 
-The block decodes ``ahb_haddr[15:0]``. A transfer gets an ERROR response without reaching
-any register when
+While the slave is idle, it captures the address and direction in every cycle with
+``ahb_hsel`` = 1 and a NONSEQ or SEQ transfer, without waiting for ``ahb_hready``.
+AHB-Lite holds the address phase until ``ahb_hready`` is 1, so the value captured in the
+cycle in which the transfer is taken is that transfer's own.
+
+The block decodes ``ahb_haddr[14:0]``, a window of 32 KiB, and ignores the upper bits, so
+the fabric must select it with ``ahb_hsel``. A transfer gets an ERROR response without
+reaching any register when
 
 * ``ahb_hsize`` is not 2,
 * ``ahb_haddr[1:0]`` is not 0,
 * the address is not in the register map (0x000C, 0x002C, 0x0038, 0x003C, 0x004C,
-  0x0060 to 0x00FC, 0x0140 to 0x07FC and 0x5000 to 0xFFFC).
+  0x0060 to 0x00FC, 0x0140 to 0x07FC and 0x5000 to 0x7FFC, in bits 14 to 0).
 
 An ERROR response takes two cycles as AHB-Lite requires, first ``ahb_hreadyout`` = 0
 with ``ahb_hresp`` = 1 and then ``ahb_hreadyout`` = 1 with ``ahb_hresp`` = 1. The master may
@@ -176,23 +207,31 @@ cancel the following transfer after the first cycle.
 Every other transfer crosses into ``clk_dsp``, one at a time, and ``ahb_hreadyout`` is 0
 from the first cycle of its data phase until it completes. A plain register access takes
 about 10 to 14 wait states. It takes longer when it waits for the LMS engine, for an odd
-cycle at a partition, for a fresh counter snapshot, or for a gate to open. In ``func``
-with all clocks running and no reset asserted, every transfer completes within 64
-``hclk`` cycles. The testbench must accept any number of wait states up to that bound.
+cycle at a partition, for a gate to open, or for a counter snapshot. A read of a dish's
+packet-side counter waits for a snapshot taken after the request reached the partition,
+and takes about 17 to 23 wait states. In ``func`` with all clocks running and no reset
+asserted, every transfer completes within 64 ``hclk`` cycles. The testbench must accept
+any number of wait states up to that bound.
 
 A transfer to a mapped address also ends with ERROR, and changes nothing, when
 
 * it writes a weight or a pilot entry while ``CTRL.pilot_enable`` is 1,
-* it writes ``TIME_COUNT`` with a value of 67,500,000 or more,
 * the ``clk_dsp`` side is reset while it is in flight, or is seen in reset when it is
   taken,
-* it reads a packet-side counter (``COUNT_GOOD``, ``COUNT_BAD``, ``COUNT_ORDER``,
-  ``COUNT_DISCARD``, ``COUNT_RESYNC``, ``PACK_SENT0``, ``PACK_SENT1``) while the
-  ``clk_pkt`` side is reset or is reset during the read.
+* it reads a packet-side counter while the packet side is seen in reset, while the packet
+  side is reset during the read, or within about 7 ``clk_dsp`` cycles after the core
+  side has seen the packet side's reset end.
+
+The packet-side counters are each dish's ``COUNT_GOOD``, ``COUNT_BAD``, ``COUNT_ORDER``,
+``COUNT_DISCARD`` and ``COUNT_RESYNC`` (dish offsets 0x810, 0x814, 0x818, 0x81C and 0x824)
+and ``PACK_SENT0`` and ``PACK_SENT1``. Memory contents are not reset, so a delay-phase
+row or pilot entry whose write reached its macro before a ``clk_dsp`` reset stays written,
+although the transfer ends with ERROR.
 
 Writes to read-only registers and to unused dish offsets are ignored with OKAY. Reads of
 write-only registers and of unused dish offsets return 0 with OKAY. ``ahb_hrdata`` is 0
-except in the last cycle of a read that ends with OKAY.
+except in the last cycle of a read that ends with OKAY, the cycle in which
+``ahb_hreadyout`` returns to 1.
 
 Registers
 =========
@@ -268,7 +307,8 @@ Bits    Meaning
 3 to 0  present, bit d is the dish's ``ctl_present``
 7 to 4  unmasked, bit 4 + d is 1 while the hub adds dish d
 8       a pilot window is active
-9       the LMS engine is busy (a round is running)
+9       the LMS engine is busy, from T0 through T0 + 18 for a
+        round that starts at T0
 10      the beam-to-set map m
 11      a swap is armed or waiting for the engine to be idle
 12      the packer is writing or draining
@@ -280,37 +320,51 @@ Time
 The timebase keeps the seconds, the count since the second (which wraps at 67,500,000 and
 then advances the seconds) and T = (seconds x 67,500,000 + count) mod 2^32. Reset sets all
 three to 0. A write of 1 to ``TIME_LOAD`` loads the seconds and count last written to
-``TIME_SEC`` and ``TIME_COUNT`` at the next sample time, and T with them.
+``TIME_SEC`` and ``TIME_COUNT`` at the next sample time, and T with them. T is formed one
+bit of the seconds per cycle after each write of ``TIME_SEC`` or ``TIME_COUNT``, so a
+``TIME_LOAD`` write within 33 ``clk_dsp`` cycles of such a write waits for it.
+
+Software must write a count below 67,500,000. The register does not check the value, and
+after a load with a larger count the seconds do not advance until the count has wrapped
+through 2^32 and reached 67,499,999 again.
 
 Pilot schedule
 --------------
 
 While ``CTRL.pilot_enable`` is 1, a window opens when T equals the next start, and stays
-open for L sample times. The next start is set to S when ``pilot_enable`` rises, when
-``PILOT_START`` is written and after a time load. At each opening it advances by P. With
-P = 0 there is one window. If a new opening falls inside an open window, the window stays
-open for L sample times from the new opening. With L = 0 no window opens. Because starts
-are found by equality, a start in the past is reached only after T wraps, which takes
-2^32 sample times (63.6 s).
+open for L sample times. The next start is set to S at the first sample time boundary
+after ``pilot_enable`` rises or ``PILOT_START`` is written (with windows enabled), and at
+each opening it advances by P. A time load leaves the next start as it is. With P = 0
+there is one window. If a new opening falls inside an open window, the window stays open
+for L sample times from the new opening. With L = 0 no window opens. While
+``pilot_enable`` is 0 no start is kept. Because starts are found by equality, S must lie
+at least two sample times after the sample time in which the write lands, and a start in
+the past is reached only after T wraps, which takes 2^32 sample times (63.6 s).
 
 Swap
 ----
 
 A write to ``SWAP_TIME`` arms a swap and replaces any swap already armed or waiting. When
 T equals the armed time, the swap becomes due. It is carried out at the first sample time
-boundary at which it is due, no window is active and no round is running, and then m
-toggles. A write of 1 to ``SWAP_CANCEL`` disarms an armed or due swap. As with window
-starts, an armed time in the past is reached only after T wraps.
+boundary at which it is due, no window is active and the LMS engine is idle, and m
+toggles from that sample time on. A round that starts at T0 keeps the engine busy through
+T0 + 18, so a swap that waited for it takes effect at T0 + 19 at the earliest. A write of
+1 to ``SWAP_CANCEL`` disarms an armed or due swap. As with window starts, an armed time in
+the past is reached only after T wraps.
 
 Weights and pilots
 ------------------
 
 ``WEIGHT[k]`` is the master copy of slot k = 8c + 2d + p (set c, dish d, polarization p).
-A write is sent on the weight bus to dish d when the dish is present, and otherwise
-changes only the master copy, which the dish's next bring-up loads. Writes of weights and
-pilot entries get ERROR while ``CTRL.pilot_enable`` is 1. Otherwise they wait until the
-LMS engine is idle. Reads of weights and pilot entries are allowed while windows are
-enabled, and also wait while the engine is busy, so a read never sees a round half done.
+A write is sent on the weight bus to dish d when the dish is present, or has had its
+bring-up load, and otherwise changes only the master copy, which the dish's next bring-up
+loads. Writes of weights and pilot entries get ERROR while ``CTRL.pilot_enable`` is 1.
+Otherwise they wait until the LMS engine is idle.
+
+Reads of weights and pilot entries are allowed while windows are enabled. A pilot read
+waits until the engine is idle. A weight read is answered from the master copies at once
+(it waits only for a cycle in which the engine writes a master weight), so during a round
+it may return some slots before and some after that round's update.
 
 Dish registers
 --------------
@@ -338,18 +392,26 @@ Offset          Name                 Access  Reset      Bits   Contents
 0x80C           ``DELAY_NOW``        RO      0          15-0   Current Dfrac bits 23 to 8.
 0x810           ``COUNT_GOOD``       RO      0          15-0   Packets accepted.
 0x814           ``COUNT_BAD``        RO      0          15-0   Packets dropped by the checks.
-0x818           ``COUNT_ORDER``      RO      0          15-0   Packets with the same polarization as the
-                                                               packet before.
+0x818           ``COUNT_ORDER``      RO      0          15-0   Accepted packets with the same polarization
+                                                               as the accepted packet before them.
 0x81C           ``COUNT_DISCARD``    RO      0          15-0   Packets drained while absent or dropped at
                                                                shut-down.
 0x820           ``COUNT_UNDERRUN``   RO      0          15-0   Invalid reads while present.
-0x824           ``COUNT_RESYNC``     RO      0          15-0   Descriptors sent.
+0x824           ``COUNT_RESYNC``     RO      0          15-0   Descriptors sent, including those after a
+                                                               late framing fault.
 0x828 to 0xFFC  unused               none    0          31-0   Reads return 0 and writes are ignored.
 ==============  ===================  ======  =========  =====  ==============================================
 
-The counters wrap. ``COUNT_UNDERRUN`` counts each
-read that enters a FIR history while the dish is present and is invalid, including the
-extra read of a skipped sample. A sample that the history holds is not counted again.
+The counters wrap. ``COUNT_UNDERRUN`` counts every buffer read that is invalid while the
+dish is present. That is one read per polarization per sample time, plus the extra read of
+a skipped sample. The read is made and counted even in a sample time in which s stays and
+the FIR history holds. ``COUNT_ORDER`` restarts its comparison when the dish is absent,
+so the first packet after a bring-up is never counted in it.
+
+Reads of ``COUNT_GOOD``, ``COUNT_BAD``, ``COUNT_ORDER``, ``COUNT_DISCARD`` and
+``COUNT_RESYNC`` wait for a snapshot of the packet side taken after the request reached
+the partition, so each includes every packet counted before the access began. Packets
+counted during the access may or may not be included.
 
 A write to ``DELAY_INT`` commits {``DELAY_INT``, ``DELAY_FRAC`` holding, ``RATE``
 holding} as one value. D takes the written value at the next sample time and then moves
@@ -367,8 +429,12 @@ d = (W - s) mod 2^32, is good when
 * 1 <= d <= 248, and
 * mature is set or d <= (W - R) mod 2^32.
 
-Every read is invalid before the first descriptor after reset, after ``ctl_present``
-rises and after a reset of the packet side. An invalid read gives 0.
+W is rebuilt on ``clk_dsp`` from the last descriptor plus the buffer writes counted since
+(Specification, section Data flow). Every read is invalid while ``ctl_present`` is 0,
+before the first descriptor after reset, after ``ctl_present`` rises and after a reset of
+the packet side. The view is also cleared, until the next descriptor, if the write count
+is ever seen to step by more than two between ``clk_dsp`` cycles, which no correct
+crossing produces. An invalid read gives 0.
 
 Resets
 ======
@@ -405,7 +471,10 @@ and then drains its bus, counting each packet in ``COUNT_DISCARD``. The egress f
 packet that is already on ``m_axis``, because all its samples are in the buffer, then
 clears its pointers and acknowledges. The packer stays cleared until it sees that
 acknowledge. An AHB transfer in flight ends with ERROR, and so does every transfer taken
-while ``hclk`` still sees the reset.
+while ``hclk`` still sees the reset. The answer registers of the register crossing are
+cleared only by ``hresetn``, so an acknowledge that is already crossing when the reset
+comes never completes a transfer with cleared data. The packet-side counters keep
+counting, and the next snapshot brings them back to ``clk_dsp``.
 
 rst_pkt_n alone
 ---------------
@@ -418,14 +487,20 @@ Each partition's ``clk_dsp`` side clears its W view. Its reads are invalid until
 descriptor, and count as underruns while the dish is present. The packer drops the packet
 it is writing, whose packet count is used up, and restarts with equal pointers at the next
 T with T mod 128 = 0. The gates of absent dishes and of the packer open until their sides
-of the crossings are cleared. Reads of packet-side counters end with ERROR.
+of the crossings are cleared. A packet on ``m_axis`` ends without ``tlast``, and a packet
+cut on an input bus is lost. If the source goes on with the rest of it after the release,
+that rest fails the header checks and counts once in ``COUNT_BAD``. Reads of packet-side
+counters end with ERROR while the reset is seen and for about 7 ``clk_dsp`` cycles after
+the core side sees it end.
 
 hresetn alone
 -------------
 
-The AHB-Lite slave and the ``hclk`` side of the bridge return to their reset state. The
-bridge's ``clk_dsp`` side completes a transfer that is in flight there, so a write takes
-effect and read data is dropped, and then clears. Registers keep their values.
+The AHB-Lite slave, the ``hclk`` side of the bridge, the crossing state of its ``clk_dsp``
+side and its answer registers return to their reset state. An access that the ``clk_dsp``
+side had already passed to its target is still carried out there, so a write takes effect
+and read data is dropped. The slave holds the next transfer until that access has
+finished. Registers keep their values.
 
 Together
 --------
@@ -462,9 +537,14 @@ weight write during an LMS round               While ``pilot_enable`` is 1 it en
                                                nothing. With windows disabled it waits until the round has
                                                finished, then writes the master copy and sends it to a present
                                                dish.
-weight or pilot read during a round            It waits until the engine is idle.
-weight write during the same dish's bring-up   It waits until the dish's four weights have been loaded and is
-                                               then written and sent, so the dish ends with the written value.
+weight read during a round                     It is answered at once from the master copies and may return a
+                                               slot before or after the round's update.
+pilot read or write during a round             It waits until the engine is idle (a write also needs
+                                               ``pilot_enable`` at 0).
+weight write during the same dish's bring-up   Taken before the bring-up load starts, it changes the master copy
+                                               and the load carries it. Taken later, it waits until the load is
+                                               done and is then written and sent. Either way the dish ends with
+                                               the written value.
 weight write to a dish being shut down         The master copy is written. The weight is also sent if the dish
                                                is still present when the write is carried out, and which of the
                                                two happens is free.
@@ -476,36 +556,52 @@ table word 1 written twice without a word 0    Both writes use the same holding 
 boundary                                       both polarizations and both beams from the same T. Which boundary
                                                it lands on, seen from AHB, is free.
 ``DELAY_FRAC`` or ``RATE`` write alone         Only the holding register changes, and the running delay is kept.
-swap due inside a window or while a round      It waits until no window is active and no round runs. Then m
-runs                                           toggles at the next boundary, at all partitions and the engine at
-                                               the same T.
+swap due inside a window or while a round      It waits until no window is active and the engine is idle, which
+runs                                           is from T0 + 19 after a round that started at T0. Then m toggles
+                                               at the next boundary, at all partitions and the engine at the
+                                               same T.
 round start against a swap                     A round latches m at its start and addresses weights by set, so a
                                                later swap does not change which weights it updates.
 ``SWAP_TIME`` write while a swap is armed or   The new time replaces the old one.
 due
-``SWAP_CANCEL`` in the cycle the swap would    The cancel wins.
-be carried out
+``SWAP_CANCEL`` or ``SWAP_TIME`` write         The swap is carried out at the end of the cycle before its sample
+against a due swap                             time. A write that reaches the control logic before that cycle
+                                               wins, and one in that cycle or later finds the swap done. Seen
+                                               from AHB, which of the two happens is free, and STATUS bit 10
+                                               shows the outcome.
 ``pilot_enable`` cleared inside a window       The window ends at the next sample time and no round starts. A
                                                running round finishes.
-``dish_enable`` bit changed during that        The bring-up or shut-down in progress finishes, and then the new
-dish's bring-up or shut-down                   value is acted on.
+``dish_enable`` bit changed during that        A bring-up finishes its weight load and then turns into a
+dish's bring-up or shut-down                   shut-down, even before the dish is unmasked. A shut-down
+                                               finishes, and a bring-up then starts if the bit is set.
 AHB access to a dish being shut down or        The gate opens for the access, which completes normally. The
 absent                                         shut-down goes on, and the gate closes after both.
-packet arriving while its dish comes up        A packet whose first beat arrived before ``ctl_present`` rose is
-                                               drained and counted in ``COUNT_DISCARD``. The next one is taken.
+packet arriving while its dish comes up        A packet whose first beat arrived before the packet side saw
+                                               ``ctl_present`` rise is drained and counted in ``COUNT_DISCARD``.
+                                               The next one is taken.
+``ctl_present`` falling in a packet and        The packet is counted in ``COUNT_DISCARD``. The next beat is
+rising before its ``tlast``                    taken as a first beat, so the rest of the packet is drained and
+                                               counted once in ``COUNT_BAD`` (section Input acceptance).
+framing fault after the header                 The packet is counted in ``COUNT_BAD`` and a descriptor ends the
+                                               run. The beam samples that read it, or the packet before it, are
+                                               not specified.
 two packets of the same polarization in a row  Both are taken. The second waits behind the first with
                                                back-pressure and is counted in ``COUNT_ORDER``, and no data is
                                                lost.
 packet that does not continue W                A descriptor restarts the run. Samples before the run start are
                                                invalid until the buffer is mature.
-counter read during its snapshot               The read waits for a snapshot that starts after the read reached
+dish counter read during its snapshot          The read waits for a snapshot that starts after the read reached
                                                the partition, so it includes every packet counted before the
                                                access began. Packets counted during the access may or may not be
                                                included.
+``PACK_SENT0`` or ``PACK_SENT1`` read while a  It is answered at once from the latest snapshot, which trails the
+packet is sent                                 egress by a few cycles.
 ``TIME_LOAD`` with the output or windows       T jumps at the next boundary. The packet being written is dropped
-enabled                                        and counted in ``PACK_DROP0`` and ``PACK_DROP1``, with its packet
-                                               count used up. The window schedule restarts from S, a running
-                                               round finishes, and an armed swap is still found by equality.
+enabled                                        without being counted in ``PACK_DROP0`` or ``PACK_DROP1``, and
+                                               its packet count is used up. It still fills its place in the beam
+                                               buffer, and a packet whose first sample time passes meanwhile is
+                                               skipped in the same way. The next window start is kept and found
+                                               by equality, as is an armed swap, and a running round finishes.
 ``output_enable`` set or cleared mid packet    When set, the first packet starts at the next T with
                                                T mod 128 = 0. When cleared, the packet being written is finished
                                                and sent.
@@ -513,8 +609,8 @@ beam buffer without room for a new packet      The whole packet is dropped and c
                                                used up.
 beam 0 and beam 1 packets ready together       Beam 0 is sent first.
 AHB transfer while ``clk_dsp`` is in reset     ERROR.
-packet-side counter read while ``clk_pkt`` is  ERROR.
-in reset
+packet-side counter read while ``clk_pkt`` is  ERROR, also for about 7 ``clk_dsp`` cycles after the core side
+in reset                                       sees the reset end.
 resets asserted or released together           Each domain is cleared, and the release order is free.
 =============================================  =================================================================
 
@@ -530,7 +626,7 @@ interface.
 2. An AHB transfer in flight when the ``clk_dsp`` side, or for a packet-side counter the
    ``clk_pkt`` side, is reset ends with ERROR. It never hangs and never ends with a false
    OKAY. The acknowledge path is one stage longer than the reset synchronizer, so the reset
-   is always seen first.
+   is always seen first, and the answer registers are cleared by ``hresetn`` alone.
 3. After a ``clk_dsp`` reset alone, the packer stays cleared until the packet side has
    finished the packet on ``m_axis``, cleared its pointers and acknowledged this through a
    synchronizer. Only then does it write the beam buffer again.
@@ -597,7 +693,10 @@ Configuration port
 partition answers with a one-cycle ``cfg_ack`` after any number of cycles, and
 ``cfg_rdata`` is valid in that cycle. ``cfg_req`` falls in the cycle after ``cfg_ack``.
 Table accesses are carried out in an odd cycle. A read of a packet-side counter waits for
-a fresh snapshot. The partition never refuses an access.
+the second snapshot after the request, which was taken after the first one was copied, so
+it counts every packet seen before the request. While the packet side is in reset there
+is no snapshot to wait for, and the read is answered at once, so that the top can refuse
+it. The partition itself never refuses an access.
 
 Weight bus and control
 ----------------------
@@ -605,8 +704,9 @@ Weight bus and control
 A cycle with ``wt_valid`` = 1 loads ``wt_data`` into the weight register selected by
 ``wt_sel``, whether or not the dish is present. While ``ctl_present`` is 0 every read is
 invalid and the packet side drains its input. When ``ctl_present`` falls, the packet side
-drops the packet in progress at once (counted in ``COUNT_DISCARD``), and ``ctl_idle``
-rises once it is idle. When ``ctl_present`` rises, the read side's view of W is cleared
+drops the packet in progress at once (counted in ``COUNT_DISCARD``, with the framing of
+the section Input acceptance), and ``ctl_idle`` rises once the packet side is idle and its
+write engines are empty. When ``ctl_present`` rises, the read side's view of W is cleared
 and the packet side starts at the next packet start.
 
 At the partition ports, each reset is asserted asynchronously and released synchronously

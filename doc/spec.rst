@@ -7,8 +7,9 @@ two polarizations as DIFI signal-data packets on its own 64-bit AXI4-Stream. The
 aligns the streams in time, applies a fractional delay and two complex weights per
 polarization, adds the four dishes per beam and sends each beam out as DIFI packets on one
 64-bit AXI4-Stream. During pilot windows a serial LMS engine adapts the sixteen weights
-against a stored pilot waveform. The chip carries one such block, built in IHP SG13G2 from
-about 93,500 placed instances and 16 SRAM macros.
+against a stored pilot waveform. The chip carries one such block, built in IHP SG13G2 with
+16 SRAM macros. The requirements estimated it at about 93,500 placed instances, and the
+design as built has about 220,000 (section Levels and clocks).
 
 What is seen at the ports and registers, and what happens when two requests meet, is
 specified in the Interface specification. This document explains how the design works
@@ -42,16 +43,31 @@ and finally enables the pilot windows.
 Levels and clocks
 =================
 
-=========  ==============  ==========================  =====================  ======
-Level      Module          Instances                   Planned size           Macros
-=========  ==============  ==========================  =====================  ======
-top        ``lychee_dbf``  1                           13,500 own instances   4
-partition  ``dbf_dish``    ``u_dish0`` to ``u_dish3``  20,000 instances each  3 each
-=========  ==============  ==========================  =====================  ======
+=========  ==============  ==========================  ============  ===================  ======
+Level      Module          Instances                   Planned size  Size as built        Macros
+=========  ==============  ==========================  ============  ===================  ======
+top        ``lychee_dbf``  1                           13,500 own    35,700 own cells     4
+                                                       instances     synthesized, about
+                                                                     43,000 placed
+partition  ``dbf_dish``    ``u_dish0`` to ``u_dish3``  20,000 each   38,000 cells         3 each
+                                                                     synthesized, about
+                                                                     45,000 routed
+=========  ==============  ==========================  ============  ===================  ======
 
-The partition is hardened once and placed four times. Its filter length ``TAPS`` is the
-sizing parameter, planned at 3 and accepted from 2 to 4 after trial synthesis. It changes
-the number of multipliers and never the throughput.
+The partition is hardened once and placed four times. Both levels came out at about twice
+their planned size. The storage that the architecture fixes (receive and staging FIFOs,
+32-bit write-index views, counters and the pipeline registers of the multipliers) does not
+shrink, and flip-flops alone take about half of the partition's cell area.
+
+The partition's filter length ``TAPS`` is the sizing parameter. The requirements accept 2
+to 4 after trial synthesis, and the sizing rule takes the value whose partition lies
+nearest the planned size. The first synthesis gave 38,010 cells at ``TAPS`` = 2, 41,471 at
+3 and 44,790 at 4, so ``TAPS`` is 2. It changes the number of multipliers and never the
+throughput. The cost is in the filter response. At a half-sample fractional delay and 0.4
+of the sample rate a two-tap interpolator has a gain of 0.31, against 0.62 for three taps,
+so the band edge of a 54 MHz transponder is attenuated more at delays between samples. No
+filter response is specified, and the delay-phase table still holds four taps per row, of
+which only taps 0 and 1 are used.
 
 ===========  ===========================  ========  ===============  =============================
 Clock        Source                       Period    Uncertainty      Reaches
@@ -97,7 +113,10 @@ This sustains
 
 per dish against the 135 Msps needed. A packet of each polarization is due every 128
 sample times, which is 256 core cycles or 1.896 us, or 237.0 ``clk_pkt`` cycles. Two
-packets take 216 of them, which leaves 21 cycles (9%) for gaps on the input bus.
+packets take 216 of them, which leaves 21 cycles (9%) for gaps on the input bus. The
+testbench's ``dish_rate`` run offers packets back to back and measures 0.935 core cycles
+per sample, which is 144 Msps or about 111 ``clk_pkt`` cycles per packet, against a
+limit of 1.0.
 
 The figure holds while the neighbor alternates polarizations packet by packet. Two packets
 of one polarization share one write port. The second one waits for the first to drain
@@ -106,25 +125,26 @@ and the staging back-pressures the bus without losing data.
 
 The egress has the mirror problem. A beam packet leaves at two samples per beat from a
 buffer read at one word per cycle. Each beam has a 24-sample prefetch FIFO behind its
-buffer's read port, and a packet again holds the bus for about 108 cycles. For this to
-hold for beam 0, the prefetch reads the first samples of a packet as soon as they are
-written, before the packet is complete. The packet itself is not started on ``m_axis``
-until all 128 samples are in the buffer. After the prefetch is spent, a packet continues
-at the read rate. The prefetch runs dry near beat 28, and each of the last 40 or so beats
-follows two cycles after the one before.
+buffer's read port. For beam 0 to leave at this rate, the prefetch reads the first
+samples of a packet as soon as they are written, before the packet is complete. The
+packet itself is not started on ``m_axis`` until all 128 samples are in the buffer. After
+the prefetch is spent, near beat 30, a packet continues at the read rate of one beat every
+two cycles. A beam packet holds the bus for 109 cycles, the 4 + 128 - 24 = 108 of the
+input side plus the read latency in front of its last beat. A read is issued in the cycle
+in which a beat frees room in the prefetch FIFO.
 
 The beam buffer holds two packets per beam. Packet n + 2 of a beam is written only if
-packet n has been read out of the buffer by the time its first sample arrives, which is
-239 ``clk_pkt`` cycles after packet n is complete. In that time the egress sends packet n
-of beam 0 (108 cycles) and reads packet n of beam 1 (108 cycles, the last read about one
-cycle before its last beat). The write pointer crossing into ``clk_pkt`` and the read
-pointer crossing back cost about 7 cycles. That leaves
+packet n has been read out of the buffer by the time its first sample arrives. That is 129
+sample times, or 239 ``clk_pkt`` cycles, after packet n is complete. In that time the
+egress sends packet n of beam 0 and then of beam 1, which takes
 
-  239 - 7 - 216 = 16 cycles
+  2 x 109 = 218 cycles.
 
-in which ``m_axis_tready`` may be low in each packet period. Without the crossings the
-figure would be 237 - 216 = 21 cycles, the usual "about 20". The Interface specification,
-section Beam output bus, states the 16 cycles as the guaranteed tolerance.
+Of the 21 cycles left, the handover of the complete packet into ``clk_pkt`` and the return
+of the read pointer to ``clk_dsp`` take about 3. The other 18 are the time in each
+237-cycle packet period for which the neighbor may hold ``m_axis_tready`` low, and 18
+cycles in one burst per period were measured on the RTL. The Interface specification,
+section Beam output bus, promises 16 cycles, which leaves 2 cycles of margin.
 
 Read window
 -----------
@@ -154,15 +174,29 @@ Partition data flow
 2. Parser. It checks type, class, size and timestamp form, forms the sample index of
    every payload word, drops and counts bad packets and hands the samples of each packet
    to its polarization's staging FIFO and write engine. Polarization is bit 0 of the
-   stream ID.
+   stream ID. A header fault (beats 0 to 3) drops the packet before any sample moves. A
+   framing fault found later (``tlast`` early or missing on beat 67, or another
+   ``tkeep``) also drops the packet as bad, but some of its samples have already gone on,
+   so the parser puts an abort mark behind them in the staging FIFO.
 3. Alignment buffers. One two-port 256x32 macro per polarization, written on ``clk_pkt``
    and read on ``clk_dsp``. Sample i is stored at address i mod 256.
 4. Write index. Each write engine keeps W, the index of the next sample it will write.
-   Ordinary writes step W by one, and its low 8 bits cross to ``clk_dsp`` Gray-coded.
-   When a packet does not continue W (the first packet, or one after a loss), the engine
-   sends the new W as a descriptor with a toggle request and waits for the acknowledge
-   before its first write. The read side rebuilds W from the last descriptor and the Gray
-   count, and keeps the run start R, the W of the last descriptor.
+   Ordinary writes step W by one. What crosses to ``clk_dsp`` is not W but an 8-bit
+   count of buffer writes (mod 256), Gray-coded and stepped on the edge that writes the
+   macro. When a packet does not continue W (the first packet, or one after a loss), the
+   engine sends the new W as a descriptor with a toggle request and waits for the
+   acknowledge before its first write. The request goes out two cycles after the last
+   write, so the count has settled when the descriptor lands. The read side rebuilds W
+   from the last descriptor plus the writes counted since, and keeps the run start R, the
+   W of the last descriptor. The count moves by at most two between ``clk_dsp`` cycles,
+   and a larger step clears the read side's view until the next descriptor. When an abort
+   mark reaches the head of the staging FIFO, the engine sends its current W again as a
+   descriptor. That ends the run, so from then on no sample of the partial packet is read,
+   and the next packet starts a new run with a descriptor of its own. A fault found on the
+   last beat is known only about 100 cycles after the first samples were written, and
+   reads close behind the writes (polarization 1 in the lower part of the read window)
+   may have used some of them by then. The outputs that read such a packet are therefore
+   not specified.
 5. Read (``clk_dsp``). The dish reads sample s = T - Dint, where Dint is the integer
    part of its delay. The validity rule is in the Interface specification, section Read
    validity. A read outside the window gives zero and counts as an underrun.
@@ -422,17 +456,38 @@ Gate         Instance          Enabled while
 dish d       ``u_cg_dishD``    the dish is present, during its bring-up and
                                shut-down, for a configuration access to it,
                                and while a partner reset is being cleared
-LMS          ``u_cg_lms``      a pilot window, with one round of lead and 24
-                               sample times of tail, and for a weight or pilot
-                               access
-packer       ``u_cg_pack``     the output is enabled or draining, and while a
-                               partner reset is being cleared
+LMS          ``u_cg_lms``      a pilot window, from 16 sample times (one
+                               round) before it to 24 after it, while a round
+                               runs or the engine is busy, for a weight or
+                               pilot access and for a bring-up weight load
+packer       ``u_cg_pack``     the output is enabled, the packer is writing or
+                               draining, and while a partner reset is being
+                               cleared
 ===========  ================  ===============================================
 
 Each enable is a flop in the control logic, placed beside its gate, clocked from the
 ungated tree and fed a cycle early by the control state. All six are 1 from reset until
 every partition's pipelined reset has released, so all partitions leave reset in the same
 cycle.
+
+Trunk
+-----
+
+The root buffer sits at the ``clk_dsp`` pin on the west edge. The trunk runs east along
+the strip, 30 um below the south partitions, to the mouth of the spine, and north up the
+spine to the hub, where the four dish gates stand. From the hub a run goes on north to the
+LMS gate below the lower pilot store, and from the mouth a run goes east along the strip
+to the packer gate. Buffers (``sg13g2_buf_8``) stand every 400 um, and delay cells in
+front of each gate bring its arrival to the aim of 1.82 ns. Three taps off the trunk feed
+the ungated leaves west of the spine, in it and east of it. Each dish gate stands about
+90 um into the spine from its partition's ``clk_dsp`` pin and drives a buffer beside the
+pin, which gives the gate its load and the partition's tree a sharp edge.
+
+The trunk crosses most of the 4.4 mm block, and on the lower routing layers its wire is
+too slow to reach the gates within 2.0 ns at the slow corner. Its nets are therefore
+routed on Metal5 and TopMetal1, at twice the default width and spacing (Design review,
+section Review of the size change). The trunk report gives the arrival at every gate at
+both corners.
 
 Budgets
 -------
@@ -516,8 +571,9 @@ Crossing                                              Scheme
 ====================================================  ======================================
 sample data ``clk_pkt`` to ``clk_dsp``                through the alignment buffers
 beam data ``clk_dsp`` to ``clk_pkt``                  through the beam buffers
-write index of each alignment buffer                  Gray-coded low 8 bits, descriptor by
-                                                      toggle request and acknowledge
+write index of each alignment buffer                  Gray-coded count of buffer writes
+                                                      (mod 256), descriptor by toggle
+                                                      request and acknowledge
 packet-side counters to the configuration path        snapshot by toggle request and
                                                       acknowledge
 beam buffer pointers                                  Gray-coded, two-flop synchronizers
@@ -538,11 +594,22 @@ Reset structure
 
 Each of ``rst_dsp_n``, ``rst_pkt_n`` and ``hresetn`` is asserted asynchronously and
 released through a two-stage synchronizer in the top. The ``clk_dsp`` and ``clk_pkt``
-resets then pass two pipeline stages in the top on the ungated clock of their domain and
-one local stage in each partition. Every stage is cleared asynchronously, so assertion
-reaches every flop of the domain at once, and release takes 2 + 2 + 1 = 5 cycles of the
-domain's clock. The AHB address-phase capture and ``hreadyout`` are reset directly by
-``hresetn``.
+resets then pass three pipeline stages in the top on the ungated clock of their domain and
+one local stage on the gated clock in each partition, the LMS engine and the packer.
+Every stage is cleared asynchronously, so assertion reaches every flop of the domain at
+once, and release takes 2 + 3 + 1 = 6 cycles of the domain's clock. The AHB slave's
+address-phase capture and ``hreadyout`` logic are reset directly by ``hresetn``.
+
+The register path needs three resets of its own. The ``clk_dsp`` side of the AHB crossing
+is cleared by either ``rst_dsp_n`` or ``hresetn``, through a synchronizer on ``clk_dsp``,
+so neither side of its toggle handshake is left half done. The answer registers (read data
+and error flag), which ``hclk`` reads as data qualified by the acknowledge toggle, are
+cleared by ``hresetn`` alone. A core reset must not clear them, because an acknowledge
+may already be crossing, and ``hclk`` would then complete the access with cleared data.
+For refusing reads of packet-side counters, ``clk_dsp`` and ``hclk`` each keep a
+synchronized view of the packet-side reset. The ``clk_dsp`` view stays asserted for about
+7 cycles after it sees the release, which covers the partitions' own release stage and
+their synchronizer.
 
 A domain's reset clears its side of every crossing. The partner side sees it through its
 synchronizer, which for the gated ``clk_dsp`` regions sits on the ungated clock in the
@@ -576,7 +643,7 @@ The other chains are shorter. ``rst_dsp_n`` against ``hclk`` takes 3 stages of
 synchronizer, 1 of clear, 2 for the ERROR response and 4 of acknowledge (10), and
 ``hresetn`` against the bridge's ``clk_dsp`` side takes 3 + 1 + 4 = 8. We count every
 stage at one period of the slowest clock of the mode, which bounds stages on faster
-clocks, and we do not credit the 5-cycle release of the reset domain. We then double the
+clocks, and we do not credit the 6-cycle release of the reset domain. We then double the
 13 periods and round up to 32, because the pipeline depth of the partition resets is set
 in layout and may grow. The minimum length of each reset is therefore
 
@@ -595,20 +662,23 @@ Bring-up of dish d (``CTRL.dish_enable`` bit d rises) opens its gate, clears the
 side's view of W, sends the dish's four master weights on the weight bus and then sets
 ``ctl_present``. The packet side starts at the next packet start, and the hub unmasks the
 dish 16 sample times later, once its pipeline has flushed. Shut-down clears
-``ctl_present``. The packet side drops any packet in progress at once and reports idle,
-the hub masks the dish, and the gate closes once ``ctl_idle`` is seen. An absent dish's
-input bus is drained and its packets are counted as discarded.
+``ctl_present`` and masks the dish in the hub at once. The packet side drops any packet
+in progress at once and reports idle, and the gate closes once ``ctl_idle`` is seen, at
+least 8 sample times later, so that the cleared ``ctl_present`` has crossed and the idle
+flag is fresh. An absent dish's input bus is drained and its packets are counted as
+discarded.
 
 Weight and pilot writes while pilot windows are enabled get an ERROR response. Once
-windows are disabled, they wait until the LMS engine is idle, at most one round's tail of
-18 sample times. A weight write to an absent dish updates only the master copy, which
-reaches the partition at bring-up. Delay-phase rows and delays are committed whole from
-holding registers.
+windows are disabled, they wait until the LMS engine is idle, at most one round's tail. A
+round that starts at T0 keeps the engine busy through sample time T0 + 18. A weight write
+to an absent dish updates only the master copy, which reaches the partition at bring-up.
+Delay-phase rows and delays are committed whole from holding registers.
 
 A beam swap exchanges which weight set and pilot serve output beam 0, in every partition
 and the LMS engine at once, through the ``time_swap`` level. The partitions keep no map of
 their own. A swap due inside a pilot window, or while a round is still running, waits
-until the engine is idle.
+until no window is active and the engine is idle, so after a round that started at T0 it
+takes effect at T0 + 19 at the earliest.
 
 Pilot windows open and close on sample times from the schedule. Outside them the pilot is
 zero and no round starts.
@@ -616,12 +686,26 @@ zero and no round starts.
 Floorplan
 =========
 
-The block is 3.7 mm wide and 1.8 mm tall. The four partitions, each 1.6 mm by 0.71 mm,
-stand in two rows of two on either side of a north-south spine 0.5 mm wide, which gives
-the width 1.6 + 0.5 + 1.6 = 3.7 mm. A strip 0.3 mm tall runs along the whole south edge.
-The height 0.3 + 2 x 0.71 = 1.72 mm leaves 80 um, of which 40 um is the channel between
-the two rows and 40 um lies along the north edge. Channels between partitions are plain
-and at most 40 um wide.
+The block is 4423.68 um wide and 2124.36 um tall, about twice as wide as it is tall. The
+four partitions stand in two rows of two on either side of a north-south spine, over a
+strip that runs along the whole south edge. Widths are whole sites of 0.48 um and heights
+whole rows of 3.78 um, so every partition orientation keeps the routing grid.
+
+==========================================  ==========================================
+Dimension                                   Size (um)
+==========================================  ==========================================
+partition outline                           1956.96 x 873.18
+spine                                       500.16 wide
+strip                                       332.64 tall (88 rows)
+channel between the two rows of partitions  37.80 (10 rows)
+core, 2 x 1956.96 + 500.16 across and       4414.08 x 2116.80
+332.64 + 2 x 873.18 + 37.80 up
+margin to the die edge                      4.80 west and east, 3.78 south and north
+==========================================  ==========================================
+
+The north row of partitions reaches the north edge of the core, so the only plain channel
+is the 37.8 um one between the rows, within the 40 um allowed. The spine holds the hub,
+the LMS engine and the pilot stores and is not a channel.
 
 ===========  ==========  ===========  ==========
 Instance     Place       Orientation  Corner
@@ -639,20 +723,48 @@ Partition layout
 ----------------
 
 Utilization is standard-cell area (clock and repair buffers included, fill excluded) over
-the core area less the macros, on the routed layout. With 440,000 um2 of cells at 52% and
-285,714 um2 of macros the core needs
+the core area less the macros, on the routed layout, and must not exceed 52%. The core is
+sized from the synthesized netlist at ``TAPS`` = 2:
 
-  440,000 / 0.52 + 285,714 = 1,131,868 um2, about 1.13 mm2.
+=========================================================  ==============
+Item                                                       Area (um2)
+=========================================================  ==============
+synthesized cells                                          577,000
+scan flops, 5,553 flops at 14.5 um2 each more              80,500
+placement repair, about 6%                                 39,500
+clock tree and its repair                                  30,000
+standard cells in all                                      727,000
+at 52%                                                     1,398,000
+macros (two alignment buffers, one delay-phase table)      285,700
+core                                                       1,684,000
+=========================================================  ==============
 
-The 1.6 mm by 0.71 mm outline is 1.136 mm2, which leaves about 4,000 um2 (0.4%). Cell area
-above about 442,000 um2, for example with ``TAPS`` = 4, raises utilization above 52% unless
-the partition grows.
+We kept the planned shape of about 2.25 to 1, which gives 229 rows (865.62 um) by 4,057
+sites (1947.36 um), a core of 1,685,654 um2. A margin of 10 sites on the east and west
+sides and one row on the north and south sides gives the outline of 1956.96 x 873.18 um.
+The placed partition reached 49.8% and the latest routed one 51.3%. The scan-flop figure
+is the kit's. Sizing with 20 um2 per flop would have made the core about 3.5% larger than
+needed (Design review, section Review of the size change).
 
-Inside, the two alignment buffers lie side by side along the long edge away from the strip
-(2 x 702.83 = 1,406 um of the 1,600 um), with their pins facing inward. The delay-phase
-table lies along the opposite long edge, flipped so that its pins face inward too. The
-macros take 137 + 119 = 256 um of the 710 um height, and the datapath runs in the 454 um
-between them, from the interface corner and back.
+In the partition's own coordinates (R0) the interface is on the east edge, gathered toward
+the north-east corner. The two alignment buffers lie side by side along the north edge
+from the west end, with their pins on their lower edge facing inward, and take about
+1426 um of the 1947 um. The delay-phase table lies along the south edge under them, flipped
+(MX) so that its pins face inward too. The macros take 137.0 + 118.8 = 255.8 um of the
+865.6 um height, and the datapath runs in the 578 um between them and their 16 um halos.
+The east quarter of the partition, beside the pins, holds no macro, so the ingress,
+configuration and sum logic can sit near its ports.
+
+The partition's pins are all on the east edge, on every second Metal3 track (0.84 um),
+from 5 um below the north-east corner downward, and they lie on the top's track grid in
+every orientation. They are placed in groups with 8 tracks between groups: ``clk_dsp``
+nearest the corner, then the configuration port, the time bus, the weight bus, the tap
+port, the sum port, the control and reset pins, the test pins, the upper half of the input
+bus with ``in_tlast``, ``in_tvalid`` and ``in_tready``, ``clk_pkt``, and the lower half of
+the input bus with ``rst_pkt_n``. The input bus keeps the top's byte striping, each byte of
+``in_tdata`` followed by its ``in_tkeep`` bit. The 368 pins take about 335 um of the
+873 um edge. Each clock pin has a group gap on both sides, so no signal pin runs beside
+it.
 
 Top layout
 ----------
@@ -660,14 +772,32 @@ Top layout
 The striped pin order drags every dish's input bus along the whole south edge. The input
 registers follow the stripes along the strip, each dish's bus is gathered from the whole
 edge to its partition, and the four buses climb the spine's south half to the hub. The
-pilot stores, 416.64 um wide, stand unrotated in the spine's north half above the hub,
-where no bus passes, with about 40 um to spare on each side of the 500 um spine. The beam
-buffers and the packer are at the east end of the strip, and AHB and control at its west
-end. Long buses pass the beam buffers on Metal5 and TopMetal1.
+top's own logic is drawn to three places, each found by its registers and the logic that
+feeds only them:
 
-The top has about 2.1 mm2 outside the partitions, of which 0.29 mm2 is macros, for 13,500
-instances. Its cells are spread along the buses, and its placement is set by wiring rather
-than by area.
+* the AHB-Lite slave and the control logic at the west end of the strip, beside the AHB
+  pins, in a stretch as long as their cells need at the placement density,
+* the packer and the egress in the strip east of the spine, around the beam buffers and
+  under their pins,
+* the hub, the LMS engine and the bridge's ``clk_dsp`` side in the spine, from the strip
+  up to the lower pilot store, beside the partitions' interface corners.
+
+The bridge gathers the four partitions' 32-bit read buses in the spine, so only one read
+bus crosses the strip to the AHB slave. The strip under the spine is left to the input
+registers, since any other unit placed there would push them west of the spine's mouth
+and make the east partitions' buses cross it twice.
+
+The pilot stores, 416.64 um wide, stand unrotated in the spine with their pins down and
+41.76 um to spare on each side of the 500.16 um spine. The store of set 0 stands just
+clear of the north partitions' interface pins, so that no bus between the hub and a
+partition passes it, and the store of set 1 stands ten rows below the north edge, so that
+the scan pins pass beside it. The beam buffers stand side by side at the east end of the
+strip, beam 1 at the east edge, against the strip's north side with their pins facing
+south into the packer and the egress.
+
+The top has about 2.5 mm2 outside the partitions, of which 0.29 mm2 is macros. Its
+35,700 synthesized cells, about 0.75 mm2 once placed and repaired, are spread along the
+buses, so its placement is set by wiring rather than by area.
 
 Pins
 ----
@@ -675,33 +805,71 @@ Pins
 ======================  ============================================================
 Edge                    Top ports
 ======================  ============================================================
-south                   ``s0_axis_*`` to ``s3_axis_*`` striped byte by byte in the
-                        neighbor's order, then ``m_axis_*`` at the east end, with
-                        ``clk_pkt`` and ``rst_pkt_n`` among the stripes
+south                   ``s0_axis_*`` to ``s3_axis_*`` striped byte by byte, then
+                        ``m_axis_*`` at the east end, with ``clk_pkt`` and
+                        ``rst_pkt_n`` amid the stripes
 west, within the strip  ``clk_dsp``, ``rst_dsp_n``, ``hclk``, ``hresetn``, ``ahb_*``
-north, at the spine     ``scan_en``, ``test_mode``, ``scan_in*``, ``scan_out*``
+north, over the middle  ``scan_en``, ``test_mode``, ``scan_in*``, ``scan_out*``
+third of the spine
 ======================  ============================================================
 
-The striped order is, for byte k from 0 to 7 and for dish d from 0 to 3,
-``sD_axis_tdata`` bits 8k + 7 to 8k and ``sD_axis_tkeep[k]``, then each bus's
-``tvalid``, ``tlast`` and ``tready``, then ``m_axis_*`` in the same byte order.
+From west to east the south edge carries, for byte k from 0 to 7 and for dish d from 0 to
+3, ``sD_axis_tdata`` bits 8k + 7 down to 8k and then ``sD_axis_tkeep[k]``, with
+``clk_pkt`` and ``rst_pkt_n`` between bytes 3 and 4. Then come each input bus's
+``tvalid``, ``tlast`` and ``tready``, dish by dish, and last ``m_axis_*`` in the same
+byte order with its ``tvalid``, ``tlast`` and ``tready`` at the east end. The 377 pins are
+spread evenly over the whole edge. The west pins are spread over the strip's height, from
+its north end down.
 
-Partitions route Metal1 to Metal5. The top routes up to TopMetal1, and TopMetal2 carries
-chip power.
+Partitions route signals up to Metal5 and use Metal5 and TopMetal1 for their grid. The top
+routes signals up to TopMetal1, and TopMetal2 carries chip power.
 
 Power grid
 ==========
 
-Partitions have Metal1 rails, Metal5 straps, which also cross every macro's Metal4 supply
-pins, and TopMetal1 straps, which are the partition's supply pins. The top runs TopMetal2
-straps over the whole block that join the partitions' TopMetal1 pins, with TopMetal1 and
-Metal5 straps over its own logic. TopMetal2 lines wider than 5 um keep 5 um apart wherever
-they run side by side for more than 50 um, in straps and rings alike.
+In this kit Metal1 and Metal5 both run horizontally and TopMetal1 vertically, so the
+Metal1 rails and the Metal5 straps never cross, and both are joined through TopMetal1.
+
+=====================  ===========================================  ===========================================
+Layer                  Partition                                    Top
+=====================  ===========================================  ===========================================
+Metal1                 rails on every row, 0.44 um                  rails on every row, 0.44 um
+Metal5                 1.6 um straps in the middle of a row, one    1.6 um straps in the middle of a row, one
+                       VDD and VSS pair every 8 rows (30.24 um)     pair every 16 rows (60.48 um), and 2.0 um
+                                                                    straps at 16 um pitch over the macros
+TopMetal1              3.2 um straps, VDD and VSS 4 um apart, a     2.2 um straps, 4 um apart, a pair every
+                       pair every 50.4 um, the partition's supply   100.8 um
+                       pins
+TopMetal2              none                                         4.0 um straps, 6 um apart, a pair every
+                                                                    40 um, chip power
+=====================  ===========================================  ===========================================
+
+In the partition the rails join TopMetal1 through via stacks where they cross it, and the
+Metal5 straps join TopMetal1 where they cross it. Each Metal5 strap lies in the middle of a
+row, clear of both rails, so no via stack of the other net meets it. Every SRAM's supply
+pins run upright on Metal4 and the Metal5 straps cross and join them, the shortest pin
+being 38.8 um long against the 30.24 um strap pitch. One pair every 8 rows leaves 89% of
+Metal5 for signals.
+
+The top repeats the arrangement more sparsely. Its first grid had the Metal5 straps on the
+rails, joined to them along their whole length, which built a wall of vias across Metal2
+to Metal4 every 60 um that every bus climbing the spine had to cross, and global routing
+overflowed by 45,600. With the straps moved to mid-row, joined only to TopMetal1, and
+TopMetal1 thinned to 2.2 um at 100.8 um, the overflow fell to 313 (Runs, section
+Placement at both levels). TopMetal2 joins the top's TopMetal1 straps and the partitions'
+TopMetal1 pins where it crosses them, and the Metal5 straps over the pilot stores and beam
+buffers join their Metal4 pins and TopMetal1.
+
+The kit's rule TM2.bR asks for 5 um between TopMetal2 lines that run side by side for more
+than 50 um where one of them is wider than 5 um, in straps and rings alike. The TopMetal2
+straps are 4 um wide, so the rule never applies, and VDD and VSS stand 6 um apart anyway.
 
 The static drops of the two levels add, so the 3% limit per rail is shared. The partition
 may drop 1.5% and the top 1.5%, which is 18 mV of the 1.2 V supply for each level and
-rail. Strap widths and pitches are set from the first static analysis, with the activity
-of the testbench's workload run.
+rail. At an estimated 0.5 W/mm2 the top's rails drop under 1 mV between TopMetal1 straps
+100.8 um apart, and every TopMetal1 strap meets TopMetal2 within 20 um. The static drop has
+not yet been analysed on the routed layout with the activity of the testbench's workload
+run, so these widths and pitches rest on that estimate.
 
 Scan
 ====
@@ -709,9 +877,9 @@ Scan
 Every flop is on a chain, and a chain stays in one clock domain. Partitions have four
 chains, with ``scan_in[1:0]`` on ``clk_dsp`` and ``scan_in[3:2]`` on ``clk_pkt``. The top
 has eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, and joins the partition chains
-through the partition ports. Top chain 7 holds the ``hclk`` flops alone. The other seven
-are shared between the ``clk_dsp`` and ``clk_pkt`` domains in proportion to their flop
-counts, and each passes partition chains of its own domain only. ``test_mode`` makes the
+through the partition ports. Top chains 0 to 3 shift on ``clk_dsp``, chains 4 to 6 on
+``clk_pkt`` and chain 7 on ``hclk``, and the partitions' chains are dealt out to the top
+chains of their own clock. ``test_mode`` makes the
 reset synchronizers pass the pin resets, and is 0 in ``func``. Flops are swapped after the
 floorplan and chains are stitched by location after global placement. ``scan_out`` is tied
 to 0 in the RTL and driven by the stitched chains.
