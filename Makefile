@@ -11,6 +11,7 @@ include tools/top_synth.mk
 include flow/dbf_dish.mk
 include flow/lychee_dbf.mk
 include tests/checks.mk
+include scripts/signoff_checks.mk
 
 .PHONY: help model-test bench ci signoff-quick-top signoff-quick-dish early-dish early-top clean
 
