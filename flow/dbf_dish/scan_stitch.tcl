@@ -223,3 +223,5 @@ dict for {index order} $chains {
     ::scan_buffer_port $block $buffer_master [$block findBTerm $port]
   }
 }
+
+source $::env(DISH_FLOW_DIR)/port_buffers.tcl
