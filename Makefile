@@ -48,3 +48,45 @@ ci:
 
 clean:
 	rm -rf build/*
+
+# Sign-off of every level from a clean checkout: partition, then top, then the project's
+# own checks. Each level's run keeps its report under build/signoff/NAME.
+.PHONY: layouts signoff signoff-dish signoff-top own-checks handoff
+
+layouts: dish-through-gds views-dish top-through-gds
+
+signoff-dish: dish-through-gds views-dish
+	signoff run signoff/dbf_dish.toml -j 8
+
+signoff-top: top-through-gds
+	signoff run signoff/lychee_dbf.toml -j 8
+
+own-checks: layouts
+	$(MAKE) signoff-checks scan-shift xprop
+
+signoff:
+	$(MAKE) signoff-dish; dish=$$?; \
+	$(MAKE) signoff-top; top=$$?; \
+	$(MAKE) own-checks; own=$$?; \
+	echo "partition $$dish, top $$top, own checks $$own (0 passes)"; \
+	[ $$dish -eq 0 ] && [ $$top -eq 0 ] && [ $$own -eq 0 ]
+
+# Hand-off views for chip integration
+HANDOFF = build/handoff
+
+handoff: layouts
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
+	cp build/dbf_dish/results/6_final.gds $(HANDOFF)/gds/dbf_dish.gds
+	cp build/lychee_dbf/results/6_final.gds $(HANDOFF)/gds/lychee_dbf.gds
+	cp build/dbf_dish/views/dbf_dish.lef $(HANDOFF)/lef/
+	cp build/dbf_dish/views/dbf_dish_*.lib $(HANDOFF)/lib/
+	cp build/dbf_dish/results/6_final.v $(HANDOFF)/netlist/dbf_dish.v
+	cp build/lychee_dbf/results/6_final.v $(HANDOFF)/netlist/lychee_dbf.v
+	cp build/dbf_dish/results/6_final.spef $(HANDOFF)/spef/dbf_dish.spef
+	cp build/lychee_dbf/results/6_final.spef $(HANDOFF)/spef/lychee_dbf.spef
+	cp constraints/*.sdc $(HANDOFF)/sdc/
+	cp flow/lychee_dbf/pin_order.txt $(HANDOFF)/
+	# The trunk report exits non-zero while an item misses; the report is handed over either way
+	-$(MAKE) check-trunk_report
+	cp build/signoff_checks/reports/trunk_report.rpt $(HANDOFF)/
+	ls -R $(HANDOFF)
