@@ -34,7 +34,7 @@ lib = { slow = "build/dbf_dish/views/dbf_dish_slow.lib", typical = "build/dbf_di
 
 [files]
 synth = "build/lychee_dbf/synth/synth.v"
-def = "build/lychee_dbf/final/lychee_dbf.def"
+def = "build/lychee_dbf/results/6_final.def"
 gds = "build/lychee_dbf/results/6_final.gds"
 
 [[inserted]]
@@ -42,3 +42,52 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after global placement; scan_out is tied low in the RTL"
+
+# Inputs that the design does not read
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]", "ahb_htrans[0]", "ahb_hburst", "ahb_hprot", "ahb_hmastlock"]
+reason = "the register map decodes haddr[14:0] only, and the slave serves single word accesses, so NONSEQ and SEQ are alike and burst type, protection and lock do not change any response (Interface specification, section AHB-Lite)"
+
+# Crossings between clk_dsp, clk_pkt and hclk (Specification, section Crossings and resets)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.req_toggle", "u_bridge.ack_toggle", "u_egress.desc_ack", "u_egress.read_gray0", "u_egress.read_gray1", "u_egress.ready", "u_egress.snap_ack", "u_egress.snap_toggle", "u_packer.cleared", "u_packer.desc_toggle", "u_packer.write_gray0", "u_packer.write_gray1"]
+reason = "toggle requests and acknowledges, the beam buffers' Gray pointers and the packer's cleared level, each through two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_pkt_n", "rst_dsp_n"]
+reason = "each pin reset is asserted at once and released through its two-flop synchronizer"
+modes = ["func"]
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.pkt_released_q", "u_reset.u_sync_bridge.stage2", "u_reset.u_sync_pkt.stage2"]
+reason = "a domain's released reset, seen by its partners through two flops, clears their side of every handshake"
+modes = ["func"]
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+reason = "AHB-Lite asserts hresetn at any time and releases it on an hclk edge, so the slave's address-phase and response flops take it directly and see the first transfer after release (second-review case 5); its other loads are two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.req_addr", "u_ahb.req_write", "u_ahb.req_wdata"]
+reason = "the access is held from its request toggle until the acknowledge and taken on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.ack_rdata", "u_bridge.ack_error"]
+reason = "the answer changes only with the acknowledge toggle and is read on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_egress.snap_sent0", "u_egress.snap_sent1"]
+reason = "the sent-packet counts are held from their snapshot toggle until the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_packer.desc_oui", "u_packer.desc_seconds", "u_packer.desc_number0", "u_packer.desc_number1", "u_packer.desc_fraction", "u_packer.desc_discard", "u_packer.desc_valid", "u_packer.desc_id0", "u_packer.desc_id1"]
+reason = "a packet's descriptor is held from its toggle until the egress acknowledges it, and taken on the synchronized toggle"
