@@ -6,7 +6,8 @@
 // are drained while the dish is absent. A packet cut off by the dish leaving is drained
 // only until the dish is back, and the next beat then starts a packet. The index of the
 // first sample, seconds times 67,500,000 plus the count (low 32 bits), is built over the
-// header beats.
+// header beats. A packet's first sample waits until its write engine has taken the start
+// of the packet before.
 module difi_parser (
   input  logic        clk,
   input  logic        rst_n,
@@ -20,6 +21,7 @@ module difi_parser (
   output logic        fifo_take,
 
   input  logic [1:0]  stage_space,
+  input  logic [1:0]  start_free,
   output logic [1:0]  stage_push,
   output logic        stage_push_two,
   output logic        stage_first,
@@ -80,6 +82,8 @@ module difi_parser (
   logic        last_polarization;
   logic        last_polarization_valid;
   logic        space_selected;
+  logic        start_free_selected;
+  logic        room_selected;
   logic        push;
   logic        first;
   logic        start;
@@ -185,7 +189,13 @@ module difi_parser (
   assign start_index = seconds_product + count_offset;
 
   // action stage
-  assign space_selected = polarization ? stage_space[1] : stage_space[0];
+  assign space_selected      = polarization ? stage_space[1] : stage_space[0];
+  assign start_free_selected = polarization ? start_free[1] : start_free[0];
+
+  // A packet cut short after its header leaves only a few samples, and its first one can
+  // still wait for a descriptor when the next packet's header is through. Beat 3 therefore
+  // waits until the engine has taken the earlier start, which would otherwise be overwritten.
+  assign room_selected = space_selected && ((beat_index != 7'd3) || start_free_selected);
 
   always_comb begin
     mode_next      = mode;
@@ -225,7 +235,7 @@ module difi_parser (
         if (!enable) begin
           packet_discard = 1'b1;
           mode_next      = MODE_DROP;
-        end else if (beat_valid && ((beat_index < 7'd3) || space_selected)) begin
+        end else if (beat_valid && ((beat_index < 7'd3) || room_selected)) begin
           beat_take = 1'b1;
           if (!beat_ok) begin
             packet_bad = 1'b1;

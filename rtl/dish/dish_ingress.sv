@@ -69,6 +69,7 @@ module dish_ingress (
   logic [31:0] stage_data1;
   logic [1:0]  start_set;
   logic [31:0] start_index;
+  logic [1:0]  start_free;
 
   logic        packet_good;
   logic        packet_bad;
@@ -154,6 +155,7 @@ module dish_ingress (
     .fifo_last      (fifo_last),
     .fifo_take      (fifo_take),
     .stage_space    (stage_space),
+    .start_free     (start_free),
     .stage_push     (stage_push),
     .stage_push_two (stage_push_two),
     .stage_first    (stage_first),
@@ -183,6 +185,7 @@ module dish_ingress (
     .space            (stage_space[0]),
     .start_set        (start_set[0]),
     .start_index_in   (start_index),
+    .start_free       (start_free[0]),
     .write_en         (buffer0_write_en),
     .write_addr       (buffer0_write_addr),
     .write_data       (buffer0_write_data),
@@ -208,6 +211,7 @@ module dish_ingress (
     .space            (stage_space[1]),
     .start_set        (start_set[1]),
     .start_index_in   (start_index),
+    .start_free       (start_free[1]),
     .write_en         (buffer1_write_en),
     .write_addr       (buffer1_write_addr),
     .write_data       (buffer1_write_data),

@@ -4,6 +4,8 @@
 // first packet of a run, first sends the new W as a descriptor by toggle request and
 // waits for the acknowledge. An abort mark sends W again, which ends the run on the
 // read side so the partial packet is never read. The count of writes crosses Gray coded.
+// The engine holds one packet start at a time, and start_free tells the parser when it
+// may send the next one.
 module dish_write_engine (
   input  logic        clk,
   input  logic        rst_n,
@@ -19,6 +21,7 @@ module dish_write_engine (
   output logic        space,
   input  logic        start_set,
   input  logic [31:0] start_index_in,
+  output logic        start_free,
 
   output logic        write_en,
   output logic [7:0]  write_addr,
@@ -203,6 +206,8 @@ module dish_write_engine (
       start_valid <= 1'b0;
     end
   end
+
+  assign start_free = !start_valid;
 
   // buffer write port
   always_ff @(posedge clk or negedge rst_n) begin
