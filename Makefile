@@ -34,7 +34,7 @@ signoff-quick-top:
 signoff-quick-dish:
 	signoff run signoff/dbf_dish.toml --only lock,design --out build/signoff/quick-dbf_dish
 
-QUICK_CHECKS ?= lock,design,bench,mutants
+QUICK_CHECKS ?= lock,design,bench,coverage,mutants
 
 # Constraints and taps before routing, on the placed partition and the synthesized top
 early-dish: build/dbf_dish/placed/timing.rpt
@@ -90,3 +90,7 @@ handoff: layouts
 	-$(MAKE) check-trunk_report
 	cp build/signoff_checks/reports/trunk_report.rpt $(HANDOFF)/
 	ls -R $(HANDOFF)
+
+# The README's layout picture, from the top's merged GDS
+readme-picture: build/lychee_dbf/results/6_final.gds flow/gds_picture.py
+	klayout -zz -r flow/gds_picture.py -rd gds=$< -rd png=doc/images/lychee_dbf.png -rd width=800
