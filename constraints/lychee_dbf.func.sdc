@@ -15,12 +15,14 @@ set_clock_uncertainty -setup 0.30 [get_clocks hclk]
 set_clock_uncertainty -hold 0.05 [get_clocks hclk]
 
 # Test pins
-# The layout flow leaves scan_en and test_mode free, so that its repairs also see the shift paths.
+# The layout flow leaves scan_en free, so that its repairs also see the shift paths.
 if {![info exists ::env(FLOW_FREE_TEST_PINS)]} {
-  # Scan shift is off and the reset bypasses are closed in functional mode
+  # Scan shift is off in functional mode
   set_case_analysis 0 [get_ports scan_en]
-  set_case_analysis 0 [get_ports test_mode]
 }
+# The reset bypasses are closed in functional mode. test_mode is static in both modes, so
+# the flow holds it too: free, it would time the reset pins from the late clk_dsp leaves.
+set_case_analysis 0 [get_ports test_mode]
 
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -79,9 +81,23 @@ set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[7]}]
 
 # Test pins left free for the layout flow
 if {[info exists ::env(FLOW_FREE_TEST_PINS)]} {
-  set test_pins [get_ports {scan_en test_mode}]
+  set test_pins [get_ports scan_en]
   set_input_delay {*}$dsp -max [expr {0.40 * 7.407}] $test_pins
   set_input_delay {*}$dsp -min 0.0 $test_pins
+  set_input_delay {*}$pkt -max [expr {0.40 * 8.0}] -add_delay $test_pins
+  set_input_delay {*}$pkt -min 0.0 -add_delay $test_pins
+  set_input_delay {*}$fabric -max [expr {0.40 * 10.0}] -add_delay $test_pins
+  set_input_delay {*}$fabric -min 0.0 -add_delay $test_pins
+  # The test pins are static in every mode, so each clock's budget stands for paths into
+  # its own domain only. Timed from the late clk_dsp leaves into the other domains, they
+  # would fill the packet and fabric sides with repair buffers.
+  foreach launch {clk_dsp clk_pkt hclk} {
+    foreach capture {clk_dsp clk_pkt hclk} {
+      if {$launch ne $capture} {
+        set_false_path -from [get_clocks $launch] -through $test_pins -to [get_clocks $capture]
+      }
+    }
+  }
 }
 
 # Resets
@@ -98,13 +114,16 @@ set_false_path -hold -from [get_ports {rst_dsp_n rst_pkt_n hresetn}]
 # The three clocks are asynchronous. Gray pointers, handshake data and synchronized
 # levels cross between them: each path is bounded to the shorter period of its pair,
 # so a Gray pointer never skews by a step, and hold is left to the synchronizers.
-# hclk meets only clk_dsp, at the configuration bridge, so no bound joins hclk and clk_pkt.
+# hclk meets clk_dsp at the configuration bridge, and clk_pkt only where the AHB slave
+# synchronizes the packet-side reset, so that one direction has a bound of its own.
 set_max_delay 7.407 -ignore_clock_latency -from [get_clocks clk_pkt] -to [get_clocks clk_dsp]
 set_max_delay 7.407 -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_clocks clk_pkt]
 set_max_delay 7.407 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_dsp]
 set_max_delay 7.407 -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_clocks hclk]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_pkt] -to [get_clocks hclk]
 # No hold relation exists between the asynchronous clocks
 set_false_path -hold -from [get_clocks clk_pkt] -to [get_clocks clk_dsp]
 set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks clk_pkt]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_dsp]
 set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks clk_pkt] -to [get_clocks hclk]

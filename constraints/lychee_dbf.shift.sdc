@@ -77,7 +77,8 @@ set_false_path -hold -from [get_ports {rst_dsp_n rst_pkt_n hresetn}]
 
 # Crossings
 # The clocks stay asynchronous in shift, and paths between domains (synchronized
-# resets, macro inputs) are bounded to one shift period. hclk meets only clk_dsp.
+# resets, macro inputs) are bounded to one shift period. hclk meets only clk_dsp here,
+# since test_mode bypasses the AHB slave's synchronizer of the packet-side reset.
 set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk_pkt] -to [get_clocks clk_dsp]
 set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_clocks clk_pkt]
 set_max_delay 40.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_dsp]

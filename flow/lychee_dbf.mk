@@ -13,7 +13,8 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OBJECTS_DIR=$(CURDIR)/$(TOP_BUILD)/objects \
   $(LAYOUT_TOOL_VARIABLES)
 
-.PHONY: synth-top floorplan-top place-top timing-top picture-top route-check-top top-through-place
+.PHONY: synth-top floorplan-top place-top timing-top picture-top route-check-top top-through-place \
+  cts-top grt-top route-top final-top gds-top top-through-gds
 
 synth-top: $(TOP_BUILD)/synth/synth.v
 
@@ -29,7 +30,7 @@ $(TOP_BUILD)/results/1_synth.odb: $(TOP_BUILD)/synth/synth.v constraints/lychee_
 
 TOP_FLOORPLAN_SCRIPTS = $(addprefix flow/lychee_dbf/,floorplan.tcl tracks.tcl macros.tcl rows.tcl guides.tcl \
   clock_gates.tcl regions.tcl pdn.tcl)
-TOP_PLACE_SCRIPTS = $(addprefix flow/lychee_dbf/,global_place_done.tcl scan_stitch.tcl repair_placed.tcl)
+TOP_PLACE_SCRIPTS = $(addprefix flow/lychee_dbf/,global_place_done.tcl scan_stitch.tcl port_buffers.tcl repair_placed.tcl)
 
 $(TOP_BUILD)/results/2_floorplan.odb: $(TOP_BUILD)/results/1_synth.odb flow/lychee_dbf/pin_order.txt \
   $(TOP_FLOORPLAN_SCRIPTS) flow/lychee_dbf/outline.py flow/lychee_dbf/config.mk
@@ -70,3 +71,59 @@ $(TOP_BUILD)/placed/congestion.png: $(TOP_BUILD)/placed/congestion.rpt flow/lych
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/lychee_dbf/congestion_picture.tcl
 
 top-through-place: place-top timing-top picture-top route-check-top
+
+# Clock trunk and trees with timing repair, global route with the partitions' antenna
+# diodes, detailed route with fill, and the final database with its DEF and GDS. Each
+# stage keeps its database, and each rule starts from the stage before it.
+TOP_STAGE_REPORT = $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lychee_dbf/report_stage.tcl \
+  STAGE_DIR=$(CURDIR)/$(TOP_BUILD)/stages
+TOP_CLOCK_SCRIPTS = $(addprefix flow/lychee_dbf/,clock_arrivals.tcl clock_trunk.tcl clock_layers.tcl \
+  clock_pads.tcl clock_branches.tcl post_cts.tcl)
+
+cts-top: $(TOP_BUILD)/stages/4_cts.rpt
+
+$(TOP_BUILD)/results/4_cts.odb: $(TOP_BUILD)/results/3_place.odb constraints/lychee_dbf.func.sdc $(TOP_CLOCK_SCRIPTS)
+	$(TOP_FLOW) do-cts
+
+grt-top: $(TOP_BUILD)/stages/5_1_grt.rpt $(TOP_BUILD)/stages/congestion.png
+
+$(TOP_BUILD)/results/5_1_grt.odb: $(TOP_BUILD)/results/4_cts.odb \
+  $(addprefix flow/lychee_dbf/,global_route.tcl partition_antennas.tcl route_layers.tcl clock_layers.tcl clock_trim.tcl)
+	$(TOP_FLOW) do-grt
+
+# The congestion map of the global route, drawn by OpenROAD from the stage's DEF
+$(TOP_BUILD)/stages/congestion.png: $(TOP_BUILD)/results/5_1_grt.odb flow/lychee_dbf/congestion_picture.tcl
+	mkdir -p $(TOP_BUILD)/stages
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lychee_dbf/write_def.tcl RUN_LOG_NAME_STEM=grt_def \
+	  STAGE=5_1_grt STAGE_DIR=$(CURDIR)/$(TOP_BUILD)/stages
+	PICTURE_DEF=$(TOP_BUILD)/stages/5_1_grt.def PICTURE_PNG=$@ PARTITION_LEF=$(PARTITION_VIEWS)/dbf_dish.lef \
+	  CONGESTION_REPORT=$(TOP_BUILD)/reports/congestion.rpt \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/lychee_dbf/congestion_picture.tcl
+
+route-top: $(TOP_BUILD)/stages/5_route.rpt
+
+$(TOP_BUILD)/results/5_route.odb: $(TOP_BUILD)/results/5_1_grt.odb flow/lychee_dbf/post_route.tcl flow/lychee_dbf/clock_routed_trim.tcl \
+  flow/lychee_dbf/partition_antennas.tcl
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+final-top: $(TOP_BUILD)/stages/6_final.rpt
+
+$(TOP_BUILD)/results/6_final.odb $(TOP_BUILD)/results/6_final.def &: $(TOP_BUILD)/results/5_route.odb
+	$(TOP_FLOW) do-finish
+
+gds-top: $(TOP_BUILD)/results/6_final.gds
+
+$(TOP_BUILD)/results/6_final.gds: $(TOP_BUILD)/results/6_final.def
+	$(TOP_FLOW) do-gds
+
+# Timing, the trunk report and utilization of one stage's database, at both corners
+$(TOP_BUILD)/stages/%.rpt: $(TOP_BUILD)/results/%.odb flow/lychee_dbf/report_stage.tcl flow/lychee_dbf/clock_arrivals.tcl
+	mkdir -p $(TOP_BUILD)/stages
+	$(TOP_STAGE_REPORT) RUN_LOG_NAME_STEM=report_$* STAGE=$*
+
+# The routed trunk over the outline
+$(TOP_BUILD)/stages/trunk.png: $(TOP_BUILD)/results/6_final.def flow/lychee_dbf/trunk_picture.tcl
+	PICTURE_DEF=$(TOP_BUILD)/results/6_final.def PICTURE_PNG=$@ PARTITION_LEF=$(PARTITION_VIEWS)/dbf_dish.lef \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/lychee_dbf/trunk_picture.tcl
+
+top-through-gds: final-top gds-top $(TOP_BUILD)/stages/congestion.png $(TOP_BUILD)/stages/trunk.png

@@ -46,11 +46,14 @@ if {[dict size $gates] != 6} {
   utl::error FLW 702 "expected the six regional clock gates, found [dict keys $gates]"
 }
 
-# Dish gates in the spine, beside each partition's clock pin
+# Dish gates in the spine, level with each partition's clock pin and a fixed wire inward
+# from it. That wire is the gate's load and sets its delay; the four gates end up a short,
+# equal way from the hub's centre.
+set dish_offset [expr {round($::env(DISH_GATE_DISTANCE) * $dbu)}]
 foreach dish {0 1 2 3} {
   set partition [$block findInst u_dish$dish]
   lassign [box_centre [[$partition findITerm clk_dsp] getBBox]] x y
-  set inward [expr {$x < [[$block getCoreArea] xCenter] ? $offset : -$offset}]
+  set inward [expr {$x < [[$block getCoreArea] xCenter] ? $dish_offset : -$dish_offset}]
   place_in_row $block [dict get $gates dish$dish] [expr {$x + $inward}] $y
 }
 

@@ -1,7 +1,7 @@
 # Global route of the placed top, with the congestion report, the overflow per layer and
 # the placed DEF for the picture
 read_db $::env(RESULTS_DIR)/3_place.odb
-source $::env(PRE_GLOBAL_ROUTE_TCL)
+source [file join [file dirname [info script]] route_layers.tcl]
 
 set placed $::env(PLACED_DIR)
 pin_access

@@ -5,3 +5,6 @@
 set_global_routing_layer_adjustment Metal2-Metal5 0.3
 set_global_routing_layer_adjustment TopMetal1 0.15
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# The clk_dsp trunk keeps to its own layers
+source [file join [file dirname [info script]] clock_layers.tcl]
