@@ -17,8 +17,11 @@ P4    dbf_dish    clock tree, route, GDS     GDS          +0.603      0         
 P5    dbf_dish    RTL fixes, same flow       GDS          +0.730      0         +0.083 fast   n/r       0      718,722      `partition_route`_
 T1    lychee_dbf  first top placement        placement    +0.158      0         -0.190 ideal  45,589    n/a    732,154      `placement`_
 T2    lychee_dbf  grid and regions           placement    +0.162      0         -0.245 ideal  313       n/a    739,813      `placement`_
+T3    lychee_dbf  trunk of buf_8, route      GDS          +0.078      0         +0.016 fast   2,683     0      779,871      `top_route`_
+T4    lychee_dbf  trunk of buf_16, trims     GDS          +0.166      0         +0.107 fast   971       0      n/r          `top_route`_
 ====  ==========  =========================  ===========  ==========  ========  ============  ========  =====  ===========  ==========================
 
 .. _first_synthesis: first_synthesis.rst
 .. _placement: placement.rst
 .. _partition_route: partition_route.rst
+.. _top_route: top_route.rst
