@@ -191,9 +191,13 @@ Partition data flow
    W of the last descriptor. The count moves by at most two between ``clk_dsp`` cycles,
    and a larger step clears the read side's view until the next descriptor. When an abort
    mark reaches the head of the staging FIFO, the engine sends its current W again as a
-   descriptor. That ends the run, so from then on no sample of the partial packet is read,
-   and the next packet starts a new run with a descriptor of its own. A fault found on the
-   last beat is known only about 100 cycles after the first samples were written, and
+   descriptor. That ends the run, so from then on no sample of the partial packet is read.
+   A next packet that continues W sends no descriptor, because the abort's descriptor has
+   already started its run, and any other packet starts a new run with a descriptor of its
+   own. The engine holds one packet start at a time, and a packet's header waits while the
+   engine still holds the start of the packet before, which can back-pressure the bus
+   briefly after packets cut short behind their header. A fault found on the last beat is
+   known only about 100 cycles after the first samples were written, and
    reads close behind the writes (polarization 1 in the lower part of the read window)
    may have used some of them by then. The outputs that read such a packet are therefore
    not specified.
