@@ -103,7 +103,7 @@ $(TOP_BUILD)/stages/congestion.png: $(TOP_BUILD)/results/5_1_grt.odb flow/lychee
 route-top: $(TOP_BUILD)/stages/5_route.rpt
 
 $(TOP_BUILD)/results/5_route.odb: $(TOP_BUILD)/results/5_1_grt.odb flow/lychee_dbf/post_route.tcl flow/lychee_dbf/clock_routed_trim.tcl \
-  flow/lychee_dbf/partition_antennas.tcl
+  $(addprefix flow/lychee_dbf/,partition_antennas.tcl antenna_signoff.tcl antenna_check.tcl)
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final-top: $(TOP_BUILD)/stages/6_final.rpt

@@ -139,5 +139,10 @@ export CAP_MARGIN = 20
 export TOP_ROUTED_HOLD_MARGIN = 0.05
 export TOP_ROUTED_SETUP_MARGIN = 0.3
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_route.tcl
+# After routing, sign-off's own antenna check runs on the DEF in a fresh session; every
+# ratio must stay this many percent under its limit, within this many rounds of repair
+export ANTENNA_CHECK_EXE = openroad
+export ANTENNA_RATIO_MARGIN = 5
+export ANTENNA_SIGNOFF_ROUNDS = 4
 # Plain fill cells only: decap cells break the kit's Metal1 spacing rule (M1.b)
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
