@@ -38,10 +38,10 @@ def = "build/lychee_dbf/results/6_final.def"
 gds = "build/lychee_dbf/results/6_final.gds"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "dbf_dish/scan_in" = 0 }
 ports = ["scan_out*"]
 stage = "layout"
-reason = "the scan chains are stitched after global placement; scan_out is tied low in the RTL"
+reason = "the scan chains are stitched after global placement, and the top's chains run through the partitions' scan ports; scan_out is tied low and the partitions' scan_in are tied in the RTL"
 
 # Inputs that the design does not read
 [[allow]]
