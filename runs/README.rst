@@ -15,11 +15,15 @@ P2    dbf_dish    2025.6 x 907.2 um, TAPS 3  placement    +0.361      0         
 P3    dbf_dish    TAPS 2, 1956.96 x 873.18   placement    +0.409      0         -0.642 ideal  n/a       n/a    696,875      `placement`_
 P4    dbf_dish    clock tree, route, GDS     GDS          +0.603      0         +0.083 fast   1         0      723,410      `partition_route`_
 P5    dbf_dish    RTL fixes, same flow       GDS          +0.730      0         +0.083 fast   n/r       0      718,722      `partition_route`_
+P6    dbf_dish    frozen RTL, same flow      GDS          +0.329      0         +0.077 fast   n/r       0      714,496      `partition_route`_
 S1    dbf_dish    whole sign-off             sign-off     +0.223      0         +0.062 fast   n/a       0      714,496      `signoff_dbf_dish`_
 T1    lychee_dbf  first top placement        placement    +0.158      0         -0.190 ideal  45,589    n/a    732,154      `placement`_
 T2    lychee_dbf  grid and regions           placement    +0.162      0         -0.245 ideal  313       n/a    739,813      `placement`_
 T3    lychee_dbf  trunk of buf_8, route      GDS          +0.078      0         +0.016 fast   2,683     0      779,871      `top_route`_
 T4    lychee_dbf  trunk of buf_16, trims     GDS          +0.166      0         +0.107 fast   971       0      n/r          `top_route`_
+T5    lychee_dbf  antenna closure, frozen    GDS          +0.162      0         +0.080 fast   n/r       0      782,970      `top_route`_
+S2    lychee_dbf  whole sign-off             sign-off     +0.162      0         +0.080 fast   n/a       0      782,970      `signoff_lychee_dbf`_
+C1    both        own checks, flat timing    sign-off     +0.276      0         +0.092 fast   n/a       n/a    n/a          `own_checks`_
 ====  ==========  =========================  ===========  ==========  ========  ============  ========  =====  ===========  ==========================
 
 .. _first_synthesis: first_synthesis.rst
@@ -27,3 +31,5 @@ T4    lychee_dbf  trunk of buf_16, trims     GDS          +0.166      0         
 .. _partition_route: partition_route.rst
 .. _top_route: top_route.rst
 .. _signoff_dbf_dish: signoff_dbf_dish.rst
+.. _signoff_lychee_dbf: signoff_lychee_dbf.rst
+.. _own_checks: own_checks.rst

@@ -15,3 +15,19 @@ dbf_dish,setup_slack_ns,0.223094
 dbf_dish,synth_cells,38090
 dbf_dish,timed_endpoints,34042
 dbf_dish,wire_length_um,2.13126e+06
+lychee_dbf,bench_beam_cycles_per_sample,2
+lychee_dbf,bench_dish_cycles_per_sample,0.935
+lychee_dbf,bench_lms_loop_cycles,36
+lychee_dbf,cell_area_um2,782970
+lychee_dbf,core_area_um2,9.34372e+06
+lychee_dbf,die_area_um2,9.39749e+06
+lychee_dbf,excepted_endpoints,15497
+lychee_dbf,exceptions,28
+lychee_dbf,hold_slack_ns,0.079557
+lychee_dbf,max_delays_ns,65.407
+lychee_dbf,period_ns,7.407
+lychee_dbf,power_mw,216.579
+lychee_dbf,setup_slack_ns,0.162157
+lychee_dbf,synth_cells,35932
+lychee_dbf,timed_endpoints,41038
+lychee_dbf,wire_length_um,5.24904e+06
