@@ -2,7 +2,11 @@
 SYNTH_EXE := gatesyn
 PNR_EXE := $(shell command -v laypnr)
 EQUIV_EXE := eqcheck
-LAYOUT_TOOL_VARIABLES = OPENROAD_EXE=$(PNR_EXE)
+
+# Steps that only laypnr's own commands and options do, as procedures that the flow's
+# hooks and reports source
+LAYOUT_TOOL_HOOKS = tools/hooks/layout_steps.tcl
+LAYOUT_TOOL_VARIABLES = OPENROAD_EXE=$(PNR_EXE) LAYOUT_STEPS_TCL=$(CURDIR)/tools/hooks/layout_steps.tcl
 
 # Dish partition synthesis, with the RTL's own parameter values
 build/dbf_dish/synth/synth.v: tools/synth.tcl constraints/dbf_dish.func.sdc $(wildcard rtl/common/*.sv) $(wildcard rtl/dish/*.sv)
