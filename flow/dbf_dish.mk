@@ -88,7 +88,7 @@ $(DISH_BUILD)/stages/congestion.png: $(DISH_BUILD)/results/5_1_grt.odb flow/dbf_
 
 route-dish: $(DISH_BUILD)/stages/5_route.rpt
 
-$(DISH_BUILD)/results/5_route.odb: $(DISH_BUILD)/results/5_1_grt.odb
+$(DISH_BUILD)/results/5_route.odb: $(DISH_BUILD)/results/5_1_grt.odb flow/dbf_dish/post_route.tcl $(LAYOUT_TOOL_HOOKS)
 	$(DISH_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final-dish: $(DISH_BUILD)/stages/6_final.rpt
@@ -126,7 +126,7 @@ $(DISH_VIEWS)/dbf_dish.sdc: constraints/dbf_dish.func.sdc
 	mkdir -p $(DISH_VIEWS)
 	sed '/set_driving_cell/d' $< > $@
 
-$(DISH_VIEWS)/dbf_dish_%.lib: $(DISH_BUILD)/results/6_final.odb $(DISH_VIEWS)/dbf_dish.sdc flow/dbf_dish/timing_view.tcl
+$(DISH_VIEWS)/dbf_dish_%.lib: $(DISH_BUILD)/results/6_final.odb $(DISH_VIEWS)/dbf_dish.sdc flow/dbf_dish/timing_view.tcl $(LAYOUT_TOOL_HOOKS)
 	$(DISH_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dbf_dish/timing_view.tcl RUN_LOG_NAME_STEM=view_$* \
 	  VIEW_CORNER=$* VIEWS_DIR=$(CURDIR)/$(DISH_VIEWS)
 	test -s $@

@@ -82,12 +82,12 @@ TOP_CLOCK_SCRIPTS = $(addprefix flow/lychee_dbf/,clock_arrivals.tcl clock_trunk.
 
 cts-top: $(TOP_BUILD)/stages/4_cts.rpt
 
-$(TOP_BUILD)/results/4_cts.odb: $(TOP_BUILD)/results/3_place.odb constraints/lychee_dbf.func.sdc $(TOP_CLOCK_SCRIPTS)
+$(TOP_BUILD)/results/4_cts.odb: $(TOP_BUILD)/results/3_place.odb constraints/lychee_dbf.func.sdc $(TOP_CLOCK_SCRIPTS) $(LAYOUT_TOOL_HOOKS)
 	$(TOP_FLOW) do-cts
 
 grt-top: $(TOP_BUILD)/stages/5_1_grt.rpt $(TOP_BUILD)/stages/congestion.png
 
-$(TOP_BUILD)/results/5_1_grt.odb: $(TOP_BUILD)/results/4_cts.odb \
+$(TOP_BUILD)/results/5_1_grt.odb: $(TOP_BUILD)/results/4_cts.odb $(LAYOUT_TOOL_HOOKS) \
   $(addprefix flow/lychee_dbf/,global_route.tcl partition_antennas.tcl route_layers.tcl clock_layers.tcl clock_trim.tcl)
 	$(TOP_FLOW) do-grt
 
@@ -102,7 +102,7 @@ $(TOP_BUILD)/stages/congestion.png: $(TOP_BUILD)/results/5_1_grt.odb flow/lychee
 
 route-top: $(TOP_BUILD)/stages/5_route.rpt
 
-$(TOP_BUILD)/results/5_route.odb: $(TOP_BUILD)/results/5_1_grt.odb flow/lychee_dbf/post_route.tcl flow/lychee_dbf/clock_routed_trim.tcl \
+$(TOP_BUILD)/results/5_route.odb: $(TOP_BUILD)/results/5_1_grt.odb $(LAYOUT_TOOL_HOOKS) flow/lychee_dbf/post_route.tcl flow/lychee_dbf/clock_routed_trim.tcl \
   $(addprefix flow/lychee_dbf/,partition_antennas.tcl antenna_signoff.tcl antenna_check.tcl)
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 

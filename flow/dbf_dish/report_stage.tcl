@@ -12,12 +12,13 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Parasitics as far as the stage has wires
+source $::env(LAYOUT_STEPS_TCL)
 if {[string match 4_* $stage]} {
   estimate_parasitics -placement
 } elseif {[string match 5_1_* $stage]} {
   estimate_parasitics -global_routing
 } else {
-  extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+  extract_for_timer $::env(RCX_RULES)
 }
 
 source $::env(DISH_FLOW_DIR)/clock_sinks.tcl

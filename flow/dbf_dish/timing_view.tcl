@@ -10,7 +10,8 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEWS_DIR)/dbf_dish.sdc
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -ext_model_file $::env(DISH_EXTRACTION_RULES) -for_timing
+source $::env(LAYOUT_STEPS_TCL)
+extract_for_timer $::env(DISH_EXTRACTION_RULES)
 
 # The arcs carry the partition's own clock tree; the top adds only its trunk and gate
 set_clock_latency -source 0 [all_clocks]

@@ -6,7 +6,8 @@ foreach net [[ord::get_db_block] getNets] {
     lappend trunk_nets [$net getName]
   }
 }
+source $::env(LAYOUT_STEPS_TCL)
 if {[llength $trunk_nets]} {
-  set_net_routing -layers $::env(TRUNK_LAYERS) [get_nets $trunk_nets]
+  route_nets_on_layers $trunk_nets $::env(TRUNK_LAYERS)
 }
 utl::info FLW 915 "[llength $trunk_nets] trunk nets on $::env(TRUNK_LAYERS)"

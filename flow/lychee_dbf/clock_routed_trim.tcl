@@ -7,7 +7,8 @@ source [file join [file dirname [info script]] clock_pads.tcl]
 set block [ord::get_db_block]
 lassign $::env(LEAF_WINDOW) window_low window_high
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $::env(TOP_EXTRACTION_RULES) -for_timing
+source $::env(LAYOUT_STEPS_TCL)
+extract_for_timer $::env(TOP_EXTRACTION_RULES)
 
 proc ::top_pad_delay {inst} {
   expr {[::top_arrival [get_pins [$inst getName]/X] slow] - [::top_arrival [get_pins [$inst getName]/A] slow]}
@@ -55,7 +56,7 @@ proc ::top_reroute_touched {} {
   }
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_trim_drc.rpt -verbose 0
-  extract_parasitics -ext_model_file $::env(TOP_EXTRACTION_RULES) -for_timing
+  extract_for_timer $::env(TOP_EXTRACTION_RULES)
   utl::info FLW 953 "[llength $::top_touched] pad cells taken out after routing, their nets routed again"
   set ::top_touched {}
 }

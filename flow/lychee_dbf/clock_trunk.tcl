@@ -2,7 +2,8 @@
 source [file join [file dirname [info script]] clock_arrivals.tcl]
 
 # Wire estimates from here on foretell extraction, by which the trunk is balanced
-set_extraction_rules_file $::env(TOP_EXTRACTION_RULES)
+source $::env(LAYOUT_STEPS_TCL)
+estimate_from_extraction_rules $::env(TOP_EXTRACTION_RULES)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

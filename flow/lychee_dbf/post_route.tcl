@@ -9,8 +9,8 @@ source [file join [file dirname [info script]] clock_routed_trim.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
-repair_routed_timing -setup_margin $::env(TOP_ROUTED_SETUP_MARGIN) -hold_margin $::env(TOP_ROUTED_HOLD_MARGIN) \
-  -extract_args [list -ext_model_file $::env(TOP_EXTRACTION_RULES)]
+source $::env(LAYOUT_STEPS_TCL)
+repair_on_extracted_wires $::env(TOP_ROUTED_SETUP_MARGIN) $::env(TOP_ROUTED_HOLD_MARGIN) $::env(TOP_EXTRACTION_RULES)
 
 # Diodes for nets that repairs have cut in front of a partition pin, then sign-off's
 # antenna check until it passes

@@ -12,13 +12,14 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Parasitics as far as the stage has wires, estimates foretelling extraction
-set_extraction_rules_file $::env(TOP_EXTRACTION_RULES)
+source $::env(LAYOUT_STEPS_TCL)
+estimate_from_extraction_rules $::env(TOP_EXTRACTION_RULES)
 if {[string match 4_* $stage]} {
   estimate_parasitics -placement
 } elseif {[string match 5_1_* $stage]} {
   estimate_parasitics -global_routing
 } else {
-  extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+  extract_for_timer $::env(RCX_RULES)
 }
 
 source [file join [file dirname [info script]] clock_arrivals.tcl]
