@@ -177,7 +177,8 @@ Second review
 
 The six cases of the second review were worked against the corrected plan. The plan
 already handled five of them, and case 2 needed a fix in the RTL. Each case is now a rule
-of the Interface specification, section Rules from the second review.
+of the Interface specification, stated under the section that governs it: case 1 under
+Read validity, cases 2 to 5 under Resets, case 6 under Partition ports.
 
 .. list-table::
    :header-rows: 1

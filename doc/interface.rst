@@ -436,6 +436,9 @@ the packet side. The view is also cleared, until the next descriptor, if the wri
 is ever seen to step by more than two between ``clk_dsp`` cycles, which no correct
 crossing produces. An invalid read gives 0.
 
+The run-start test applies only until the buffer is mature, so an unbroken stream stays
+readable however long it runs.
+
 Resets
 ======
 
@@ -469,11 +472,14 @@ gates are open until every partition has released.
 No dish is present after the reset. Each dish's packet side drops the packet in progress
 and then drains its bus, counting each packet in ``COUNT_DISCARD``. The egress finishes a
 packet that is already on ``m_axis``, because all its samples are in the buffer, then
-clears its pointers and acknowledges. The packer stays cleared until it sees that
-acknowledge. An AHB transfer in flight ends with ERROR, and so does every transfer taken
-while ``hclk`` still sees the reset. The answer registers of the register crossing are
-cleared only by ``hresetn``, so an acknowledge that is already crossing when the reset
-comes never completes a transfer with cleared data. The packet-side counters keep
+clears its pointers and acknowledges. The packer stays cleared until that acknowledge has
+come back through a synchronizer, and only then writes the beam buffer again. An AHB
+transfer in flight ends with ERROR, and so does every transfer taken while ``hclk`` still
+sees the reset. The acknowledge path of the register crossing is one stage longer than
+its reset synchronizer, so the reset is always seen first, and a transfer never hangs or
+ends with a false OKAY. The answer registers of the register crossing are cleared only by
+``hresetn``, so an acknowledge that is already crossing when the reset comes never
+completes a transfer with cleared data. The packet-side counters keep
 counting, and the next snapshot brings them back to ``clk_dsp``.
 
 rst_pkt_n alone
@@ -486,12 +492,14 @@ return to their reset state.
 Each partition's ``clk_dsp`` side clears its W view. Its reads are invalid until the next
 descriptor, and count as underruns while the dish is present. The packer drops the packet
 it is writing, whose packet count is used up, and restarts with equal pointers at the next
-T with T mod 128 = 0. The gates of absent dishes and of the packer open until their sides
-of the crossings are cleared. A packet on ``m_axis`` ends without ``tlast``, and a packet
+T with T mod 128 = 0. The partner's reset is seen on the ungated ``clk_dsp``, and the
+gates of absent dishes and of the packer open until the gated side of each crossing has
+been clocked and cleared. A packet on ``m_axis`` ends without ``tlast``, and a packet
 cut on an input bus is lost. If the source goes on with the rest of it after the release,
-that rest fails the header checks and counts once in ``COUNT_BAD``. Reads of packet-side
-counters end with ERROR while the reset is seen and for about 7 ``clk_dsp`` cycles after
-the core side sees it end.
+that rest fails the header checks and counts once in ``COUNT_BAD``. A read of a
+packet-side counter in flight when the reset comes ends with ERROR and never hangs, and so
+do such reads while the reset is seen and for about 7 ``clk_dsp`` cycles after the core
+side sees it end.
 
 hresetn alone
 -------------
@@ -513,7 +521,8 @@ kept.
 First access after release
 --------------------------
 
-* After ``hresetn``, a transfer may be started in the first cycle. It is held with
+* The AHB address-phase capture and ``ahb_hreadyout`` are reset by ``hresetn`` directly.
+  After ``hresetn``, a transfer may be started in the first cycle. It is held with
   ``ahb_hreadyout`` = 0 until the slave's internal reset has released and the bridge's
   ``clk_dsp`` side is clear, and is then carried out.
 * After ``rst_dsp_n``, a transfer gets ERROR until ``hclk`` sees the ``clk_dsp`` side out
@@ -614,36 +623,14 @@ in reset                                       sees the reset end.
 resets asserted or released together           Each domain is cleared, and the release order is free.
 =============================================  =================================================================
 
-Rules from the second review
-----------------------------
-
-A second review of the plan worked six further cases through it. Each is now a rule of the
-interface.
-
-1. The run-start test of a read applies only until 256 samples have been written since
-   the last descriptor (the mature flag of the section Read validity). An unbroken stream
-   therefore stays readable however long it runs.
-2. An AHB transfer in flight when the ``clk_dsp`` side, or for a packet-side counter the
-   ``clk_pkt`` side, is reset ends with ERROR. It never hangs and never ends with a false
-   OKAY. The acknowledge path is one stage longer than the reset synchronizer, so the reset
-   is always seen first, and the answer registers are cleared by ``hresetn`` alone.
-3. After a ``clk_dsp`` reset alone, the packer stays cleared until the packet side has
-   finished the packet on ``m_axis``, cleared its pointers and acknowledged this through a
-   synchronizer. Only then does it write the beam buffer again.
-4. Partner resets are detected on the ungated ``clk_dsp``, and the dish and packer gates
-   open for them until the gated side of each crossing has been clocked and cleared.
-5. The AHB address-phase capture and ``ahb_hreadyout`` are reset directly by ``hresetn``.
-   A transfer taken while the internal reset is still releasing is held with
-   ``ahb_hreadyout`` = 0 until it has released, and is then carried out.
-6. ``time_swap`` is the level m(T), aligned with ``time_sample``. Partitions keep no map
-   state, so a partition that is reset or brought up always follows the top.
-
 Partition ports
 ===============
 
 The partition ``dbf_dish`` sees only the top. Every output except ``scan_out`` is driven
 straight from a flop. The timing of ``tap_``, ``sum_``, ``wt_`` and delay commits is
-given in the Specification, section Pipeline offsets.
+given in the Specification, section Pipeline offsets. The map m(T) comes only on
+``time_swap``, and a partition keeps no map state of its own, so a partition that is
+reset or brought up always follows the top.
 
 ===============  ===  =====  ===========  =====================================================
 Port             Dir  Width  Clock        Meaning

@@ -70,7 +70,7 @@ modes = ["func"]
 [[crossing]]
 scheme = "other"
 from = ["hresetn"]
-reason = "AHB-Lite asserts hresetn at any time and releases it on an hclk edge, so the slave's address-phase and response flops take it directly and see the first transfer after release (second-review case 5); its other loads are two-flop synchronizers"
+reason = "AHB-Lite asserts hresetn at any time and releases it on an hclk edge, so the slave's address-phase and response flops take it directly and see the first transfer after release (Interface specification, section Resets); its other loads are two-flop synchronizers"
 
 [[crossing]]
 scheme = "qualified"
