@@ -10,7 +10,7 @@ packets. Configuration is over AHB-Lite. `clk_dsp` runs as a planned trunk to si
 regional clock gates. The design is described in `doc/spec.rst`, its ports and registers
 in `doc/interface.rst`, and the review of the plan in `doc/design_review.rst`.
 
-![The routed block from its GDS, upper metals hidden: four partitions about the spine, the south strip, the 16 SRAMs](doc/images/lychee_dbf.png)
+![The routed block from its GDS, placed cells by region: the four partitions, the top's cells in the spine and the south strip, the channels between the partitions, and the 16 SRAMs](doc/images/lychee_dbf.png)
 
 **Status: not signed off.** The partition and the top are routed to GDS; the open items
 are listed below and in `signoff/pending`.
