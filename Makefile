@@ -55,11 +55,12 @@ clean:
 
 layouts: dish-through-gds views-dish top-through-gds
 
+# Each level's run writes its figures to runs/signoff.csv
 signoff-dish: dish-through-gds views-dish
-	signoff run signoff/dbf_dish.toml -j 8
+	signoff run signoff/dbf_dish.toml -j 8 --record
 
 signoff-top: top-through-gds
-	signoff run signoff/lychee_dbf.toml -j 8
+	signoff run signoff/lychee_dbf.toml -j 8 --record
 
 own-checks: layouts
 	$(MAKE) signoff-checks scan-shift xprop
@@ -69,6 +70,7 @@ signoff:
 	$(MAKE) signoff-top; top=$$?; \
 	$(MAKE) own-checks; own=$$?; \
 	echo "partition $$dish, top $$top, own checks $$own (0 passes)"; \
+	echo "pending items (signoff/pending):"; sed 's/^/  /' signoff/pending; \
 	[ $$dish -eq 0 ] && [ $$top -eq 0 ] && [ $$own -eq 0 ]
 
 # Hand-off views for chip integration

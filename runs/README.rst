@@ -24,6 +24,7 @@ T4    lychee_dbf  trunk of buf_16, trims     GDS          +0.166      0         
 T5    lychee_dbf  antenna closure, frozen    GDS          +0.162      0         +0.080 fast   n/r       0      782,970      `top_route`_
 S2    lychee_dbf  whole sign-off             sign-off     +0.162      0         +0.080 fast   n/a       0      782,970      `signoff_lychee_dbf`_
 C1    both        own checks, flat timing    sign-off     +0.276      0         +0.092 fast   n/a       n/a    n/a          `own_checks`_
+R1    both        router's steps in hooks    GDS          as T5       0         as T5         n/r       0      as T5        `tool_hooks`_
 ====  ==========  =========================  ===========  ==========  ========  ============  ========  =====  ===========  ==========================
 
 .. _first_synthesis: first_synthesis.rst
@@ -33,3 +34,4 @@ C1    both        own checks, flat timing    sign-off     +0.276      0         
 .. _signoff_dbf_dish: signoff_dbf_dish.rst
 .. _signoff_lychee_dbf: signoff_lychee_dbf.rst
 .. _own_checks: own_checks.rst
+.. _tool_hooks: tool_hooks.rst
