@@ -12,6 +12,7 @@ include flow/dbf_dish.mk
 include flow/lychee_dbf.mk
 include tests/checks.mk
 include scripts/signoff_checks.mk
+include handoff.mk
 
 .PHONY: help model-test bench ci signoff-quick-top signoff-quick-dish early-dish early-top clean
 
@@ -51,7 +52,7 @@ clean:
 
 # Sign-off of every level from a clean checkout: partition, then top, then the project's
 # own checks. Each level's run keeps its report under build/signoff/NAME.
-.PHONY: layouts signoff signoff-dish signoff-top own-checks handoff
+.PHONY: layouts signoff signoff-dish signoff-top own-checks
 
 layouts: dish-through-gds views-dish top-through-gds
 
@@ -72,26 +73,6 @@ signoff:
 	echo "partition $$dish, top $$top, own checks $$own (0 passes)"; \
 	echo "pending items (signoff/pending):"; sed 's/^/  /' signoff/pending; \
 	[ $$dish -eq 0 ] && [ $$top -eq 0 ] && [ $$own -eq 0 ]
-
-# Hand-off views for chip integration
-HANDOFF = build/handoff
-
-handoff: layouts
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
-	cp build/dbf_dish/results/6_final.gds $(HANDOFF)/gds/dbf_dish.gds
-	cp build/lychee_dbf/results/6_final.gds $(HANDOFF)/gds/lychee_dbf.gds
-	cp build/dbf_dish/views/dbf_dish.lef $(HANDOFF)/lef/
-	cp build/dbf_dish/views/dbf_dish_*.lib $(HANDOFF)/lib/
-	cp build/dbf_dish/results/6_final.v $(HANDOFF)/netlist/dbf_dish.v
-	cp build/lychee_dbf/results/6_final.v $(HANDOFF)/netlist/lychee_dbf.v
-	cp build/dbf_dish/results/6_final.spef $(HANDOFF)/spef/dbf_dish.spef
-	cp build/lychee_dbf/results/6_final.spef $(HANDOFF)/spef/lychee_dbf.spef
-	cp constraints/*.sdc $(HANDOFF)/sdc/
-	cp flow/lychee_dbf/pin_order.txt $(HANDOFF)/
-	# The trunk report exits non-zero while an item misses; the report is handed over either way
-	-$(MAKE) check-trunk_report
-	cp build/signoff_checks/reports/trunk_report.rpt $(HANDOFF)/
-	ls -R $(HANDOFF)
 
 # The README's layout picture, from the top's merged GDS
 readme-picture: build/lychee_dbf/results/6_final.gds flow/gds_picture.py

@@ -481,11 +481,12 @@ The root buffer sits at the ``clk_dsp`` pin on the west edge. The trunk runs eas
 the strip, 30 um below the south partitions, to the mouth of the spine, and north up the
 spine to the hub, where the four dish gates stand. From the hub a run goes on north to the
 LMS gate below the lower pilot store, and from the mouth a run goes east along the strip
-to the packer gate. Buffers (``sg13g2_buf_8``) stand every 400 um, and delay cells in
-front of each gate bring its arrival to the aim of 1.82 ns. Three taps off the trunk feed
-the ungated leaves west of the spine, in it and east of it. Each dish gate stands about
-90 um into the spine from its partition's ``clk_dsp`` pin and drives a buffer beside the
-pin, which gives the gate its load and the partition's tree a sharp edge.
+to the packer gate. Buffers (``sg13g2_buf_16``) stand every 400 um, and delay cells in
+front of each gate bring its arrival into 1.80 to 1.95 ns, aimed at 1.80 ns. Three taps
+(``sg13g2_buf_8``) off the trunk feed the ungated leaves west of the spine, in it and east
+of it. Each dish gate stands about 210 um into the spine from its partition's ``clk_dsp``
+pin and drives a buffer beside the pin; the wire loads the gate to about 0.3 ns, and the
+buffer gives the partition's tree a sharp edge.
 
 The trunk crosses most of the 4.4 mm block, and on the lower routing layers its wire is
 too slow to reach the gates within 2.0 ns at the slow corner. Its nets are therefore
