@@ -1,0 +1,358 @@
+============================
+LYCHEE-DBF integration notes
+============================
+
+The chip carries one LYCHEE-DBF block (``lychee_dbf``), a hard macro of 4423.68 by
+2124.36 um in IHP SG13G2 with one supply pair. It abuts the packet neighbor along its
+south edge, takes ``clk_dsp`` from the chip PLL and AHB-Lite from the fabric on its west
+edge, and has its scan pins on the north edge. Inside it the dish partition ``dbf_dish``
+is placed four times, but the chip sees only the block. These notes give what the chip
+must provide at the block's pins and what the block hands over. Behaviour at the ports is
+specified in the Interface specification, and every budget is derived in the
+Specification.
+
+The block is not signed off yet. The open items, and what they mean for the chip, are in
+section Open items. The measured timing, drop and power figures are collected in section
+Figures, each with the run that gave it, named as in the run table in ``runs/``.
+
+Outline and pins
+================
+
+The outline is one rectangle, with the core 4.80 um inside the west and east edges and
+3.78 um inside the south and north edges. The east edge has no pins. Every signal pin is
+0.2 um wide and reaches 1.0 um into the block from its edge, on Metal2 on the south and
+north edges and on Metal3 on the west edge. The positions below were read from the abstract
+that ``make handoff`` wrote from the layout of run T5.
+
+=====  ======  ====  ==========================  ================  ============================================
+Edge   Layer   Pins  Span from the south-west    Pitch             Order
+                     corner
+=====  ======  ====  ==========================  ================  ============================================
+south  Metal2  377   x = 10.56 to 4412.64 um     11.52 to 12.0 um  the four input buses striped byte by byte,
+                                                                   ``clk_pkt`` and ``rst_pkt_n`` between bytes
+                                                                   3 and 4, then each input bus's ``tvalid``,
+                                                                   ``tlast`` and ``tready``, then ``m_axis_*``
+                                                                   at the east end
+west   Metal3  118   y = 334.74 down to 5.04 um  2.52 to 2.94 um   ``clk_dsp``, ``rst_dsp_n``, ``hclk``,
+                                                                   ``hresetn``, then the ``ahb_*`` inputs and
+                                                                   outputs, from the north end down
+north  Metal2  18    x = 2132.64 to 2290.56 um   9.12 to 9.6 um    ``scan_en``, ``test_mode``,
+                                                                   ``scan_in[7:0]``, ``scan_out[7:0]``
+=====  ======  ====  ==========================  ================  ============================================
+
+The south edge follows the packet neighbor's own pin order. For byte k from 0 to 7 and
+dish d from 0 to 3 it carries ``sD_axis_tdata`` bits 8k + 7 down to 8k and then
+``sD_axis_tkeep[k]``, so the first pins from the west are ``s0_axis_tdata[7:0]``,
+``s0_axis_tkeep[0]``, ``s1_axis_tdata[7:0]`` and so on. ``clk_pkt`` stands at
+x = 1696.32 um and ``rst_pkt_n`` at 1708.32 um. The beam output bus begins with
+``m_axis_tdata[7]`` at 3546.24 um and ends with ``m_axis_tvalid``, ``m_axis_tlast`` and
+``m_axis_tready``, the last at 4412.64 um. The west pins stay beside the block's south
+strip (its lower 336 um), with ``clk_dsp`` at their north end, y = 334.74 um. The order
+pin by pin is ``pin_order.txt`` in the hand-off, written by ``flow/lychee_dbf/pin_order.py``.
+
+Routing over the block
+----------------------
+
+The block routes its signals on Metal2 to TopMetal1 and uses TopMetal2 only for the
+chip's power straps. Its abstract blocks every layer, Metal1 to TopMetal2, over the whole
+outline, so no chip wire may cross the block and there are no feedthroughs. Chip wires
+reach the signal pins from outside the outline, on the pin's layer. Every pin carries
+antenna values in the abstract (gate area on inputs, diffusion area on outputs), except
+the 26 AHB-Lite inputs that the block does not read (``ahb_haddr[31:15]``,
+``ahb_htrans[0]``, ``ahb_hburst``, ``ahb_hprot`` and ``ahb_hmastlock``).
+
+The port budgets below assume that the packet neighbor abuts the south edge. The
+fabric's AHB-Lite wiring to the west edge may be longer, and the constraints give those
+outputs twice the load.
+
+Power
+=====
+
+The block has one supply pair, ``VDD`` and ``VSS`` (1.2 V typical). Its supply pins are
+horizontal TopMetal2 straps, 4.0 um wide, across the core from x = 4.80 to 4418.88 um.
+There are 53 of each net, 40 um apart, with ``VSS`` centred at y = 13.78 + 40k um and
+``VDD`` at y = 23.78 + 40k um (k = 0 to 52), so each pair stands 6 um apart. These straps
+are the chip's power over the block. The chip feeds them from its own TopMetal2, by
+continuing them at the west and east ends or by landing on them from above. The outermost
+straps lie 11.78 um inside the south edge and 18.58 um inside the north edge, so a chip
+TopMetal2 line along those edges keeps the 5 um that the kit's rule TM2.bR asks beside
+lines wider than 5 um.
+
+Below TopMetal2 the grid is the block's own. The top joins its TopMetal1 straps (2.2 um,
+a pair every 100.8 um) and the partitions' TopMetal1 supply pins to TopMetal2 wherever
+they cross, and Metal5 and Metal1 carry the current on to the cells and to the SRAMs'
+Metal4 pins (Specification, section Power grid).
+
+The static drop limit is 3% per rail, and because the drops of the two levels add, it is
+shared equally: 1.5% (18 mV at 1.2 V) for the partition from its TopMetal1 pins and 1.5%
+for the top from its TopMetal2 pins. Sign-off measures each level with its pins held at
+the supply along their whole length. The figures in section Figures therefore include no
+drop in the chip's grid up to the TopMetal2 straps, nor along the straps themselves if
+the chip feeds them only at their ends. That drop belongs to the chip's budget.
+
+Clocks
+======
+
+The three clocks are mutually asynchronous, and the block needs no phase relation
+between them. The constraints assume a 50% duty cycle and a clock pin driven as by an
+``sg13g2_buf_4``. The setup uncertainty of each clock (3% of its period) and the hold
+uncertainty of 0.05 ns are all that the block allows for the jitter that the chip
+delivers at the pin.
+
+===========  ====================  =============  ======================  ==============================
+Clock        Source and pin        Period, func   Uncertainty, setup /    Ports timed on it
+                                   / shift        hold
+===========  ====================  =============  ======================  ==============================
+``clk_dsp``  chip PLL, west edge,  7.407 / 40 ns  0.223 / 0.05 ns (1.2 /  scan chains 0 to 3
+             Metal3                               0.05 in ``shift``)
+``clk_pkt``  packet neighbor,      8.0 / 40 ns    0.24 / 0.05 ns (1.2 /   every ``sD_axis_*`` and
+             south edge, Metal2                   0.05 in ``shift``)      ``m_axis_*`` port, scan chains
+                                                                          4 to 6
+``hclk``     fabric, west edge,    10.0 / 40 ns   0.30 / 0.05 ns (1.2 /   every ``ahb_*`` port, scan
+             Metal3                               0.05 in ``shift``)      chain 7
+===========  ====================  =============  ======================  ==============================
+
+Every port budget counts from the mean arrival of its clock at the block's registers, so
+the neighbor must clock its launching and capturing flops at the same time as the block
+clocks its port registers. These mean arrivals are listed in section Figures for each
+corner. ``clk_pkt``, for example, reaches the top's registers about 1.8 ns after its pin
+at the slow corner, so the packet neighbor's flops on these buses must be clocked about
+1.8 ns after the edge reaches the block's ``clk_pkt`` pin. The port registers
+of each bus lie close to the mean (port skew in section Figures).
+
+``clk_dsp`` reaches no data port in ``func`` apart from scan, but the chip's tree
+balances its other ``clk_dsp`` loads against it. Inside the block it runs as a planned
+trunk from the west pin to six regional clock gates, one for each partition, one for the
+LMS engine and one for the packer, and every leaf behind them lands in one window. The
+insertion delay from the ``clk_dsp`` pin to every flop and macro clock pin is listed at
+both corners in section Figures, from the trunk report. The trunk report extracts the
+wires at nominal capacitance at both corners. Sign-off, with 12% more wire capacitance
+at the slow corner, reads the top's own leaves at about the same mean (also listed).
+
+Resets
+======
+
+``rst_dsp_n``, ``rst_pkt_n`` and ``hresetn`` are active low and independent. Each may be
+asserted at any time, asynchronously, alone or with the others, and they may be released
+in any order at any time relative to the clocks. The block synchronizes every release
+itself. Each assertion must last at least
+
+* 320 ns in ``func``,
+* 1.28 us in ``shift``,
+
+which covers the longest handshake that a reset must clear across the clock domains
+(Specification, section Minimum reset length). What each reset does at the ports, and how
+soon after its release each interface takes a transfer, is in the Interface
+specification, section Resets.
+
+The chip need not time the reset pins against any clock. Inside the block each path from
+a reset pin to its synchronizer is bounded to one period of its clock (40 ns in
+``shift``), and hold is not checked on them. In ``shift`` the synchronizers are bypassed
+(``test_mode`` = 1) and the pins reach the flops directly, so all three resets must stay
+inactive while a pattern shifts.
+
+Interface budgets
+=================
+
+The neighbors must meet the following budgets at the block's pins. Each counts from the
+mean clock arrival at the block's registers (section Clocks). The block uses the rest of
+the period, and sign-off meets it with positive slack at both corners.
+
+===========  ======================  ===========  ==========================  ========================
+Interface    Ports                   Clock        Neighbor's share of the     Hold side
+                                                  period
+===========  ======================  ===========  ==========================  ========================
+input buses  ``sD_axis_tdata``,      ``clk_pkt``  the input arrives at most   the input changes no
+             ``tkeep``, ``tlast``,                3.2 ns after the edge       earlier than the edge
+             ``tvalid`` and
+             ``m_axis_tready``
+input ready  ``sD_axis_tready``      ``clk_pkt``  the output is needed 3.2    the receiver's hold time
+                                                  ns before the next edge     is at most 0 ns
+beam output  ``m_axis_tdata``,       ``clk_pkt``  the output is needed 3.6    the receiver's hold time
+             ``tkeep``, ``tlast``                 ns before the next edge     is at most 0 ns
+             and ``tvalid``
+AHB-Lite     every ``ahb_*`` input   ``hclk``     the input arrives at most   the input changes no
+                                                  5.0 ns after the edge       earlier than the edge
+AHB-Lite     ``ahb_hreadyout``,      ``hclk``     the output is needed 5.0    the receiver's hold time
+             ``ahb_hrdata`` and                   ns before the next edge     is at most 0 ns
+             ``ahb_hresp``
+scan, func   ``scan_in`` and         the chain's  40% of the chain clock's    0 ns, each way
+             ``scan_out``                         period, each way
+shift        every signal port       its own      16 ns of the 40 ns period,  0 ns, each way
+                                                  each way
+===========  ======================  ===========  ==========================  ========================
+
+Each output is specified into 10 fF (20 fF on the three AHB-Lite outputs), and each input
+is driven as by an ``sg13g2_buf_4``. Every port that the block uses is buffered inside it. The
+protocol rules that the neighbors must also follow are in the Interface specification,
+sections Dish input buses, Beam output bus and AHB-Lite. Among them, each input bus must
+alternate polarizations packet by packet, ``m_axis_tready`` may be low for at most 16 in
+any 237 ``clk_pkt`` cycles, and an AHB-Lite transfer may take up to 64 ``hclk`` cycles.
+
+Scan and test pins
+==================
+
+Every flop of the block is on one of eight scan chains, and each chain stays in one clock
+domain. Each partition's four chains are joined into the top's chains of the same clock
+through the partition ports, so the chip sees only the top's chains, on ``scan_in[i]``
+and ``scan_out[i]``.
+
+======  ===========  ==============================
+Chain   Shift clock  Length in flops
+======  ===========  ==============================
+0 to 3  ``clk_dsp``  3,562, 3,562, 3,562 and 3,561
+4 to 6  ``clk_pkt``  5,279, 5,278 and 3,811
+7       ``hclk``     95
+======  ===========  ==============================
+
+The lengths are those of the scan shift simulation of run C1, which shifted a pattern
+through every chain of the routed netlists. In ``shift`` all three clock pins run at
+25 MHz with ``scan_en`` = 1 and ``test_mode`` = 1. ``scan_en`` makes every flop shift and
+forces the six regional clock gates on, and ``test_mode`` makes the reset synchronizers
+pass the pin resets. In ``func`` both are 0. The constraints hold both pins constant in
+each mode, so no path from them is timed, and they must have settled before the clocks
+run in the new mode. Only ``func`` and ``shift`` are constrained, so a capture cycle
+(``test_mode`` = 1, ``scan_en`` = 0) has no timing mode of its own.
+
+The 16 SRAM macros have no test pins at the block's boundary. Inside the memory wrappers
+every BIST input is tied inactive, the bit-write masks are tied to all ones, and ``A_DLY``
+and ``B_DLY`` are tied to 1 as the macros' datasheet requires. The macros are not on the
+scan chains. The pilot stores and the delay-phase tables can be written and read back
+over AHB-Lite (Interface specification, section Registers), while the alignment buffers
+and the beam buffers are reached only through the data path.
+
+Constraints by mode
+===================
+
+=========  ======================================  ====================================
+Mode       Block (``lychee_dbf``)                  Partition (``dbf_dish``)
+=========  ======================================  ====================================
+``func``   ``constraints/lychee_dbf.func.sdc``     ``constraints/dbf_dish.func.sdc``
+``shift``  ``constraints/lychee_dbf.shift.sdc``    ``constraints/dbf_dish.shift.sdc``
+=========  ======================================  ====================================
+
+The chip times the block with the block's files. The partition's files serve only to
+time a partition alone, for example against its timing model. Each file sources the
+sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, which returns ``-clock NAME``
+before a clock tree is built and adds the ``-reference_pin`` of the mean register arrival
+once ``::clock_tree_built`` is set, so a flow without that file needs a procedure of the
+same name. The files leave ``scan_en`` free only when the environment variable
+``FLOW_FREE_TEST_PINS`` is set, as the block's own layout flow does.
+
+Hand-off
+========
+
+``make handoff`` writes the hand-off folder (``build/handoff``, or the folder named by
+``HANDOFF``) from the routed layouts of both levels, and ``make handoff-check`` checks a
+hand-off folder as an integrator would read it. Neither writes into the layouts' own
+folders. ``LEVEL`` below is ``lychee_dbf`` or ``dbf_dish``, ``CORNER`` is ``slow``,
+``typ`` or ``fast``, and ``MODE`` is ``func`` or ``shift``.
+
+===============================  ============================================================
+File                             Contents
+===============================  ============================================================
+``gds/lychee_dbf.gds``           the block, with the four partitions and every SRAM merged
+``gds/dbf_dish.gds``             the partition
+``lef/lychee_dbf.lef``           the block's abstract, every layer blocked, antenna values on
+                                 its pins
+``lef/dbf_dish.lef``             the partition's abstract, the one the top was built with
+``lib/dbf_dish_CORNER.lib``      the partition's timing model at the slow, typical and fast
+                                 corner
+``netlist/LEVEL.v``              the netlist of each level, written from its routed DEF
+``spef/LEVEL_CORNER.spef``       the parasitics of each level at each corner
+``sdc/LEVEL.MODE.sdc``           the constraints of each level in each mode
+``pin_order.txt``                the block's pin order, edge by edge
+``reports/trunk_report.rpt``     the ``clk_dsp`` trunk at both corners (exit criterion E1)
+``reports/enable_report.rpt``    the regional gate enables (exit criterion E2)
+``manifest.tsv``                 every file with its level, view, corner or mode, source
+                                 database, checksum and notes
+===============================  ============================================================
+
+The SPEF files come from OpenROAD's extraction with the kit's rules, exactly as sign-off
+extracts them. The rules hold one nominal model, so the slow corner takes the wire
+capacitance 12% up and the fast corner 12% down, with the resistance unchanged. The files
+match sign-off's own parasitics of runs S1 and S2 line for line. The block's SPEF sees
+each partition as its abstract, and the partitions' own wires are in the partition's
+SPEF, read under each instance (``read_spef -path u_dish0`` and so on) over the
+partition's netlist. Timing of the block from the partition's Liberty is therefore an
+estimate, and flat timing with both netlists and both SPEF files is the reference. The
+partition's Liberty views were written from a nominal extraction at every corner. Every
+SRAM has slow, typical and fast Liberty in the kit, so no view rests on a typical-only
+memory model. The manifest says the same for each file.
+
+``make handoff-check`` runs OpenROAD once for each level, corner and mode. It reads the
+block's abstract with the SRAMs' and the partition's abstracts, links the level's netlist
+with the models of the corner (the partition's Liberty among them for the block), and
+compares the pins of the block's and the partition's abstracts with the netlist and the
+partition's Liberty. It then reads the corner's SPEF and the mode's SDC, and fails on any
+error, any unmatched name and any warning about a missing object. On the hand-off of
+the layouts of runs P6 and T5 it passed for both levels at every corner and mode. With
+``ahb_hresp`` misspelled in a copy of ``lychee_dbf.func.sdc``, it failed for that mode at
+every corner and named the port. ``make handoff`` took about 3 minutes and
+``make handoff-check`` about a minute on these layouts.
+
+Open items
+==========
+
+========================  ==================================  ==================================================
+Item                      Pending key                         Meaning for the chip
+========================  ==================================  ==================================================
+fast-corner gate arrival  ``trunk_report.fast_gate_arrival``  The six regional gates are reached well before the
+                                                              1.6 to 2.0 ns window at the fast corner. The kit's
+                                                              cells are about 2.05 times faster there, against
+                                                              the window's ratio of 1.25, so no trunk can meet
+                                                              the window at both corners (Specification, section
+                                                              Fast corner). The window is a budget inside the
+                                                              block. The gate enables close at both corners with
+                                                              margin, and the leaf insertion and skew are met,
+                                                              so the chip sees no timing fault. It means that
+                                                              exit criterion E1 is not fully met, and the block
+                                                              is not signed off.
+partition mutants         ``dbf_dish:mutants:all``            A measure of the testbench (25 of 30 mutants
+                                                              caught, 26 needed). It changes no layout or view.
+top sign-off              none                                Run S2 ended FAIL on equivalence and the RTL
+                                                              comparison, because the partitions' scan inputs,
+                                                              which the top's chains drive, were not held at 0
+                                                              in the comparison. With them held (run S2b) both
+                                                              pass. A whole run with that setting has not been
+                                                              repeated.
+========================  ==================================  ==================================================
+
+Until a whole sign-off run passes at both levels, the hand-off comes from the best routed
+layouts, the partition of run P6 (judged by sign-off in run S1) and the top of run T5
+(judged in run S2). The figures below will be refreshed from that run.
+
+Figures
+=======
+
+====================================================  =================  =================  ===
+Figure                                                Slow corner        Fast corner        Run
+====================================================  =================  =================  ===
+``clk_dsp`` insertion, every flop and macro pin       4.476 to 4.756 ns  1.971 to 2.158 ns  C1
+``clk_dsp`` skew, whole block                         0.280 ns           0.186 ns           C1
+``clk_dsp`` skew, within a partition                  0.187 ns           0.079 ns           C1
+regional gate clock pins (window 1.6 to 2.0 ns)       1.790 to 1.907 ns  0.826 to 0.894 ns  C1
+``clk_dsp`` mean arrival, top's own registers         4.671 ns           2.021 ns           S2
+``clk_pkt`` mean arrival, top's own registers         1.821 ns           0.781 ns           S2
+``hclk`` mean arrival, top's own registers            0.396 ns           0.175 ns           S2
+setup slack in ``func``, block with partition views   +0.162 ns          +2.870 ns          S2
+hold slack, block with partition views                +0.338 ns          +0.080 ns          S2
+setup slack in ``func``, partition                    +0.223 ns          +2.756 ns          S1
+hold slack, partition                                 +0.241 ns          +0.062 ns          S1
+flat timing of the whole hierarchy, setup             +0.276 ns          +2.797 ns          C1
+flat timing of the whole hierarchy, hold              +0.226 ns          +0.092 ns          C1
+gate enables, setup                                   +3.187 ns          not checked        C1
+gate enables, hold                                    +3.004 ns          +1.279 ns          C1
+====================================================  =================  =================  ===
+
+==============================================================  ================  ===
+Figure                                                          Value             Run
+==============================================================  ================  ===
+port skew, registers on the port paths, worst corner            0.068 ns          S2
+static IR drop of the partition, per rail, at the workload      0.043% (0.51 mV)  S1
+static IR drop of the top, per rail, at the workload            0.108% (1.30 mV)  S2
+power of the block with its four partitions, at the workload    216.6 mW          S2
+==============================================================  ================  ===
+
+The trunk report and the enable report that ``make handoff`` ran again on the same
+layouts gave the figures of run C1.
