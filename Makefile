@@ -6,6 +6,19 @@ FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 export FLOW_HOME PDK_ROOT
 
+# A stage is redone when the content of a file that it reads changes, not its date: each
+# source file stands behind a checksum stamp that is rewritten only when the sum differs
+SUMS = build/sums
+sums = $(addprefix $(SUMS)/,$(addsuffix .sum,$(1)))
+
+$(SUMS)/%.sum: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.new
+	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
 include tools/tools.mk
 include tools/top_synth.mk
 include flow/dbf_dish.mk

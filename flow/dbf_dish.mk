@@ -16,7 +16,7 @@ DISH_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 synth-dish: $(DISH_BUILD)/synth/synth.v
 
 # The flow takes the netlist as its own synthesis result
-$(DISH_BUILD)/results/1_synth.odb: $(DISH_BUILD)/synth/synth.v constraints/dbf_dish.func.sdc
+$(DISH_BUILD)/results/1_synth.odb: $(DISH_BUILD)/synth/synth.v $(call sums,constraints/dbf_dish.func.sdc)
 	mkdir -p $(DISH_BUILD)/results
 	cp $(DISH_BUILD)/synth/synth.v $(DISH_BUILD)/results/1_2_yosys.v
 	cp constraints/dbf_dish.func.sdc $(DISH_BUILD)/results/1_2_yosys.sdc
@@ -25,10 +25,10 @@ $(DISH_BUILD)/results/1_synth.odb: $(DISH_BUILD)/synth/synth.v constraints/dbf_d
 DISH_FLOORPLAN_SCRIPTS = $(addprefix flow/dbf_dish/,config.mk floorplan.tcl scan_swap.tcl pins.tcl tracks.tcl \
   macros.tcl rows.tcl pdn.tcl grid_check.tcl)
 
-$(DISH_BUILD)/results/2_floorplan.odb: $(DISH_BUILD)/results/1_synth.odb $(DISH_FLOORPLAN_SCRIPTS)
+$(DISH_BUILD)/results/2_floorplan.odb: $(DISH_BUILD)/results/1_synth.odb $(call sums,$(DISH_FLOORPLAN_SCRIPTS))
 	$(DISH_FLOW) do-floorplan
 
-$(DISH_BUILD)/results/3_place.odb: $(DISH_BUILD)/results/2_floorplan.odb flow/dbf_dish/scan_stitch.tcl
+$(DISH_BUILD)/results/3_place.odb: $(DISH_BUILD)/results/2_floorplan.odb $(call sums,flow/dbf_dish/scan_stitch.tcl)
 	$(DISH_FLOW) do-place
 
 floorplan-dish: $(DISH_BUILD)/results/2_floorplan.odb
@@ -38,7 +38,7 @@ place-dish: $(DISH_BUILD)/results/3_place.odb
 # Placed timing at the slow corner, the placed DEF and the layout picture
 timing-dish: $(DISH_BUILD)/placed/timing.rpt
 
-$(DISH_BUILD)/placed/timing.rpt: $(DISH_BUILD)/results/3_place.odb flow/dbf_dish/report_placed.tcl
+$(DISH_BUILD)/placed/timing.rpt: $(DISH_BUILD)/results/3_place.odb $(call sums,flow/dbf_dish/report_placed.tcl)
 	mkdir -p $(DISH_BUILD)/placed
 	$(DISH_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dbf_dish/report_placed.tcl RUN_LOG_NAME_STEM=report_placed \
 	  PLACED_DIR=$(CURDIR)/$(DISH_BUILD)/placed
@@ -46,7 +46,7 @@ $(DISH_BUILD)/placed/timing.rpt: $(DISH_BUILD)/results/3_place.odb flow/dbf_dish
 picture-dish: $(DISH_BUILD)/placed/dbf_dish.png
 
 # The picture comes from OpenROAD itself, which reads the placed DEF
-$(DISH_BUILD)/placed/dbf_dish.png: $(DISH_BUILD)/placed/timing.rpt flow/dbf_dish/picture.tcl
+$(DISH_BUILD)/placed/dbf_dish.png: $(DISH_BUILD)/placed/timing.rpt $(call sums,flow/dbf_dish/picture.tcl)
 	QT_QPA_PLATFORM=offscreen $(DISH_FLOW) OPENROAD_EXE=$(shell command -v openroad) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/dbf_dish/picture.tcl RUN_LOG_NAME_STEM=picture \
 	  PLACED_DIR=$(CURDIR)/$(DISH_BUILD)/placed
@@ -68,17 +68,17 @@ DISH_STAGE_REPORT = $(DISH_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dbf_dish/report_s
 
 cts-dish: $(DISH_BUILD)/stages/4_cts.rpt
 
-$(DISH_BUILD)/results/4_cts.odb: $(DISH_BUILD)/results/3_place.odb constraints/dbf_dish.func.sdc \
-  $(addprefix flow/dbf_dish/,clock_layers.tcl clock_sinks.tcl clock_root.tcl post_cts.tcl)
+$(DISH_BUILD)/results/4_cts.odb: $(DISH_BUILD)/results/3_place.odb $(call sums,constraints/dbf_dish.func.sdc) \
+  $(call sums,$(addprefix flow/dbf_dish/,clock_layers.tcl clock_sinks.tcl clock_root.tcl post_cts.tcl))
 	$(DISH_FLOW) do-cts
 
 grt-dish: $(DISH_BUILD)/stages/5_1_grt.rpt
 
-$(DISH_BUILD)/results/5_1_grt.odb: $(DISH_BUILD)/results/4_cts.odb flow/dbf_dish/global_route.tcl
+$(DISH_BUILD)/results/5_1_grt.odb: $(DISH_BUILD)/results/4_cts.odb $(call sums,flow/dbf_dish/global_route.tcl)
 	$(DISH_FLOW) do-grt
 
 # The congestion map of the global route, from OpenROAD itself
-$(DISH_BUILD)/stages/congestion.png: $(DISH_BUILD)/results/5_1_grt.odb flow/dbf_dish/congestion.tcl
+$(DISH_BUILD)/stages/congestion.png: $(DISH_BUILD)/results/5_1_grt.odb $(call sums,flow/dbf_dish/congestion.tcl)
 	mkdir -p $(DISH_BUILD)/stages
 	$(DISH_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dbf_dish/write_def.tcl RUN_LOG_NAME_STEM=grt_def \
 	  STAGE=5_1_grt STAGE_DIR=$(CURDIR)/$(DISH_BUILD)/stages
@@ -88,7 +88,7 @@ $(DISH_BUILD)/stages/congestion.png: $(DISH_BUILD)/results/5_1_grt.odb flow/dbf_
 
 route-dish: $(DISH_BUILD)/stages/5_route.rpt
 
-$(DISH_BUILD)/results/5_route.odb: $(DISH_BUILD)/results/5_1_grt.odb flow/dbf_dish/post_route.tcl $(LAYOUT_TOOL_HOOKS)
+$(DISH_BUILD)/results/5_route.odb: $(DISH_BUILD)/results/5_1_grt.odb $(call sums,flow/dbf_dish/post_route.tcl) $(call sums,$(LAYOUT_TOOL_HOOKS))
 	$(DISH_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final-dish: $(DISH_BUILD)/stages/6_final.rpt
@@ -102,7 +102,7 @@ $(DISH_BUILD)/results/6_final.gds: $(DISH_BUILD)/results/6_final.def
 	$(DISH_FLOW) do-gds
 
 # Timing, clock tree and utilization of one stage's database, at both corners
-$(DISH_BUILD)/stages/%.rpt: $(DISH_BUILD)/results/%.odb flow/dbf_dish/report_stage.tcl flow/dbf_dish/clock_sinks.tcl
+$(DISH_BUILD)/stages/%.rpt: $(DISH_BUILD)/results/%.odb $(call sums,flow/dbf_dish/report_stage.tcl) $(call sums,flow/dbf_dish/clock_sinks.tcl)
 	mkdir -p $(DISH_BUILD)/stages
 	$(DISH_STAGE_REPORT) RUN_LOG_NAME_STEM=report_$* STAGE=$*
 
@@ -122,16 +122,16 @@ DISH_VIEW_CORNERS = slow typ fast
 
 views-dish: $(DISH_VIEWS)/dbf_dish.lef $(foreach corner,$(DISH_VIEW_CORNERS),$(DISH_VIEWS)/dbf_dish_$(corner).lib)
 
-$(DISH_VIEWS)/dbf_dish.sdc: constraints/dbf_dish.func.sdc
+$(DISH_VIEWS)/dbf_dish.sdc: $(call sums,constraints/dbf_dish.func.sdc)
 	mkdir -p $(DISH_VIEWS)
-	sed '/set_driving_cell/d' $< > $@
+	sed '/set_driving_cell/d' constraints/dbf_dish.func.sdc > $@
 
-$(DISH_VIEWS)/dbf_dish_%.lib: $(DISH_BUILD)/results/6_final.odb $(DISH_VIEWS)/dbf_dish.sdc flow/dbf_dish/timing_view.tcl $(LAYOUT_TOOL_HOOKS)
+$(DISH_VIEWS)/dbf_dish_%.lib: $(DISH_BUILD)/results/6_final.odb $(DISH_VIEWS)/dbf_dish.sdc $(call sums,flow/dbf_dish/timing_view.tcl) $(call sums,$(LAYOUT_TOOL_HOOKS))
 	$(DISH_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dbf_dish/timing_view.tcl RUN_LOG_NAME_STEM=view_$* \
 	  VIEW_CORNER=$* VIEWS_DIR=$(CURDIR)/$(DISH_VIEWS)
 	test -s $@
 
-$(DISH_VIEWS)/dbf_dish.lef: $(DISH_BUILD)/results/6_final.odb flow/dbf_dish/abstract.tcl
+$(DISH_VIEWS)/dbf_dish.lef: $(DISH_BUILD)/results/6_final.odb $(call sums,flow/dbf_dish/abstract.tcl)
 	mkdir -p $(DISH_VIEWS)
 	$(DISH_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dbf_dish/abstract.tcl RUN_LOG_NAME_STEM=abstract \
 	  VIEWS_DIR=$(CURDIR)/$(DISH_VIEWS)

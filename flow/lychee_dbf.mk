@@ -18,11 +18,11 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 synth-top: $(TOP_BUILD)/synth/synth.v
 
-flow/lychee_dbf/pin_order.txt: flow/lychee_dbf/pin_order.py
-	python3 $<
+flow/lychee_dbf/pin_order.txt: $(call sums,flow/lychee_dbf/pin_order.py)
+	python3 flow/lychee_dbf/pin_order.py
 
 # The flow takes the netlist as its own synthesis result
-$(TOP_BUILD)/results/1_synth.odb: $(TOP_BUILD)/synth/synth.v constraints/lychee_dbf.func.sdc $(PARTITION_VIEWS)/dbf_dish.lef
+$(TOP_BUILD)/results/1_synth.odb: $(TOP_BUILD)/synth/synth.v $(call sums,constraints/lychee_dbf.func.sdc) $(PARTITION_VIEWS)/dbf_dish.lef
 	mkdir -p $(TOP_BUILD)/results
 	cp $(TOP_BUILD)/synth/synth.v $(TOP_BUILD)/results/1_2_yosys.v
 	cp constraints/lychee_dbf.func.sdc $(TOP_BUILD)/results/1_2_yosys.sdc
@@ -32,11 +32,11 @@ TOP_FLOORPLAN_SCRIPTS = $(addprefix flow/lychee_dbf/,floorplan.tcl tracks.tcl ma
   clock_gates.tcl regions.tcl pdn.tcl)
 TOP_PLACE_SCRIPTS = $(addprefix flow/lychee_dbf/,global_place_done.tcl scan_stitch.tcl port_buffers.tcl repair_placed.tcl)
 
-$(TOP_BUILD)/results/2_floorplan.odb: $(TOP_BUILD)/results/1_synth.odb flow/lychee_dbf/pin_order.txt \
-  $(TOP_FLOORPLAN_SCRIPTS) flow/lychee_dbf/outline.py flow/lychee_dbf/config.mk
+$(TOP_BUILD)/results/2_floorplan.odb: $(TOP_BUILD)/results/1_synth.odb $(call sums,flow/lychee_dbf/pin_order.txt) \
+  $(call sums,$(TOP_FLOORPLAN_SCRIPTS)) $(call sums,flow/lychee_dbf/outline.py) $(call sums,flow/lychee_dbf/config.mk)
 	$(TOP_FLOW) do-floorplan
 
-$(TOP_BUILD)/results/3_place.odb: $(TOP_BUILD)/results/2_floorplan.odb $(TOP_PLACE_SCRIPTS)
+$(TOP_BUILD)/results/3_place.odb: $(TOP_BUILD)/results/2_floorplan.odb $(call sums,$(TOP_PLACE_SCRIPTS))
 	$(TOP_FLOW) do-place
 
 floorplan-top: $(TOP_BUILD)/results/2_floorplan.odb
@@ -46,26 +46,26 @@ place-top: $(TOP_BUILD)/results/3_place.odb
 # Placed timing at the slow corner, the worst paths and the placed DEF
 timing-top: $(TOP_BUILD)/placed/timing.rpt
 
-$(TOP_BUILD)/placed/timing.rpt: $(TOP_BUILD)/results/3_place.odb flow/lychee_dbf/report_placed.tcl
+$(TOP_BUILD)/placed/timing.rpt: $(TOP_BUILD)/results/3_place.odb $(call sums,flow/lychee_dbf/report_placed.tcl)
 	mkdir -p $(TOP_BUILD)/placed
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lychee_dbf/report_placed.tcl RUN_LOG_NAME_STEM=report_placed \
 	  PLACED_DIR=$(CURDIR)/$(TOP_BUILD)/placed
 
 picture-top: $(TOP_BUILD)/placed/lychee_dbf.png
 
-$(TOP_BUILD)/placed/lychee_dbf.png: $(TOP_BUILD)/placed/timing.rpt flow/lychee_dbf/picture.tcl
+$(TOP_BUILD)/placed/lychee_dbf.png: $(TOP_BUILD)/placed/timing.rpt $(call sums,flow/lychee_dbf/picture.tcl)
 	PICTURE_DEF=$(TOP_BUILD)/placed/lychee_dbf.def PICTURE_PNG=$@ PARTITION_LEF=$(PARTITION_VIEWS)/dbf_dish.lef \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/lychee_dbf/picture.tcl
 
 # Global route of the placed top, judged by its congestion report and picture
 route-check-top: $(TOP_BUILD)/placed/congestion.png
 
-$(TOP_BUILD)/placed/congestion.rpt: $(TOP_BUILD)/placed/timing.rpt flow/lychee_dbf/route_check.tcl flow/lychee_dbf/route_layers.tcl
+$(TOP_BUILD)/placed/congestion.rpt: $(TOP_BUILD)/placed/timing.rpt $(call sums,flow/lychee_dbf/route_check.tcl) $(call sums,flow/lychee_dbf/route_layers.tcl)
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lychee_dbf/route_check.tcl RUN_LOG_NAME_STEM=route_check \
 	  PLACED_DIR=$(CURDIR)/$(TOP_BUILD)/placed
 	grep -A8 "Final congestion report" $(TOP_BUILD)/logs/route_check.log
 
-$(TOP_BUILD)/placed/congestion.png: $(TOP_BUILD)/placed/congestion.rpt flow/lychee_dbf/congestion_picture.tcl
+$(TOP_BUILD)/placed/congestion.png: $(TOP_BUILD)/placed/congestion.rpt $(call sums,flow/lychee_dbf/congestion_picture.tcl)
 	PICTURE_DEF=$(TOP_BUILD)/placed/lychee_dbf.def PICTURE_PNG=$@ PARTITION_LEF=$(PARTITION_VIEWS)/dbf_dish.lef \
 	  CONGESTION_REPORT=$(TOP_BUILD)/placed/congestion.rpt \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/lychee_dbf/congestion_picture.tcl
@@ -82,17 +82,17 @@ TOP_CLOCK_SCRIPTS = $(addprefix flow/lychee_dbf/,clock_arrivals.tcl clock_trunk.
 
 cts-top: $(TOP_BUILD)/stages/4_cts.rpt
 
-$(TOP_BUILD)/results/4_cts.odb: $(TOP_BUILD)/results/3_place.odb constraints/lychee_dbf.func.sdc $(TOP_CLOCK_SCRIPTS) $(LAYOUT_TOOL_HOOKS)
+$(TOP_BUILD)/results/4_cts.odb: $(TOP_BUILD)/results/3_place.odb $(call sums,constraints/lychee_dbf.func.sdc) $(call sums,$(TOP_CLOCK_SCRIPTS)) $(call sums,$(LAYOUT_TOOL_HOOKS))
 	$(TOP_FLOW) do-cts
 
 grt-top: $(TOP_BUILD)/stages/5_1_grt.rpt $(TOP_BUILD)/stages/congestion.png
 
-$(TOP_BUILD)/results/5_1_grt.odb: $(TOP_BUILD)/results/4_cts.odb $(LAYOUT_TOOL_HOOKS) \
-  $(addprefix flow/lychee_dbf/,global_route.tcl partition_antennas.tcl route_layers.tcl clock_layers.tcl clock_trim.tcl)
+$(TOP_BUILD)/results/5_1_grt.odb: $(TOP_BUILD)/results/4_cts.odb $(call sums,$(LAYOUT_TOOL_HOOKS)) \
+  $(call sums,$(addprefix flow/lychee_dbf/,global_route.tcl partition_antennas.tcl route_layers.tcl clock_layers.tcl clock_trim.tcl))
 	$(TOP_FLOW) do-grt
 
 # The congestion map of the global route, drawn by OpenROAD from the stage's DEF
-$(TOP_BUILD)/stages/congestion.png: $(TOP_BUILD)/results/5_1_grt.odb flow/lychee_dbf/congestion_picture.tcl
+$(TOP_BUILD)/stages/congestion.png: $(TOP_BUILD)/results/5_1_grt.odb $(call sums,flow/lychee_dbf/congestion_picture.tcl)
 	mkdir -p $(TOP_BUILD)/stages
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lychee_dbf/write_def.tcl RUN_LOG_NAME_STEM=grt_def \
 	  STAGE=5_1_grt STAGE_DIR=$(CURDIR)/$(TOP_BUILD)/stages
@@ -102,8 +102,8 @@ $(TOP_BUILD)/stages/congestion.png: $(TOP_BUILD)/results/5_1_grt.odb flow/lychee
 
 route-top: $(TOP_BUILD)/stages/5_route.rpt
 
-$(TOP_BUILD)/results/5_route.odb: $(TOP_BUILD)/results/5_1_grt.odb $(LAYOUT_TOOL_HOOKS) flow/lychee_dbf/post_route.tcl flow/lychee_dbf/clock_routed_trim.tcl \
-  $(addprefix flow/lychee_dbf/,partition_antennas.tcl antenna_signoff.tcl antenna_check.tcl)
+$(TOP_BUILD)/results/5_route.odb: $(TOP_BUILD)/results/5_1_grt.odb $(call sums,$(LAYOUT_TOOL_HOOKS)) $(call sums,flow/lychee_dbf/post_route.tcl) $(call sums,flow/lychee_dbf/clock_routed_trim.tcl) \
+  $(call sums,$(addprefix flow/lychee_dbf/,partition_antennas.tcl antenna_signoff.tcl antenna_check.tcl))
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final-top: $(TOP_BUILD)/stages/6_final.rpt
@@ -117,12 +117,12 @@ $(TOP_BUILD)/results/6_final.gds: $(TOP_BUILD)/results/6_final.def
 	$(TOP_FLOW) do-gds
 
 # Timing, the trunk report and utilization of one stage's database, at both corners
-$(TOP_BUILD)/stages/%.rpt: $(TOP_BUILD)/results/%.odb flow/lychee_dbf/report_stage.tcl flow/lychee_dbf/clock_arrivals.tcl
+$(TOP_BUILD)/stages/%.rpt: $(TOP_BUILD)/results/%.odb $(call sums,flow/lychee_dbf/report_stage.tcl) $(call sums,flow/lychee_dbf/clock_arrivals.tcl)
 	mkdir -p $(TOP_BUILD)/stages
 	$(TOP_STAGE_REPORT) RUN_LOG_NAME_STEM=report_$* STAGE=$*
 
 # The routed trunk over the outline
-$(TOP_BUILD)/stages/trunk.png: $(TOP_BUILD)/results/6_final.def flow/lychee_dbf/trunk_picture.tcl
+$(TOP_BUILD)/stages/trunk.png: $(TOP_BUILD)/results/6_final.def $(call sums,flow/lychee_dbf/trunk_picture.tcl)
 	PICTURE_DEF=$(TOP_BUILD)/results/6_final.def PICTURE_PNG=$@ PARTITION_LEF=$(PARTITION_VIEWS)/dbf_dish.lef \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/lychee_dbf/trunk_picture.tcl
 
