@@ -9,7 +9,7 @@ LAYOUT_TOOL_HOOKS = tools/hooks/layout_steps.tcl
 LAYOUT_TOOL_VARIABLES = OPENROAD_EXE=$(PNR_EXE) LAYOUT_STEPS_TCL=$(CURDIR)/tools/hooks/layout_steps.tcl
 
 # Dish partition synthesis, with the RTL's own parameter values
-build/dbf_dish/synth/synth.v: tools/synth.tcl constraints/dbf_dish.func.sdc $(wildcard rtl/common/*.sv) $(wildcard rtl/dish/*.sv)
+build/dbf_dish/synth/synth.v: $(call sums,tools/synth.tcl) $(call sums,constraints/dbf_dish.func.sdc) $(call sums,$(wildcard rtl/common/*.sv)) $(call sums,$(wildcard rtl/dish/*.sv))
 	mkdir -p build/dbf_dish/synth
 	$(SYNTH_EXE) --run-record build/dbf_dish/synth/run.json tools/synth.tcl dbf_dish constraints/dbf_dish.func.sdc \
 	  build/dbf_dish/synth "" $(wildcard rtl/common/*.sv) $(wildcard rtl/dish/*.sv) \

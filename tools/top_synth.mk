@@ -3,7 +3,7 @@ PARTITION_VIEWS ?= build/dbf_dish/views
 TOP_PARTITION_LIB = $(firstword $(wildcard $(PARTITION_VIEWS)/dbf_dish_slow.lib) -)
 TOP_RTL = $(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv) rtl/dish/dbf_dish.sv
 
-build/lychee_dbf/synth/synth.v: tools/top_synth.tcl constraints/lychee_dbf.func.sdc $(TOP_RTL) \
+build/lychee_dbf/synth/synth.v: $(call sums,tools/top_synth.tcl) $(call sums,constraints/lychee_dbf.func.sdc) $(call sums,$(TOP_RTL)) \
   $(wildcard $(PARTITION_VIEWS)/dbf_dish_slow.lib)
 	mkdir -p build/lychee_dbf/synth
 	$(SYNTH_EXE) --run-record build/lychee_dbf/synth/run.json tools/top_synth.tcl constraints/lychee_dbf.func.sdc \
