@@ -32,13 +32,24 @@ foreach inst [$block getInsts] {
 }
 write_verilog -remove_cells [lsort -unique $fill] $out/$level.[pid].v.tmp
 
-# The kit's extraction rules hold one model, which serves both corners. A layout
-# without wires (a stage before routing) gets the placement estimate, and says so.
+# The kit's extraction rules hold one nominal model. As in sign-off, the slow corner
+# takes its wire capacitance 12% up and the fast corner 12% down, resistance unchanged.
+# A layout without wires (a stage before routing) gets the placement estimate, and says so.
 if {$routed > 0} {
   define_process_corner -ext_model_index 0 $corner
   extract_parasitics -ext_model_file [need_file $platform/rcx_patterns.rules]
   write_spef $out/$corner.[pid].spef.tmp
-  set kind extracted
+  set scale [dict get {slow 1.12 fast 0.88} $corner]
+  set stream [open $out/$corner.[pid].spef.tmp]
+  set text [read $stream]
+  close $stream
+  if {![regsub {\n\*C_UNIT 1 PF\n} $text "\n*C_UNIT $scale PF\n" text]} {
+    stop "no capacitance unit line to scale in $out/$corner.[pid].spef.tmp"
+  }
+  set stream [open $out/$corner.[pid].spef.tmp w]
+  puts -nonewline $stream $text
+  close $stream
+  set kind "extracted, capacitance x$scale"
 } else {
   source [need_file $platform/setRC.tcl]
   estimate_parasitics -placement -spef_file $out/$corner.[pid].spef.tmp

@@ -1,6 +1,7 @@
 """Layouts, parasitics and timing sessions shared by the sign-off checks."""
 
 import concurrent.futures
+import hashlib
 import os
 import pathlib
 import subprocess
@@ -111,16 +112,20 @@ def failed(report, outputs, sessions):
 
 
 def parasitics(levels, report):
-    """Netlist and per-corner SPEF of each level, extracted again when its layout is newer."""
+    """Netlist and per-corner SPEF of each level, extracted again when its layout is newer
+    or the extraction scripts' content has changed."""
+    scripts = hashlib.sha256(b"".join((HERE / name).read_bytes() for name in ("extract.tcl", "load.tcl"))).hexdigest()
     sessions = {}
     for level in levels:
         source = layout(level, report)
         for corner in CORNERS:
             spef = WORK / level / f"{corner}.spef"
             record = WORK / level / f"{corner}.source"
+            stamp = WORK / level / f"{corner}.scripts"
             inputs = [source] + ([PARTITION_LEF] if level == "lychee_dbf" and PARTITION_LEF.is_file() else [])
             current = (spef.is_file() and spef.stat().st_size > 0 and record.is_file()
                        and record.read_text().split()[0] == str(source)
+                       and stamp.is_file() and stamp.read_text() == scripts
                        and all(spef.stat().st_mtime > path.stat().st_mtime for path in inputs))
             if not current:
                 values = {"CHECK_LEVEL": level, "CHECK_CORNER": corner, "CHECK_DEF": source,
@@ -130,6 +135,8 @@ def parasitics(levels, report):
     outputs = run_all(sessions)
     if failed(report, outputs, sessions):
         report.finish()
+    for level, corner in sessions:
+        (WORK / level / f"{corner}.scripts").write_text(scripts)
     for level in levels:
         for corner in CORNERS:
             report.line(f"parasitics {level} {corner}: {(WORK / level / f'{corner}.source').read_text().strip()}")
