@@ -542,6 +542,16 @@ at both corners. We aim the slow trunk at the top of its window, which gives the
 figure (about 1.0 ns), and the fast-corner arrival stands as an open item with its
 measured figure and this cause (Design review, R9).
 
+Three attempts measured this on copies of the routed top (Runs, Clock trunk at the fast
+corner). Every buffer, inverter and delay cell of the kit is 2.2 to 2.4 times faster at
+the fast corner, so the 2.05 above is if anything low. Only wire has a lower ratio, 1.24
+to 1.38 in sign-off's RC corners, since its capacitance moves by 12% each way and its
+resistance not at all; a trunk of pure wire would reach at most 2.0 / 1.27 = 1.57 ns. The
+buffer trunk aimed higher in its window reached 0.90 ns before the dish leaves left the
+4.85 ns leaf window. A trunk of long single wires reached 1.00 to 1.04 ns while keeping
+the other budgets, with edges of about 1 ns on its wires, and was not taken. The design's
+trunk reaches the gates at 0.80 to 0.87 ns.
+
 Gate enables
 ------------
 
