@@ -81,9 +81,10 @@
       "+test=swap",
       "+test=bringup",
       "+test=seconds",
-      "+test=resets_dsp",
-      "+test=resets_pkt",
-      "+test=resets_bus +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=resets_dsp +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=resets_pkt +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=resets_bus +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=resets_all +verilator+rand+reset+2 +verilator+seed+11"
     ],
     "timescale": "1ns/1ps"
   },
