@@ -77,7 +77,7 @@ signoff-top: top-through-gds
 	signoff run signoff/lychee_dbf.toml -j 8 --record
 
 own-checks: layouts
-	$(MAKE) signoff-checks scan-shift xprop
+	$(MAKE) -k signoff-checks scan-shift xprop mutant-proof
 
 signoff:
 	$(MAKE) signoff-dish; dish=$$?; \

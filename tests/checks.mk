@@ -1,5 +1,6 @@
-# Project checks beside sign-off: scan shift through every chain, four-state reset of the top
-.PHONY: scan-shift scan-shift-dish scan-shift-top xprop
+# Project checks beside sign-off: scan shift through every chain, four-state reset of the top,
+# and the proof of a surviving mutant that sign-off's own proof leaves undecided
+.PHONY: scan-shift scan-shift-dish scan-shift-top xprop mutant-proof
 
 scan-shift: scan-shift-dish scan-shift-top
 
@@ -11,3 +12,6 @@ scan-shift-top:
 
 xprop:
 	tools/sim_xprop.sh
+
+mutant-proof:
+	python3 tests/proofs/begin_descriptor.py
