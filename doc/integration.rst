@@ -11,9 +11,9 @@ must provide at the block's pins and what the block hands over. Behaviour at the
 specified in the Interface specification, and every budget is derived in the
 Specification.
 
-The block is not signed off yet. The open items, and what they mean for the chip, are in
+Release 1.0 is not signed off. The open items, and what they mean for the chip, are in
 section Open items. The measured timing, drop and power figures are collected in section
-Figures, each with the run that gave it, named as in the run table in ``runs/``.
+Figures, from the whole sign-off run W1 of the run table in ``runs/``.
 
 Outline and pins
 ================
@@ -22,7 +22,7 @@ The outline is one rectangle, with the core 4.80 um inside the west and east edg
 3.78 um inside the south and north edges. The east edge has no pins. Every signal pin is
 0.2 um wide and reaches 1.0 um into the block from its edge, on Metal2 on the south and
 north edges and on Metal3 on the west edge. The positions below were read from the abstract
-that ``make handoff`` wrote from the layout of run T5.
+that ``make handoff`` wrote from the layout of run T5, which run W1 rebuilt unchanged.
 
 =====  ======  ====  ==========================  ================  ============================================
 Edge   Layer   Pins  Span from the south-west    Pitch             Order
@@ -125,9 +125,8 @@ balances its other ``clk_dsp`` loads against it. Inside the block it runs as a p
 trunk from the west pin to six regional clock gates, one for each partition, one for the
 LMS engine and one for the packer, and every leaf behind them lands in one window. The
 insertion delay from the ``clk_dsp`` pin to every flop and macro clock pin is listed at
-both corners in section Figures, from the trunk report. The trunk report extracts the
-wires at nominal capacitance at both corners. Sign-off, with 12% more wire capacitance
-at the slow corner, reads the top's own leaves at about the same mean (also listed).
+both corners in section Figures, from the trunk report, which extracts the wires in
+sign-off's RC corners (capacitance 12% up at slow and 12% down at fast).
 
 Resets
 ======
@@ -205,7 +204,7 @@ Chain   Shift clock  Length in flops
 7       ``hclk``     95
 ======  ===========  ==============================
 
-The lengths are those of the scan shift simulation of run C1, which shifted a pattern
+The lengths are those of the scan shift simulation of run W1, which shifted a pattern
 through every chain of the routed netlists. In ``shift`` all three clock pins run at
 25 MHz with ``scan_en`` = 1 and ``test_mode`` = 1. ``scan_en`` makes every flop shift and
 forces the six regional clock gates on, and ``test_mode`` makes the reset synchronizers
@@ -286,22 +285,25 @@ with the models of the corner (the partition's Liberty among them for the block)
 compares the pins of the block's and the partition's abstracts with the netlist and the
 partition's Liberty. It then reads the corner's SPEF and the mode's SDC, and fails on any
 error, any unmatched name and any warning about a missing object. On the hand-off of
-the layouts of runs P6 and T5 it passed for both levels at every corner and mode. With
-``ahb_hresp`` misspelled in a copy of ``lychee_dbf.func.sdc``, it failed for that mode at
-every corner and named the port. ``make handoff`` took about 3 minutes and
-``make handoff-check`` about a minute on these layouts.
+release 1.0 (run H1, on the build of the whole sign-off run W1) it passed for both levels
+at every corner and mode. With ``ahb_hresp`` misspelled in a copy of
+``lychee_dbf.func.sdc``, it failed for that mode at every corner and named the port.
+``make handoff`` took 214 s and ``make handoff-check`` 64 s in run H1.
 
 Open items
 ==========
 
+Release 1.0 is not signed off: run W1 ended SIGNOFF OPEN at both levels. Both open items
+stand in ``signoff/pending``.
+
 ========================  ==================================  ==================================================
 Item                      Pending key                         Meaning for the chip
 ========================  ==================================  ==================================================
-fast-corner gate arrival  ``trunk_report.fast_gate_arrival``  The six regional gates are reached well before the
-                                                              1.6 to 2.0 ns window at the fast corner. The kit's
-                                                              cells are about 2.05 times faster there, against
-                                                              the window's ratio of 1.25, so no trunk can meet
-                                                              the window at both corners (Specification, section
+fast-corner gate arrival  ``trunk_report.fast_gate_arrival``  The six regional gates are reached at 0.804 to
+                                                              0.872 ns at the fast corner, before the 1.6 to
+                                                              2.0 ns window. Every kit cell is 2.2 to 2.4 times
+                                                              faster there, wire 1.24 to 1.38 times, against the
+                                                              window's ratio of 1.25 (Specification, section
                                                               Fast corner). The window is a budget inside the
                                                               block. The gate enables close at both corners with
                                                               margin, and the leaf insertion and skew are met,
@@ -310,49 +312,51 @@ fast-corner gate arrival  ``trunk_report.fast_gate_arrival``  The six regional g
                                                               is not signed off.
 partition mutants         ``dbf_dish:mutants:all``            A measure of the testbench (25 of 30 mutants
                                                               caught, 26 needed). It changes no layout or view.
-top sign-off              none                                Run S2 ended FAIL on equivalence and the RTL
-                                                              comparison, because the partitions' scan inputs,
-                                                              which the top's chains drive, were not held at 0
-                                                              in the comparison. With them held (run S2b) both
-                                                              pass. A whole run with that setting has not been
-                                                              repeated.
+                                                              The top's sign-off stays open behind it
+                                                              (``levels``).
+partition timing views    none                                The partition's Liberty views are written from one
+                                                              nominal extraction at every corner, while sign-off
+                                                              scales wire capacitance 12% each way. A chip that
+                                                              times the block with these views gets an estimate;
+                                                              flat timing with both netlists and SPEF files, in
+                                                              sign-off's RC corners, passes (run W1).
 ========================  ==================================  ==================================================
-
-Until a whole sign-off run passes at both levels, the hand-off comes from the best routed
-layouts, the partition of run P6 (judged by sign-off in run S1) and the top of run T5
-(judged in run S2). The figures below will be refreshed from that run.
 
 Figures
 =======
 
-====================================================  =================  =================  ===
-Figure                                                Slow corner        Fast corner        Run
-====================================================  =================  =================  ===
-``clk_dsp`` insertion, every flop and macro pin       4.476 to 4.756 ns  1.971 to 2.158 ns  C1
-``clk_dsp`` skew, whole block                         0.280 ns           0.186 ns           C1
-``clk_dsp`` skew, within a partition                  0.187 ns           0.079 ns           C1
-regional gate clock pins (window 1.6 to 2.0 ns)       1.790 to 1.907 ns  0.826 to 0.894 ns  C1
-``clk_dsp`` mean arrival, top's own registers         4.671 ns           2.021 ns           S2
-``clk_pkt`` mean arrival, top's own registers         1.821 ns           0.781 ns           S2
-``hclk`` mean arrival, top's own registers            0.396 ns           0.175 ns           S2
-setup slack in ``func``, block with partition views   +0.162 ns          +2.870 ns          S2
-hold slack, block with partition views                +0.338 ns          +0.080 ns          S2
-setup slack in ``func``, partition                    +0.223 ns          +2.756 ns          S1
-hold slack, partition                                 +0.241 ns          +0.062 ns          S1
-flat timing of the whole hierarchy, setup             +0.276 ns          +2.797 ns          C1
-flat timing of the whole hierarchy, hold              +0.226 ns          +0.092 ns          C1
-gate enables, setup                                   +3.187 ns          not checked        C1
-gate enables, hold                                    +3.004 ns          +1.279 ns          C1
-====================================================  =================  =================  ===
+All figures are from run W1 on release 1.0. Timing by sign-off times the block with the
+partition's Liberty views; flat timing and the trunk and enable reports are the
+project's own checks, on both netlists and their wires extracted in sign-off's RC
+corners.
 
-==============================================================  ================  ===
-Figure                                                          Value             Run
-==============================================================  ================  ===
-port skew, registers on the port paths, worst corner            0.068 ns          S2
-static IR drop of the partition, per rail, at the workload      0.043% (0.51 mV)  S1
-static IR drop of the top, per rail, at the workload            0.108% (1.30 mV)  S2
-power of the block with its four partitions, at the workload    216.6 mW          S2
-==============================================================  ================  ===
+====================================================  =================  =================  ==========
+Figure                                                Slow corner        Fast corner        Source
+====================================================  =================  =================  ==========
+``clk_dsp`` insertion, every flop and macro pin       4.565 to 4.876 ns  1.949 to 2.105 ns  trunk
+``clk_dsp`` skew, whole block                         0.311 ns           0.156 ns           trunk
+``clk_dsp`` skew, within a partition                  0.193 ns           0.076 ns           trunk
+regional gate clock pins (window 1.6 to 2.0 ns)       1.836 to 1.953 ns  0.804 to 0.872 ns  trunk
+``clk_dsp`` mean arrival, top's own registers         4.671 ns           2.021 ns           sign-off
+``clk_pkt`` mean arrival, top's own registers         1.821 ns           0.781 ns           sign-off
+``hclk`` mean arrival, top's own registers            0.396 ns           0.175 ns           sign-off
+setup slack in ``func``, block with partition views   +0.162 ns          +2.870 ns          sign-off
+hold slack, block with partition views                +0.338 ns          +0.080 ns          sign-off
+setup slack in ``func``, partition                    +0.223 ns          +2.756 ns          sign-off
+hold slack, partition                                 +0.241 ns          +0.062 ns          sign-off
+flat timing of the whole hierarchy, setup             +0.116 ns          +2.927 ns          flat
+flat timing of the whole hierarchy, hold              +0.241 ns          +0.080 ns          flat
+gate enables, setup                                   +3.094 ns          not checked        enable
+gate enables, hold                                    +3.042 ns          +1.264 ns          enable
+====================================================  =================  =================  ==========
 
-The trunk report and the enable report that ``make handoff`` ran again on the same
-layouts gave the figures of run C1.
+==============================================================  ================  ========
+Figure                                                          Value             Source
+==============================================================  ================  ========
+port skew, registers on the port paths, worst corner            0.068 ns          sign-off
+static IR drop of the partition, per rail, at the workload      0.043% (0.51 mV)  sign-off
+static IR drop of the top, per rail, at the workload            0.108% (1.30 mV)  sign-off
+power of the block with its four partitions, at the workload    216.6 mW          sign-off
+==============================================================  ================  ========
+
+The hand-off of run H1 carries the trunk and enable reports of the same layouts.

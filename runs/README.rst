@@ -26,6 +26,8 @@ S2    lychee_dbf  whole sign-off             sign-off     +0.162      0         
 C1    both        own checks, flat timing    sign-off     +0.276      0         +0.092 fast   n/a       n/a    n/a          `own_checks`_
 R1    both        router's steps in hooks    GDS          as T5       0         as T5         n/r       0      as T5        `tool_hooks`_
 M1    both        reset, cut-packet tests    bench        n/a         n/a       n/a           n/a       n/a    n/a          `partition_mutants`_
+W1    both        clean make signoff         sign-off     +0.162      0         +0.080 fast   n/a       0      782,970      `signoff_release`_
+H1    both        hand-off views and check   hand-off     n/a         n/a       n/a           n/a       n/a    n/a          `handoff`_
 K2    lychee_dbf  buffer trunk aimed high    GDS          n/r         n/r       n/r           n/r       0      n/r          `trunk_study`_
 K3    lychee_dbf  buffer trunk aimed higher  GDS          n/r         n/r       n/r           n/r       0      n/r          `trunk_study`_
 K4    lychee_dbf  wire trunk, one stop       GDS          n/r         n/r       n/r           n/r       0      n/r          `trunk_study`_
@@ -45,3 +47,5 @@ K8    lychee_dbf  wire trunk, longer stem    GDS          +0.325      n/r       
 .. _tool_hooks: tool_hooks.rst
 .. _trunk_study: trunk_study.rst
 .. _partition_mutants: partition_mutants.rst
+.. _signoff_release: signoff_release.rst
+.. _handoff: handoff.rst

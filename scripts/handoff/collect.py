@@ -63,7 +63,7 @@ def entries(args):
     for name, (level, scope, what) in REPORTS.items():
         rows.append((f"reports/{name}.rpt", level, "report", scope,
                      f"{partition / '6_final.def'} {top / '6_final.def'}",
-                     f"{what}; scripts/signoff_checks/{name}.py on nominal extraction at each corner"))
+                     f"{what}; scripts/signoff_checks/{name}.py in sign-off's RC corners (wire capacitance x1.12 slow, x0.88 fast)"))
     return rows
 
 
