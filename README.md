@@ -65,7 +65,7 @@ Both open items stand in `signoff/pending` with their causes.
 | partition mutants over all modules | 25 of 30 caught, 26 needed | One survivor is equivalent with a finished module-level proof (`make mutant-proof`) that sign-off's own proof does not reach; four show at no port under the tests tried, without a proof (Runs, Partition mutants). Pending. |
 | top `levels` | open | Follows the partition's OPEN verdict. |
 | partition timing views | nominal extraction | The partition's Liberty views, which time the top in sign-off, are written from one nominal extraction at every corner, while sign-off scales wire capacitance by 12% each way. Flat timing of both levels in sign-off's RC corners (own checks) passes. |
-| size estimates | partition 38,090 cells synthesized (plan 20,000), top 35,940 (plan 13,500) | The specified storage and multipliers need about twice the planned area at every TAPS; TAPS = 2 is the value nearest the plan and halves the band-edge gain of a half-sample delay against three taps (design review, size change). |
+| size estimates | partition 38,090 cells synthesized (plan 20,000), top 35,932 (plan 13,500) | The specified storage and multipliers need about twice the planned area at every TAPS; TAPS = 2 is the value nearest the plan and halves the band-edge gain of a half-sample delay against three taps (design review, size change). |
 | regional gate cell delay (plan) | 0.259 to 0.297 ns against the plan's 0.3 to 0.4 ns | A budget of the plan, not of the requirements; the gate arrivals and leaf window it serves are met. |
 | m_axis_tready tolerance (plan) | 18 cycles a period measured, 16 promised | The plan's "about 20" assumed reads during the header beats; the interface specification promises 16. |
 
@@ -77,8 +77,8 @@ review or a failing test, and are recorded in `runs/`; none was made since.
 | item | frozen value |
 |---|---|
 | filter length `TAPS` | 2 (planned 3; 2 is nearest the planned partition size; Runs, First synthesis and the choice of TAPS) |
-| partition `dbf_dish`, synthesized | 38,090 cells, 5,559 registers |
-| top `lychee_dbf`, own logic, synthesized | 35,940 cells, 6,474 registers |
+| partition `dbf_dish`, synthesized | 38,090 cells, 5,559 registers (sign-off's count) |
+| top `lychee_dbf`, own logic, synthesized | 35,932 cells, 6,474 registers (sign-off's count) |
 | macros | 10 `RM_IHPSG13_2P_256x32_c2_bm_bist` (alignment and beam buffers), 4 `RM_IHPSG13_1P_256x64_c2_bm_bist` (delay-phase tables), 2 `RM_IHPSG13_1P_256x32_c2_bm_bist` (pilot stores) |
 | partition outline | 1956.96 x 873.18 um, placed four times |
 | block outline | 4423.68 x 2124.36 um |
