@@ -10,9 +10,9 @@ after it on the same build (Runs, Hand-off views). CI (``.ci/run``) passed on th
 commit in a fresh clone with an empty home folder, in 6 min 59 s.
 
 The verdicts: partition ``dbf_dish`` SIGNOFF OPEN, top ``lychee_dbf`` SIGNOFF OPEN. Neither
-level is signed off. The layouts are the same as those of runs P6 and T5 (run R1 showed
-the flow's results unchanged), and every recorded figure equals runs/signoff.csv as
-committed, which ``--record`` rewrote with the same values.
+level is signed off. The final DEFs of both levels are byte for byte those of runs P6 and
+T5, and every recorded figure equals runs/signoff.csv as committed, which ``--record``
+rewrote with the same values.
 
 Partition, the last lines of its report::
 

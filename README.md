@@ -55,7 +55,7 @@ Both open items stand in `signoff/pending` with their causes.
 | DRC and LVS | no marker, every pin matched | partition and whole block clean | W1 |
 | mutants, all modules / control logic | 26 of 30 / 14 of 20 | partition 25 / 18, top 26 / 17 | W1 |
 | line and branch coverage | 90% | partition 99.1 / 97.6%, top 97.2 / 96.3% | W1 |
-| size, estimate | about 93,500 placed instances | 227,072 (4 x 44,795 + 47,892; runs P6, T5), **missed** | W1 |
+| size, estimate | about 93,500 placed instances | 227,072 (4 x 44,795 + 47,892), **missed** | P6, T5 (rebuilt unchanged in W1) |
 
 ## Open items
 
