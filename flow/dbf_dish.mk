@@ -126,7 +126,7 @@ $(DISH_VIEWS)/dbf_dish.sdc: $(call sums,constraints/dbf_dish.func.sdc)
 	mkdir -p $(DISH_VIEWS)
 	sed '/set_driving_cell/d' constraints/dbf_dish.func.sdc > $@
 
-$(DISH_VIEWS)/dbf_dish_%.lib: $(DISH_BUILD)/results/6_final.odb $(DISH_VIEWS)/dbf_dish.sdc $(call sums,flow/dbf_dish/timing_view.tcl) $(call sums,$(LAYOUT_TOOL_HOOKS))
+$(DISH_VIEWS)/dbf_dish_%.lib: $(DISH_BUILD)/results/6_final.odb $(DISH_VIEWS)/dbf_dish.sdc $(call sums,flow/dbf_dish/timing_view.tcl)
 	$(DISH_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dbf_dish/timing_view.tcl RUN_LOG_NAME_STEM=view_$* \
 	  VIEW_CORNER=$* VIEWS_DIR=$(CURDIR)/$(DISH_VIEWS)
 	test -s $@
