@@ -38,7 +38,7 @@ def entries(args):
     for corner in CORNERS:
         rows.append((f"lib/dbf_dish_{corner}.lib", "dbf_dish", "Liberty timing model", corner,
                      args.views / f"dbf_dish_{corner}.lib",
-                     "from 6_final.odb by flow/dbf_dish/timing_view.tcl, nominal extraction at every corner, "
+                     "from 6_final.odb by flow/dbf_dish/timing_view.tcl, extracted in the corner's own RC as in sign-off, "
                      "the partition's clock tree inside the arcs; " + ABSTRACT_NOTE))
     for level in LEVELS:
         source = (partition if level == "dbf_dish" else top) / "6_final.def"
