@@ -1,5 +1,5 @@
 # Project checks beside sign-off: scan shift through every chain, four-state reset of the top,
-# and the proof of a surviving mutant that sign-off's own proof leaves undecided
+# and the proofs of surviving mutants that sign-off's own proof leaves undecided
 .PHONY: scan-shift scan-shift-dish scan-shift-top xprop mutant-proof
 
 scan-shift: scan-shift-dish scan-shift-top
@@ -14,4 +14,6 @@ xprop:
 	tools/sim_xprop.sh
 
 mutant-proof:
-	python3 tests/proofs/begin_descriptor.py
+	python3 tests/proofs/begin_descriptor.py; descriptor=$$?; \
+	python3 tests/proofs/count_sync_stage.py; count=$$?; \
+	[ $$descriptor -eq 0 ] && [ $$count -eq 0 ]
