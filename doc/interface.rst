@@ -673,6 +673,23 @@ Port             Dir  Width  Clock        Meaning
 ``scan_out``     out  4                   tied 0 in the RTL, driven by the stitched chains
 ===============  ===  =====  ===========  =====================================================
 
+After ``rst_dsp_n`` is released, ``tap_valid`` and ``sum_valid`` stay 0 until the first
+sample time after the release reaches them, at most 24 ``clk_dsp`` cycles later. From then
+on ``tap_valid`` is 1 in every cycle and ``sum_valid`` is 1 exactly in the cycles
+a(T) + 13. ``tap_data`` is 0 while ``tap_valid`` is 0. The ``sum_`` outputs change only in
+a cycle with ``sum_valid`` = 1, so they hold P(d, b, T) until the next sample time, and
+they are 0 from ``rst_dsp_n`` until the first one.
+
+An invalid read enters the FIR history as 0. While every read is invalid (``ctl_present``
+at 0, or no descriptor yet), ``tap_data`` and the ``sum_`` outputs are therefore 0 once
+the history holds only such reads, and ``tap_valid`` and ``sum_valid`` keep their pattern.
+
+``in_tready`` is 0 while ``rst_pkt_n`` is asserted. When no beat arrives, the receive FIFO
+empties and ``in_tready`` is 1 again within 100 ``clk_pkt`` cycles.
+
+``test_mode`` at 1 passes the pin resets straight to the partition's flops. With both
+resets released, the partition then works exactly as with ``test_mode`` at 0.
+
 Configuration port
 ------------------
 
@@ -685,6 +702,13 @@ it counts every packet seen before the request. While the packet side is in rese
 is no snapshot to wait for, and the read is answered at once, so that the top can refuse
 it. The partition itself never refuses an access.
 
+``cfg_rdata`` changes only in a cycle with ``cfg_ack`` = 1 and is cleared by
+``rst_dsp_n``, so it holds the last answer between accesses. Its value with the
+acknowledge of a write is not specified. A counter read answered at once while the packet
+side is in reset returns the snapshot that the core side holds. That is the last snapshot
+taken before the reset, or 0 when a snapshot was copied while the reset was clearing the
+packet-side counters.
+
 Weight bus and control
 ----------------------
 
@@ -695,6 +719,12 @@ drops the packet in progress at once (counted in ``COUNT_DISCARD``, with the fra
 the section Input acceptance), and ``ctl_idle`` rises once the packet side is idle and its
 write engines are empty. When ``ctl_present`` rises, the read side's view of W is cleared
 and the packet side starts at the next packet start.
+
+The four weight registers are 0 after ``rst_dsp_n``. ``ctl_idle`` is 0 while ``rst_dsp_n``
+is asserted. Once the dish has been absent, its bus without beats and ``rst_pkt_n``
+released for 96 cycles, ``ctl_idle`` is 1. Once the dish has been present for 24 cycles,
+``ctl_idle`` is 0, except while ``rst_pkt_n`` is asserted and for 40 cycles after its
+release, while the packet side does not yet see ``ctl_present``.
 
 At the partition ports, each reset is asserted asynchronously and released synchronously
 to its own clock, with the minimum length of the section Resets.
