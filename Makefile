@@ -27,10 +27,11 @@ include tests/checks.mk
 include scripts/signoff_checks.mk
 include handoff.mk
 
-.PHONY: help model-test bench ci signoff-quick-top signoff-quick-dish early-dish early-top clean
+.PHONY: help model-test bench bench-dish ci signoff-quick-top signoff-quick-dish early-dish early-top clean
 
 help:
-	@echo "make bench        testbench, every run"
+	@echo "make bench        top-level testbench, every run"
+	@echo "make bench-dish   partition testbench, every run and the listed misses"
 	@echo "make model-test   reference model checks"
 	@echo "make ci           the landing checks (README, section Tests)"
 	@echo "make dish-through-place / top-through-place   layouts through placement"
@@ -41,12 +42,15 @@ model-test:
 bench:
 	tb/run.sh
 
+bench-dish:
+	tb/dish/run.sh
+
 # Sign-off groups that need only the sources
 signoff-quick-top:
 	signoff run signoff/lychee_dbf.toml --only $(QUICK_CHECKS) --out build/signoff/quick-lychee_dbf
 
 signoff-quick-dish:
-	signoff run signoff/dbf_dish.toml --only lock,design --out build/signoff/quick-dbf_dish
+	signoff run signoff/dbf_dish.toml --only $(QUICK_CHECKS) --out build/signoff/quick-dbf_dish
 
 QUICK_CHECKS ?= lock,design,bench,coverage,mutants
 
@@ -77,7 +81,7 @@ signoff-top: top-through-gds
 	signoff run signoff/lychee_dbf.toml -j 8 --record
 
 own-checks: layouts
-	$(MAKE) -k signoff-checks scan-shift xprop mutant-proof
+	$(MAKE) -k signoff-checks scan-shift xprop mutant-proof bench-dish
 
 signoff:
 	$(MAKE) signoff-dish; dish=$$?; \

@@ -48,43 +48,29 @@
     }
   ],
   "bench": {
-    "top": "lychee_dbf_tb",
+    "top": "dbf_dish_tb",
     "files": [
-      "rtl/top/ahb_slave.sv",
-      "rtl/top/cfg_bridge.sv",
-      "rtl/top/egress.sv",
-      "rtl/top/hub.sv",
-      "rtl/top/lms_engine.sv",
-      "rtl/top/lychee_dbf.sv",
-      "rtl/top/packer.sv",
-      "rtl/top/pilot_store.sv",
-      "rtl/top/top_control.sv",
-      "rtl/top/top_ingress.sv",
-      "rtl/top/top_reset.sv",
-      "tb/ahb_master.sv",
-      "tb/axis_source.sv",
-      "tb/difi_checker.sv",
-      "tb/lychee_dbf_tb.sv"
+      "tb/dish/dish_beat_source.sv",
+      "tb/dish/dbf_dish_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/dish_cases"
     ],
-    "instance": "dut.u_dish0",
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=dish_rate",
-      "+test=read_window",
-      "+test=packets",
-      "+test=writes",
-      "+test=swap",
-      "+test=bringup",
-      "+test=seconds",
+      "+test=workload +seed=2",
+      "+test=registers +seed=3",
+      "+test=packets +seed=4",
+      "+test=presence +seed=5",
+      "+test=datapath +seed=6",
+      "+test=packets +test_mode +seed=8",
       "+test=resets_dsp +verilator+rand+reset+2 +verilator+seed+3",
       "+test=resets_pkt +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=resets_bus +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=resets_all +verilator+rand+reset+2 +verilator+seed+11"
+      "+test=resets_both +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=resets_dsp +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=resets_pkt +verilator+rand+reset+2 +verilator+seed+13",
+      "+test=resets_both +verilator+rand+reset+2 +verilator+seed+17"
     ],
     "timescale": "1ns/1ps"
   },

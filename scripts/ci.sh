@@ -25,6 +25,7 @@ check() {
 }
 
 check model          make model-test
+check bench-dish     make -s bench-dish
 check signoff-top    make -s signoff-quick-top
 check signoff-dish   make -s signoff-quick-dish
 check place-dish     make dish-through-place

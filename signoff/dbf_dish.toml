@@ -43,7 +43,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
-# The pilot stores are the top's, but the partition's power workload runs in the top's bench
+# The pilot-store wrapper is among the shared files, though only the top places it
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
@@ -80,15 +80,3 @@ scheme = "qualified"
 from = ["u_ingress.u_counters.snapshot"]
 to = ["u_ingress.u_counters.count_bad", "u_ingress.u_counters.count_discard", "u_ingress.u_counters.count_good", "u_ingress.u_counters.count_order", "u_ingress.u_counters.count_resync"]
 reason = "the counter snapshot is held from its toggle until the acknowledge, and copied on the synchronized toggle"
-
-# The reset cases from further random start states (Interface specification, section Resets)
-[[extra_bench]]
-top = "lychee_dbf_tb"
-files = ["rtl/top/ahb_slave.sv", "rtl/top/cfg_bridge.sv", "rtl/top/egress.sv", "rtl/top/hub.sv", "rtl/top/lms_engine.sv", "rtl/top/lychee_dbf.sv", "rtl/top/packer.sv", "rtl/top/pilot_store.sv", "rtl/top/top_control.sv", "rtl/top/top_ingress.sv", "rtl/top/top_reset.sv", "tb/ahb_master.sv", "tb/axis_source.sv", "tb/difi_checker.sv", "tb/lychee_dbf_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = [
-  "+test=resets_dsp +verilator+rand+reset+2 +verilator+seed+13",
-  "+test=resets_pkt +verilator+rand+reset+2 +verilator+seed+17",
-  "+test=resets_bus +verilator+rand+reset+2 +verilator+seed+23",
-  "+test=resets_all +verilator+rand+reset+2 +verilator+seed+19",
-]
