@@ -158,8 +158,13 @@ first beat of a packet, so a continuation of the dropped packet fails the header
 is drained up to its ``tlast`` and is counted in ``COUNT_BAD``. A packet whose first beat
 arrived while the dish was absent is drained up to its ``tlast`` even if ``ctl_present``
 rises meanwhile, and is counted in ``COUNT_DISCARD``. Absent and present mean here the
-value of ``ctl_present`` as the packet side sees it, a few ``clk_pkt`` cycles after it
-changes.
+value of ``ctl_present`` as the packet side sees it. The core side registers
+``ctl_present`` on ``clk_dsp``, and the packet side takes that register through a
+two-stage synchronizer on ``clk_pkt`` (Specification, section Crossings and resets). A
+rise sampled at a ``clk_dsp`` edge E therefore applies to every beat taken at the first
+``clk_pkt`` edge after E or later, provided the receive FIFO is empty at that edge. When
+that ``clk_pkt`` edge lies within the synchronizer's capture window of E, the rise may
+apply only from one edge later.
 
 Payload word j of an accepted packet (j = 0 to 127) has the sample index
 
@@ -438,6 +443,21 @@ crossing produces. An invalid read gives 0.
 
 The run-start test applies only until the buffer is mature, so an unbroken stream stays
 readable however long it runs.
+
+A sample counts in W a bounded time after its beat. Take the first packet of a run (one
+whose first index does not continue W, such as the first packet after a reset or a
+bring-up), offered while the write engine of its polarization is idle and the receive
+FIFO is empty. Its sample j (j = 0 to 127) counts in W from a ``clk_dsp`` edge more than
+134 ns and at most 150 ns plus 8 ns x j after the ``clk_pkt`` edge that took beat 3 of
+the packet. The bound follows from the crossings of the Specification, section Crossings
+and resets. The descriptor request is raised at the 6th ``clk_pkt`` edge after beat 3,
+``clk_dsp`` applies it at its 4th edge after that, the acknowledge reaches the write
+engine 3 ``clk_pkt`` edges later and the first write follows 3 edges after the
+acknowledge, because the engine writes nothing before its descriptor is acknowledged. A
+write counts in W at the 4th ``clk_dsp`` edge after it (two synchronizer stages, the step
+register and W), and the engine writes one sample per ``clk_pkt`` cycle. The read of
+sample s for sample time T and polarization p is checked in cycle a(T) + 2 + p, and it
+is good only if W counted s before that cycle began.
 
 Resets
 ======
