@@ -35,6 +35,8 @@ K5    lychee_dbf  wire trunk, two stops      GDS          n/r         n/r       
 K6    lychee_dbf  wire trunk, wired taps     GDS          +0.201      n/r       +0.092 fast   n/r       0      n/r          `trunk_study`_
 K7    lychee_dbf  wire trunk, no pads        GDS          n/r         n/r       n/r           n/r       0      n/r          `trunk_study`_
 K8    lychee_dbf  wire trunk, longer stem    GDS          +0.325      n/r       +0.092 fast   n/r       0      n/r          `trunk_study`_
+V1    dbf_dish    views in each corner's RC  views        +0.053 top  0         +0.080 fast   n/a       n/a    n/a          `partition_views`_
+B1    dbf_dish    the partition's own bench  bench        n/a         n/a       n/a           n/a       n/a    n/a          `partition_bench`_
 ====  ==========  =========================  ===========  ==========  ========  ============  ========  =====  ===========  ==========================
 
 .. _first_synthesis: first_synthesis.rst
@@ -49,3 +51,5 @@ K8    lychee_dbf  wire trunk, longer stem    GDS          +0.325      n/r       
 .. _partition_mutants: partition_mutants.rst
 .. _signoff_release: signoff_release.rst
 .. _handoff: handoff.rst
+.. _partition_views: partition_views.rst
+.. _partition_bench: partition_bench.rst
