@@ -37,6 +37,9 @@ K7    lychee_dbf  wire trunk, no pads        GDS          n/r         n/r       
 K8    lychee_dbf  wire trunk, longer stem    GDS          +0.325      n/r       +0.092 fast   n/r       0      n/r          `trunk_study`_
 V1    dbf_dish    views in each corner's RC  views        +0.053 top  0         +0.080 fast   n/a       n/a    n/a          `partition_views`_
 B1    dbf_dish    the partition's own bench  bench        n/a         n/a       n/a           n/a       n/a    n/a          `partition_bench`_
+W2    both        clean run, bench 26/30     sign-off     +0.093      0         +0.091 fast   n/a       0      770,461      `signoff_release_1.1`_
+W3    both        clean run, release 1.1     sign-off     +0.093      0         +0.091 fast   n/a       0      770,461      `signoff_release_1.1`_
+H2    both        hand-off of release 1.1    hand-off     n/a         n/a       n/a           n/a       n/a    n/a          `release_1.1`_
 ====  ==========  =========================  ===========  ==========  ========  ============  ========  =====  ===========  ==========================
 
 .. _first_synthesis: first_synthesis.rst
@@ -53,3 +56,5 @@ B1    dbf_dish    the partition's own bench  bench        n/a         n/a       
 .. _handoff: handoff.rst
 .. _partition_views: partition_views.rst
 .. _partition_bench: partition_bench.rst
+.. _signoff_release_1.1: signoff_release_1.1.rst
+.. _release_1.1: release_1.1.rst

@@ -88,3 +88,6 @@ The control draw's survivors are 100 (the receiver's ``written`` count bit 8, wh
 shows only after 2^32 samples without a descriptor) and 109 (the parser's
 ``beat_valid`` without reset, cleared in the first ``clk_pkt`` cycle of any reset, since
 the clock runs during reset); the control bar is met.
+
+In release 1.1 the partition has a testbench of its own, which catches 23, 18 and 21 of
+these survivors, and 11 has a finished module-level proof (Runs, Partition testbench).

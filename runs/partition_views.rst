@@ -28,7 +28,24 @@ setup, slow, shift              +19.06 ns                           +19.14 ns
 
 The worst setup path now ends inside a partition, at the time bus: the slow view's setup
 arc of ``time_sample[8]`` is 1.29 ns. It still passes. Flat timing, which reads both
-levels' netlists and SPEF files and not the views, is unchanged by this step: clk_dsp setup
-+0.116 ns at slow and hold +0.080 ns at fast in run W1, and the same in the clean run of
-release 1.1 (Runs, Release 1.1). The view's figure is the more pessimistic of the two, as
-a view fixes each arc at its worst slew.
+levels' netlists and SPEF files and not the views, does not change with the views on the
+same layouts (clk_dsp setup +0.116 ns at slow, hold +0.080 ns at fast, run W1). The
+view's figure is the more pessimistic of the two, as a view fixes each arc at its worst
+slew.
+
+The top's layout does change in a clean build, because the top's synthesis times the
+partition by its slow view and the top's repair steps read the views of both corners. The
+partition's layout is byte for byte that of release 1.0; the top, rebuilt from the new
+views in the clean runs W2 and W3, has 35,786 synthesized cells (35,932 before) and a new
+placement and routing. Its figures, from run W2:
+
+==============================  ==============================  ==============================
+item                            release 1.0 (W1)                rebuilt (W2)
+==============================  ==============================  ==============================
+sign-off setup, slow, func      +0.162 ns                       +0.093 ns, pilot store 0 read
+                                                                data
+sign-off hold, fast, func       +0.080 ns                       +0.091 ns
+flat clk_dsp setup, slow        +0.116 ns                       +0.093 ns
+flat clk_dsp hold, fast         +0.080 ns                       +0.085 ns
+gate arrivals, fast (E1)        0.804 to 0.872 ns               0.819 to 0.869 ns
+==============================  ==============================  ==============================
