@@ -11,9 +11,11 @@ must provide at the block's pins and what the block hands over. Behaviour at the
 specified in the Interface specification, and every budget is derived in the
 Specification.
 
-Release 1.0 is not signed off. The open items, and what they mean for the chip, are in
-section Open items. The measured timing, drop and power figures are collected in section
-Figures, from the whole sign-off run W1 of the run table in ``runs/``.
+Release 1.1 is signed off at both levels: the whole sign-off run W3 of the run table in
+``runs/`` ended SIGNOFF PASS for the block and for the partition. Two items of the
+project's own checks stay open; they, and what they mean for the chip, are in section
+Open items. The measured timing, drop and power figures are collected in section
+Figures, from run W3.
 
 Outline and pins
 ================
@@ -22,7 +24,8 @@ The outline is one rectangle, with the core 4.80 um inside the west and east edg
 3.78 um inside the south and north edges. The east edge has no pins. Every signal pin is
 0.2 um wide and reaches 1.0 um into the block from its edge, on Metal2 on the south and
 north edges and on Metal3 on the west edge. The positions below were read from the abstract
-that ``make handoff`` wrote from the layout of run T5, which run W1 rebuilt unchanged.
+that ``make handoff`` wrote from the layout of run W3. The top was rebuilt in release 1.1,
+and every pin of its abstract is where release 1.0 had it.
 
 =====  ======  ====  ==========================  ================  ============================================
 Edge   Layer   Pins  Span from the south-west    Pitch             Order
@@ -204,7 +207,7 @@ Chain   Shift clock  Length in flops
 7       ``hclk``     95
 ======  ===========  ==============================
 
-The lengths are those of the scan shift simulation of run W1, which shifted a pattern
+The lengths are those of the scan shift simulation of run W3, which shifted a pattern
 through every chain of the routed netlists. In ``shift`` all three clock pins run at
 25 MHz with ``scan_en`` = 1 and ``test_mode`` = 1. ``scan_en`` makes every flop shift and
 forces the six regional clock gates on, and ``test_mode`` makes the reset synchronizers
@@ -274,8 +277,9 @@ match sign-off's own parasitics of runs S1 and S2 line for line. The block's SPE
 each partition as its abstract, and the partitions' own wires are in the partition's
 SPEF, read under each instance (``read_spef -path u_dish0`` and so on) over the
 partition's netlist. Timing of the block from the partition's Liberty is therefore an
-estimate, and flat timing with both netlists and both SPEF files is the reference. The
-partition's Liberty views were written from a nominal extraction at every corner. Every
+estimate, and flat timing with both netlists and both SPEF files is the reference. Each
+of the partition's Liberty views is written in a session of its own, from wires extracted
+in that corner's RC as sign-off extracts them. Every
 SRAM has slow, typical and fast Liberty in the kit, so no view rests on a typical-only
 memory model. The manifest says the same for each file.
 
@@ -285,47 +289,48 @@ with the models of the corner (the partition's Liberty among them for the block)
 compares the pins of the block's and the partition's abstracts with the netlist and the
 partition's Liberty. It then reads the corner's SPEF and the mode's SDC, and fails on any
 error, any unmatched name and any warning about a missing object. On the hand-off of
-release 1.0 (run H1, on the build of the whole sign-off run W1) it passed for both levels
-at every corner and mode. With ``ahb_hresp`` misspelled in a copy of
-``lychee_dbf.func.sdc``, it failed for that mode at every corner and named the port.
-``make handoff`` took 214 s and ``make handoff-check`` 64 s in run H1.
+release 1.1 (run H2, on the build of the whole sign-off run W3) it passed for both levels
+at every corner and mode, as it did for release 1.0 (run H1). With ``ahb_hresp``
+misspelled in a copy of ``lychee_dbf.func.sdc``, it failed for that mode at every corner
+and named the port (run H1). ``make handoff`` took 155 s and ``make handoff-check`` 51 s
+in run H2.
 
 Open items
 ==========
 
-Release 1.0 is not signed off: run W1 ended SIGNOFF OPEN at both levels. Both open items
-stand in ``signoff/pending``.
+Release 1.1 is signed off at both levels. Two items of the project's own checks stay
+open, and stand in ``signoff/pending``.
 
-========================  ==================================  ==================================================
-Item                      Pending key                         Meaning for the chip
-========================  ==================================  ==================================================
-fast-corner gate arrival  ``trunk_report.fast_gate_arrival``  The six regional gates are reached at 0.804 to
-                                                              0.872 ns at the fast corner, before the 1.6 to
-                                                              2.0 ns window. Every kit cell is 2.2 to 2.4 times
-                                                              faster there, wire 1.24 to 1.38 times, against the
-                                                              window's ratio of 1.25 (Specification, section
-                                                              Fast corner). The window is a budget inside the
-                                                              block. The gate enables close at both corners with
-                                                              margin, and the leaf insertion and skew are met,
-                                                              so the chip sees no timing fault. It means that
-                                                              exit criterion E1 is not fully met, and the block
-                                                              is not signed off.
-partition mutants         ``dbf_dish:mutants:all``            A measure of the testbench (25 of 30 mutants
-                                                              caught, 26 needed). It changes no layout or view.
-                                                              The top's sign-off stays open behind it
-                                                              (``levels``).
-partition timing views    none                                The partition's Liberty views are written from one
-                                                              nominal extraction at every corner, while sign-off
-                                                              scales wire capacitance 12% each way. A chip that
-                                                              times the block with these views gets an estimate;
-                                                              flat timing with both netlists and SPEF files, in
-                                                              sign-off's RC corners, passes (run W1).
-========================  ==================================  ==================================================
+=========================  ==================================  ==================================================
+Item                       Pending key                         Meaning for the chip
+=========================  ==================================  ==================================================
+fast-corner gate arrival   ``trunk_report.fast_gate_arrival``  The six regional gates are reached at 0.819 to
+                                                               0.869 ns at the fast corner, before the 1.6 to
+                                                               2.0 ns window. Every kit cell is 2.2 to 2.4 times
+                                                               faster there, wire 1.24 to 1.38 times, against the
+                                                               window's ratio of 1.25 (Specification, section
+                                                               Fast corner). The window is a budget inside the
+                                                               block. The gate enables close at both corners with
+                                                               margin, and the leaf insertion and skew are met,
+                                                               so the chip sees no timing fault. It means that
+                                                               exit criterion E1 is not fully met.
+FIR history after a time   ``dish_bench.time_step``            After a ``TIME_LOAD`` that moves T by exactly two
+load of two                                                    sample times, each dish's FIR uses x(s - 2) where
+                                                               the Specification (section FIR) gives x(s - 1),
+                                                               for that one sample time. Its taps, sums and beam
+                                                               samples are wrong in that one sample time; the
+                                                               packet being written at a time load is dropped
+                                                               anyway (Interface specification, section Where
+                                                               requests meet), but an LMS round or a packet that
+                                                               starts at that sample time would use them.
+                                                               Software that loads T + 2 can load any other step
+                                                               instead. The RTL is frozen for this release.
+=========================  ==================================  ==================================================
 
 Figures
 =======
 
-All figures are from run W1 on release 1.0. Timing by sign-off times the block with the
+All figures are from run W3 on release 1.1. Timing by sign-off times the block with the
 partition's Liberty views; flat timing and the trunk and enable reports are the
 project's own checks, on both netlists and their wires extracted in sign-off's RC
 corners.
@@ -333,30 +338,32 @@ corners.
 ====================================================  =================  =================  ==========
 Figure                                                Slow corner        Fast corner        Source
 ====================================================  =================  =================  ==========
-``clk_dsp`` insertion, every flop and macro pin       4.565 to 4.876 ns  1.949 to 2.105 ns  trunk
-``clk_dsp`` skew, whole block                         0.311 ns           0.156 ns           trunk
+``clk_dsp`` insertion, every flop and macro pin       4.854 ns at most   2.113 ns at most   trunk
+``clk_dsp`` skew, whole block                         0.246 ns           0.130 ns           trunk
 ``clk_dsp`` skew, within a partition                  0.193 ns           0.076 ns           trunk
-regional gate clock pins (window 1.6 to 2.0 ns)       1.836 to 1.953 ns  0.804 to 0.872 ns  trunk
-``clk_dsp`` mean arrival, top's own registers         4.671 ns           2.021 ns           sign-off
-``clk_pkt`` mean arrival, top's own registers         1.821 ns           0.781 ns           sign-off
-``hclk`` mean arrival, top's own registers            0.396 ns           0.175 ns           sign-off
-setup slack in ``func``, block with partition views   +0.162 ns          +2.870 ns          sign-off
-hold slack, block with partition views                +0.338 ns          +0.080 ns          sign-off
+regional gate clock pins (window 1.6 to 2.0 ns)       1.873 to 1.948 ns  0.819 to 0.869 ns  trunk
+``clk_dsp`` mean arrival, top's own registers         4.706 ns           2.029 ns           sign-off
+``clk_pkt`` mean arrival, top's own registers         1.769 ns           0.769 ns           sign-off
+``hclk`` mean arrival, top's own registers            0.477 ns           0.213 ns           sign-off
+setup slack in ``func``, block with partition views   +0.093 ns          +2.689 ns          sign-off
+hold slack, block with partition views                +0.247 ns          +0.091 ns          sign-off
 setup slack in ``func``, partition                    +0.223 ns          +2.756 ns          sign-off
 hold slack, partition                                 +0.241 ns          +0.062 ns          sign-off
-flat timing of the whole hierarchy, setup             +0.116 ns          +2.927 ns          flat
-flat timing of the whole hierarchy, hold              +0.241 ns          +0.080 ns          flat
-gate enables, setup                                   +3.094 ns          not checked        enable
-gate enables, hold                                    +3.042 ns          +1.264 ns          enable
+flat timing of the whole hierarchy, setup              +0.093 ns          +2.749 ns          flat
+flat timing of the whole hierarchy, hold               +0.241 ns          +0.084 ns          flat
+gate enables, setup                                   +2.653 ns          not checked        enable
+gate enables, hold                                    +3.004 ns          +1.267 ns          enable
 ====================================================  =================  =================  ==========
 
 ==============================================================  ================  ========
 Figure                                                          Value             Source
 ==============================================================  ================  ========
-port skew, registers on the port paths, worst corner            0.068 ns          sign-off
-static IR drop of the partition, per rail, at the workload      0.043% (0.51 mV)  sign-off
-static IR drop of the top, per rail, at the workload            0.108% (1.30 mV)  sign-off
-power of the block with its four partitions, at the workload    216.6 mW          sign-off
+port skew, registers on the port paths, worst corner            0.070 ns          sign-off
+static IR drop of the partition, per rail, at the workload      0.045% (0.54 mV)  sign-off
+static IR drop of the top, per rail, at the workload            0.118% (1.41 mV)  sign-off
+power of the block with its four partitions, at the workload    275.0 mW          sign-off
 ==============================================================  ================  ========
 
-The hand-off of run H1 carries the trunk and enable reports of the same layouts.
+The partition's power in the block is that of the partition's own bench's workload,
+57.3 mW each (42.6 mW in release 1.0, from the top-level workload). The hand-off of run
+H2 carries the trunk and enable reports of the same layouts.
