@@ -1,8 +1,8 @@
 // Reads of one polarization from its alignment buffer, and that polarization's FIR history.
-// The main read in phase 0 fetches s = T - Dint, and the cycle before it fetches s - 1 when s
-// is about to advance by two. Each read is checked one cycle later against the write index
-// as seen, and gives zero outside the window. The new history is presented two cycles after
-// the main read and kept for the next sample time.
+// The main read in phase 0 fetches s = T - Dint, and the idle cycle after it fetches s + 1,
+// which the next sample time's history takes if s then advances by two. Each read is checked
+// one cycle later against the write index as seen, and gives zero outside the window. The
+// new history is presented two cycles after the main read and kept for the next sample time.
 module dish_read_port #(
   parameter int TAPS = 3
 ) (
@@ -26,9 +26,11 @@ module dish_read_port #(
   localparam logic [31:0] GUARD_DISTANCE = 32'd248;
 
   logic [31:0] address;
+  logic [31:0] read_address;
   logic [31:0] last_main;
   logic        skip_wanted;
   logic        skip_issued;
+  logic        skip_used;
 
   logic [31:0] read_index;
   logic        read_issued;
@@ -51,12 +53,14 @@ module dish_read_port #(
   logic [31:0] selected [TAPS];
 
   // Address of this cycle
-  // In phase 1 the time register still holds T - 1 while the delay has already moved to
-  // D(T), so the same subtraction gives s(T) - 1 for the skipped sample.
-  assign address     = sample_time - {16'd0, delay_int};
-  assign skip_wanted = phase && (address == last_main + 32'd1);
-  assign read_en     = !phase || skip_wanted;
-  assign read_addr   = address[7:0];
+  // The idle read cannot wait for the next T, which a time load may move by any step, so it
+  // always fetches the sample after the last main read; the next main read decides its use.
+  assign address      = sample_time - {16'd0, delay_int};
+  assign read_address = phase ? last_main + 32'd1 : address;
+  assign skip_wanted  = phase;
+  assign skip_used    = skip_issued && (address == last_main + 32'd2);
+  assign read_en      = !phase || skip_wanted;
+  assign read_addr    = read_address[7:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -67,7 +71,7 @@ module dish_read_port #(
     end else if (!phase) begin
       last_main      <= address;
       history_hold   <= address == last_main;
-      history_double <= skip_issued && (address == last_main + 32'd2);
+      history_double <= skip_used;
     end else begin
       skip_issued    <= skip_wanted;
     end
@@ -79,7 +83,7 @@ module dish_read_port #(
       read_issued   <= 1'b0;
       read_was_main <= 1'b0;
     end else begin
-      read_index    <= address;
+      read_index    <= read_address;
       read_issued   <= read_en;
       read_was_main <= !phase;
     end
@@ -114,7 +118,7 @@ module dish_read_port #(
     if (!rst_n) begin
       underrun <= 1'b0;
     end else begin
-      underrun <= read_issued && present && !good;
+      underrun <= read_issued && present && !good && (read_was_main || skip_used);
     end
   end
 
