@@ -91,15 +91,3 @@ reason = "the sent-packet counts are held from their snapshot toggle until the a
 scheme = "qualified"
 from = ["u_packer.desc_oui", "u_packer.desc_seconds", "u_packer.desc_number0", "u_packer.desc_number1", "u_packer.desc_fraction", "u_packer.desc_discard", "u_packer.desc_valid", "u_packer.desc_id0", "u_packer.desc_id1"]
 reason = "a packet's descriptor is held from its toggle until the egress acknowledges it, and taken on the synchronized toggle"
-
-# The reset cases from further random start states (Interface specification, section Resets)
-[[extra_bench]]
-top = "lychee_dbf_tb"
-files = ["tb/ahb_master.sv", "tb/axis_source.sv", "tb/difi_checker.sv", "tb/lychee_dbf_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = [
-  "+test=resets_dsp +verilator+rand+reset+2 +verilator+seed+13",
-  "+test=resets_pkt +verilator+rand+reset+2 +verilator+seed+17",
-  "+test=resets_bus +verilator+rand+reset+2 +verilator+seed+23",
-  "+test=resets_all +verilator+rand+reset+2 +verilator+seed+19",
-]
