@@ -21,11 +21,11 @@ FORCE:
 
 include tools/tools.mk
 include tools/top_synth.mk
+include flow/release_1.1.mk
 include flow/dbf_dish.mk
 include flow/lychee_dbf.mk
 include tests/checks.mk
 include scripts/signoff_checks.mk
-include flow/release_1.1.mk
 include handoff.mk
 
 .PHONY: help model-test bench bench-dish ci signoff-quick-top signoff-quick-dish early-dish early-top clean

@@ -24,3 +24,21 @@ foreach {block name body} [regexp -all -inline {  PIN ([^\n]+?)\n(.*?)  END [^\n
 if {[llength $bare]} {
   utl::error FLW 701 "[llength $bare] pins of the abstract have no antenna values: [lrange $bare 0 9]"
 }
+
+# Supply pins after the signal pins, whatever order the database holds its pins in (a
+# database read from DEF lists them first)
+set supplies {}
+set others $text
+foreach {block name body} [regexp -all -inline {  PIN ([^\n]+?)\n(.*?)  END [^\n]+?\n} $text] {
+  if {[regexp {USE (POWER|GROUND) ;} $body]} {
+    append supplies $block
+    set others [string map [list $block ""] $others]
+  }
+}
+set at [string first "  OBS\n" $others]
+if {$at < 0} {
+  utl::error FLW 702 "the abstract has no OBS section to put the supply pins before"
+}
+set file [open $lef w]
+puts -nonewline $file "[string range $others 0 [expr {$at - 1}]]$supplies[string range $others $at end]"
+close $file

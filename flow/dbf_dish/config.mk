@@ -119,3 +119,7 @@ export DISH_ROUTED_HOLD_MARGIN = 0.05
 export POST_DETAIL_ROUTE_TCL = $(DISH_FLOW_DIR)/post_route.tcl
 # Plain fill cells only: decap cells break the kit's Metal1 spacing rule (M1.b)
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# Functional ECO on release 1.1's routed partition: setup repaired with this much in
+# hand where the edit cost slack, hold as after routing
+export DISH_ECO_SETUP_MARGIN = 0.05
