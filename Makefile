@@ -82,7 +82,7 @@ signoff-top: top-through-gds
 	signoff run signoff/lychee_dbf.toml -j 8 --record
 
 own-checks: layouts
-	$(MAKE) -k signoff-checks scan-shift xprop mutant-proof bench-dish
+	$(MAKE) -k signoff-checks scan-shift xprop mutant-proof bench-dish check-dish-abstract check-top-reproduced
 
 signoff:
 	$(MAKE) signoff-dish; dish=$$?; \

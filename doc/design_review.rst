@@ -265,3 +265,39 @@ that change worked the new sizes and the trunk through the plan in the same way.
      - low
      - The outline was derived again with the kit's figure: 1956.96 x 873.18 um.
      - run P3, 49.8% placed, and the floorplan check on the placed partition
+
+Faults found after release
+==========================
+
+A fault that a test found in a released layout, with the failing case and the change
+that mends it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - After a time load that moves T, and so s, by exactly two, release 1.1's
+       partition gave one sample time the FIR history {x(s), x(s - 2)}, where the
+       Specification (section FIR) gives {x(s), x(s - 1)}. The idle read was decided and
+       addressed in the cycle before the time bus brings the new T, from the time
+       register, which still held the previous T, so it fetched s - 1 only when T stepped
+       by one. That sample time's ``tap_data`` and sums were wrong in all four dishes.
+       Found by the partition's bench (``+test=time_step``) after both layouts were
+       signed off.
+     - medium
+     - The idle read of each polarization now always fetches the sample after the last
+       main read, s' + 1, and the next main read takes it into the history when s has
+       advanced by two, whatever moved T or the delay. Only an idle read that the
+       history takes counts as an underrun, as before. The change stays inside the
+       partition's read ports: ports, pipeline offsets and the time bus are unchanged,
+       and the time inputs still go straight into registers. Release 1.2 carries it into
+       release 1.1's routed partition as a functional ECO.
+     - ``+test=time_step`` of the partition's bench, time loads and delay commits of
+       every step in its other runs and in the top-level bench, and the model's
+       hand-worked case

@@ -1,7 +1,9 @@
-# Top: floorplan to placement, driven from the root Makefile, on the partition's views
+# Top: floorplan to placement, driven from the root Makefile, on the partition views that
+# its layout was built with: release 1.1's, which the top keeps. The GDS merge takes the
+# partition's GDS as now built, whose abstract is release 1.1's byte for byte.
 TOP_BUILD = build/lychee_dbf
 TOP_CONFIG = $(CURDIR)/flow/lychee_dbf/config.mk
-PARTITION_VIEWS ?= build/dbf_dish/views
+PARTITION_VIEWS ?= build/release_1.1
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) \
   TOP_BUILD=$(CURDIR)/$(TOP_BUILD) \
@@ -113,7 +115,7 @@ $(TOP_BUILD)/results/6_final.odb $(TOP_BUILD)/results/6_final.def &: $(TOP_BUILD
 
 gds-top: $(TOP_BUILD)/results/6_final.gds
 
-$(TOP_BUILD)/results/6_final.gds: $(TOP_BUILD)/results/6_final.def
+$(TOP_BUILD)/results/6_final.gds: $(TOP_BUILD)/results/6_final.def $(DISH_BUILD)/results/6_final.gds check-dish-abstract
 	$(TOP_FLOW) do-gds
 
 # Timing, the trunk report and utilization of one stage's database, at both corners
@@ -125,5 +127,16 @@ $(TOP_BUILD)/stages/%.rpt: $(TOP_BUILD)/results/%.odb $(call sums,flow/lychee_db
 $(TOP_BUILD)/stages/trunk.png: $(TOP_BUILD)/results/6_final.def $(call sums,flow/lychee_dbf/trunk_picture.tcl)
 	PICTURE_DEF=$(TOP_BUILD)/results/6_final.def PICTURE_PNG=$@ PARTITION_LEF=$(PARTITION_VIEWS)/dbf_dish.lef \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/lychee_dbf/trunk_picture.tcl
+
+# The partition's abstract must equal the one the top was laid out with
+.PHONY: check-dish-abstract
+check-dish-abstract: $(DISH_VIEWS)/dbf_dish.lef $(PARTITION_VIEWS)/dbf_dish.lef
+	cmp $(DISH_VIEWS)/dbf_dish.lef $(PARTITION_VIEWS)/dbf_dish.lef
+
+# The top keeps release 1.1's layout: rebuilt from release 1.1's partition views, its DEF
+# equals the one that run W3 signed off
+.PHONY: check-top-reproduced
+check-top-reproduced: $(TOP_BUILD)/results/6_final.def $(R11_DIR)/lychee_dbf.def
+	cmp $(TOP_BUILD)/results/6_final.def $(R11_DIR)/lychee_dbf.def
 
 top-through-gds: final-top gds-top $(TOP_BUILD)/stages/congestion.png $(TOP_BUILD)/stages/trunk.png

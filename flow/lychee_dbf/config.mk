@@ -16,7 +16,7 @@ export SDC_FILE = $(TOP_SDC)
 export FLOW_FREE_TEST_PINS = 1
 
 # Partition views, from the partition's own flow
-PARTITION_VIEWS ?= $(PROJECT_ROOT)/build/dbf_dish/views
+PARTITION_VIEWS ?= $(PROJECT_ROOT)/build/release_1.1
 PARTITION_LEF = $(PARTITION_VIEWS)/dbf_dish.lef
 export PARTITION_SLOW_LIB = $(PARTITION_VIEWS)/dbf_dish_slow.lib
 export PARTITION_FAST_LIB = $(PARTITION_VIEWS)/dbf_dish_fast.lib
