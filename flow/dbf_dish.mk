@@ -130,7 +130,7 @@ $(DISH_BUILD)/stages/%.rpt: $(DISH_BUILD)/results/%.odb $(call sums,flow/dbf_dis
 	mkdir -p $(DISH_BUILD)/stages
 	$(DISH_STAGE_REPORT) RUN_LOG_NAME_STEM=report_$* STAGE=$*
 
-dish-through-gds: final-dish gds-dish $(DISH_BUILD)/stages/congestion.png check-dish-routed
+dish-through-gds: final-dish gds-dish check-dish-routed
 
 check-dish-routed: $(DISH_BUILD)/results/6_final.def flow/check_floorplan.py
 	python3 flow/check_floorplan.py --stage routed --def $(DISH_BUILD)/results/6_final.def --config flow/dbf_dish/config.mk \

@@ -1,7 +1,7 @@
 # Release 1.1's signed-off layouts and partition views, unpacked and checked against the
 # sums of the files that release 1.1's run wrote (flow/release_1.1/README.rst)
 R11_DIR = build/release_1.1
-R11_FILES = dbf_dish.def lychee_dbf.def dbf_dish_slow.lib dbf_dish_typ.lib dbf_dish_fast.lib dbf_dish.lef
+R11_FILES = dbf_dish.def lychee_dbf.def lychee_dbf.v dbf_dish_slow.lib dbf_dish_typ.lib dbf_dish_fast.lib dbf_dish.lef
 
 .PHONY: release-1.1-start
 release-1.1-start: $(addprefix $(R11_DIR)/,$(R11_FILES))

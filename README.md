@@ -74,8 +74,12 @@ its synthesis and repair read those views (Runs, Partition timing views per corn
 
 ## RTL freeze
 
-The RTL is frozen at commit 4c585a5. Later RTL changes need a reason from a report, a
-review or a failing test, and are recorded in `runs/`; none was made since.
+The RTL was frozen at commit 4c585a5. Later RTL changes need a reason from a report, a
+review or a failing test, and are recorded in `runs/`. One was made since:
+
+| commit | change | reason |
+|---|---|---|
+| dd1bf0a | `dish_read_port`: the idle read of each polarization always fetches the sample after the last main read, and the next main read decides whether the history takes it; only a used idle read counts as an underrun | the partition bench's failing run `+test=time_step` (design review, finding F1): after a time load that moved T by exactly two, the FIR history was {x(s), x(s - 2)}, against the Specification, section FIR. Release 1.2 carries the change into release 1.1's routed partition as a functional ECO (Runs, Release 1.2) |
 
 | item | frozen value |
 |---|---|
