@@ -74,12 +74,15 @@ clean:
 
 layouts: dish-through-gds views-dish top-through-gds
 
-# Each level's run writes its figures to runs/signoff.csv
+# Each level's run writes its figures to runs/signoff.csv and is judged by the release
+# bars, under which nothing may be open
+SIGNOFF_RUN_FLAGS ?= -j 8 --record --release
+
 signoff-dish: dish-through-gds views-dish
-	signoff run signoff/dbf_dish.toml -j 8 --record
+	signoff run signoff/dbf_dish.toml $(SIGNOFF_RUN_FLAGS)
 
 signoff-top: top-through-gds
-	signoff run signoff/lychee_dbf.toml -j 8 --record
+	signoff run signoff/lychee_dbf.toml $(SIGNOFF_RUN_FLAGS)
 
 own-checks: layouts
 	$(MAKE) -k signoff-checks scan-shift xprop mutant-proof bench-dish check-dish-abstract check-top-reproduced
