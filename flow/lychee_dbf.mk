@@ -24,7 +24,11 @@ flow/lychee_dbf/pin_order.txt: $(call sums,flow/lychee_dbf/pin_order.py)
 	python3 flow/lychee_dbf/pin_order.py
 
 # The flow takes the netlist as its own synthesis result
-$(TOP_BUILD)/results/1_synth.odb: $(TOP_BUILD)/synth/synth.v $(call sums,constraints/lychee_dbf.func.sdc) $(PARTITION_VIEWS)/dbf_dish.lef
+# The flow's configuration finds the partition views when it is read, so they must exist
+# before its first stage
+TOP_PARTITION_VIEWS = $(addprefix $(PARTITION_VIEWS)/,dbf_dish.lef dbf_dish_slow.lib dbf_dish_typ.lib dbf_dish_fast.lib)
+
+$(TOP_BUILD)/results/1_synth.odb: $(TOP_BUILD)/synth/synth.v $(call sums,constraints/lychee_dbf.func.sdc) $(TOP_PARTITION_VIEWS)
 	mkdir -p $(TOP_BUILD)/results
 	cp $(TOP_BUILD)/synth/synth.v $(TOP_BUILD)/results/1_2_yosys.v
 	cp constraints/lychee_dbf.func.sdc $(TOP_BUILD)/results/1_2_yosys.sdc
