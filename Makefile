@@ -78,10 +78,10 @@ layouts: dish-through-gds views-dish top-through-gds
 # bars, under which nothing may be open
 SIGNOFF_RUN_FLAGS ?= -j 8 --record --release
 
-signoff-dish: dish-through-gds views-dish
+signoff-dish: dish-through-gds views-dish release-1.1-start
 	signoff run signoff/dbf_dish.toml $(SIGNOFF_RUN_FLAGS)
 
-signoff-top: top-through-gds
+signoff-top: top-through-gds release-1.1-start
 	signoff run signoff/lychee_dbf.toml $(SIGNOFF_RUN_FLAGS)
 
 own-checks: layouts
