@@ -64,12 +64,12 @@
       "+test=packets +seed=4",
       "+test=presence +seed=5",
       "+test=datapath +seed=6",
+      "+test=time_step +seed=9",
       "+test=packets +test_mode +seed=8",
       "+test=resets_dsp +verilator+rand+reset+2 +verilator+seed+3",
       "+test=resets_pkt +verilator+rand+reset+2 +verilator+seed+5",
       "+test=resets_both +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=resets_dsp +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=resets_pkt +verilator+rand+reset+2 +verilator+seed+13",
+      "+test=resets_alone +verilator+rand+reset+2 +verilator+seed+11",
       "+test=resets_both +verilator+rand+reset+2 +verilator+seed+17"
     ],
     "timescale": "1ns/1ps"

@@ -115,6 +115,49 @@ def test_delay_step_keeps_history_consecutive(rate, advance):
                                    for k in range(3)]
 
 
+def counting(dish, polarization, index, time=None):
+    if polarization:
+        return (0, 16 * index)
+    return (8 * index, -8 * index)
+
+
+# Taps 1/2, 1/4 and 1/8 with samples 8 x index: f_0 is (4 h0 + 2 h1 + h2, -(4 h0 + 2 h1 + h2))
+# and f_1 is (0, 8 h0 + 4 h1 + 2 h2), where h is the history as indexes, with no rounding.
+# Before the step s is 102 and the history {102, 101, 100}.
+@pytest.mark.parametrize("step, history", [
+    (0, [102, 101, 100]),
+    (1, [103, 102, 101]),
+    (2, [104, 103, 102]),
+    (3, [105, 102, 101]),
+    (1000, [1102, 102, 101]),
+    (-5, [97, 102, 101]),
+])
+@pytest.mark.parametrize("cause", ["time load", "delay commit"])
+def test_history_after_a_step_of_s(step, history, cause):
+    block = Block(taps=3)
+    block.table[0][0] = table_row([0x4000, 0x2000, 0x1000])
+    block.present = 1
+    block.unmasked = 1
+    block.set_delay(0, delay_value(2000))
+    for time in (2100, 2101, 2102):
+        result = block.sample(time, counting)
+    assert result.positions[0] == 102
+    assert result.taps[0] == [(710, -710), (0, 1420)]
+
+    if cause == "time load":
+        result = block.sample(2102 + step, counting)
+    else:
+        block.set_delay(0, delay_value(2001 - step))
+        result = block.sample(2103, counting)
+
+    assert result.positions[0] == history[0]
+    assert block.history[0][0] == [counting(0, 0, index) for index in history]
+    assert block.history[0][1] == [counting(0, 1, index) for index in history]
+    expected = {0: 710, 1: 717, 2: 724, 3: 725, 1000: 4713, -5: 693}[step]
+    assert 4 * history[0] + 2 * history[1] + history[2] == expected
+    assert result.taps[0] == [(expected, -expected), (0, 2 * expected)]
+
+
 # hub
 
 def test_beam_sum_masks_and_saturates():
