@@ -109,6 +109,66 @@ if {[dict get $counts moved] != 0} {
   error "[dict get $counts moved] start cells moved"
 }
 
+# Scan chains as the edit leaves them, logged as the stitch step logs them
+proc scan_successors {net} {
+  set found {}
+  set queue [list $net]
+  set seen {}
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        lappend found $inst
+      } elseif {[regexp {^sg13g2_(buf|dlygate|inv)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found [$bterm getName]
+      }
+    }
+  }
+  return $found
+}
+
+set chain_clocks $::env(SCAN_CHAIN_CLOCKS)
+for {set index 0} {$index < [llength $chain_clocks]} {incr index} {
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set count 0
+  set last ""
+  while 1 {
+    set next [scan_successors $net]
+    if {[llength $next] != 1} {
+      error "scan chain $index splits or stops after [expr {$last eq "" ? "scan_in" : [$last getName]}]: $next"
+    }
+    set next [lindex $next 0]
+    if {$next eq "scan_out\[$index\]"} {
+      break
+    }
+    if {[string match scan_out* $next]} {
+      error "scan chain $index ends at $next"
+    }
+    set last $next
+    incr count
+    set net [[$last findITerm Q] getNet]
+  }
+  utl::info FLW 303 "chain $index: $count flops on [lindex $chain_clocks $index], last [$last getName]"
+}
+
 write_db $::env(RESULTS_DIR)/6_final.odb
 write_def $::env(RESULTS_DIR)/6_final.def
 write_verilog $::env(RESULTS_DIR)/6_final.v
