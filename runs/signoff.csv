@@ -24,7 +24,7 @@ lychee_dbf,exceptions,28
 lychee_dbf,hold_slack_ns,0.090555
 lychee_dbf,max_delays_ns,65.407
 lychee_dbf,period_ns,7.407
-lychee_dbf,power_mw,45.9423
+lychee_dbf,power_mw,321.243
 lychee_dbf,setup_slack_ns,0.09319
 lychee_dbf,synth_cells,35786
 lychee_dbf,timed_endpoints,41036
