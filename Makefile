@@ -74,9 +74,9 @@ clean:
 
 layouts: dish-through-gds views-dish top-through-gds
 
-# Each level's run writes its figures to runs/signoff.csv and is judged by the release
-# bars, under which nothing may be open
-SIGNOFF_RUN_FLAGS ?= -j 8 --record --release
+# Each level's run is judged by the release bars, under which nothing may be open, and
+# compares its figures with runs/signoff.csv, which a run of its own with --record writes
+SIGNOFF_RUN_FLAGS ?= -j 8 --release
 
 signoff-dish: dish-through-gds views-dish release-1.1-start
 	signoff run signoff/dbf_dish.toml $(SIGNOFF_RUN_FLAGS)
