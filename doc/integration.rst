@@ -11,11 +11,33 @@ must provide at the block's pins and what the block hands over. Behaviour at the
 specified in the Interface specification, and every budget is derived in the
 Specification.
 
-Release 1.1 is signed off at both levels: the whole sign-off run W3 of the run table in
-``runs/`` ended SIGNOFF PASS for the block and for the partition. Two items of the
-project's own checks stay open; they, and what they mean for the chip, are in section
-Open items. The measured timing, drop and power figures are collected in section
-Figures, from run W3.
+Release 1.2 is signed off at both levels: the whole sign-off run W4 of the run table in
+``runs/``, under the release bars, ended SIGNOFF PASS for the block and for the partition.
+One item of the project's own checks stays open; it, and what it means for the chip, is in
+section Open items. The measured timing, drop and power figures are collected in section
+Figures, from run W4.
+
+What changes for an integrator
+==============================
+
+Release 1.2 mends one design fault of release 1.1: after a ``TIME_LOAD`` that moved T by
+exactly two sample times, each dish's FIR used x(s - 2) where the Specification (section
+FIR) gives x(s - 1), for that one sample time (design review, finding F1). The change is
+inside the dish partition, carried into release 1.1's routed partition as a functional
+ECO. For the chip:
+
+* The block's GDS changes inside the four partitions only. The block's abstract, pins,
+  pin order, outline, supply straps and routing over the block are release 1.1's; the
+  top's layout is rebuilt unchanged, byte for byte.
+* The partition's timing views and the block's netlists and SPEF in the hand-off are new;
+  the block's Liberty views are rewritten from them. The interface budgets and the port
+  timing of the block are unchanged (section Figures).
+* Ports, registers and behaviour at the ports are as in release 1.1, except that a time
+  load of two now gives the specified history. Software that avoided a load of T + 2 on
+  release 1.1 may drop that precaution.
+* The partition's power at the workload is 68.8 mW (57.3 mW in release 1.1). The idle read
+  cycle now reads its alignment buffer in every sample time, and the partition's workload
+  run now has its delay ramps inside its stream, so that more of its reads are valid.
 
 Outline and pins
 ================
@@ -25,7 +47,8 @@ The outline is one rectangle, with the core 4.80 um inside the west and east edg
 0.2 um wide and reaches 1.0 um into the block from its edge, on Metal2 on the south and
 north edges and on Metal3 on the west edge. The positions below were read from the abstract
 that ``make handoff`` wrote from the layout of run W3. The top was rebuilt in release 1.1,
-and every pin of its abstract is where release 1.0 had it.
+and every pin of its abstract is where release 1.0 had it; release 1.2 keeps release 1.1's
+top layout byte for byte.
 
 =====  ======  ====  ==========================  ================  ============================================
 Edge   Layer   Pins  Span from the south-west    Pitch             Order
@@ -207,7 +230,7 @@ Chain   Shift clock  Length in flops
 7       ``hclk``     95
 ======  ===========  ==============================
 
-The lengths are those of the scan shift simulation of run W3, which shifted a pattern
+The lengths are those of the scan shift simulation of run W4, which shifted a pattern
 through every chain of the routed netlists. In ``shift`` all three clock pins run at
 25 MHz with ``scan_en`` = 1 and ``test_mode`` = 1. ``scan_en`` makes every flop shift and
 forces the six regional clock gates on, and ``test_mode`` makes the reset synchronizers
@@ -289,17 +312,18 @@ with the models of the corner (the partition's Liberty among them for the block)
 compares the pins of the block's and the partition's abstracts with the netlist and the
 partition's Liberty. It then reads the corner's SPEF and the mode's SDC, and fails on any
 error, any unmatched name and any warning about a missing object. On the hand-off of
-release 1.1 (run H2, on the build of the whole sign-off run W3) it passed for both levels
-at every corner and mode, as it did for release 1.0 (run H1). With ``ahb_hresp``
-misspelled in a copy of ``lychee_dbf.func.sdc``, it failed for that mode at every corner
-and named the port (run H1). ``make handoff`` took 155 s and ``make handoff-check`` 51 s
-in run H2.
+release 1.2 (run H3, on the build of the whole sign-off run W4) it passed for both levels
+at every corner and mode, as it did for release 1.1 (run H2) and release 1.0 (run H1).
+With ``ahb_hresp`` misspelled in a copy of ``lychee_dbf.func.sdc``, it failed for that
+mode at every corner and named the port (run H1). ``make handoff`` took 190 s and ``make
+handoff-check`` 54 s in run H3. The block's and the partition's abstracts and the pin
+order in the hand-off of run H3 equal those of run H2 byte for byte.
 
 Open items
 ==========
 
-Release 1.1 is signed off at both levels. Two items of the project's own checks stay
-open, and stand in ``signoff/pending``.
+Release 1.2 is signed off at both levels. One item of the project's own checks stays
+open, and stands in ``signoff/pending``.
 
 =========================  ==================================  ==================================================
 Item                       Pending key                         Meaning for the chip
@@ -314,23 +338,15 @@ fast-corner gate arrival   ``trunk_report.fast_gate_arrival``  The six regional 
                                                                margin, and the leaf insertion and skew are met,
                                                                so the chip sees no timing fault. It means that
                                                                exit criterion E1 is not fully met.
-FIR history after a time   ``dish_bench.time_step``            After a ``TIME_LOAD`` that moves T by exactly two
-load of two                                                    sample times, each dish's FIR uses x(s - 2) where
-                                                               the Specification (section FIR) gives x(s - 1),
-                                                               for that one sample time. Its taps, sums and beam
-                                                               samples are wrong in that one sample time; the
-                                                               packet being written at a time load is dropped
-                                                               anyway (Interface specification, section Where
-                                                               requests meet), but an LMS round or a packet that
-                                                               starts at that sample time would use them.
-                                                               Software that loads T + 2 can load any other step
-                                                               instead. The RTL is frozen for this release.
 =========================  ==================================  ==================================================
+
+The FIR history fault of release 1.1 (pending key ``dish_bench.time_step``) is mended in
+release 1.2, and its row is removed.
 
 Figures
 =======
 
-All figures are from run W3 on release 1.1. Timing by sign-off times the block with the
+All figures are from run W4 on release 1.2. Timing by sign-off times the block with the
 partition's Liberty views; flat timing and the trunk and enable reports are the
 project's own checks, on both netlists and their wires extracted in sign-off's RC
 corners.
@@ -340,17 +356,17 @@ Figure                                                Slow corner        Fast co
 ====================================================  =================  =================  ==========
 ``clk_dsp`` insertion, every flop and macro pin       4.854 ns at most   2.113 ns at most   trunk
 ``clk_dsp`` skew, whole block                         0.246 ns           0.130 ns           trunk
-``clk_dsp`` skew, within a partition                  0.193 ns           0.076 ns           trunk
+``clk_dsp`` skew, within a partition                  0.193 ns           0.079 ns           trunk
 regional gate clock pins (window 1.6 to 2.0 ns)       1.873 to 1.948 ns  0.819 to 0.869 ns  trunk
 ``clk_dsp`` mean arrival, top's own registers         4.706 ns           2.029 ns           sign-off
 ``clk_pkt`` mean arrival, top's own registers         1.769 ns           0.769 ns           sign-off
 ``hclk`` mean arrival, top's own registers            0.477 ns           0.213 ns           sign-off
 setup slack in ``func``, block with partition views   +0.093 ns          +2.689 ns          sign-off
 hold slack, block with partition views                +0.247 ns          +0.091 ns          sign-off
-setup slack in ``func``, partition                    +0.223 ns          +2.756 ns          sign-off
-hold slack, partition                                 +0.241 ns          +0.062 ns          sign-off
+setup slack in ``func``, partition                    +0.358 ns          +2.756 ns          sign-off
+hold slack, partition                                 +0.241 ns          +0.073 ns          sign-off
 flat timing of the whole hierarchy, setup              +0.093 ns          +2.749 ns          flat
-flat timing of the whole hierarchy, hold               +0.241 ns          +0.084 ns          flat
+flat timing of the whole hierarchy, hold               +0.241 ns          +0.082 ns          flat
 gate enables, setup                                   +2.653 ns          not checked        enable
 gate enables, hold                                    +3.004 ns          +1.267 ns          enable
 ====================================================  =================  =================  ==========
@@ -359,11 +375,12 @@ gate enables, hold                                    +3.004 ns          +1.267 
 Figure                                                          Value             Source
 ==============================================================  ================  ========
 port skew, registers on the port paths, worst corner            0.070 ns          sign-off
-static IR drop of the partition, per rail, at the workload      0.045% (0.54 mV)  sign-off
+static IR drop of the partition, per rail, at the workload      0.047% (0.56 mV)  sign-off
 static IR drop of the top, per rail, at the workload            0.118% (1.41 mV)  sign-off
-power of the block with its four partitions, at the workload    275.0 mW          sign-off
+power of the block with its four partitions, at the workload    321.2 mW          sign-off
 ==============================================================  ================  ========
 
 The partition's power in the block is that of the partition's own bench's workload,
-57.3 mW each (42.6 mW in release 1.0, from the top-level workload). The hand-off of run
-H2 carries the trunk and enable reports of the same layouts.
+68.8 mW each (57.3 mW in release 1.1, 42.6 mW in release 1.0 from the top-level
+workload). The hand-off of run H3 carries the trunk and enable reports of the same
+layouts.

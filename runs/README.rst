@@ -40,6 +40,11 @@ B1    dbf_dish    the partition's own bench  bench        n/a         n/a       
 W2    both        clean run, bench 26/30     sign-off     +0.093      0         +0.091 fast   n/a       0      770,461      `signoff_release_1.1`_
 W3    both        clean run, release 1.1     sign-off     +0.093      0         +0.091 fast   n/a       0      770,461      `signoff_release_1.1`_
 H2    both        hand-off of release 1.1    hand-off     n/a         n/a       n/a           n/a       n/a    n/a          `release_1.1`_
+B2    dbf_dish    bench, steps of all sizes  bench        n/a         n/a       n/a           n/a       n/a    n/a          `partition_bench`_
+B3    lychee_dbf  bench, time loads          bench        n/a         n/a       n/a           n/a       n/a    n/a          `top_bench_1.2`_
+X1    dbf_dish    functional ECO on W3       sign-off     +0.358      0         +0.073 fast   n/a       0      717,103      `release_1.2`_
+W4    both        clean run, release 1.2     sign-off     +0.093      0         +0.091 fast   n/a       0      770,461      `release_1.2`_
+H3    both        hand-off of release 1.2    hand-off     n/a         n/a       n/a           n/a       n/a    n/a          `release_1.2`_
 ====  ==========  =========================  ===========  ==========  ========  ============  ========  =====  ===========  ==========================
 
 .. _first_synthesis: first_synthesis.rst
@@ -58,3 +63,5 @@ H2    both        hand-off of release 1.1    hand-off     n/a         n/a       
 .. _partition_bench: partition_bench.rst
 .. _signoff_release_1.1: signoff_release_1.1.rst
 .. _release_1.1: release_1.1.rst
+.. _top_bench_1.2: top_bench_1.2.rst
+.. _release_1.2: release_1.2.rst
