@@ -410,7 +410,9 @@ Offset          Name                 Access  Reset      Bits   Contents
 The counters wrap. ``COUNT_UNDERRUN`` counts every buffer read that is invalid while the
 dish is present. That is one read per polarization per sample time, plus the extra read of
 a skipped sample. The read is made and counted even in a sample time in which s stays and
-the FIR history holds. ``COUNT_ORDER`` restarts its comparison when the dish is absent,
+the FIR history holds. The idle read cycle reads the sample after the last one read in
+every sample time, but that read counts only when s has advanced by two and the history
+takes it as the skipped sample. ``COUNT_ORDER`` restarts its comparison when the dish is absent,
 so the first packet after a bring-up is never counted in it.
 
 Reads of ``COUNT_GOOD``, ``COUNT_BAD``, ``COUNT_ORDER``, ``COUNT_DISCARD`` and
