@@ -10,7 +10,8 @@ clean checkout with an empty build folder (run W4, 00:05 to 00:50 UTC, 2,680 s),
 sign-off's ``--release`` at both levels, followed by ``make handoff`` and ``make
 handoff-check`` on the same build (run H3), and on which CI passed in a fresh clone with
 an empty home folder (931 s). Later commits add only these records, the README, the
-integration notes and the picture. A first attempt of W4 on commit 3b1c4c9 stopped at its
+integration notes, the picture, the tools document and one sentence of the Interface
+specification (section Dish registers) on when an idle-cycle read counts as an underrun. A first attempt of W4 on commit 3b1c4c9 stopped at its
 first sign-off run, because ``make signoff`` still passed ``--record`` beside
 ``--release``, which sign-off refuses ("CI and releases compare figures with the record;
 write it in a run of your own"); 9ab1b7e drops it. The figures in ``runs/signoff.csv``
