@@ -11,9 +11,9 @@ sign-off's ``--release`` at both levels, followed by ``make handoff`` and ``make
 handoff-check`` on the same build (run H3), and on which CI passed in a fresh clone with
 an empty home folder (931 s). Later commits add only these records, the README, the
 integration notes, the picture, the tools document and one sentence of the Interface
-specification (section Dish registers) on when an idle-cycle read counts as an underrun. A first attempt of W4 on commit 3b1c4c9 stopped at its
-first sign-off run, because ``make signoff`` still passed ``--record`` beside
-``--release``, which sign-off refuses ("CI and releases compare figures with the record;
+specification (section Dish registers) on when an idle-cycle read counts as an underrun.
+A first attempt of W4 on commit 3b1c4c9 stopped at its first sign-off run, because
+``make signoff`` still passed ``--record`` beside ``--release``, which sign-off refuses ("CI and releases compare figures with the record;
 write it in a run of your own"); 9ab1b7e drops it. The figures in ``runs/signoff.csv``
 that W4 compared with were written before, in runs of their own with ``--record`` on the
 same layouts.
@@ -113,6 +113,11 @@ cells resized   0
 cells moved     0
 nets rerouted   1,063
 ==============  =====
+
+The layout tool reported 700 nets with other pins after the new netlist came in, 471 of
+them with detailed wires to remove; the repair's 150 buffers changed more nets, and the
+detailed router also took up and rerouted neighbours of changed nets to clear spacing, so
+sign-off finds 1,063 nets whose wires differ from the start's.
 
 Sign-off counts four cells removed beyond the 97 start cells that its placement item
 lists and that the stage removed; its report does not name them, and the DEFs show no
