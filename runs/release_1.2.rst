@@ -13,8 +13,9 @@ an empty home folder (931 s). Later commits add only these records, the README, 
 integration notes, the picture, the tools document and one sentence of the Interface
 specification (section Dish registers) on when an idle-cycle read counts as an underrun.
 A first attempt of W4 on commit 3b1c4c9 stopped at its first sign-off run, because
-``make signoff`` still passed ``--record`` beside ``--release``, which sign-off refuses ("CI and releases compare figures with the record;
-write it in a run of your own"); 9ab1b7e drops it. The figures in ``runs/signoff.csv``
+``make signoff`` still passed ``--record`` beside ``--release``, which sign-off refuses
+("CI and releases compare figures with the record; write it in a run of your own");
+9ab1b7e drops it. The figures in ``runs/signoff.csv``
 that W4 compared with were written before, in runs of their own with ``--record`` on the
 same layouts.
 
@@ -97,7 +98,8 @@ The ECO
 4. The edit's own setup miss, -0.108 ns into ``read_index[31]`` of polarization 1
    through release 1.1's incrementer of the last main read, is repaired on extracted
    wires with the start still locked (150 buffers, no start cell resized or moved), then
-   routed again. Antennas: none. Fill, global connections, and a trace of the four scan
+   routed again. Antennas: none (the stage stops on any, and has no repair step of its
+   own, since none was needed). Fill, global connections, and a trace of the four scan
    chains (1314, 1314, 1466 and 1465 flops, as in release 1.1) close the stage.
 
 Sign-off's ``[frozen]`` table on the start keeps ports, pins, pin order, outline, clock
