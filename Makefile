@@ -22,6 +22,7 @@ FORCE:
 include tools/tools.mk
 include tools/top_synth.mk
 include flow/release_1.1.mk
+include flow/release_1.2.mk
 include flow/dbf_dish.mk
 include flow/lychee_dbf.mk
 include tests/checks.mk
@@ -78,7 +79,7 @@ layouts: dish-through-gds views-dish top-through-gds
 # compares its figures with runs/signoff.csv, which a run of its own with --record writes
 SIGNOFF_RUN_FLAGS ?= -j 8 --release
 
-signoff-dish: dish-through-gds views-dish release-1.1-start
+signoff-dish: dish-through-gds views-dish release-1.2-start
 	signoff run signoff/dbf_dish.toml $(SIGNOFF_RUN_FLAGS)
 
 signoff-top: top-through-gds release-1.1-start
