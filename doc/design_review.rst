@@ -266,6 +266,120 @@ that change worked the new sizes and the trunk through the plan in the same way.
      - The outline was derived again with the kit's figure: 1956.96 x 873.18 um.
      - run P3, 49.8% placed, and the floorplan check on the placed partition
 
+Review of the power-recovery plan
+=================================
+
+Release 1.3 recovers power at the same function, timing and benches: a clock gate on the
+storage of each staging FIFO, reads of the delay-phase table only when its row changes, and
+polarization 1's idle read only when it is needed. The plan was first read against the
+budgets and at mode changes, with the findings P1 to P5, which the plan took before work
+began. A reviewer who had no part in it then worked the Specification's new text (sections
+Bank gates, Reads of the delay-phase table and Idle reads of the alignment buffers) through
+the RTL and release 1.2's layout, with findings T1, T2, B1, R1 and I1, each fixed before
+the RTL was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - P1
+     - A bank gate costs 0.3 to 0.4 ns at the slow corner. Release 1.2 left 0.246 ns to
+       the 5.1 ns insertion bound, and partition skew of 0.193 ns plus a gate passes
+       0.5 ns.
+     - high
+     - Both bank gates are on ``clk_pkt``, which has no insertion window. No
+       ``clk_dsp`` bank gate is built, so the six regional gates, their window and every
+       ``clk_dsp`` leaf are as before. Each gate heads its own subtree, balanced against
+       the free leaves, and the gated leaves are reported apart.
+     - the trunk report of the new layout; the partition's stage report, gated
+       ``clk_pkt`` leaves as rows of their own
+   * - P2
+     - A partition laid out anew moves its port arcs under the kept top, whose setup
+       margin is +0.093 ns through ``time_sample``.
+     - high
+     - The root of each clock is delayed until the registers at the ports are clocked
+       when release 1.2's were, no port register sits behind a bank gate, and no sizing
+       recovery runs. The new views are compared with release 1.2's arc by arc.
+     - ``make check-dish-views`` at slow and fast; flat timing and the top's sign-off
+       with the new views
+   * - P3
+     - A gate enable can miss a synchronous clear: the staging FIFO clears on
+       ``!enable`` and the write engine restarts when its partner goes absent.
+     - high
+     - The gated bank is the storage alone, which has no synchronous clear and changes
+       only on a push, so the push is its enable. Pointers, count and space stay on the
+       free clock.
+     - the partition bench's ``resets_pkt``, ``resets_dsp``, ``resets_both``,
+       ``resets_alone`` and ``presence`` runs, and the top bench's ``resets_pkt``,
+       ``resets_dsp``, ``resets_all`` and ``resets_bus``, on RTL and netlists; the
+       equivalence run of the staging FIFO
+   * - P4
+     - Nothing proves the new RTL against release 1.2's, and gates inferred by synthesis
+       would break the rule that clock gates sit behind wrappers.
+     - medium
+     - Both gates are wrapper instances in the RTL, and synthesis infers none. Each
+       changed module is proved against its release 1.2 version by sequential
+       equivalence, the gates taken as enables.
+     - the equivalence runs of the changed modules (tools/, section Equivalence against
+       release 1.2)
+   * - P5
+     - The idle read's share was to be measured on release 1.1, which fails the
+       workload.
+     - medium
+     - The share is taken from release 1.2's own per-instance power, with main and idle
+       reads counted.
+     - the power record of release 1.2 (Runs, Power of release 1.2)
+   * - T1
+     - After every reset release the partition sees two even cycles in a row. With the
+       first wording, a read at the first was recorded, the second was skipped, and the
+       row register, which loads in odd cycles, never took the read. After a lone
+       ``clk_dsp`` reset and a re-committed integer delay (phase 0), the taps stayed zero.
+     - high
+     - The row register loads only in the odd cycle after a datapath read and records
+       that read's row index. A read is needed until the row register has been loaded
+       since reset.
+     - the equivalence run of the table port with its phase input free; the partition
+       bench's ``resets_dsp``, ``resets_both`` and ``resets_alone`` runs
+   * - T2
+     - A configuration read in an odd cycle changes the macro's output. With the first
+       wording, a skipped read in the next even cycle let the row register take the row
+       that software had read back.
+     - medium
+     - As for T1: the row register never loads after a configuration read.
+     - the equivalence run of the table port. The partition bench's ``registers`` run
+       reads the table back, but no run reads it back while the taps are checked at a
+       constant delay, and the benches are held as released.
+   * - B1
+     - The first wording left the gated subtree unbalanced. The gate adds 0.11 to 0.19 ns
+       at the fast corner, and scan hops from the parser's beat register into the
+       staging storage had 0.147 ns of hold slack in release 1.2.
+     - medium
+     - The tree builder balances the gated subtree against the free ``clk_pkt`` leaves,
+       and the stage report gives the gated leaves apart. Hold repair in the flow covers
+       what is left.
+     - the partition's stage report and sign-off's hold checks at the fast corner in
+       ``func`` and ``shift``
+   * - R1
+     - The plan's push duty took 64 pushes a packet and the real-time packet period.
+     - low
+     - 65 pushes a packet: 29% at the full input rate, 27% at the real-time rate, 20.7%
+       measured in the power workload.
+     - the bench's ``workload`` run
+   * - I1
+     - The plan said the next T reaches the ports only after the idle read is issued. It
+       is on the ports in polarization 0's idle cycle, and already in the partition's
+       registers in polarization 1's.
+     - low
+     - Polarization 1's idle read is now issued only when it is needed. Polarization 0's
+       stays, because its decision would need a same-cycle path from the ``time_sample``
+       port, whose arc has 0.093 ns of margin at the top.
+     - the partition bench's ``time_step`` run and the history checks of every run
+
 Faults found after release
 ==========================
 

@@ -434,9 +434,12 @@ holds two pilot stores and two beam buffers, 291,510 um2.
 =================  =======================================  ==========================
 Memory             Ports and clocks                         Access
 =================  =======================================  ==========================
-alignment buffer   A write ``clk_pkt``, B read ``clk_dsp``  one write per cycle, reads
-                                                            in both cycles
-delay-phase table  ``clk_dsp`` (dish gate)                  read in the even cycle,
+alignment buffer   A write ``clk_pkt``, B read ``clk_dsp``  one write per cycle, a main
+                                                            and an idle read per sample
+                                                            time (polarization 1's idle
+                                                            read only when needed)
+delay-phase table  ``clk_dsp`` (dish gate)                  read in the even cycle when
+                                                            its row changes,
                                                             configuration in the odd
 pilot store        ``clk_dsp`` (LMS gate)                   read in the even cycle,
                                                             configuration in the odd
@@ -452,7 +455,8 @@ Clock trunk and budgets
 
 ``clk_dsp`` enters on the west edge and runs as a placed and buffered trunk to six
 regional gates, each a ``sg13g2_slgcp_1`` in the clock gate wrapper with ``SCE`` on
-``scan_en``. No other clock gates are inferred.
+``scan_en``. Apart from them, the partition has two bank gates on ``clk_pkt`` (section
+Bank gates), and synthesis infers no gate.
 
 ===========  ================  ===============================================
 Gate         Instance          Enabled while
@@ -574,6 +578,76 @@ Packet clock
 
 ``clk_pkt`` is one balanced tree. Its port registers lie within 0.3 ns of the mean
 arrival at them. ``hclk`` reaches only the AHB slave and the hclk side of the bridge.
+
+Bank gates
+----------
+
+The storage of each staging FIFO (24 entries of 34 bits, 816 flops per polarization) is
+about a third of the partition's flops, and it changes only in a cycle that pushes a beat
+of its own polarization. A packet pushes in 65 cycles (beat 3 with the first sample, 63
+beats of two samples, and beat 67 with the last one), and the two polarizations' packets
+alternate. With packets back to back each polarization gets one packet every 222
+``clk_pkt`` cycles, so a bank loads in 29% of the cycles at the full input rate, 27% at the
+real-time rate and 20.7% in the power workload. Each bank therefore has a clock gate of its
+own, in the clock gate wrapper with ``SCE`` on ``scan_en``:
+
+=========================  ===================================  ====================
+Gate                       Bank                                 Enabled while
+=========================  ===================================  ====================
+``u_engineP.u_staging``    storage of polarization P's staging  a beat is pushed
+``.u_gate``                FIFO, ``entry[0:23]``
+=========================  ===================================  ====================
+
+The enable is the push itself, because nothing else changes the storage. The FIFO's
+clear (the write engine's ``!enable``), a lone ``clk_pkt`` reset and a dish going absent
+reset only the pointers and the count, which stay on the free clock, and the storage's
+reset is asynchronous. An entry that is not pushed keeps its value whatever the pointers
+say, so a bank that is closed through a clear or a restart shows the same contents as an
+ungated one.
+
+The gates are on ``clk_pkt``, which has no insertion window, so the six regional gates and
+the ``clk_dsp`` budgets above are untouched. The gate cell takes 0.11 to 0.19 ns at the
+fast corner and 0.23 to 0.41 ns at the slow one. Each gate heads its own subtree, and the
+tree builder balances that subtree against the free ``clk_pkt`` leaves, so that the gated
+leaves land within the tree's own skew. Otherwise scan hops from the parser's beat
+register into the storage, which have about 0.15 ns of hold slack at the fast corner,
+would fail. The layout's stage report gives the gated leaves as rows of their own. No port
+register sits behind a gate. The enable comes from the parser's registered state through
+the push logic and reaches the gate's latch about 5.5 ns before its edge at the slow
+corner. In ``shift`` the gates are open through ``SCE``.
+
+Reads of the delay-phase table
+------------------------------
+
+The datapath needs the row of its phase once per sample time, and the row stays the same
+for as long as the fractional delay stays within one of the 256 phases. The table port
+therefore enables the macro in the even cycle only when it has to: when the row register
+has not been loaded since reset, when the row index differs from that of the row register,
+or when a configuration write has reached the macro since the row register was loaded.
+Otherwise the macro is left idle. The row register loads only in the odd cycle after a
+datapath read, and then records that read's row index. It never takes the macro's output
+after a configuration read, and it keeps its value, which is the value a read would have
+returned, until the next datapath read. After a reset release the partition sees two even
+cycles in a row, and a read in the first of them is simply repeated in the second.
+
+Idle reads of the alignment buffers
+-----------------------------------
+
+Polarization 1 runs one cycle behind polarization 0 on delayed copies of the time and the
+integer delay, so in its idle cycle the address of its next main read is already known
+inside the partition. It is the address that polarization 0 reads in that very cycle. Its
+idle read is therefore issued only when that next address is two past its last main read,
+which is the only case in which the history takes it (about 6% of sample times in the
+power workload). The history, the taps and the underrun count are exactly those of an idle
+read in every sample time.
+
+Polarization 0's idle read is kept in every sample time. It is issued in the cycle in which
+the next T is on the ``time_sample`` port but not yet in the partition's time register. The
+decision would need a path from that port through the subtraction to the macro's enable in
+the same cycle, and the top's setup margin on that arc is 0.093 ns, which such a path would
+spend. The delay's rate alone cannot decide it, because a time load can move T at any sample
+time without notice, and an idle read missed then would bring back the fault of release 1.1
+(Design review, section Faults found after release).
 
 Crossings and resets
 ====================
