@@ -143,6 +143,7 @@ module dbf_dish #(
     .rst_pkt_n           (pkt_rst_n),
     .clk_dsp             (clk_dsp),
     .rst_dsp_n           (dsp_rst_n),
+    .scan_en             (scan_en),
     .in_tdata            (in_tdata),
     .in_tkeep            (in_tkeep),
     .in_tlast            (in_tlast),
@@ -328,6 +329,6 @@ module dbf_dish #(
 
   // Scan chains are stitched after placement
   assign scan_out    = '0;
-  assign unused_scan = scan_en ^ (^scan_in);
+  assign unused_scan = ^scan_in;
 
 endmodule

@@ -9,6 +9,7 @@ module dish_ingress (
   input  logic        rst_pkt_n,
   input  logic        clk_dsp,
   input  logic        rst_dsp_n,
+  input  logic        scan_en,
 
   input  logic [63:0] in_tdata,
   input  logic [7:0]  in_tkeep,
@@ -174,6 +175,7 @@ module dish_ingress (
   dish_write_engine u_engine0 (
     .clk              (clk_pkt),
     .rst_n            (rst_pkt_n),
+    .scan_en          (scan_en),
     .enable           (enable),
     .partner_alive    (dsp_alive_pkt),
     .push             (stage_push[0]),
@@ -200,6 +202,7 @@ module dish_ingress (
   dish_write_engine u_engine1 (
     .clk              (clk_pkt),
     .rst_n            (rst_pkt_n),
+    .scan_en          (scan_en),
     .enable           (enable),
     .partner_alive    (dsp_alive_pkt),
     .push             (stage_push[1]),

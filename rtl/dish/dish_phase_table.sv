@@ -1,8 +1,9 @@
 // Port control of the delay-phase table and the row register that feeds the FIR.
-// The datapath reads the row of the current phase in every even cycle, and the row register
-// takes it in the following cycle. Configuration accesses use the odd cycle. Word 0 of a row
-// waits in a holding register, and the write of word 1 stores the whole row at once, so a
-// datapath read never sees half a row.
+// The datapath reads the row of the current phase in an even cycle, and the row register
+// takes it in the following cycle. The read is left out while the row register already holds
+// that row and no write has reached the macro since. Configuration accesses use the odd
+// cycle. Word 0 of a row waits in a holding register, and the write of word 1 stores the
+// whole row at once, so a datapath read never sees half a row.
 module dish_phase_table #(
   parameter int TAPS = 3
 ) (
@@ -34,11 +35,23 @@ module dish_phase_table #(
   logic        read_upper;
   logic [31:0] word0_holding;
 
+  logic        row_read;
+  logic        row_fetch;
+  logic [7:0]  fetch_index;
+  logic        row_loaded;
+  logic [7:0]  row_index_held;
+  logic        row_stale;
+  logic        macro_write;
+
   // Macro port
   assign take          = phase && access_req && !access_taken;
   assign holding_write = access_we && !access_addr[0];
+  assign macro_write   = take && access_we && !holding_write;
 
-  assign memory_enable     = !phase || (take && !holding_write);
+  // A read is due until the row register holds this row, loaded after the last table write
+  assign row_read = !phase && (!row_loaded || row_stale || (row_index != row_index_held));
+
+  assign memory_enable     = row_read || (take && !holding_write);
   assign memory_write      = take && access_we;
   assign memory_addr       = phase ? access_addr[8:1] : row_index;
   assign memory_write_data = {access_wdata, word0_holding};
@@ -76,12 +89,40 @@ module dish_phase_table #(
     end
   end
 
-  // Row register, one cycle after the datapath read
+  // Row register, in the odd cycle after a datapath read, which it records. Two even
+  // cycles in a row after a reset release just read twice.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      row <= '0;
-    end else if (phase) begin
-      row <= memory_read_data[TAPS*16-1:0];
+      row_fetch   <= 1'b0;
+      fetch_index <= '0;
+    end else begin
+      row_fetch <= row_read;
+      if (row_read) begin
+        fetch_index <= row_index;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row            <= '0;
+      row_loaded     <= 1'b0;
+      row_index_held <= '0;
+    end else if (phase && row_fetch) begin
+      row            <= memory_read_data[TAPS*16-1:0];
+      row_loaded     <= 1'b1;
+      row_index_held <= fetch_index;
+    end
+  end
+
+  // A write in the edge that loads the row register comes after the read it loads
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_stale <= 1'b0;
+    end else if (macro_write) begin
+      row_stale <= 1'b1;
+    end else if (phase && row_fetch) begin
+      row_stale <= 1'b0;
     end
   end
 

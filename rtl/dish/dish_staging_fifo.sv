@@ -2,6 +2,7 @@
 module dish_staging_fifo (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        clear,
   input  logic        push,
   input  logic        push_two,
@@ -24,6 +25,7 @@ module dish_staging_fifo (
   logic [4:0]  count;
   logic [4:0]  count_next;
   logic [4:0]  count_in;
+  logic        storage_clk;
 
   assign write_pointer_one = (write_pointer == LastSlot) ? 5'd0 : write_pointer + 5'd1;
   assign write_pointer_two = (write_pointer_one == LastSlot) ? 5'd0 : write_pointer_one + 5'd1;
@@ -31,13 +33,21 @@ module dish_staging_fifo (
   assign count_in   = push ? (push_two ? 5'd2 : 5'd1) : 5'd0;
   assign count_next = count + count_in - {4'd0, pop};
 
-  // storage
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Storage on a clock of its own, which runs only in a push cycle. Nothing else changes
+  // an entry: the clear and a restart reset only the pointers below.
+  clock_gate u_gate (
+    .clk       (clk),
+    .enable    (push),
+    .scan_en   (scan_en),
+    .gated_clk (storage_clk)
+  );
+
+  always_ff @(posedge storage_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < Depth; i++) begin
         entry[i] <= '0;
       end
-    end else if (push) begin
+    end else begin
       entry[write_pointer] <= push_entry0;
       if (push_two) begin
         entry[write_pointer_one] <= push_entry1;

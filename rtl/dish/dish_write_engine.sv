@@ -9,6 +9,7 @@
 module dish_write_engine (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        partner_alive,
 
@@ -70,6 +71,7 @@ module dish_write_engine (
   dish_staging_fifo u_staging (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .clear       (!enable),
     .push        (push),
     .push_two    (push_two),
