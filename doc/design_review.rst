@@ -276,7 +276,8 @@ budgets and at mode changes, with the findings P1 to P5, which the plan took bef
 began. A reviewer who had no part in it then worked the Specification's new text (sections
 Bank gates, Reads of the delay-phase table and Idle reads of the alignment buffers) through
 the RTL and release 1.2's layout, with findings T1, T2, B1, R1 and I1, each fixed before
-the RTL was changed.
+the RTL was changed. A second reviewer, who had no part in the plan or its first review,
+worked the changed text through copies of the RTL and found C1, T3 and I2.
 
 .. list-table::
    :header-rows: 1
@@ -343,8 +344,9 @@ the RTL was changed.
      - The row register loads only in the odd cycle after a datapath read and records
        that read's row index. A read is needed until the row register has been loaded
        since reset.
-     - the equivalence run of the table port with its phase input free; the partition
-       bench's ``resets_dsp``, ``resets_both`` and ``resets_alone`` runs
+     - the equivalence run of the table port, whose phase sequences include the two even
+       cycles after a reset release; the partition bench's ``resets_dsp``,
+       ``resets_both`` and ``resets_alone`` runs
    * - T2
      - A configuration read in an odd cycle changes the macro's output. With the first
        wording, a skipped read in the next even cycle let the row register take the row
@@ -379,6 +381,33 @@ the RTL was changed.
        stays, because its decision would need a same-cycle path from the ``time_sample``
        port, whose arc has 0.093 ns of margin at the top.
      - the partition bench's ``time_step`` run and the history checks of every run
+   * - C1
+     - Balancing the gated branches against the free ``clk_pkt`` leaves moves every free
+       leaf later, the ``in_`` port registers too, and the root step could only add whole
+       buffers and checked nothing for ``clk_pkt``.
+     - medium
+     - The receive FIFO's registers get a branch of their own from the ``clk_pkt`` pin,
+       delayed to release 1.2's arrival, and the layout stops when either clock's port
+       registers end more than 0.05 ns from their aim.
+     - the partition's clock tree log and ``make check-dish-views``
+   * - T3
+     - The wording left open whether a table write taken in the edge that loads the row
+       register counts as before or after the load. Counted before, the written row is
+       never read again at a constant delay.
+     - low
+     - Such a write counts as after the load, and the next even cycle reads again. The
+       Memories table lists the reads after a reset and after a write.
+     - the equivalence run of the table port, with that priority swapped as its planted
+       fault
+   * - I2
+     - A dish gate closed for an odd number of cycles gives two like cycles in a row, in
+       which release 1.2's idle-read flag and row register are stale, so neither changed
+       module equals release 1.2 for every phase sequence.
+     - low
+     - The Specification states the equality for the sequences a present dish sees
+       (alternation, and two even cycles after a reset release), and the equivalence runs
+       are constrained to them.
+     - the equivalence runs of the read ports and the table port
 
 Faults found after release
 ==========================

@@ -439,8 +439,10 @@ alignment buffer   A write ``clk_pkt``, B read ``clk_dsp``  one write per cycle,
                                                             time (polarization 1's idle
                                                             read only when needed)
 delay-phase table  ``clk_dsp`` (dish gate)                  read in the even cycle when
-                                                            its row changes,
-                                                            configuration in the odd
+                                                            its row changes, after a
+                                                            reset and after a table
+                                                            write; configuration in the
+                                                            odd
 pilot store        ``clk_dsp`` (LMS gate)                   read in the even cycle,
                                                             configuration in the odd
 beam buffer        A write ``clk_dsp`` (packer gate),       one write per sample time,
@@ -611,10 +613,17 @@ fast corner and 0.23 to 0.41 ns at the slow one. Each gate heads its own subtree
 tree builder balances that subtree against the free ``clk_pkt`` leaves, so that the gated
 leaves land within the tree's own skew. Otherwise scan hops from the parser's beat
 register into the storage, which have about 0.15 ns of hold slack at the fast corner,
-would fail. The layout's stage report gives the gated leaves as rows of their own. No port
-register sits behind a gate. The enable comes from the parser's registered state through
-the push logic and reaches the gate's latch about 5.5 ns before its edge at the slow
-corner. In ``shift`` the gates are open through ``SCE``.
+would fail. The layout's stage report gives the gated leaves as rows of their own.
+
+The staging FIFOs stand beside the alignment buffers at the west end, about 1.7 mm from the
+``clk_pkt`` pin, so a gated branch (the wire across the partition, the gate and three levels
+for 816 flops) is about 0.2 ns longer than the free tree, and balancing moves every free
+leaf that much later. The receive FIFO's registers, which take the ``in_`` ports, must stay
+where release 1.2 clocked them. They are therefore taken off the balanced tree after it is
+built and given a branch of their own from the ``clk_pkt`` pin, delayed to release 1.2's
+arrival. No port register sits behind a gate. The enable comes from the parser's registered
+state through the push logic and reaches the gate's latch with more than 4.5 ns to spare at
+the slow corner. In ``shift`` the gates are open through ``SCE``.
 
 Reads of the delay-phase table
 ------------------------------
@@ -627,8 +636,11 @@ or when a configuration write has reached the macro since the row register was l
 Otherwise the macro is left idle. The row register loads only in the odd cycle after a
 datapath read, and then records that read's row index. It never takes the macro's output
 after a configuration read, and it keeps its value, which is the value a read would have
-returned, until the next datapath read. After a reset release the partition sees two even
-cycles in a row, and a read in the first of them is simply repeated in the second.
+returned, until the next datapath read. A write taken in the odd cycle in which the row
+register loads counts as coming after that load, so the next even cycle reads again. After
+a reset release the partition sees two even cycles in a row, and a read in the first of
+them is simply repeated in the second. A dish gate closed for an odd number of cycles also
+gives two like cycles in a row, which only an absent dish sees.
 
 Idle reads of the alignment buffers
 -----------------------------------
@@ -639,7 +651,8 @@ inside the partition. It is the address that polarization 0 reads in that very c
 idle read is therefore issued only when that next address is two past its last main read,
 which is the only case in which the history takes it (about 6% of sample times in the
 power workload). The history, the taps and the underrun count are exactly those of an idle
-read in every sample time.
+read in every sample time, for every sequence of even and odd cycles that a present dish
+sees: alternation, with the two even cycles after a reset release.
 
 Polarization 0's idle read is kept in every sample time. It is issued in the cycle in which
 the next T is on the ``time_sample`` port but not yet in the partition's time register. The
