@@ -1,6 +1,7 @@
 // Reads of one polarization from its alignment buffer, and that polarization's FIR history.
 // The main read in phase 0 fetches s = T - Dint, and the idle cycle after it fetches s + 1,
-// which the next sample time's history takes if s then advances by two. Each read is checked
+// which the next sample time's history takes if s then advances by two. A port that knows
+// its next address in the idle cycle reads there only when that is so. Each read is checked
 // one cycle later against the write index as seen, and gives zero outside the window. The
 // new history is presented two cycles after the main read and kept for the next sample time.
 module dish_read_port #(
@@ -11,6 +12,8 @@ module dish_read_port #(
   input  logic [31:0]          sample_time,
   input  logic                 phase,
   input  logic [15:0]          delay_int,
+  input  logic                 next_known,
+  input  logic [31:0]          next_address,
   input  logic                 present,
   input  logic                 window_valid,
   input  logic [31:0]          window_write_index,
@@ -53,11 +56,12 @@ module dish_read_port #(
   logic [31:0] selected [TAPS];
 
   // Address of this cycle
-  // The idle read cannot wait for the next T, which a time load may move by any step, so it
-  // always fetches the sample after the last main read; the next main read decides its use.
+  // Without its next address the idle read cannot wait for the next T, which a time load may
+  // move by any step, so it fetches the sample after the last main read, and the next main
+  // read decides its use.
   assign address      = sample_time - {16'd0, delay_int};
   assign read_address = phase ? last_main + 32'd1 : address;
-  assign skip_wanted  = phase;
+  assign skip_wanted  = phase && (!next_known || (next_address == last_main + 32'd2));
   assign skip_used    = skip_issued && (address == last_main + 32'd2);
   assign read_en      = !phase || skip_wanted;
   assign read_addr    = read_address[7:0];

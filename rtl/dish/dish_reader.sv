@@ -57,6 +57,7 @@ module dish_reader #(
 
   logic [TAPS*32-1:0] taps0;
   logic [TAPS*32-1:0] taps1;
+  logic [31:0]        port0_address;
   logic               underrun0;
   logic               underrun1;
 
@@ -110,6 +111,10 @@ module dish_reader #(
   assign table_row = delay[23:16];
 
   // Read ports
+  // Polarization 1 runs a cycle behind on copies of these registers, so in its idle cycle
+  // polarization 0's address is its next one.
+  assign port0_address = sample - {16'd0, delay[39:24]};
+
   dish_read_port #(
     .TAPS (TAPS)
   ) u_port0 (
@@ -118,6 +123,8 @@ module dish_reader #(
     .sample_time        (sample),
     .phase              (phase),
     .delay_int          (delay[39:24]),
+    .next_known         (1'b0),
+    .next_address       ('0),
     .present            (present),
     .window_valid       (window0_valid),
     .window_write_index (window0_write_index),
@@ -138,6 +145,8 @@ module dish_reader #(
     .sample_time        (sample_late),
     .phase              (phase_late),
     .delay_int          (delay_int_late),
+    .next_known         (1'b1),
+    .next_address       (port0_address),
     .present            (present),
     .window_valid       (window1_valid),
     .window_write_index (window1_write_index),
