@@ -204,7 +204,7 @@ def main():
             if instance == "PIN":
                 continue
             master = components.get(instance, {}).get("master", "")
-            if pin in ("Q", "X", "Y", "Q_N") or (master.startswith("RM_") and "DOUT" in pin):
+            if pin in ("Q", "X", "Y", "Q_N", "GCLK") or (master.startswith("RM_") and "DOUT" in pin):
                 drivers[net] = (instance, pin)
             else:
                 loads.setdefault(net, []).append((instance, pin))
@@ -219,6 +219,9 @@ def main():
             if ports:
                 return ports[0]
             driver = drivers.get(net)
+            if driver is not None and driver[1] == "GCLK":
+                net = net_of.get((driver[0], "CLK"))
+                continue
             if driver is None or not (BUFFER.match(components[driver[0]]["master"])
                                       or INVERTER.match(components[driver[0]]["master"])):
                 return None

@@ -23,9 +23,10 @@ $(DISH_BUILD)/results/1_synth.odb: $(DISH_BUILD)/synth/synth.v $(call sums,const
 	$(DISH_FLOW) do-1_synth
 
 DISH_FLOORPLAN_SCRIPTS = $(addprefix flow/dbf_dish/,config.mk floorplan.tcl scan_swap.tcl pins.tcl tracks.tcl \
-  macros.tcl rows.tcl pdn.tcl grid_check.tcl)
+  macros.tcl rows.tcl pdn.tcl grid_check.tcl post_pdn.tcl port_places.tcl)
 
-$(DISH_BUILD)/results/2_floorplan.odb: $(DISH_BUILD)/results/1_synth.odb $(call sums,$(DISH_FLOORPLAN_SCRIPTS))
+$(DISH_BUILD)/results/2_floorplan.odb: $(DISH_BUILD)/results/1_synth.odb $(call sums,$(DISH_FLOORPLAN_SCRIPTS)) \
+  $(call sums,$(R12_DIR)/dbf_dish.def)
 	$(DISH_FLOW) do-floorplan
 
 $(DISH_BUILD)/results/3_place.odb: $(DISH_BUILD)/results/2_floorplan.odb $(call sums,flow/dbf_dish/scan_stitch.tcl)
@@ -93,32 +94,8 @@ $(DISH_BUILD)/results/5_route.odb: $(DISH_BUILD)/results/5_1_grt.odb $(call sums
 
 final-dish: $(DISH_BUILD)/stages/6_final.rpt
 
-# The released layout is release 1.1's routed partition after a functional ECO. The new
-# synthesis, given the start's scan flops and chains, is carried into the start's
-# database: the changed cones come in, gates that drive nothing go, only new cells are
-# placed and only changed nets routed. The stages above lay out the RTL afresh.
-DISH_ECO = $(DISH_BUILD)/eco
-ECO_START_DEF = $(R11_DIR)/dbf_dish.def
-DISH_ECO_RESULTS = $(addprefix $(DISH_BUILD)/results/6_final.,odb def v sdc)
-
-$(DISH_ECO)/start.v: $(ECO_START_DEF) $(call sums,flow/dbf_dish/eco_start.tcl)
-	mkdir -p $(DISH_ECO)
-	rm -f $@
-	$(DISH_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dbf_dish/eco_start.tcl RUN_LOG_NAME_STEM=eco_start \
-	  ECO_START_DEF=$(CURDIR)/$(ECO_START_DEF) ECO_DIR=$(CURDIR)/$(DISH_ECO) > /dev/null
-	test -s $@
-
-$(DISH_ECO)/netlist.v: $(DISH_ECO)/start.v $(DISH_BUILD)/synth/synth.v $(call sums,flow/dbf_dish/eco_netlist.py)
-	python3 flow/dbf_dish/eco_netlist.py --start $(DISH_ECO)/start.v --new $(DISH_BUILD)/synth/synth.v --out $@
-
-$(DISH_ECO_RESULTS) &: $(DISH_ECO)/netlist.v $(ECO_START_DEF) $(call sums,constraints/dbf_dish.func.sdc) \
-  $(call sums,flow/dbf_dish/eco.tcl flow/dbf_dish/global_route.tcl flow/dbf_dish/clock_layers.tcl flow/dbf_dish/config.mk $(LAYOUT_TOOL_HOOKS))
-	mkdir -p $(DISH_BUILD)/results
-	rm -f $(DISH_ECO_RESULTS)
-	$(DISH_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dbf_dish/eco.tcl RUN_LOG_NAME_STEM=eco \
-	  ECO_START_DEF=$(CURDIR)/$(ECO_START_DEF) ECO_NETLIST=$(CURDIR)/$(DISH_ECO)/netlist.v > /dev/null
-	grep -E "^(start|routed|repaired|cells|eco):" $(DISH_BUILD)/logs/eco.log
-	for file in $(DISH_ECO_RESULTS); do test -s $$file || exit 1; done
+$(DISH_BUILD)/results/6_final.odb $(DISH_BUILD)/results/6_final.def &: $(DISH_BUILD)/results/5_route.odb
+	$(DISH_FLOW) do-finish
 
 gds-dish: $(DISH_BUILD)/results/6_final.gds
 

@@ -81,25 +81,8 @@ from = ["u_ingress.u_counters.snapshot"]
 to = ["u_ingress.u_counters.count_bad", "u_ingress.u_counters.count_discard", "u_ingress.u_counters.count_good", "u_ingress.u_counters.count_order", "u_ingress.u_counters.count_resync"]
 reason = "the counter snapshot is held from its toggle until the acknowledge, and copied on the synchronized toggle"
 
-# Release 1.2: a functional ECO on release 1.1's routed partition (run W3)
+# Release 1.3: a new layout on release 1.2's outline and pins (run W4)
 [frozen]
-start = "build/release_1.1/dbf_dish.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-# The gates of the start that drive nothing once the changed cones are in (the ECO's log
-# lists each, "removed:"). Only these start cells may go; none may move.
-except = [
-  "_32865_", "_33336_", "_33430_", "_33436_", "_33442_", "_33445_", "_33482_", "_33493_",
-  "_33495_", "_33504_", "_33508_", "_33511_", "_33515_", "_33519_", "_33522_", "_33523_",
-  "_33530_", "_33540_", "_33543_", "_33544_", "_33545_", "_33546_", "_33557_", "_33558_",
-  "_33559_", "_33563_", "_33564_", "_33565_", "_33566_", "_33595_", "_33596_", "_33597_",
-  "_33599_", "_33600_", "_33601_", "_33602_", "_33603_", "_33604_", "_33610_", "_33635_",
-  "_33640_", "_33641_", "_33780_", "_33781_", "_33782_", "_33783_", "_33785_", "_33996_",
-  "_34247_", "_34249_", "_34250_", "_34252_", "_34254_", "_34257_", "_34261_", "_34262_",
-  "_34264_", "_34265_", "_34266_", "_34280_", "_34281_", "_34282_", "_34283_", "_34284_",
-  "_34285_", "_34407_", "_34408_", "_34618_", "_34619_", "_34620_", "_34815_", "_34819_",
-  "_34820_", "_34821_", "_34824_", "_34825_", "_34826_", "_34842_", "_34843_", "_65143_",
-  "_65144_", "_65150_", "hold10527", "hold10528", "hold10538", "hold10554", "hold10556",
-  "hold10559", "hold10566", "hold10579", "rebuffer3379", "rebuffer4093", "rebuffer4095",
-  "rebuffer4335", "rebuffer4575", "rebuffer4820", "rebuffer4821"
-]
-reason = "release 1.1's idle-read decision (the next s predicted from the previous T and compared with the last main read) and the parts of the read-address and underrun logic that the carried-in cones replace, with buffers on them, drive nothing after the functional ECO"
+start = "build/release_1.2/dbf_dish.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.3 lays the partition out anew from its new netlist; the top's abstract and pins stay those of release 1.2"

@@ -23,3 +23,30 @@ proc ::dish_clock_spread {arrivals} {
   set high [tcl::mathfunc::max {*}$times]
   return [list $low $high [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
 }
+
+# Clock pins behind the bank clock gates, through buffers and inverters
+proc ::dish_gated_sinks {} {
+  set found {}
+  set front [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1" *] -filter "direction == output"]
+  set seen [dict create]
+  while {[llength $front]} {
+    set next {}
+    foreach driver $front {
+      foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $driver] -filter "direction == input"] {
+        set name [get_full_name $load]
+        if {[dict exists $seen $name]} {
+          continue
+        }
+        dict set seen $name 1
+        set library_cell [get_lib_cells -quiet -of_objects [get_cells -of_objects $load]]
+        if {[get_property $library_cell is_buffer] || [get_property $library_cell is_inverter]} {
+          lappend next {*}[get_pins -of_objects [get_cells -of_objects $load] -filter "direction == output"]
+        } else {
+          lappend found $name
+        }
+      }
+    }
+    set front $next
+  }
+  return $found
+}

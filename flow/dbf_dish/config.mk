@@ -44,6 +44,8 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export UTILIZATION_TARGET = 52
 export POST_FLOORPLAN_TCL = $(DISH_FLOW_DIR)/floorplan.tcl
+# Release 1.2's routed partition, whose port registers' places the new layout keeps
+export DISH_PORT_PLACES_DEF = $(PROJECT_ROOT)/build/release_1.2/dbf_dish.def
 
 # Scan
 # Chains 0 and 1 shift on clk_dsp, 2 and 3 on clk_pkt, as the constraints assume;
@@ -73,7 +75,7 @@ export TAPCELL_TCL = $(DISH_FLOW_DIR)/rows.tcl
 
 # Power grid
 export PDN_TCL = $(DISH_FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL = $(DISH_FLOW_DIR)/grid_check.tcl
+export POST_PDN_TCL = $(DISH_FLOW_DIR)/post_pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.62
@@ -85,22 +87,34 @@ export SKIP_REPORT_METRICS = 1
 # Leaf clusters of 8 at most, the library's fanout limit, which binds clock nets too.
 # The skew bound keeps the tree builder from spending skew on timing, within the
 # partition's 0.35 ns with room for routing. Trunks run on Metal4 and Metal5.
+# Leaf edges of 0.15 ns in place of the libraries' 0.084 ns let the tree use small leaf
+# buffers, which cut the tree's own power by about a third at the same leaf count and
+# skew (Runs, Power recovery).
 export CTS_CLUSTER_SIZE = 8
 export CTS_MAX_SKEW = 0.2
-export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew $(CTS_MAX_SKEW) -repair_clock_nets
+export CTS_LEAF_SLEW = 0.15
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_LEAF_SLEW) -repair_clock_nets
 export DISH_SIGNAL_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export DISH_CLOCK_LAYERS = Metal4-Metal5
 export PRE_CTS_TCL = $(DISH_FLOW_DIR)/clock_layers.tcl
 
 # The partition's share of the clk_dsp insertion budget at the slow corner
 # (Specification, section Clock trunk and budgets), reached by a buffer chain at the
-# root. The chain is sized on placement estimates, which read the tree about 0.05 ns
-# earlier than the routed wires at the slow corner's RC, so it aims that much below
-# the middle of the window.
+# root, some of them resized to land closest to the aim. The aims are the mean arrivals
+# at each clock's port registers in release 1.2 (run W4), read from its final database
+# with the same placement estimates and less the 0.03 ns that repair and legalization
+# add after the tree, so that the port arcs that the top was timed against stay where
+# they were.
 export DISH_DSP_TREE_WINDOW = 2.2 2.55
-export DISH_DSP_ROOT_AIM = 2.33
-export DISH_DSP_ROOT_CELL = sg13g2_buf_4
-export DISH_DSP_ROOT_MAX_CELLS = 40
+export DISH_DSP_PORT_AIM = 2.395
+export DISH_PKT_PORT_AIM = 1.10
+export DISH_ROOT_CELL = sg13g2_buf_4
+export DISH_ROOT_TRIM_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16
+export DISH_ROOT_MAX_CELLS = 40
+# The receive FIFO's branch of clk_pkt (Specification, section Bank gates): the cell on the
+# clock pin and the skew bound of the subtree that the tree builder gives it
+export DISH_BRANCH_CELL = sg13g2_buf_16
+export DISH_BRANCH_SKEW = 0.05
 
 # Timing repair after the tree, with the port budgets taken from the built tree
 # (the flow has dropped SDC_FILE by then). Hold into the SRAMs needs 0.1 ns in hand.
@@ -119,7 +133,3 @@ export DISH_ROUTED_HOLD_MARGIN = 0.05
 export POST_DETAIL_ROUTE_TCL = $(DISH_FLOW_DIR)/post_route.tcl
 # Plain fill cells only: decap cells break the kit's Metal1 spacing rule (M1.b)
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
-
-# Functional ECO on release 1.1's routed partition: setup repaired with this much in
-# hand where the edit cost slack, hold as after routing
-export DISH_ECO_SETUP_MARGIN = 0.05

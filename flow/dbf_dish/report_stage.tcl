@@ -57,6 +57,32 @@ foreach corner {slow fast} {
     }
   }
 }
+# Leaves behind the bank gates against the free leaves of their clock
+set gated [dict create]
+foreach pin [::dish_gated_sinks] {
+  dict set gated $pin 1
+}
+foreach corner {slow fast} {
+  set arrivals [::dish_clock_arrivals clk_pkt $corner]
+  set behind [dict create]
+  set free [dict create]
+  dict for {pin time} $arrivals {
+    if {[dict exists $gated $pin]} {
+      dict set behind $pin $time
+    } else {
+      dict set free $pin $time
+    }
+  }
+  foreach {name set} [list "behind the bank gates" $behind "free" $free] {
+    if {[dict size $set] == 0} {
+      puts $out [format "%-5s clk_pkt  %s: no leaves" $corner $name]
+      continue
+    }
+    lassign [::dish_clock_spread $set] low high mean
+    puts $out [format "%-5s clk_pkt  %s: %.3f to %.3f ns, mean %.3f, %d pins" $corner $name $low $high $mean [dict size $set]]
+  }
+}
+
 with_output_to_variable skew {report_clock_skew -scenes slow}
 puts $out $skew
 

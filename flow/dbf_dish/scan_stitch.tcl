@@ -20,7 +20,7 @@ proc ::scan_driver {net} {
   return {}
 }
 
-# The clock port behind a clock pin, through buffers and inverters
+# The clock port behind a clock pin, through buffers, inverters and the bank clock gates
 proc ::scan_clock_of {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$depth < 16} {incr depth} {
@@ -32,6 +32,11 @@ proc ::scan_clock_of {iterm} {
       return ""
     }
     set inst [$object getInst]
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin ne "NULL"} {
+      set net [$clock_pin getNet]
+      continue
+    }
     set inputs [lmap it [$inst getITerms] {expr {[$it isInputSignal] ? $it : [continue]}}]
     if {[llength $inputs] != 1} {
       return ""
