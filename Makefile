@@ -24,6 +24,7 @@ include tools/top_synth.mk
 include flow/release_1.1.mk
 include flow/release_1.2.mk
 include flow/dbf_dish.mk
+include flow/dish_views_check.mk
 include flow/lychee_dbf.mk
 include tests/checks.mk
 include scripts/signoff_checks.mk
