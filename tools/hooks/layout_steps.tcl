@@ -20,18 +20,3 @@ proc repair_on_extracted_wires {setup_margin hold_margin rules} {
 proc route_nets_on_layers {nets layers} {
   set_net_routing -layers $layers [get_nets $nets]
 }
-
-# functional ECO on a routed design: the session that tracks the edits opens on the
-# routed start, the new netlist comes in with the cells that still serve kept, and the
-# changed cells and nets are placed and routed, detailed routing included
-proc open_layout_edits {} {
-  return [follow_edits -detailed]
-}
-
-proc take_on_netlist {netlist} {
-  return [update_netlist $netlist]
-}
-
-proc route_layout_edits {} {
-  return [follow_edits -detailed]
-}
