@@ -21,6 +21,7 @@ FORCE:
 
 include tools/tools.mk
 include tools/top_synth.mk
+include tools/equiv_release.mk
 include flow/release_1.1.mk
 include flow/release_1.2.mk
 include flow/dbf_dish.mk
@@ -38,6 +39,8 @@ help:
 	@echo "make model-test   reference model checks"
 	@echo "make ci           the landing checks (README, section Tests)"
 	@echo "make dish-through-place / top-through-place   layouts through placement"
+	@echo "make equivalence-changes   changed partition modules against release 1.2"
+	@echo "make check-dish-views      partition port arcs and clocks against release 1.2"
 
 model-test:
 	python3 -m pytest -q model
@@ -87,7 +90,8 @@ signoff-top: top-through-gds release-1.1-start
 	signoff run signoff/lychee_dbf.toml $(SIGNOFF_RUN_FLAGS)
 
 own-checks: layouts
-	$(MAKE) -k signoff-checks scan-shift xprop mutant-proof bench-dish check-dish-abstract check-top-reproduced
+	$(MAKE) -k signoff-checks scan-shift xprop mutant-proof bench-dish check-dish-abstract check-top-reproduced \
+	  check-dish-views equivalence-changes
 
 signoff:
 	$(MAKE) signoff-dish; dish=$$?; \
