@@ -132,10 +132,16 @@ $(TOP_BUILD)/stages/trunk.png: $(TOP_BUILD)/results/6_final.def $(call sums,flow
 	PICTURE_DEF=$(TOP_BUILD)/results/6_final.def PICTURE_PNG=$@ PARTITION_LEF=$(PARTITION_VIEWS)/dbf_dish.lef \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/lychee_dbf/trunk_picture.tcl
 
-# The partition's abstract must equal the one the top was laid out with
+# The partition's abstract must give the top the outline, pins and obstructions that the top
+# was laid out with. The pins' antenna values come from the partition's own routing, which
+# a new layout changes, so they are counted and left to the antenna checks of the top's
+# merged layout.
 .PHONY: check-dish-abstract
 check-dish-abstract: $(DISH_VIEWS)/dbf_dish.lef $(PARTITION_VIEWS)/dbf_dish.lef
-	cmp $(DISH_VIEWS)/dbf_dish.lef $(PARTITION_VIEWS)/dbf_dish.lef
+	cmp <(grep -v ANTENNA $(DISH_VIEWS)/dbf_dish.lef) <(grep -v ANTENNA $(PARTITION_VIEWS)/dbf_dish.lef)
+	@echo "outline, pins and obstructions equal; antenna lines differing:" \
+	  $$(diff <(grep ANTENNA $(DISH_VIEWS)/dbf_dish.lef) <(grep ANTENNA $(PARTITION_VIEWS)/dbf_dish.lef) | grep -c '^<') \
+	  "of" $$(grep -c ANTENNA $(PARTITION_VIEWS)/dbf_dish.lef)
 
 # The top keeps release 1.1's layout: rebuilt from release 1.1's partition views, its DEF
 # equals the one that run W3 signed off
