@@ -122,6 +122,21 @@ proc ::port_branch {clock pins cell} {
     -max_skew $::env(DISH_BRANCH_SKEW) -max_slew $::env(CTS_LEAF_SLEW)
   set_propagated_clock [all_clocks]
 
+  # The subtree's root can come out with more loads than the library's fanout limit: one
+  # more level of buffers, each on a like share of the loads from west to east
+  set loads [get_pins -of_objects [get_nets [$branch getName]] -filter "direction == input"]
+  if {[llength $loads] > $::env(CTS_CLUSTER_SIZE)} {
+    set placed [lsort -real -index 1 [lmap pin $loads {
+      list [get_full_name $pin] [lindex [::location_of [$block findInst [get_full_name [get_cells -of_objects $pin]]]] 0]
+    }]]
+    set groups [expr {int(ceil([llength $placed] / double($::env(CTS_CLUSTER_SIZE))))}]
+    set size [expr {int(ceil([llength $placed] / double($groups)))}]
+    for {set start 0} {$start < [llength $placed]} {incr start $size} {
+      insert_buffer -buffer_cell $cell -load_pins [lmap entry [lrange $placed $start [expr {$start + $size - 1}]] {lindex $entry 0}] \
+        -buffer_name ${clock}_port_branch_split -net_name ${clock}_port_branch_split_net
+    }
+  }
+
   set idle {}
   foreach name [dict keys $old_drivers] {
     set loads_left [get_pins -quiet -of_objects [get_nets -of_objects [get_pins -of_objects [get_cells $name] -filter "direction == output"]] -filter "direction == input"]

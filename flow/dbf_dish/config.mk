@@ -107,7 +107,7 @@ export PRE_CTS_TCL = $(DISH_FLOW_DIR)/clock_layers.tcl
 # they were.
 export DISH_DSP_TREE_WINDOW = 2.2 2.55
 export DISH_DSP_PORT_AIM = 2.395
-export DISH_PKT_PORT_AIM = 1.10
+export DISH_PKT_PORT_AIM = 1.125
 export DISH_ROOT_CELL = sg13g2_buf_4
 export DISH_ROOT_TRIM_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16
 export DISH_ROOT_MAX_CELLS = 40
