@@ -122,6 +122,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export DISH_SDC = $(PROJECT_ROOT)/constraints/dbf_dish.func.sdc
 export POST_CTS_TCL = $(DISH_FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
+# Input delay of the configuration ports for the layout's repairs, against the top's paths
+# in flat timing (the constraints give 2.963 ns): request and address, then write enable
+# and data, whose nets reach every configuration register
+export DISH_CFG_INPUT_BUDGET = 4.1 5.0
 
 # Global route
 export DISH_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
