@@ -17,7 +17,8 @@ import tempfile
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 ENGINE = ROOT / "rtl/dish/dish_write_engine.sv"
-OTHERS = [ROOT / "rtl/dish/dish_staging_fifo.sv", ROOT / "rtl/common/sync_2ff.sv"]
+OTHERS = [ROOT / "rtl/dish/dish_staging_fifo.sv", ROOT / "rtl/common/sync_2ff.sv", ROOT / "rtl/common/clock_gate.sv",
+          ROOT / "tb/models/sg13g2_slgcp_1.sv"]
 CONDITION = "if (enable && (state == STATE_RUN) && head_valid) begin"
 
 
