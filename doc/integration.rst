@@ -20,6 +20,28 @@ Figures, from run W4.
 What changes for an integrator
 ==============================
 
+Release 1.3, in preparation
+---------------------------
+
+The current commits carry release 1.3, which is not yet cut or signed off (Runs, Release
+1.3). It changes the inside of the dish partition to save power, and nothing at the
+block's pins:
+
+* The block draws 266.2 mW at the workload against 321.2 mW in release 1.2 (sign-off's
+  figure at the typical corner), each partition 55.0 mW against 68.8 mW.
+* The partition is laid out anew on the same outline and pins. The block's abstract, pins,
+  pin order, outline, supply straps and routing over the block stay release 1.2's, and the
+  top's layout is rebuilt unchanged. The block's GDS changes inside the four partitions.
+* The partition's timing views are new. The pins' antenna values in the partition's
+  abstract come from its new routing; the block's own abstract is unchanged.
+* Ports, registers and behaviour at the ports are as in release 1.2. The top's setup
+  margin is now +0.029 ns (on ``cfg_wdata`` into dish 1), against +0.093 ns.
+
+The rest of these notes describe release 1.2, the signed-off release.
+
+Release 1.2
+-----------
+
 Release 1.2 mends one design fault of release 1.1: after a ``TIME_LOAD`` that moved T by
 exactly two sample times, each dish's FIR used x(s - 2) where the Specification (section
 FIR) gives x(s - 1), for that one sample time (design review, finding F1). The change is

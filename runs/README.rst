@@ -45,6 +45,17 @@ B3    lychee_dbf  bench, time loads          bench        n/a         n/a       
 X1    dbf_dish    functional ECO on W3       sign-off     +0.358      0         +0.073 fast   n/a       0      717,103      `release_1.2`_
 W4    both        clean run, release 1.2     sign-off     +0.093      0         +0.091 fast   n/a       0      770,461      `release_1.2`_
 H3    both        hand-off of release 1.2    hand-off     n/a         n/a       n/a           n/a       n/a    n/a          `release_1.2`_
+Q1    both        power of release 1.2       sign-off     as W4       0         as W4         n/a       n/a    as W4        `power_1.2`_
+L1    dbf_dish    1.2's RTL laid out anew    GDS          +0.353      0         +0.072 fast   n/r       0      n/r          `partition_layout_1.3`_
+L2    dbf_dish    bank gates, read skipping  GDS          +0.270      0         +0.088 fast   n/r       0      n/r          `partition_layout_1.3`_
+L3    dbf_dish    aimed roots, own branch    GDS          +0.586      0         +0.082 fast   n/r       0      n/r          `partition_layout_1.3`_
+L4    dbf_dish    port registers held        GDS          +0.585      0         +0.082 fast   n/r       0      n/r          `partition_layout_1.3`_
+L5    both        flat timing of L4          sign-off     -0.976      -4.591    +0.093 fast   n/a       n/a    n/a          `partition_layout_1.3`_
+L6    dbf_dish    cfg inputs, top's timing   GDS          +0.257      0         +0.086 fast   n/r       0      n/r          `partition_layout_1.3`_
+R5    dbf_dish    whole sign-off of L6       sign-off     +0.159      0         +0.066 fast   n/a       0      715,371      `release_1.3`_
+R6    lychee_dbf  whole sign-off, stopped    sign-off     as R7       0         as R7         n/a       n/r    770,461      `release_1.3`_
+R7    lychee_dbf  sign-off but DRC, mutants  sign-off     +0.029      0         +0.091 fast   n/a       n/a    770,461      `release_1.3`_
+C2    both        own checks, flat timing    sign-off     +0.010      0         +0.083 fast   n/a       n/a    n/a          `release_1.3`_
 ====  ==========  =========================  ===========  ==========  ========  ============  ========  =====  ===========  ==========================
 
 .. _first_synthesis: first_synthesis.rst
@@ -65,3 +76,6 @@ H3    both        hand-off of release 1.2    hand-off     n/a         n/a       
 .. _release_1.1: release_1.1.rst
 .. _top_bench_1.2: top_bench_1.2.rst
 .. _release_1.2: release_1.2.rst
+.. _power_1.2: power_1.2.rst
+.. _partition_layout_1.3: partition_layout_1.3.rst
+.. _release_1.3: release_1.3.rst

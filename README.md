@@ -13,6 +13,36 @@ and what the chip must provide and receive in the Integration notes, all in `doc
 
 ![The routed block from its GDS, placed cells by region: the four partitions, the top's cells in the spine and the south strip, the channels between the partitions, and the 16 SRAMs](doc/images/lychee_dbf.png)
 
+## Release 1.3, in preparation
+
+The current commits carry release 1.3, which recovers power at the same function, timing
+and benches as release 1.2: a clock gate on each staging FIFO's storage, reads of the
+delay-phase table only when its row changes, polarization 1's idle read only when it is
+needed, and a partition laid out anew with a cooler clock tree. **Release 1.3 is not yet
+cut or signed off**: no clean release run was made, the top's mutant bar is missed by
+one, and release 1.2 (below) stays the signed-off release. Figures from runs R5, R7 and
+C2 on commit d41f12e's layouts (Runs, Release 1.3 and Power of release 1.3).
+
+| level | latest run | what is open |
+|---|---|---|
+| partition `dbf_dish` | R5, every check: SIGNOFF PASS, 30 checks | no release run yet |
+| top `lychee_dbf` | R7, every check but DRC and mutants: 29 pass; R6: mutants 25 of 30 (bar 26) | mutant 30 of the new table port, which the held top bench cannot reach (pending); the top's DRC with the new partitions |
+| own checks | C2: all pass but two | the trunk report's fast-corner gate window (as in 1.2); 182 of 1,982 port-register clock arrivals 0.050 to 0.082 ns from release 1.2's (pending) |
+
+| target | bound | release 1.2 (W4) | release 1.3 |
+|---|---|---|---|
+| power of the block at the workload | 289.0 mW at most (10% below 1.2) | 321.2 mW | 266.2 mW (R7) |
+| power of a partition | | 68.8 mW | 55.0 mW (R5) |
+| setup, slow, partition / top / flat | slack >= 0 | +0.358 / +0.093 / +0.093 ns | +0.159 / +0.029 / +0.010 ns |
+| hold, fast, partition / top / flat | slack >= 0 | +0.073 / +0.091 / +0.082 ns | +0.066 / +0.091 / +0.083 ns |
+| scan shift, partition / top | slack >= 0 | +19.21 / +19.20 ns | +19.21 / +19.20 ns |
+| clk_dsp insertion, slow | 5.1 ns at most | 4.854 ns | 4.852 ns |
+| clk_dsp skew, block / partition, slow | 0.7 / 0.5 ns | 0.246 / 0.193 ns | 0.243 / 0.171 ns |
+| partition utilization | 52% | 51.2% | 51.1% |
+| static IR drop, partition / top | 1.5% each | 0.047 / 0.118% | 0.044 / 0.113% |
+| mutants, partition / top, all | 26 of 30 | 28 / 26 | 27 / 25, **missed** at the top (pending) |
+| coverage, partition / top, lines | 90% | 99.7 / 97.4% | 99.7 / 97.4% |
+
 ## Release 1.2
 
 **Release 1.2 is signed off at both levels: SIGNOFF PASS for the partition `dbf_dish` and
@@ -42,7 +72,7 @@ byte, as does the partition's abstract. Both levels carry their mutant bars and 
 with their own bench alone, and both benches load the time by steps of 0, 1, 2, 3, a large
 and a backward step.
 
-## Targets and results
+## Targets and results of release 1.2
 
 | target (Specification) | bound | measured | run |
 |---|---|---|---|
@@ -77,20 +107,28 @@ and a backward step.
 | size estimates | partition 38,142 cells synthesized (plan 20,000), top 35,786 (plan 13,500) | The specified storage and multipliers need about twice the planned area at every TAPS; TAPS = 2 is the value nearest the plan and halves the band-edge gain of a half-sample delay against three taps (design review, size change). |
 | regional gate cell delay (plan) | 0.259 to 0.297 ns against the plan's 0.3 to 0.4 ns | A budget of the plan, not of the requirements; the gate arrivals and leaf window it serves are met. |
 | m_axis_tready tolerance (plan) | 18 cycles a period measured, 16 promised | The plan's "about 20" assumed reads during the header beats; the interface specification promises 16. |
+| release 1.3: top mutant bar | 25 of 30 caught against 26 (run R6) | Release 1.3's table port brings mutant 30 into the draw (bit 4 of the last read's row index inverted), which changes the taps only when the delay-phase row moves by exactly 16 between two reads; no run of the top's bench, held as release 1.2 has it, does so. A bench fault under the rule that the benches stay as released, listed and not worked round (`lychee_dbf:mutants:all`). |
+| release 1.3: port-register clock arrivals | 182 of 1,982 arrivals 0.050 to 0.082 ns from release 1.2's | The receive FIFO's own clock branch, which keeps it off the tree that the bank gates made later, differs from release 1.2's tree by about 0.06 ns between the corners; 12 holding registers of the table port sit 0.08 ns early at slow. The top's sign-off and flat timing pass with these views (Runs, Partition layout for release 1.3). Pending (`dish_views.port_clock_arrival`). |
+| release 1.3: partition abstract | outline, pins and obstructions equal to release 1.2's; 1,987 of 2,904 antenna lines differ | A new layout routes its pins anew, so the pins' antenna values change; the job asked for the abstract byte for byte. `check-dish-abstract` compares all but those lines. |
+| release 1.3: configuration inputs | repaired against 4.1 and 5.0 ns in the flow, 2.963 ns in the constraints | The top's configuration bus reaches the far partitions about 5.1 ns after their clock; the flow's repairs read the real figure so that flat timing meets (+0.010 ns). |
+| release 1.3: release run | not made | The DRC of the new layouts runs about three times as long as release 1.2's (partition 1,388 s against 507 s; the top's was still running after 65 minutes), which left no time for a clean run, its hand-off and CI after it. |
+| power figures | sign-off counts the two-port buffers' enables as independent | About 2 mW a partition low in release 1.2 and 3.8 mW in release 1.3; the block as wired is about 284 mW (332 mW for release 1.2), within the target either way (Runs, Power of release 1.3). |
 
 ## RTL freeze
 
 The RTL was frozen at commit 4c585a5. Later RTL changes need a reason from a report, a
-review or a failing test, and are recorded in `runs/`. One was made since:
+review or a failing test, and are recorded in `runs/`. Three were made since:
 
 | commit | change | reason |
 |---|---|---|
 | dd1bf0a | `dish_read_port`: the idle read of each polarization always fetches the sample after the last main read, and the next main read decides whether the history takes it; only a used idle read counts as an underrun | the partition bench's failing run `+test=time_step` (design review, finding F1): after a time load that moved T by exactly two, the FIR history was {x(s), x(s - 2)}, against the Specification, section FIR. Release 1.2 carries the change into release 1.1's routed partition as a functional ECO (Runs, Release 1.2) |
+| 7618387 | `dish_staging_fifo` (and `scan_en` through `dish_write_engine`, `dish_ingress`, `dbf_dish`): a clock gate wrapper on the storage, enabled by the push; `dish_phase_table`: the table is read only when the row register lacks its row | the power record of release 1.2 (Runs, Power of release 1.2): the staging FIFOs drew 11.0 mW of the partition's 68.8, the table 3.5 mW; reviewed first (design review, Review of the power-recovery plan) |
+| a08cc4e | `dish_read_port`, `dish_reader`: polarization 1's idle read only when its next main read takes it | the same record: the idle reads drew 1.75 mW a buffer, used in 6% of the sample times |
 
 | item | frozen value |
 |---|---|
 | filter length `TAPS` | 2 (planned 3; 2 is nearest the planned partition size; Runs, First synthesis and the choice of TAPS) |
-| partition `dbf_dish`, synthesized | 38,142 cells, 5,559 registers (sign-off's count; 38,090 before the change of dd1bf0a) |
+| partition `dbf_dish`, synthesized | 38,449 cells, 5,578 registers in release 1.3 (sign-off's count; 38,142 and 5,559 in release 1.2) |
 | top `lychee_dbf`, own logic, synthesized | 35,786 cells, 6,474 registers (sign-off's count; 35,932 in release 1.0, whose synthesis read the nominal partition view) |
 | macros | 10 `RM_IHPSG13_2P_256x32_c2_bm_bist` (alignment and beam buffers), 4 `RM_IHPSG13_1P_256x64_c2_bm_bist` (delay-phase tables), 2 `RM_IHPSG13_1P_256x32_c2_bm_bist` (pilot stores) |
 | partition outline | 1956.96 x 873.18 um, placed four times |
@@ -111,7 +149,7 @@ netlist with the RTL, and the early constraint checks of both levels. Other targ
 |---|---|
 | `make bench` | the top-level testbench, every run |
 | `make bench-dish` | the partition's testbench, every run, and any listed miss, which must fail (none is listed) |
-| `make layouts` | both levels to GDS and the partition's views: the partition by the functional ECO on release 1.1's routed partition, the top rebuilt from release 1.1's partition views |
+| `make layouts` | both levels to GDS and the partition's views: the partition laid out anew on release 1.2's outline and pins, the top rebuilt from release 1.1's partition views |
 | `make signoff` | both levels' whole sign-off under the release bars (`--release`, figures compared with `runs/signoff.csv`), the project's own checks, and the pending list |
 | `make handoff` | the hand-off views in `build/handoff`: GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode, pin order, trunk and enable reports, manifest |
 | `make handoff-check` | reads the hand-off as an integrator would, at every level, corner and mode |
