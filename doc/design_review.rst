@@ -306,8 +306,9 @@ worked the changed text through copies of the RTL and found C1, T3 and I2.
      - The root of each clock is delayed until the registers at the ports are clocked
        when release 1.2's were, no port register sits behind a bank gate, and no sizing
        recovery runs. The new views are compared with release 1.2's arc by arc.
-     - ``make check-dish-views`` at slow and fast; flat timing and the top's sign-off
-       with the new views
+     - ``make check-dish-views`` at slow and fast, which finds 182 of 1,982 arrivals
+       0.050 to 0.082 ns off (pending); flat timing and the top's sign-off with the new
+       views, which pass
    * - P3
      - A gate enable can miss a synchronous clear: the staging FIFO clears on
        ``!enable`` and the write engine restarts when its partner goes absent.
@@ -388,7 +389,8 @@ worked the changed text through copies of the RTL and found C1, T3 and I2.
      - medium
      - The receive FIFO's registers get a branch of their own from the ``clk_pkt`` pin,
        delayed to release 1.2's arrival, and the layout stops when either clock's port
-       registers end more than 0.05 ns from their aim.
+       registers end more than 0.05 ns from their aim in the mean. Single registers
+       still land up to 0.082 ns off (pending).
      - the partition's clock tree log and ``make check-dish-views``
    * - T3
      - The wording left open whether a table write taken in the edge that loads the row
