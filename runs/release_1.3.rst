@@ -91,7 +91,10 @@ static IR drop, partition / top           0.047 / 0.118%   0.044 / 0.113%
 ========================================  ===============  ===============
 
 The top's setup margin is now on ``cfg_wdata[18]`` into dish 1 (+0.029 ns), where
-release 1.2's was on ``time_sample``. No ``clk_dsp`` bank gate was built, so the trunk
+release 1.2's was on ``time_sample``. The bank gates' enables are timed by the gate cell's
+own checks, which sign-off's setup and hold include at every corner and mode; read in the
+flow's session on the final database at slow, they meet setup by 3.95 ns and hold by
+1.61 ns. No ``clk_dsp`` bank gate was built, so the trunk
 report has no gated leaves of its own; the partition's stage report gives the ``clk_pkt``
 leaves behind the bank gates (1.132 to 1.161 ns at slow) beside the free ones (1.051 to
 1.200 ns).
