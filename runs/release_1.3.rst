@@ -130,5 +130,8 @@ Not as asked
   the top's was still in its single-core rule decks after 65 minutes when R6 was stopped.
   Run D1 checks the top's DRC on its own (section D1 below, if it finished).
 
+CI passed on ed4ce47, the last commit that changes anything built (962 s on this
+machine; later commits change records and documents only).
+
 Pending rows that remain: ``trunk_report.fast_gate_arrival`` (as in release 1.2),
 ``dish_views.port_clock_arrival`` and ``lychee_dbf:mutants:all`` (both new).
