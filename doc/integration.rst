@@ -20,15 +20,20 @@ Figures, from run W4.
 What changes for an integrator
 ==============================
 
-Release 1.3, in preparation
----------------------------
+Release 1.3
+-----------
 
-The current commits carry release 1.3, which is not yet cut or signed off (Runs, Release
-1.3). It changes the inside of the dish partition to save power, and nothing at the
-block's pins:
+Release 1.3 is commit 08b1628 (runs W5 and H4). Its partition is signed off; its top
+passes every check of sign-off but the mutant bar, which one mutant of the new logic
+misses because the top's bench is held as released, so the block is not signed off (Runs,
+Release 1.3). It changes the inside of the dish partition to save power, and nothing at
+the block's pins:
 
 * The block draws 266.2 mW at the workload against 321.2 mW in release 1.2 (sign-off's
   figure at the typical corner), each partition 55.0 mW against 68.8 mW.
+* The hand-off of run H4 carries the new partition GDS and views, the block's netlists,
+  SPEF and Liberty views made from them, and the trunk and enable reports of the same
+  layouts.
 * The partition is laid out anew on the same outline and pins. The block's abstract, pins,
   pin order, outline, supply straps and routing over the block stay release 1.2's, and the
   top's layout is rebuilt unchanged. The block's GDS changes inside the four partitions.
@@ -37,7 +42,8 @@ block's pins:
 * Ports, registers and behaviour at the ports are as in release 1.2. The top's setup
   margin is now +0.029 ns (on ``cfg_wdata`` into dish 1), against +0.093 ns.
 
-The rest of these notes describe release 1.2, the signed-off release.
+The rest of these notes describe release 1.2, the last release signed off at both levels,
+and hold for release 1.3 except where the list above says otherwise.
 
 Release 1.2
 -----------

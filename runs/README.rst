@@ -56,6 +56,8 @@ R5    dbf_dish    whole sign-off of L6       sign-off     +0.159      0         
 R6    lychee_dbf  whole sign-off, stopped    sign-off     as R7       0         as R7         n/a       n/r    770,461      `release_1.3`_
 R7    lychee_dbf  sign-off but DRC, mutants  sign-off     +0.029      0         +0.091 fast   n/a       n/a    770,461      `release_1.3`_
 C2    both        own checks, flat timing    sign-off     +0.010      0         +0.083 fast   n/a       n/a    n/a          `release_1.3`_
+W5    both        clean run, release 1.3     sign-off     +0.029      0         +0.091 fast   n/a       0      770,461      `release_1.3`_
+H4    both        hand-off of release 1.3    hand-off     n/a         n/a       n/a           n/a       n/a    n/a          `release_1.3`_
 ====  ==========  =========================  ===========  ==========  ========  ============  ========  =====  ===========  ==========================
 
 .. _first_synthesis: first_synthesis.rst

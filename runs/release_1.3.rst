@@ -1,12 +1,14 @@
-Release 1.3 (power recovery), not yet cut
-=========================================
+Release 1.3 (power recovery)
+============================
 
 Release 1.3 recovers power at the same function, timing and benches as release 1.2
-(commit 9ab1b7e). The design and its layouts are in place, the partition passes a whole
-sign-off run and the top every check but two, but no clean release run was made: the
-top's mutant bar is missed by one mutant that the held benches cannot reach, and the DRC
-of the new layouts runs about three times as long as release 1.2's, so a release run no
-longer fits the time that was left. Release 1.2 stays the signed-off release.
+(commit 9ab1b7e). It is commit 08b1628: one whole ``make signoff`` from a clean checkout
+with an empty build folder, under sign-off's release bars (run W5, 06:04 to 06:54
+UTC, 2,950 s), then ``make handoff`` (182 s) and ``make handoff-check`` (56 s, pass; run H4). Tag
+``release-1.3``. The partition is signed
+off. The top passes every check but the mutant bar, which one mutant of the new table
+port misses because the top's bench, held as release 1.2 has it, cannot reach it, so the
+top is not signed off.
 
 What changed
 ------------
@@ -41,12 +43,18 @@ Runs and verdicts
 =====  ==========  =======================================================  ===================================
 run    level       what ran                                                 verdict
 =====  ==========  =======================================================  ===================================
+W5     dbf_dish    every check under ``--release``, clean checkout of       SIGNOFF PASS, 31 checks pass
+                   08b1628
+W5     lychee_dbf  every check under ``--release``                          SIGNOFF FAIL: 31 checks pass, DRC
+                                                                            and LVS included; ``mutants`` 25
+                                                                            of 30 against 26
 R5     dbf_dish    every check, with ``--record``, on commit d41f12e's      SIGNOFF PASS, 30 checks pass
                    layout
 R6     lychee_dbf  every check, with ``--record``; stopped in DRC after     FAIL: mutants 25 of 30 (bar 26);
                    65 minutes                                               LVS of a stale top GDS
 R7     lychee_dbf  every check but ``drc`` and ``mutants``, with            29 checks pass, PARTIAL
                    ``--record``, after the top's GDS was merged again
+W5     both        the own checks of ``make signoff``                       as C2
 C2     both        the own checks of ``make signoff``                       flat timing, enables, clock slew,
                                                                             floorplan figures, scan shift of
                                                                             both levels, four-state reset,
@@ -57,7 +65,7 @@ C2     both        the own checks of ``make signoff``                       flat
                                                                             arrivals fail, both pending
 =====  ==========  =======================================================  ===================================
 
-R6 merged its top GDS before the last layouts of the partition, which is why its LVS saw
+R6 read a top GDS merged before the last layouts of the partition, which is why its LVS saw
 a partition that differed from the partition's own GDS; after ``make top-through-gds``
 merged it again, R7's LVS passed with every pin matched. The mutant check of R6 drew
 mutant 30 from the new table port (bit 4 of the last read's row index inverted), which
@@ -70,17 +78,19 @@ table port against release 1.2 compares the row register for every input sequenc
 Timing
 ------
 
+Release 1.3's figures are W5's; runs R5, R7 and C2 on the same layouts gave the same.
+
 ========================================  ===============  ===============
 figure                                    release 1.2, W4  release 1.3
 ========================================  ===============  ===============
-partition setup, slow, func               +0.358 ns        +0.159 ns (R5)
-partition hold, fast                      +0.073 ns        +0.066 ns (R5)
-partition scan shift setup                +19.21 ns        +19.21 ns (R5)
-top setup, slow, func, partition views    +0.093 ns        +0.029 ns (R7)
-top hold, fast                            +0.091 ns        +0.091 ns (R7)
-top scan shift setup                      +19.20 ns        +19.20 ns (R7)
-flat setup, slow                          +0.093 ns        +0.010 ns (C2)
-flat hold, fast                           +0.082 ns        +0.083 ns (C2)
+partition setup, slow, func               +0.358 ns        +0.159 ns
+partition hold, fast                      +0.073 ns        +0.066 ns
+partition scan shift setup                +19.21 ns        +19.21 ns
+top setup, slow, func, partition views    +0.093 ns        +0.029 ns
+top hold, fast                            +0.091 ns        +0.091 ns
+top scan shift setup                      +19.20 ns        +19.20 ns
+flat setup, slow                          +0.093 ns        +0.010 ns
+flat hold, fast                           +0.082 ns        +0.083 ns
 clk_dsp insertion, slow / fast            4.854 / 2.113    4.852 / 2.113 ns
 block skew, slow / fast                   0.246 / 0.130    0.243 / 0.130 ns
 partition skew, slow / fast               0.193 / 0.079    0.171 / 0.075 ns
@@ -102,7 +112,7 @@ leaves behind the bank gates (1.132 to 1.161 ns at slow) beside the free ones (1
 Power
 -----
 
-The block draws 266.15 mW at the workload (R7), 321.24 mW in release 1.2 and 289.0 mW at
+The block draws 266.15 mW at the workload (W5, as R7), 321.24 mW in release 1.2 and 289.0 mW at
 most by the target; the partition 55.05 mW (68.83), the top's own logic 45.97 mW (45.94).
 The groups, units and each change's saving are in Power of release 1.3.
 
@@ -126,12 +136,13 @@ Not as asked
   sign-off and flat timing pass with them.
 * The configuration inputs are repaired against input delays of 4.1 and 5.0 ns in the
   layout flow only; the constraints and sign-off keep 2.963 ns.
-* No release run, hand-off or tag: the partition's DRC took 1,388 s (507 s in W4), and
-  the top's was still in its single-core rule decks after 65 minutes when R6 was stopped.
-  Run D1 checks the top's DRC on its own (section D1 below, if it finished).
+* The top is not signed off: its mutant bar is missed by one (above).
+* R5 and R6 ran the kit's extra DRC rules, which sign-off leaves out of a release run over
+  10,000 cells: R5's DRC took 1,388 s with them, W5's 429 s without. R6 was stopped after
+  65 minutes in those extra rules, so the top's extra rules were not run to the end.
 
-CI passed on ed4ce47, the last commit that changes anything built (962 s on this
-machine; later commits change records and documents only).
+CI passed on ed4ce47, the last commit before 08b1628 that changes anything built (962 s
+on this machine; the commits between change records and documents only).
 
 Pending rows that remain: ``trunk_report.fast_gate_arrival`` (as in release 1.2),
 ``dish_views.port_clock_arrival`` and ``lychee_dbf:mutants:all`` (both new).

@@ -13,26 +13,30 @@ and what the chip must provide and receive in the Integration notes, all in `doc
 
 ![The routed block from its GDS, placed cells by region: the four partitions, the top's cells in the spine and the south strip, the channels between the partitions, and the 16 SRAMs](doc/images/lychee_dbf.png)
 
-## Release 1.3, in preparation
+## Release 1.3
 
-The current commits carry release 1.3, which recovers power at the same function, timing
-and benches as release 1.2: a clock gate on each staging FIFO's storage, reads of the
-delay-phase table only when its row changes, polarization 1's idle read only when it is
-needed, and a partition laid out anew with a cooler clock tree. **Release 1.3 is not yet
-cut or signed off**: no clean release run was made, the top's mutant bar is missed by
-one, and release 1.2 (below) stays the signed-off release. Figures from runs R5, R7 and
-C2 on commit d41f12e's layouts (Runs, Release 1.3 and Power of release 1.3).
+Release 1.3 recovers power at the same function, timing and benches as release 1.2: a
+clock gate on each staging FIFO's storage, reads of the delay-phase table only when its
+row changes, polarization 1's idle read only when it is needed, and a partition laid out
+anew with a cooler clock tree. The block draws 266.2 mW at the workload against 321.2 mW.
+It is commit 08b1628, on which one whole `make signoff` ran from a clean checkout with an
+empty build folder under sign-off's release bars (run W5), followed by `make handoff` and
+`make handoff-check` (run H4); CI passed on ed4ce47, the last commit before it that
+changes anything built. **The partition is signed off; the top is not**: every check of
+the top passes but the mutant bar, which one mutant of the new table port misses because
+the top's bench, held as release 1.2 has it, cannot reach it (Open items). Figures are
+from W5 unless a row names another run (Runs, Release 1.3 and Power of release 1.3).
 
-| level | latest run | what is open |
+| level | verdict of run W5 (`--release`) | what is open |
 |---|---|---|
-| partition `dbf_dish` | R5, every check: SIGNOFF PASS, 30 checks | no release run yet |
-| top `lychee_dbf` | R7, every check but DRC and mutants: 29 pass; R6: mutants 25 of 30 (bar 26) | mutant 30 of the new table port, which the held top bench cannot reach (pending); the top's DRC with the new partitions |
-| own checks | C2: all pass but two | the trunk report's fast-corner gate window (as in 1.2); 182 of 1,982 port-register clock arrivals 0.050 to 0.082 ns from release 1.2's (pending) |
+| partition `dbf_dish` | SIGNOFF PASS, 31 checks pass, `frozen`, `record`, DRC and LVS included | nothing in sign-off |
+| top `lychee_dbf` | SIGNOFF FAIL: 31 checks pass, DRC and LVS of the whole block and `record` included; `mutants` fails, 25 of 30 against 26 | mutant 30 of the new table port (pending, a bench fault) |
+| own checks | all pass but two | the trunk report's fast-corner gate window (as in 1.2); 182 of 1,982 port-register clock arrivals 0.050 to 0.082 ns from release 1.2's (pending) |
 
 | target | bound | release 1.2 (W4) | release 1.3 |
 |---|---|---|---|
-| power of the block at the workload | 289.0 mW at most (10% below 1.2) | 321.2 mW | 266.2 mW (R7) |
-| power of a partition | | 68.8 mW | 55.0 mW (R5) |
+| power of the block at the workload | 289.0 mW at most (10% below 1.2) | 321.2 mW | 266.2 mW |
+| power of a partition | | 68.8 mW | 55.0 mW |
 | setup, slow, partition / top / flat | slack >= 0 | +0.358 / +0.093 / +0.093 ns | +0.159 / +0.029 / +0.010 ns |
 | hold, fast, partition / top / flat | slack >= 0 | +0.073 / +0.091 / +0.082 ns | +0.066 / +0.091 / +0.083 ns |
 | scan shift, partition / top | slack >= 0 | +19.21 / +19.20 ns | +19.21 / +19.20 ns |
@@ -41,11 +45,12 @@ C2 on commit d41f12e's layouts (Runs, Release 1.3 and Power of release 1.3).
 | partition utilization | 52% | 51.2% | 51.1% |
 | static IR drop, partition / top | 1.5% each | 0.047 / 0.118% | 0.044 / 0.113% |
 | mutants, partition / top, all | 26 of 30 | 28 / 26 | 27 / 25, **missed** at the top (pending) |
+| mutants in control logic, partition / top | 14 of 20 | 18 / 18 | 17 / 15 |
 | coverage, partition / top, lines | 90% | 99.7 / 97.4% | 99.7 / 97.4% |
 
 ## Release 1.2
 
-**Release 1.2 is signed off at both levels: SIGNOFF PASS for the partition `dbf_dish` and
+**Release 1.2 was signed off at both levels: SIGNOFF PASS for the partition `dbf_dish` and
 for the top `lychee_dbf`, both under sign-off's release bars (`--release`).** It is commit
 9ab1b7e, on which one whole `make signoff` ran from a clean checkout with an empty build
 folder (run W4), followed by `make handoff` and `make handoff-check`; CI passed on the same
@@ -107,11 +112,10 @@ and a backward step.
 | size estimates | partition 38,142 cells synthesized (plan 20,000), top 35,786 (plan 13,500) | The specified storage and multipliers need about twice the planned area at every TAPS; TAPS = 2 is the value nearest the plan and halves the band-edge gain of a half-sample delay against three taps (design review, size change). |
 | regional gate cell delay (plan) | 0.259 to 0.297 ns against the plan's 0.3 to 0.4 ns | A budget of the plan, not of the requirements; the gate arrivals and leaf window it serves are met. |
 | m_axis_tready tolerance (plan) | 18 cycles a period measured, 16 promised | The plan's "about 20" assumed reads during the header beats; the interface specification promises 16. |
-| release 1.3: top mutant bar | 25 of 30 caught against 26 (run R6) | Release 1.3's table port brings mutant 30 into the draw (bit 4 of the last read's row index inverted), which changes the taps only when the delay-phase row moves by exactly 16 between two reads; no run of the top's bench, held as release 1.2 has it, does so. A bench fault under the rule that the benches stay as released, listed and not worked round (`lychee_dbf:mutants:all`). |
+| release 1.3: top mutant bar | 25 of 30 caught against 26 (runs R6 and W5) | Release 1.3's table port brings mutant 30 into the draw (bit 4 of the last read's row index inverted), which changes the taps only when the delay-phase row moves by exactly 16 between two reads; no run of the top's bench, held as release 1.2 has it, does so. A bench fault under the rule that the benches stay as released, listed and not worked round (`lychee_dbf:mutants:all`). |
 | release 1.3: port-register clock arrivals | 182 of 1,982 arrivals 0.050 to 0.082 ns from release 1.2's | The receive FIFO's own clock branch, which keeps it off the tree that the bank gates made later, differs from release 1.2's tree by about 0.06 ns between the corners; 12 holding registers of the table port sit 0.08 ns early at slow. The top's sign-off and flat timing pass with these views (Runs, Partition layout for release 1.3). Pending (`dish_views.port_clock_arrival`). |
 | release 1.3: partition abstract | outline, pins and obstructions equal to release 1.2's; 1,987 of 2,904 antenna lines differ | A new layout routes its pins anew, so the pins' antenna values change; the job asked for the abstract byte for byte. `check-dish-abstract` compares all but those lines. |
 | release 1.3: configuration inputs | repaired against 4.1 and 5.0 ns in the flow, 2.963 ns in the constraints | The top's configuration bus reaches the far partitions about 5.1 ns after their clock; the flow's repairs read the real figure so that flat timing meets (+0.010 ns). |
-| release 1.3: release run | not made | The DRC of the new layouts runs about three times as long as release 1.2's (partition 1,388 s against 507 s; the top's was still running after 65 minutes), which left no time for a clean run, its hand-off and CI after it. |
 | power figures | sign-off counts the two-port buffers' enables as independent | About 2 mW a partition low in release 1.2 and 3.8 mW in release 1.3; the block as wired is about 284 mW (332 mW for release 1.2), within the target either way (Runs, Power of release 1.3). |
 
 ## RTL freeze
