@@ -712,6 +712,35 @@ empties and ``in_tready`` is 1 again within 100 ``clk_pkt`` cycles.
 ``test_mode`` at 1 passes the pin resets straight to the partition's flops. With both
 resets released, the partition then works exactly as with ``test_mode`` at 0.
 
+Port budgets
+------------
+
+The partition's constraints give each port a share of its clock's period at the
+partition's pins, counted from the mean clock arrival at the partition's registers, as
+the block's own budgets are (Integration notes, section Interface budgets). The top
+launches and captures the ``clk_dsp`` ports in registers beside the spine, except the
+configuration bus, which its bridge drives to all four partitions. Its write enable and
+data therefore get the latest arrival that flat timing of the top's layout gives over the
+four partitions at the slow corner, plus 0.1 ns. The project's ``config_arrival`` check
+measures that arrival again on every layout and fails when the 0.1 ns is no longer left.
+
+======================================  ===========  =========================  ===============
+Ports                                   Clock        Input or output budget     Hold side
+======================================  ===========  =========================  ===============
+``cfg_we``                              ``clk_dsp``  3.45 ns (3.34 ns measured  0 ns
+                                                     at ``u_dish1``)
+``cfg_wdata``                           ``clk_dsp``  4.3 ns (4.17 ns measured   0 ns
+                                                     at ``u_dish1``)
+every other ``clk_dsp`` port, scan      ``clk_dsp``  2.963 ns (40% of the       0 ns
+chains 0 and 1 in ``func``                           period)
+``in_*``, ``in_tready``,                ``clk_pkt``  4.0 ns (half the period)   0 ns
+``rst_pkt_n``, scan chains 2 and 3
+every signal port in ``shift``          its own      16 ns of the 40 ns period  0 ns
+======================================  ===========  =========================  ===============
+
+The buffers of the configuration inputs stand beside their pins, so the top's bus sees
+the same short load on every partition whatever the partition's placement.
+
 Configuration port
 ------------------
 

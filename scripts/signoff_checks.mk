@@ -1,5 +1,5 @@
 # Project checks of the targets that sign-off does not measure, on the routed layouts
-SIGNOFF_CHECKS = trunk_report enable_report clock_slew flat_timing floorplan_figures
+SIGNOFF_CHECKS = trunk_report enable_report clock_slew flat_timing floorplan_figures config_arrival
 SIGNOFF_CHECKS_OUT = build/signoff_checks/reports
 
 .PHONY: signoff-checks $(addprefix check-,$(SIGNOFF_CHECKS))

@@ -122,10 +122,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export DISH_SDC = $(PROJECT_ROOT)/constraints/dbf_dish.func.sdc
 export POST_CTS_TCL = $(DISH_FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
-# Input delay of the configuration ports for the layout's repairs, against the top's paths
-# in flat timing (the constraints give 2.963 ns): request and address, then write enable
-# and data, whose nets reach every configuration register
-export DISH_CFG_INPUT_BUDGET = 4.1 5.0
 
 # Global route
 export DISH_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
@@ -133,7 +129,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(DISH_FLOW_DIR)/global_route.tcl
 
 # Detailed route and fill
 export DISH_EXTRACTION_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
-export DISH_ROUTED_HOLD_MARGIN = 0.05
+# Margins over the routed repair's nominal extraction: sign-off's slow corner adds 12% of
+# wire capacitance, and its fast corner takes 12% off, which left the table's data inputs
+# 0.065 ns of hold at the fast corner with 0.05 here
+export DISH_ROUTED_SETUP_MARGIN = 0.1
+export DISH_ROUTED_HOLD_MARGIN = 0.1
 export POST_DETAIL_ROUTE_TCL = $(DISH_FLOW_DIR)/post_route.tcl
 # Plain fill cells only: decap cells break the kit's Metal1 spacing rule (M1.b)
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
