@@ -24,6 +24,7 @@ include tools/top_synth.mk
 include tools/equiv_release.mk
 include flow/release_1.1.mk
 include flow/release_1.2.mk
+include flow/release_1.3.mk
 include flow/dbf_dish.mk
 include flow/dish_views_check.mk
 include flow/lychee_dbf.mk
@@ -40,7 +41,7 @@ help:
 	@echo "make ci           the landing checks (README, section Tests)"
 	@echo "make dish-through-place / top-through-place   layouts through placement"
 	@echo "make equivalence-changes   changed partition modules against release 1.2"
-	@echo "make check-dish-views      partition port arcs and clocks against release 1.2"
+	@echo "make check-dish-views      partition port arcs and clocks against releases 1.2 and 1.3"
 
 model-test:
 	python3 -m pytest -q model
