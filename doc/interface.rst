@@ -747,11 +747,13 @@ Configuration port
 ``cfg_req`` is a level with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` held stable. The
 partition answers with a one-cycle ``cfg_ack`` after any number of cycles, and
 ``cfg_rdata`` is valid in that cycle. ``cfg_req`` falls in the cycle after ``cfg_ack``.
-Table accesses are carried out in an odd cycle. A read of a packet-side counter waits for
-the second snapshot after the request, which was taken after the first one was copied, so
-it counts every packet seen before the request. While the packet side is in reset there
-is no snapshot to wait for, and the read is answered at once, so that the top can refuse
-it. The partition itself never refuses an access.
+Table accesses are carried out in an odd cycle. A table read never changes the taps in
+use, whatever cycle it is requested in. A table write is used from the sample time in which
+its ``cfg_ack`` is given at the latest, also when it writes the row in use. A read of a
+packet-side counter waits for the second snapshot after the request, which was taken after
+the first one was copied, so it counts every packet seen before the request. While the
+packet side is in reset there is no snapshot to wait for, and the read is answered at
+once, so that the top can refuse it. The partition itself never refuses an access.
 
 ``cfg_rdata`` changes only in a cycle with ``cfg_ack`` = 1 and is cleared by
 ``rst_dsp_n``, so it holds the last answer between accesses. Its value with the
