@@ -420,6 +420,32 @@ Reads of ``COUNT_GOOD``, ``COUNT_BAD``, ``COUNT_ORDER``, ``COUNT_DISCARD`` and
 the partition, so each includes every packet counted before the access began. Packets
 counted during the access may or may not be included.
 
+A packet is counted soon after its last beat. A read of ``COUNT_GOOD``, ``COUNT_BAD``,
+``COUNT_ORDER`` or ``COUNT_DISCARD`` whose address phase begins 100 ns or more after the
+packet's last beat was taken on its input bus includes that packet, and a read of
+``COUNT_RESYNC`` that begins 400 ns or more after that beat includes the packet's
+descriptors. Both bounds hold at any phase of the three clocks while every clock runs, no
+reset is asserted and the dish's presence does not change, for a packet that follows an
+idle bus or a whole packet of the other polarization. Behind packets cut short, or behind
+a packet of its own polarization, a packet can take up to 90 ns longer for each descriptor
+that its write engine must send first.
+
+The bounds follow from the partition's structure. A packet is counted when its last beat
+leaves the parser (``COUNT_DISCARD`` counts it at its first beat, or at the shut-down). When
+the last beat is taken, at most seven beats stand ahead of it, six in the receive FIFO,
+which keeps four entries free, and one in the parser. Behind a full staging FIFO the parser
+passes one beat every two ``clk_pkt`` cycles, so the count comes at most 15 cycles (120 ns)
+after the last beat. An abort mark then waits behind at most 22 staged samples and three gap
+cycles, so a cut packet's last descriptor is counted at most 41 cycles (328 ns) after its
+last beat. On the read's side, the request toggle leaves two ``hclk`` cycles after the
+address phase, and the first snapshot that the read counts is copied at least four
+``clk_dsp`` cycles after the toggle. The answer is the second snapshot, which the packet
+side loads once it has seen the first one acknowledged, and which includes every count
+made up to two ``clk_pkt`` cycles after that copy. A read therefore includes every count
+made up to 20 + 29.6 + 16 = 65.6 ns after its address phase. The packet counters need 120 - 65.6 = 54.4 ns, so the bound of
+100 ns leaves 45.6 ns of margin, and ``COUNT_RESYNC`` needs 262.4 ns, so 400 ns leaves
+137.6 ns.
+
 A write to ``DELAY_INT`` commits {``DELAY_INT``, ``DELAY_FRAC`` holding, ``RATE``
 holding} as one value. D takes the written value at the next sample time and then moves
 by the committed rate. A rate can therefore only be changed together with the delay, and
