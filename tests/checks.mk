@@ -1,5 +1,5 @@
 # Project checks beside sign-off: scan shift through every chain, four-state reset of the top,
-# and the proofs of surviving mutants that sign-off's own proof leaves undecided
+# and the proofs about surviving mutants that sign-off's own proof leaves undecided
 .PHONY: scan-shift scan-shift-dish scan-shift-top xprop mutant-proof
 
 scan-shift: scan-shift-dish scan-shift-top
@@ -13,7 +13,13 @@ scan-shift-top:
 xprop:
 	tools/sim_xprop.sh
 
+MUTANT_PROOFS = begin_descriptor count_sync_stage count_sync_second_stage descriptor_acknowledge_reset \
+	run_ok_descriptor parser_beat_reset reader_phase_reset staging_gate_scan_enable written_count_bound table_row_stale
+
+# all run, any failure fails
 mutant-proof:
-	python3 tests/proofs/begin_descriptor.py; descriptor=$$?; \
-	python3 tests/proofs/count_sync_stage.py; count=$$?; \
-	[ $$descriptor -eq 0 ] && [ $$count -eq 0 ]
+	failed=""; \
+	for proof in $(MUTANT_PROOFS); do \
+		python3 tests/proofs/$$proof.py || failed="$$failed $$proof"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "mutant proofs failed:$$failed"; exit 1; fi
