@@ -306,9 +306,9 @@ worked the changed text through copies of the RTL and found C1, T3 and I2.
      - The root of each clock is delayed until the registers at the ports are clocked
        when release 1.2's were, no port register sits behind a bank gate, and no sizing
        recovery runs. The new views are compared with release 1.2's arc by arc.
-     - ``make check-dish-views`` at slow and fast, which finds 182 of 1,982 arrivals
-       0.050 to 0.082 ns off (pending); flat timing and the top's sign-off with the new
-       views, which pass
+     - ``make check-dish-views`` at slow and fast, against release 1.2 and, since
+       release 1.4, against release 1.3 (pending, Open items in the README); flat timing
+       and the top's sign-off with the new views, which pass
    * - P3
      - A gate enable can miss a synchronous clear: the staging FIFO clears on
        ``!enable`` and the write engine restarts when its partner goes absent.
@@ -354,9 +354,9 @@ worked the changed text through copies of the RTL and found C1, T3 and I2.
        that software had read back.
      - medium
      - As for T1: the row register never loads after a configuration read.
-     - the equivalence run of the table port. The partition bench's ``registers`` run
-       reads the table back, but no run reads it back while the taps are checked at a
-       constant delay, and the benches are held as released.
+     - the equivalence run of the table port; the partition bench's ``registers`` and
+       ``datapath`` runs and the top bench's ``writes`` run, which read the table back in
+       even and odd cycles while the taps and beams are checked at a constant delay
    * - B1
      - The first wording left the gated subtree unbalanced. The gate adds 0.11 to 0.19 ns
        at the fast corner, and scan hops from the parser's beat register into the
@@ -400,7 +400,8 @@ worked the changed text through copies of the RTL and found C1, T3 and I2.
      - Such a write counts as after the load, and the next even cycle reads again. The
        Memories table lists the reads after a reset and after a write.
      - the equivalence run of the table port, with that priority swapped as its planted
-       fault
+       fault; the partition bench's ``registers`` and ``datapath`` runs, which put eight
+       writes in that edge; ``tests/proofs/table_row_stale.py``, whose control swaps it
    * - I2
      - A dish gate closed for an odd number of cycles gives two like cycles in a row, in
        which release 1.2's idle-read flag and row register are stale, so neither changed
