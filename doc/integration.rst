@@ -11,14 +11,37 @@ must provide at the block's pins and what the block hands over. Behaviour at the
 specified in the Interface specification, and every budget is derived in the
 Specification.
 
-Release 1.2 is signed off at both levels: the whole sign-off run W4 of the run table in
+Release 1.4 is signed off at both levels: the whole sign-off run W6 of the run table in
 ``runs/``, under the release bars, ended SIGNOFF PASS for the block and for the partition.
-One item of the project's own checks stays open; it, and what it means for the chip, is in
-section Open items. The measured timing, drop and power figures are collected in section
-Figures, from run W4.
+Two items of the project's own checks stay open; they, and what they mean for the chip,
+are in section Open items. The measured timing, drop and power figures are collected in
+section Figures, from run W6.
 
 What changes for an integrator
 ==============================
+
+Release 1.4
+-----------
+
+Release 1.4 is commit 624c50c (runs W6 and H5). It changes the partition's
+constraints, its layout and the two benches, and nothing at the block's pins:
+
+* The partition's functional constraints give ``cfg_we`` an input budget of 3.45 ns and
+  ``cfg_wdata`` 4.3 ns, the top's measured arrival plus 0.1 ns, where release 1.3 gave
+  every ``clk_dsp`` input 2.963 ns (Interface specification, section Port budgets). The
+  hand-off's ``sdc/dbf_dish.func.sdc`` carries them. Anyone who times the partition alone
+  with its timing model should take these figures, not the 40% of the period.
+* The partition is laid out anew with these budgets, its configuration input buffers
+  beside their pins. Its GDS, timing views, netlist and SPEF are new, and its abstract
+  keeps release 1.2's outline, pins and obstructions. The top's layout is rebuilt
+  unchanged, so the block's abstract, pins and pin order are as before, and its GDS
+  changes inside the four partitions.
+* Ports, registers and behaviour at the ports are as in release 1.3. The Interface
+  specification now also states how soon after a packet's last beat a counter read
+  includes it (section Dish registers), and that a table read never changes the taps in
+  use (section Configuration port).
+* The top's setup margin is +0.049 ns (+0.029 ns in release 1.3), and flat timing of the
+  whole hierarchy gives setup +0.093 ns and hold +0.115 ns (+0.010 and +0.083 ns).
 
 Release 1.3
 -----------
@@ -42,8 +65,8 @@ the block's pins:
 * Ports, registers and behaviour at the ports are as in release 1.2. The top's setup
   margin is now +0.029 ns (on ``cfg_wdata`` into dish 1), against +0.093 ns.
 
-The rest of these notes describe release 1.2, the last release signed off at both levels,
-and hold for release 1.3 except where the list above says otherwise.
+The sections below hold for release 1.4. Its block keeps release 1.2's outline, pins,
+abstract and supply straps, which are also release 1.1's.
 
 Release 1.2
 -----------
@@ -350,8 +373,8 @@ order in the hand-off of run H3 equal those of run H2 byte for byte.
 Open items
 ==========
 
-Release 1.2 is signed off at both levels. One item of the project's own checks stays
-open, and stands in ``signoff/pending``.
+Release 1.4 is signed off at both levels. Two items of the project's own checks stay
+open, and stand in ``signoff/pending``.
 
 =========================  ==================================  ==================================================
 Item                       Pending key                         Meaning for the chip
@@ -366,15 +389,22 @@ fast-corner gate arrival   ``trunk_report.fast_gate_arrival``  The six regional 
                                                                margin, and the leaf insertion and skew are met,
                                                                so the chip sees no timing fault. It means that
                                                                exit criterion E1 is not fully met.
+partition port clocks      ``dish_views.port_clock_arrival``   Some of the partition's port registers are clocked
+                                                               0.05 to 0.064 ns from where release 1.2's and
+                                                               release 1.3's were. This is inside the block: the
+                                                               block is timed with the new partition views, and
+                                                               its sign-off and flat timing pass. It matters only
+                                                               to someone who reuses older partition views.
 =========================  ==================================  ==================================================
 
 The FIR history fault of release 1.1 (pending key ``dish_bench.time_step``) is mended in
-release 1.2, and its row is removed.
+release 1.2, and release 1.3's bench fault of the top's mutant bar
+(``lychee_dbf:mutants:all``) is answered by release 1.4's benches. Their rows are removed.
 
 Figures
 =======
 
-All figures are from run W4 on release 1.2. Timing by sign-off times the block with the
+All figures are from run W6 on release 1.4. Timing by sign-off times the block with the
 partition's Liberty views; flat timing and the trunk and enable reports are the
 project's own checks, on both netlists and their wires extracted in sign-off's RC
 corners.
@@ -382,19 +412,19 @@ corners.
 ====================================================  =================  =================  ==========
 Figure                                                Slow corner        Fast corner        Source
 ====================================================  =================  =================  ==========
-``clk_dsp`` insertion, every flop and macro pin       4.854 ns at most   2.113 ns at most   trunk
-``clk_dsp`` skew, whole block                         0.246 ns           0.130 ns           trunk
-``clk_dsp`` skew, within a partition                  0.193 ns           0.079 ns           trunk
+``clk_dsp`` insertion, every flop and macro pin       4.869 ns at most   2.135 ns at most   trunk
+``clk_dsp`` skew, whole block                         0.260 ns           0.153 ns           trunk
+``clk_dsp`` skew, within a partition                  0.150 ns           0.073 ns           trunk
 regional gate clock pins (window 1.6 to 2.0 ns)       1.873 to 1.948 ns  0.819 to 0.869 ns  trunk
 ``clk_dsp`` mean arrival, top's own registers         4.706 ns           2.029 ns           sign-off
 ``clk_pkt`` mean arrival, top's own registers         1.769 ns           0.769 ns           sign-off
 ``hclk`` mean arrival, top's own registers            0.477 ns           0.213 ns           sign-off
-setup slack in ``func``, block with partition views   +0.093 ns          +2.689 ns          sign-off
+setup slack in ``func``, block with partition views   +0.049 ns          +2.689 ns          sign-off
 hold slack, block with partition views                +0.247 ns          +0.091 ns          sign-off
-setup slack in ``func``, partition                    +0.358 ns          +2.756 ns          sign-off
-hold slack, partition                                 +0.241 ns          +0.073 ns          sign-off
-flat timing of the whole hierarchy, setup              +0.093 ns          +2.749 ns          flat
-flat timing of the whole hierarchy, hold               +0.241 ns          +0.082 ns          flat
+setup slack in ``func``, partition                    +0.174 ns          +1.870 ns          sign-off
+hold slack, partition                                 +0.365 ns          +0.118 ns          sign-off
+flat timing of the whole hierarchy, setup              +0.093 ns          +2.788 ns          flat
+flat timing of the whole hierarchy, hold               +0.247 ns          +0.115 ns          flat
 gate enables, setup                                   +2.653 ns          not checked        enable
 gate enables, hold                                    +3.004 ns          +1.267 ns          enable
 ====================================================  =================  =================  ==========
@@ -403,12 +433,11 @@ gate enables, hold                                    +3.004 ns          +1.267 
 Figure                                                          Value             Source
 ==============================================================  ================  ========
 port skew, registers on the port paths, worst corner            0.070 ns          sign-off
-static IR drop of the partition, per rail, at the workload      0.047% (0.56 mV)  sign-off
-static IR drop of the top, per rail, at the workload            0.118% (1.41 mV)  sign-off
-power of the block with its four partitions, at the workload    321.2 mW          sign-off
+static IR drop of the partition, per rail, at the workload      0.043% (0.52 mV)  sign-off
+static IR drop of the top, per rail, at the workload            0.113% (1.36 mV)  sign-off
+power of the block with its four partitions, at the workload    265.9 mW          sign-off
 ==============================================================  ================  ========
 
 The partition's power in the block is that of the partition's own bench's workload,
-68.8 mW each (57.3 mW in release 1.1, 42.6 mW in release 1.0 from the top-level
-workload). The hand-off of run H3 carries the trunk and enable reports of the same
-layouts.
+55.0 mW each (68.8 mW in release 1.2). The hand-off of run H5 carries the trunk and enable
+reports of the same layouts.

@@ -58,6 +58,16 @@ R7    lychee_dbf  sign-off but DRC, mutants  sign-off     +0.029      0         
 C2    both        own checks, flat timing    sign-off     +0.010      0         +0.083 fast   n/a       n/a    n/a          `release_1.3`_
 W5    both        clean run, release 1.3     sign-off     +0.029      0         +0.091 fast   n/a       0      770,461      `release_1.3`_
 H4    both        hand-off of release 1.3    hand-off     n/a         n/a       n/a           n/a       n/a    n/a          `release_1.3`_
+B4    dbf_dish    bench, table port          bench        n/a         n/a       n/a           n/a       n/a    n/a          `partition_bench_1.4`_
+B5    lychee_dbf  bench, table port, counts  bench        n/a         n/a       n/a           n/a       n/a    n/a          `top_bench_1.4`_
+L7    dbf_dish    cfg budgets in the SDC     GDS          +0.061      0         +0.081 fast   n/r       n/r    n/r          `partition_budget_1.4`_
+L8    dbf_dish    cfg buffers at the pins    GDS          n/r         0         n/r           n/r       n/r    n/r          `partition_budget_1.4`_
+L9    dbf_dish    budgets measured again     GDS          n/r         0         n/r           n/r       n/r    n/r          `partition_budget_1.4`_
+L10   dbf_dish    routed hold margin 0.1     GDS          +0.174      0         +0.118 fast   n/r       n/r    716,802      `partition_budget_1.4`_
+R8    dbf_dish    sign-off but DRC, mutants  sign-off     +0.174      0         +0.118 fast   n/a       n/a    716,802      `release_1.4`_
+R9    lychee_dbf  sign-off but DRC, mutants  sign-off     +0.049      0         +0.091 fast   n/a       n/a    770,461      `release_1.4`_
+W6    both        clean run, release 1.4     sign-off     +0.049      0         +0.091 fast   n/a       0      770,461      `release_1.4`_
+H5    both        hand-off of release 1.4    hand-off     n/a         n/a       n/a           n/a       n/a    n/a          `release_1.4`_
 ====  ==========  =========================  ===========  ==========  ========  ============  ========  =====  ===========  ==========================
 
 .. _first_synthesis: first_synthesis.rst
@@ -81,3 +91,7 @@ H4    both        hand-off of release 1.3    hand-off     n/a         n/a       
 .. _power_1.2: power_1.2.rst
 .. _partition_layout_1.3: partition_layout_1.3.rst
 .. _release_1.3: release_1.3.rst
+.. _partition_bench_1.4: partition_bench_1.4.rst
+.. _top_bench_1.4: top_bench_1.4.rst
+.. _partition_budget_1.4: partition_budget_1.4.rst
+.. _release_1.4: release_1.4.rst

@@ -13,40 +13,44 @@ and what the chip must provide and receive in the Integration notes, all in `doc
 
 ![The routed block from its GDS, placed cells by region: the four partitions, the top's cells in the spine and the south strip, the channels between the partitions, and the 16 SRAMs](doc/images/lychee_dbf.png)
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 recovers power at the same function, timing and benches as release 1.2: a
-clock gate on each staging FIFO's storage, reads of the delay-phase table only when its
-row changes, polarization 1's idle read only when it is needed, and a partition laid out
-anew with a cooler clock tree. The block draws 266.2 mW at the workload against 321.2 mW.
-It is commit 08b1628, on which one whole `make signoff` ran from a clean checkout with an
-empty build folder under sign-off's release bars (run W5), followed by `make handoff` and
-`make handoff-check` (run H4); CI passed on ed4ce47, the last commit before it that
-changes anything built. **The partition is signed off; the top is not**: every check of
-the top passes but the mutant bar, which one mutant of the new table port misses because
-the top's bench, held as release 1.2 has it, cannot reach it (Open items). Figures are
-from W5 unless a row names another run (Runs, Release 1.3 and Power of release 1.3).
+Release 1.4 keeps release 1.3's RTL and mends two things that release 1.3 left: the
+benches now reach the delay-phase table port and the counter reads, and the partition's
+constraints budget the configuration bus at the top's measured arrival. It is commit
+624c50c, on which one whole `make signoff` ran from a clean checkout with an empty
+build folder under sign-off's release bars (run W6), followed by `make handoff` and
+`make handoff-check` (run H5); CI passed on CI_COMMIT. **Both levels are signed off:
+SIGNOFF PASS for the partition `dbf_dish` and for the top `lychee_dbf` under
+`--release`.** Figures are from W6 unless a row names another run (Runs, Release 1.4).
 
-| level | verdict of run W5 (`--release`) | what is open |
+| level | verdict of run W6 (`--release`) | what is open |
 |---|---|---|
 | partition `dbf_dish` | SIGNOFF PASS, 31 checks pass, `frozen`, `record`, DRC and LVS included | nothing in sign-off |
-| top `lychee_dbf` | SIGNOFF FAIL: 31 checks pass, DRC and LVS of the whole block and `record` included; `mutants` fails, 25 of 30 against 26 | mutant 30 of the new table port (pending, a bench fault) |
-| own checks | all pass but two | the trunk report's fast-corner gate window (as in 1.2); 182 of 1,982 port-register clock arrivals 0.050 to 0.082 ns from release 1.2's (pending) |
+| top `lychee_dbf` | SIGNOFF PASS, 32 checks pass, `frozen`, `levels`, `record`, DRC and LVS of the whole block included | nothing in sign-off |
+| own checks | all pass but two: flat timing, enables (E2), clock slew, floorplan figures, configuration arrival, scan shift of both levels, four-state reset, ten mutant proofs, partition bench, abstract, top DEF byte for byte, equivalence of the changed modules | the trunk report's fast-corner gate window (E1, as since release 1.0); port-register clock arrivals against releases 1.2 and 1.3 (both pending) |
 
-| target | bound | release 1.2 (W4) | release 1.3 |
+| target | bound | release 1.3 (W5) | release 1.4 (W6) |
 |---|---|---|---|
-| power of the block at the workload | 289.0 mW at most (10% below 1.2) | 321.2 mW | 266.2 mW |
-| power of a partition | | 68.8 mW | 55.0 mW |
-| setup, slow, partition / top / flat | slack >= 0 | +0.358 / +0.093 / +0.093 ns | +0.159 / +0.029 / +0.010 ns |
-| hold, fast, partition / top / flat | slack >= 0 | +0.073 / +0.091 / +0.082 ns | +0.066 / +0.091 / +0.083 ns |
-| scan shift, partition / top | slack >= 0 | +19.21 / +19.20 ns | +19.21 / +19.20 ns |
-| clk_dsp insertion, slow | 5.1 ns at most | 4.854 ns | 4.852 ns |
-| clk_dsp skew, block / partition, slow | 0.7 / 0.5 ns | 0.246 / 0.193 ns | 0.243 / 0.171 ns |
-| partition utilization | 52% | 51.2% | 51.1% |
-| static IR drop, partition / top | 1.5% each | 0.047 / 0.118% | 0.044 / 0.113% |
-| mutants, partition / top, all | 26 of 30 | 28 / 26 | 27 / 25, **missed** at the top (pending) |
-| mutants in control logic, partition / top | 14 of 20 | 18 / 18 | 17 / 15 |
+| power of the block at the workload | 289.0 mW at most (10% below 1.2) | 266.2 mW | 265.9 mW |
+| power of a partition | | 55.0 mW | 55.0 mW |
+| setup, slow, partition / top / flat | slack >= 0 | +0.159 / +0.029 / +0.010 ns | +0.174 / +0.049 / +0.093 ns |
+| hold, fast, partition / top / flat | slack >= 0 | +0.066 / +0.091 / +0.083 ns | +0.118 / +0.091 / +0.115 ns |
+| scan shift, partition / top | slack >= 0 | +18.91 / +19.20 ns (the README of release 1.3 gave release 1.2's +19.21 for the partition) | +18.88 (worse, Open items) / +19.20 ns |
+| clk_dsp insertion, slow | 5.1 ns at most | 4.852 ns | 4.869 ns (worse, Open items) |
+| clk_dsp skew, block / partition, slow | 0.7 / 0.5 ns | 0.243 / 0.171 ns | 0.260 (worse, Open items) / 0.150 ns |
+| partition utilization | 52% | 51.1% | 51.2% (Open items) |
+| static IR drop, partition / top | 1.5% each | 0.044 / 0.113% | 0.043 / 0.113% |
+| mutants, partition / top, all | 26 of 30 | 27 / 25, missed at the top | 27 / 26 |
+| mutants in control logic, partition / top | 14 of 20 | 17 / 15 | 17 / 18 |
 | coverage, partition / top, lines | 90% | 99.7 / 97.4% | 99.7 / 97.4% |
+| configuration inputs of the partition | constraints as the top delivers them | 2.963 ns in the constraints, 4.1 and 5.0 ns in the flow | `cfg_we` 3.45 ns, `cfg_wdata` 4.3 ns in the constraints, the flow and sign-off; measured 3.34 and 4.17 ns |
+
+Release 1.3 (commit 08b1628, tag `release-1.3`, run W5) recovered power: a clock gate on
+each staging FIFO's storage, table reads only when the row changes, polarization 1's idle
+read only when needed, 266.2 mW against release 1.2's 321.2 mW. Its partition was signed
+off; its top failed the mutant bar by one, because its bench, held as released, could not
+reach the new table port (Runs, Release 1.3).
 
 ## Release 1.2
 
@@ -108,15 +112,13 @@ and a backward step.
 |---|---|---|
 | gate arrival at the fast corner (E1) | 0.819 to 0.869 ns against 1.6 to 2.0 ns | Every kit cell runs 2.2 to 2.4 times faster at the fast corner, wire 1.24 to 1.38 times in sign-off's RC corners, against the window's ratio of 1.25, and the leaf window caps the slow side. Of three attempts the best, a trunk of long wires, reached 1.00 to 1.04 ns with 1 ns edges on its wires and was not taken (Runs, Clock trunk at the fast corner). Pending (`trunk_report.fast_gate_arrival`). |
 | top's frozen check | netlist, ports and clock tree by sign-off; placement and layers by an own check | Sign-off's frozen check stops on a start that equals the final DEF byte for byte ("frozen.start is the final layout itself"), which a kept layout always does. The top's `[frozen]` table therefore starts from release 1.1's routed netlist; its placement and every layer are shown unchanged by `check-top-reproduced`, which compares the whole DEF with release 1.1's (Runs, Release 1.2). |
-| counter reads right after a packet | no bound specified | The Interface specification does not bound how soon after its last beat a packet counts in `COUNT_GOOD` and its neighbours (88 ns on the RTL), so no test may read a count that soon; the top's mutant 107 survives for that reason (Runs, Top-level testbench for release 1.2). |
-| size estimates | partition 38,142 cells synthesized (plan 20,000), top 35,786 (plan 13,500) | The specified storage and multipliers need about twice the planned area at every TAPS; TAPS = 2 is the value nearest the plan and halves the band-edge gain of a half-sample delay against three taps (design review, size change). |
+| size estimates | partition 38,219 cells synthesized (plan 20,000), top 35,786 (plan 13,500) | The specified storage and multipliers need about twice the planned area at every TAPS; TAPS = 2 is the value nearest the plan and halves the band-edge gain of a half-sample delay against three taps (design review, size change). |
 | regional gate cell delay (plan) | 0.259 to 0.297 ns against the plan's 0.3 to 0.4 ns | A budget of the plan, not of the requirements; the gate arrivals and leaf window it serves are met. |
 | m_axis_tready tolerance (plan) | 18 cycles a period measured, 16 promised | The plan's "about 20" assumed reads during the header beats; the interface specification promises 16. |
-| release 1.3: top mutant bar | 25 of 30 caught against 26 (runs R6 and W5) | Release 1.3's table port brings mutant 30 into the draw (bit 4 of the last read's row index inverted), which changes the taps only when the delay-phase row moves by exactly 16 between two reads; no run of the top's bench, held as release 1.2 has it, does so. A bench fault under the rule that the benches stay as released, listed and not worked round (`lychee_dbf:mutants:all`). |
-| release 1.3: port-register clock arrivals | 182 of 1,982 arrivals 0.050 to 0.082 ns from release 1.2's | The receive FIFO's own clock branch, which keeps it off the tree that the bank gates made later, differs from release 1.2's tree by about 0.06 ns between the corners; 12 holding registers of the table port sit 0.08 ns early at slow. The top's sign-off and flat timing pass with these views (Runs, Partition layout for release 1.3). Pending (`dish_views.port_clock_arrival`). |
-| release 1.3: partition abstract | outline, pins and obstructions equal to release 1.2's; 1,987 of 2,904 antenna lines differ | A new layout routes its pins anew, so the pins' antenna values change; the job asked for the abstract byte for byte. `check-dish-abstract` compares all but those lines. |
-| release 1.3: configuration inputs | repaired against 4.1 and 5.0 ns in the flow, 2.963 ns in the constraints | The top's configuration bus reaches the far partitions about 5.1 ns after their clock; the flow's repairs read the real figure so that flat timing meets (+0.010 ns). |
+| port-register clock arrivals of the partition | release 1.4 (W6): 33 arrivals 0.050 to 0.061 ns from release 1.3's, 211 0.050 to 0.064 ns from release 1.2's, of about 1,975 at slow and fast | The new partition tree puts the `clk_dsp` port registers 0.027 ns later on the mean than release 1.3's at slow, beside its own spread; against release 1.2 also the receive FIFO's registers at fast, as in release 1.3. The top's sign-off and flat timing pass with these views (Runs, Configuration budget of the partition for release 1.4). Pending (`dish_views.port_clock_arrival`). |
+| partition abstract | outline, pins and obstructions equal to release 1.2's; antenna lines from the new routing | A new layout routes its pins anew, so the pins' antenna values change (releases 1.3 and 1.4). `check-dish-abstract` compares all but those lines. |
 | power figures | sign-off counts the two-port buffers' enables as independent | About 2 mW a partition low in release 1.2 and 3.8 mW in release 1.3; the block as wired is about 284 mW (332 mW for release 1.2), within the target either way (Runs, Power of release 1.3). |
+| release 1.4: figures worse than release 1.3's | insertion 4.869 against 4.852 ns, block skew 0.260 against 0.243 ns, partition scan shift +18.881 against +18.911 ns, utilization 51.2 against 51.1% | Each within its bound. The new partition tree's latest leaf is 0.017 ns later, while its skew fell from 0.171 to 0.150 ns; an earlier tree would take the same from the top's setup margin (+0.049 ns on `ctl_present`, against release 1.3's +0.029), so it was not tried. The extra hold buffers of the 0.1 ns repair margin add the utilization (Runs, Release 1.4). |
 
 ## RTL freeze
 
@@ -132,7 +134,7 @@ review or a failing test, and are recorded in `runs/`. Three were made since:
 | item | frozen value |
 |---|---|
 | filter length `TAPS` | 2 (planned 3; 2 is nearest the planned partition size; Runs, First synthesis and the choice of TAPS) |
-| partition `dbf_dish`, synthesized | 38,449 cells, 5,578 registers in release 1.3 (sign-off's count; 38,142 and 5,559 in release 1.2) |
+| partition `dbf_dish`, synthesized | 38,219 cells, 5,578 registers in release 1.4 (sign-off's count; synthesis reads the constraints, whose new configuration budgets changed its mapping; 38,449 in release 1.3, 38,142 and 5,559 in release 1.2) |
 | top `lychee_dbf`, own logic, synthesized | 35,786 cells, 6,474 registers (sign-off's count; 35,932 in release 1.0, whose synthesis read the nominal partition view) |
 | macros | 10 `RM_IHPSG13_2P_256x32_c2_bm_bist` (alignment and beam buffers), 4 `RM_IHPSG13_1P_256x64_c2_bm_bist` (delay-phase tables), 2 `RM_IHPSG13_1P_256x32_c2_bm_bist` (pilot stores) |
 | partition outline | 1956.96 x 873.18 um, placed four times |
