@@ -363,12 +363,12 @@ with the models of the corner (the partition's Liberty among them for the block)
 compares the pins of the block's and the partition's abstracts with the netlist and the
 partition's Liberty. It then reads the corner's SPEF and the mode's SDC, and fails on any
 error, any unmatched name and any warning about a missing object. On the hand-off of
-release 1.2 (run H3, on the build of the whole sign-off run W4) it passed for both levels
-at every corner and mode, as it did for release 1.1 (run H2) and release 1.0 (run H1).
-With ``ahb_hresp`` misspelled in a copy of ``lychee_dbf.func.sdc``, it failed for that
-mode at every corner and named the port (run H1). ``make handoff`` took 190 s and ``make
-handoff-check`` 54 s in run H3. The block's and the partition's abstracts and the pin
-order in the hand-off of run H3 equal those of run H2 byte for byte.
+release 1.4 (run H5, on the build of the whole sign-off run W6) it passed for both levels
+at every corner and mode, as it did for every release since release 1.0 (run H1). With
+``ahb_hresp`` misspelled in a copy of ``lychee_dbf.func.sdc``, it failed for that mode at
+every corner and named the port (run H1). ``make handoff`` took 191 s and ``make
+handoff-check`` 58 s in run H5. The block's abstract and the pin order in the hand-off of
+run H5 are release 1.1's, since the top's layout is rebuilt byte for byte.
 
 Open items
 ==========

@@ -71,6 +71,20 @@ B5     lychee_dbf  the same for the top bench                               26 o
                                                                             testbench for release 1.4)
 =====  ==========  =======================================================  ===================================
 
+Lines of W6's sign-off output, partition then top::
+
+  PASS  lvs          11 of 11 items passed, 509 s
+  PASS  drc          3 of 3 items passed, 517 s
+  PASS  mutants      2 of 2 items passed, 614 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS dbf_dish: 31 passed; not applicable: rebuilt, levels, faults
+  PASS  lvs          12 of 12 items passed, 576 s
+  PASS  drc          3 of 3 items passed, 602 s
+  PASS  mutants      2 of 2 items passed, 867 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS lychee_dbf: 32 passed; not applicable: rebuilt, faults
+
 The configuration budget's layout runs L7 to L10 are in Runs, Configuration budget of the
 partition for release 1.4. W6's partition DRC and LVS are clean; the top's LVS matched
 every pin of the block with the partition signed off in the same run. ``make signoff``
