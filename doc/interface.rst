@@ -747,8 +747,10 @@ the block's own budgets are (Integration notes, section Interface budgets). The 
 launches and captures the ``clk_dsp`` ports in registers beside the spine, except the
 configuration bus, which its bridge drives to all four partitions. Its write enable and
 data therefore get the latest arrival that flat timing of the top's layout gives over the
-four partitions at the slow corner, plus 0.1 ns. The project's ``config_arrival`` check
-measures that arrival again on every layout and fails when the 0.1 ns is no longer left.
+four partitions at the slow corner, plus 0.1 ns, rounded up to 0.05 ns (Runs,
+Configuration budget of the partition for release 1.4). The project's ``config_arrival``
+check measures that arrival again on every layout and fails when the 0.1 ns is no longer
+left. The figures in the table are those of release 1.4's run W6.
 
 ======================================  ===========  =========================  ===============
 Ports                                   Clock        Input or output budget     Hold side
