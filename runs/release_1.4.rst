@@ -39,6 +39,11 @@ Of the two ways to mend the configuration budget, the partition's constraints we
 the top's RTL and layout stay as they are, whereas registers beside each partition would
 change the top's RTL, its layout and its frozen check, and need a design review first.
 
+``make check-dish-views`` compares the new partition with release 1.3 as well as 1.2. Its
+reference, ``make release-1.3-views``, builds release 1.3's partition from commit 08b1628
+in a folder of its own, and the DEF and timing views it gives equal run W5's byte for
+byte, so release 1.3's commit still builds release 1.3.
+
 Runs and verdicts
 -----------------
 
@@ -197,8 +202,9 @@ weight-update loop, cycles                      36               36             
 RTL simulation, partition / top, all runs       2.4 / 9.9 s      2.95 / 9.3 s     40 s
 ==============================================  ===============  ===============  ==========
 
-The partition bench's C++ build takes about ten minutes now, against about five before,
-which lengthens CI's partition bench step to about 11 minutes on this machine.
+The partition bench's C++ build took about ten minutes with Verilator's default
+optimization, which made CI's partition bench step 675 s on 624c50c (323 s in release 1.3's
+CI run); it is now built at -O0.
 
 Survivors
 ---------
@@ -363,3 +369,7 @@ Not as asked
   under which earlier records name them; this record uses release 1.3's numbers.
 * The release run left the kit's extra DRC rules out, as a release run over 10,000 cells
   does.
+
+CI passed on 624c50c itself in 1,248 s on this machine, of which the partition bench took
+675 s, nearly all of it the C++ build of the bench. A later commit builds that bench at
+-O0, which changes no check.

@@ -20,7 +20,7 @@ benches now reach the delay-phase table port and the counter reads, and the part
 constraints budget the configuration bus at the top's measured arrival. It is commit
 624c50c, on which one whole `make signoff` ran from a clean checkout with an empty
 build folder under sign-off's release bars (run W6), followed by `make handoff` and
-`make handoff-check` (run H5); CI passed on CI_COMMIT. **Both levels are signed off:
+`make handoff-check` (run H5); CI passed on 624c50c itself (1,248 s). **Both levels are signed off:
 SIGNOFF PASS for the partition `dbf_dish` and for the top `lychee_dbf` under
 `--release`.** Figures are from W6 unless a row names another run (Runs, Release 1.4).
 
