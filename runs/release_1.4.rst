@@ -372,4 +372,5 @@ Not as asked
 
 CI passed on 624c50c itself in 1,248 s on this machine, of which the partition bench took
 675 s, nearly all of it the C++ build of the bench. A later commit builds that bench at
--O0, which changes no check.
+-O0, which changes no check: CI on that commit (0b627ba) passed in 627 s, the partition
+bench in 84 s.

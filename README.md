@@ -142,7 +142,7 @@ review or a failing test, and are recorded in `runs/`. Three were made since:
 
 ## Building and testing
 
-The test command, which CI runs on every landing (11 to 16 minutes on this machine):
+The test command, which CI runs on every landing (about 11 minutes on this machine, 627 s on commit 0b627ba):
 
     make ci
 
