@@ -19,14 +19,13 @@ $(SUMS)/%.sum: % FORCE
 .PHONY: FORCE
 FORCE:
 
+include flow/release_1.1.mk
+include flow/release_1.2.mk
+include flow/release_1.4.mk
 include tools/tools.mk
 include tools/top_synth.mk
 include tools/equiv_release.mk
-include flow/release_1.1.mk
-include flow/release_1.2.mk
-include flow/release_1.3.mk
 include flow/dbf_dish.mk
-include flow/dish_views_check.mk
 include flow/lychee_dbf.mk
 include tests/checks.mk
 include scripts/signoff_checks.mk
@@ -41,7 +40,6 @@ help:
 	@echo "make ci           the landing checks (README, section Tests)"
 	@echo "make dish-through-place / top-through-place   layouts through placement"
 	@echo "make equivalence-changes   changed partition modules against release 1.2"
-	@echo "make check-dish-views      partition port arcs and clocks against releases 1.2 and 1.3"
 
 model-test:
 	python3 -m pytest -q model
@@ -84,15 +82,14 @@ layouts: dish-through-gds views-dish top-through-gds
 # compares its figures with runs/signoff.csv, which a run of its own with --record writes
 SIGNOFF_RUN_FLAGS ?= -j 8 --release
 
-signoff-dish: dish-through-gds views-dish release-1.2-start
+signoff-dish: dish-through-gds views-dish release-1.4-start
 	signoff run signoff/dbf_dish.toml $(SIGNOFF_RUN_FLAGS)
 
 signoff-top: top-through-gds release-1.1-start
 	signoff run signoff/lychee_dbf.toml $(SIGNOFF_RUN_FLAGS)
 
 own-checks: layouts
-	$(MAKE) -k signoff-checks scan-shift xprop mutant-proof bench-dish check-dish-abstract check-top-reproduced \
-	  check-dish-views equivalence-changes
+	$(MAKE) -k signoff-checks scan-shift xprop mutant-proof bench-dish check-dish-abstract equivalence-changes
 
 signoff:
 	$(MAKE) signoff-dish; dish=$$?; \

@@ -121,7 +121,13 @@ check-dish-routed: $(DISH_BUILD)/results/6_final.def flow/check_floorplan.py
 DISH_VIEWS = $(DISH_BUILD)/views
 DISH_VIEW_CORNERS = slow typ fast
 
-views-dish: $(DISH_VIEWS)/dbf_dish.lef $(foreach corner,$(DISH_VIEW_CORNERS),$(DISH_VIEWS)/dbf_dish_$(corner).lib)
+views-dish: $(DISH_VIEWS)/dbf_dish.lef $(foreach corner,$(DISH_VIEW_CORNERS),$(DISH_VIEWS)/dbf_dish_$(corner).lib) $(DISH_VIEWS)/dbf_dish.scan
+
+# Scan chain lengths, which the top's stitch needs to balance its chains
+$(DISH_VIEWS)/dbf_dish.scan: $(DISH_BUILD)/results/6_final.def flow/scan_chains.py
+	mkdir -p $(DISH_VIEWS)
+	python3 flow/scan_chains.py $< --chains $(words $(shell sed -n 's/^export SCAN_CHAIN_CLOCKS *= *//p' flow/dbf_dish/config.mk)) > $@.new
+	mv $@.new $@
 
 $(DISH_VIEWS)/dbf_dish.sdc: $(call sums,constraints/dbf_dish.func.sdc)
 	mkdir -p $(DISH_VIEWS)

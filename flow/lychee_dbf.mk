@@ -1,9 +1,9 @@
-# Top: floorplan to placement, driven from the root Makefile, on the partition views that
-# its layout was built with: release 1.1's, which the top keeps. The GDS merge takes the
-# partition's GDS as now built, whose abstract is release 1.1's byte for byte.
-TOP_BUILD = build/lychee_dbf
+# Top: synthesis to GDS, driven from the root Makefile, on the views of the partition as
+# now built. A second build folder and another set of views (release 1.4's, for the
+# configuration budgets) can be given on the command line.
+TOP_BUILD ?= build/lychee_dbf
 TOP_CONFIG = $(CURDIR)/flow/lychee_dbf/config.mk
-PARTITION_VIEWS ?= build/release_1.1
+PARTITION_VIEWS ?= $(DISH_VIEWS)
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) \
   TOP_BUILD=$(CURDIR)/$(TOP_BUILD) \
@@ -18,7 +18,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: synth-top floorplan-top place-top timing-top picture-top route-check-top top-through-place \
   cts-top grt-top route-top final-top gds-top top-through-gds
 
-synth-top: $(TOP_BUILD)/synth/synth.v
+synth-top: build/lychee_dbf/synth/synth.v
 
 flow/lychee_dbf/pin_order.txt: $(call sums,flow/lychee_dbf/pin_order.py)
 	python3 flow/lychee_dbf/pin_order.py
@@ -26,11 +26,11 @@ flow/lychee_dbf/pin_order.txt: $(call sums,flow/lychee_dbf/pin_order.py)
 # The flow takes the netlist as its own synthesis result
 # The flow's configuration finds the partition views when it is read, so they must exist
 # before its first stage
-TOP_PARTITION_VIEWS = $(addprefix $(PARTITION_VIEWS)/,dbf_dish.lef dbf_dish_slow.lib dbf_dish_typ.lib dbf_dish_fast.lib)
+TOP_PARTITION_VIEWS = $(addprefix $(PARTITION_VIEWS)/,dbf_dish.lef dbf_dish_slow.lib dbf_dish_typ.lib dbf_dish_fast.lib dbf_dish.scan)
 
-$(TOP_BUILD)/results/1_synth.odb: $(TOP_BUILD)/synth/synth.v $(call sums,constraints/lychee_dbf.func.sdc) $(TOP_PARTITION_VIEWS)
+$(TOP_BUILD)/results/1_synth.odb: build/lychee_dbf/synth/synth.v $(call sums,constraints/lychee_dbf.func.sdc) $(TOP_PARTITION_VIEWS)
 	mkdir -p $(TOP_BUILD)/results
-	cp $(TOP_BUILD)/synth/synth.v $(TOP_BUILD)/results/1_2_yosys.v
+	cp build/lychee_dbf/synth/synth.v $(TOP_BUILD)/results/1_2_yosys.v
 	cp constraints/lychee_dbf.func.sdc $(TOP_BUILD)/results/1_2_yosys.sdc
 	$(TOP_FLOW) do-1_synth
 
@@ -132,21 +132,15 @@ $(TOP_BUILD)/stages/trunk.png: $(TOP_BUILD)/results/6_final.def $(call sums,flow
 	PICTURE_DEF=$(TOP_BUILD)/results/6_final.def PICTURE_PNG=$@ PARTITION_LEF=$(PARTITION_VIEWS)/dbf_dish.lef \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/lychee_dbf/trunk_picture.tcl
 
-# The partition's abstract must give the top the outline, pins and obstructions that the top
-# was laid out with. The pins' antenna values come from the partition's own routing, which
-# a new layout changes, so they are counted and left to the antenna checks of the top's
-# merged layout.
+# The partition's abstract keeps release 1.4's outline, pins and obstructions, which the
+# top's floorplan and pin order follow. The pins' antenna values come from the partition's
+# own routing, which a new layout changes, so they are counted and left to the antenna
+# checks of the top's merged layout.
 .PHONY: check-dish-abstract
-check-dish-abstract: $(DISH_VIEWS)/dbf_dish.lef $(PARTITION_VIEWS)/dbf_dish.lef
-	cmp <(grep -v ANTENNA $(DISH_VIEWS)/dbf_dish.lef) <(grep -v ANTENNA $(PARTITION_VIEWS)/dbf_dish.lef)
-	@echo "outline, pins and obstructions equal; antenna lines differing:" \
-	  $$(diff <(grep ANTENNA $(DISH_VIEWS)/dbf_dish.lef) <(grep ANTENNA $(PARTITION_VIEWS)/dbf_dish.lef) | grep -c '^<') \
-	  "of" $$(grep -c ANTENNA $(PARTITION_VIEWS)/dbf_dish.lef)
-
-# The top keeps release 1.1's layout: rebuilt from release 1.1's partition views, its DEF
-# equals the one that run W3 signed off
-.PHONY: check-top-reproduced
-check-top-reproduced: $(TOP_BUILD)/results/6_final.def $(R11_DIR)/lychee_dbf.def
-	cmp $(TOP_BUILD)/results/6_final.def $(R11_DIR)/lychee_dbf.def
+check-dish-abstract: $(DISH_VIEWS)/dbf_dish.lef $(R14_DIR)/dbf_dish.lef
+	cmp <(grep -v ANTENNA $(DISH_VIEWS)/dbf_dish.lef) <(grep -v ANTENNA $(R14_DIR)/dbf_dish.lef)
+	@echo "outline, pins and obstructions equal to release 1.4's; antenna lines differing:" \
+	  $$(diff <(grep ANTENNA $(DISH_VIEWS)/dbf_dish.lef) <(grep ANTENNA $(R14_DIR)/dbf_dish.lef) | grep -c '^<') \
+	  "of" $$(grep -c ANTENNA $(R14_DIR)/dbf_dish.lef)
 
 top-through-gds: final-top gds-top $(TOP_BUILD)/stages/congestion.png $(TOP_BUILD)/stages/trunk.png

@@ -94,8 +94,8 @@ from = ["u_ingress.u_counters.snapshot"]
 to = ["u_ingress.u_counters.count_bad", "u_ingress.u_counters.count_discard", "u_ingress.u_counters.count_good", "u_ingress.u_counters.count_order", "u_ingress.u_counters.count_resync"]
 reason = "the counter snapshot is held from its toggle until the acknowledge, and copied on the synchronized toggle"
 
-# Release 1.3: a new layout on release 1.2's outline and pins (run W4)
+# Release 1.5: a new layout with spare cells on release 1.4's outline and pins
 [frozen]
-start = "build/release_1.2/dbf_dish.def"
+start = "build/release_1.4/dbf_dish.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.3 lays the partition out anew from its new netlist; the top's abstract and pins stay those of release 1.2"
+reason = "release 1.5 lays the partition out anew with spare cells; its ports, pins, pin order and outline stay those of release 1.4, which the top's floorplan follows"

@@ -32,14 +32,12 @@ lef = "build/dbf_dish/views/dbf_dish.lef"
 gds = "build/dbf_dish/results/6_final.gds"
 lib = { slow = "build/dbf_dish/views/dbf_dish_slow.lib", typical = "build/dbf_dish/views/dbf_dish_typ.lib", fast = "build/dbf_dish/views/dbf_dish_fast.lib" }
 
-# Release 1.2 keeps release 1.1's top (run W3); only the partition inside it has changed.
-# Sign-off refuses a DEF start that equals the final DEF byte for byte, which a kept
-# layout always does, so the start is release 1.1's routed netlist, which shows ports,
-# netlist and clock tree. Placement and every layer rest on the project's own check of
-# the whole DEF against release 1.1's, byte for byte (check-top-reproduced).
+# Release 1.5: a new layout with spare cells and the new partition views on release 1.4's
+# outline and pins. Release 1.4's top layout is release 1.1's, byte for byte.
 [frozen]
-start = "build/release_1.1/lychee_dbf.v"
-keep = ["ports", "logic", "netlist", "clock_tree"]
+start = "build/release_1.1/lychee_dbf.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.5 lays the top out anew with spare cells, the revision register and the new partition; its ports, pins, pin order and outline stay those of release 1.4"
 
 [files]
 synth = "build/lychee_dbf/synth/synth.v"

@@ -13,6 +13,10 @@ foreach mterm [[[ord::get_db] findMaster dbf_dish] getMTerms] {
 if {$partition_chains != [llength $partition_clocks]} {
   utl::error FLW 800 "the partition has $partition_chains chains, but [llength $partition_clocks] chain clocks are given"
 }
+set partition_lengths $::env(PARTITION_SCAN_LENGTHS)
+if {[llength $partition_lengths] != $partition_chains} {
+  utl::error FLW 804 "the partition has $partition_chains chains, but [llength $partition_lengths] chain lengths are given"
+}
 
 proc ::scan_driver {net} {
   if {$net eq "NULL"} {
@@ -104,9 +108,11 @@ foreach clock [lsort -unique $chain_clocks] {
   }
 }
 
-# Top flops of each clock along a serpentine of 60 um strips over the die, cut into equal runs
+# Top flops of each clock along a serpentine of 60 um strips over the die, cut into runs
+# that bring every chain of the clock to the same length with its partition chains
 set strip [expr {60 * $dbu}]
 set chains [dict create]
+set segment_length [dict create]
 foreach clock [lsort -unique $chain_clocks] {
   set members {}
   foreach member [dict get $flops $clock] {
@@ -117,16 +123,35 @@ foreach clock [lsort -unique $chain_clocks] {
   set members [lsort -integer -index 1 $members]
   set members [lsort -integer -index 0 $members]
   set top_chains [lsearch -all $chain_clocks $clock]
-  set size [expr {([llength $members] + [llength $top_chains] - 1) / [llength $top_chains]}]
+
+  set total [llength $members]
   foreach index $top_chains {
+    set length 0
+    if {[dict exists $heads $index]} {
+      foreach segment [dict get $heads $index] {
+        incr length [lindex $partition_lengths [lindex $segment 1]]
+      }
+    }
+    dict set segment_length $index $length
+    incr total $length
+  }
+  set remaining [llength $top_chains]
+  foreach index $top_chains {
+    set target [expr {($total + $remaining - 1) / $remaining}]
+    set size [expr {max(1, $target - [dict get $segment_length $index])}]
     set order [lmap member [lrange $members 0 [expr {$size - 1}]] {lindex $member 2}]
     set members [lrange $members $size end]
+    set total [expr {$total - [llength $order] - [dict get $segment_length $index]}]
+    incr remaining -1
     set last [expr {[llength $order] - 1}]
     while {$last > 0 && [::first_stage [lindex $order $last] $domain]} {
       incr last -1
     }
     set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
     dict set chains $index $order
+  }
+  if {[llength $members] > 0} {
+    utl::error FLW 805 "[llength $members] $clock flops left over after the chains of $clock"
   }
 }
 
@@ -196,6 +221,7 @@ dict for {index order} $chains {
   $scan_out disconnect
   $scan_out connect $net
   ::scan_drop_ties $old
+  set length [expr {[llength $order] + [dict get $segment_length $index]}]
   utl::info FLW 803 "chain $index on [lindex $chain_clocks $index]: [llength $segments] partition chains,\
-    [llength $order] top flops, last [[lindex $order end] getName]"
+    [llength $order] top flops, $length flops in all, last [[lindex $order end] getName]"
 }
