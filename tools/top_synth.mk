@@ -1,7 +1,7 @@
-# Top synthesis with the partitions as boxes, timed by the partition views that the top's
-# layout was built with (release 1.1's, flow/release_1.1.mk)
-PARTITION_VIEWS ?= build/release_1.1
-TOP_PARTITION_LIB = $(PARTITION_VIEWS)/dbf_dish_slow.lib
+# Top synthesis with the partitions as boxes, timed by release 1.4's partition views
+# (flow/release_1.4.mk), whose ports the new partition keeps, so that the top's synthesis
+# does not wait for the partition's layout
+TOP_PARTITION_LIB = $(R14_DIR)/dbf_dish_slow.lib
 TOP_RTL = $(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv) rtl/dish/dbf_dish.sv
 
 build/lychee_dbf/synth/synth.v: $(call sums,tools/top_synth.tcl) $(call sums,constraints/lychee_dbf.func.sdc) $(call sums,$(TOP_RTL)) \
