@@ -2,6 +2,7 @@
   "top": "lychee_dbf",
   "files": [
     "rtl/common/clock_gate.sv",
+    "rtl/common/metal_tie.sv",
     "rtl/common/reset_sync.sv",
     "rtl/common/sram_1p_256x32.sv",
     "rtl/common/sram_1p_256x64.sv",

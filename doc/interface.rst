@@ -202,8 +202,8 @@ reaching any register when
 
 * ``ahb_hsize`` is not 2,
 * ``ahb_haddr[1:0]`` is not 0,
-* the address is not in the register map (0x000C, 0x002C, 0x0038, 0x003C, 0x004C,
-  0x0060 to 0x00FC, 0x0140 to 0x07FC and 0x5000 to 0x7FFC, in bits 14 to 0).
+* the address is not in the register map (0x002C, 0x0038, 0x003C, 0x004C, 0x0060 to
+  0x00FC, 0x0140 to 0x07FC and 0x5000 to 0x7FFC, in bits 14 to 0).
 
 An ERROR response takes two cycles as AHB-Lite requires, first ``ahb_hreadyout`` = 0
 with ``ahb_hresp`` = 1 and then ``ahb_hreadyout`` = 1 with ``ahb_hresp`` = 1. The master may
@@ -257,6 +257,7 @@ Address           Name              Access  Reset       Contents
 0x0000            ``ID``            RO      0x4C594348  block identity
 0x0004            ``CTRL``          RW      0           see below
 0x0008            ``STATUS``        RO      0           see below
+0x000C            ``REVISION``      RO      0x00000100  base-layer and metal revision, see below
 0x0010            ``TIME_SEC``      RW      0           seconds for the next load, reads the
                                                         current seconds
 0x0014            ``TIME_COUNT``    RW      0           count for the next load, below
@@ -318,6 +319,20 @@ Bits    Meaning
 11      a swap is armed or waiting for the engine to be idle
 12      the packer is writing or draining
 ======  ====================================================
+
+REVISION
+--------
+
+=======  =================  ===========================================================
+Bits     Field              Meaning
+=======  =================  ===========================================================
+7 to 0   ``metal``          Metal revision, 0 in release 1.5.
+15 to 8  ``base``           Base-layer revision, 1 in release 1.5.
+=======  =================  ===========================================================
+
+The metal field is set in the metal layers, one tie cell per bit, and counts the
+metal-only changes made to either level on the same base layers. The base field changes
+only with new base layers. ``REVISION`` reads the same after every reset.
 
 Time
 ----

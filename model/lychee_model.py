@@ -547,3 +547,73 @@ class Block:
                                                 packet_count=counts[beam], words=words))
                 counts[beam] = (counts[beam] + 1) & 0xF
         return packets
+
+
+# register map
+
+IDENTITY = 0x4C594348
+BASE_REVISION = 1
+METAL_REVISION = 0
+REVISION = (BASE_REVISION << 8) | METAL_REVISION
+
+CONTROL_REGISTERS = {
+    0x0000: ("ID", "RO"),
+    0x0004: ("CTRL", "RW"),
+    0x0008: ("STATUS", "RO"),
+    0x000C: ("REVISION", "RO"),
+    0x0010: ("TIME_SEC", "RW"),
+    0x0014: ("TIME_COUNT", "RW"),
+    0x0018: ("TIME_LOAD", "WO"),
+    0x001C: ("TIME_SAMPLE", "RO"),
+    0x0020: ("PILOT_START", "RW"),
+    0x0024: ("PILOT_LENGTH", "RW"),
+    0x0028: ("PILOT_PERIOD", "RW"),
+    0x0030: ("SWAP_TIME", "RW"),
+    0x0034: ("SWAP_CANCEL", "WO"),
+    0x0040: ("BEAM0_ID", "RW"),
+    0x0044: ("BEAM1_ID", "RW"),
+    0x0048: ("CLASS_OUI", "RW"),
+    0x0050: ("PACK_SENT0", "RO"),
+    0x0054: ("PACK_SENT1", "RO"),
+    0x0058: ("PACK_DROP0", "RO"),
+    0x005C: ("PACK_DROP1", "RO"),
+}
+
+CONSTANT_REGISTERS = {0x0000: IDENTITY, 0x000C: REVISION}
+
+WEIGHT_BASE = 0x0100
+PILOT_BASE = 0x0800
+DISH_BASE = 0x1000
+DISH_WINDOW = 0x1000
+DISH_READ_ONLY = 0x80C
+
+
+def mapped(address):
+    address &= 0x7FFF
+    if address < WEIGHT_BASE:
+        return address in CONTROL_REGISTERS
+    if address < WEIGHT_BASE + 4 * SLOTS:
+        return True
+    if address < PILOT_BASE:
+        return False
+    return address < DISH_BASE + DISHES * DISH_WINDOW
+
+
+def transfer(address, write=False, size=2):
+    """(response, stored) of a transfer as its address phase decides it. A write that is
+    ignored with OKAY is not stored. Refusals that depend on the state (pilot windows,
+    resets) are left out."""
+    if size != 2 or address % 4 or not mapped(address):
+        return ("ERROR", False)
+    address &= 0x7FFF
+    if address < WEIGHT_BASE:
+        access = CONTROL_REGISTERS[address][1]
+        return ("OKAY", write and access != "RO")
+    if address >= DISH_BASE:
+        return ("OKAY", write and address % DISH_WINDOW < DISH_READ_ONLY)
+    return ("OKAY", write)
+
+
+def constant_read(address):
+    """The value of ID or REVISION, None for any other address."""
+    return CONSTANT_REGISTERS.get(address & 0x7FFF)

@@ -3,10 +3,10 @@ import random
 import pytest
 
 from lychee_model import (
-    BEATS_PER_PACKET, COUNT_WRAP, MASK32, SAMPLES_PER_PACKET, WORDS_PER_PACKET,
-    Block, Timebase, beats_packet, check_beats, check_packet, delay_value, difi_packet,
-    packet_beats, parse_packet, rnd, sample_index, sat16, split_packets, table_row,
-    unpack_iq,
+    BEATS_PER_PACKET, COUNT_WRAP, IDENTITY, MASK32, SAMPLES_PER_PACKET, WORDS_PER_PACKET,
+    Block, Timebase, beats_packet, check_beats, check_packet, constant_read, delay_value,
+    difi_packet, packet_beats, parse_packet, rnd, sample_index, sat16, split_packets,
+    table_row, transfer, unpack_iq,
 )
 
 
@@ -363,3 +363,36 @@ def test_output_packets():
         assert [unpack_iq(word) for word in words[7:]] == [
             results[offset + k].beams[packet.beam] for k in range(128)]
     assert {packet.words[4] for packet in packets} == {2, 3}
+
+
+# registers
+
+def test_revision_reads_base_and_metal_revision():
+    assert constant_read(0x000C) == 0x00000100
+    assert constant_read(0x000C) >> 16 == 0
+    assert (constant_read(0x000C) >> 8) & 0xFF == 1
+    assert constant_read(0x000C) & 0xFF == 0
+    assert constant_read(0x0000) == IDENTITY
+    assert constant_read(0x0008) is None
+
+
+def test_revision_write_is_ignored_with_okay():
+    assert transfer(0x000C) == ("OKAY", False)
+    assert transfer(0x000C, write=True) == ("OKAY", False)
+    assert transfer(0x0000, write=True) == transfer(0x000C, write=True)
+    assert transfer(0x000C, size=1) == ("ERROR", False)
+    assert transfer(0x000E) == ("ERROR", False)
+
+
+@pytest.mark.parametrize("address", [0x002C, 0x0038, 0x003C, 0x004C, 0x0060, 0x00FC, 0x0140,
+                                     0x07FC, 0x5000, 0x7FFC])
+def test_unmapped_addresses_get_error(address):
+    assert transfer(address) == ("ERROR", False)
+    assert transfer(address, write=True) == ("ERROR", False)
+
+
+@pytest.mark.parametrize("address, stored", [(0x0004, True), (0x0008, False), (0x0018, True),
+                                             (0x013C, True), (0x0FFC, True), (0x1000, True),
+                                             (0x1808, True), (0x180C, False), (0x4FFC, False)])
+def test_writes_to_mapped_addresses(address, stored):
+    assert transfer(address, write=True) == ("OKAY", stored)

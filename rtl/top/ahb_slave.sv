@@ -41,7 +41,7 @@ module ahb_slave (
   } state_t;
 
   // Words of the control block below 0x100 that exist
-  localparam logic [63:0] CONTROL_WORDS = 64'h0000_0000_00F7_37F7;
+  localparam logic [63:0] CONTROL_WORDS = 64'h0000_0000_00F7_37FF;
 
   state_t      state;
   logic        address_phase;

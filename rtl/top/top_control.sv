@@ -49,6 +49,8 @@ module top_control (
 );
 
   localparam logic [31:0] ID_VALUE        = 32'h4C59_4348;
+  localparam logic [7:0]  BASE_REVISION   = 8'd1;
+  localparam logic [7:0]  METAL_REVISION  = 8'd0;
   localparam logic [31:0] SAMPLES_PER_SEC = 32'd67_500_000;
   localparam logic [31:0] LAST_COUNT      = 32'd67_499_999;
   localparam logic [4:0]  ROUND_TAIL      = 5'd18;
@@ -66,6 +68,7 @@ module top_control (
   localparam logic [5:0] WORD_ID           = 6'd0;
   localparam logic [5:0] WORD_CTRL         = 6'd1;
   localparam logic [5:0] WORD_STATUS       = 6'd2;
+  localparam logic [5:0] WORD_REVISION     = 6'd3;
   localparam logic [5:0] WORD_TIME_SEC     = 6'd4;
   localparam logic [5:0] WORD_TIME_COUNT   = 6'd5;
   localparam logic [5:0] WORD_TIME_LOAD    = 6'd6;
@@ -127,6 +130,58 @@ module top_control (
   logic [2:0]  dish_state [4];
   logic [5:0]  dish_timer [4];
 
+  logic [7:0]  metal_revision;
+
+  // Metal revision. Each bit is a tie cell of its own, so that a metal-only change can move
+  // it to the spare tie of the other value placed beside it.
+  metal_tie #(
+    .VALUE (METAL_REVISION[0])
+  ) u_metal_revision0 (
+    .value (metal_revision[0])
+  );
+
+  metal_tie #(
+    .VALUE (METAL_REVISION[1])
+  ) u_metal_revision1 (
+    .value (metal_revision[1])
+  );
+
+  metal_tie #(
+    .VALUE (METAL_REVISION[2])
+  ) u_metal_revision2 (
+    .value (metal_revision[2])
+  );
+
+  metal_tie #(
+    .VALUE (METAL_REVISION[3])
+  ) u_metal_revision3 (
+    .value (metal_revision[3])
+  );
+
+  metal_tie #(
+    .VALUE (METAL_REVISION[4])
+  ) u_metal_revision4 (
+    .value (metal_revision[4])
+  );
+
+  metal_tie #(
+    .VALUE (METAL_REVISION[5])
+  ) u_metal_revision5 (
+    .value (metal_revision[5])
+  );
+
+  metal_tie #(
+    .VALUE (METAL_REVISION[6])
+  ) u_metal_revision6 (
+    .value (metal_revision[6])
+  );
+
+  metal_tie #(
+    .VALUE (METAL_REVISION[7])
+  ) u_metal_revision7 (
+    .value (metal_revision[7])
+  );
+
   // Register access
   assign access       = ctl_req && !ctl_ack;
   assign load_write   = ctl_we && (ctl_addr == WORD_TIME_LOAD) && ctl_wdata[0];
@@ -143,6 +198,7 @@ module top_control (
         WORD_CTRL:         ctl_rdata <= {20'd0, mu, 2'd0, pilot_enable, output_enable, dish_enable};
         WORD_STATUS:       ctl_rdata <= {19'd0, pack_active, swap_armed, time_swap, lms_busy,
                                          time_window, dish_unmasked, dish_present};
+        WORD_REVISION:     ctl_rdata <= {16'd0, BASE_REVISION, metal_revision};
         WORD_TIME_SEC:     ctl_rdata <= seconds;
         WORD_TIME_COUNT:   ctl_rdata <= count;
         WORD_TIME_SAMPLE:  ctl_rdata <= time_sample;
