@@ -26,7 +26,7 @@ for replacement in "$@"; do
   echo "replaced: $name by $replacement"
 done
 
-# The kit's SRAM models and the project's clock-gate model
+# The kit's SRAM models and the project's clock-gate and tie models
 {
   echo "$design"
   for model in RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
@@ -34,6 +34,8 @@ done
     echo "$sram/$model.v"
   done
   echo tb/models/sg13g2_slgcp_1.sv
+  echo tb/models/sg13g2_tiehi.sv
+  echo tb/models/sg13g2_tielo.sv
   echo tests/xprop/lychee_dbf_xprop_tb.sv
 } > "$out/files.f"
 while read -r file; do
