@@ -29,6 +29,7 @@ check bench-dish     make -s bench-dish
 check signoff-top    make -s signoff-quick-top
 check signoff-dish   make -s signoff-quick-dish
 check place-dish     make dish-through-place
+check spares-dish    make -s check-spares-dish-placed
 check equivalence    make equivalence-dish
 check early-dish     make -s early-dish
 check early-top      make -s early-top

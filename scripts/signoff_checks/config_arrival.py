@@ -1,14 +1,21 @@
 #!/usr/bin/env python3
 """The configuration bus's arrival at the partitions against the partition's input budgets."""
 
+import math
 import os
 import re
+import shutil
 import sys
 
 import layout
 
 MARGIN = 0.1
 PORTS = ("cfg_req", "cfg_we", "cfg_addr", "cfg_wdata")
+
+# The tree stage and a top routed elsewhere also give budgets by the rule of the Interface specification, section Port budgets
+STAGE = os.environ.get("CONFIG_ARRIVAL_STAGE", "final")
+RULE_PORTS = ("cfg_we", "cfg_wdata")
+RULE_STEP = 0.05
 
 
 def budgets(report):
@@ -29,10 +36,82 @@ def budgets(report):
     return found
 
 
+def rule_budget(arrival):
+    """Latest arrival plus the margin, rounded up to the next budget step."""
+    return math.ceil(round((arrival + MARGIN) / RULE_STEP, 6)) * RULE_STEP
+
+
+def tree_stage(report):
+    """The top's tree-stage database with the four partitions from a routed partition
+    layout, release 1.4's by default, in a work folder of their own, which is returned."""
+    if not os.environ.get("CONFIG_ARRIVAL_TOP"):
+        report.miss("no top build folder: CONFIG_ARRIVAL_TOP is not set")
+        report.finish()
+    top = layout.ROOT / os.environ["CONFIG_ARRIVAL_TOP"]
+    views = layout.ROOT / os.environ.get("CONFIG_ARRIVAL_VIEWS", "build/release_1.4")
+    database = top / "results" / "4_cts.odb"
+    partition = views / "dbf_dish.def"
+    liberty = views / "dbf_dish_slow.lib"
+    for path in (database, partition, liberty):
+        if not path.is_file() or path.stat().st_size == 0:
+            report.miss(f"missing or empty input {path}")
+    tool = os.environ.get("CHECK_LAYOUT_EXE", "")
+    if not tool or not shutil.which(tool):
+        report.miss(f"no layout tool to read the top's database: CHECK_LAYOUT_EXE is '{tool}'")
+    if report.misses:
+        report.finish()
+
+    report.line(f"top at its tree stage: {database}")
+    report.line(f"partitions: {partition}")
+    work = layout.WORK / f"tree_{top.resolve().name}"
+    layout.parasitics(["dbf_dish"], report, sources={"dbf_dish": partition}, work=work)
+    values = {"CHECK_WORK": work, "CHECK_TREE_DATABASE": database, "CHECK_PARTITION_LIB": liberty}
+    session = {"estimate": (tool, "config_arrival.tcl", work / "logs" / "config_arrival_estimate.log", values)}
+    outputs = layout.run_all(session)
+    if layout.failed(report, outputs, session):
+        report.finish()
+    report.line(f"parasitics lychee_dbf slow: {(work / 'lychee_dbf' / 'slow.source').read_text().strip()}")
+    return work
+
+
+def routed_elsewhere(report):
+    """A routed top from another build folder with the partitions of another routed layout,
+    release 1.4's by default, extracted in a work folder of their own, which is returned."""
+    if not os.environ.get("CONFIG_ARRIVAL_TOP"):
+        report.miss("no top build folder: CONFIG_ARRIVAL_TOP is not set")
+        report.finish()
+    top = layout.ROOT / os.environ["CONFIG_ARRIVAL_TOP"]
+    views = layout.ROOT / os.environ.get("CONFIG_ARRIVAL_VIEWS", "build/release_1.4")
+    sources = {"dbf_dish": views / "dbf_dish.def", "lychee_dbf": top / "results" / "6_final.def"}
+    for path in sources.values():
+        if not path.is_file() or path.stat().st_size == 0:
+            report.miss(f"missing or empty input {path}")
+    if report.misses:
+        report.finish()
+    report.line(f"top routed: {sources['lychee_dbf']}")
+    report.line(f"partitions: {sources['dbf_dish']}")
+    work = layout.WORK / f"routed_{top.resolve().name}"
+    layout.parasitics(["dbf_dish", "lychee_dbf"], report, sources=sources, work=work)
+    return work
+
+
 def main():
-    report = layout.Report("config_arrival")
-    layout.parasitics(["dbf_dish", "lychee_dbf"], report)
-    session = {"slow": ("sta", "config_arrival.tcl", layout.WORK / "logs" / "config_arrival_slow.log", {})}
+    if STAGE == "routed":
+        report = layout.Report("config_arrival routed elsewhere")
+        work = routed_elsewhere(report)
+    elif STAGE == "tree":
+        report = layout.Report("config_arrival tree stage")
+        work = tree_stage(report)
+    elif STAGE == "final":
+        report = layout.Report("config_arrival")
+        work = layout.WORK
+        layout.parasitics(["dbf_dish", "lychee_dbf"], report)
+    else:
+        report = layout.Report("config_arrival")
+        report.miss(f"CONFIG_ARRIVAL_STAGE is {STAGE}, not final, tree or routed")
+        report.finish()
+    values = {"CHECK_WORK": work, "CHECK_TREE_DATABASE": ""}
+    session = {"slow": ("sta", "config_arrival.tcl", work / "logs" / "config_arrival_slow.log", values)}
     outputs = layout.run_all(session)
     if layout.failed(report, outputs, session):
         report.finish()
@@ -61,6 +140,12 @@ def main():
         report.line(f"{port:<11} {relative:9.3f}  {index:>4}  {name:<14} {limit[port]:9.3f}  {limit[port] - relative:9.3f}")
         report.check(relative + MARGIN <= limit[port] + 1e-6,
                      f"{port}: latest arrival {relative:.3f} ns plus {MARGIN} ns within the budget {limit[port]:.3f} ns")
+    if STAGE in ("tree", "routed"):
+        report.line(f"budgets by the rule, latest arrival plus {MARGIN} ns rounded up to {RULE_STEP} ns:")
+        for port in RULE_PORTS:
+            relative = latest[port][0]
+            if relative is not None:
+                report.line(f"{port:<11} {rule_budget(relative):9.2f} ns, now {limit[port]:.3f} ns")
     report.finish()
 
 

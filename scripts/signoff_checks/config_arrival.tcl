@@ -1,6 +1,53 @@
 # Arrival of the configuration bus at each partition in flat timing, slow corner
 source [file dirname [info script]]/load.tcl
 
+# The top's tree stage has no wires yet. A session of the layout tool, which reads the
+# flow's databases, first writes its netlist and placement-estimated parasitics the way
+# the flow's stage reports estimate them, with the slow corner's 12% more capacitance
+# that the extracted layouts get.
+if {[info exists ::env(CHECK_TREE_DATABASE)] && $::env(CHECK_TREE_DATABASE) ne ""} {
+  set database [need_file $::env(CHECK_TREE_DATABASE)]
+  set out $work/lychee_dbf
+  file mkdir $out
+
+  read_kit_liberty slow lychee_dbf
+  read_liberty [need_file [env_or_stop CHECK_PARTITION_LIB]]
+  read_db $database
+  set block [ord::get_db_block]
+  if {[$block getName] ne "lychee_dbf"} {
+    stop "$database holds [$block getName], not the top"
+  }
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL" && [$net getWire] ne ""} {
+      stop "$database has routed nets; the tree stage has none"
+    }
+  }
+
+  source [need_file $platform/setRC.tcl]
+  source [need_file [env_or_stop LAYOUT_STEPS_TCL]]
+  estimate_from_extraction_rules [need_file $platform/rcx_patterns.rules]
+  estimate_parasitics -placement -spef_file $out/slow.[pid].spef.tmp
+
+  set stream [open [need_file $out/slow.[pid].spef.tmp]]
+  set text [read $stream]
+  close $stream
+  if {![regsub {\n\*C_UNIT 1 PF\n} $text "\n*C_UNIT 1.12 PF\n" text]} {
+    stop "no capacitance unit line to scale in $out/slow.[pid].spef.tmp"
+  }
+  set stream [open $out/slow.[pid].spef.tmp w]
+  puts -nonewline $stream $text
+  close $stream
+  write_verilog $out/lychee_dbf.[pid].v.tmp
+
+  file rename -force $out/slow.[pid].spef.tmp $out/slow.spef
+  file rename -force $out/lychee_dbf.[pid].v.tmp $out/lychee_dbf.v
+  set stream [open $out/slow.source w]
+  puts $stream "$database placement estimate, capacitance x1.12"
+  close $stream
+  puts "DONE"
+  exit
+}
+
 load_flat slow
 annotate_flat slow
 read_mode_sdc lychee_dbf func

@@ -111,17 +111,19 @@ def failed(report, outputs, sessions):
     return any(text is None for text in outputs.values())
 
 
-def parasitics(levels, report):
+def parasitics(levels, report, sources=None, work=None):
     """Netlist and per-corner SPEF of each level, extracted again when its layout is newer
-    or the extraction scripts' content has changed."""
+    or the extraction scripts' content has changed. Layouts and work folder default to the
+    levels' routed DEFs and WORK."""
+    work = work or WORK
     scripts = hashlib.sha256(b"".join((HERE / name).read_bytes() for name in ("extract.tcl", "load.tcl"))).hexdigest()
     sessions = {}
     for level in levels:
-        source = layout(level, report)
+        source = sources[level] if sources else layout(level, report)
         for corner in CORNERS:
-            spef = WORK / level / f"{corner}.spef"
-            record = WORK / level / f"{corner}.source"
-            stamp = WORK / level / f"{corner}.scripts"
+            spef = work / level / f"{corner}.spef"
+            record = work / level / f"{corner}.source"
+            stamp = work / level / f"{corner}.scripts"
             inputs = [source] + ([PARTITION_LEF] if level == "lychee_dbf" and PARTITION_LEF.is_file() else [])
             current = (spef.is_file() and spef.stat().st_size > 0 and record.is_file()
                        and record.read_text().split()[0] == str(source)
@@ -129,17 +131,17 @@ def parasitics(levels, report):
                        and all(spef.stat().st_mtime > path.stat().st_mtime for path in inputs))
             if not current:
                 values = {"CHECK_LEVEL": level, "CHECK_CORNER": corner, "CHECK_DEF": source,
-                          "CHECK_PARTITION_LEF": PARTITION_LEF}
-                sessions[(level, corner)] = ("openroad", "extract.tcl", WORK / "logs" / f"extract_{level}_{corner}.log",
+                          "CHECK_PARTITION_LEF": PARTITION_LEF, "CHECK_WORK": work}
+                sessions[(level, corner)] = ("openroad", "extract.tcl", work / "logs" / f"extract_{level}_{corner}.log",
                                              values)
     outputs = run_all(sessions)
     if failed(report, outputs, sessions):
         report.finish()
     for level, corner in sessions:
-        (WORK / level / f"{corner}.scripts").write_text(scripts)
+        (work / level / f"{corner}.scripts").write_text(scripts)
     for level in levels:
         for corner in CORNERS:
-            report.line(f"parasitics {level} {corner}: {(WORK / level / f'{corner}.source').read_text().strip()}")
+            report.line(f"parasitics {level} {corner}: {(work / level / f'{corner}.source').read_text().strip()}")
 
 
 def partition_liberty(corner):
