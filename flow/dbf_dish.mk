@@ -29,7 +29,8 @@ $(DISH_BUILD)/results/2_floorplan.odb: $(DISH_BUILD)/results/1_synth.odb $(call 
   $(call sums,$(R12_DIR)/dbf_dish.def)
 	$(DISH_FLOW) do-floorplan
 
-$(DISH_BUILD)/results/3_place.odb: $(DISH_BUILD)/results/2_floorplan.odb $(call sums,flow/dbf_dish/scan_stitch.tcl flow/dbf_dish/port_buffers.tcl)
+$(DISH_BUILD)/results/3_place.odb: $(DISH_BUILD)/results/2_floorplan.odb \
+  $(call sums,flow/spare_cells.tcl flow/dbf_dish/global_place_done.tcl flow/dbf_dish/scan_stitch.tcl flow/dbf_dish/port_buffers.tcl)
 	$(DISH_FLOW) do-place
 
 floorplan-dish: $(DISH_BUILD)/results/2_floorplan.odb

@@ -34,9 +34,10 @@ $(TOP_BUILD)/results/1_synth.odb: build/lychee_dbf/synth/synth.v $(call sums,con
 	cp constraints/lychee_dbf.func.sdc $(TOP_BUILD)/results/1_2_yosys.sdc
 	$(TOP_FLOW) do-1_synth
 
-TOP_FLOORPLAN_SCRIPTS = $(addprefix flow/lychee_dbf/,floorplan.tcl tracks.tcl macros.tcl rows.tcl guides.tcl \
+TOP_FLOORPLAN_SCRIPTS = $(addprefix flow/lychee_dbf/,revision_ties.tcl floorplan.tcl tracks.tcl macros.tcl rows.tcl guides.tcl \
   clock_gates.tcl regions.tcl pdn.tcl)
-TOP_PLACE_SCRIPTS = $(addprefix flow/lychee_dbf/,global_place_done.tcl scan_stitch.tcl port_buffers.tcl repair_placed.tcl)
+TOP_PLACE_SCRIPTS = $(addprefix flow/lychee_dbf/,global_place_done.tcl scan_stitch.tcl port_buffers.tcl repair_placed.tcl) \
+  flow/spare_cells.tcl
 
 $(TOP_BUILD)/results/2_floorplan.odb: $(TOP_BUILD)/results/1_synth.odb $(call sums,flow/lychee_dbf/pin_order.txt) \
   $(call sums,$(TOP_FLOORPLAN_SCRIPTS)) $(call sums,flow/lychee_dbf/outline.py) $(call sums,flow/lychee_dbf/config.mk)

@@ -1,7 +1,6 @@
 # Buffers at each clock's root, until the registers at the partition's ports are clocked
-# when release 1.2's were, at the slow corner. The top was timed against those port arcs,
-# so they must not move. The tree builder balances but cannot aim at an insertion delay,
-# and the chain is common to every leaf, so skew stays.
+# at their aim at the slow corner. The tree builder balances but cannot aim at an
+# insertion delay, and the chain is common to every leaf, so skew stays.
 source $::env(DISH_FLOW_DIR)/clock_sinks.tcl
 set cell $::env(DISH_ROOT_CELL)
 

@@ -51,8 +51,14 @@ export DISH_PORT_PLACES_DEF = $(PROJECT_ROOT)/build/release_1.2/dbf_dish.def
 # Chains 0 and 1 shift on clk_dsp, 2 and 3 on clk_pkt, as the constraints assume;
 # the two domains hold about as many flops each
 export SCAN_CHAIN_CLOCKS = clk_dsp clk_dsp clk_pkt clk_pkt
-export POST_GLOBAL_PLACE_TCL = $(DISH_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(DISH_FLOW_DIR)/global_place_done.tcl
 export SCAN_PORT_BUFFER = sg13g2_buf_4
+
+# Spare cells
+# Every standard cell has a cluster within SPARE_REACH um (Manhattan). The lattice is laid
+# out for SPARE_LATTICE_REACH, which leaves room for the moves to free rows and legalization.
+export SPARE_REACH = 200
+export SPARE_LATTICE_REACH = 185
 
 # Pins on the spine-side edge
 # Every pin is fixed by the floorplan hook, on every second Metal3 track (0.84 um) from
@@ -100,13 +106,13 @@ export PRE_CTS_TCL = $(DISH_FLOW_DIR)/clock_layers.tcl
 
 # The partition's share of the clk_dsp insertion budget at the slow corner
 # (Specification, section Clock trunk and budgets), reached by a buffer chain at the
-# root, some of them resized to land closest to the aim. The aims are the mean arrivals
-# at each clock's port registers in release 1.2 (run W4), read from its final database
-# with the same placement estimates and less the 0.03 ns that repair and legalization
-# add after the tree, so that the port arcs that the top was timed against stay where
-# they were.
+# root, some of them resized to land closest to the aim. The clk_dsp aim holds the
+# partition's mean insertion to release 1.4's (2.414 ns on the final database), which
+# the configuration budgets count from: the port registers sit at the tree's mean when
+# the tree is built, and routing adds 0.005 to 0.02 ns. The clk_pkt aim is release 1.2's
+# mean at its port registers (run W4) less the 0.03 ns that repair and legalization add.
 export DISH_DSP_TREE_WINDOW = 2.2 2.55
-export DISH_DSP_PORT_AIM = 2.395
+export DISH_DSP_PORT_AIM = 2.405
 export DISH_PKT_PORT_AIM = 1.125
 export DISH_ROOT_CELL = sg13g2_buf_4
 export DISH_ROOT_TRIM_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16

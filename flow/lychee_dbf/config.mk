@@ -9,14 +9,13 @@ export PLATFORM = ihp-sg13g2
 export NUM_CORES = 6
 
 # Netlist and constraints
-TOP_BUILD ?= $(PROJECT_ROOT)/build/lychee_dbf
 export TOP_SDC ?= $(PROJECT_ROOT)/constraints/lychee_dbf.func.sdc
-export SYNTH_NETLIST_FILES = $(TOP_BUILD)/synth/synth.v
+export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/lychee_dbf/synth/synth.v
 export SDC_FILE = $(TOP_SDC)
 export FLOW_FREE_TEST_PINS = 1
 
 # Partition views, from the partition's own flow
-PARTITION_VIEWS ?= $(PROJECT_ROOT)/build/release_1.1
+PARTITION_VIEWS ?= $(PROJECT_ROOT)/build/dbf_dish/views
 PARTITION_LEF = $(PARTITION_VIEWS)/dbf_dish.lef
 export PARTITION_SLOW_LIB = $(PARTITION_VIEWS)/dbf_dish_slow.lib
 export PARTITION_FAST_LIB = $(PARTITION_VIEWS)/dbf_dish_fast.lib
@@ -57,16 +56,28 @@ endif
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/revision_ties.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export SCAN_SWAP_TCL = $(PROJECT_ROOT)/flow/dbf_dish/scan_swap.tcl
 
 # Scan
 # Four chains on clk_dsp, three on clk_pkt and one on hclk, the partitions' chains dealt
-# out to the chains of their clock
+# out to the chains of their clock and the top's flops shared so that the chains of a clock
+# are equally long
 export SCAN_CHAIN_CLOCKS = clk_dsp clk_dsp clk_dsp clk_dsp clk_pkt clk_pkt clk_pkt hclk
 export PARTITION_SCAN_CHAIN_CLOCKS := $(shell sed -n 's/^export SCAN_CHAIN_CLOCKS *= *//p' $(PROJECT_ROOT)/flow/dbf_dish/config.mk)
+# The partition's chain lengths, traced in its layout, so that each top chain of a clock
+# ends up as long as the others
+export PARTITION_SCAN_LENGTHS := $(shell cat $(PARTITION_VIEWS)/dbf_dish.scan 2>/dev/null)
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_done.tcl
 export PORT_BUFFER_CELL = sg13g2_buf_4
+
+# Spare cells
+# Clusters over the spine and the strip, placed as in the partition, and a spare tie of
+# the other value beside each of the eight tie cells of the REVISION register's metal field
+export SPARE_REACH = 200
+export SPARE_LATTICE_REACH = 185
+export SPARE_REVISION_BITS = 8
 
 # Pins
 export PIN_ORDER = $(FLOW_DIR)/pin_order.txt
