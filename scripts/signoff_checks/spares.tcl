@@ -129,9 +129,18 @@ dict for {name net} $nets {
   }
 }
 
-# The ends of a scan path through the buffers and delay cells that repair puts on it
+# The ends of a scan path through the buffers, inverter pairs and delay cells that repair
+# puts on it
 proc passes {inst} {
-  return [regexp {^sg13g2_(buf_\d+|dlygate4sd\d_\d+)$} [[$inst getMaster] getName]]
+  return [regexp {^sg13g2_(buf_\d+|inv_\d+|dlygate4sd\d_\d+)$} [[$inst getMaster] getName]]
+}
+
+proc pass_output {inst} {
+  set output [$inst findITerm X]
+  if {$output eq "NULL"} {
+    set output [$inst findITerm Y]
+  }
+  return $output
 }
 
 proc scan_source {net} {
@@ -167,7 +176,7 @@ proc scan_sinks {net} {
           continue
         }
         if {[passes [$iterm getInst]]} {
-          set output [[[$iterm getInst] findITerm X] getNet]
+          set output [[pass_output [$iterm getInst]] getNet]
           if {$output ne "NULL"} {
             lappend next $output
           }
