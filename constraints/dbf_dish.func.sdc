@@ -45,12 +45,14 @@ set_output_delay {*}$dsp -max $dsp_budget $dsp_outputs
 set_output_delay {*}$dsp -min 0.0 $dsp_outputs
 
 # Configuration inputs
-# The top drives this bus from its bridge to all four partitions, and its write enable
-# and data arrive later than the 40% above. Their budgets are the latest arrival over the
-# four partitions at the slow corner in flat timing of the top's layout (check
-# config_arrival), plus 0.1 ns. Request and address arrive within the 40%.
-set_input_delay {*}$dsp -max 3.45 [get_ports cfg_we]
-set_input_delay {*}$dsp -max 4.3 [get_ports cfg_wdata*]
+# The top drives this bus from its bridge to all four partitions, and its write enable,
+# address and data arrive later than the 40% above. Their budgets are the latest arrival
+# over the four partitions at the slow corner in flat timing of the top routed on release
+# 1.4's partition views (check config_arrival), plus 0.1 ns, rounded up to 0.05 ns. The
+# request arrives within the 40%.
+set_input_delay {*}$dsp -max 3.75 [get_ports cfg_we]
+set_input_delay {*}$dsp -max 3.4 [get_ports cfg_addr*]
+set_input_delay {*}$dsp -max 5.05 [get_ports cfg_wdata*]
 
 set pkt [at_mean_arrival clk_pkt]
 set pkt_inputs [get_ports {rst_pkt_n in_tdata* in_tkeep* in_tlast in_tvalid scan_in[2] scan_in[3]}]

@@ -25,17 +25,22 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
 # The configuration bus runs from the top's bridge to all four partitions. Its write
-# enable and data budgets are the latest arrival over the four partitions at the slow
-# corner in flat timing, plus 0.1 ns, as in the functional constraints.
+# enable, address and data budgets are the latest arrival over the four partitions at the
+# slow corner in flat timing, plus 0.1 ns, as in the functional constraints.
 [[timing.port]]
 name = ["cfg_we"]
 modes = ["func"]
-input_ns = [0.0, 3.45]
+input_ns = [0.0, 3.75]
+
+[[timing.port]]
+name = ["cfg_addr*"]
+modes = ["func"]
+input_ns = [0.0, 3.4]
 
 [[timing.port]]
 name = ["cfg_wdata*"]
 modes = ["func"]
-input_ns = [0.0, 4.3]
+input_ns = [0.0, 5.05]
 
 # Scan shift: 40% of the 40 ns period each way, as at the block's tester ports
 [[timing.port]]

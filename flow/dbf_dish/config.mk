@@ -136,9 +136,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(DISH_FLOW_DIR)/global_route.tcl
 # Detailed route and fill
 export DISH_EXTRACTION_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 # Margins over the routed repair's nominal extraction: sign-off's slow corner adds 12% of
-# wire capacitance, and its fast corner takes 12% off, which left the table's data inputs
-# 0.065 ns of hold at the fast corner with 0.05 here
-export DISH_ROUTED_SETUP_MARGIN = 0.1
+# wire capacitance and 5% of derate, and its fast corner takes 12% off, which left the
+# table's data inputs 0.065 ns of hold at the fast corner with 0.05 here, and the
+# configuration read path from cfg_addr -0.029 ns of setup with 0.1
+export DISH_ROUTED_SETUP_MARGIN = 0.2
 export DISH_ROUTED_HOLD_MARGIN = 0.1
 export POST_DETAIL_ROUTE_TCL = $(DISH_FLOW_DIR)/post_route.tcl
 # Plain fill cells only: decap cells break the kit's Metal1 spacing rule (M1.b)

@@ -14,7 +14,7 @@ PORTS = ("cfg_req", "cfg_we", "cfg_addr", "cfg_wdata")
 
 # The tree stage and a top routed elsewhere also give budgets by the rule of the Interface specification, section Port budgets
 STAGE = os.environ.get("CONFIG_ARRIVAL_STAGE", "final")
-RULE_PORTS = ("cfg_we", "cfg_wdata")
+RULE_PORTS = PORTS
 RULE_STEP = 0.05
 
 
