@@ -760,20 +760,23 @@ The partition's constraints give each port a share of its clock's period at the
 partition's pins, counted from the mean clock arrival at the partition's registers, as
 the block's own budgets are (Integration notes, section Interface budgets). The top
 launches and captures the ``clk_dsp`` ports in registers beside the spine, except the
-configuration bus, which its bridge drives to all four partitions. Its write enable and
-data therefore get the latest arrival that flat timing of the top's layout gives over the
-four partitions at the slow corner, plus 0.1 ns, rounded up to 0.05 ns (Runs,
-Configuration budget of the partition for release 1.4). The project's ``config_arrival``
-check measures that arrival again on every layout and fails when the 0.1 ns is no longer
-left. The figures in the table are those of release 1.4's run W6.
+configuration bus, which its bridge drives to all four partitions. Its write enable,
+address and data therefore get the latest arrival that flat timing gives over the four
+partitions at the slow corner, plus 0.1 ns, rounded up to 0.05 ns. For release 1.5 these
+arrivals were measured on the new top routed on release 1.4's partition views, before the
+partition was laid out (Runs, Configuration budgets of release 1.5). The project's
+``config_arrival`` check measures the arrival again on every layout and fails when the
+0.1 ns is no longer left. The measured figures in the table are those of that run.
 
 ======================================  ===========  =========================  ===============
 Ports                                   Clock        Input or output budget     Hold side
 ======================================  ===========  =========================  ===============
-``cfg_we``                              ``clk_dsp``  3.45 ns (3.34 ns measured  0 ns
-                                                     at ``u_dish1``)
-``cfg_wdata``                           ``clk_dsp``  4.3 ns (4.17 ns measured   0 ns
-                                                     at ``u_dish1``)
+``cfg_we``                              ``clk_dsp``  3.75 ns (3.647 ns          0 ns
+                                                     measured at ``u_dish1``)
+``cfg_addr``                            ``clk_dsp``  3.4 ns (3.256 ns           0 ns
+                                                     measured at ``u_dish1``)
+``cfg_wdata``                           ``clk_dsp``  5.05 ns (4.946 ns          0 ns
+                                                     measured at ``u_dish1``)
 every other ``clk_dsp`` port, scan      ``clk_dsp``  2.963 ns (40% of the       0 ns
 chains 0 and 1 in ``func``                           period)
 ``in_*``, ``in_tready``,                ``clk_pkt``  4.0 ns (half the period)   0 ns
