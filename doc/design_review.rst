@@ -6,9 +6,10 @@ The plan was reviewed before design work by readers who had only the requirement
 plan, and who worked concrete cases through it. Every finding of that first review changed
 the plan. A second review of the corrected plan worked six more cases on resets, the read
 window and the beam map, and a third review checked the change of the filter length and of
-the floorplan sizes that followed the first synthesis. Each table gives the failing case,
-its severity, the fix or the reason for none, and what covers it. Testbench runs are named
-by their ``+test=`` argument.
+the floorplan sizes that followed the first synthesis. Later changes of the architecture
+were reviewed in the same way, the power-recovery plan of release 1.3 and the ECO-ready
+base layers of release 1.5. Each table gives the failing case, its severity, the fix or the
+reason for none, and what covers it. Testbench runs are named by their ``+test=`` argument.
 
 Review of the plan
 ==================
@@ -411,6 +412,103 @@ worked the changed text through copies of the RTL and found C1, T3 and I2.
        (alternation, and two even cycles after a reset release), and the equivalence runs
        are constrained to them.
      - the equivalence runs of the read ports and the table port
+
+Review of the ECO-ready base layers
+===================================
+
+Release 1.5 lays both levels out again with spare cells, a ``REVISION`` register whose
+metal field is set in the metal layers, and the top's ``clk_pkt`` scan chains balanced, so
+that a later release can carry a change as a metal-only ECO. A reviewer read the plan in
+ordinary operation, at limits and mode changes and against the budgets, with the
+requirements and the plan alone. The four serious findings M1 to M4 and the three lesser
+ones L1 to L3 were each fixed in the plan before work began. The Specification, section
+Spare cells, describes the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - M1
+     - A spare flop with its clock tied off must be joined to a leaf of the tree when an
+       ECO uses it. A leaf drives at most 8 sinks under the kit's fanout limit, which
+       sign-off also checks on clock nets, and the partition's 2,628 ``clk_dsp`` flops
+       and 3 macro clock pins fill about 330 leaves, most of them with 8. The ECO would
+       make a leaf of 9 and fail the electrical check, and a new leaf buffer would change
+       the base layers.
+     - high
+     - Spare flops are real sinks of the tree, each on the clock of the flops around its
+       cluster and counted within the 8, with D tied low and the reset held inactive. An
+       ECO changes only the flop's D, reset and Q.
+     - the trial metal-only change at both levels, which puts a spare flop into use at
+       each (``make eco-trial-dish`` and ``make eco-trial-top``; Runs, Trial metal-only
+       change); sign-off's electrical check of the base layers at both levels
+   * - M2
+     - A spare flop marked ``dont_touch`` stops the tree builder, so the base layers
+       could not be built with protected flops.
+     - medium
+     - Only spare gates, diodes and ties are ``dont_touch``. The flops are left free,
+       and the spare check counts every kind of spare at every stage, so a flop removed
+       or merged by the flow is found.
+     - the spare check's count at every stage (``make check-spares``) on the first
+       layout of each level
+   * - M3
+     - ``cfg_we`` and ``cfg_wdata`` have 0.11 and 0.13 ns over their arrivals on release
+       1.4, counted from the partition's mean clock arrival. If the new partition's tree
+       lands 0.12 ns earlier within its window, ``cfg_we`` needs 3.46 ns against its
+       budget of 3.45 ns, and this shows only once both levels are laid out.
+     - medium
+     - The partition's mean ``clk_dsp`` insertion is held to release 1.4's within
+       0.03 ns. The arrivals are measured on the new top, placed and its tree built on
+       release 1.4's partition views, and the partition's budgets are set from them with
+       0.1 ns of margin before the partition is signed off. The final layouts are
+       measured again.
+     - ``config_arrival`` on the top's tree stage (``make config-arrival-tree``), on the
+       same top routed on release 1.4's views (``make config-arrival-routed``) and on
+       the final layouts (``make check-config_arrival``)
+   * - M4
+     - At a 200 um reach an ECO's nets run 200 to 400 um. A ``sg13g2_nand2_1`` input
+       (0.24 um2 of gate) reaches the kit's antenna ratio of 200 with about 240 um of
+       Metal2, and a diode added later is a new cell, which the base layers do not
+       allow.
+     - medium, estimate
+     - Two antenna diodes in each cluster, kept like the other spares. The trial routes
+       one net of over 250 um.
+     - the trial's antenna and DRC checks (``make eco-trial-dish`` and
+       ``make eco-trial-top``; Runs, Trial metal-only change)
+   * - L1
+     - The Interface specification listed 0x000C among the addresses that answer ERROR,
+       where ``REVISION`` now stands, and the plan gave no outcome for a write to the new
+       register.
+     - low
+     - ``REVISION`` returns its value and ignores a write with OKAY, like ``ID``. The
+       Interface specification states both, and the benches check the value.
+     - the top bench's ``writes`` run, which reads ``REVISION``, writes it and reads it
+       again, and fails on release 1.4's RTL; the same run now also checks ERROR at every
+       unmapped word below 0x100 and at words of the larger gaps, which the bench had not
+       checked before, and ``resets_all`` reads ``REVISION`` after every reset
+   * - L2
+     - The constant bits of the ``metal_tie`` wrapper never toggle, so toggle coverage
+       would count them as missed.
+     - low
+     - No exclusion is needed. Sign-off's coverage of this design counts lines and
+       branches, and ``metal_tie`` has neither, since its one branch is chosen by a
+       parameter. An exclusion would match nothing, and sign-off refuses an exclusion
+       that matches nothing.
+     - sign-off's coverage check of the top on the new RTL, which reports lines and
+       branches only
+   * - L3
+     - A spare flop left off the chains breaks the rule that every flop is on a chain,
+       and a spare chained on another clock breaks the rule that a chain stays in one
+       clock domain.
+     - low
+     - Spare flops are stitched into chains of their own clock like any other flop.
+     - the scan shift simulation of the routed netlists (``make scan-shift``) and the
+       spare check, which finds each spare flop's scan input and Q on a chain
 
 Faults found after release
 ==========================

@@ -11,14 +11,59 @@ must provide at the block's pins and what the block hands over. Behaviour at the
 specified in the Interface specification, and every budget is derived in the
 Specification.
 
-Release 1.4 is signed off at both levels: the whole sign-off run W6 of the run table in
+Release 1.5 is signed off at both levels: the whole sign-off run W7 of the run table in
 ``runs/``, under the release bars, ended SIGNOFF PASS for the block and for the partition.
-Two items of the project's own checks stay open; they, and what they mean for the chip,
-are in section Open items. The measured timing, drop and power figures are collected in
-section Figures, from run W6.
+One item of the project's own checks stays open, the fast-corner gate arrival of the clock
+trunk, and section Open items says what it means for the chip. The row of the partition's
+port clock arrivals (``dish_views.port_clock_arrival``) is retired with the view
+comparison that it came from. The measured timing, drop and power figures are collected in
+section Figures, from run W7.
 
 What changes for an integrator
 ==============================
+
+Release 1.5
+-----------
+
+Release 1.5 is commit 95a450a (runs W7 and H6). It lays both
+levels out anew as base layers that a later change can reuse in the metal layers alone, and
+adds one register:
+
+* ``REVISION`` at 0x000C reads 0x00000100, which is base-layer revision 1 in bits 15 to 8
+  and metal revision 0 in bits 7 to 0. A write is ignored with OKAY, and the address no
+  longer answers ERROR. Software can tell a metal revision of these base layers from the
+  metal field (section Spare cells).
+* Both levels carry clusters of spare cells, 35 in each partition and 62 in the top, with
+  every spare cell named ``spare_*``. Eight spare ties stand beside the ties of the
+  ``REVISION`` metal field. Section Spare cells lists them.
+* Both levels are laid out anew on release 1.4's outline, pins and pin order, and
+  sign-off's frozen check holds ports, pins, pin order and outline against release 1.4 at
+  each level. The block's outline, pins, obstructions and supply straps in its abstract
+  are unchanged, but the antenna values on its pins come from the new routing and differ
+  from release 1.4's. The block's GDS, netlists, SPEF and timing views are new, and so are
+  the partition's.
+* The top's ``clk_pkt`` scan chains 4 to 6 now hold 4,815 flops each (5,279, 5,278 and
+  3,811 in release 1.4), so a pattern takes 9% fewer shift cycles.
+* The partition's configuration budgets are ``cfg_we`` 3.75 ns, ``cfg_addr`` 3.4 ns and
+  ``cfg_wdata`` 5.05 ns (Interface specification, section Port budgets), and the
+  hand-off's ``sdc/dbf_dish.func.sdc`` carries them. Anyone who times the partition alone
+  should take these figures.
+* The top's clock trees are new. The mean arrival at the top's registers, from which every
+  port budget counts, is now 2.135 ns for ``clk_pkt`` at the slow corner (1.769 ns in
+  release 1.4) and 0.950 ns at the fast corner (0.769 ns), so the packet neighbor's flops
+  must be clocked about 0.37 ns later at slow than for release 1.4. ``hclk`` reaches the
+  top's registers 0.394 ns after its pin at slow and 0.174 ns at fast (0.477 and
+  0.213 ns). Section Figures lists every clock.
+* The top's setup margin is +0.178 ns (+0.049 ns in release 1.4), and flat timing of the
+  whole hierarchy gives setup +0.162 ns and hold +0.049 ns (+0.093 and +0.115 ns).
+  The flat hold figure is on the block's own ``sD_axis_tdata`` inputs into the ingress
+  registers at the fast corner, for example ``s3_axis_tdata[28]``. The new ``clk_pkt``
+  tree reaches that register 1.001 ns after the pin (0.876 ns in release 1.4), and the
+  input delay counts from the tree's mean arrival, which moved only from 0.820 to
+  0.841 ns in flat timing. The same path had +0.265 ns in release 1.4. The neighbor's hold
+  budget at the pins is unchanged.
+* The block draws 268.8 mW at the workload (265.9 mW in release 1.4), and each partition
+  55.5 mW (55.0 mW).
 
 Release 1.4
 -----------
@@ -65,8 +110,9 @@ the block's pins:
 * Ports, registers and behaviour at the ports are as in release 1.2. The top's setup
   margin is now +0.029 ns (on ``cfg_wdata`` into dish 1), against +0.093 ns.
 
-The sections below hold for release 1.4. Its block keeps release 1.2's outline, pins,
-abstract and supply straps, which are also release 1.1's.
+The sections below hold for release 1.5. Its block keeps release 1.4's outline, pins, pin
+order and supply straps, which are also release 1.1's, and its abstract differs from
+theirs only in the antenna values of its pins.
 
 Release 1.2
 -----------
@@ -99,7 +145,9 @@ The outline is one rectangle, with the core 4.80 um inside the west and east edg
 north edges and on Metal3 on the west edge. The positions below were read from the abstract
 that ``make handoff`` wrote from the layout of run W3. The top was rebuilt in release 1.1,
 and every pin of its abstract is where release 1.0 had it; release 1.2 keeps release 1.1's
-top layout byte for byte.
+top layout byte for byte. Release 1.5 lays the top out anew, and the abstract written from
+its layout has every pin, obstruction and supply strap exactly where release 1.4's has
+them.
 
 =====  ======  ====  ==========================  ================  ============================================
 Edge   Layer   Pins  Span from the south-west    Pitch             Order
@@ -192,9 +240,9 @@ Clock        Source and pin        Period, func   Uncertainty, setup /    Ports 
 Every port budget counts from the mean arrival of its clock at the block's registers, so
 the neighbor must clock its launching and capturing flops at the same time as the block
 clocks its port registers. These mean arrivals are listed in section Figures for each
-corner. ``clk_pkt``, for example, reaches the top's registers about 1.8 ns after its pin
+corner. ``clk_pkt``, for example, reaches the top's registers about 2.1 ns after its pin
 at the slow corner, so the packet neighbor's flops on these buses must be clocked about
-1.8 ns after the edge reaches the block's ``clk_pkt`` pin. The port registers
+2.1 ns after the edge reaches the block's ``clk_pkt`` pin. The port registers
 of each bus lie close to the mean (port skew in section Figures).
 
 ``clk_dsp`` reaches no data port in ``func`` apart from scan, but the chip's tree
@@ -276,13 +324,15 @@ and ``scan_out[i]``.
 ======  ===========  ==============================
 Chain   Shift clock  Length in flops
 ======  ===========  ==============================
-0 to 3  ``clk_dsp``  3,562, 3,562, 3,562 and 3,561
-4 to 6  ``clk_pkt``  5,279, 5,278 and 3,811
-7       ``hclk``     95
+0 to 3  ``clk_dsp``  3,612, 3,611, 3,611 and 3,611
+4 to 6  ``clk_pkt``  4,815 each
+7       ``hclk``     98
 ======  ===========  ==============================
 
-The lengths are those of the scan shift simulation of run W4, which shifted a pattern
-through every chain of the routed netlists. In ``shift`` all three clock pins run at
+The lengths are those of the scan shift simulation of the routed netlists of run W7, which
+shifted a pattern through every chain, and each agrees with the chain as the flow stitched
+it. Every flop is on a chain, the spare flops included (62 in the top and 35
+in each partition, section Spare cells). In ``shift`` all three clock pins run at
 25 MHz with ``scan_en`` = 1 and ``test_mode`` = 1. ``scan_en`` makes every flop shift and
 forces the six regional clock gates on, and ``test_mode`` makes the reset synchronizers
 pass the pin resets. In ``func`` both are 0. The constraints hold both pins constant in
@@ -296,6 +346,112 @@ and ``B_DLY`` are tied to 1 as the macros' datasheet requires. The macros are no
 scan chains. The pilot stores and the delay-phase tables can be written and read back
 over AHB-Lite (Interface specification, section Registers), while the alignment buffers
 and the beam buffers are reached only through the data path.
+
+Spare cells
+===========
+
+From release 1.5 both levels carry clusters of spare cells, and the top a register that
+reads the metal revision, so that a later change can be made in the metal layers alone on
+the same base layers. The spares change nothing at the block's pins, budgets or ports, and
+the register is the only change that software sees. Each cluster holds 14 small gates, two
+antenna diodes, one scan flop with asynchronous reset and a tie pair, 226.8 um2 in all.
+Every spare flop takes the clock of the flops around it and stands on a scan chain of that
+clock like any other flop. How the clusters are placed and protected is in the
+Specification, section Spare cells.
+
+Revision register
+-----------------
+
+``REVISION`` at 0x000C reads 0x00000100 on the base layers of release 1.5. A write is
+ignored with OKAY, and release 1.4 and earlier answered this address with ERROR.
+
+========  =====  ==================================================================
+Bits      Value  Meaning
+========  =====  ==================================================================
+31 to 16  0      unused
+15 to 8   1      base-layer revision, which changes only with new base layers
+7 to 0    0      metal revision, which every metal-only change of either level on
+                 these base layers increments
+========  =====  ==================================================================
+
+The metal field is set in the top's metal layers, one tie cell per bit, so software can
+tell two metal revisions of one base apart. The register is specified in the Interface
+specification, section REVISION.
+
+Inventory
+---------
+
+The tables below are printed by ``scripts/spare_inventory.py`` from a level's final DEF
+(``python3 scripts/spare_inventory.py build/dbf_dish/results/6_final.def``, and the same
+for ``build/lychee_dbf/results/6_final.def``). The script places each cluster by the middle
+of its cells, traces each spare flop's clock back to its port through the tree's buffers
+and gates, and names the gates that it passes.
+
+The partition is listed in its own coordinates (orientation R0), by thirds of its core from
+west to east. Its interface pins are on its east edge, so in the block the east third of
+every partition lies beside the spine. Both levels' tables were printed from the final
+layouts of run W7. The partition's spare flops behind a gate stand behind the two
+bank gates of the staging FIFOs (Specification, section Bank gates). In the block every
+partition's ``clk_dsp`` spare flops stand behind its regional gate as well.
+
+.. printed by scripts/spare_inventory.py from build/dbf_dish/results/6_final.def
+
+===============================  ========  ====================  ====================  =======================
+Region                           Clusters  Flops on ``clk_dsp``  Flops on ``clk_pkt``  Of these, behind a gate
+===============================  ========  ====================  ====================  =======================
+west third (x 5 to 654 um)       13        10                    3                     0
+middle third (x 654 to 1303 um)  9         2                     7                     5
+east third (x 1303 to 1952 um)   13        8                     5                     2
+total                            35        20                    15                    7
+===============================  ========  ====================  ====================  =======================
+
+========================================  =====================
+Clock gate                                Spare flops behind it
+========================================  =====================
+``u_ingress.u_engine0.u_staging.u_gate``  3
+``u_ingress.u_engine1.u_staging.u_gate``  4
+========================================  =====================
+
+The top is listed in the block's coordinates, by the strip along the south edge and the
+spine above it, which hold all of the top's rows.
+
+.. printed by scripts/spare_inventory.py from build/lychee_dbf/results/6_final.def
+
+============================================  ========  ====================  ====================  =================  =======================
+Region                                        Clusters  Flops on ``clk_dsp``  Flops on ``clk_pkt``  Flops on ``hclk``  Of these, behind a gate
+============================================  ========  ====================  ====================  =================  =======================
+strip, west of the spine (x 5 to 1962 um)     17        9                     5                     3                  2
+strip, under the spine (x 1962 to 2462 um)    3         2                     1                     0                  2
+strip, east of the spine (x 2462 to 4419 um)  13        2                     11                    0                  2
+spine, north of the strip (y 336 um up)       29        29                    0                     0                  18
+total                                         62        42                    17                    3                  24
+============================================  ========  ====================  ====================  =================  =======================
+
+=============  =====================
+Clock gate     Spare flops behind it
+=============  =====================
+``u_cg_lms``   21
+``u_cg_pack``  3
+=============  =====================
+
+Each bit of the ``REVISION`` metal field is driven by a tie cell of its own, and a spare tie
+of the other value, ``spare_revision_0`` to ``spare_revision_7``, stands beside it in the
+strip west of the spine. All eight bits read 0 in release 1.5, so every tie in use is a low
+tie and every spare a high tie. A metal-only change sets a bit by moving its connection
+from the one to the other.
+
+===  ===========================================================  ===================================  =============
+Bit  Tie in use                                                   Spare tie                            Spare at (um)
+===  ===========================================================  ===================================  =============
+0    ``u_control.u_metal_revision0.g_cell.u_tie`` (sg13g2_tielo)  ``spare_revision_0`` (sg13g2_tiehi)  496.3, 217.4
+1    ``u_control.u_metal_revision1.g_cell.u_tie`` (sg13g2_tielo)  ``spare_revision_1`` (sg13g2_tiehi)  501.1, 236.2
+2    ``u_control.u_metal_revision2.g_cell.u_tie`` (sg13g2_tielo)  ``spare_revision_2`` (sg13g2_tiehi)  491.0, 240.0
+3    ``u_control.u_metal_revision3.g_cell.u_tie`` (sg13g2_tielo)  ``spare_revision_3`` (sg13g2_tiehi)  503.5, 232.5
+4    ``u_control.u_metal_revision4.g_cell.u_tie`` (sg13g2_tielo)  ``spare_revision_4`` (sg13g2_tiehi)  503.0, 221.1
+5    ``u_control.u_metal_revision5.g_cell.u_tie`` (sg13g2_tielo)  ``spare_revision_5`` (sg13g2_tiehi)  505.4, 243.8
+6    ``u_control.u_metal_revision6.g_cell.u_tie`` (sg13g2_tielo)  ``spare_revision_6`` (sg13g2_tiehi)  490.6, 209.8
+7    ``u_control.u_metal_revision7.g_cell.u_tie`` (sg13g2_tielo)  ``spare_revision_7`` (sg13g2_tiehi)  493.0, 213.6
+===  ===========================================================  ===================================  =============
 
 Constraints by mode
 ===================
@@ -368,20 +524,24 @@ at every corner and mode, as it did for every release since release 1.0 (run H1)
 ``ahb_hresp`` misspelled in a copy of ``lychee_dbf.func.sdc``, it failed for that mode at
 every corner and named the port (run H1). ``make handoff`` took 191 s and ``make
 handoff-check`` 58 s in run H5. The block's abstract and the pin order in the hand-off of
-run H5 are release 1.1's, since the top's layout is rebuilt byte for byte.
+run H5 are release 1.1's, since the top's layout is rebuilt byte for byte. Release 1.5 lays
+the top out anew, so its abstract is written from the new layout. Its pins, pin order,
+obstructions and supply straps are release 1.4's, and only the antenna values of its pins
+change.
 
 Open items
 ==========
 
-Release 1.4 is signed off at both levels. Two items of the project's own checks stay
-open, and stand in ``signoff/pending``.
+One item of the project's own checks stays open in release 1.5, and stands in
+``signoff/pending``.
 
 =========================  ==================================  ==================================================
 Item                       Pending key                         Meaning for the chip
 =========================  ==================================  ==================================================
-fast-corner gate arrival   ``trunk_report.fast_gate_arrival``  The six regional gates are reached at 0.819 to
+fast-corner gate arrival   ``trunk_report.fast_gate_arrival``  The six regional gates are reached at 0.821 to
                                                                0.869 ns at the fast corner, before the 1.6 to
-                                                               2.0 ns window. Every kit cell is 2.2 to 2.4 times
+                                                               2.0 ns window (1.867 to 1.944 ns at the slow
+                                                               corner). Every kit cell is 2.2 to 2.4 times
                                                                faster there, wire 1.24 to 1.38 times, against the
                                                                window's ratio of 1.25 (Specification, section
                                                                Fast corner). The window is a budget inside the
@@ -389,55 +549,53 @@ fast-corner gate arrival   ``trunk_report.fast_gate_arrival``  The six regional 
                                                                margin, and the leaf insertion and skew are met,
                                                                so the chip sees no timing fault. It means that
                                                                exit criterion E1 is not fully met.
-partition port clocks      ``dish_views.port_clock_arrival``   Some of the partition's port registers are clocked
-                                                               0.05 to 0.064 ns from where release 1.2's and
-                                                               release 1.3's were. This is inside the block: the
-                                                               block is timed with the new partition views, and
-                                                               its sign-off and flat timing pass. It matters only
-                                                               to someone who reuses older partition views.
 =========================  ==================================  ==================================================
 
-The FIR history fault of release 1.1 (pending key ``dish_bench.time_step``) is mended in
-release 1.2, and release 1.3's bench fault of the top's mutant bar
-(``lychee_dbf:mutants:all``) is answered by release 1.4's benches. Their rows are removed.
+The row of the partition's port clocks (pending key ``dish_views.port_clock_arrival``)
+compared the partition's port-register clock arrivals with those of releases 1.2 and 1.3,
+because the top was kept from release 1.1 and timed against older partition views. Release
+1.5 lays the top out anew on the partition that it carries, so that comparison retired with
+its premise and the row is removed. The FIR history fault of release 1.1 (pending key
+``dish_bench.time_step``) is mended in release 1.2, and release 1.3's bench fault of the
+top's mutant bar (``lychee_dbf:mutants:all``) is answered by release 1.4's benches. Their
+rows were removed earlier.
 
 Figures
 =======
 
-All figures are from run W6 on release 1.4. Timing by sign-off times the block with the
-partition's Liberty views; flat timing and the trunk and enable reports are the
-project's own checks, on both netlists and their wires extracted in sign-off's RC
-corners.
+All figures are from run W7 on release 1.5. Timing by sign-off times the block with the partition's Liberty views; flat timing
+and the trunk and enable reports are the project's own checks, on both netlists and their
+wires extracted in sign-off's RC corners.
 
 ====================================================  =================  =================  ==========
 Figure                                                Slow corner        Fast corner        Source
 ====================================================  =================  =================  ==========
-``clk_dsp`` insertion, every flop and macro pin       4.869 ns at most   2.135 ns at most   trunk
-``clk_dsp`` skew, whole block                         0.260 ns           0.153 ns           trunk
-``clk_dsp`` skew, within a partition                  0.150 ns           0.073 ns           trunk
-regional gate clock pins (window 1.6 to 2.0 ns)       1.873 to 1.948 ns  0.819 to 0.869 ns  trunk
-``clk_dsp`` mean arrival, top's own registers         4.706 ns           2.029 ns           sign-off
-``clk_pkt`` mean arrival, top's own registers         1.769 ns           0.769 ns           sign-off
-``hclk`` mean arrival, top's own registers            0.477 ns           0.213 ns           sign-off
-setup slack in ``func``, block with partition views   +0.049 ns          +2.689 ns          sign-off
-hold slack, block with partition views                +0.247 ns          +0.091 ns          sign-off
-setup slack in ``func``, partition                    +0.174 ns          +1.870 ns          sign-off
-hold slack, partition                                 +0.365 ns          +0.118 ns          sign-off
-flat timing of the whole hierarchy, setup              +0.093 ns          +2.788 ns          flat
-flat timing of the whole hierarchy, hold               +0.247 ns          +0.115 ns          flat
-gate enables, setup                                   +2.653 ns          not checked        enable
-gate enables, hold                                    +3.004 ns          +1.267 ns          enable
+``clk_dsp`` insertion, every flop and macro pin       4.893 ns at most   2.147 ns at most   trunk
+``clk_dsp`` skew, whole block                         0.235 ns           0.164 ns           trunk
+``clk_dsp`` skew, within a partition                  0.106 ns           0.058 ns           trunk
+regional gate clock pins (window 1.6 to 2.0 ns)       1.867 to 1.944 ns  0.821 to 0.869 ns  trunk
+``clk_dsp`` mean arrival, top's own registers         4.765 ns           2.042 ns           sign-off
+``clk_pkt`` mean arrival, top's own registers         2.135 ns           0.950 ns           sign-off
+``hclk`` mean arrival, top's own registers            0.394 ns           0.174 ns           sign-off
+setup slack in ``func``, block with partition views   +0.178 ns          +2.692 ns          sign-off
+hold slack, block with partition views                +0.315 ns          +0.091 ns          sign-off
+setup slack in ``func``, partition                    +0.088 ns          +1.324 ns          sign-off
+hold slack, partition                                 +0.336 ns          +0.126 ns          sign-off
+flat timing of the whole hierarchy, setup             +0.162 ns          +2.624 ns          flat
+flat timing of the whole hierarchy, hold              +0.234 ns          +0.049 ns          flat
+gate enables, setup                                   +2.669 ns          not checked        enable
+gate enables, hold                                    +3.056 ns          +1.220 ns          enable
 ====================================================  =================  =================  ==========
 
 ==============================================================  ================  ========
 Figure                                                          Value             Source
 ==============================================================  ================  ========
-port skew, registers on the port paths, worst corner            0.070 ns          sign-off
-static IR drop of the partition, per rail, at the workload      0.043% (0.52 mV)  sign-off
-static IR drop of the top, per rail, at the workload            0.113% (1.36 mV)  sign-off
-power of the block with its four partitions, at the workload    265.9 mW          sign-off
+port skew, registers on the port paths, worst corner            0.088 ns          sign-off
+static IR drop of the partition, per rail, at the workload      0.054% (0.65 mV)  sign-off
+static IR drop of the top, per rail, at the workload            0.141% (1.69 mV)  sign-off
+power of the block with its four partitions, at the workload    268.8 mW          sign-off
 ==============================================================  ================  ========
 
 The partition's power in the block is that of the partition's own bench's workload,
-55.0 mW each (68.8 mW in release 1.2). The hand-off of run H5 carries the trunk and enable
-reports of the same layouts.
+55.5 mW each (55.0 mW in release 1.4). ``make handoff`` copies the trunk and enable reports
+of the same layouts into the hand-off's ``reports/``.

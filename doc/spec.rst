@@ -986,6 +986,182 @@ reset synchronizers pass the pin resets, and is 0 in ``func``. Flops are swapped
 floorplan and chains are stitched by location after global placement. ``scan_out`` is tied
 to 0 in the RTL and driven by the stitched chains.
 
+Spare cells
+===========
+
+From release 1.5 both levels carry spare cells, so that a late change can be made in the
+metal layers alone on the same base layers. The spares stand in clusters, and every
+standard cell of a level has a cluster within 200 um (Manhattan distance). Every spare is
+named ``spare_*``, so the flow, the checks and an ECO script find them by query.
+
+Clusters
+--------
+
+A cluster is a tile of three rows, 29.76 um wide and 11.34 um tall, with two sites between
+neighbouring cells so that the detailed placer's padding fits. Its cells are named
+``spare_<cluster>_<member>`` (``spare_12_mux2``, ``spare_12_nand2_0``), and clusters are
+numbered by rows from the south-west.
+
+======================================  ======  ===========================================
+Cell                                    Count   Purpose
+======================================  ======  ===========================================
+``sg13g2_nand2_1``, ``sg13g2_nor2_1``   2 each  logic
+``sg13g2_inv_1``                        2       logic
+``sg13g2_and2_1``, ``sg13g2_or2_1``     1 each  logic
+``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``  1 each  logic
+``sg13g2_mux2_1``                       1       logic
+``sg13g2_xor2_1``, ``sg13g2_xnor2_1``   1 each  logic, compares and parity
+``sg13g2_buf_4``                        1       driving a long ECO net
+``sg13g2_antennanp``                    2       antenna diodes for ECO nets
+``sg13g2_sdfrbpq_1``                    1       scan flop with asynchronous reset
+``sg13g2_tielo``                        1       holds every gate input, both diodes and
+                                                the flop's D low
+``sg13g2_tiehi``                        1       holds the flop's reset inactive
+======================================  ======  ===========================================
+
+The 19 cells take 226.8 um2, of which the flop alone takes 63.5 um2. Spare outputs are
+left open.
+
+Placement
+---------
+
+The clusters are placed after global placement, ahead of the scan stitch, on a staggered
+grid over the rows. Rows of grid points lie at the foot of the lowest standard-cell row,
+at the head of the highest and evenly between, at most 185 um apart, and every second row
+of points is shifted by half a pitch. With a point pitch p and a spacing h between rows of points, no spot is
+farther than (p / 2 + h) / 2 from a point. The rows' width is therefore divided into the
+fewest equal steps p with p <= 2 (2 x 185 - h). The 15 um between 185 and 200 um is left
+for the moves below and for legalization.
+
+A grid point with no row within 185 um, such as one over a partition in the top, is
+dropped.
+Every other point moves to the nearest place where the tile's three rows lie in free row
+space, which takes it off the macros and partitions. Where a row is then more than 185 um
+from every cluster, a cluster is added at the nearest free place, until no such row is
+left. The flow stops if any row lies farther than 200 um from a cluster. The figures below
+are from the flow's log of global placement, for the partition's first release 1.5 layout
+and for the top placed on release 1.4's partition views (``make config-arrival-tree``).
+The grid and the added clusters depend only on the rows, which the final top keeps.
+
+=========  =========================  ===========  ===========  ========  ========  ==========
+Level      Rows of points             Point pitch  Grid points  Kept      Added     Clusters
+=========  =========================  ===========  ===========  ========  ========  ==========
+partition  6, 173.1 um apart          389.5 um     33           33        2         35
+top        13, 176.4 um apart         367.8 um     163          59        3         62
+=========  =========================  ===========  ===========  ========  ========  ==========
+
+The farthest row lies 184.4 um from a cluster in the partition and 180.8 um in the top.
+After legalization the spare check measured every cell of the placed partition within
+187.8 um of a cluster's centre. The top's clusters lie in the strip and the spine, the only
+places in the top with rows.
+
+=========  ========  ===========  =============  ================================
+Level      Clusters  Spare area   Revision ties  Share of the core less macros
+=========  ========  ===========  =============  ================================
+partition  35        7,938 um2    none           0.57% of 1.40 mm2
+top        62        14,062 um2   8, 58 um2      not limited
+=========  ========  ===========  =============  ================================
+
+The spares therefore add 0.57 points to the partition's utilization, whose limit is 52%.
+
+Capacity
+--------
+
+The clusters are meant for a change of about 30 gates and 4 flops in one unit of a level.
+The partition has one cluster for every 40,000 um2 of its core less the macros, a square
+of 200 um, so a
+unit that spans about 400 by 400 um has four clusters within it, with 56 gates and 4 flops.
+The margin over 30 gates covers a change whose gates do not match the mix of a cluster.
+
+Nets from a cluster to the logic that it joins run 200 to 400 um. The input of a
+``sg13g2_nand2_1`` has 0.24 um2 of gate area and reaches the kit's cumulative antenna ratio of 200
+with about 240 um of 0.2 um Metal2, so such a net can fail the antenna check. A diode is a
+new cell, which a metal-only change cannot add, so each cluster carries two (Design
+review, M4).
+
+Spare flops
+-----------
+
+A spare flop is an ordinary sink of the clock tree. When its cluster is placed, its clock
+pin joins the clock net of the functional flop nearest the cluster and its scan-enable pin
+joins that flop's scan-enable net. The tree builder then puts it on a leaf like any other
+flop, counted within the leaf's fanout limit of 8, and the scan stitch puts it on a chain
+of its clock. Its D is tied low and its reset held inactive.
+
+An ECO that uses a spare flop changes only its D, its reset and the loads of its Q. The
+flop's Q keeps its scan connection, so its chain still shifts through it. We do not leave
+spare flops unclocked, because joining one to a leaf later would make a ninth sink on most
+leaves, which the electrical check refuses, or need a new buffer, which a metal-only change
+cannot add (Design review, M1).
+
+=========  ==================================================  ==================================
+Level      Clock of the spare flops                            Flops
+=========  ==================================================  ==================================
+partition  ``clk_dsp``                                         19
+partition  ``clk_pkt``                                         16, 7 of them behind the staging
+                                                               FIFOs' bank gates
+top        ``clk_dsp``                                         45, 21 of them behind the LMS gate
+                                                               and 3 behind the packer gate
+top        ``clk_pkt``                                         15
+top        ``hclk``                                            2
+=========  ==================================================  ==================================
+
+A flop behind a gate is clocked only while that gate is open, so it suits a change to the
+logic behind the same gate. The figures come from the same layouts as those above. The
+Integration notes, section Spare cells, list the spares of each level by region.
+
+Protection
+----------
+
+Spare gates, diodes and ties are marked ``dont_touch``, which keeps them out of repair,
+sizing and buffer removal. Spare flops are not, because the tree builder stops on a
+``dont_touch`` sink. The spare check guards them instead (section Checks). The two tie nets
+of each cluster are marked as well, since repair would otherwise buffer the tie-low cell's
+31 loads. The layout database refuses to connect a pin to a net marked ``dont_touch``, so an
+ECO clears the mark on each cell and net that it edits and sets it again afterwards.
+
+REVISION metal field
+--------------------
+
+``REVISION`` returns the base-layer revision in bits 15 to 8 and the metal revision in bits
+7 to 0 (Interface specification, section REVISION). The base field is a constant of the
+RTL. Each bit of the metal field comes from its own tie cell, in the ``metal_tie`` wrapper
+of ``rtl/common/``, as ``u_control.u_metal_revision0`` to ``u_metal_revision7``. In release
+1.5 all eight are tie-low cells, and each drives one gate of the register read multiplexer.
+
+Synthesis keeps the eight ties and carries no constant through them. They are marked
+``dont_touch`` before the floorplan, because the floorplan's tie repair would otherwise
+replace each one under a new name. After global placement the flow puts a spare tie of the
+other value beside each one, two sites to its east, as ``spare_revision_<bit>``, and marks
+it, the functional tie and the tie's net ``dont_touch``. A metal-only ECO of either level
+sets the next metal revision by moving the load of each bit that changes from its tie to
+the spare beside it, a change of wires and vias alone. Every such ECO increments the
+field, the partition's ECOs as well, since the register is in the top.
+
+Checks
+------
+
+The spare check reads every stage database of a level from global placement to the last
+one asked for, and fails unless
+
+* each kind of spare has the same count at every stage, and every cluster is complete and
+  numbered without gaps,
+* from legalization on, every standard cell lies within 200 um of a cluster's centre,
+* every input of a spare gate or diode is driven by a tie cell and no spare output has a
+  load,
+* gates, diodes and ties are ``dont_touch`` and flops are not,
+* each spare flop has D tied low, its reset tied high, its scan enable on ``scan_en``, a
+  clock that traces back to ``clk_dsp``, ``clk_pkt`` or ``hclk`` and, from the clock tree
+  on, a place on a leaf of at most 8 sinks, and both its scan input and its Q on a chain,
+* in the top, each of the eight ``spare_revision`` ties is present, of the other value
+  than its functional tie and within 20 um of it.
+
+``make check-spares`` runs the check on both levels through the final database, and
+``make signoff`` runs it with the project's other checks. CI runs it on the partition that
+it places (``make check-spares-dish-placed``). ``make check-spares-fails`` removes one
+cluster and opens one spare input in a copy of the placed partition, and passes only when
+the check then fails.
+
 Ports and registers
 ===================
 

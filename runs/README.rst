@@ -68,6 +68,19 @@ R8    dbf_dish    sign-off but DRC, mutants  sign-off     +0.174      0         
 R9    lychee_dbf  sign-off but DRC, mutants  sign-off     +0.049      0         +0.091 fast   n/a       n/a    770,461      `release_1.4`_
 W6    both        clean run, release 1.4     sign-off     +0.049      0         +0.091 fast   n/a       0      770,461      `release_1.4`_
 H5    both        hand-off of release 1.4    hand-off     n/a         n/a       n/a           n/a       n/a    n/a          `release_1.4`_
+B6    lychee_dbf  bench, REVISION, ERROR     bench        n/a         n/a       n/a           n/a       n/a    n/a          `release_1.5`_
+L11   dbf_dish    spares, release 1.4's SDC  GDS          +0.141      0         +0.105 fast   n/r       n/r    724,659      `base_layers_1.5`_
+T6    lychee_dbf  tree on 1.4's views        tree         n/r         n/r       n/r           n/r       n/a    n/r          `base_layers_1.5`_
+T7    lychee_dbf  routed on 1.4's views      GDS          n/r         n/r       n/r           n/r       n/r    n/r          `base_layers_1.5`_
+L12   dbf_dish    configuration budgets      GDS          -0.029      -0.118    +0.126 fast   n/r       n/r    723,519      `base_layers_1.5`_
+T8    lychee_dbf  top on L12's views         GDS          -0.111      -0.376    n/r           n/r       n/r    n/r          `base_layers_1.5`_
+L13   dbf_dish    routed setup margin 0.2    GDS          +0.088      0         +0.126 fast   n/r       n/r    723,677      `base_layers_1.5`_
+T9    lychee_dbf  top on L13's views         GDS          +0.178      0         +0.091 fast   n/r       n/r    810,097      `base_layers_1.5`_
+T10   lychee_dbf  T9, repair spends area     GDS          n/r         n/r       n/r           n/r       n/r    n/r          `base_layers_1.5`_
+T11   lychee_dbf  T9 rebuilt elsewhere       GDS          as T9       0         as T9         n/r       n/r    as T9        `base_layers_1.5`_
+R10   dbf_dish    sign-off but DRC, mutants  sign-off     +0.088      0         +0.126 fast   n/a       n/a    723,677      `release_1.5`_
+R11   lychee_dbf  sign-off but DRC, mutants  sign-off     +0.178      0         +0.091 fast   n/a       n/a    810,097      `release_1.5`_
+C3    both        own checks, flat timing    sign-off     +0.162      0         +0.049 fast   n/a       n/a    n/a          `release_1.5`_
 ====  ==========  =========================  ===========  ==========  ========  ============  ========  =====  ===========  ==========================
 
 .. _first_synthesis: first_synthesis.rst
@@ -95,3 +108,5 @@ H5    both        hand-off of release 1.4    hand-off     n/a         n/a       
 .. _top_bench_1.4: top_bench_1.4.rst
 .. _partition_budget_1.4: partition_budget_1.4.rst
 .. _release_1.4: release_1.4.rst
+.. _base_layers_1.5: base_layers_1.5.rst
+.. _release_1.5: release_1.5.rst

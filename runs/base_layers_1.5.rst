@@ -33,12 +33,12 @@ budgets from them. ``make config-arrival-tree`` does this (run T6). Before it wa
 its tree-stage mode was run on release 1.4's own tree-stage database, whose routed
 arrivals are known from run W6:
 
-=============  ======================  =====================
+=============  =======================  =====================
 port           release 1.4, tree stage  release 1.4, routed
-=============  ======================  =====================
-``cfg_we``     2.404 ns                3.341 ns
-``cfg_wdata``  3.678 ns                4.170 ns
-=============  ======================  =====================
+=============  =======================  =====================
+``cfg_we``     2.404 ns                 3.341 ns
+``cfg_wdata``  3.678 ns                 4.170 ns
+=============  =======================  =====================
 
 The estimate reads 0.5 to 0.9 ns early. The top's repair after global routing rebuffers the
 bus (on ``cfg_we`` at ``u_dish1`` a ``buf_2`` became a ``buf_1`` and a slew buffer was
