@@ -30,6 +30,7 @@ include flow/lychee_dbf.mk
 include tests/checks.mk
 include scripts/signoff_checks.mk
 include handoff.mk
+include eco/trial.mk
 
 .PHONY: help model-test bench bench-dish ci signoff-quick-top signoff-quick-dish early-dish early-top clean
 
