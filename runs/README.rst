@@ -81,6 +81,10 @@ T11   lychee_dbf  T9 rebuilt elsewhere       GDS          as T9       0         
 R10   dbf_dish    sign-off but DRC, mutants  sign-off     +0.088      0         +0.126 fast   n/a       n/a    723,677      `release_1.5`_
 R11   lychee_dbf  sign-off but DRC, mutants  sign-off     +0.178      0         +0.091 fast   n/a       n/a    810,097      `release_1.5`_
 C3    both        own checks, flat timing    sign-off     +0.162      0         +0.049 fast   n/a       n/a    n/a          `release_1.5`_
+W7    both        clean run, release 1.5     sign-off     +0.178      0         +0.091 fast   n/a       0      810,097      `release_1.5`_
+H6    both        hand-off of release 1.5    hand-off     n/a         n/a       n/a           n/a       n/a    n/a          `release_1.5`_
+X2    dbf_dish    trial metal-only change    sign-off     +0.088      0         +0.126 fast   n/a       0      723,677      `eco_trial_1.5`_
+X3    lychee_dbf  trial metal-only change    sign-off     +0.178      0         +0.091 fast   n/a       0      810,097      `eco_trial_1.5`_
 ====  ==========  =========================  ===========  ==========  ========  ============  ========  =====  ===========  ==========================
 
 .. _first_synthesis: first_synthesis.rst
@@ -110,3 +114,4 @@ C3    both        own checks, flat timing    sign-off     +0.162      0         
 .. _release_1.4: release_1.4.rst
 .. _base_layers_1.5: base_layers_1.5.rst
 .. _release_1.5: release_1.5.rst
+.. _eco_trial_1.5: eco_trial_1.5.rst
