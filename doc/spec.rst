@@ -1039,9 +1039,7 @@ Every other point moves to the nearest place where the tile's three rows lie in 
 space, which takes it off the macros and partitions. Where a row is then more than 185 um
 from every cluster, a cluster is added at the nearest free place, until no such row is
 left. The flow stops if any row lies farther than 200 um from a cluster. The figures below
-are from the flow's log of global placement, for the partition's first release 1.5 layout
-and for the top placed on release 1.4's partition views (``make config-arrival-tree``).
-The grid and the added clusters depend only on the rows, which the final top keeps.
+are from the flow's logs of global placement in run W7.
 
 =========  =========================  ===========  ===========  ========  ========  ==========
 Level      Rows of points             Point pitch  Grid points  Kept      Added     Clusters
