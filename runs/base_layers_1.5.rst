@@ -104,6 +104,23 @@ taken, because T9 met every check it was given and T10 would have needed its own
 checks. T9 was rebuilt in a second build folder (T11) with the committed flow, and its DEF
 equals T9's byte for byte, so the release run rebuilds this pair.
 
+The spare check
+---------------
+
+The spare check (``make check-spares``) passed on both levels at every stage database of
+W7's layouts, and fails on a bad input: ``make check-spares-fails`` copies the placed
+partition, removes cluster 0 and disconnects one spare input, and the check then reports::
+
+    MISS 3_place: spare count by kind as at 3_3_place_gp (nand2 70 to 68, nor2 70 to 68, ... flop 35 to 34, tiehi 35 to 34, tielo 35 to 34)
+    MISS 3_place: cluster number missing from the sequence: 1 (spare_0_*)
+    MISS 3_place: spare input not tied: 1 (spare_1_nand2_0/A on no net)
+    MISS 3_place: spare flop Q not on a chain: 1 (spare_1_flop to nothing)
+    spares dbf_dish: FAIL, 4 misses
+
+The last miss is real: with cluster 0's flop gone the chain behind ``spare_1_flop`` is
+broken. On release 1.4's databases, which have no spares, it fails with "no cell named
+spare_* in any of" the stages.
+
 What was not done
 -----------------
 

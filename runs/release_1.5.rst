@@ -115,7 +115,7 @@ arrivals; its worst path is now the configuration read from ``cfg_addr``. Flat h
 the block's own ``s*_axis_tdata`` inputs into the ingress registers at the fast corner: the
 new ``clk_pkt`` tree reaches those registers at 1.001 ns against 0.876 ns, while the ports'
 clock moved from 0.820 to 0.841 ns. The top's ``clk_pkt`` tree is 0.3 ns deeper. It now
-also reaches the 17 spare flops on ``clk_pkt``, some of them 385 um from the flops whose
+also reaches the 17 spare flops on ``clk_pkt``, some of them up to 383 um from the flops whose
 clock they take, which is the likely cause; the tree was not analysed further. Insertion rose by 0.024 ns with the partition's tree, aimed
 0.023 ns later so that its mean stays within 0.03 ns of release 1.4's (design review,
 finding M3). Utilization, power and the top's drop rose with the spares (7,938 um2 a

@@ -41,7 +41,7 @@ off: SIGNOFF PASS for the partition `dbf_dish` and for the top `lychee_dbf` unde
 | hold, fast, partition / top / flat | slack >= 0 | +0.118 / +0.091 / +0.115 ns | +0.126 / +0.091 / +0.049 ns (flat worse, below) |
 | scan shift setup, partition / top | slack >= 0 | +18.88 / +19.20 ns | +19.07 / +18.87 ns (top worse: `m_axis_tready` into the egress in the new layout) |
 | clk_dsp insertion, slow / fast | 5.1 ns at most | 4.869 / 2.135 ns | 4.893 / 2.147 ns (worse: the partition's tree is aimed 0.023 ns later to hold its mean within 0.03 ns of release 1.4's) |
-| clk_pkt mean arrival at the top's own registers, slow / fast | no bound; sign-off's port budgets follow it | 1.769 / 0.769 ns | 2.135 / 0.950 ns (later: the tree is 0.3 ns deeper; it now also reaches 17 spare flops, some 385 um from the flops whose clock they take, which is the likely cause; not analysed further) |
+| clk_pkt mean arrival at the top's own registers, slow / fast | no bound; sign-off's port budgets follow it | 1.769 / 0.769 ns | 2.135 / 0.950 ns (later: the tree is 0.3 ns deeper; it now also reaches 17 spare flops, up to 383 um from the flops whose clock they take, which is the likely cause; not analysed further) |
 | clk_dsp skew, block / partition, slow | 0.7 / 0.5 ns | 0.260 / 0.150 ns | 0.235 / 0.106 ns |
 | regional gate clock pins, slow | 1.6 to 2.0 ns | 1.873 to 1.948 ns | 1.867 to 1.944 ns |
 | regional gate clock pins, fast | 1.6 to 2.0 ns | 0.819 to 0.869 ns, missed (pending) | 0.821 to 0.869 ns, missed (pending) |
