@@ -54,7 +54,8 @@ now reads ``REVISION`` (0x00000100, OKAY), writes it and reads it unchanged, and
 transfers that must answer ERROR in the first data-phase cycle: every unmapped word below
 0x100, words at both ends and between of the gaps 0x0140 to 0x07FC and 0x5000 to 0x7FFC,
 sizes 0 and 1, and unaligned word addresses, each read and written, each followed by a read
-that shows nothing was reached. ``resets_all`` reads ``REVISION`` after every reset. Each
+that shows nothing was reached. ``resets_all`` reads ``REVISION`` after every reset. The partition's bench drives only the
+partition's own configuration port and never the block's register map, so it is unchanged. Each
 new check fails on an RTL copy broken for it (0x002C mapped, one of the gaps mapped, the size
 or the alignment check removed, a refused transfer passed on, ``REVISION`` cleared by reset),
 and the ``REVISION`` checks fail on release 1.4's RTL, which answers ERROR there. Coverage of
