@@ -308,8 +308,9 @@ worked the changed text through copies of the RTL and found C1, T3 and I2.
        when release 1.2's were, no port register sits behind a bank gate, and no sizing
        recovery runs. The new views are compared with release 1.2's arc by arc.
      - ``make check-dish-views`` at slow and fast, against release 1.2 and, since
-       release 1.4, against release 1.3 (pending, Open items in the README); flat timing
-       and the top's sign-off with the new views, which pass
+       release 1.4, against release 1.3, until release 1.5 laid the top out on the
+       partition it carries and the comparison retired; flat timing and the top's
+       sign-off with the new views, which pass
    * - P3
      - A gate enable can miss a synchronous clear: the staging FIFO clears on
        ``!enable`` and the write engine restarts when its partner goes absent.
@@ -392,7 +393,8 @@ worked the changed text through copies of the RTL and found C1, T3 and I2.
        delayed to release 1.2's arrival, and the layout stops when either clock's port
        registers end more than 0.05 ns from their aim in the mean. Single registers
        still land up to 0.082 ns off (pending).
-     - the partition's clock tree log and ``make check-dish-views``
+     - the partition's clock tree log, and ``make check-dish-views`` until release 1.5
+       retired it
    * - T3
      - The wording left open whether a table write taken in the edge that loads the row
        register counts as before or after the load. Counted before, the written row is
