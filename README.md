@@ -22,7 +22,7 @@ anew on release 1.4's outlines, pins and pin order (Specification, section Spare
 design review, Review of the ECO-ready base layers). It is commit 95a450a, on which one
 whole `make signoff` ran from a clean checkout with an empty build folder under sign-off's
 release bars (run W7, 2,972 s), followed by `make handoff` and `make handoff-check` (run
-H6); CI passed on 95a450a itself (668 s). Tag `release-1.5`. **Both levels are signed
+H6); CI passed on 95a450a itself (668 s), and on 09d3c1e (661 s), which adds the trial below and records. Tag `release-1.5`. **Both levels are signed
 off: SIGNOFF PASS for the partition `dbf_dish` and for the top `lychee_dbf` under
 `--release`.** Figures are from W7 unless a row names another run
 (Runs, Release 1.5).
