@@ -134,7 +134,7 @@ top              62         14,062 um2, and    cell area 770,461 to 810,097 um2 
                             revision ties      265.9 to 268.8 mW
 ===============  =========  =================  ======================================
 
-Every standard cell has a cluster within 191.4 um in the partition and 187.7 um in the top
+Every standard cell has a cluster within 189.1 um in the partition and 187.7 um in the top
 (the spare check on every stage database, W7's own checks).
 
 Trial metal-only change

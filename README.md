@@ -55,7 +55,7 @@ off: SIGNOFF PASS for the partition `dbf_dish` and for the top `lychee_dbf` unde
 | mutants in control logic, partition / top | 14 of 20 | 17 / 18 | 17 / 18 |
 | coverage, partition / top, lines / branches | 90% | 99.75 / 99.41%, 97.44 / 96.58% | 99.75 / 99.41%, 97.64 / 97.20% (the top bench now reaches the slave's decoder branches) |
 | configuration budgets of the partition | the top's arrival plus 0.1 ns | `cfg_we` 3.45, `cfg_wdata` 4.3 ns | `cfg_we` 3.75, `cfg_addr` 3.4, `cfg_wdata` 5.05 ns; final arrivals 3.385, 2.986 and 4.606 ns |
-| spare cells, partition / top | a cluster within 200 um of every cell | none | 35 / 62 clusters, every cell within 191.4 / 187.7 um |
+| spare cells, partition / top | a cluster within 200 um of every cell | none | 35 / 62 clusters, every cell within 189.1 / 187.7 um |
 | top's `clk_pkt` chains 4 to 6 | within 1% of each other | 5,279, 5,278 and 3,811 | 4,815 each |
 
 The partition's setup fell because its configuration budgets grew by 0.3 to 0.75 ns with
