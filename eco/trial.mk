@@ -56,13 +56,13 @@ ECO_TRIAL_TOP_FLOW = $(call ECO_TRIAL_FLOW,lychee_dbf) DESIGN_CONFIG=$(TOP_CONFI
   PARTITION_VIEWS=$(CURDIR)/$(ECO_TRIAL)/lychee_dbf/base/views \
   PARTITION_GDS=$(CURDIR)/$(ECO_TRIAL)/lychee_dbf/base/dbf_dish.gds
 
-ECO_TRIAL_SCRIPTS = $(call sums,eco/trial/eco.tcl) $(call sums,$(LAYOUT_TOOL_HOOKS))
+ECO_TRIAL_SCRIPTS = $(call sums,eco/eco.tcl) $(call sums,$(LAYOUT_TOOL_HOOKS))
 
 $(ECO_TRIAL)/dbf_dish/results/6_final.def: $(ECO_TRIAL)/dbf_dish/base/6_final.def $(ECO_TRIAL_SCRIPTS) \
   $(call sums,eco/trial/dbf_dish.tcl flow/dbf_dish/global_route.tcl flow/dbf_dish/clock_layers.tcl constraints/dbf_dish.func.sdc)
 	rm -rf $(ECO_TRIAL)/dbf_dish/results
 	mkdir -p $(ECO_TRIAL)/dbf_dish/results
-	$(ECO_TRIAL_DISH_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/trial/eco.tcl RUN_LOG_NAME_STEM=eco \
+	$(ECO_TRIAL_DISH_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_BASE=$(CURDIR)/$(ECO_TRIAL)/dbf_dish/base/6_final.odb ECO_SDC=$(CURDIR)/constraints/dbf_dish.func.sdc \
 	  ECO_ROUTE_LAYERS=$(CURDIR)/flow/dbf_dish/global_route.tcl ECO_EDITS=$(CURDIR)/eco/trial/dbf_dish.tcl > /dev/null
 	grep "^eco:" $(ECO_TRIAL)/dbf_dish/logs/eco.log
@@ -79,7 +79,7 @@ $(ECO_TRIAL)/lychee_dbf/results/6_final.def: $(ECO_TRIAL)/lychee_dbf/base/6_fina
   $(call sums,eco/trial/lychee_dbf.tcl flow/lychee_dbf/route_layers.tcl flow/lychee_dbf/clock_layers.tcl constraints/lychee_dbf.func.sdc)
 	rm -rf $(ECO_TRIAL)/lychee_dbf/results
 	mkdir -p $(ECO_TRIAL)/lychee_dbf/results
-	$(ECO_TRIAL_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/trial/eco.tcl RUN_LOG_NAME_STEM=eco \
+	$(ECO_TRIAL_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_BASE=$(CURDIR)/$(ECO_TRIAL)/lychee_dbf/base/6_final.odb ECO_SDC=$(CURDIR)/constraints/lychee_dbf.func.sdc \
 	  ECO_ROUTE_LAYERS=$(CURDIR)/flow/lychee_dbf/route_layers.tcl ECO_EDITS=$(CURDIR)/eco/trial/lychee_dbf.tcl > /dev/null
 	grep "^eco:" $(ECO_TRIAL)/lychee_dbf/logs/eco.log

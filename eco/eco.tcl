@@ -166,8 +166,12 @@ proc new_net {name} {
 proc reconnect {inst pin net} {
   set iterm [$inst findITerm $pin]
   set old [$iterm getNet]
-  set held [list $inst [$inst isDoNotTouch]]
+  if {$old ne "NULL" && [$old getName] eq [$net getName]} {
+    return
+  }
+  set held [list $inst [$inst isDoNotTouch] $net [$net isDoNotTouch]]
   $inst setDoNotTouch 0
+  $net setDoNotTouch 0
   if {$old ne "NULL"} {
     lappend held $old [$old isDoNotTouch]
     $old setDoNotTouch 0
@@ -187,6 +191,11 @@ global_route -start_incremental
 source $::env(ECO_EDITS)
 
 set touched [lsort -unique $touched]
+
+# Nets of the change on the layers that it may use
+if {[info exists ::env(ECO_NET_LAYERS)]} {
+  route_nets_on_layers [lmap net $touched {$net getName}] $::env(ECO_NET_LAYERS)
+}
 foreach net $touched {
   if {[llength [loads $net]] > $fanout_limit && ![string match spare_* [$net getName]]} {
     error "[$net getName] drives [llength [loads $net]] pins after the edits, over the limit of $fanout_limit"
@@ -268,5 +277,8 @@ foreach corner {slow fast} {
   }
 }
 close $report
+if {[llength [info procs eco_report]]} {
+  eco_report after
+}
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
