@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
 # Four-state reset check of the top's RTL in poppy; a FILE given replaces the design file of its name
 set -u
-cd "$(dirname "$0")/.."
+root=${XPROP_ROOT:-$(dirname "$0")/..}
+cd "$root" || { echo "XPROP FAIL: no folder $root"; exit 1; }
 
-out=build/xprop
+out=${XPROP_OUT:-build/xprop}
 sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$out"
 rm -f "$out/files.f" "$out/sim.log"
@@ -42,8 +43,13 @@ while read -r file; do
   [ -f "$file" ] || fail "$file is missing"
 done < "$out/files.f"
 
+threads=()
+if [ -n "${XPROP_THREADS:-}" ]; then
+  threads=(--threads "$XPROP_THREADS" --build-threads "$XPROP_THREADS")
+fi
+
 # Zero-delay RTL: the macros' timing checks would only report their own pins' races
-timeout 300 poppy sim -f "$out/files.f" --top lychee_dbf_xprop_tb --seed 1 -nospecify > "$out/sim.log" 2>&1
+timeout 300 poppy sim -f "$out/files.f" --top lychee_dbf_xprop_tb --seed 1 -nospecify "${threads[@]}" > "$out/sim.log" 2>&1
 status=$?
 
 grep -iE "^XPROP|error" "$out/sim.log" | head -n 30
