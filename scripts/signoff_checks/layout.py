@@ -28,6 +28,13 @@ STAGES = {
     "dbf_dish": [BUILD / "dbf_dish/stages", BUILD / "dbf_dish/placed"],
     "lychee_dbf": [BUILD / "lychee_dbf/stages", BUILD / "lychee_dbf/placed"],
 }
+
+# A layout named in the environment is the only one read, with no fallback to a stage
+for level, variable in (("dbf_dish", "CHECK_PARTITION_DEF"), ("lychee_dbf", "CHECK_TOP_DEF")):
+    if os.environ.get(variable):
+        ROUTED[level] = [pathlib.Path(os.environ[variable]).absolute()]
+        STAGES[level] = []
+
 TOP_GDS = pathlib.Path(os.environ.get("CHECK_TOP_GDS", BUILD / "lychee_dbf/results/6_final.gds"))
 
 

@@ -219,10 +219,10 @@ def check_reach(stage, findings, legal):
     return worst
 
 
-def check_ties(stage, findings):
+def check_ties(stage, findings, used):
     for spare in stage.spares:
         kind = stage.kind(spare)
-        if spare in stage.unknown or kind not in GATES + ("diode", "revision"):
+        if spare in stage.unknown or spare in used or kind not in GATES + ("diode", "revision"):
             continue
         for pin, (direction, net) in sorted(stage.pins[spare].items()):
             if direction == "input" and not stage.tie_driven(net):
@@ -262,7 +262,7 @@ def scan_sink(terminal):
     return not terminal.master.startswith("sg13g2_") and terminal.pin.startswith("scan_in")
 
 
-def check_flops(stage, index, findings):
+def check_flops(stage, index, findings, used):
     after_tree = index >= FIRST_TREE_STAGE
     clocks = collections.Counter()
     for spare in sorted(stage.spares):
@@ -270,9 +270,9 @@ def check_flops(stage, index, findings):
             continue
         pins = stage.pins[spare]
         net = {pin: pins.get(pin, ("input", None))[1] for pin in ("D", "RESET_B", "SCE", "SCD", "CLK", "Q")}
-        if not stage.tie_driven(net["D"], "tielo"):
+        if spare not in used and not stage.tie_driven(net["D"], "tielo"):
             findings.add("spare flop D not tied low", f"{spare} on {net['D'] or 'no net'}")
-        if not stage.tie_driven(net["RESET_B"], "tiehi"):
+        if spare not in used and not stage.tie_driven(net["RESET_B"], "tiehi"):
             findings.add("spare flop RESET_B not tied high", f"{spare} on {net['RESET_B'] or 'no net'}")
         if stage.roots.get(net["SCE"]) != SCAN_ENABLE:
             findings.add(f"spare flop scan enable not on {SCAN_ENABLE}", f"{spare} on {net['SCE'] or 'no net'}")
@@ -319,12 +319,92 @@ def check_revision(stage, findings):
             findings.add("revision spare of the same value as its functional tie", f"{spare} and {name} are {master}")
 
 
+def read_used(path, report):
+    """{spare: (gate, kind)} from a change's list of used spares, one tab-separated line each."""
+    try:
+        lines = path.read_text().splitlines()
+    except OSError as error:
+        report.miss(f"can't read the list of used spares: {error}")
+        report.finish()
+    used = {}
+    for number, line in enumerate(lines, 1):
+        fields = line.split("\t")
+        if len(fields) != 3 or not all(field.strip() for field in fields) or not fields[2].startswith("spare_"):
+            report.miss(f"{path}, line {number}: unparsed: {line!r}")
+            continue
+        gate, kind, spare = (field.strip() for field in fields)
+        if spare in used:
+            report.miss(f"{path}, line {number}: {spare} listed twice")
+        used[spare] = (gate, kind)
+    return used
+
+
+def rewired(stage, spare):
+    """Whether a spare's function pins have left their ties: a gate input or flop data or
+    reset off its tie, or a gate or tie output with a load."""
+    pins = stage.pins[spare]
+    if stage.kind(spare) == "flop":
+        return (not stage.tie_driven(pins.get("D", ("input", None))[1], "tielo")
+                or not stage.tie_driven(pins.get("RESET_B", ("input", None))[1], "tiehi"))
+    for direction, net in pins.values():
+        if direction == "input" and not stage.tie_driven(net):
+            return True
+        if direction == "output" and net and stage.loads.get(net):
+            return True
+    return False
+
+
+def check_used(stage, used, findings):
+    for spare in sorted(used):
+        if spare not in stage.spares:
+            findings.add("listed as used but not in the database", spare)
+        elif not rewired(stage, spare):
+            findings.add("listed as used but still tied and open", spare)
+
+
+def connections(stage, spare):
+    """A used spare's pins with the net on each, its driver for an input and loads for an output."""
+    parts = []
+    for pin, (direction, net) in sorted(stage.pins[spare].items()):
+        if not net:
+            parts.append(f"{pin} open")
+        elif direction == "input":
+            drivers = stage.drivers.get(net, [])
+            parts.append(f"{pin} {net} from {', '.join(map(str, drivers)) or 'nothing'}")
+        else:
+            loads = stage.loads.get(net, [])
+            shown = ", ".join(map(str, loads[:EXAMPLES])) + (", ..." if len(loads) > EXAMPLES else "")
+            parts.append(f"{pin} {net} to {len(loads)} loads ({shown or 'none'})")
+    return "; ".join(parts)
+
+
+def report_used(report, stage, used):
+    counts = stage.counts()
+    used_counts = collections.Counter(stage.kind(spare) for spare in used if spare in stage.spares)
+    report.line(f"{'used at ' + stage.name:<27} " + " ".join(f"{used_counts[kind]:>{max(5, len(kind))}}" for kind in KINDS))
+    report.line(f"{'left at ' + stage.name:<27} "
+                + " ".join(f"{count - used_counts[kind]:>{max(5, len(kind))}}" for kind, count in zip(KINDS, counts)))
+    # The cluster ties hold the spare inputs and are no capacity of their own
+    capacity = [kind for kind in KINDS if kind not in ("tiehi", "tielo")]
+    total = sum(count for kind, count in zip(KINDS, counts) if kind in capacity)
+    taken = sum(used_counts[kind] for kind in capacity)
+    report.line(f"     {stage.name}: {taken} spares used, {total - taken} left, of {total} (cluster ties not counted)")
+    for spare in sorted(used, key=lambda name: (stage.kind(name) if name in stage.spares else "", name)):
+        if spare not in stage.spares:
+            continue
+        gate, kind = used[spare]
+        report.line(f"used {spare} ({stage.spares[spare]['master']}) as {kind} {gate}: {connections(stage, spare)}")
+    report.line()
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True, choices=sorted(REVISION_BITS))
     parser.add_argument("--build", type=pathlib.Path, help="the level's build folder (build/LEVEL)")
     parser.add_argument("--stages", default="all", choices=sorted(LAST_STAGE),
                         help="placed: through 3_place, cts: through 4_cts, all: through 6_final")
+    parser.add_argument("--used", type=pathlib.Path,
+                        help="a change's list of used spares (gate, kind, spare instance, tab-separated)")
     args = parser.parse_args()
     build = (args.build or layout.BUILD / args.level).resolve()
     last = STAGES.index(LAST_STAGE[args.stages])
@@ -335,6 +415,10 @@ def main():
     if not tool:
         report.miss("no layout tool to read the databases: CHECK_LAYOUT_EXE is not set")
         report.finish()
+    used = {}
+    if args.used:
+        used = read_used(args.used, report)
+        report.line(f"used spares as listed in {args.used}: {len(used)}")
 
     databases = {stage: build / "results" / f"{stage}.odb" for stage in STAGES[:last + 1]}
     if not databases[STAGES[last]].is_file():
@@ -369,10 +453,12 @@ def main():
         findings = Findings()
         check_names(stage, args.level, findings)
         worst = check_reach(stage, findings, index >= FIRST_LEGAL_STAGE)
-        check_ties(stage, findings)
+        check_ties(stage, findings, used)
         check_dont_touch(stage, findings)
-        clocks = check_flops(stage, index, findings)
+        clocks = check_flops(stage, index, findings, used)
         check_revision(stage, findings)
+        if args.used:
+            check_used(stage, used, findings)
         results[stage.name] = (findings, worst, clocks)
 
     report.line()
@@ -384,6 +470,8 @@ def main():
                     + " ".join(f"{count:>{max(5, len(kind))}}" for kind, count in zip(KINDS, stage.counts()))
                     + (f" {worst[0]:9.1f}" if worst else f" {'-':>9}"))
     report.line()
+    if args.used:
+        report_used(report, counted[-1], used)
 
     reference = counted[0]
     for stage in counted[1:]:
@@ -402,9 +490,10 @@ def main():
                  else f"reach not held before legalization, up to {worst[0]:.1f} um")
         leaves = f", on leaves of at most {LEAF_SINKS}" if index >= FIRST_TREE_STAGE else ""
         flops = ", ".join(f"{count} on {clock}" for clock, count in sorted(clocks.items()))
+        ties = "inputs tied, outputs open" + (f" apart from the {len(used)} used" if args.used else "")
         findings.report(report, stage.name,
                         f"{len(stage.clusters)} clusters, {reach} (worst {worst[1]} at {worst[2]:.1f}, "
-                        f"{worst[3]:.1f}); inputs tied, outputs open, dont_touch as required; "
+                        f"{worst[3]:.1f}); {ties}, dont_touch as required; "
                         f"flops {flops}{leaves}, chained")
     report.finish()
 
