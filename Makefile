@@ -29,8 +29,11 @@ include flow/dbf_dish.mk
 include flow/lychee_dbf.mk
 include tests/checks.mk
 include scripts/signoff_checks.mk
-include handoff.mk
 include eco/trial.mk
+include eco/timebase/base.mk
+include eco/timebase.mk
+include eco/timebase_checks.mk
+include handoff.mk
 
 .PHONY: help model-test bench bench-dish ci signoff-quick-top signoff-quick-dish early-dish early-top clean
 
@@ -74,7 +77,9 @@ clean:
 	rm -rf build/*
 
 # Sign-off of every level from a clean checkout: partition, then top, then the project's
-# own checks. Each level's run keeps its report under build/signoff/NAME.
+# own checks, then the metal-only change of release 1.6 on the top just built, with its own
+# sign-off and checks. Each level's run keeps its report under build/signoff/NAME, the
+# change's under build/eco/source/build/signoff/eco-lychee_dbf.
 .PHONY: layouts signoff signoff-dish signoff-top own-checks
 
 layouts: dish-through-gds views-dish top-through-gds
@@ -96,9 +101,11 @@ signoff:
 	$(MAKE) signoff-dish; dish=$$?; \
 	$(MAKE) signoff-top; top=$$?; \
 	$(MAKE) own-checks; own=$$?; \
-	echo "partition $$dish, top $$top, own checks $$own (0 passes)"; \
+	$(MAKE) eco-signoff; eco=$$?; \
+	$(MAKE) -k eco-own-checks check-base-fails eco-frozen-probe; eco_own=$$?; \
+	echo "partition $$dish, top $$top, own checks $$own, change $$eco, its own checks $$eco_own (0 passes)"; \
 	echo "pending items (signoff/pending):"; sed 's/^/  /' signoff/pending; \
-	[ $$dish -eq 0 ] && [ $$top -eq 0 ] && [ $$own -eq 0 ]
+	[ $$dish -eq 0 ] && [ $$top -eq 0 ] && [ $$own -eq 0 ] && [ $$eco -eq 0 ] && [ $$eco_own -eq 0 ]
 
 # The README's layout picture, from the top's merged GDS
 readme-picture: build/lychee_dbf/results/6_final.gds flow/gds_picture.py

@@ -5,7 +5,8 @@ PDK_ROOT ?= /opt/pdk
 HANDOFF ?= build/handoff
 HANDOFF_WORK ?= $(HANDOFF)-work
 HANDOFF_DISH ?= build/dbf_dish
-HANDOFF_TOP ?= build/lychee_dbf
+# Release 1.6: the top is the metal-only change of release 1.5's routed top (eco/timebase.mk)
+HANDOFF_TOP ?= $(ECO_LAYOUT)
 HANDOFF_VIEWS ?= $(HANDOFF_DISH)/views
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift
@@ -63,6 +64,7 @@ $(HANDOFF)/reports/%.rpt: $(HANDOFF_DEF_dbf_dish) $(HANDOFF_DEF_lychee_dbf) $(HA
   scripts/signoff_checks/%.py
 	mkdir -p $(@D) $(HANDOFF_WORK)/checks
 	CHECK_WORK=$(abspath $(HANDOFF_WORK)/checks) CHECK_JOBS=4 PARTITION_VIEWS=$(abspath $(HANDOFF_VIEWS)) \
+	  CHECK_TOP_DEF=$(abspath $(HANDOFF_DEF_lychee_dbf)) CHECK_PARTITION_DEF=$(abspath $(HANDOFF_DEF_dbf_dish)) \
 	  python3 scripts/signoff_checks/$*.py > $@.tmp 2>&1; echo $$? > $(HANDOFF_WORK)/$*.status
 	mv $@.tmp $@
 	tail -1 $@

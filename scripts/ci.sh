@@ -28,6 +28,7 @@ check model          make model-test
 check bench-dish     make -s bench-dish
 check signoff-top    make -s signoff-quick-top
 check signoff-dish   make -s signoff-quick-dish
+check eco-change     make -s eco-quick
 check place-dish     make dish-through-place
 check spares-dish    make -s check-spares-dish-placed
 check equivalence    make equivalence-dish

@@ -1,0 +1,114 @@
+include = "signoff/lychee_dbf.limits.toml"
+name = "eco-lychee_dbf"
+design = "design.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lychee_dbf.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lychee_dbf.shift.sdc"]
+
+# Scan ports in functional mode: the tester's 40% share of each chain clock's period
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# The dish partition, hardened once and placed four times, as release 1.5 carries it
+[[macro]]
+name = "dbf_dish"
+lef = "build/dbf_dish/views/dbf_dish.lef"
+gds = "build/dbf_dish/results/6_final.gds"
+lib = { slow = "build/dbf_dish/views/dbf_dish_slow.lib", typical = "build/dbf_dish/views/dbf_dish_typ.lib", fast = "build/dbf_dish/views/dbf_dish_fast.lib" }
+
+[files]
+synth = "build/lychee_dbf/synth/synth.v"
+def = "build/eco/results/6_final.def"
+gds = "build/eco/results/6_final.gds"
+
+# Release 1.6 rewires spare cells of release 1.5's routed top in metal only
+[frozen]
+start = "build/eco/base/6_final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+reason = "a metal-only change keeps every cell of the base layers in its place, and the top's ports, pins, pin order and outline"
+
+# No cell of the base layers removed, resized or moved (sign-off's count of added cells
+# also counts a cell that had no connection in the base, such as the spare revision tie)
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[inserted]]
+hold = { scan_en = 0, "dbf_dish/scan_in" = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after global placement, and the top's chains run through the partitions' scan ports; scan_out is tied low and the partitions' scan_in are tied in the RTL"
+
+# Inputs that the design does not read
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]", "ahb_htrans[0]", "ahb_hburst", "ahb_hprot", "ahb_hmastlock"]
+reason = "the register map decodes haddr[14:0] only, and the slave serves single word accesses, so NONSEQ and SEQ are alike and burst type, protection and lock do not change any response (Interface specification, section AHB-Lite)"
+
+# Crossings between clk_dsp, clk_pkt and hclk (Specification, section Crossings and resets)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.req_toggle", "u_bridge.ack_toggle", "u_egress.desc_ack", "u_egress.read_gray0", "u_egress.read_gray1", "u_egress.ready", "u_egress.snap_ack", "u_egress.snap_toggle", "u_packer.cleared", "u_packer.desc_toggle", "u_packer.write_gray0", "u_packer.write_gray1"]
+reason = "toggle requests and acknowledges, the beam buffers' Gray pointers and the packer's cleared level, each through two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_pkt_n", "rst_dsp_n"]
+reason = "each pin reset is asserted at once and released through its two-flop synchronizer"
+modes = ["func"]
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.pkt_released_q", "u_reset.u_sync_bridge.stage2", "u_reset.u_sync_pkt.stage2"]
+reason = "a domain's released reset, seen by its partners through two flops, clears their side of every handshake"
+modes = ["func"]
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+reason = "AHB-Lite asserts hresetn at any time and releases it on an hclk edge, so the slave's address-phase and response flops take it directly and see the first transfer after release (Interface specification, section Resets); its other loads are two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.req_addr", "u_ahb.req_write", "u_ahb.req_wdata"]
+reason = "the access is held from its request toggle until the acknowledge and taken on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.ack_rdata", "u_bridge.ack_error"]
+reason = "the answer changes only with the acknowledge toggle and is read on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_egress.snap_sent0", "u_egress.snap_sent1"]
+reason = "the sent-packet counts are held from their snapshot toggle until the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_packer.desc_oui", "u_packer.desc_seconds", "u_packer.desc_number0", "u_packer.desc_number1", "u_packer.desc_fraction", "u_packer.desc_discard", "u_packer.desc_valid", "u_packer.desc_id0", "u_packer.desc_id1"]
+reason = "a packet's descriptor is held from its toggle until the egress acknowledges it, and taken on the synchronized toggle"
