@@ -13,12 +13,15 @@ ECO_SOURCES = Makefile handoff.mk design.json designs constraints rtl tb model t
 
 .PHONY: eco-source eco-synth eco-layout eco-timing-trial eco-signoff eco-quick eco-masks eco-frozen-probe
 
-# Sources as they stand, with the change applied
+# Sources as they stand, with the change applied, and the bench's case files generated again
+# by the changed generator from the changed model
 $(ECO_ROOT)/patched: eco/timebase/lychee_dbf.patch eco/timebase.mk $(call sums,$(wildcard rtl/*/*.sv) $(wildcard tb/*.sv) model/lychee_model.py tests/cases/generate.py)
 	rm -rf $(ECO_ROOT)
 	mkdir -p $(ECO_ROOT)
 	cp -r $(ECO_SOURCES) $(ECO_ROOT)
 	patch -d $(ECO_ROOT) -p1 --no-backup-if-mismatch < $<
+	mkdir -p $(ECO_ROOT)/build
+	cd $(ECO_ROOT) && python3 tests/cases/generate.py > build/cases.log 2>&1 || (tail -20 build/cases.log; exit 1)
 	touch $@
 
 eco-source: $(ECO_ROOT)/patched
