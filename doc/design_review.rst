@@ -7,9 +7,10 @@ plan, and who worked concrete cases through it. Every finding of that first revi
 the plan. A second review of the corrected plan worked six more cases on resets, the read
 window and the beam map, and a third review checked the change of the filter length and of
 the floorplan sizes that followed the first synthesis. Later changes of the architecture
-were reviewed in the same way, the power-recovery plan of release 1.3 and the ECO-ready
-base layers of release 1.5. Each table gives the failing case, its severity, the fix or the
-reason for none, and what covers it. Testbench runs are named by their ``+test=`` argument.
+were reviewed in the same way, the power-recovery plan of release 1.3, the ECO-ready
+base layers of release 1.5 and the metal-only change of the timebase of release 1.6. Each
+table gives the failing case, its severity, the fix or the reason for none, and what
+covers it. Testbench runs are named by their ``+test=`` argument.
 
 Review of the plan
 ==================
@@ -511,6 +512,71 @@ Spare cells, describes the result.
      - Spare flops are stitched into chains of their own clock like any other flop.
      - the scan shift simulation of the routed netlists (``make scan-shift``) and the
        spare check, which finds each spare flop's scan input and Q on a chain
+
+Review of the metal-only change of the timebase
+===============================================
+
+Release 1.6 ends the timebase's second at a count of 67,499,999 or more, as a metal-only
+change of the top on release 1.5's base layers. One reviewer read the requirements and the
+plan, in ordinary operation, at limits and mode changes and against the budgets. The
+constant 0x0405F7DF, the compare's logic, the register value 0x00000101 and the 63.6 s of
+release 1.5's stall held. The four findings N1 to N4 were each fixed in the plan before
+work began. The Specification, section Metal-only change of the timebase, describes the
+result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - N1
+     - The plan compared digests of the rebuilt DEF and GDS files with those of release
+       1.5's run. The GDS writer stamps the time into its headers, so two builds of the
+       same geometry differ byte for byte and the change would refuse its base on every
+       rebuild. Release 1.5 had also recorded no such reference.
+     - high
+     - The base is compared by content, the DEF text without comment and stamp lines and
+       the GDS shapes layer by layer, against digests taken from a build of release 1.5's
+       commit and kept with the run that made them.
+     - ``make check-base``, which the change's base copy waits for, and
+       ``make check-base-fails``, which must see a moved shape and a changed coordinate
+       fail, both in ``make signoff`` (run W8)
+   * - N2
+     - About 30 gates in six levels cannot both hold. The read-once tree of 31 two-input
+       cells puts ``count[0]`` through 12 levels, and a lookahead form of about 7 levels
+       takes about 39 cells. Each ``count`` flop also gains a long branch that slows its
+       incrementer, and a metal-only change can neither resize nor buffer its way out of
+       a miss, so the timing had no basis.
+     - medium
+     - The compare is built from the nearest clusters, with the serial core nearest the
+       loads, and timed first as a trial on the rebuilt base, every path from ``count``
+       included. If it misses, the compare moves a cycle earlier into a spare flop on the
+       ungated ``clk_dsp``, fed from ``next_count``, with the same register in the patched
+       RTL. The direct form missed by 0.794 ns, so the registered form is used.
+     - the direct-form trial (``make eco-timing-trial``, run X4) and sign-off's timing of
+       the change (run W8)
+   * - N3
+     - About 30 nets of 100 to 400 um end on minimum gate inputs, against two antenna
+       diodes a cluster.
+     - low
+     - The router's layer jumpers, which are metal only, come first, and the clusters'
+       diodes take what remains. No diode was needed, since the jumpers left no
+       violation.
+     - sign-off's antenna check of the change (run W8)
+   * - N4
+     - If synthesis has folded the equality into the 64 ``next_seconds`` and
+       ``next_count`` cones, a new select needs a gate at each of the 64 flops, against
+       about 56 usable cells in four clusters.
+     - low
+     - The first step finds the single compare or select net by query. If there is none,
+       the change is not metal-only within the planned capacity, and the work stops and
+       says so with the netlist's evidence. Release 1.5's top has one such net.
+     - the change's record, which names the net and its driver in the synthesized and
+       routed netlists (Runs, Metal-only change of the timebase)
 
 Faults found after release
 ==========================

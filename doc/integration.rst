@@ -11,16 +11,46 @@ must provide at the block's pins and what the block hands over. Behaviour at the
 specified in the Interface specification, and every budget is derived in the
 Specification.
 
-Release 1.5 is signed off at both levels: the whole sign-off run W7 of the run table in
-``runs/``, under the release bars, ended SIGNOFF PASS for the block and for the partition.
-One item of the project's own checks stays open, the fast-corner gate arrival of the clock
-trunk, and section Open items says what it means for the chip. The row of the partition's
-port clock arrivals (``dish_views.port_clock_arrival``) is retired with the view
-comparison that it came from. The measured timing, drop and power figures are collected in
-section Figures, from run W7.
+Release 1.6 is release 1.5's block with one change of the top made in the metal layers
+alone: the timebase's second ends at a count of 67,499,999 or more. The whole sign-off run
+W8 of the run table in ``runs/``, under the release bars, ended (W8). Release 1.5's run W7
+ended SIGNOFF PASS for the block and for the partition. One item of the project's own
+checks stays open, the fast-corner gate arrival of the clock trunk, and section Open items
+says what it means for the chip. The row of the partition's port clock arrivals
+(``dish_views.port_clock_arrival``) is retired with the view comparison that it came from.
+The measured timing, drop and power figures are collected in section Figures.
 
 What changes for an integrator
 ==============================
+
+Release 1.6
+-----------
+
+Release 1.6 is commit (W8) (runs W8 and H7). It changes the top in its metal layers alone,
+on release 1.5's base layers, and carries release 1.5's partition unchanged:
+
+* ``REVISION`` reads 0x00000101, metal revision 1 on base-layer revision 1. Software tells
+  release 1.6 from release 1.5, which reads 0x00000100, by the metal field.
+* The timebase ends a second at a count of 67,499,999 or more, where release 1.5 ended it
+  only at 67,499,999. Software must still write counts below 67,500,000, and for those
+  nothing changes. After a load of a larger count the seconds advance at the next sample
+  time and the count restarts at 0, where release 1.5 kept the seconds still for up to
+  63.6 s. T counts on by one, so it no longer equals seconds x 67,500,000 + count until a
+  count below 67,500,000 is loaded. A packet that starts at the load's own sample time
+  carries the loaded count in its fractional timestamp (Interface specification, section
+  Time).
+* The block's pins, pin order, outline, supply straps, ports, budgets and constraints are
+  release 1.5's. Sign-off's frozen check of the change holds ports, pins, pin order and
+  outline, and every cell of the base layers in its place. The partition's GDS, abstract,
+  timing views, netlist and SPEF are release 1.5's.
+* The hand-off comes from the changed top, so the block's GDS, netlist and SPEF and the
+  trunk and enable reports are new, and its abstract is written again from the changed
+  layout. Nine masks differ from release 1.5's, Metal1
+  to Metal5 and Via1 to Via4, and TopMetal1, TopMetal2 and every front-end layer are
+  unchanged (Specification, section Metal-only change of the timebase).
+* The project's own checks on the changed top give flat timing, the trunk report and the
+  enables within 2 ps of release 1.5's figures (run C4). Sign-off's figures of the changed
+  top are (W8).
 
 Release 1.5
 -----------
@@ -110,7 +140,7 @@ the block's pins:
 * Ports, registers and behaviour at the ports are as in release 1.2. The top's setup
   margin is now +0.029 ns (on ``cfg_wdata`` into dish 1), against +0.093 ns.
 
-The sections below hold for release 1.5. Its block keeps release 1.4's outline, pins, pin
+The sections below hold for release 1.6. Its block keeps release 1.4's outline, pins, pin
 order and supply straps, which are also release 1.1's, and its abstract differs from
 theirs only in the antenna values of its pins.
 
@@ -147,7 +177,7 @@ that ``make handoff`` wrote from the layout of run W3. The top was rebuilt in re
 and every pin of its abstract is where release 1.0 had it; release 1.2 keeps release 1.1's
 top layout byte for byte. Release 1.5 lays the top out anew, and the abstract written from
 its layout has every pin, obstruction and supply strap exactly where release 1.4's has
-them.
+them. Release 1.6 changes only wiring inside the top and keeps its pins and pin order.
 
 =====  ======  ====  ==========================  ================  ============================================
 Edge   Layer   Pins  Span from the south-west    Pitch             Order
@@ -331,8 +361,9 @@ Chain   Shift clock  Length in flops
 
 The lengths are those of the scan shift simulation of the routed netlists of run W7, which
 shifted a pattern through every chain, and each agrees with the chain as the flow stitched
-it. Every flop is on a chain, the spare flops included (62 in the top and 35
-in each partition, section Spare cells). In ``shift`` all three clock pins run at
+it. The changed top of release 1.6 gives the same lengths (run C4), and the spare flop
+that the change uses stays on its chain. Every flop is on a chain, the spare flops
+included (62 in the top and 35 in each partition, section Spare cells). In ``shift`` all three clock pins run at
 25 MHz with ``scan_en`` = 1 and ``test_mode`` = 1. ``scan_en`` makes every flop shift and
 forces the six regional clock gates on, and ``test_mode`` makes the reset synchronizers
 pass the pin resets. In ``func`` both are 0. The constraints hold both pins constant in
@@ -359,23 +390,31 @@ Every spare flop takes the clock of the flops around it and stands on a scan cha
 clock like any other flop. How the clusters are placed and protected is in the
 Specification, section Spare cells.
 
+Release 1.6 uses 32 spare cells of the top, in clusters 0, 1, 17, 25 and 26 in the strip
+west of the spine, among them ``spare_17_flop`` on the ungated ``clk_dsp``, and the
+revision tie ``spare_revision_0``. That leaves 1,029 of the top's 1,062 spare cells (the
+clusters' own ties not counted) and 61 of its 62 spare flops, and every spare of the
+partition. No antenna diode was used. The Specification, section Metal-only change of the
+timebase, lists the cells by cluster.
+
 Revision register
 -----------------
 
-``REVISION`` at 0x000C reads 0x00000100 on the base layers of release 1.5. A write is
-ignored with OKAY, and release 1.4 and earlier answered this address with ERROR.
+``REVISION`` at 0x000C reads 0x00000101 in release 1.6 and 0x00000100 in release 1.5. A
+write is ignored with OKAY, and release 1.4 and earlier answered this address with ERROR.
 
 ========  =====  ==================================================================
 Bits      Value  Meaning
 ========  =====  ==================================================================
 31 to 16  0      unused
 15 to 8   1      base-layer revision, which changes only with new base layers
-7 to 0    0      metal revision, which every metal-only change of either level on
-                 these base layers increments
+7 to 0    1      metal revision, which every metal-only change of either level on
+                 these base layers increments (0 in release 1.5)
 ========  =====  ==================================================================
 
 The metal field is set in the top's metal layers, one tie cell per bit, so software can
-tell two metal revisions of one base apart. The register is specified in the Interface
+tell two metal revisions of one base apart. Release 1.6's metal revision 1 marks the
+timebase's new end of the second. The register is specified in the Interface
 specification, section REVISION.
 
 Inventory
@@ -392,7 +431,9 @@ west to east. Its interface pins are on its east edge, so in the block the east 
 every partition lies beside the spine. Both levels' tables were printed from the final
 layouts of run W7. The partition's spare flops behind a gate stand behind the two
 bank gates of the staging FIFOs (Specification, section Bank gates). In the block every
-partition's ``clk_dsp`` spare flops stand behind its regional gate as well.
+partition's ``clk_dsp`` spare flops stand behind its regional gate as well. Release 1.6
+moves no cell and changes no clock, so the tables hold for it too, with the spares above
+in use.
 
 .. printed by scripts/spare_inventory.py from build/dbf_dish/results/6_final.def
 
@@ -438,7 +479,8 @@ Each bit of the ``REVISION`` metal field is driven by a tie cell of its own, and
 of the other value, ``spare_revision_0`` to ``spare_revision_7``, stands beside it in the
 strip west of the spine. All eight bits read 0 in release 1.5, so every tie in use is a low
 tie and every spare a high tie. A metal-only change sets a bit by moving its connection
-from the one to the other.
+from the one to the other. Release 1.6 does so for bit 0, whose load is now on
+``spare_revision_0``, and the table shows the ties as the base layers hold them.
 
 ===  ===========================================================  ===================================  =============
 Bit  Tie in use                                                   Spare tie                            Spare at (um)
@@ -527,13 +569,15 @@ handoff-check`` 58 s in run H5. The block's abstract and the pin order in the ha
 run H5 are release 1.1's, since the top's layout is rebuilt byte for byte. Release 1.5 lays
 the top out anew, so its abstract is written from the new layout. Its pins, pin order,
 obstructions and supply straps are release 1.4's, and only the antenna values of its pins
-change.
+change. Release 1.6's hand-off (run H7) takes the block's top from the layout of the
+metal-only change and the partition from release 1.5's layout. ``make handoff`` took (W8) s
+and ``make handoff-check`` (W8) s, with the verdict (W8).
 
 Open items
 ==========
 
-One item of the project's own checks stays open in release 1.5, and stands in
-``signoff/pending``.
+One item of the project's own checks stays open in release 1.6, as in release 1.5, and
+stands in ``signoff/pending``.
 
 =========================  ==================================  ==================================================
 Item                       Pending key                         Meaning for the chip
@@ -563,9 +607,12 @@ rows were removed earlier.
 Figures
 =======
 
-All figures are from run W7 on release 1.5. Timing by sign-off times the block with the partition's Liberty views; flat timing
-and the trunk and enable reports are the project's own checks, on both netlists and their
-wires extracted in sign-off's RC corners.
+The figures below are from run W7 on release 1.5, whose partition release 1.6 carries
+unchanged. On release 1.6's changed top the project's own checks (run C4) gave flat timing,
+the trunk report and the enable report within 2 ps of them. Sign-off's figures of the
+changed top, from run W8, are (W8). Timing by sign-off times the block with the
+partition's Liberty views; flat timing and the trunk and enable reports are the project's
+own checks, on both netlists and their wires extracted in sign-off's RC corners.
 
 ====================================================  =================  =================  ==========
 Figure                                                Slow corner        Fast corner        Source

@@ -257,7 +257,7 @@ Address           Name              Access  Reset       Contents
 0x0000            ``ID``            RO      0x4C594348  block identity
 0x0004            ``CTRL``          RW      0           see below
 0x0008            ``STATUS``        RO      0           see below
-0x000C            ``REVISION``      RO      0x00000100  base-layer and metal revision, see below
+0x000C            ``REVISION``      RO      0x00000101  base-layer and metal revision, see below
 0x0010            ``TIME_SEC``      RW      0           seconds for the next load, reads the
                                                         current seconds
 0x0014            ``TIME_COUNT``    RW      0           count for the next load, below
@@ -326,27 +326,54 @@ REVISION
 =======  =================  ===========================================================
 Bits     Field              Meaning
 =======  =================  ===========================================================
-7 to 0   ``metal``          Metal revision, 0 in release 1.5.
-15 to 8  ``base``           Base-layer revision, 1 in release 1.5.
+7 to 0   ``metal``          Metal revision, 1 in release 1.6 (0 in release 1.5).
+15 to 8  ``base``           Base-layer revision, 1 in releases 1.5 and 1.6.
 =======  =================  ===========================================================
 
 The metal field is set in the metal layers, one tie cell per bit, and counts the
 metal-only changes made to either level on the same base layers. The base field changes
 only with new base layers. ``REVISION`` reads the same after every reset.
 
+Release 1.5 reads 0x00000100 and release 1.6 reads 0x00000101. The two differ in how the
+timebase ends a second after a load of a count of 67,500,000 or more (section Time), so
+software that depends on it tells them apart by the metal field.
+
 Time
 ----
 
-The timebase keeps the seconds, the count since the second (which wraps at 67,500,000 and
-then advances the seconds) and T = (seconds x 67,500,000 + count) mod 2^32. Reset sets all
-three to 0. A write of 1 to ``TIME_LOAD`` loads the seconds and count last written to
-``TIME_SEC`` and ``TIME_COUNT`` at the next sample time, and T with them. T is formed one
-bit of the seconds per cycle after each write of ``TIME_SEC`` or ``TIME_COUNT``, so a
-``TIME_LOAD`` write within 33 ``clk_dsp`` cycles of such a write waits for it.
+The timebase keeps the seconds, the count since the second and the sample time T. Reset
+sets all three to 0. T and the count advance by one in every sample time. A count of
+67,499,999 (0x0405F7DF) ends the second, so at the next sample time the seconds advance by
+one and the count restarts at 0. While every count is below 67,500,000, T = (seconds x
+67,500,000 + count) mod 2^32.
+
+A write of 1 to ``TIME_LOAD`` loads the seconds and count last written to ``TIME_SEC`` and
+``TIME_COUNT`` at the next sample time, and T with them. T is formed one bit of the seconds
+per cycle after each write of ``TIME_SEC`` or ``TIME_COUNT``, so a ``TIME_LOAD`` write
+within 33 ``clk_dsp`` cycles of such a write waits for it.
 
 Software must write a count below 67,500,000. The register does not check the value, and
-after a load with a larger count the seconds do not advance until the count has wrapped
-through 2^32 and reached 67,499,999 again.
+what follows the load of a larger count depends on the metal revision (section REVISION):
+
+==============  ===============================================================
+Metal revision  After a load of a count of 67,500,000 or more
+==============  ===============================================================
+1 (release      The count ends the second as 67,499,999 does. At the next
+1.6)            sample time the seconds advance by one and the count restarts at
+                0. T counts on by one, so it no longer equals seconds x
+                67,500,000 + count until a count below 67,500,000 is loaded.
+0 (release      The second ends only at a count of exactly 67,499,999, so the
+1.5)            seconds stay as loaded until the count has wrapped through 2^32
+                and reached 67,499,999 again, which takes up to 2^32 sample times
+                (63.6 s). Every output packet sent in that time carries the same
+                integer seconds, and ``STATUS`` does not show it.
+==============  ===============================================================
+
+A count of 67,499,999 or below behaves alike in both revisions. An output packet carries
+the seconds and count of its first sample time (section Output packets). If that sample
+time is the one at which the load takes effect, the packet carries the loaded count, so
+after a load of 67,500,000 or more one packet of each beam can carry a fractional
+timestamp of 67,500,000 or more. The packets after it carry the new second.
 
 Pilot schedule
 --------------

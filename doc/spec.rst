@@ -1095,18 +1095,39 @@ cannot add (Design review, M1).
 =========  ==================================================  ==================================
 Level      Clock of the spare flops                            Flops
 =========  ==================================================  ==================================
-partition  ``clk_dsp``                                         19
-partition  ``clk_pkt``                                         16, 7 of them behind the staging
+partition  ``clk_dsp``                                         20
+partition  ``clk_pkt``                                         15, 7 of them behind the staging
                                                                FIFOs' bank gates
-top        ``clk_dsp``                                         45, 21 of them behind the LMS gate
+top        ``clk_dsp``                                         42, 21 of them behind the LMS gate
                                                                and 3 behind the packer gate
-top        ``clk_pkt``                                         15
-top        ``hclk``                                            2
+top        ``clk_pkt``                                         17
+top        ``hclk``                                            3
 =========  ==================================================  ==================================
 
 A flop behind a gate is clocked only while that gate is open, so it suits a change to the
-logic behind the same gate. The figures come from the same layouts as those above. The
-Integration notes, section Spare cells, list the spares of each level by region.
+logic behind the same gate. The counts are those of the final layouts of run W7, with each
+flop's clock traced from its clock pin through the tree's buffers and clock gates to its
+port. The Integration notes, section Spare cells, list the spares of each level by region.
+
+Spare flops and the ``clk_pkt`` tree
+------------------------------------
+
+Spare flops do not set the depth of the top's ``clk_pkt`` tree. In release 1.5 every
+register of the top is 11 cells from the port, as in release 1.4, and a rebuild of the tree
+without its 17 spare flops came out later, not earlier. The tree builder clocks the top's
+registers just after the partitions' latest internal ``clk_pkt`` leaf in the partition
+view, counted from its own arrival at the partition pins. It reached those pins through a
+first branch point at the hub, so the top's registers landed 0.37 ns later than in release
+1.4 and 0.21 ns after the partitions' mean leaf (Runs, The top's clk_pkt tree in release
+1.5).
+
+The next base layers will therefore place the ``clk_pkt`` root and its first branch point
+by script in the strip beside the port, as the ``clk_dsp`` trunk is placed, with one branch
+up the spine to the four partition pins and one along the strip to the top's registers and
+spare flops. The builder then works below the register branch only, and that branch is
+delayed at its root so that the top's registers sit at the partitions' mean ``clk_pkt``
+leaf arrival, as each ``clk_dsp`` branch is aimed at the partitions' leaves. This needs new
+base layers, so releases 1.5 and 1.6 keep the tree as it is.
 
 Protection
 ----------
@@ -1134,7 +1155,10 @@ other value beside each one, two sites to its east, as ``spare_revision_<bit>``,
 it, the functional tie and the tie's net ``dont_touch``. A metal-only ECO of either level
 sets the next metal revision by moving the load of each bit that changes from its tie to
 the spare beside it, a change of wires and vias alone. Every such ECO increments the
-field, the partition's ECOs as well, since the register is in the top.
+field, the partition's ECOs as well, since the register is in the top. Release 1.6 sets
+the metal revision to 1 in this way, with the load of bit 0 moved from
+``u_control.u_metal_revision0`` to ``spare_revision_0`` (section Metal-only change of the
+timebase).
 
 Checks
 ------
@@ -1159,6 +1183,287 @@ one asked for, and fails unless
 it places (``make check-spares-dish-placed``). ``make check-spares-fails`` removes one
 cluster and opens one spare input in a copy of the placed partition, and passes only when
 the check then fails.
+
+Metal-only change of the timebase
+=================================
+
+Release 1.6 changes when the timebase ends a second, as a metal-only change of the top on
+release 1.5's base layers. The second now ends at a count of 67,499,999 or more, where
+release 1.5 ended it only at 67,499,999, and the metal field of ``REVISION`` becomes 1
+(Interface specification, sections Time and REVISION). The partition is not touched, and
+release 1.6 carries release 1.5's partition layout and views.
+
+The frozen design stays as release 1.5 left it, so ``make`` still rebuilds both levels of
+release 1.5. The change to the RTL, the reference model and its tests, the bench's case
+generator and its packet checker is a patch, ``eco/timebase/lychee_dbf.patch``, which
+``make`` applies to a copy of the sources in ``build/eco/source``. That copy is the project
+root of the change's own sign-off. The layout change is a script,
+``eco/timebase/lychee_dbf.tcl``, which ``eco/eco.tcl`` runs on a copy of the top's routed
+database.
+
+The register
+------------
+
+In the patched copy, ``top_control`` gains one register, ``count_end``, reset to 0 with the
+rest of the timebase. It takes ``next_count >= LAST_COUNT`` in every ``clk_dsp`` cycle, and
+the even cycle's select of the next seconds and count reads it where release 1.5 read
+``count == LAST_COUNT``. ``next_count`` changes only at the end of the even cycle, and
+``count`` takes it at the end of the odd one, when ``count_end`` takes its compare. So
+``count_end`` holds count >= 67,499,999 whenever the even cycle reads it. The paths into
+and out of ``count_end`` are ordinary one-cycle paths, with no timing exception. ``METAL_REVISION`` becomes 1.
+
+The layout builds the same register from a spare flop, so sign-off's equivalence check
+matches it by name.
+
+The select net
+--------------
+
+A metal-only change can move the loads of the release 1.5 compare only if synthesis left
+it as one net (Design review, N4). The script finds that net by query. It takes the fan-in
+cones of the 64 ``next_seconds`` and ``next_count`` flops, keeps the nets that depend on
+the 32 ``count`` flops alone, and takes the one that reaches the most of the 64 flops. It
+stops if there is none, or more than one with that reach.
+
+In release 1.5's synthesized netlist and in its routed netlist that net is ``_07432_``,
+driven by ``_36725_`` (``sg13g2_and3_2``), the equality count == 67,499,999 as an AND of
+three terms of 11, 16 and 5 count bits. It reaches 63 of the 64 flops. Its loads in the
+routed netlist:
+
+==================  =========  =====================================
+Pin                 Cell       Function
+==================  =========  =====================================
+``_36867_/A``       and3       carry of the seconds' incrementer
+``_36861_/A2``      o21ai      seconds bit 0
+``_36860_/A``       nand2      seconds bits 0 and 1
+``remap18970/A``    nor2       select of the next count
+==================  =========  =====================================
+
+``next_count[0]`` does not read it. At 67,499,999, an odd count, the wrap and the increment
+both give bit 0 = 0, so synthesis left the select out of that bit. Above 67,499,999 an even
+count increments to bit 0 = 1 where the wrap needs 0, so bit 0 needs a gate of its own. A
+spare ``nor2`` of ``count[0]`` and the new select drives the one pin of ``next_count[0]``'s
+cone that takes the inverted ``count[0]`` (``_36705_/A1``, an ``a22oi``). The script finds
+that pin by query and stops unless there is exactly one.
+
+The compare
+-----------
+
+With K = 0x0405F7DF (67,499,999), count >= K is::
+
+  |count[31:27]
+  | count[26] & |count[25:19]
+  | count[26] & count[18] & (count[17]
+      | &count[16:12] & (count[11]
+      | &count[10:6] & (count[5] | &count[4:0])))
+
+The script builds it from spare gates in groups: each wide term in the cluster beside
+its count bits, and the serial core in the cluster beside the select's loads, with
+``a21oi`` and ``o21ai`` pairs where they save a level and the cluster's ``buf_4`` on the
+select. It can build the compare in two forms:
+
+==========  =================================================  ================================
+Form        Compare                                            Cells
+==========  =================================================  ================================
+direct      on ``count``, in the cycle that reads the select;  25 gates, ``buf_4``, the bit 0
+            the synthesized equality is reused (count >= K is  gate, in four clusters
+            the equality or count > K), so ``count[4:0]``
+            drops out
+registered  on ``next_count``, into a spare flop on ungated    29 gates, the flop, ``buf_4``,
+            ``clk_dsp``, the ``count_end`` register above      the bit 0 gate, in five clusters
+==========  =================================================  ================================
+
+A metal-only change can neither resize a cell nor add a buffer, so the direct form was timed
+first, as a trial on the rebuilt base, with every path from ``count`` (Design review, N2).
+It missed setup at the slow corner by 0.794 ns, on ``count[10]`` to ``next_seconds[29]``,
+where the base has +0.922 ns on the same kind of path (run X4). A first allocation of the
+spares had given -0.864 ns. The select feeds the seconds' incrementer, a ripple carry of 21
+stages that takes 4.1 ns of the cycle, and the compare from spares gave the select 2.7 ns
+after ``count``, where the synthesized equality gave it after 1.2 ns. At the fast corner the
+trial had +3.896 ns of setup and +0.237 ns of hold.
+
+Release 1.6 therefore uses the registered form. The compare gets the cycle from
+``next_count`` to the flop, and the incrementer starts from the flop's output. The ECO
+script's path report of the registered form's layout (run X5):
+
+============================================  ====================  ====================
+Path                                          Base                  Registered form
+============================================  ====================  ====================
+from ``count``, setup at slow                 +0.922 ns             +1.042 ns
+``next_count`` to ``spare_17_flop``, setup    none                  +2.426 ns
+at slow
+``spare_17_flop`` to ``next_seconds[29]``,    none                  +2.015 ns
+setup at slow
+from ``count``, hold at fast                  +0.192 ns             +0.193 ns
+from ``next_count``, hold at fast             +0.197 ns             +0.223 ns
+from the select, hold at fast                 none                  +0.391 ns
+============================================  ====================  ====================
+
+Spares used
+-----------
+
+The registered form uses 32 cells in five clusters of the top and the revision tie
+``spare_revision_0``. Some gates stand in for others. An ``a21oi`` or ``o21ai`` with one
+input tied serves as a ``nand2`` or ``nor2``, and a ``mux2`` as an ``and2`` or ``or2``.
+
+=====================  =====  ======================================================
+Cluster                Cells  Kinds
+=====================  =====  ======================================================
+``spare_0``            8      ``nand2`` x2, ``nor2`` x2, ``a21oi``, ``o21ai``,
+                              ``and2``, ``mux2``
+``spare_1``            6      ``nand2`` x2, ``nor2`` x2, ``a21oi``, ``o21ai``
+``spare_17``           13     ``nand2`` x2, ``nor2`` x2, ``a21oi``, ``o21ai``,
+                              ``inv`` x2, ``or2``, ``and2``, ``mux2``, the flop,
+                              ``buf_4``
+``spare_25``           3      ``a21oi``, ``o21ai``, ``nor2``
+``spare_26``           2      ``nor2``, ``nand2``
+``spare_revision_0``   1      tie-high, which now drives bit 0 of the metal field
+=====================  =====  ======================================================
+
+That leaves 1,029 of the top's 1,062 spare cells (the clusters' own ties not counted) and
+61 of its 62 spare flops. ``spare_17_flop`` stays on its scan chain. The partition's 35
+clusters are not touched. The longest nets of the change are the select,
+``eco_second_end``, at 477 um with 6 pins, and compare nets of up to 382 um.
+
+No antenna diode was needed (Design review, N3). The router repairs antenna violations
+with layer jumpers, which are metal only, and left none. The script stops on any violation
+that remains after the router. Joining a cluster's diode to such a net is not written,
+since no net needed one.
+
+Masks
+-----
+
+``make eco-masks`` compares the GDS of the change with that of the base, layer by layer,
+and names the nets whose wiring differs. Nine masks change:
+
+==================  ================================================================
+Layers              Change
+==================  ================================================================
+Metal1              pads of the Via1 placements only (88 added, 58 removed)
+Via1 to Metal4      the change's wiring and the touched nets routed again
+Via4, Metal5        wires removed only: 7 Metal5 shapes and 6 Via4 placements of
+                    ``_07432_`` (the old select, which lost its loads), ``_03883_``
+                    (the inverted ``count[0]``, which lost one load) and
+                    ``u_control.count[0]`` (which gained the bit 0 gate)
+==================  ================================================================
+
+TopMetal1, TopMetal2 and every front-end layer are unchanged. The router routes each
+touched net again as a whole, so a net that only gains or loses a pin changes every layer
+it used. The wiring of 79 nets differs. Via4 and Metal5 change only for that reason.
+Keeping the untouched wires of those three nets would save two masks, which was not
+tried.
+
+Base comparison
+---------------
+
+The change may only start from a base that equals release 1.5's (Design review, N1). The
+GDS writer stamps the time into its headers, so two builds of the same geometry differ
+byte for byte, and the base is compared by content. ``scripts/base_layers.py`` digests the
+DEF text without comment and stamp lines, whole and by section, and the GDS with one digest
+per layer and datatype over every cell's shapes, plus one of the hierarchy. The reference,
+``eco/timebase/base_1.5.digest``, was taken from the build of run W7 and holds 94 items for
+both levels.
+
+``make check-base`` digests the rebuilt final DEF and GDS of both levels and compares them
+with the reference. The copy of the base that the change starts from is made only after it
+passes. On the rebuild used for the change it found all 94 items equal. The DEF files were
+the same byte for byte, and the GDS files differed in their bytes but not in their shapes.
+``make check-base-fails`` shows that the comparison can fail. A top GDS with one Metal2 box
+moved by 5 nm fails on layer 10/0, and a partition DEF with one routing coordinate changed
+fails on its NETS section.
+
+Sign-off of the change
+----------------------
+
+The change has its own sign-off configuration, ``eco/timebase/lychee_dbf.toml``, with the
+top's limits, modes, constraints and crossings. It reads the synthesis of the patched RTL,
+the change's DEF and GDS, and the partition as release 1.5 built it. Its ``[frozen]`` table
+starts from the rebuilt base's DEF and keeps ``base_layers``, ports, pins, pin order and
+outline, and its goals allow no cell removed, resized or moved.
+
+==================================  ===========================  =============
+Figure of the ``frozen`` check      Run X5                       Run W8
+==================================  ===========================  =============
+``base_layers``, ports, pins, pin   0 changes each               (W8)
+order, outline
+cells removed, resized, moved       0 each                       (W8)
+cells added                         1                            (W8)
+nets rerouted                       79                           (W8)
+==================================  ===========================  =============
+
+The cell counted as added is ``spare_revision_0``. The frozen figures count the cells of
+the written netlist, and in the base netlist the unconnected spare revision ties are
+written with an empty port list (``sg13g2_tiehi spare_revision_0 ();``). Once the change
+connects the tie, the figure counts it as added, while ``base_layers`` finds the same cells
+in the same places and the ECO script's own comparison of the cell lists finds none added,
+removed, resized or moved. ``make eco-frozen-probe`` shows it on a copy of the changed DEF
+with ``spare_revision_1`` also joined to a net of its own, which gives 2 cells added. The same
+cause explains the 1 cell added of release 1.5's trial change (Runs, Trial metal-only
+change). The figure counts the netlist correctly, so no goal is set on it and no pending
+row is kept.
+
+The change's verdict under ``--release`` in run W8 is (W8), with setup at slow and hold at
+fast of (W8).
+
+The change's run has no lock check, because the patched copy holds no locked limits to
+compare, and the top's own run in the same ``make signoff`` checks them. Its ``levels``
+and LVS checks read the partition's whole sign-off run of the same ``make signoff``,
+copied into the patched copy.
+
+Verification
+------------
+
+The top bench of the patched copy checks the new behavior in its ``seconds`` run, since
+the bench already has sign-off's maximum of twelve runs. With all four dishes streaming,
+the run loads counts of 67,499,998, 67,499,999, 67,500,000, 0x7FFFFFFF and 0xFFFFFFFF.
+After each load it checks T, the count against T less the loaded T, ``TIME_SEC``,
+``TIME_COUNT``, ``REVISION`` and several output packets with their exact timestamps and
+payloads. The packet checker now takes a packet's sample time from the expected record
+that it matches, since after a bad load the timestamp no longer gives T. The run takes
+493 us of simulated time (399 us before), and all twelve runs take 9.0 s (8.8 s before).
+
+On release 1.5's RTL the ``writes``, ``seconds`` and ``resets_all`` runs fail, first on
+``REVISION`` and then, at the load of 67,500,000, on the count, ``TIME_SEC`` and the
+packets' timestamps. A copy with only ``REVISION`` wrong fails those three runs on
+``REVISION``, and a copy with only the compare left as an equality fails ``seconds`` on the
+count, ``TIME_SEC`` and the timestamps. On the patched RTL all twelve pass (run B7), with
+coverage of 97.645% of lines and 97.202% of branches and mutants 26 of 30 and 18 of 20 in
+control logic, the survivors being release 1.5's. No mutant of the draw falls in
+``top_control``. The reference model takes any 32-bit count, and its tests cover the five
+loads. The bench never loads a count at the first sample time of a packet, so the one
+packet that carries the loaded count of 67,500,000 or more (Interface specification,
+section Time) is not exercised.
+
+The project's own checks on the changed top (``make eco-own-checks``, run C4) give flat
+timing, the trunk report and the enables within 2 ps of release 1.5's figures, with the
+trunk's fast-corner gate window still missed as since release 1.0. The clock slew check
+passes, all eight scan chains shift with their release 1.5 lengths, and the four-state
+reset check on the patched RTL and the spare check with the change's list of spares in use
+pass.
+
+Make targets
+------------
+
+=========================  ==========================================================
+Target                     Does
+=========================  ==========================================================
+``eco-source``             the copy of the sources with the patch applied, and the
+                           bench's case files generated again by the patched generator
+``eco-synth``              synthesis of the patched RTL
+``check-base``             the base comparison against release 1.5
+``check-base-fails``       the base comparison on two altered copies, which must fail
+``eco-timing-trial``       the direct form, timed on the rebuilt base
+``eco-layout``             the registered form on the base copy, then the final report
+                           and GDS
+``eco-masks``              the masks that differ from the base, with their nets
+``eco-signoff``            the change's sign-off under ``--release``
+``eco-own-checks``         the project's own checks on the changed top
+``eco-frozen-probe``       the probe of the frozen figures above
+``eco-quick``              the change's lock, design and bench checks, in CI
+=========================  ==========================================================
+
+``make signoff`` runs both levels as before, then the change's sign-off, its own checks,
+``check-base-fails`` and the probe, and passes only if all of them pass. ``make handoff``
+takes the changed top.
 
 Ports and registers
 ===================
