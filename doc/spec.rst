@@ -1212,8 +1212,8 @@ the even cycle's select of the next seconds and count reads it where release 1.5
 ``count_end`` holds count >= 67,499,999 whenever the even cycle reads it. The paths into
 and out of ``count_end`` are ordinary one-cycle paths, with no timing exception. ``METAL_REVISION`` becomes 1.
 
-The layout builds the same register from a spare flop, so sign-off's equivalence check
-matches it by name.
+The layout builds the same register from a spare flop, and sign-off's equivalence check
+matches that flop to ``count_end`` with the same clock, reset and next state.
 
 The select net
 --------------

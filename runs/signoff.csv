@@ -13,6 +13,22 @@ dbf_dish,setup_slack_ns,0.087589
 dbf_dish,synth_cells,38282
 dbf_dish,timed_endpoints,34224
 dbf_dish,wire_length_um,2.21344e+06
+eco-lychee_dbf,bench_beam_cycles_per_sample,2
+eco-lychee_dbf,bench_dish_cycles_per_sample,0.935
+eco-lychee_dbf,bench_lms_loop_cycles,36
+eco-lychee_dbf,cell_area_um2,810097
+eco-lychee_dbf,core_area_um2,9.34372e+06
+eco-lychee_dbf,die_area_um2,9.39749e+06
+eco-lychee_dbf,excepted_endpoints,15493
+eco-lychee_dbf,exceptions,28
+eco-lychee_dbf,hold_slack_ns,0.091452
+eco-lychee_dbf,max_delays_ns,65.407
+eco-lychee_dbf,period_ns,7.407
+eco-lychee_dbf,power_mw,268.801
+eco-lychee_dbf,setup_slack_ns,0.178248
+eco-lychee_dbf,synth_cells,35829
+eco-lychee_dbf,timed_endpoints,41163
+eco-lychee_dbf,wire_length_um,5.44721e+06
 lychee_dbf,bench_beam_cycles_per_sample,2
 lychee_dbf,bench_dish_cycles_per_sample,0.935
 lychee_dbf,bench_lms_loop_cycles,36
