@@ -102,7 +102,7 @@ signoff:
 	$(MAKE) signoff-top; top=$$?; \
 	$(MAKE) own-checks; own=$$?; \
 	$(MAKE) eco-signoff; eco=$$?; \
-	$(MAKE) -k eco-own-checks check-base-fails eco-frozen-probe; eco_own=$$?; \
+	$(MAKE) -k eco-select-net eco-select-net-fails eco-own-checks check-base-fails eco-frozen-probe; eco_own=$$?; \
 	echo "partition $$dish, top $$top, own checks $$own, change $$eco, its own checks $$eco_own (0 passes)"; \
 	echo "pending items (signoff/pending):"; sed 's/^/  /' signoff/pending; \
 	[ $$dish -eq 0 ] && [ $$top -eq 0 ] && [ $$own -eq 0 ] && [ $$eco -eq 0 ] && [ $$eco_own -eq 0 ]

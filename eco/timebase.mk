@@ -11,7 +11,7 @@ ECO_NET_LAYERS ?= Metal2-Metal4
 ECO_SIGNOFF_FLAGS ?= -j 8 --release
 ECO_SOURCES = Makefile handoff.mk design.json designs constraints rtl tb model tools flow scripts eco signoff doc runs tests
 
-.PHONY: eco-source eco-synth eco-layout eco-timing-trial eco-signoff eco-quick eco-masks eco-frozen-probe
+.PHONY: eco-source eco-synth eco-layout eco-timing-trial eco-signoff eco-quick eco-masks eco-frozen-probe eco-select-net eco-select-net-fails
 
 # Sources as they stand, with the change applied, and the bench's case files generated again
 # by the changed generator from the changed model
@@ -131,3 +131,22 @@ eco-frozen-probe: eco-layout
 	  eco/timebase/lychee_dbf.toml > $(ECO_PROBE)/probe.toml
 	cd $(ECO_ROOT) && signoff run build/eco/probe/probe.toml --only frozen -j 2 --out build/signoff/eco-frozen-probe
 	python3 -c 'import json; print(json.load(open("$(ECO_ROOT)/build/signoff/eco-frozen-probe/report.json"))["checks"]["frozen"]["figures"])'
+
+# The select in release 1.5's synthesized and routed netlists (design review, N4), and the
+# search seen to fail on a netlist whose select has lost its driver
+SELECT_NET = python3 eco/timebase/select_net.py --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+eco-select-net:
+	@mkdir -p $(ECO)
+	$(SELECT_NET) $(TOP_BUILD)/synth/synth.v | tee $(ECO)/select_synth.txt
+	$(SELECT_NET) $(TOP_BUILD)/results/6_final.v | tee $(ECO)/select_routed.txt
+	@driver=$$(sed -n 's/^select: \(.*\)$$/\1/p' $(ECO)/select_synth.txt); \
+	  test "$$driver" = "$$(sed -n 's/^select: \(.*\)$$/\1/p' $(ECO)/select_routed.txt)" \
+	  || { echo "the synthesized and routed netlists differ in their select"; exit 1; }
+
+eco-select-net-fails:
+	@mkdir -p $(ECO)
+	net=$$(sed -n 's/^select: \([^,]*\),.*/\1/p' $(ECO)/select_synth.txt); \
+	  sed "s/\.X($$net)/.X($${net}_cut)/; s/\.Y($$net)/.Y($${net}_cut)/" $(TOP_BUILD)/synth/synth.v > $(ECO)/select_cut.v; \
+	  if $(SELECT_NET) $(ECO)/select_cut.v; then echo "the search found a select in a netlist without one"; exit 1; fi
+	@echo "eco-select-net-fails: the search fails on a netlist whose select has lost its driver, as it must"
