@@ -575,8 +575,11 @@ result.
      - The first step finds the single compare or select net by query. If there is none,
        the change is not metal-only within the planned capacity, and the work stops and
        says so with the netlist's evidence. Release 1.5's top has one such net.
-     - the change's record, which names the net and its driver in the synthesized and
-       routed netlists (Runs, Metal-only change of the timebase)
+     - ``make eco-select-net``, which finds the net and its driver in release 1.5's
+       synthesized and routed netlists, and ``make eco-select-net-fails``, which must see
+       the search fail on a netlist whose select has lost its driver, both in ``make
+       signoff`` (run W8); the change's record names the net (Runs, Metal-only change of
+       the timebase)
 
 Faults found after release
 ==========================
