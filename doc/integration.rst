@@ -13,8 +13,9 @@ Specification.
 
 Release 1.6 is release 1.5's block with one change of the top made in the metal layers
 alone: the timebase's second ends at a count of 67,499,999 or more. The whole sign-off run
-W8 of the run table in ``runs/``, under the release bars, ended (W8). Release 1.5's run W7
-ended SIGNOFF PASS for the block and for the partition. One item of the project's own
+W8 of the run table in ``runs/``, under the release bars, ended SIGNOFF PASS for the
+partition, for release 1.5's top rebuilt from its scripts and for the changed top, as
+release 1.5's run W7 had for the block and the partition. One item of the project's own
 checks stays open, the fast-corner gate arrival of the clock trunk, and section Open items
 says what it means for the chip. The row of the partition's port clock arrivals
 (``dish_views.port_clock_arrival``) is retired with the view comparison that it came from.
@@ -26,7 +27,7 @@ What changes for an integrator
 Release 1.6
 -----------
 
-Release 1.6 is commit (W8) (runs W8 and H7). It changes the top in its metal layers alone,
+Release 1.6 is commit 051ba5e (runs W8 and H7). It changes the top in its metal layers alone,
 on release 1.5's base layers, and carries release 1.5's partition unchanged:
 
 * ``REVISION`` reads 0x00000101, metal revision 1 on base-layer revision 1. Software tells
@@ -49,8 +50,9 @@ on release 1.5's base layers, and carries release 1.5's partition unchanged:
   to Metal5 and Via1 to Via4, and TopMetal1, TopMetal2 and every front-end layer are
   unchanged (Specification, section Metal-only change of the timebase).
 * The project's own checks on the changed top give flat timing, the trunk report and the
-  enables within 2 ps of release 1.5's figures (run C4). Sign-off's figures of the changed
-  top are (W8).
+  enables within 2 ps of release 1.5's figures (runs C4 and W8). Sign-off's figures of the
+  changed top are release 1.5's: setup +0.178 ns at slow, hold +0.091 ns at fast, scan
+  shift +18.87 ns, power 268.8 mW and IR drop 0.141% (run W8).
 
 Release 1.5
 -----------
@@ -570,8 +572,8 @@ run H5 are release 1.1's, since the top's layout is rebuilt byte for byte. Relea
 the top out anew, so its abstract is written from the new layout. Its pins, pin order,
 obstructions and supply straps are release 1.4's, and only the antenna values of its pins
 change. Release 1.6's hand-off (run H7) takes the block's top from the layout of the
-metal-only change and the partition from release 1.5's layout. ``make handoff`` took (W8) s
-and ``make handoff-check`` (W8) s, with the verdict (W8).
+metal-only change and the partition from release 1.5's layout. ``make handoff`` took 223 s
+and ``make handoff-check`` 57 s, and the check passed.
 
 Open items
 ==========
@@ -610,7 +612,8 @@ Figures
 The figures below are from run W7 on release 1.5, whose partition release 1.6 carries
 unchanged. On release 1.6's changed top the project's own checks (run C4) gave flat timing,
 the trunk report and the enable report within 2 ps of them. Sign-off's figures of the
-changed top, from run W8, are (W8). Timing by sign-off times the block with the
+changed top, from run W8, are the same: setup +0.178 ns, hold +0.091 ns, power 268.8 mW,
+IR drop 0.141%. Timing by sign-off times the block with the
 partition's Liberty views; flat timing and the trunk and enable reports are the project's
 own checks, on both netlists and their wires extracted in sign-off's RC corners.
 

@@ -1381,13 +1381,13 @@ starts from the rebuilt base's DEF and keeps ``base_layers``, ports, pins, pin o
 outline, and its goals allow no cell removed, resized or moved.
 
 ==================================  ===========================  =============
-Figure of the ``frozen`` check      Run X5                       Run W8
+Figure of the ``frozen`` check      Run X7                       Run W8
 ==================================  ===========================  =============
-``base_layers``, ports, pins, pin   0 changes each               (W8)
+``base_layers``, ports, pins, pin   0 changes each               0 changes each
 order, outline
-cells removed, resized, moved       0 each                       (W8)
-cells added                         1                            (W8)
-nets rerouted                       79                           (W8)
+cells removed, resized, moved       0 each                       0 each
+cells added                         1                            1
+nets rerouted                       79                           79
 ==================================  ===========================  =============
 
 The cell counted as added is ``spare_revision_0``. The frozen figures count the cells of
@@ -1401,11 +1401,13 @@ cause explains the 1 cell added of release 1.5's trial change (Runs, Trial metal
 change). The figure counts the netlist correctly, so no goal is set on it and no pending
 row is kept.
 
-The change's verdict under ``--release`` in run W8 is (W8), with setup at slow and hold at
-fast of (W8).
+The change's verdict under ``--release`` in run W8 is SIGNOFF PASS, 31 checks passed and
+lock, rebuilt and faults not applicable, with setup +0.178 ns at slow and hold +0.091 ns at
+fast, as release 1.5's top.
 
-The change's run has no lock check, because the patched copy holds no locked limits to
-compare, and the top's own run in the same ``make signoff`` checks them. Its ``levels``
+The change's run reads its lock check as not applicable: from the patched copy's root,
+sign-off finds no locked reference to compare the copied limits with. The top's own run in
+the same ``make signoff`` compares them. Its ``levels``
 and LVS checks read the partition's whole sign-off run of the same ``make signoff``,
 copied into the patched copy.
 

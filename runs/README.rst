@@ -85,6 +85,15 @@ W7    both        clean run, release 1.5     sign-off     +0.178      0         
 H6    both        hand-off of release 1.5    hand-off     n/a         n/a       n/a           n/a       n/a    n/a          `release_1.5`_
 X2    dbf_dish    trial metal-only change    sign-off     +0.088      0         +0.126 fast   n/a       0      723,677      `eco_trial_1.5`_
 X3    lychee_dbf  trial metal-only change    sign-off     +0.178      0         +0.091 fast   n/a       0      810,097      `eco_trial_1.5`_
+X4    lychee_dbf  timebase ECO, direct form  ECO          -0.794      n/r       +0.113 fast   n/a       0      810,097      `eco_timebase_1.6`_
+X5    lychee_dbf  timebase ECO, registered   ECO          +0.338      n/r       +0.113 fast   n/a       0      810,097      `eco_timebase_1.6`_
+B7    lychee_dbf  bench, second's end        bench        n/a         n/a       n/a           n/a       n/a    n/a          `eco_timebase_1.6`_
+X6    lychee_dbf  ECO sign-off, record       sign-off     +0.178      0         +0.091 fast   n/a       n/r    810,097      `eco_timebase_1.6`_
+X7    lychee_dbf  ECO sign-off, release      sign-off     +0.178      0         +0.091 fast   n/a       0      810,097      `eco_timebase_1.6`_
+C4    lychee_dbf  own checks, changed top    sign-off     +0.162      0         +0.049 fast   n/a       n/a    n/a          `eco_timebase_1.6`_
+Q2    lychee_dbf  clk_pkt tree of 1.5        analysis     n/a         n/a       n/a           n/a       n/a    n/a          `clk_pkt_tree_1.5`_
+W8    both        clean run, release 1.6     sign-off     +0.178      0         +0.091 fast   n/a       0      810,097      `release_1.6`_
+H7    both        hand-off of release 1.6    hand-off     n/a         n/a       n/a           n/a       n/a    n/a          `release_1.6`_
 ====  ==========  =========================  ===========  ==========  ========  ============  ========  =====  ===========  ==========================
 
 .. _first_synthesis: first_synthesis.rst
@@ -115,3 +124,6 @@ X3    lychee_dbf  trial metal-only change    sign-off     +0.178      0         
 .. _base_layers_1.5: base_layers_1.5.rst
 .. _release_1.5: release_1.5.rst
 .. _eco_trial_1.5: eco_trial_1.5.rst
+.. _eco_timebase_1.6: eco_timebase_1.6.rst
+.. _clk_pkt_tree_1.5: clk_pkt_tree_1.5.rst
+.. _release_1.6: release_1.6.rst

@@ -14,21 +14,28 @@ The runs
 run    what                                                command
 =====  ==================================================  =====================================
 X4     the direct form, timed on the rebuilt base          ``make eco-timing-trial``
-X5     the registered form: layout, GDS and a first whole  ``make eco-layout eco-masks``, then
-       sign-off of its configuration (not ``--release``)   ``signoff run`` in the patched copy
+X5     the registered form: layout, GDS and the masks      ``make eco-layout eco-masks``
 B7     the patched top bench: twelve runs, coverage and    ``signoff run ... --only
        mutants on the patched RTL; the same bench on       design,bench,coverage,mutants``
        release 1.5's RTL
-X6     sign-off of the change with ``--record``            ``signoff run
-                                                           eco/timebase/lychee_dbf.toml --record
+X6     sign-off of the change with ``--record`` (every     ``signoff run
+       check but DRC, mutants and levels)                  eco/timebase/lychee_dbf.toml --record
                                                            --only ...`` in the patched copy
+X7     the change's whole sign-off under ``--release``     ``signoff run
+                                                           eco/timebase/lychee_dbf.toml
+                                                           --release`` in the patched copy
 C4     the project's own checks on the changed top         ``make eco-own-checks``
 W8     the clean release run with the change               ``make signoff`` (Runs, Release 1.6)
 =====  ==================================================  =====================================
 
-X4, X5, X6 and C4 ran on this session's rebuild of release 1.5 from its scripts, whose DEF
+X4 to X7 and C4 ran on this session's rebuild of release 1.5 from its scripts, whose DEF
 files equal W7's byte for byte and whose GDS files equal W7's by content (``make
-check-base``: 94 of 94 items equal). W8 rebuilt both levels again from a clean checkout.
+check-base``: 94 of 94 items equal). W8 rebuilt both levels again from a clean checkout, found
+them equal to W7 by the same comparison, and made the same change: the same select, the
+same 33 spares, the same nine masks (``make eco-masks`` on W8's build), the same frozen
+figures and the same timing, with ``SIGNOFF PASS eco-lychee_dbf: 31 passed`` under
+``--release`` (Runs, Release 1.6). The layout flow repeats exactly, so the figures below
+hold for W8.
 
 The select net (design review, N4)
 ----------------------------------
@@ -90,7 +97,9 @@ the registered form is used: the compare takes ``next_count`` into ``spare_17_fl
 ungated ``clk_dsp``, and the incrementer starts from that flop's output. The worst path of
 the change is ``next_count[24]`` into ``spare_17_flop/D`` at +2.426 ns.
 
-Sign-off's own timing of the change (X6) reads setup +0.178 ns at slow and hold +0.091 ns
+X7 ended ``SIGNOFF PASS eco-lychee_dbf: 31 passed; not applicable: lock, rebuilt, faults``
+(the patched copy has no lock to compare; the top's own configuration compares it). Its
+timing (as X6) reads setup +0.178 ns at slow and hold +0.091 ns
 at fast for the whole top, as release 1.5's W7; flat timing with the partitions (C4) reads
 ``clk_dsp`` setup +0.162 ns at slow and ``clk_pkt`` hold +0.049 ns at fast, as W7 within
 2 ps. The change's paths are not the top's worst.
@@ -152,7 +161,7 @@ are unchanged. The wiring of 79 nets differs.
 Frozen
 ------
 
-Sign-off's ``frozen`` check of the change (X5, X6): ``base_layers``, ports, pins, pin order
+Sign-off's ``frozen`` check of the change (X6, X7): ``base_layers``, ports, pins, pin order
 and outline unchanged; cells removed 0, resized 0, moved 0 (goals of the configuration),
 cells added 1, nets rerouted 79. The ECO script's own comparison of every cell's master,
 place and orientation with the base gives 0 added, removed, resized or moved.

@@ -11,68 +11,84 @@ regional clock gates. The design is described in the Specification, its ports an
 registers in the Interface specification, the review of the plan in the Design review,
 and what the chip must provide and receive in the Integration notes, all in `doc/`.
 
-![The routed block from its GDS, placed cells by region: the four partitions, the top's cells in the spine and the south strip, the channels between the partitions, and the 16 SRAMs](doc/images/lychee_dbf.png)
+![The routed block from the GDS of release 1.6's changed top (run W8; the same picture as release 1.5's, since the change moves no cell), placed cells by region: the four partitions, the top's cells in the spine and the south strip, the channels between the partitions, and the 16 SRAMs](doc/images/lychee_dbf.png)
 
-## Release 1.5
+## Release 1.6
 
-Release 1.5 gives both levels base layers that a metal-only change can use: spare-cell
-clusters at both levels, a `REVISION` register at 0x000C whose metal field is set by tie
-cells, the top's `clk_pkt` scan chains dealt to equal lengths, and both levels laid out
-anew on release 1.4's outlines, pins and pin order (Specification, section Spare cells;
-design review, Review of the ECO-ready base layers). It is commit 95a450a, on which one
-whole `make signoff` ran from a clean checkout with an empty build folder under sign-off's
-release bars (run W7, 2,972 s), followed by `make handoff` and `make handoff-check` (run
-H6); CI passed on 95a450a itself (668 s), and on 09d3c1e (661 s), which adds the trial below and records. Tag `release-1.5`. **Both levels are signed
-off: SIGNOFF PASS for the partition `dbf_dish` and for the top `lychee_dbf` under
-`--release`.** Figures are from W7 unless a row names another run
-(Runs, Release 1.5).
+Release 1.6 changes when the timebase ends a second, as a metal-only change of the top on
+release 1.5's base layers: the second ends at a count of 67,499,999 or more, where release
+1.5 ended it only at 67,499,999, and `REVISION` reads 0x00000101 (metal revision 1). A
+`TIME_COUNT` load of 67,500,000 or more no longer stops the seconds for up to 63.6 s
+(Interface specification, sections Time and REVISION). The frozen design's RTL, scripts and
+benches are release 1.5's, so `make` still rebuilds release 1.5's databases; the RTL, model
+and test change is the patch `eco/timebase/lychee_dbf.patch`, applied to a copy of the
+sources; the layout change is a script on the top's rebuilt routed database, which must
+first equal release 1.5's by content; and the change has its own sign-off configuration
+(Specification, section Metal-only change of the timebase; design review, Review of the
+metal-only change of the timebase). The partition is release 1.5's, untouched. Release 1.6
+is commit 051ba5e, on which one whole `make signoff` ran from a clean checkout with an
+empty build folder (run W8, 4,243 s): both levels' base layers rebuilt and signed off
+as before, compared with release 1.5, the change made and signed off under `--release`,
+and the project's own checks on the changed top; then `make handoff` and `make
+handoff-check` from the changed top (run H7). CI passed on 9c7b6e9 (763 s, with a sign-off run beside it), which differs from 051ba5e only in a document. Tag `release-1.6`. **SIGNOFF PASS for the
+partition, for release 1.5's rebuilt top and for the changed top under `--release`.**
+Figures are from W8 unless a row names another run (Runs, Release 1.6).
 
-| level | verdict of run W7 (`--release`) | what is open |
+| level | verdict of run W8 (`--release`) | what is open |
 |---|---|---|
 | partition `dbf_dish` | SIGNOFF PASS, 31 checks pass, `frozen` (against release 1.4), `record`, DRC and LVS included | nothing in sign-off |
-| top `lychee_dbf` | SIGNOFF PASS, 32 checks pass, `frozen` (against release 1.4), `levels`, `record`, DRC and LVS of the whole block included | nothing in sign-off |
-| own checks | all pass but one: flat timing, enables (E2), clock slew, floorplan figures, configuration arrival, spare cells of both levels at every stage, scan shift of both levels, four-state reset, ten mutant proofs, partition bench, abstract, equivalence of the changed modules | the trunk report's fast-corner gate window (E1, as since release 1.0) |
+| top `lychee_dbf`, release 1.5's base rebuilt | SIGNOFF PASS, 32 checks pass, `frozen`, `levels`, `record`, DRC and LVS of the whole block included | nothing in sign-off |
+| top with the change, `eco-lychee_dbf` | SIGNOFF PASS, 31 checks pass on the patched RTL and benches: bench, coverage, mutants, `equiv` with the patched synthesis, `rtl`, `frozen` (`base_layers`, ports, pins, pin order, outline against the rebuilt base), timing, routing, antenna, DRC, LVS, `levels`, `record`, goals; `lock` not applicable from the patched copy | nothing in sign-off |
+| own checks | all pass but one, on release 1.5's layouts and on the changed top: base comparison with release 1.5 (and its failing case), the select search (and its failing case), flat timing, enables (E2), clock slew, scan shift through every chain, four-state reset of the patched RTL, spare check with the change's list, and release 1.5's checks as before | the trunk report's fast-corner gate window (E1, as since release 1.0) |
 
-| target | bound | release 1.4 (W6) | release 1.5 (W7) |
+| target | bound | release 1.5 (W7) | release 1.6 (W8) |
 |---|---|---|---|
-| power of the block at the workload | 289.0 mW at most | 265.9 mW | 268.8 mW (worse: spares, the revision register and a new top layout) |
-| power of a partition | | 55.0 mW | 55.5 mW (worse: 35 spare flops on the clock trees, more repair cells) |
-| setup, slow, partition / top / flat | slack >= 0 | +0.174 / +0.049 / +0.093 ns | +0.088 (worse, below) / +0.178 / +0.162 ns |
-| hold, fast, partition / top / flat | slack >= 0 | +0.118 / +0.091 / +0.115 ns | +0.126 / +0.091 / +0.049 ns (flat worse, below) |
-| scan shift setup, partition / top | slack >= 0 | +18.88 / +19.20 ns | +19.07 / +18.87 ns (top worse: `m_axis_tready` into the egress in the new layout) |
-| clk_dsp insertion, slow / fast | 5.1 ns at most | 4.869 / 2.135 ns | 4.893 / 2.147 ns (worse: the partition's tree is aimed 0.023 ns later to hold its mean within 0.03 ns of release 1.4's) |
-| clk_pkt mean arrival at the top's own registers, slow / fast | no bound; sign-off's port budgets follow it | 1.769 / 0.769 ns | 2.135 / 0.950 ns (later: the tree is 0.3 ns deeper; it now also reaches 17 spare flops, up to 383 um from the flops whose clock they take, which is the likely cause; not analysed further) |
-| clk_dsp skew, block / partition, slow | 0.7 / 0.5 ns | 0.260 / 0.150 ns | 0.235 / 0.106 ns |
-| regional gate clock pins, slow | 1.6 to 2.0 ns | 1.873 to 1.948 ns | 1.867 to 1.944 ns |
-| regional gate clock pins, fast | 1.6 to 2.0 ns | 0.819 to 0.869 ns, missed (pending) | 0.821 to 0.869 ns, missed (pending) |
-| gate enables (E2), setup slow / hold fast | slack >= 0 | +2.653 / +1.267 ns | +2.669 / +1.220 ns |
-| partition utilization | 52% | 51.2% | 51.7% (worse: 7,938 um2 of spares) |
-| channels between partitions | 40 um at most | 37.8 um | 37.8 um |
-| static IR drop, partition / top, worst rail | 1.5% each | 0.043 / 0.113% | 0.054 / 0.141% (worse: spares and the new top's clock buffers) |
-| DRC and LVS | no marker, every pin matched | clean, both levels | clean, both levels |
+| `REVISION` | | 0x00000100 | 0x00000101 (metal revision 1) |
+| seconds after a `TIME_COUNT` load of 67,500,000 or more | | held until the count wraps through 2^32, up to 63.6 s | advance at the next sample time |
+| masks that differ from release 1.5 | fewest the change allows | | 9: Metal1 to Metal5, Via1 to Via4 (Metal5 and Via4 only by wires removed from three nets that the router routes again whole) |
+| cells added, removed, resized, moved (sign-off's `frozen`) | 0 | | 1 (the spare revision tie; explained below) / 0 / 0 / 0; 79 nets rerouted |
+| spares of the top in use | | none | 32 cells in clusters 0, 1, 17, 25 and 26, and the revision tie; 1,029 of 1,062 and 61 of 62 flops left; no diode |
+| power of the block at the workload | 289.0 mW at most | 268.8 mW | 268.8 mW |
+| setup, slow, partition / top / flat | slack >= 0 | +0.088 / +0.178 / +0.162 ns | +0.088 / +0.178 / +0.162 ns |
+| hold, fast, partition / top / flat | slack >= 0 | +0.126 / +0.091 / +0.049 ns | +0.126 / +0.091 / +0.049 ns |
+| the change's own paths, slow setup / fast hold | slack >= 0 | from `count` +0.922 / +0.192 ns (the equality) | from `count` +1.042 / +0.193 ns; `next_count` into the spare flop +2.426 ns, the flop to `next_seconds` +2.015 / +0.391 ns (run X5) |
+| scan shift setup, partition / top | slack >= 0 | +19.07 / +18.87 ns | +19.07 / +18.87 ns |
+| clk_dsp insertion, slow / fast | 5.1 ns at most | 4.893 / 2.147 ns | 4.893 / 2.147 ns |
+| clk_dsp skew, block / partition, slow | 0.7 / 0.5 ns | 0.235 / 0.106 ns | 0.234 / 0.106 ns (1 ps lower on the changed top; not analysed) |
+| regional gate clock pins, slow | 1.6 to 2.0 ns | 1.867 to 1.944 ns | 1.867 to 1.944 ns |
+| regional gate clock pins, fast | 1.6 to 2.0 ns | 0.821 to 0.869 ns, missed (pending) | 0.821 to 0.869 ns, missed (pending) |
+| gate enables (E2), setup slow / hold fast | slack >= 0 | +2.669 / +1.220 ns | +2.669 / +1.220 ns |
+| static IR drop, partition / top, worst rail | 1.5% each | 0.054 / 0.141% | 0.054 / 0.141% |
+| DRC and LVS | no marker, every pin matched | clean, both levels | clean, both levels and the changed top |
 | beam output rate / dish input rate / weight-update loop | 2.0 / 1.0 cycles, 38 cycles | 2.000 / 0.934 / 36 | 2.000 / 0.934 / 36 |
-| mutants, partition / top, all | 26 of 30 | 27 / 26 | 27 / 26 |
+| mutants, partition / top, all | 26 of 30 | 27 / 26 | 27 / 26 (the change's configuration: 26, the same survivors) |
 | mutants in control logic, partition / top | 14 of 20 | 17 / 18 | 17 / 18 |
-| coverage, partition / top, lines / branches | 90% | 99.75 / 99.41%, 97.44 / 96.58% | 99.75 / 99.41%, 97.64 / 97.20% (the top bench now reaches the slave's decoder branches) |
-| configuration budgets of the partition | the top's arrival plus 0.1 ns | `cfg_we` 3.45, `cfg_wdata` 4.3 ns | `cfg_we` 3.75, `cfg_addr` 3.4, `cfg_wdata` 5.05 ns; final arrivals 3.385, 2.986 and 4.606 ns |
-| spare cells, partition / top | a cluster within 200 um of every cell | none | 35 / 62 clusters, every cell within 189.1 / 187.7 um |
-| top's `clk_pkt` chains 4 to 6 | within 1% of each other | 5,279, 5,278 and 3,811 | 4,815 each |
+| coverage, partition / top, lines / branches | 90% | 99.75 / 99.41%, 97.64 / 97.20% | 99.75 / 99.41%, 97.645 / 97.202% (the patched RTL's 5 new lines and 2 branches covered) |
+| top's registers synthesized | | 35,789 cells, 6,474 registers | 35,829 cells (sign-off's count), 6,475 registers: `count_end` and its compare in place of the equality |
+| clk_pkt mean arrival at the top's own registers, slow / fast | no bound | 2.135 / 0.950 ns | unchanged; the cause is the tree builder's first branch point at the hub and the later partition view, not the spare flops (Runs, The top's clk_pkt tree in release 1.5); the Specification, section Spare cells, gives the fix for the next base layers |
 
-The partition's setup fell because its configuration budgets grew by 0.3 to 0.75 ns with
-the new top's arrivals: the worst path is now the configuration read from `cfg_addr`.
-Flat hold fell on the block's own `s*_axis_tdata` inputs at the fast corner, where the new
-`clk_pkt` tree reaches the ingress registers at 1.001 ns against 0.876 ns in release 1.4,
-while the ports' clock moved only from 0.820 to 0.841 ns; sign-off's own hold check of the
-top, with its port drivers, reads +0.091 ns.
+Figures not in this table (utilization 51.7%, channels 37.8 um, the configuration budgets
+and arrivals, spare reach, chain lengths) are release 1.5's, since release 1.6 moves no
+cell and changes no clock (the own checks on the changed top read the same within 2 ps,
+run C4).
 
-A trial metal-only change on these base layers, not released (runs X2 and X3 on W7's
-databases), sets the metal revision to 1 at the top and puts a spare flop and spare gates
-into use at both levels, at the top on a net of 2,260 um. It passed sign-off's `frozen`
-(`base_layers` unchanged), `equiv`, timing, routing, antenna, DRC and LVS checks at both
-levels in scratch configurations with the same limits; frozen figures: partition 0 cells
-added, removed, resized or moved, 7 nets rerouted; top 1 cell added by sign-off's count
-(not found in the instance lists), 0 removed, resized or moved, 9 nets rerouted (Runs,
-Trial metal-only change).
+The direct form of the change, the compare on `count` in the cycle that takes the select,
+missed setup at slow by 0.794 ns when timed on the rebuilt base (run X4): the select feeds
+the seconds' 21-stage ripple carry, and the compare from spares arrives 1.5 ns later than
+the synthesized equality. The registered form moves the compare a cycle earlier into a
+spare flop on the ungated `clk_dsp`, with the same register, `count_end`, in the patched
+RTL. Sign-off's `frozen` counts one cell added: the spare revision tie, which has no
+connection in the base netlist and gets one in the change; `base_layers` has 0 changes and
+the change's own comparison of every cell finds none added, and a probe that connects a
+second unconnected tie reads 2 (Runs, Metal-only change of the timebase). The same cause
+explains release 1.5's trial figure.
+
+Release 1.5 (commit 95a450a, tag `release-1.5`, runs W7 and H6) gave both levels base
+layers that a metal-only change can use: spare-cell clusters, the `REVISION` register with
+its metal field in tie cells, the top's `clk_pkt` chains dealt to equal lengths, both
+levels laid out anew on release 1.4's outlines and pins (Runs, Release 1.5; design review,
+Review of the ECO-ready base layers). Against release 1.4 it cost 2.9 mW of power, 0.086 ns
+of partition setup and 0.066 ns of flat hold, each within its bound (Runs, Release 1.5).
 
 Release 1.4 (commit 624c50c, tag `release-1.4`, runs W6 and H5) was signed off at both
 levels. It kept release 1.3's RTL, extended both benches to the delay-phase table port
@@ -97,7 +113,11 @@ at both levels (Runs, Release 1.2).
 | m_axis_tready tolerance (plan) | 18 cycles a period measured, 16 promised | The plan's "about 20" assumed reads during the header beats; the interface specification promises 16. |
 | partition abstract | outline, pins and obstructions equal to release 1.4's; 1,886 of 2,736 antenna lines differ | A new layout routes its pins anew, so the pins' antenna values change. `check-dish-abstract` compares all but those lines. |
 | power figures | sign-off counts the two-port buffers' enables as independent | About 2 mW a partition low in release 1.2 and 3.8 mW in release 1.3; the block as wired is about 284 mW (332 mW for release 1.2), within the target either way (Runs, Power of release 1.3). |
-| release 1.5: figures worse than release 1.4's | partition setup, flat hold, top scan shift, insertion, utilization, IR drop, power | Each within its bound; the table above gives each with its cause. |
+| release 1.5: figures worse than release 1.4's | partition setup, flat hold, top scan shift, insertion, utilization, IR drop, power | Each within its bound, unchanged in release 1.6 (Runs, Release 1.5). |
+| the change's boundary loads (release 1.6) | a part of the `seconds` run | The top bench holds sign-off's maximum of twelve runs, so the loads of 67,499,998 to 0xFFFFFFFF are a further part of the `seconds` run, not a run of their own. A packet that starts at a bad load's own sample time, which carries a fractional timestamp of 67,500,000 or more, is not exercised. |
+| masks of the change (release 1.6) | 9: Metal1 to Metal5, Via1 to Via4 | The router routes every touched net again whole, so three nets that only lost or gained a pin change Via4 and Metal5 by removed wires alone; keeping their untouched wires was not tried. `make eco-masks` is not part of `make signoff` and ran on W8's build after the run. |
+| `frozen` cells added (release 1.6) | 1 against a target of 0 | Sign-off counts cells of the netlist, and the spare revision tie has no connection in the base netlist; `base_layers` has 0 changes and the change's own cell comparison finds none added. Explained, not a fault of the figure, so no pending row and no goal on it (Runs, Metal-only change of the timebase). |
+| antenna diodes of the change (release 1.6) | none needed | The router's layer jumpers left no violation. The script stops on any that remains; joining a cluster's diode is not written. |
 
 ## RTL freeze
 
@@ -127,7 +147,8 @@ The test command, which CI runs on every landing (about 11 minutes on this machi
     make ci
 
 It runs the reference model's checks, the partition's testbench (no listed miss),
-`signoff run --only lock,design,bench,coverage,mutants` on both levels, the partition's
+`signoff run --only lock,design,bench,coverage,mutants` on both levels, the patched copy of
+release 1.6's change with its configuration's `lock,design,bench`, the partition's
 flow through global placement with its floorplan, scan and spare-cell checks, equivalence of
 that netlist with the RTL, and the early constraint checks of both levels. Other targets:
 
@@ -137,10 +158,13 @@ that netlist with the RTL, and the early constraint checks of both levels. Other
 | `make bench-dish` | the partition's testbench, every run, and any listed miss, which must fail (none is listed) |
 | `make layouts` | both levels to GDS and the partition's views: the partition on release 1.4's outline and pins, then the top on the new partition's views |
 | `make check-spares` | the spare-cell check of both levels at every stage database; `make check-spares-fails` shows it failing on a placed partition with a cluster removed and an input left open |
+| `make eco-layout`, `make eco-signoff` | release 1.6's change: the patch applied to a copy of the sources in `build/eco/source` (the case files generated again there), its synthesis, the rebuilt top compared with release 1.5 (`make check-base`), the change on a copy of the routed top, its GDS, and its own sign-off from the copy's root |
+| `make eco-timing-trial`, `make eco-masks`, `make eco-select-net`, `make eco-own-checks`, `make eco-frozen-probe` | the direct form timed on the rebuilt base; the masks that the change alters; the select in release 1.5's netlists (`-fails`: on a netlist without one); the project's checks on the changed top; what sign-off's `frozen` figures count |
+| `make check-base`, `make check-base-fails` | the rebuilt DEF and GDS of both levels against release 1.5's by content, and the comparison seen to fail on a moved shape and a changed coordinate |
 | `make eco-trial-dish`, `make eco-trial-top` | the trial metal-only change of each level on its routed database, its patched RTL synthesized in a copy of the sources, and its own sign-off configuration (Runs, Trial metal-only change; not released) |
 | `make config-arrival-routed` | the top routed on release 1.4's partition views in a folder of its own, and the configuration arrivals flat with release 1.4's partition, which set the partition's budgets; `make config-arrival-tree` gives the tree stage's estimate |
-| `make signoff` | both levels' whole sign-off under the release bars (`--release`, figures compared with `runs/signoff.csv`), the project's own checks, and the pending list |
-| `make handoff` | the hand-off views in `build/handoff`: GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode, pin order, trunk and enable reports, manifest |
+| `make signoff` | both levels' whole sign-off under the release bars (`--release`, figures compared with `runs/signoff.csv`), the project's own checks, then release 1.6's change with its own sign-off under the release bars and its checks, and the pending list |
+| `make handoff` | the hand-off views in `build/handoff`, with the block's top from release 1.6's changed layout: GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode, pin order, trunk and enable reports, manifest |
 | `make handoff-check` | reads the hand-off as an integrator would, at every level, corner and mode |
 
 A stage is redone when the content of a file it reads changes, not its date. The tools
@@ -163,5 +187,5 @@ a cache folder.
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `scripts/`, `tests/scan`, `tests/xprop`, `tests/proofs` | the project's own checks and the hand-off |
-| `eco/` | the trial metal-only change of release 1.5's base layers: patches, ECO scripts, scratch sign-off configurations (not released) |
+| `eco/` | metal-only changes: `timebase/` and `timebase.mk`, release 1.6's change (patch, ECO script, sign-off configuration, base reference); `eco.tcl`, the ECO driver; `trial/`, the trial change of release 1.5's base layers (not released) |
 | `doc/`, `runs/` | specification, interface, integration notes and run records |
