@@ -30,7 +30,7 @@ is commit 051ba5e, on which one whole `make signoff` ran from a clean checkout w
 empty build folder (run W8, 4,243 s): both levels' base layers rebuilt and signed off
 as before, compared with release 1.5, the change made and signed off under `--release`,
 and the project's own checks on the changed top; then `make handoff` and `make
-handoff-check` from the changed top (run H7). CI passed on 9c7b6e9 (763 s, with a sign-off run beside it), which differs from 051ba5e only in a document. Tag `release-1.6`. **SIGNOFF PASS for the
+handoff-check` from the changed top (run H7). CI passed on 051ba5e itself (669 s, clean clone, empty HOME). Tag `release-1.6`. **SIGNOFF PASS for the
 partition, for release 1.5's rebuilt top and for the changed top under `--release`.**
 Figures are from W8 unless a row names another run (Runs, Release 1.6).
 
@@ -142,7 +142,7 @@ review or a failing test, and are recorded in `runs/`. Four were made since:
 
 ## Building and testing
 
-The test command, which CI runs on every landing (about 11 minutes on this machine, 668 s on commit 95a450a):
+The test command, which CI runs on every landing (about 11 minutes on this machine, 669 s on commit 051ba5e):
 
     make ci
 
