@@ -73,7 +73,9 @@ longest touched net         138.7 um (the FIFO's ready net)     2,259.7 um (the 
 
 At the top, sign-off counts one cell added although its ``base_layers`` item finds the same
 cells in the same places, and the instance lists of the two DEFs and of the two netlists are
-equal; what that one count stands for was not found. The ECO script's own count at the top is
+equal; what that one count stands for was not found here. Release 1.6 found it: the figure
+counts cells of the netlist, in which ``spare_revision_0`` had no connection before the
+change (Runs, Metal-only change of the timebase, section Frozen). The ECO script's own count at the top is
 0 added, removed, resized and moved. Slack through the touched nets at the top, on the
 router's nominal extraction: +1.439 ns setup at slow through the enable net, +0.113 ns hold
 at fast in the worst case.

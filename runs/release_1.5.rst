@@ -117,7 +117,10 @@ the block's own ``s*_axis_tdata`` inputs into the ingress registers at the fast 
 new ``clk_pkt`` tree reaches those registers at 1.001 ns against 0.876 ns, while the ports'
 clock moved from 0.820 to 0.841 ns. The top's ``clk_pkt`` tree is 0.3 ns deeper. It now
 also reaches the 17 spare flops on ``clk_pkt``, some of them up to 383 um from the flops whose
-clock they take, which is the likely cause; the tree was not analysed further. Insertion rose by 0.024 ns with the partition's tree, aimed
+clock they take, which was taken for the likely cause; the tree was not analysed further
+here. A later look at both trees found otherwise: the spare flops add no level, and the
+tree builder's first branch point at the hub and the later partition view set the depth
+(Runs, The top's clk_pkt tree in release 1.5). Insertion rose by 0.024 ns with the partition's tree, aimed
 0.023 ns later so that its mean stays within 0.03 ns of release 1.4's (design review,
 finding M3). Utilization, power and the top's drop rose with the spares (7,938 um2 a
 partition, 14,062 um2 in the top) and the new top's repair. Each stays within its bound.
@@ -147,7 +150,8 @@ change). At the partition a spare flop and two spare gates give ``in_tready`` a 
 stage; at the top the metal revision becomes 1 and a spare flop and two spare gates give the
 packer's output enable a register stage, on a net of 2,260 um. ``base_layers`` kept 0
 changes at both levels; frozen figures: partition 0 cells added, removed, resized or moved,
-7 nets rerouted; top 1 cell added (not found in the instance lists, see the record), 0
+7 nets rerouted; top 1 cell added (not found in the instance lists, see the record; release 1.6 traced it
+to the netlist count of the newly connected revision tie), 0
 removed, resized or moved, 9 nets rerouted.
 
 Not as asked
