@@ -9,18 +9,47 @@ sdc = ["constraints/dbf_dish.func.sdc"]
 name = "shift"
 sdc = ["constraints/dbf_dish.shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/dbf_dish.capture.sdc"]
+
+[[mode]]
+name = "atspeed"
+sdc = ["constraints/dbf_dish.atspeed.sdc"]
+
+# Scan capture at the test period on every clock, as in shift (Specification, section
+# Capture and at-speed timing)
+[[timing.clock]]
+name = ["*"]
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+# At-speed capture at the functional periods and uncertainties
+[[timing.clock]]
+name = ["clk_dsp"]
+modes = ["atspeed"]
+period_ns = 7.407
+uncertainty_ns = [0.05, 0.223]
+
+[[timing.clock]]
+name = ["clk_pkt"]
+modes = ["atspeed"]
+period_ns = 8.0
+uncertainty_ns = [0.05, 0.24]
+
 # Port budgets of the partition, derived from the top's timing in the functional
 # constraints: 40% of the clk_dsp period each way, half of clk_pkt's for the packet
-# ports, which run to the ingress registers along the strip.
+# ports, which run to the ingress registers along the strip. At-speed capture keeps them.
 [[timing.port]]
 name = ["rst_dsp_n", "time_*", "cfg_*", "ctl_*", "wt_*", "sum_*", "tap_*", "scan_in[0]", "scan_in[1]", "scan_out[0]", "scan_out[1]"]
-modes = ["func"]
+modes = ["func", "atspeed"]
 input_ns = [0.0, 2.963]
 output_ns = [0.0, 2.963]
 
 [[timing.port]]
 name = ["rst_pkt_n", "in_*", "scan_in[2]", "scan_in[3]", "scan_out[2]", "scan_out[3]"]
-modes = ["func"]
+modes = ["func", "atspeed"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
@@ -29,23 +58,23 @@ output_ns = [0.0, 4.0]
 # slow corner in flat timing, plus 0.1 ns, as in the functional constraints.
 [[timing.port]]
 name = ["cfg_we"]
-modes = ["func"]
+modes = ["func", "atspeed"]
 input_ns = [0.0, 3.75]
 
 [[timing.port]]
 name = ["cfg_addr*"]
-modes = ["func"]
+modes = ["func", "atspeed"]
 input_ns = [0.0, 3.4]
 
 [[timing.port]]
 name = ["cfg_wdata*"]
-modes = ["func"]
+modes = ["func", "atspeed"]
 input_ns = [0.0, 5.05]
 
-# Scan shift: 40% of the 40 ns period each way, as at the block's tester ports
+# Scan shift and capture: 40% of the 40 ns period each way, as at the block's tester ports
 [[timing.port]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 

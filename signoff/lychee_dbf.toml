@@ -9,10 +9,70 @@ sdc = ["constraints/lychee_dbf.func.sdc"]
 name = "shift"
 sdc = ["constraints/lychee_dbf.shift.sdc"]
 
-# Scan ports in functional mode: the tester's 40% share of each chain clock's period
+[[mode]]
+name = "capture"
+sdc = ["constraints/lychee_dbf.capture.sdc"]
+
+[[mode]]
+name = "atspeed"
+sdc = ["constraints/lychee_dbf.atspeed.sdc"]
+
+# Scan capture at the test period on every clock, with the tester's 40% each way, as in
+# shift (Specification, section Capture and at-speed timing)
+[[timing.clock]]
+name = ["*"]
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+[[timing.port]]
+name = ["*"]
+modes = ["capture"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+# At-speed capture at the functional periods, uncertainties and port budgets
+[[timing.clock]]
+name = ["clk_dsp"]
+modes = ["atspeed"]
+period_ns = 7.407
+uncertainty_ns = [0.05, 0.223]
+
+[[timing.clock]]
+name = ["clk_pkt"]
+modes = ["atspeed"]
+period_ns = 8.0
+uncertainty_ns = [0.05, 0.24]
+
+[[timing.clock]]
+name = ["hclk"]
+modes = ["atspeed"]
+period_ns = 10.0
+uncertainty_ns = [0.05, 0.30]
+
+[[timing.port]]
+name = ["m_axis_*"]
+modes = ["atspeed"]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = ["s0_axis_*", "s1_axis_*", "s2_axis_*", "s3_axis_*"]
+modes = ["atspeed"]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+
+[[timing.port]]
+name = ["ahb_*"]
+modes = ["atspeed"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# Scan ports in functional and at-speed capture modes: the tester's 40% share of each
+# chain clock's period
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
-modes = ["func"]
+modes = ["func", "atspeed"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
@@ -62,6 +122,20 @@ scheme = "synchroniser"
 from = ["u_ahb.req_toggle", "u_bridge.ack_toggle", "u_egress.desc_ack", "u_egress.read_gray0", "u_egress.read_gray1", "u_egress.ready", "u_egress.snap_ack", "u_egress.snap_toggle", "u_packer.cleared", "u_packer.desc_toggle", "u_packer.write_gray0", "u_packer.write_gray1"]
 reason = "toggle requests and acknowledges, the beam buffers' Gray pointers and the packer's cleared level, each through two flops"
 
+# With test_mode the reset pins reach the flops straight through the bypasses, and with
+# scan_en 0 the flops' data pins are live, so the reset scheme does not hold in capture
+[[crossing]]
+scheme = "other"
+from = ["rst_dsp_n", "rst_pkt_n"]
+modes = ["capture", "atspeed"]
+reason = "in scan and at-speed capture the tester holds each reset pin inactive while any clock pulses, and waits one test period after each reset edge before a pulse (Integration notes, section Test protocol); each path is bounded to 24 ns"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+modes = ["capture", "atspeed"]
+reason = "in scan and at-speed capture the tester holds hresetn inactive while any clock pulses and waits one test period after each edge (Integration notes, section Test protocol); with test_mode it also reaches clk_dsp flops straight, the configuration bridge's core side and the AHB crossing's answer registers, through the bypasses of their synchronizers"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_pkt_n", "rst_dsp_n"]
@@ -73,6 +147,14 @@ scheme = "reset"
 from = ["u_reset.pkt_released_q", "u_reset.u_sync_bridge.stage2", "u_reset.u_sync_pkt.stage2"]
 reason = "a domain's released reset, seen by its partners through two flops, clears their side of every handshake"
 modes = ["func"]
+
+# In capture the packet domain's released reset is a register's data, and its
+# synchronizers' first stages on clk_dsp take it as in the functional mode
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.pkt_released_q"]
+modes = ["capture", "atspeed"]
+reason = "the packet domain's released reset reaches clk_dsp only through the two-flop synchronizers of the partner reset and of the running level, as in the functional mode; with test_mode the other released resets are bypassed and cross nowhere"
 
 [[crossing]]
 scheme = "other"
