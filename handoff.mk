@@ -9,7 +9,7 @@ HANDOFF_DISH ?= build/dbf_dish
 HANDOFF_TOP ?= $(ECO_LAYOUT)
 HANDOFF_VIEWS ?= $(HANDOFF_DISH)/views
 HANDOFF_CORNERS = slow typ fast
-HANDOFF_MODES = func shift
+HANDOFF_MODES = func shift capture atspeed
 HANDOFF_LEVELS = lychee_dbf dbf_dish
 
 .PHONY: handoff handoff-check

@@ -11,7 +11,7 @@ ECO_PARTITION_VIEWS = $(ECO_DISH)/views
 # Chain lengths as release 1.5's stitch step logged them
 ECO_CHAIN_BUILD = build
 
-ECO_LAYOUT_CHECKS = flat_timing trunk_report enable_report clock_slew
+ECO_LAYOUT_CHECKS = flat_timing trunk_report enable_report clock_slew scan_enable
 ECO_OWN_CHECKS = $(addprefix eco-check-,$(ECO_LAYOUT_CHECKS)) eco-scan-shift eco-xprop eco-check-spares
 
 .PHONY: eco-own-checks $(ECO_OWN_CHECKS)

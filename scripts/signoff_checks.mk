@@ -1,5 +1,5 @@
 # Project checks of the targets that sign-off does not measure, on the routed layouts
-SIGNOFF_CHECKS = trunk_report enable_report clock_slew flat_timing floorplan_figures config_arrival
+SIGNOFF_CHECKS = trunk_report enable_report clock_slew flat_timing floorplan_figures config_arrival scan_enable
 SIGNOFF_LEVEL_CHECKS = spares
 SIGNOFF_CHECKS_OUT = build/signoff_checks/reports
 
@@ -56,6 +56,46 @@ check-spares-fails:
 	else \
 	  echo "the spare check failed on the broken database, as it must"; \
 	fi
+
+# The scan_en settling check must fail on a bound below the measured arrival and on a
+# netlist copy whose regional gate u_cg_pack has its scan-enable pin cut, and this target
+# passes only when both fail with those misses. The copy is taken from the work folder
+# once the first run has brought its parasitics up to date.
+SCAN_ENABLE_CHECK = python3 scripts/signoff_checks/scan_enable.py
+SCAN_ENABLE_WORK = $(or $(CHECK_WORK),build/signoff_checks)
+SCAN_ENABLE_BROKEN = build/scan_enable/broken
+SCAN_ENABLE_CUT = u_cg_pack.u_cell
+
+.PHONY: check-scan_enable-fails
+
+check-scan_enable-fails:
+	@rm -rf $(SCAN_ENABLE_BROKEN) && mkdir -p $(SCAN_ENABLE_BROKEN)
+	@SCAN_ENABLE_BOUND=1.0 $(SCAN_ENABLE_CHECK) > $(SCAN_ENABLE_BROKEN)/bound.rpt 2>&1; status=$$?; \
+	  cat $(SCAN_ENABLE_BROKEN)/bound.rpt; \
+	  if [ $$status -eq 1 ] && grep -q '^MISS rise: latest arrival .* bound 1.000 ns' $(SCAN_ENABLE_BROKEN)/bound.rpt; then \
+	    echo "the scan_en check failed on a bound of 1 ns, as it must"; \
+	  else \
+	    echo "the scan_en check did not fail on its bound (status $$status)"; exit 1; \
+	  fi
+	@for level in dbf_dish lychee_dbf; do \
+	  mkdir -p $(SCAN_ENABLE_BROKEN)/work/$$level && \
+	  cp -p $(SCAN_ENABLE_WORK)/$$level/$$level.v $(SCAN_ENABLE_WORK)/$$level/*.spef $(SCAN_ENABLE_WORK)/$$level/*.source \
+	    $(SCAN_ENABLE_WORK)/$$level/*.scripts $(SCAN_ENABLE_BROKEN)/work/$$level/ || exit 1; \
+	done
+	@sed -i '/$(subst .,\.,$(SCAN_ENABLE_CUT)) /,/;/ s/\.SCE([^)]*)/.SCE()/' $(SCAN_ENABLE_BROKEN)/work/lychee_dbf/lychee_dbf.v
+	@# The SPEF copies lose the pin's connection and its wires too, so they still match the netlist
+	@for spef in $(SCAN_ENABLE_BROKEN)/work/lychee_dbf/*.spef; do \
+	  index=$$(grep -m 1 '^\*[0-9]* $(subst .,\\\.,$(SCAN_ENABLE_CUT))$$' $$spef | cut -d' ' -f1); \
+	  test -n "$$index" || { echo "$(SCAN_ENABLE_CUT) is not in the name map of $$spef"; exit 1; }; \
+	  sed -i "/\\$$index:SCE /d; /\\$$index:SCE$$/d" $$spef; \
+	done
+	@CHECK_WORK=$(abspath $(SCAN_ENABLE_BROKEN)/work) $(SCAN_ENABLE_CHECK) > $(SCAN_ENABLE_BROKEN)/cut.rpt 2>&1; status=$$?; \
+	  cat $(SCAN_ENABLE_BROKEN)/cut.rpt; \
+	  if [ $$status -eq 1 ] && grep -q '^MISS rise: 1 scan-enable pins not reached .*$(SCAN_ENABLE_CUT)/SCE' $(SCAN_ENABLE_BROKEN)/cut.rpt; then \
+	    echo "the scan_en check failed on the cut pin, as it must"; \
+	  else \
+	    echo "the scan_en check did not fail on the cut pin (status $$status)"; exit 1; \
+	  fi
 
 # Configuration arrivals on a top placed and its tree built on release 1.4's partition
 # views, in a build folder of its own, with the budgets that they give the partition

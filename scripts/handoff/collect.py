@@ -11,7 +11,7 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 CORNERS = ("slow", "typ", "fast")
-MODES = ("func", "shift")
+MODES = ("func", "shift", "capture", "atspeed")
 LEVELS = ("dbf_dish", "lychee_dbf")
 REPORTS = {
     "trunk_report": ("both", "slow fast", "clk_dsp trunk (E1): gate arrivals, leaf insertion and skew per region"),

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Regional gate enables: setup at slow, hold at slow and fast, in func and shift."""
+"""Regional gate enables: setup at slow, hold at slow and fast, in every mode."""
 
 import sys
 

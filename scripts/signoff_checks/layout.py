@@ -17,7 +17,7 @@ PDK_ROOT = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
 PARTITION_VIEWS = pathlib.Path(os.environ.get("PARTITION_VIEWS", BUILD / "dbf_dish/views"))
 PARTITION_LEF = PARTITION_VIEWS / "dbf_dish.lef"
 CORNERS = ("slow", "fast")
-MODES = ("func", "shift")
+MODES = ("func", "shift", "capture", "atspeed")
 
 # Routed layouts first; the top falls back to its latest stage while it is being routed
 ROUTED = {

@@ -67,7 +67,7 @@ proc read_parasitics {spef args} {
   set text [read $stream]
   close $stream
   file delete $log
-  set misses [regexp -all -line {^Warning.*(not found|unknown|ignored)} $text]
+  set misses [regexp -all -line {^Warning.*(not found|unknown|ignored|not connected)} $text]
   if {$misses > 0} {
     puts [string range $text 0 2000]
     stop "$misses SPEF lines of $spef do not match the netlist"
