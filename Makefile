@@ -33,6 +33,7 @@ include eco/trial.mk
 include eco/timebase/base.mk
 include eco/timebase.mk
 include eco/timebase_checks.mk
+include eco/boundary_probe.mk
 include handoff.mk
 
 .PHONY: help model-test bench bench-dish ci signoff-quick-top signoff-quick-dish early-dish early-top clean
@@ -102,7 +103,7 @@ signoff:
 	$(MAKE) signoff-top; top=$$?; \
 	$(MAKE) own-checks; own=$$?; \
 	$(MAKE) eco-signoff; eco=$$?; \
-	$(MAKE) -k eco-select-net eco-select-net-fails eco-own-checks check-base-fails eco-frozen-probe; eco_own=$$?; \
+	$(MAKE) -k eco-select-net eco-select-net-fails eco-own-checks check-base-fails eco-frozen-probe eco-boundary-probe; eco_own=$$?; \
 	echo "partition $$dish, top $$top, own checks $$own, change $$eco, its own checks $$eco_own (0 passes)"; \
 	echo "pending items (signoff/pending):"; sed 's/^/  /' signoff/pending; \
 	[ $$dish -eq 0 ] && [ $$top -eq 0 ] && [ $$own -eq 0 ] && [ $$eco -eq 0 ] && [ $$eco_own -eq 0 ]
