@@ -96,7 +96,7 @@ signoff-top: top-through-gds release-1.1-start
 	signoff run signoff/lychee_dbf.toml $(SIGNOFF_RUN_FLAGS)
 
 own-checks: layouts
-	$(MAKE) -k signoff-checks scan-shift xprop mutant-proof bench-dish check-dish-abstract equivalence-changes
+	$(MAKE) -k signoff-checks check-scan_enable-fails scan-shift scan-capture-fails xprop mutant-proof bench-dish check-dish-abstract equivalence-changes
 
 signoff:
 	$(MAKE) signoff-dish; dish=$$?; \
@@ -107,6 +107,12 @@ signoff:
 	echo "partition $$dish, top $$top, own checks $$own, change $$eco, its own checks $$eco_own (0 passes)"; \
 	echo "pending items (signoff/pending):"; sed 's/^/  /' signoff/pending; \
 	[ $$dish -eq 0 ] && [ $$top -eq 0 ] && [ $$own -eq 0 ] && [ $$eco -eq 0 ] && [ $$eco_own -eq 0 ]
+
+# Which values of the test pins the partition's timing views hold (Runs, Capture and
+# at-speed timing)
+.PHONY: view-modes
+view-modes:
+	python3 scripts/view_modes.py $(foreach corner,slow typ fast,build/dbf_dish/views/dbf_dish_$(corner).lib)
 
 # The README's layout picture, from the top's merged GDS
 readme-picture: build/lychee_dbf/results/6_final.gds flow/gds_picture.py

@@ -1,14 +1,20 @@
-# Project checks beside sign-off: scan shift through every chain, four-state reset of the top,
-# and the proofs about surviving mutants that sign-off's own proof leaves undecided
-.PHONY: scan-shift scan-shift-dish scan-shift-top xprop mutant-proof
+# Project checks beside sign-off: scan shift through every chain and capture cycles at the top,
+# four-state reset of the top, and the proofs about surviving mutants that sign-off's own proof
+# leaves undecided
+.PHONY: scan-shift scan-shift-dish scan-shift-top scan-capture-fails xprop mutant-proof
 
 scan-shift: scan-shift-dish scan-shift-top
 
 scan-shift-dish:
 	python3 scripts/scan_shift.py dbf_dish
 
+# Shift and capture at the top
 scan-shift-top:
 	python3 scripts/scan_shift.py lychee_dbf
+
+# Passes only when each broken capture fails its claim
+scan-capture-fails:
+	python3 scripts/scan_shift.py lychee_dbf --failing-copies --out build/scan/lychee_dbf_failing
 
 xprop:
 	tools/sim_xprop.sh

@@ -1,20 +1,25 @@
 // Scan shift through the dish partition's stitched netlist
 module dbf_dish_scan_tb;
 
-  logic       clk;
+  logic       clk_dsp;
+  logic       clk_pkt;
+  logic       scan_en;
   logic [3:0] scan_in;
   logic [3:0] scan_out;
 
-  scan_pattern #(.CHAINS(4)) u_pattern (
-    .clk      (clk),
+  scan_program #(.CHAINS(4)) u_program (
+    .clk_dsp  (clk_dsp),
+    .clk_pkt  (clk_pkt),
+    .hclk     (),
+    .scan_en  (scan_en),
     .scan_in  (scan_in),
     .scan_out (scan_out)
   );
 
-  // Shift mode: both clocks at 40 ns in phase, resets released, test_mode passes the pin resets
+  // Resets released and test_mode passing the pin resets
   dbf_dish dut (
-    .clk_dsp     (clk),
-    .clk_pkt     (clk),
+    .clk_dsp     (clk_dsp),
+    .clk_pkt     (clk_pkt),
     .rst_dsp_n   (1'b1),
     .rst_pkt_n   (1'b1),
     .in_tdata    (64'd0),
@@ -44,7 +49,7 @@ module dbf_dish_scan_tb;
     .tap_valid   (),
     .tap_pol     (),
     .tap_data    (),
-    .scan_en     (1'b1),
+    .scan_en     (scan_en),
     .test_mode   (1'b1),
     .scan_in     (scan_in),
     .scan_out    (scan_out)

@@ -1,23 +1,29 @@
-// Scan shift through the top's stitched netlist and its four partitions
+// Scan shift and capture through the top's stitched netlist and its four partitions
 module lychee_dbf_scan_tb;
 
-  logic       clk;
+  logic       clk_dsp;
+  logic       clk_pkt;
+  logic       hclk;
+  logic       scan_en;
   logic [7:0] scan_in;
   logic [7:0] scan_out;
 
-  scan_pattern #(.CHAINS(8)) u_pattern (
-    .clk      (clk),
+  scan_program #(.CHAINS(8)) u_program (
+    .clk_dsp  (clk_dsp),
+    .clk_pkt  (clk_pkt),
+    .hclk     (hclk),
+    .scan_en  (scan_en),
     .scan_in  (scan_in),
     .scan_out (scan_out)
   );
 
-  // Shift mode: every clock at 40 ns in phase, resets released, test_mode passes the pin resets
+  // Resets released and test_mode passing the pin resets, in shift and capture alike
   lychee_dbf dut (
-    .clk_dsp        (clk),
+    .clk_dsp        (clk_dsp),
     .rst_dsp_n      (1'b1),
-    .clk_pkt        (clk),
+    .clk_pkt        (clk_pkt),
     .rst_pkt_n      (1'b1),
-    .hclk           (clk),
+    .hclk           (hclk),
     .hresetn        (1'b1),
     .s0_axis_tdata  (64'd0),
     .s0_axis_tkeep  (8'd0),
@@ -57,7 +63,7 @@ module lychee_dbf_scan_tb;
     .ahb_hreadyout  (),
     .ahb_hrdata     (),
     .ahb_hresp      (),
-    .scan_en        (1'b1),
+    .scan_en        (scan_en),
     .test_mode      (1'b1),
     .scan_in        (scan_in),
     .scan_out       (scan_out)
