@@ -3,15 +3,15 @@ dbf_dish,bench_dish_cycles_per_sample,0.934
 dbf_dish,cell_area_um2,723677
 dbf_dish,core_area_um2,1.68567e+06
 dbf_dish,die_area_um2,1.70878e+06
-dbf_dish,excepted_endpoints,936
-dbf_dish,exceptions,12
+dbf_dish,excepted_endpoints,1872
+dbf_dish,exceptions,24
 dbf_dish,hold_slack_ns,0.126469
 dbf_dish,max_delays_ns,47.407
 dbf_dish,period_ns,7.407
 dbf_dish,power_mw,55.481
 dbf_dish,setup_slack_ns,0.087589
 dbf_dish,synth_cells,38282
-dbf_dish,timed_endpoints,34224
+dbf_dish,timed_endpoints,68448
 dbf_dish,wire_length_um,2.21344e+06
 eco-lychee_dbf,bench_beam_cycles_per_sample,2
 eco-lychee_dbf,bench_dish_cycles_per_sample,0.935
@@ -19,15 +19,15 @@ eco-lychee_dbf,bench_lms_loop_cycles,36
 eco-lychee_dbf,cell_area_um2,810097
 eco-lychee_dbf,core_area_um2,9.34372e+06
 eco-lychee_dbf,die_area_um2,9.39749e+06
-eco-lychee_dbf,excepted_endpoints,15493
-eco-lychee_dbf,exceptions,28
+eco-lychee_dbf,excepted_endpoints,43745
+eco-lychee_dbf,exceptions,52
 eco-lychee_dbf,hold_slack_ns,0.091452
-eco-lychee_dbf,max_delays_ns,65.407
+eco-lychee_dbf,max_delays_ns,89.407
 eco-lychee_dbf,period_ns,7.407
 eco-lychee_dbf,power_mw,268.801
 eco-lychee_dbf,setup_slack_ns,0.178248
 eco-lychee_dbf,synth_cells,35829
-eco-lychee_dbf,timed_endpoints,41163
+eco-lychee_dbf,timed_endpoints,82317
 eco-lychee_dbf,wire_length_um,5.44721e+06
 lychee_dbf,bench_beam_cycles_per_sample,2
 lychee_dbf,bench_dish_cycles_per_sample,0.935
@@ -35,13 +35,13 @@ lychee_dbf,bench_lms_loop_cycles,36
 lychee_dbf,cell_area_um2,810097
 lychee_dbf,core_area_um2,9.34372e+06
 lychee_dbf,die_area_um2,9.39749e+06
-lychee_dbf,excepted_endpoints,15491
-lychee_dbf,exceptions,28
+lychee_dbf,excepted_endpoints,43739
+lychee_dbf,exceptions,52
 lychee_dbf,hold_slack_ns,0.091452
-lychee_dbf,max_delays_ns,65.407
+lychee_dbf,max_delays_ns,89.407
 lychee_dbf,period_ns,7.407
 lychee_dbf,power_mw,268.79
 lychee_dbf,setup_slack_ns,0.178248
 lychee_dbf,synth_cells,35789
-lychee_dbf,timed_endpoints,41159
+lychee_dbf,timed_endpoints,82309
 lychee_dbf,wire_length_um,5.43609e+06

@@ -62,7 +62,7 @@ def main():
                 for name in sorted(only_ours, key=lambda name: ours[name][0])[:args.show]:
                     print(f"    only here {ours[name][0]:+.3f} ns: {ours[name][1]} to {name}")
                 for delta, name in sorted(moved, key=lambda item: ours[item[1]][0])[:args.show]:
-                    print(f"    moved {delta:+.3f} to {ours[name][0]:+.3f} ns: {ours[name][1]} to {name}")
+                    print(f"    moved by {delta:+.3f} ns to {ours[name][0]:+.3f} ns: {ours[name][1]} to {name}")
 
 
 if __name__ == "__main__":
