@@ -581,6 +581,92 @@ result.
        signoff`` (run W8); the change's record names the net (Runs, Metal-only change of
        the timebase)
 
+Review of capture and at-speed timing
+=====================================
+
+Release 1.7 times the scan capture cycle and at-speed capture as modes of their own,
+``capture`` and ``atspeed``, at both levels and on release 1.6's layouts. One reviewer read
+the requirements and the plan, with the constraints, the reset and clock gate RTL, the
+sign-off configurations and the integration notes, against ordinary use of the tester
+protocol, against mode changes, resets, gates, memories and the partition's views, and
+against the budgets. Six findings, D1 to D6, were each fixed in the plan before work began.
+The Integration notes, sections Test protocol and Constraints by mode, describe the
+result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - D1
+     - With ``test_mode`` = 1 and ``scan_en`` = 0 the raw reset pins reach data pins
+       through the bypasses, which the ``reset`` crossing scheme refuses; the functional
+       bound from ``clk_pkt`` to ``hclk`` exists only through the AHB slave's synchronizer
+       of the packet reset, which ``test_mode`` removes, so a copy of it matches nothing;
+       and one capture period in ``atspeed`` would loosen the functional bounds.
+     - high
+     - The new SDCs take their crossing sections from the ``shift`` SDC, with 40 ns bounds
+       in ``capture`` and the functional shorter-of-pair bounds in ``atspeed``. Both top
+       configurations list the three reset pins for the new modes under scheme ``other``
+       with the protocol as reason, the ``hresetn`` entry naming its ``clk_dsp`` loads, and
+       list the packet domain's released reset, whose synchronizers on ``clk_dsp`` the
+       capture modes see as in ``func``.
+     - sign-off's crossings, sdc and exceptions checks in ``capture`` and ``atspeed`` at
+       both levels and for the timebase change (runs Y1 to Y3, W9)
+   * - D2
+     - The partition's reset ports are registered by the top and stay clocked inputs, whose
+       hold check sign-off keeps, so they cannot take the top's bounded form; in
+       ``atspeed`` ``test_mode`` makes them recovery and removal checks at every register
+       of the partition at the functional budgets, which sign-off had never timed.
+     - high
+     - The partition keeps both as clocked inputs with hold, 16 ns in ``capture`` and the
+       functional budgets in ``atspeed``; the bounded form without hold is the top's
+       alone.
+     - sign-off's slack of the partition in ``capture`` and ``atspeed``, recovery and
+       removal included, and flat timing of the hierarchy in both modes (runs Y1, C5, W9)
+   * - D3
+     - The protocol waited after ``scan_en`` fell but not after it rose, so a gate whose
+       ``SCE`` is still low at the first shift edge after a capture with its enable loaded
+       0 would leave its region unshifted; and a report through the partition views sees
+       none of the partitions' scan-enable pins.
+     - medium
+     - One test period of wait after each ``scan_en`` edge; the project's report measures
+       both edges flat, partitions included, to every scan-enable pin and every regional
+       and bank gate ``SCE`` pin, within 24 ns.
+     - ``make check-scan_enable`` and ``make check-scan_enable-fails`` (runs C5, W9)
+   * - D4
+     - The reset pins were bounded to 40 ns with no tester skew and no wait after a reset
+       edge, while ``scan_en`` from the same tester has 24 ns.
+     - medium
+     - The protocol waits one test period after each reset edge before any pulse, and the
+       top's reset pins are bounded to 24 ns in both new modes.
+     - sign-off's timing of the top's new modes (runs Y2, W9); the protocol in the
+       Integration notes, section Test protocol
+   * - D5
+     - The plan called the staging-FIFO bank gates' enables scan flops; they are the FIFOs'
+       push from the parser's decode.
+     - low
+     - The enable report covers the six regional gates' registered enables; the bank
+       gates' enables are checked by the gate cells' setup and hold arcs in sign-off's
+       timing.
+     - sign-off's setup and hold in ``capture`` and ``atspeed`` at the partition (runs Y1,
+       W9); the enable report in all four modes (runs C5, W9)
+   * - D6
+     - The partition views are written in the layout flow's session, which leaves the test
+       pins free, so they probably merge the arcs of both values, and sign-off takes one
+       view per corner for every mode.
+     - low
+     - The record says which: each view holds setup and hold arcs on ``scan_en``,
+       ``test_mode`` and every ``scan_in``, so both values of both pins are merged in it.
+       The top's sign-off uses the same views in every mode, and flat timing in every mode
+       is the check for paths through a partition's reset and test ports.
+     - ``make view-modes`` on the views (run Y1); the project's flat timing in all four
+       modes (runs C5, W9)
+
 Faults found after release
 ==========================
 

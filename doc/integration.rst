@@ -303,9 +303,13 @@ specification, section Resets.
 
 The chip need not time the reset pins against any clock. Inside the block each path from
 a reset pin to its synchronizer is bounded to one period of its clock (40 ns in
-``shift``), and hold is not checked on them. In ``shift`` the synchronizers are bypassed
-(``test_mode`` = 1) and the pins reach the flops directly, so all three resets must stay
-inactive while a pattern shifts.
+``shift``), and hold is not checked on them. In ``shift``, ``capture`` and ``atspeed`` the
+synchronizers are bypassed (``test_mode`` = 1) and the pins reach the flops directly, so
+all three resets must stay inactive while any clock pulses, and a reset edge needs one
+test period before the next pulse (section Test protocol). In both capture modes each path
+from a reset pin is bounded to 24 ns. With ``test_mode`` = 1, ``hresetn`` also reaches
+``clk_dsp`` flops directly: the configuration bridge's core side and the answer registers
+of the AHB crossing, whose synchronizers it passes.
 
 Interface budgets
 =================
@@ -334,8 +338,9 @@ AHB-Lite     ``ahb_hreadyout``,      ``hclk``     the output is needed 5.0    th
              ``ahb_hresp``
 scan, func   ``scan_in`` and         the chain's  40% of the chain clock's    0 ns, each way
              ``scan_out``                         period, each way
-shift        every signal port       its own      16 ns of the 40 ns period,  0 ns, each way
-                                                  each way
+shift,       every signal port       its own      16 ns of the 40 ns period,  0 ns, each way
+capture                                           each way
+atspeed      every signal port       its own      as in ``func``              as in ``func``
 ===========  ======================  ===========  ==========================  ========================
 
 Each output is specified into 10 fF (20 fF on the three AHB-Lite outputs), and each input
@@ -368,10 +373,49 @@ that the change uses stays on its chain. Every flop is on a chain, the spare flo
 included (62 in the top and 35 in each partition, section Spare cells). In ``shift`` all three clock pins run at
 25 MHz with ``scan_en`` = 1 and ``test_mode`` = 1. ``scan_en`` makes every flop shift and
 forces the six regional clock gates on, and ``test_mode`` makes the reset synchronizers
-pass the pin resets. In ``func`` both are 0. The constraints hold both pins constant in
-each mode, so no path from them is timed, and they must have settled before the clocks
-run in the new mode. Only ``func`` and ``shift`` are constrained, so a capture cycle
-(``test_mode`` = 1, ``scan_en`` = 0) has no timing mode of its own.
+pass the pin resets. In ``func`` both are 0. From release 1.7 two more modes time the
+capture cycles, with ``test_mode`` = 1 and ``scan_en`` = 0: ``capture``, one pulse at the
+40 ns test period, and ``atspeed``, a launch and a capture pulse at the domain's functional
+period. The constraints hold both test pins constant in each mode, so no path from them is
+timed; the section Test protocol gives the waits that cover them.
+
+Test protocol
+-------------
+
+The block has no clock controller of its own, so the chip's test controller must drive
+its pins in this order. Every step of it is assumed by the block's timing in ``shift``,
+``capture`` and ``atspeed``.
+
+#. Shift with ``scan_en`` = 1 and ``test_mode`` = 1, all three clocks at the 40 ns test
+   period, then stop the clocks.
+#. Set ``scan_en`` to 0, and wait one test period (40 ns) with every clock stopped.
+#. Pulse the clock pin of one domain only (``clk_dsp``, ``clk_pkt`` or ``hclk``): one
+   pulse at the test period in ``capture``, or, in ``atspeed``, a launch and a capture
+   pulse at the domain's functional period (7.407, 8.0 or 10.0 ns) from the chip's clock
+   source (launch on capture). The other two clock pins stay low. No two domains pulse in
+   the same capture.
+#. Stop the clock, wait one test period, set ``scan_en`` back to 1, and wait one more
+   test period before the first shift pulse.
+
+The three reset pins stay inactive while any clock pulses. A pattern that tests a reset
+asserts and releases it with every clock stopped, and waits one test period after each
+reset edge before the next pulse. ``test_mode`` stays 1 from the first shift to the last.
+
+One domain at a time, because the domains' leaves lie apart: ``clk_dsp`` reaches its
+flops about 4.9 ns after its pin at the slow corner, ``clk_pkt`` about 2.1 ns. Pulsed
+together, every path between them would be a hold race of about 2.8 ns. With one domain
+pulsed the launching flop of a crossing holds while the other domain captures, so the
+constraints bound the crossings (40 ns in ``capture``, the functional bound in
+``atspeed``) and check no hold between domains. The waits after each ``scan_en`` and reset
+edge stand for the paths that no mode times: ``scan_en`` reaches its last scan-enable pin
+within 24 ns at the slow corner (a test period less the tester's 40%; figure in section
+Figures), and each path from a reset pin is bounded to 24 ns in both capture modes.
+
+With ``scan_en`` = 0 the six regional clock gates follow their enables, which are scan
+flops loaded by the shift, so a pattern can close a gate and its region keeps its values
+through the capture. The staging-FIFO bank gates in each partition follow the FIFO push,
+which the capture computes. The SRAM macros are clocked by the pulsed domain and timed as
+registers.
 
 The 16 SRAM macros have no test pins at the block's boundary. Inside the memory wrappers
 every BIST input is tied inactive, the bit-write masks are tied to all ones, and ``A_DLY``
@@ -500,12 +544,24 @@ Bit  Tie in use                                                   Spare tie     
 Constraints by mode
 ===================
 
-=========  ======================================  ====================================
-Mode       Block (``lychee_dbf``)                  Partition (``dbf_dish``)
-=========  ======================================  ====================================
-``func``   ``constraints/lychee_dbf.func.sdc``     ``constraints/dbf_dish.func.sdc``
-``shift``  ``constraints/lychee_dbf.shift.sdc``    ``constraints/dbf_dish.shift.sdc``
-=========  ======================================  ====================================
+===========  ======================================  ====================================
+Mode         Block (``lychee_dbf``)                  Partition (``dbf_dish``)
+===========  ======================================  ====================================
+``func``     ``constraints/lychee_dbf.func.sdc``     ``constraints/dbf_dish.func.sdc``
+``shift``    ``constraints/lychee_dbf.shift.sdc``    ``constraints/dbf_dish.shift.sdc``
+``capture``  ``constraints/lychee_dbf.capture.sdc``  ``constraints/dbf_dish.capture.sdc``
+``atspeed``  ``constraints/lychee_dbf.atspeed.sdc``  ``constraints/dbf_dish.atspeed.sdc``
+===========  ======================================  ====================================
+
+``capture`` is ``shift`` with ``scan_en`` = 0: every clock at 40 ns, setup uncertainty 1.2
+ns and hold 0.05 ns, the tester's 16 ns at every port each way. ``atspeed`` is ``func``
+with ``test_mode`` = 1: the functional periods, uncertainties and port budgets. In both,
+each path from a reset pin of the block is bounded to 24 ns with no hold check, and paths
+between clocks are bounded (40 ns in ``capture``, the shorter period of the pair in
+``atspeed``) with no hold check, as the test protocol allows. At the partition the reset
+ports stay clocked inputs with their hold checks, 16 ns in ``capture`` and the functional
+budgets in ``atspeed``, where ``test_mode`` makes them recovery and removal checks at every
+register of the partition.
 
 The chip times the block with the block's files. The partition's files serve only to
 time a partition alone, for example against its timing model. Each file sources the
@@ -522,7 +578,7 @@ Hand-off
 ``HANDOFF``) from the routed layouts of both levels, and ``make handoff-check`` checks a
 hand-off folder as an integrator would read it. Neither writes into the layouts' own
 folders. ``LEVEL`` below is ``lychee_dbf`` or ``dbf_dish``, ``CORNER`` is ``slow``,
-``typ`` or ``fast``, and ``MODE`` is ``func`` or ``shift``.
+``typ`` or ``fast``, and ``MODE`` is ``func``, ``shift``, ``capture`` or ``atspeed``.
 
 ===============================  ============================================================
 File                             Contents
