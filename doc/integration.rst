@@ -629,7 +629,10 @@ the top out anew, so its abstract is written from the new layout. Its pins, pin 
 obstructions and supply straps are release 1.4's, and only the antenna values of its pins
 change. Release 1.6's hand-off (run H7) takes the block's top from the layout of the
 metal-only change and the partition from release 1.5's layout. ``make handoff`` took 223 s
-and ``make handoff-check`` 57 s, and the check passed.
+and ``make handoff-check`` 57 s, and the check passed. Release 1.7's hand-off (run H8) adds the
+``capture`` and ``atspeed`` SDCs of both levels; ``make handoff`` took 240 s and ``make
+handoff-check`` 76 s, reading each level at every corner in all four modes, and the check
+passed.
 
 Open items
 ==========
@@ -669,7 +672,8 @@ The figures below are from run W7 on release 1.5, whose partition release 1.6 ca
 unchanged. On release 1.6's changed top the project's own checks (run C4) gave flat timing,
 the trunk report and the enable report within 2 ps of them. Sign-off's figures of the
 changed top, from run W8, are the same: setup +0.178 ns, hold +0.091 ns, power 268.8 mW,
-IR drop 0.141%. Timing by sign-off times the block with the
+IR drop 0.141%. Release 1.7's run W9 read the same in ``func`` and ``shift``; its figures
+in ``capture`` and ``atspeed`` follow the table. Timing by sign-off times the block with the
 partition's Liberty views; flat timing and the trunk and enable reports are the project's
 own checks, on both netlists and their wires extracted in sign-off's RC corners.
 
@@ -691,6 +695,14 @@ flat timing of the whole hierarchy, setup             +0.162 ns          +2.624 
 flat timing of the whole hierarchy, hold              +0.234 ns          +0.049 ns          flat
 gate enables, setup                                   +2.669 ns          not checked        enable
 gate enables, hold                                    +3.056 ns          +1.220 ns          enable
+setup slack in ``atspeed``, block / partition         +0.178 / +0.088    +2.692 / +1.324    sign-off
+hold slack in ``atspeed``, block / partition          +0.315 / +0.336    +0.091 / +0.126    sign-off
+setup slack in ``capture``, block / partition         +16.557 / +19.068  +21.066 / +21.287  sign-off
+partition recovery in ``atspeed``, reset ports        +0.492 ns          +2.592 ns          sign-off
+partition removal in ``atspeed``, reset ports         +0.412 ns          +0.162 ns          sign-off
+flat timing in ``atspeed``, setup / hold              +0.162 / +0.234    +2.624 / +0.049    flat
+flat timing in ``capture``, setup / hold              +16.557 / +0.234   +21.066 / +0.049   flat
+``scan_en`` latest arrival, rise / fall (24 ns)       3.658 / 3.458 ns   not checked        scan_en
 ====================================================  =================  =================  ==========
 
 ==============================================================  ================  ========

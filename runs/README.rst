@@ -94,6 +94,16 @@ C4    lychee_dbf  own checks, changed top    sign-off     +0.162      0         
 Q2    lychee_dbf  clk_pkt tree of 1.5        analysis     n/a         n/a       n/a           n/a       n/a    n/a          `clk_pkt_tree_1.5`_
 W8    both        clean run, release 1.6     sign-off     +0.178      0         +0.091 fast   n/a       0      810,097      `release_1.6`_
 H7    both        hand-off of release 1.6    hand-off     n/a         n/a       n/a           n/a       n/a    n/a          `release_1.6`_
+Y1    dbf_dish    timing, four modes         sign-off     +0.088      0         +0.126 fast   n/a       n/a    723,677      `capture_atspeed_1.7`_
+Y2    lychee_dbf  timing, four modes         sign-off     +0.178      0         +0.091 fast   n/a       n/a    810,097      `capture_atspeed_1.7`_
+Y3    lychee_dbf  change, four modes         sign-off     +0.178      0         +0.091 fast   n/a       n/a    810,097      `capture_atspeed_1.7`_
+R12   dbf_dish    record, four modes         sign-off     +0.088      0         +0.126 fast   n/a       n/a    723,677      `capture_atspeed_1.7`_
+R13   lychee_dbf  record, four modes         sign-off     +0.178      0         +0.091 fast   n/a       n/a    810,097      `capture_atspeed_1.7`_
+X8    lychee_dbf  change's record            sign-off     +0.178      0         +0.091 fast   n/a       n/a    810,097      `capture_atspeed_1.7`_
+C5    both        own checks, four modes     sign-off     +0.162      0         +0.049 fast   n/a       n/a    n/a          `capture_atspeed_1.7`_
+B8    lychee_dbf  1.6 bench, late packets    bench        n/a         n/a       n/a           n/a       n/a    n/a          `capture_atspeed_1.7`_
+W9    both        clean run, release 1.7     sign-off     +0.178      0         +0.091 fast   n/a       0      810,097      `release_1.7`_
+H8    both        hand-off of release 1.7    hand-off     n/a         n/a       n/a           n/a       n/a    n/a          `release_1.7`_
 ====  ==========  =========================  ===========  ==========  ========  ============  ========  =====  ===========  ==========================
 
 .. _first_synthesis: first_synthesis.rst
@@ -127,3 +137,5 @@ H7    both        hand-off of release 1.6    hand-off     n/a         n/a       
 .. _eco_timebase_1.6: eco_timebase_1.6.rst
 .. _clk_pkt_tree_1.5: clk_pkt_tree_1.5.rst
 .. _release_1.6: release_1.6.rst
+.. _capture_atspeed_1.7: capture_atspeed_1.7.rst
+.. _release_1.7: release_1.7.rst

@@ -11,7 +11,76 @@ regional clock gates. The design is described in the Specification, its ports an
 registers in the Interface specification, the review of the plan in the Design review,
 and what the chip must provide and receive in the Integration notes, all in `doc/`.
 
-![The routed block from the GDS of release 1.6's changed top (run W8; the same picture as release 1.5's, since the change moves no cell), placed cells by region: the four partitions, the top's cells in the spine and the south strip, the channels between the partitions, and the 16 SRAMs](doc/images/lychee_dbf.png)
+![The routed block from the GDS of release 1.6's changed top (run W8; release 1.7 carries the same layout, and release 1.5's picture is the same, since the change moves no cell), placed cells by region: the four partitions, the top's cells in the spine and the south strip, the channels between the partitions, and the 16 SRAMs](doc/images/lychee_dbf.png)
+
+## Release 1.7
+
+Release 1.7 times the two states that a tester puts the block in besides shift: the scan
+capture cycle (`capture`: `test_mode` 1, `scan_en` 0, every clock at 40 ns) and at-speed
+capture (`atspeed`: the same pins at the functional periods, uncertainties and budgets),
+as timing modes of their own at both levels, each with its own SDC in the sign-off
+configurations, the project's own checks and the hand-off. The layouts, the frozen RTL
+and the layout scripts are release 1.6's: `make` rebuilds release 1.5's base layers,
+`make check-base` finds them equal to release 1.5's, and the timebase change is made on
+them as before. The Integration notes give the tester protocol that the chip's test
+controller must follow (section Test protocol: one domain pulsed per capture, one test
+period of wait after each `scan_en` and reset edge, resets inactive while any clock
+pulses); the design review lists findings D1 to D6 of the plan with the check that covers
+each (Review of capture and at-speed timing). Release 1.7 is commit 4eb7364, on
+which one whole `make signoff` ran from a clean checkout with an empty build folder (run
+W9, 20:53 to 22:22 UTC, 5,340 s), then `make handoff` and `make handoff-check` with an SDC per mode for each level
+(run H8), and CI passed on it (746 s, clean clone, empty HOME). Tag `release-1.7`. **SIGNOFF PASS for the partition,
+for release 1.5's rebuilt top and for the changed top under `--release`, in all four
+modes.** Figures are from W9 unless a row names another run (Runs, Release 1.7; Runs,
+Capture and at-speed timing).
+
+| level | verdict of run W9 (`--release`, four modes) | what is open |
+|---|---|---|
+| partition `dbf_dish` | SIGNOFF PASS, 31 checks pass, timing in `func`, `shift`, `capture` and `atspeed` at every corner, recovery and removal included; `frozen`, `record`, DRC and LVS | nothing in sign-off |
+| top `lychee_dbf`, release 1.5's base rebuilt | SIGNOFF PASS, 32 checks pass, four modes, crossings with the reset pins' test entries, `levels`, `record`, DRC and LVS | nothing in sign-off |
+| top with the change, `eco-lychee_dbf` | SIGNOFF PASS, 31 checks pass, four modes, on the patched RTL and benches; `lock` not applicable from the patched copy | nothing in sign-off |
+| own checks | all pass but one, on both tops: flat timing and the enable report in all four modes, the `scan_en` settling report and its failing case, scan shift with the capture cycles and their failing copies, release 1.6's bench on packets off their boundary, the base comparison and the checks of release 1.6 | the trunk report's fast-corner gate window (E1, as since release 1.0) |
+
+Setup and hold per mode, slow / fast corner, in ns; partition and top by sign-off with
+the partition's views, flat by the project's flat timing of the whole hierarchy. Release
+1.6 had no `capture` or `atspeed` mode; its `func` and `shift` figures are W8's.
+
+| mode | level | setup, release 1.6 (W8) | setup, release 1.7 (W9) | hold, release 1.6 (W8) | hold, release 1.7 (W9) |
+|---|---|---|---|---|---|
+| `func` | partition | +0.088 / +1.324 | +0.088 / +1.324 | +0.336 / +0.126 | +0.336 / +0.126 |
+| `func` | top, changed top | +0.178 / +2.692 | +0.178 / +2.692 | +0.315 / +0.091 | +0.315 / +0.091 |
+| `func` | flat | +0.162 / +2.624 | +0.162 / +2.624 | +0.234 / +0.049 | +0.234 / +0.049 |
+| `shift` | partition | +19.068 / +21.287 | +19.068 / +21.287 | +0.336 / +0.126 | +0.336 / +0.126 |
+| `shift` | top, changed top | +18.872 / +21.142 | +18.872 / +21.142 | +0.315 / +0.091 | +0.315 / +0.091 |
+| `shift` | flat | +19.048 / +21.210 | +19.048 / +21.210 | +0.234 / +0.049 | +0.234 / +0.049 |
+| `capture` | partition | not timed | +19.068 / +21.287 | not timed | +0.336 / +0.126 |
+| `capture` | top / changed top | not timed | +16.557 / +21.066, +16.556 / +21.065 | not timed | +0.315 / +0.091 |
+| `capture` | flat | not timed | +16.557 / +21.066 | not timed | +0.234 / +0.049 |
+| `atspeed` | partition | not timed | +0.088 / +1.324 | not timed | +0.336 / +0.126 |
+| `atspeed` | top, changed top | not timed | +0.178 / +2.692 | not timed | +0.315 / +0.091 |
+| `atspeed` | flat | not timed | +0.162 / +2.624 (`hclk` +2.164 / +3.814) | not timed | +0.234 / +0.049 |
+
+| new figure | bound | release 1.7 |
+|---|---|---|
+| partition recovery in `atspeed`, reset ports through the bypasses to every register | slack >= 0 | +0.492 ns slow (`rst_dsp_n` to `u_ingress.u_counters.count_discard[12]`), +2.592 ns fast |
+| partition removal in `atspeed` | slack >= 0 | +0.412 / +0.162 ns (`rst_pkt_n` to `pkt_reset_stage`, as in `func`); through the bypasses +0.714 / +0.250 ns |
+| top recovery in `capture` and `atspeed`, reset pins bounded to 24 ns | slack >= 0 | +16.557 / +21.066 ns (no removal: the protocol waits after each reset edge) |
+| regional gate enables (E2) in `capture`, setup slow / hold fast | slack >= 0 | +34.285 / +1.220 ns |
+| regional gate enables (E2) in `atspeed`, setup slow / hold fast | slack >= 0 | +2.669 / +1.220 ns, as in `func` |
+| staging-FIFO bank gate enables in `atspeed`, partition, setup slow / hold fast | slack >= 0 | +4.055 / +0.666 ns (sign-off's setup and hold at the gate cells) |
+| `scan_en` settling at the slowest scan-enable pin, rise / fall, slow, flat | 24 ns | 3.658 / 3.458 ns at `u_dish2/u_weighting.weight[0][29]`, over 28,988 scan flops, 6 regional and 8 bank gates; fails as it must on a 1 ns bound and on a cut `SCE` pin |
+| capture cycles in the routed top's scan simulation | every claim | 8 of 8 captures (`clk_dsp` with each regional gate closed, `clk_pkt`, `hclk`): other domains and the closed region keep their values, the pulsed domain changes; copies with two domains pulsed, the gate left open and no pulse each fail their claim |
+| what the partition views hold | | the arcs of both values of `scan_en` and `test_mode` (setup and hold arcs on both pins and on every `scan_in`); flat timing in all four modes is the check through the partitions' reset and test ports |
+| release 1.6's bench on packets one sample late | fail | fails the `seconds` and `packets` runs on an unexpected output packet; passes the patched sources |
+
+`atspeed` reads as `func` on every path that passes no `test_mode` mux. What differs, and
+the path that makes it: the top's recovery checks, all from the reset pins through the
+bypasses under the 24 ns bound; the partition's recovery and removal, from its reset ports
+through the bypasses at the functional budgets; and in flat timing the `hclk` setup
+(+2.164 against +1.857 ns at slow), since `func`'s worst `hclk` path, the 8 ns bound from
+the packet reset's synchronizer into the AHB slave, does not exist with `test_mode` 1.
+No violation was found in any mode, so no constraint was mended for one and no metal
+change was needed (Runs, Capture and at-speed timing).
 
 ## Release 1.6
 
@@ -105,7 +174,7 @@ at both levels (Runs, Release 1.2).
 
 | item | figure | cause and state |
 |---|---|---|
-| gate arrival at the fast corner (E1) | 0.821 to 0.869 ns against 1.6 to 2.0 ns (W7) | Every kit cell runs 2.2 to 2.4 times faster at the fast corner, wire 1.24 to 1.38 times in sign-off's RC corners, against the window's ratio of 1.25, and the leaf window caps the slow side. Of three attempts the best, a trunk of long wires, reached 1.00 to 1.04 ns with 1 ns edges on its wires and was not taken (Runs, Clock trunk at the fast corner). Pending (`trunk_report.fast_gate_arrival`). |
+| gate arrival at the fast corner (E1) | 0.821 to 0.869 ns against 1.6 to 2.0 ns (W7, W8, W9) | Every kit cell runs 2.2 to 2.4 times faster at the fast corner, wire 1.24 to 1.38 times in sign-off's RC corners, against the window's ratio of 1.25, and the leaf window caps the slow side. Of three attempts the best, a trunk of long wires, reached 1.00 to 1.04 ns with 1 ns edges on its wires and was not taken (Runs, Clock trunk at the fast corner). Pending (`trunk_report.fast_gate_arrival`). |
 | configuration budgets from the top's tree stage (plan, finding M3) | the tree stage's estimate read release 1.4's own arrivals 0.5 to 0.9 ns early | The plan set the budgets from arrivals at the new top's tree stage. On release 1.4 that estimate read `cfg_we` 2.404 against 3.341 ns routed, because repair after global routing rebuffers the bus. The budgets were set from the same top routed on release 1.4's views instead, measured flat as the final check measures; `make config-arrival-tree` still reports the tree stage (Runs, Base layers of release 1.5). |
 | toggle coverage of the revision ties (plan) | no exclusion | Sign-off counts lines and branches for this design, and `metal_tie` has none, so an exclusion matches nothing and sign-off refuses it (design review, finding L2). |
 | size estimates | partition 38,282 cells synthesized (plan 20,000), top 35,789 (plan 13,500) | The specified storage and multipliers need about twice the planned area at every TAPS; TAPS = 2 is the value nearest the plan and halves the band-edge gain of a half-sample delay against three taps (design review, size change). |
@@ -117,6 +186,11 @@ at both levels (Runs, Release 1.2).
 | the change's boundary loads (release 1.6) | a part of the `seconds` run | The top bench holds sign-off's maximum of twelve runs, so the loads of 67,499,998 to 0xFFFFFFFF are a further part of the `seconds` run, not a run of their own. A packet that starts at a bad load's own sample time, which carries a fractional timestamp of 67,500,000 or more, is not exercised. |
 | masks of the change (release 1.6) | 9: Metal1 to Metal5, Via1 to Via4 | The router routes every touched net again whole, so three nets that only lost or gained a pin change Via4 and Metal5 by removed wires alone; keeping their untouched wires was not tried. `make eco-masks` is not part of `make signoff` and ran on W8's build after the run. |
 | `frozen` cells added (release 1.6) | 1 against a target of 0 | Sign-off counts cells of the netlist, and the spare revision tie has no connection in the base netlist; `base_layers` has 0 changes and the change's own cell comparison finds none added. Explained, not a fault of the figure, so no pending row and no goal on it (Runs, Metal-only change of the timebase). |
+| capture cycles (release 1.7) | function only | The scan simulation has no delays. All six regional gates gate `clk_dsp`, so in the `clk_pkt` and `hclk` captures the closed-gate claim repeats the other-domain claim; the gate-open copy loads the enable open rather than tying the gate's pin; the partition has no capture test of its own (its flops are inside the top's captures). |
+| `scan_en` settling (release 1.7) | slow corner, late arrival | The report measures the slow corner's late arrival and finds pins by the name `SCE`; the exact pin counts catch a missing pin. |
+| partition views in every mode (release 1.7) | merged arcs | Each view holds the arcs of both values of `scan_en` and `test_mode`, and sign-off takes one view per corner, so the top's sign-off reads the same views in every mode; flat timing in all four modes is the check through the partitions' reset and test ports. |
+| the change's layout remade after `make signoff` (release 1.7) | same DEF | `make handoff`, and the frozen probe inside `make signoff`, remake the base copy and the change's layout, since a file that `check-base-fails` or the probe rewrites moves a prerequisite's date; the flow is deterministic and the DEF's checksum equals W8's. The prerequisite was not traced. |
+| release 1.6's packet checker (release 1.7) | every packet shifted | The boundary probe shifts every packet by one sample; a single stray packet, and one whose stream, second and count equal a record of another load in the same case, are not probed. |
 | antenna diodes of the change (release 1.6) | none needed | The router's layer jumpers left no violation. The script stops on any that remains; joining a cluster's diode is not written. |
 
 ## RTL freeze
@@ -142,7 +216,7 @@ review or a failing test, and are recorded in `runs/`. Four were made since:
 
 ## Building and testing
 
-The test command, which CI runs on every landing (about 11 minutes on this machine, 669 s on commit 051ba5e):
+The test command, which CI runs on every landing (about 12 minutes on this machine, 746 s on commit 4eb7364):
 
     make ci
 
@@ -163,8 +237,12 @@ that netlist with the RTL, and the early constraint checks of both levels. Other
 | `make check-base`, `make check-base-fails` | the rebuilt DEF and GDS of both levels against release 1.5's by content, and the comparison seen to fail on a moved shape and a changed coordinate |
 | `make eco-trial-dish`, `make eco-trial-top` | the trial metal-only change of each level on its routed database, its patched RTL synthesized in a copy of the sources, and its own sign-off configuration (Runs, Trial metal-only change; not released) |
 | `make config-arrival-routed` | the top routed on release 1.4's partition views in a folder of its own, and the configuration arrivals flat with release 1.4's partition, which set the partition's budgets; `make config-arrival-tree` gives the tree stage's estimate |
-| `make signoff` | both levels' whole sign-off under the release bars (`--release`, figures compared with `runs/signoff.csv`), the project's own checks, then release 1.6's change with its own sign-off under the release bars and its checks, and the pending list |
-| `make handoff` | the hand-off views in `build/handoff`, with the block's top from release 1.6's changed layout: GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode, pin order, trunk and enable reports, manifest |
+| `make signoff` | both levels' whole sign-off under the release bars (`--release`, figures compared with `runs/signoff.csv`) in all four modes, the project's own checks, then release 1.6's change with its own sign-off under the release bars and its checks, the probe of its bench, and the pending list |
+| `make check-scan_enable`, `make check-scan_enable-fails` | the latest `scan_en` arrival at every scan-enable pin, both edges, flat at slow, against 24 ns; and the check seen to fail on a 1 ns bound and on a netlist with one `SCE` pin cut |
+| `make scan-shift-top`, `make scan-capture-fails` | scan shift through every chain of the routed top and eight capture cycles; and copies with two domains pulsed, a gate left open and no pulse, each of which must fail its claim |
+| `make view-modes` | which values of `scan_en` and `test_mode` the partition's timing views hold |
+| `make eco-boundary-probe` | release 1.6's patched bench on the patched sources (pass) and on a copy whose packets start one sample late (must fail on a packet) |
+| `make handoff` | the hand-off views in `build/handoff`, with the block's top from release 1.6's changed layout: GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode (`func`, `shift`, `capture`, `atspeed`), pin order, trunk and enable reports, manifest |
 | `make handoff-check` | reads the hand-off as an integrator would, at every level, corner and mode |
 
 A stage is redone when the content of a file it reads changes, not its date. The tools
