@@ -84,8 +84,12 @@ flat        hold         +0.234 / +0.049      +0.234 / +0.049      +0.234 / +0.0
 
 The worst paths of each mode and corner, and what differs from ``func`` with the path
 that makes it, are in Runs, Capture and at-speed timing; W9 read every figure there
-unchanged (``scripts/mode_compare.py`` on W9's timing tables gives output identical to
-that on runs Y1 and Y2; the output on W9 is ``runs/release_1.7_modes.txt``). In short:
+unchanged (``scripts/mode_compare.py`` on W9's timing tables gives for ``capture`` and
+``atspeed`` output identical to that on runs Y1 and Y2). ``runs/release_1.7_modes.txt``
+holds that output on W9 for ``shift``, ``capture`` and ``atspeed`` against ``func`` at
+both corners, for the partition, the top and the changed top: for each kind of check the
+worst path of the mode, ``func``'s worst, and the paths that are new or whose slack moved
+by more than 5 ps. In short:
 
 * ``atspeed`` equals ``func`` on every setup, hold and port check at both levels. It
   differs only where ``test_mode`` switches a mux: the partition's recovery (+0.492 ns
