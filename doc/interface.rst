@@ -808,7 +808,9 @@ every other ``clk_dsp`` port, scan      ``clk_dsp``  2.963 ns (40% of the       
 chains 0 and 1 in ``func``                           period)
 ``in_*``, ``in_tready``,                ``clk_pkt``  4.0 ns (half the period)   0 ns
 ``rst_pkt_n``, scan chains 2 and 3
-every signal port in ``shift``          its own      16 ns of the 40 ns period  0 ns
+every signal port in ``shift`` and      its own      16 ns of the 40 ns period  0 ns
+``capture``
+every signal port in ``atspeed``        its own      as in ``func``             0 ns
 ======================================  ===========  =========================  ===============
 
 The buffers of the configuration inputs stand beside their pins, so the top's bus sees

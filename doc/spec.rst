@@ -79,9 +79,14 @@ Clock        Source                       Period    Uncertainty      Reaches
 ===========  ===========================  ========  ===============  =============================
 
 The three clocks are mutually asynchronous. ``clk_dsp`` at 135 MHz is twice the
-67.5 Msps rate of a 54 MHz transponder. There are two modes. In ``func`` the clocks run as
-above and ``test_mode`` is 0. In ``shift`` every clock runs at 25 MHz (40 ns),
-``scan_en`` is 1 and the six regional gates are forced on.
+67.5 Msps rate of a 54 MHz transponder. There are four timing modes. In ``func`` the clocks
+run as above and ``test_mode`` is 0. In ``shift`` every clock runs at 25 MHz (40 ns),
+``scan_en`` is 1 and the six regional gates are forced on. From release 1.7 the two
+capture cycles have modes of their own, with ``test_mode`` 1 and ``scan_en`` 0, so that the
+gates follow their enables and the flops take their data: ``capture``, one pulse at 40 ns,
+and ``atspeed``, a launch and a capture pulse at the functional period of one domain. The
+tester pulses one domain at a time; the Integration notes, section Test protocol, give the
+order of the pins.
 
 Rates and the rate converters
 =============================
@@ -573,7 +578,9 @@ about 0.4 ns more.
 Hold is easy at both corners, because the enable changes after a leaf edge, at 4.2 ns or
 later, well after the gate edge it must not disturb (2.0 ns at most). At the fast corner
 the same holds at about half these times. In ``shift`` the gates are forced on through
-``SCE`` and the enables do not matter.
+``SCE`` and the enables do not matter. In ``capture`` and ``atspeed`` the
+enables are scan flops loaded by the shift, and they close with the margins of ``func``
+(``atspeed``) or more (``capture``).
 
 Packet clock
 ------------
@@ -623,7 +630,8 @@ where release 1.2 clocked them. They are therefore taken off the balanced tree a
 built and given a branch of their own from the ``clk_pkt`` pin, delayed to release 1.2's
 arrival. No port register sits behind a gate. The enable comes from the parser's registered
 state through the push logic and reaches the gate's latch with more than 4.5 ns to spare at
-the slow corner. In ``shift`` the gates are open through ``SCE``.
+the slow corner. In ``shift`` the gates are open through ``SCE``; in ``capture`` and
+``atspeed`` they follow the push that the capture computes.
 
 Reads of the delay-phase table
 ------------------------------
