@@ -121,13 +121,16 @@ Hand-off (H8)
 and the partition at slow, typical and fast in each of the four modes (24 sessions, 198
 ``ok`` lines) and passed.
 
-``make handoff`` took the block from the change's layout, which it made again: after
-``make signoff`` the base comparison's stamp is older than a file that
-``check-base-fails`` or the frozen probe rewrites, so the base copy and the change's
-layout are remade (W9 also remade the change's layout once, for the frozen probe, after
-the change's sign-off). The flow is deterministic: the remade DEF has the same checksum as
-the one that W8 signed off (sha256 beginning 061f3f87e725). The prerequisite that moves
-was not traced; the cost is the change's layout time, about a minute.
+``make handoff`` took the block from the change's layout, which it made again, and W9
+had also made it again once, for the frozen probe, after the change's sign-off. The cause:
+the rule of the top's GDS (``flow/lychee_dbf.mk``) takes the phony target
+``check-dish-abstract`` as a prerequisite, so every make that needs the top's GDS merges
+it again (22:31:19 in H8); the GDS is then newer than the base comparison's stamp, and the
+comparison, the base copy and the change's layout follow. The flow is deterministic: the
+remade DEF has the checksum of the one that W8 and W9 signed off (sha256 beginning
+061f3f87e725), and the base comparison found the rebuilt layers equal each time. The fix,
+an order-only prerequisite, is left for a release that may touch the flow's files; release
+1.7 keeps them as release 1.6 had them.
 
 Pending
 -------

@@ -189,7 +189,7 @@ at both levels (Runs, Release 1.2).
 | capture cycles (release 1.7) | function only | The scan simulation has no delays. All six regional gates gate `clk_dsp`, so in the `clk_pkt` and `hclk` captures the closed-gate claim repeats the other-domain claim; the gate-open copy loads the enable open rather than tying the gate's pin; the partition has no capture test of its own (its flops are inside the top's captures). |
 | `scan_en` settling (release 1.7) | slow corner, late arrival | The report measures the slow corner's late arrival and finds pins by the name `SCE`; the exact pin counts catch a missing pin. |
 | partition views in every mode (release 1.7) | merged arcs | Each view holds the arcs of both values of `scan_en` and `test_mode`, and sign-off takes one view per corner, so the top's sign-off reads the same views in every mode; flat timing in all four modes is the check through the partitions' reset and test ports. |
-| the change's layout remade after `make signoff` (release 1.7) | same DEF | `make handoff`, and the frozen probe inside `make signoff`, remake the base copy and the change's layout, since a file that `check-base-fails` or the probe rewrites moves a prerequisite's date; the flow is deterministic and the DEF's checksum equals W8's. The prerequisite was not traced. |
+| the change's layout remade after its sign-off (release 1.7) | same DEF | The top's GDS rule takes the phony `check-dish-abstract` as a prerequisite, so `make handoff`, and the frozen probe inside `make signoff`, merge the top's GDS again, and the base comparison, base copy and change's layout follow. The flow is deterministic: the DEF's checksum equals W8's and W9's, and the base compared equal each time. The fix, an order-only prerequisite, is left for a release that may change the flow's files. |
 | release 1.6's packet checker (release 1.7) | every packet shifted | The boundary probe shifts every packet by one sample; a single stray packet, and one whose stream, second and count equal a record of another load in the same case, are not probed. |
 | antenna diodes of the change (release 1.6) | none needed | The router's layer jumpers left no violation. The script stops on any that remains; joining a cluster's diode is not written. |
 
