@@ -29,7 +29,7 @@ pulses); the design review lists findings D1 to D6 of the plan with the check th
 each (Review of capture and at-speed timing). Release 1.7 is commit 4eb7364, on
 which one whole `make signoff` ran from a clean checkout with an empty build folder (run
 W9, 20:53 to 22:22 UTC, 5,340 s), then `make handoff` and `make handoff-check` with an SDC per mode for each level
-(run H8), and CI passed on it (746 s, clean clone, empty HOME). Tag `release-1.7`. **SIGNOFF PASS for the partition,
+(run H8), and CI passed on it (746 s, clean clone, empty HOME) and on c06a389, the last commit of the release records before this note (704 s). Tag `release-1.7`. **SIGNOFF PASS for the partition,
 for release 1.5's rebuilt top and for the changed top under `--release`, in all four
 modes.** Figures are from W9 unless a row names another run (Runs, Release 1.7; Runs,
 Capture and at-speed timing).
