@@ -338,6 +338,10 @@ Release 1.5 reads 0x00000100 and release 1.6 reads 0x00000101. The two differ in
 timebase ends a second after a load of a count of 67,500,000 or more (section Time), so
 software that depends on it tells them apart by the metal field.
 
+The square derivative of release 2.0 reads 0x00000200, base-layer revision 2 and metal
+revision 0. Its new base layers carry release 1.6's timebase, so software tells it from
+release 1.5 by the base field.
+
 Time
 ----
 
@@ -353,23 +357,25 @@ per cycle after each write of ``TIME_SEC`` or ``TIME_COUNT``, so a ``TIME_LOAD``
 within 33 ``clk_dsp`` cycles of such a write waits for it.
 
 Software must write a count below 67,500,000. The register does not check the value, and
-what follows the load of a larger count depends on the metal revision (section REVISION):
+what follows the load of a larger count depends on the revision (section REVISION):
 
 ==============  ===============================================================
-Metal revision  After a load of a count of 67,500,000 or more
+``REVISION``    After a load of a count of 67,500,000 or more
 ==============  ===============================================================
-1 (release      The count ends the second as 67,499,999 does. At the next
-1.6)            sample time the seconds advance by one and the count restarts at
+0x00000101      The count ends the second as 67,499,999 does. At the next
+(release 1.6)   sample time the seconds advance by one and the count restarts at
                 0. T counts on by one, so it no longer equals seconds x
                 67,500,000 + count until a count below 67,500,000 is loaded.
-0 (release      The second ends only at a count of exactly 67,499,999, so the
-1.5)            seconds stay as loaded until the count has wrapped through 2^32
+0x00000100      The second ends only at a count of exactly 67,499,999, so the
+(release 1.5)   seconds stay as loaded until the count has wrapped through 2^32
                 and reached 67,499,999 again, which takes up to 2^32 sample times
                 (63.6 s). Every output packet sent in that time carries the same
                 integer seconds, and ``STATUS`` does not show it.
+0x00000200      As release 1.6.
+(release 2.0)
 ==============  ===============================================================
 
-A count of 67,499,999 or below behaves alike in both revisions. An output packet carries
+A count of 67,499,999 or below behaves alike in every revision. An output packet carries
 the seconds and count of its first sample time (section Output packets). If that sample
 time is the one at which the load takes effect, the packet carries the loaded count, so
 after a load of 67,500,000 or more one packet of each beam can carry a fractional
