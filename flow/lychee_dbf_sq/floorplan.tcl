@@ -1,0 +1,3 @@
+# Pins as released
+source [file join [file dirname [info script]] released.tcl]
+::source_released floorplan.tcl

@@ -1,0 +1,3 @@
+# Power grid as released
+source [file join [file dirname [info script]] released.tcl]
+::source_released pdn.tcl
