@@ -11,10 +11,12 @@ SQUARE_TOP_RTL = $(call square_files,$(TOP_RTL))
 
 .PHONY: synth-dish-sq synth-top-sq equivalence-dish-sq
 
-# Partition, with the RTL's own parameter values
-build/dbf_dish_sq/synth/synth.v: $(SQUARE_SOURCE_SUMS) $(call sums,tools/synth.tcl constraints/dbf_dish.func.sdc)
+# Partition, with the RTL's own parameter values. Its constraints source the released
+# partition's, which synthesis reads beside them.
+build/dbf_dish_sq/synth/synth.v: $(SQUARE_SOURCE_SUMS) \
+  $(call sums,tools/synth.tcl constraints/dbf_dish_sq.func.sdc constraints/dbf_dish.func.sdc)
 	mkdir -p build/dbf_dish_sq/synth
-	$(SQUARE_RUN) $(SYNTH_EXE) --run-record build/dbf_dish_sq/synth/run.json tools/synth.tcl dbf_dish_sq constraints/dbf_dish.func.sdc \
+	$(SQUARE_RUN) $(SYNTH_EXE) --run-record build/dbf_dish_sq/synth/run.json tools/synth.tcl dbf_dish_sq constraints/dbf_dish_sq.func.sdc \
 	  build/dbf_dish_sq/synth "" $(SQUARE_DISH_RTL) \
 	  > build/dbf_dish_sq/synth/synth.log 2>&1 || (tail -20 build/dbf_dish_sq/synth/synth.log; exit 1)
 	grep -E "FLOW-040|^(cells|registers|area|worst slack)" build/dbf_dish_sq/synth/synth.log
