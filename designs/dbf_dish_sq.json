@@ -85,7 +85,7 @@
   "flow": {
     "config": "flow/dbf_dish_sq/config.mk",
     "sdc": [
-      "constraints/dbf_dish.func.sdc"
+      "constraints/dbf_dish_sq.func.sdc"
     ]
   },
   "goal": null,

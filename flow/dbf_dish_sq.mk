@@ -9,17 +9,23 @@ DISH_SQ_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   REPORTS_DIR=$(CURDIR)/$(DISH_SQ_BUILD)/reports \
   OBJECTS_DIR=$(CURDIR)/$(DISH_SQ_BUILD)/objects \
   $(LAYOUT_TOOL_VARIABLES)
-DISH_SQ_SDC = constraints/dbf_dish.func.sdc
+DISH_SQ_SDC = constraints/dbf_dish_sq.func.sdc
+DISH_SQ_RELEASED_SDC = constraints/dbf_dish.func.sdc
+
+# The derivative's constraints source the released file beside them. The flow's copy and
+# the views' constraints are written as one file, with the released text in that line's place.
+DISH_SQ_SDC_TEXT = sed -e '/^source .*[ /]$(subst .,\.,$(notdir $(DISH_SQ_RELEASED_SDC)))\]$$/{r $(DISH_SQ_RELEASED_SDC)' -e 'd;}' $(DISH_SQ_SDC)
 
 .PHONY: floorplan-dish-sq place-dish-sq timing-dish-sq picture-dish-sq dish-sq-through-place early-dish-sq \
   cts-dish-sq grt-dish-sq congestion-dish-sq route-dish-sq final-dish-sq gds-dish-sq dish-sq-through-gds \
   views-early-dish-sq views-dish-sq
 
 # The flow takes the derivative's netlist as its own synthesis result
-$(DISH_SQ_BUILD)/results/1_synth.odb: $(DISH_SQ_BUILD)/synth/synth.v $(call sums,$(DISH_SQ_SDC))
+$(DISH_SQ_BUILD)/results/1_synth.odb: $(DISH_SQ_BUILD)/synth/synth.v $(call sums,$(DISH_SQ_SDC) $(DISH_SQ_RELEASED_SDC))
 	mkdir -p $(DISH_SQ_BUILD)/results
 	cp $(DISH_SQ_BUILD)/synth/synth.v $(DISH_SQ_BUILD)/results/1_2_yosys.v
-	cp $(DISH_SQ_SDC) $(DISH_SQ_BUILD)/results/1_2_yosys.sdc
+	$(DISH_SQ_SDC_TEXT) > $(DISH_SQ_BUILD)/results/1_2_yosys.sdc
+	! grep -q 'info script' $(DISH_SQ_BUILD)/results/1_2_yosys.sdc
 	$(DISH_SQ_FLOW) do-1_synth
 
 DISH_SQ_FLOORPLAN_SCRIPTS = $(addprefix flow/dbf_dish_sq/,config.mk macros.tcl) \
@@ -70,7 +76,7 @@ DISH_SQ_STAGE_REPORT = $(DISH_SQ_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dbf_dish/re
 
 cts-dish-sq: $(DISH_SQ_BUILD)/stages/4_cts.rpt
 
-$(DISH_SQ_BUILD)/results/4_cts.odb: $(DISH_SQ_BUILD)/results/3_place.odb $(call sums,$(DISH_SQ_SDC)) \
+$(DISH_SQ_BUILD)/results/4_cts.odb: $(DISH_SQ_BUILD)/results/3_place.odb $(call sums,$(DISH_SQ_SDC) $(DISH_SQ_RELEASED_SDC)) \
   $(call sums,$(addprefix flow/dbf_dish/,clock_layers.tcl clock_sinks.tcl clock_root.tcl post_cts.tcl))
 	$(DISH_SQ_FLOW) do-cts
 
@@ -131,9 +137,10 @@ $(1)/dbf_dish_sq.scan: $(DISH_SQ_BUILD)/$(3) flow/scan_chains.py
 	python3 flow/scan_chains.py $$< --chains $$(words $$(shell sed -n 's/^export SCAN_CHAIN_CLOCKS *= *//p' flow/dbf_dish/config.mk)) > $$@.new
 	mv $$@.new $$@
 
-$(1)/dbf_dish_sq.sdc: $(call sums,$(DISH_SQ_SDC))
+$(1)/dbf_dish_sq.sdc: $(call sums,$(DISH_SQ_SDC) $(DISH_SQ_RELEASED_SDC))
 	mkdir -p $(1)
-	sed '/set_driving_cell/d' $(DISH_SQ_SDC) > $$@
+	$$(DISH_SQ_SDC_TEXT) | sed '/set_driving_cell/d' > $$@
+	! grep -q 'info script' $$@
 
 $(1)/dbf_dish_sq_%.lib: $(DISH_SQ_BUILD)/results/$(2).odb $(1)/dbf_dish_sq.sdc $(call sums,flow/dbf_dish_sq/timing_view.tcl)
 	$(DISH_SQ_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dbf_dish_sq/timing_view.tcl RUN_LOG_NAME_STEM=view_$(2)_$$* \

@@ -3,7 +3,7 @@ design = "designs/dbf_dish_sq.json"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/dbf_dish.func.sdc"]
+sdc = ["constraints/dbf_dish_sq.func.sdc"]
 
 [[mode]]
 name = "shift"
@@ -15,7 +15,7 @@ sdc = ["constraints/dbf_dish.capture.sdc"]
 
 [[mode]]
 name = "atspeed"
-sdc = ["constraints/dbf_dish.atspeed.sdc"]
+sdc = ["constraints/dbf_dish_sq.atspeed.sdc"]
 
 # Scan capture at the test period on every clock, as in shift (Specification, section
 # Capture and at-speed timing)
@@ -55,22 +55,25 @@ output_ns = [0.0, 4.0]
 
 # The configuration bus runs from the top's bridge to all four partitions. Its write
 # enable, address and data budgets are the latest arrival over the four partitions at the
-# slow corner in flat timing, plus 0.1 ns, as in the functional constraints. Until the
-# derivative's own top gives these arrivals, the released partition's budgets stand.
+# slow corner, plus 0.1 ns, rounded up to 0.05 ns, as in the functional constraints. The
+# arrivals were measured by check config_arrival in flat timing of the derivative's three
+# routed tops, each with the routed partition whose views it was built on, and the latest
+# is taken: 2.877, 3.589 and 3.140 ns (cfg_we), 3.281, 2.987 and 3.357 ns (cfg_addr),
+# 4.734, 4.629 and 4.236 ns (cfg_wdata).
 [[timing.port]]
 name = ["cfg_we"]
 modes = ["func", "atspeed"]
-input_ns = [0.0, 3.75]
+input_ns = [0.0, 3.7]
 
 [[timing.port]]
 name = ["cfg_addr*"]
 modes = ["func", "atspeed"]
-input_ns = [0.0, 3.4]
+input_ns = [0.0, 3.5]
 
 [[timing.port]]
 name = ["cfg_wdata*"]
 modes = ["func", "atspeed"]
-input_ns = [0.0, 5.05]
+input_ns = [0.0, 4.85]
 
 # Scan shift and capture: 40% of the 40 ns period each way, as at the block's tester ports
 [[timing.port]]

@@ -7,8 +7,12 @@ export DESIGN_NAME = dbf_dish_sq
 export DESIGN_NICKNAME = dbf_dish_sq
 export NUM_CORES = 6
 
-# Netlist
+# Netlist and constraints
+# The derivative's constraints read the released ones and set the configuration budgets
+# that its own top gives
 export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/dbf_dish_sq/synth/synth.v
+export SDC_FILE = $(PROJECT_ROOT)/constraints/dbf_dish_sq.func.sdc
+export DISH_SDC = $(PROJECT_ROOT)/constraints/dbf_dish_sq.func.sdc
 
 # Outline
 # The released core area on the site and row grid of a square slot: 2,678 sites by 347
