@@ -43,6 +43,7 @@ FAILING_COPIES = [
 
 LEVELS = {
     "dbf_dish": {
+        "partition": None,
         "chains": 4,
         "clocks": ["clk_dsp", "clk_pkt"],
         "captures": [],
@@ -50,6 +51,7 @@ LEVELS = {
         "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
     },
     "lychee_dbf": {
+        "partition": "dbf_dish",
         "chains": 8,
         "clocks": list(CLOCKS),
         "captures": TOP_CAPTURES,
@@ -58,6 +60,15 @@ LEVELS = {
                    "RM_IHPSG13_1P_256x64_c2_bm_bist"],
     },
 }
+
+# The square derivative's levels are the same logic under their own cell names, simulated
+# with the benches of the derivative's copy of the sources, where they carry those names
+# (Architecture, Square derivative)
+RENAMED = {"dbf_dish": "dbf_dish_sq", "lychee_dbf": "lychee_dbf_sq"}
+for released, renamed in RENAMED.items():
+    LEVELS[renamed] = dict(LEVELS[released], partition=RENAMED.get(LEVELS[released]["partition"]))
+PARTITION_CELLS = {"dbf_dish", "dbf_dish_sq"}
+SQUARE_SOURCE = pathlib.Path(os.environ.get("SQUARE_SOURCE", ROOT / "build/square/source"))
 
 # Latest stage first; a stage whose Verilog is missing is read from its DEF
 STAGES = [
@@ -90,8 +101,9 @@ def latest_netlist(build, name, out):
 def def_to_verilog(layout, name, build, out):
     lefs = [PLATFORM_LEF / "sg13g2_tech.lef", PLATFORM_LEF / "sg13g2_stdcell.lef"]
     lefs += [SRAM / "lef" / f"{macro}.lef" for macro in LEVELS[name]["macros"]]
-    if name == "lychee_dbf":
-        lefs.append(build / "dbf_dish/views/dbf_dish.lef")
+    partition = LEVELS[name]["partition"]
+    if partition:
+        lefs.append(build / partition / "views" / f"{partition}.lef")
     for lef in lefs:
         if not lef.is_file():
             raise CheckError(f"{lef} is missing, so {layout} can't be read")
@@ -122,7 +134,8 @@ def run(command, log, timeout):
 
 # Chain lengths as the stitch step logged them
 def flow_chains(build, name):
-    if name == "dbf_dish":
+    top = LEVELS[name]["partition"] is not None
+    if not top:
         pattern = re.compile(r"FLW-0303\] chain (\d+): (\d+) flops on (\S+),")
     else:
         pattern = re.compile(r"FLW-0803\] chain (\d+) on (\S+): (\d+) partition chains, (\d+) top flops,")
@@ -134,7 +147,7 @@ def flow_chains(build, name):
             match = pattern.search(line)
             if not match:
                 continue
-            if name == "dbf_dish":
+            if not top:
                 chains[int(match[1])] = {"clock": match[3], "flops": int(match[2]), "partitions": 0}
             else:
                 chains[int(match[1])] = {"clock": match[2], "flops": int(match[4]), "partitions": int(match[3])}
@@ -332,7 +345,7 @@ class Netlist:
                 cell = self.instances[instance][0]
                 if cell.startswith("sg13g2_sdf") and pin == "SCD":
                     steps.append(("flop", instance, "Q", parity))
-                elif cell == "dbf_dish" and pin.startswith("scan_in["):
+                elif cell in PARTITION_CELLS and pin.startswith("scan_in["):
                     steps.append(("partition", instance, pin.replace("scan_in", "scan_out"), parity))
                 elif PASS_THROUGH.match(cell) and pin == "A":
                     inverting = "_inv_" in cell
@@ -366,7 +379,7 @@ class Netlist:
                     following = self.output_net(instance, "GCLK")
                     if following is not None:
                         nets.append((following, gates + (instance,), parity))
-                elif (cell.startswith("sg13g2_sdf") and pin == "CLK") or (cell == "dbf_dish" and pin in CLOCKS) \
+                elif (cell.startswith("sg13g2_sdf") and pin == "CLK") or (cell in PARTITION_CELLS and pin in CLOCKS) \
                         or (cell.startswith("RM_") and pin.endswith("CLK")):
                     if parity:
                         raise CheckError(f"{instance} {pin} is on the inverted {port}")
@@ -545,7 +558,7 @@ def scan_map(design, partition, chains):
             cell = design.instances[instance][0]
             if cell.startswith("sg13g2_sdf"):
                 clocks[instance] = (port, gates)
-            elif cell == "dbf_dish":
+            elif cell in PARTITION_CELLS:
                 for flop, (inner_port, inner_gates) in inner_clocks.items():
                     if inner_port == pin and partition.instances[flop][0].startswith("sg13g2_sdf"):
                         prefixed = tuple(f"{instance}/{gate}" for gate in inner_gates)
@@ -553,7 +566,7 @@ def scan_map(design, partition, chains):
 
     flops = [name for name, (cell, _) in design.instances.items() if cell.startswith("sg13g2_sdf")]
     for instance, (cell, _) in design.instances.items():
-        if cell == "dbf_dish":
+        if cell in PARTITION_CELLS:
             flops += [f"{instance}/{name}" for name, (inner, _) in partition.instances.items()
                       if inner.startswith("sg13g2_sdf")]
     unchained = [flop for flop in flops if flop not in positions]
@@ -702,12 +715,12 @@ def main():
             stage, netlist = latest_netlist(build, name, out)
         sources = [netlist]
         print(f"{name} netlist ({stage}): {netlist}")
-        if name == "lychee_dbf":
+        if level["partition"]:
             if arguments.partition_netlist:
                 partition_stage, partition_path = "given", pathlib.Path(arguments.partition_netlist).resolve()
             else:
-                partition_stage, partition_path = latest_netlist(build, "dbf_dish", out)
-            print(f"dbf_dish netlist ({partition_stage}): {partition_path}")
+                partition_stage, partition_path = latest_netlist(build, level["partition"], out)
+            print(f"{level['partition']} netlist ({partition_stage}): {partition_path}")
             sources.append(partition_path)
         for source in sources:
             if not source.is_file():
@@ -716,13 +729,13 @@ def main():
         flow = flow_chains(build, name)
         print(f"flow chain lengths: {flow['log']}")
         partition_lengths = {}
-        if name == "lychee_dbf":
-            partition_flow = flow_chains(build, "dbf_dish")
+        if level["partition"]:
+            partition_flow = flow_chains(build, level["partition"])
             partition_lengths = {index: chain["flops"] for index, chain in partition_flow["chains"].items()}
             print(f"partition chain lengths: {partition_flow['log']}")
 
         design = Netlist(netlist, name)
-        partition = Netlist(sources[1], "dbf_dish") if name == "lychee_dbf" else None
+        partition = Netlist(sources[1], level["partition"]) if level["partition"] else None
         flop_total = design.flops() + (4 * partition.flops() if partition else 0)
 
         # Expected length: the flow's own flops plus the partition chains that the netlist joins in
@@ -769,17 +782,19 @@ def main():
 
         models, defined = cell_models(out)
         used = {cell for cell, _ in design.instances.values()}
-        if name == "lychee_dbf":
+        if level["partition"]:
             used |= {cell for cell, _ in partition.instances.values()}
         own_models = {CLOCK_GATE: ROOT / "tb/models/sg13g2_slgcp_1.sv"}
-        missing = used - defined - set(own_models) - set(level["macros"]) - {"dbf_dish"}
+        missing = used - defined - set(own_models) - set(level["macros"]) - PARTITION_CELLS
         if missing:
             raise CheckError(f"no simulation model for {sorted(missing)}")
 
         macros = [SRAM / "verilog" / f"{macro}.v" for macro in level["macros"]]
         macros += [SRAM / "verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
                    SRAM / "verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
-        benches = [ROOT / "tests/scan/scan_program.sv", ROOT / f"tests/scan/{level['bench']}.sv"]
+        benches = (SQUARE_SOURCE if name in RENAMED.values() else ROOT) / "tests/scan"
+        hierarchy = benches / "partition_block.vlt"
+        benches = [benches / "scan_program.sv", benches / f"{level['bench']}.sv"]
         files = [models] + [own_models[cell] for cell in sorted(used & set(own_models))] + sources + macros + benches
         for path in files:
             if not path.is_file():
@@ -802,7 +817,9 @@ def main():
 
         # The partition is compiled once as its own block, which halves the top's build. The
         # C++ is compiled unoptimized: the simulation takes under a minute, the compile minutes.
-        options = ["--hierarchical", str(ROOT / "tests/scan/partition_block.vlt")] if name == "lychee_dbf" else []
+        options = ["--hierarchical", str(hierarchy)] if level["partition"] else []
+        if options and not hierarchy.is_file():
+            raise CheckError(f"{hierarchy} is missing")
         command = ["verilator", "--binary", "--timing", "-j", str(arguments.jobs), "-Wno-fatal", "-Wno-lint",
                    "-Wno-style", "--timescale", "1ns/1ps", "--x-initial", "unique", "--x-assign", "unique",
                    "--top-module", level["bench"], "-Mdir", str(out / "obj"), "-o", "scan_sim",

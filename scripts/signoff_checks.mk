@@ -1,5 +1,5 @@
 # Project checks of the targets that sign-off does not measure, on the routed layouts
-SIGNOFF_CHECKS = trunk_report enable_report clock_slew flat_timing floorplan_figures config_arrival scan_enable
+SIGNOFF_CHECKS = trunk_report enable_report clock_slew flat_timing floorplan_figures config_arrival scan_enable power_ir
 SIGNOFF_LEVEL_CHECKS = spares
 SIGNOFF_CHECKS_OUT = build/signoff_checks/reports
 
@@ -65,6 +65,8 @@ SCAN_ENABLE_CHECK = python3 scripts/signoff_checks/scan_enable.py
 SCAN_ENABLE_WORK = $(or $(CHECK_WORK),build/signoff_checks)
 SCAN_ENABLE_BROKEN = build/scan_enable/broken
 SCAN_ENABLE_CUT = u_cg_pack.u_cell
+SCAN_ENABLE_LEVELS = dbf_dish lychee_dbf
+SCAN_ENABLE_TOP = lychee_dbf
 
 .PHONY: check-scan_enable-fails
 
@@ -77,14 +79,14 @@ check-scan_enable-fails:
 	  else \
 	    echo "the scan_en check did not fail on its bound (status $$status)"; exit 1; \
 	  fi
-	@for level in dbf_dish lychee_dbf; do \
+	@for level in $(SCAN_ENABLE_LEVELS); do \
 	  mkdir -p $(SCAN_ENABLE_BROKEN)/work/$$level && \
 	  cp -p $(SCAN_ENABLE_WORK)/$$level/$$level.v $(SCAN_ENABLE_WORK)/$$level/*.spef $(SCAN_ENABLE_WORK)/$$level/*.source \
 	    $(SCAN_ENABLE_WORK)/$$level/*.scripts $(SCAN_ENABLE_BROKEN)/work/$$level/ || exit 1; \
 	done
-	@sed -i '/$(subst .,\.,$(SCAN_ENABLE_CUT)) /,/;/ s/\.SCE([^)]*)/.SCE()/' $(SCAN_ENABLE_BROKEN)/work/lychee_dbf/lychee_dbf.v
+	@sed -i '/$(subst .,\.,$(SCAN_ENABLE_CUT)) /,/;/ s/\.SCE([^)]*)/.SCE()/' $(SCAN_ENABLE_BROKEN)/work/$(SCAN_ENABLE_TOP)/$(SCAN_ENABLE_TOP).v
 	@# The SPEF copies lose the pin's connection and its wires too, so they still match the netlist
-	@for spef in $(SCAN_ENABLE_BROKEN)/work/lychee_dbf/*.spef; do \
+	@for spef in $(SCAN_ENABLE_BROKEN)/work/$(SCAN_ENABLE_TOP)/*.spef; do \
 	  index=$$(grep -m 1 '^\*[0-9]* $(subst .,\\\.,$(SCAN_ENABLE_CUT))$$' $$spef | cut -d' ' -f1); \
 	  test -n "$$index" || { echo "$(SCAN_ENABLE_CUT) is not in the name map of $$spef"; exit 1; }; \
 	  sed -i "/\\$$index:SCE /d; /\\$$index:SCE$$/d" $$spef; \

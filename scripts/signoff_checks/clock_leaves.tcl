@@ -6,7 +6,7 @@ set gates {u_cg_dish0 u_cg_dish1 u_cg_dish2 u_cg_dish3 u_cg_lms u_cg_pack}
 
 load_flat $corner
 annotate_flat $corner
-read_mode_sdc lychee_dbf func
+read_mode_sdc $top_level func
 
 proc gate_cell {gate} {
   set cell [get_cells -quiet "$gate.u_cell $gate/u_cell"]

@@ -1,15 +1,12 @@
 #!/usr/bin/env python3
 """Clock-path slew limits of the constraints, measured on the final layout where any is set."""
 
-import os
-import pathlib
 import re
 import sys
 
 import layout
 
-CONSTRAINTS = pathlib.Path(os.environ.get("CHECK_CONSTRAINTS", layout.ROOT / "constraints"))
-LEVELS = ("lychee_dbf", "dbf_dish")
+LEVELS = (layout.TOP, layout.PARTITION)
 
 
 def commands(path):
@@ -29,14 +26,13 @@ def commands(path):
 
 def slew_limits(report):
     """{(level, mode): limit in ns} from every set_max_transition that covers clock paths."""
-    files = sorted(CONSTRAINTS.glob("*.sdc"))
-    expected = {f"{level}.{mode}.sdc" for level in LEVELS for mode in layout.MODES}
-    missing = expected - {path.name for path in files}
+    expected = {layout.sdc(level, mode): (level, mode) for level in LEVELS for mode in layout.MODES}
+    missing = [str(path) for path in expected if not path.is_file()]
     if missing:
         report.miss(f"constraints missing: {sorted(missing)}")
         report.finish()
     limits = {}
-    for path in files:
+    for path in sorted(expected):
         try:
             lines = commands(path)
         except (OSError, ValueError) as error:
@@ -56,7 +52,7 @@ def slew_limits(report):
                 continue
             if "-data_path" in words and "-clock_path" not in words:
                 continue
-            level, mode = path.stem.split(".", 1)
+            level, mode = expected[path]
             limit = float(values[0])
             limits[(level, mode)] = min(limit, limits.get((level, mode), limit))
             report.line(f"  clock-path limit {limit} ns: {line}")
@@ -82,8 +78,7 @@ def main():
             continue
         for corner in layout.CORNERS:
             sessions[(mode, corner)] = ("sta", "slews.tcl", layout.WORK / "logs" / f"slews_{mode}_{corner}.log",
-                                        {"CHECK_MODE": mode, "CHECK_CORNER": corner, "CHECK_CLOCK_SLEW_LIMIT": limit,
-                                         "CHECK_CONSTRAINTS": CONSTRAINTS})
+                                        {"CHECK_MODE": mode, "CHECK_CORNER": corner, "CHECK_CLOCK_SLEW_LIMIT": limit})
     outputs = layout.run_all(sessions)
     if layout.failed(report, outputs, sessions):
         report.finish()

@@ -18,10 +18,17 @@ RULE_PORTS = PORTS
 RULE_STEP = 0.05
 
 
+def sdc_text(path):
+    """A constraint file's text with the files that it sources beside itself put in place,
+    so that a later budget overrides an earlier one."""
+    source = re.compile(r"^source \[file join \[file dirname \[info script\]\] (\S+)\]$", re.M)
+    text = path.read_text()
+    return source.sub(lambda match: sdc_text(path.parent / match.group(1)), text)
+
+
 def budgets(report):
     """Input budget of each configuration port in the partition's functional constraints."""
-    folder = layout.pathlib.Path(os.environ.get("CHECK_CONSTRAINTS", layout.ROOT / "constraints"))
-    text = (folder / "dbf_dish.func.sdc").read_text()
+    text = sdc_text(layout.sdc(layout.PARTITION, "func"))
     general = re.search(r"set dsp_budget \[expr \{([0-9.]+) \* ([0-9.]+)\}\]", text)
     if not general or "cfg_req cfg_we cfg_addr* cfg_wdata*" not in text:
         report.miss("the partition's constraints have no clk_dsp input budget over the configuration ports")
@@ -50,8 +57,8 @@ def tree_stage(report):
     top = layout.ROOT / os.environ["CONFIG_ARRIVAL_TOP"]
     views = layout.ROOT / os.environ.get("CONFIG_ARRIVAL_VIEWS", "build/release_1.4")
     database = top / "results" / "4_cts.odb"
-    partition = views / "dbf_dish.def"
-    liberty = views / "dbf_dish_slow.lib"
+    partition = layout.ROOT / os.environ.get("CONFIG_ARRIVAL_PARTITION_DEF", views / f"{layout.PARTITION}.def")
+    liberty = layout.ROOT / os.environ.get("CONFIG_ARRIVAL_PARTITION_LIB", views / f"{layout.PARTITION}_slow.lib")
     for path in (database, partition, liberty):
         if not path.is_file() or path.stat().st_size == 0:
             report.miss(f"missing or empty input {path}")
@@ -64,13 +71,13 @@ def tree_stage(report):
     report.line(f"top at its tree stage: {database}")
     report.line(f"partitions: {partition}")
     work = layout.WORK / f"tree_{top.resolve().name}"
-    layout.parasitics(["dbf_dish"], report, sources={"dbf_dish": partition}, work=work)
+    layout.parasitics([layout.PARTITION], report, sources={layout.PARTITION: partition}, work=work)
     values = {"CHECK_WORK": work, "CHECK_TREE_DATABASE": database, "CHECK_PARTITION_LIB": liberty}
     session = {"estimate": (tool, "config_arrival.tcl", work / "logs" / "config_arrival_estimate.log", values)}
     outputs = layout.run_all(session)
     if layout.failed(report, outputs, session):
         report.finish()
-    report.line(f"parasitics lychee_dbf slow: {(work / 'lychee_dbf' / 'slow.source').read_text().strip()}")
+    report.line(f"parasitics {layout.TOP} slow: {(work / layout.TOP / 'slow.source').read_text().strip()}")
     return work
 
 
@@ -82,16 +89,17 @@ def routed_elsewhere(report):
         report.finish()
     top = layout.ROOT / os.environ["CONFIG_ARRIVAL_TOP"]
     views = layout.ROOT / os.environ.get("CONFIG_ARRIVAL_VIEWS", "build/release_1.4")
-    sources = {"dbf_dish": views / "dbf_dish.def", "lychee_dbf": top / "results" / "6_final.def"}
+    partition = layout.ROOT / os.environ.get("CONFIG_ARRIVAL_PARTITION_DEF", views / f"{layout.PARTITION}.def")
+    sources = {layout.PARTITION: partition, layout.TOP: top / "results" / "6_final.def"}
     for path in sources.values():
         if not path.is_file() or path.stat().st_size == 0:
             report.miss(f"missing or empty input {path}")
     if report.misses:
         report.finish()
-    report.line(f"top routed: {sources['lychee_dbf']}")
-    report.line(f"partitions: {sources['dbf_dish']}")
+    report.line(f"top routed: {sources[layout.TOP]}")
+    report.line(f"partitions: {sources[layout.PARTITION]}")
     work = layout.WORK / f"routed_{top.resolve().name}"
-    layout.parasitics(["dbf_dish", "lychee_dbf"], report, sources=sources, work=work)
+    layout.parasitics([layout.PARTITION, layout.TOP], report, sources=sources, work=work)
     return work
 
 
@@ -105,7 +113,7 @@ def main():
     elif STAGE == "final":
         report = layout.Report("config_arrival")
         work = layout.WORK
-        layout.parasitics(["dbf_dish", "lychee_dbf"], report)
+        layout.parasitics([layout.PARTITION, layout.TOP], report)
     else:
         report = layout.Report("config_arrival")
         report.miss(f"CONFIG_ARRIVAL_STAGE is {STAGE}, not final, tree or routed")

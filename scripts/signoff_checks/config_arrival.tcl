@@ -7,14 +7,14 @@ source [file dirname [info script]]/load.tcl
 # that the extracted layouts get.
 if {[info exists ::env(CHECK_TREE_DATABASE)] && $::env(CHECK_TREE_DATABASE) ne ""} {
   set database [need_file $::env(CHECK_TREE_DATABASE)]
-  set out $work/lychee_dbf
+  set out $work/$top_level
   file mkdir $out
 
-  read_kit_liberty slow lychee_dbf
+  read_kit_liberty slow $top_level
   read_liberty [need_file [env_or_stop CHECK_PARTITION_LIB]]
   read_db $database
   set block [ord::get_db_block]
-  if {[$block getName] ne "lychee_dbf"} {
+  if {[$block getName] ne $top_level} {
     stop "$database holds [$block getName], not the top"
   }
   foreach net [$block getNets] {
@@ -37,10 +37,10 @@ if {[info exists ::env(CHECK_TREE_DATABASE)] && $::env(CHECK_TREE_DATABASE) ne "
   set stream [open $out/slow.[pid].spef.tmp w]
   puts -nonewline $stream $text
   close $stream
-  write_verilog $out/lychee_dbf.[pid].v.tmp
+  write_verilog $out/$top_level.[pid].v.tmp
 
   file rename -force $out/slow.[pid].spef.tmp $out/slow.spef
-  file rename -force $out/lychee_dbf.[pid].v.tmp $out/lychee_dbf.v
+  file rename -force $out/$top_level.[pid].v.tmp $out/$top_level.v
   set stream [open $out/slow.source w]
   puts $stream "$database placement estimate, capacitance x1.12"
   close $stream
@@ -50,7 +50,7 @@ if {[info exists ::env(CHECK_TREE_DATABASE)] && $::env(CHECK_TREE_DATABASE) ne "
 
 load_flat slow
 annotate_flat slow
-read_mode_sdc lychee_dbf func
+read_mode_sdc $top_level func
 
 # Latest arrival at a pin, either edge
 proc latest_arrival {pin} {

@@ -11,7 +11,7 @@ CHECKS = {("slow", "max"): "setup", ("slow", "min"): "hold", ("fast", "min"): "h
 
 def main():
     report = layout.Report("enable_report")
-    layout.parasitics(["lychee_dbf"], report)
+    layout.parasitics([layout.TOP], report)
 
     sessions = {}
     for mode in layout.MODES:

@@ -4,14 +4,14 @@ source [file dirname [info script]]/load.tcl
 set corner [env_or_stop CHECK_CORNER]
 set mode [env_or_stop CHECK_MODE]
 
-read_kit_lef lychee_dbf
+read_kit_lef $top_level
 read_lef [need_file [env_or_stop CHECK_PARTITION_LEF]]
-read_kit_liberty $corner lychee_dbf
+read_kit_liberty $corner $top_level
 read_liberty [need_file [env_or_stop CHECK_PARTITION_LIB]]
-read_verilog [level_netlist lychee_dbf]
-link_design lychee_dbf
-read_parasitics [level_spef lychee_dbf $corner]
-read_mode_sdc lychee_dbf $mode
+read_verilog [level_netlist $top_level]
+link_design $top_level
+read_parasitics [level_spef $top_level $corner]
+read_mode_sdc $top_level $mode
 
 set registers [dict create]
 foreach register [all_registers -cells] {

@@ -8,7 +8,7 @@ set out $work/$level
 file mkdir $out
 
 read_kit_lef $level
-if {$level eq "lychee_dbf"} {
+if {$level eq $top_level} {
   read_lef [need_file [env_or_stop CHECK_PARTITION_LEF]]
 }
 read_kit_liberty $corner $level

@@ -6,7 +6,7 @@ set mode [env_or_stop CHECK_MODE]
 
 load_flat $corner
 annotate_flat $corner
-read_mode_sdc lychee_dbf $mode
+read_mode_sdc $top_level $mode
 
 # The timer frees the paths of one search at the next, so each is read at once
 foreach name [lmap clock [all_clocks] {get_name $clock}] {

@@ -8,7 +8,7 @@ import layout
 
 def main():
     report = layout.Report("flat_timing")
-    layout.parasitics(["dbf_dish", "lychee_dbf"], report)
+    layout.parasitics([layout.PARTITION, layout.TOP], report)
 
     sessions = {(mode, corner): ("sta", "flat.tcl", layout.WORK / "logs" / f"flat_{mode}_{corner}.log",
                                  {"CHECK_MODE": mode, "CHECK_CORNER": corner})

@@ -3,7 +3,7 @@ source [file dirname [info script]]/load.tcl
 
 set level [env_or_stop CHECK_LEVEL]
 read_kit_lef $level
-if {$level eq "lychee_dbf"} {
+if {$level eq $top_level} {
   read_lef [need_file [env_or_stop CHECK_PARTITION_LEF]]
 }
 read_def [need_file [env_or_stop CHECK_DEF]]

@@ -14,18 +14,18 @@ CHANNEL_UM = 40.0
 
 def main():
     report = layout.Report("floorplan_figures")
-    dish = layout.layout("dbf_dish", report)
-    top = layout.layout("lychee_dbf", report)
+    dish = layout.layout(layout.PARTITION, report)
+    top = layout.layout(layout.TOP, report)
 
     sessions = {level: ("openroad", "floorplan.tcl", layout.WORK / "logs" / f"floorplan_{level}.log",
                         {"CHECK_LEVEL": level, "CHECK_DEF": path, "CHECK_PARTITION_LEF": layout.PARTITION_LEF})
-                for level, path in (("dbf_dish", dish), ("lychee_dbf", top))}
+                for level, path in ((layout.PARTITION, dish), (layout.TOP, top))}
     outputs = layout.run_all(sessions)
     if layout.failed(report, outputs, sessions):
         report.finish()
 
-    utilization(report, outputs["dbf_dish"], dish)
-    channels(report, outputs["lychee_dbf"], top)
+    utilization(report, outputs[layout.PARTITION], dish)
+    channels(report, outputs[layout.TOP], top)
     spacing(report, top)
     report.finish()
 
@@ -42,7 +42,7 @@ def utilization(report, text, path):
     core = [tuple(map(float, fields)) for fields in layout.records(text, "CORE")]
     cells = layout.records(text, "CELLS")
     if len(core) != 1 or len(cells) != 1:
-        report.miss(f"dbf_dish: no core or cell figures from {path}")
+        report.miss(f"{layout.PARTITION}: no core or cell figures from {path}")
         return
     core = core[0]
     count, cell_area, fill = int(cells[0][0]), float(cells[0][1]), int(cells[0][2])
@@ -57,8 +57,8 @@ def utilization(report, text, path):
 
 def channels(report, text, path):
     blocks = [(fields[0], fields[1], tuple(map(float, fields[2:6]))) for fields in layout.records(text, "BLOCK")]
-    partitions = {name: box for name, master, box in blocks if master == "dbf_dish"}
-    macros = [box for name, master, box in blocks if master != "dbf_dish"]
+    partitions = {name: box for name, master, box in blocks if master == layout.PARTITION}
+    macros = [box for name, master, box in blocks if master != layout.PARTITION]
     if len(partitions) != 4:
         report.miss(f"top: expected four partitions in {path}, found {len(partitions)}")
         return

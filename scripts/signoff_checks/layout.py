@@ -6,36 +6,96 @@ import os
 import pathlib
 import subprocess
 import sys
+import tempfile
+import tomllib
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 HERE = pathlib.Path(__file__).resolve().parent
 BUILD = ROOT / "build"
-WORK = pathlib.Path(os.environ.get("CHECK_WORK", BUILD / "signoff_checks"))
 FLOW_HOME = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 PDK_ROOT = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
 
-PARTITION_VIEWS = pathlib.Path(os.environ.get("PARTITION_VIEWS", BUILD / "dbf_dish/views"))
-PARTITION_LEF = PARTITION_VIEWS / "dbf_dish.lef"
+# Either block: the released one, or the square derivative with its own level names,
+# build folders and work folder (Architecture, Square derivative)
+BLOCKS = {
+    "released": {"partition": "dbf_dish", "top": "lychee_dbf", "work": "signoff_checks"},
+    "square": {"partition": "dbf_dish_sq", "top": "lychee_dbf_sq", "work": "signoff_checks_sq"},
+}
+BLOCK = os.environ.get("CHECK_BLOCK", "released")
+if BLOCK not in BLOCKS:
+    print(f"ERROR CHECK_BLOCK is {BLOCK}, not one of {', '.join(BLOCKS)}")
+    sys.exit(2)
+PARTITION = BLOCKS[BLOCK]["partition"]
+TOP = BLOCKS[BLOCK]["top"]
+RELEASED_NAMES = {BLOCKS[BLOCK][role]: BLOCKS["released"][role] for role in ("partition", "top")}
+WORK = pathlib.Path(os.environ.get("CHECK_WORK", BUILD / BLOCKS[BLOCK]["work"]))
+
+PARTITION_VIEWS = pathlib.Path(os.environ.get("PARTITION_VIEWS", BUILD / PARTITION / "views"))
+PARTITION_LEF = PARTITION_VIEWS / f"{PARTITION}.lef"
 CORNERS = ("slow", "fast")
 MODES = ("func", "shift", "capture", "atspeed")
 
 # Routed layouts first; the top falls back to its latest stage while it is being routed
 ROUTED = {
-    "dbf_dish": [BUILD / "dbf_dish/results/6_final.def"],
-    "lychee_dbf": [BUILD / "lychee_dbf/final/lychee_dbf.def", BUILD / "lychee_dbf/results/6_final.def"],
+    PARTITION: [BUILD / PARTITION / "results/6_final.def"],
+    TOP: [BUILD / TOP / "final" / f"{TOP}.def", BUILD / TOP / "results/6_final.def"],
 }
 STAGES = {
-    "dbf_dish": [BUILD / "dbf_dish/stages", BUILD / "dbf_dish/placed"],
-    "lychee_dbf": [BUILD / "lychee_dbf/stages", BUILD / "lychee_dbf/placed"],
+    PARTITION: [BUILD / PARTITION / "stages", BUILD / PARTITION / "placed"],
+    TOP: [BUILD / TOP / "stages", BUILD / TOP / "placed"],
 }
 
 # A layout named in the environment is the only one read, with no fallback to a stage
-for level, variable in (("dbf_dish", "CHECK_PARTITION_DEF"), ("lychee_dbf", "CHECK_TOP_DEF")):
+for level, variable in ((PARTITION, "CHECK_PARTITION_DEF"), (TOP, "CHECK_TOP_DEF")):
     if os.environ.get(variable):
         ROUTED[level] = [pathlib.Path(os.environ[variable]).absolute()]
         STAGES[level] = []
 
-TOP_GDS = pathlib.Path(os.environ.get("CHECK_TOP_GDS", BUILD / "lychee_dbf/results/6_final.gds"))
+TOP_GDS = pathlib.Path(os.environ.get("CHECK_TOP_GDS", BUILD / TOP / "results/6_final.gds"))
+
+
+def flow_settings(config, names):
+    """Flow settings as make reads them from a level's config.mk, its includes and computed
+    values too; the partition views that a top's outline reads come from PARTITION_VIEWS."""
+    printer = "settings-of-the-flow:\n\t@:$(foreach name,$(SETTING_NAMES),$(info SETTING $(name)=$($(name))))\n"
+    with tempfile.NamedTemporaryFile("w", suffix=".mk") as stream:
+        stream.write(printer)
+        stream.flush()
+        command = ["make", "-s", "--no-print-directory", "-f", str(config), "-f", stream.name, "settings-of-the-flow",
+                   f"PROJECT_ROOT={ROOT}", "SETTING_NAMES=" + " ".join(names)]
+        if os.environ.get("PARTITION_VIEWS"):
+            command.append(f"PARTITION_VIEWS={os.environ['PARTITION_VIEWS']}")
+        result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT)
+    settings = {}
+    for line in result.stdout.splitlines():
+        if line.startswith("SETTING "):
+            name, value = line[8:].split("=", 1)
+            if value.strip():
+                settings[name] = value.strip()
+    return settings, result.returncode, result.stderr.strip()
+
+
+def sdc(level, mode):
+    """The constraints of one level and mode. The derivative's come from its sign-off
+    configuration, which may name the released level's files; without that
+    configuration, its own files where they exist, else the released level's."""
+    if os.environ.get("CHECK_CONSTRAINTS"):
+        folder = pathlib.Path(os.environ["CHECK_CONSTRAINTS"])
+        own = folder / f"{level}.{mode}.sdc"
+        return own if own.is_file() or BLOCK == "released" else folder / f"{RELEASED_NAMES[level]}.{mode}.sdc"
+    if BLOCK == "released":
+        return ROOT / "constraints" / f"{level}.{mode}.sdc"
+    configuration = ROOT / "signoff" / f"{level}.toml"
+    if configuration.is_file():
+        with open(configuration, "rb") as stream:
+            modes = {entry.get("name"): entry.get("sdc", []) for entry in tomllib.load(stream).get("mode", [])}
+        files = modes.get(mode, [])
+        if len(files) != 1:
+            print(f"ERROR {configuration} gives mode {mode} {len(files)} constraint files, not one")
+            sys.exit(2)
+        return ROOT / files[0]
+    own = ROOT / "constraints" / f"{level}.{mode}.sdc"
+    return own if own.is_file() else ROOT / "constraints" / f"{RELEASED_NAMES[level]}.{mode}.sdc"
 
 
 class Report:
@@ -45,6 +105,10 @@ class Report:
         self.title = title
         self.misses = []
         print(title)
+        if BLOCK != "released":
+            print(f"block {BLOCK}: partition {PARTITION}, top {TOP}, work folder {WORK}")
+            files = sorted({str(sdc(level, mode).relative_to(ROOT)) for level in (PARTITION, TOP) for mode in MODES})
+            print(f"constraints {', '.join(files)}")
 
     def line(self, text=""):
         print(text)
@@ -83,7 +147,10 @@ def layout(level, report):
 
 def environment(**values):
     env = dict(os.environ)
-    env.update(CHECK_WORK=str(WORK), PROJECT_ROOT=str(ROOT), FLOW_HOME=str(FLOW_HOME), PDK_ROOT=str(PDK_ROOT))
+    env.update(CHECK_WORK=str(WORK), PROJECT_ROOT=str(ROOT), FLOW_HOME=str(FLOW_HOME), PDK_ROOT=str(PDK_ROOT),
+               CHECK_PARTITION_LEVEL=PARTITION, CHECK_TOP_LEVEL=TOP)
+    if BLOCK != "released":
+        env.update({f"CHECK_SDC_{level}_{mode}": str(sdc(level, mode)) for level in (PARTITION, TOP) for mode in MODES})
     env.update({key: str(value) for key, value in values.items()})
     return env
 
@@ -131,7 +198,7 @@ def parasitics(levels, report, sources=None, work=None):
             spef = work / level / f"{corner}.spef"
             record = work / level / f"{corner}.source"
             stamp = work / level / f"{corner}.scripts"
-            inputs = [source] + ([PARTITION_LEF] if level == "lychee_dbf" and PARTITION_LEF.is_file() else [])
+            inputs = [source] + ([PARTITION_LEF] if level == TOP and PARTITION_LEF.is_file() else [])
             current = (spef.is_file() and spef.stat().st_size > 0 and record.is_file()
                        and record.read_text().split()[0] == str(source)
                        and stamp.is_file() and stamp.read_text() == scripts
@@ -152,7 +219,7 @@ def parasitics(levels, report, sources=None, work=None):
 
 
 def partition_liberty(corner):
-    return PARTITION_VIEWS / f"dbf_dish_{corner}.lib"
+    return PARTITION_VIEWS / f"{PARTITION}_{corner}.lib"
 
 
 def records(text, tag):

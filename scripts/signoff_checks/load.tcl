@@ -8,7 +8,19 @@ set corner_liberty [dict create \
   fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}]
 set level_macros [dict create \
   dbf_dish {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} \
-  lychee_dbf {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}]
+  lychee_dbf {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} \
+  dbf_dish_sq {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} \
+  lychee_dbf_sq {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}]
+
+# Level names of the block under check, the released one unless the checks say otherwise
+set partition_level dbf_dish
+set top_level lychee_dbf
+if {[info exists ::env(CHECK_PARTITION_LEVEL)]} {
+  set partition_level $::env(CHECK_PARTITION_LEVEL)
+}
+if {[info exists ::env(CHECK_TOP_LEVEL)]} {
+  set top_level $::env(CHECK_TOP_LEVEL)
+}
 
 # Every failure ends the session with a non-zero status
 proc stop {message} {
@@ -74,7 +86,8 @@ proc read_parasitics {spef args} {
   }
 }
 
-# The project's SDC for one mode, with port budgets taken from the built tree
+# The project's SDC for one mode, with port budgets taken from the built tree. The
+# derivative's checks name each level's file for each mode.
 proc read_mode_sdc {level mode} {
   unset -nocomplain ::env(FLOW_FREE_TEST_PINS)
   set ::clock_tree_built 1
@@ -82,22 +95,26 @@ proc read_mode_sdc {level mode} {
   if {[info exists ::env(CHECK_CONSTRAINTS)]} {
     set folder $::env(CHECK_CONSTRAINTS)
   }
-  read_sdc [need_file $folder/$level.$mode.sdc]
+  set file $folder/$level.$mode.sdc
+  if {[info exists ::env(CHECK_SDC_${level}_$mode)]} {
+    set file $::env(CHECK_SDC_${level}_$mode)
+  }
+  read_sdc [need_file $file]
   set_propagated_clock [all_clocks]
 }
 
 # The whole block: the top's netlist with the four partitions linked under it
 proc load_flat {corner} {
-  read_kit_liberty $corner {dbf_dish lychee_dbf}
-  read_verilog [level_netlist dbf_dish]
-  read_verilog [level_netlist lychee_dbf]
-  link_design lychee_dbf
+  read_kit_liberty $corner [list $::partition_level $::top_level]
+  read_verilog [level_netlist $::partition_level]
+  read_verilog [level_netlist $::top_level]
+  link_design $::top_level
 }
 
 proc annotate_flat {corner} {
-  read_parasitics [level_spef lychee_dbf $corner]
+  read_parasitics [level_spef $::top_level $corner]
   foreach index {0 1 2 3} {
-    read_parasitics [level_spef dbf_dish $corner] -path u_dish$index
+    read_parasitics [level_spef $::partition_level $corner] -path u_dish$index
   }
 }
 

@@ -18,6 +18,23 @@ EDGES = ("rise", "fall")
 EXAMPLES = 5
 
 
+def chain_flops():
+    """Scan flops of the whole block as the flow's stitch steps logged them: the top's own
+    and four times the partition's. The derivative's counts come from there, since its
+    spare clusters differ from the released block's."""
+    if layout.BLOCK == "released":
+        return 28988
+    sys.path.insert(0, str(layout.ROOT / "scripts"))
+    import scan_shift
+    try:
+        top = scan_shift.flow_chains(layout.BUILD, layout.TOP)["chains"].values()
+        partition = scan_shift.flow_chains(layout.BUILD, layout.PARTITION)["chains"].values()
+    except scan_shift.CheckError as error:
+        print(f"ERROR no scan flop count for the expected pins: {error}")
+        sys.exit(2)
+    return sum(chain["flops"] for chain in top) + 4 * sum(chain["flops"] for chain in partition)
+
+
 def arguments():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--bound", type=float,
@@ -25,7 +42,7 @@ def arguments():
                         help="latest arrival allowed at each edge, ns")
     parser.add_argument("--mode", default=os.environ.get("SCAN_ENABLE_MODE", "shift"),
                         help="mode whose SDC gives the drivers, loads and derates")
-    parser.add_argument("--flops", type=int, default=int(os.environ.get("SCAN_ENABLE_FLOPS", "28988")))
+    parser.add_argument("--flops", type=int, default=int(os.environ.get("SCAN_ENABLE_FLOPS", 0)) or chain_flops())
     parser.add_argument("--regional-gates", type=int, default=int(os.environ.get("SCAN_ENABLE_REGIONAL_GATES", "6")))
     parser.add_argument("--bank-gates", type=int, default=int(os.environ.get("SCAN_ENABLE_BANK_GATES", "8")))
     return parser.parse_args()
@@ -58,7 +75,7 @@ def parse(text, report):
 def main():
     options = arguments()
     report = layout.Report("scan_enable")
-    layout.parasitics(["dbf_dish", "lychee_dbf"], report)
+    layout.parasitics([layout.PARTITION, layout.TOP], report)
 
     log = layout.WORK / "logs" / f"scan_enable_{options.mode}_{CORNER}.log"
     sessions = {CORNER: ("sta", "scan_enable.tcl", log, {"CHECK_CORNER": CORNER, "CHECK_MODE": options.mode})}

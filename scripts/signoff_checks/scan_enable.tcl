@@ -9,7 +9,7 @@ annotate_flat $corner
 
 # The mode's SDC gives the port's driving cell, the output loads and the derates. Its case
 # analysis on scan_en is taken off so that both edges propagate, and test_mode stays 1.
-read_mode_sdc lychee_dbf $mode
+read_mode_sdc $top_level $mode
 unset_case_analysis [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 set_input_delay 0.0 [get_ports scan_en]

@@ -7,7 +7,7 @@ set limit [env_or_stop CHECK_CLOCK_SLEW_LIMIT]
 
 load_flat $corner
 annotate_flat $corner
-read_mode_sdc lychee_dbf $mode
+read_mode_sdc $top_level $mode
 
 # Buffers, gates, muxes and the clock pins of flops and macros
 set pins 0

@@ -2,7 +2,9 @@
 """Spare-cell clusters of one level, at every stage database from placement to the last one asked for."""
 
 import argparse
+import array
 import collections
+import math
 import os
 import pathlib
 import re
@@ -19,13 +21,17 @@ FIRST_LEGAL_STAGE = STAGES.index("3_5_place_dp")
 # Distances in um
 REACH = 200.0
 BESIDE = 20.0
+ROW = 3.78
+# Grid of the reach around macros: about this many points over the core, no finer than the step
+GRID_POINTS = 600000
+GRID_STEP = 2.0
 
 LEAF_SINKS = 8
 EXAMPLES = 4
 
 CLOCKS = ("clk_dsp", "clk_pkt", "hclk")
 SCAN_ENABLE = "scan_en"
-REVISION_BITS = {"dbf_dish": 0, "lychee_dbf": 8}
+REVISION_BITS = {"dbf_dish": 0, "lychee_dbf": 8, "dbf_dish_sq": 0, "lychee_dbf_sq": 8}
 
 # Kind and master of each cluster member
 MEMBERS = {
@@ -88,12 +94,18 @@ class Stage:
         self.scan_sinks = collections.defaultdict(list)
         self.roots = {}
         self.revision_ties = []
+        self.core = None
+        self.blocks = []
         dbu = None
         for line in text.splitlines():
             fields = line.split()
             tag = fields[0] if fields else ""
             if tag == "DBU":
                 dbu = float(fields[1])
+            elif tag == "CORE":
+                self.core = tuple(int(value) / dbu for value in fields[1:5])
+            elif tag == "BLOCK":
+                self.blocks.append((fields[1], fields[2], tuple(int(value) / dbu for value in fields[3:7])))
             elif tag == "CELL":
                 self.cells.append((fields[1], fields[3], int(fields[4]) / dbu, int(fields[5]) / dbu))
             elif tag == "SPARE":
@@ -189,34 +201,204 @@ def check_names(stage, level, findings):
             findings.add("revision spare tie beyond the field", f"spare_revision_{bit}")
 
 
-def check_reach(stage, findings, legal):
-    """Worst Manhattan distance from a cell centre to the nearest cluster centre. Before
-    legalization a cell may still stand over a macro or partition, so only a legal
-    placement is held to the limit."""
-    for spare, record in stage.spares.items():
-        if record["status"] not in PLACED:
-            findings.add("spare not placed", f"{spare} {record['status']}")
+def cluster_centres(stage):
     centres = []
     for index, members in sorted(stage.clusters.items()):
         boxes = [stage.spares[spare]["box"] for spare in members.values()]
         centres.append(((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
                         (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2))
+    return centres
+
+
+def obstacles(stage, halo):
+    """Macros with their keep-out halos, and partitions, which no spare net crosses."""
+    boxes = []
+    for _, master, (x0, y0, x1, y1) in stage.blocks:
+        if master.startswith("RM_"):
+            boxes.append((x0 - halo[0], y0 - halo[1], x1 + halo[0], y1 + halo[1]))
+        else:
+            boxes.append((x0, y0, x1, y1))
+    return boxes
+
+
+class Grid:
+    """Rectilinear distance to the nearest cluster along paths that cross no obstacle, on
+    a square grid over the core; a point inside an obstacle starts from the nearest free one."""
+
+    def __init__(self, core, boxes, sources):
+        x0, y0, x1, y1 = core
+        self.step = max(GRID_STEP, round(math.sqrt((x1 - x0) * (y1 - y0) / GRID_POINTS), 1))
+        self.origin = (x0, y0)
+        self.nx = max(1, int(math.ceil((x1 - x0) / self.step)))
+        self.ny = max(1, int(math.ceil((y1 - y0) / self.step)))
+        self.blocked = bytearray(self.nx * self.ny)
+        for bx0, by0, bx1, by1 in boxes:
+            i0 = max(0, int(math.ceil((bx0 - x0) / self.step - 0.5)))
+            i1 = min(self.nx - 1, int(math.floor((bx1 - x0) / self.step - 0.5)))
+            j0 = max(0, int(math.ceil((by0 - y0) / self.step - 0.5)))
+            j1 = min(self.ny - 1, int(math.floor((by1 - y0) / self.step - 0.5)))
+            if i1 < i0:
+                continue
+            for j in range(j0, j1 + 1):
+                self.blocked[j * self.nx + i0:j * self.nx + i1 + 1] = b"\x01" * (i1 - i0 + 1)
+        self.steps = array.array("i", [-1]) * (self.nx * self.ny)
+        front = collections.deque()
+        for x, y in sources:
+            node, _ = self.free_node(x, y)
+            if node is not None and self.steps[node] < 0:
+                self.steps[node] = 0
+                front.append(node)
+        nx, steps, blocked = self.nx, self.steps, self.blocked
+        while front:
+            node = front.popleft()
+            following = steps[node] + 1
+            i = node % nx
+            for neighbour in ((node - 1) if i > 0 else -1, (node + 1) if i < nx - 1 else -1, node - nx, node + nx):
+                if 0 <= neighbour < len(steps) and steps[neighbour] < 0 and not blocked[neighbour]:
+                    steps[neighbour] = following
+                    front.append(neighbour)
+
+    def node_centre(self, node):
+        return (self.origin[0] + (node % self.nx + 0.5) * self.step, self.origin[1] + (node // self.nx + 0.5) * self.step)
+
+    def free_node(self, x, y, rings=64):
+        """The nearest unblocked grid point to (x, y) and the rectilinear distance to it."""
+        i = min(self.nx - 1, max(0, int((x - self.origin[0]) / self.step)))
+        j = min(self.ny - 1, max(0, int((y - self.origin[1]) / self.step)))
+        best = None
+        for ring in range(rings + 1):
+            for dj in range(-ring, ring + 1):
+                for di in ((-ring + abs(dj), ring - abs(dj)) if ring > abs(dj) else (0,)):
+                    a, b = i + di, j + dj
+                    if 0 <= a < self.nx and 0 <= b < self.ny and not self.blocked[b * self.nx + a]:
+                        cx, cy = self.node_centre(b * self.nx + a)
+                        distance = abs(cx - x) + abs(cy - y)
+                        if best is None or distance < best[1]:
+                            best = (b * self.nx + a, distance)
+            if best is not None and best[1] <= (ring + 1) * self.step:
+                return best
+        return best if best is not None else (None, None)
+
+    def distance(self, x, y):
+        node, offset = self.free_node(x, y)
+        if node is None or self.steps[node] < 0:
+            return None
+        return self.steps[node] * self.step + offset
+
+
+GRIDS = {}
+
+
+def check_reach(stage, findings, legal, halo):
+    """Worst distance from a cell centre to the nearest cluster centre. Before legalization
+    a cell may still stand over a macro or partition, so only a legal placement is held to
+    the limit, and measured along paths around the macros (with their halos) and
+    partitions; before it, the Manhattan distance is reported."""
+    for spare, record in stage.spares.items():
+        if record["status"] not in PLACED:
+            findings.add("spare not placed", f"{spare} {record['status']}")
+    centres = cluster_centres(stage)
     if not centres:
         return None
     if not stage.cells:
         findings.add("no standard cells read", stage.name)
         return None
-    worst = (-1.0, None, None, None)
+    grid = None
+    if legal:
+        if stage.core is None:
+            findings.add("no core area read", stage.name)
+            return None
+        for index, (cx, cy) in zip(sorted(stage.clusters), centres):
+            for name, _, (x0, y0, x1, y1) in stage.blocks:
+                if x0 < cx < x1 and y0 < cy < y1:
+                    findings.add("cluster centre over a macro or partition, its members torn apart",
+                                 f"spare_{index}_* at ({cx:.1f}, {cy:.1f}) over {name}")
+        boxes = obstacles(stage, halo)
+        key = (stage.core, tuple(boxes), tuple(centres))
+        if key not in GRIDS:
+            GRIDS[key] = Grid(stage.core, boxes, centres)
+        grid = GRIDS[key]
+    measured = []
     for name, status, x, y in stage.cells:
         if status not in PLACED:
             findings.add("cell not placed", name)
             continue
-        distance = min(abs(x - cx) + abs(y - cy) for cx, cy in centres)
+        manhattan = min(abs(x - cx) + abs(y - cy) for cx, cy in centres)
+        distance = manhattan
+        if grid is not None:
+            distance = grid.distance(x, y)
+            if distance is None:
+                findings.add("cell with no path to a cluster around the macros", f"{name} at ({x:.1f}, {y:.1f})")
+                continue
+        measured.append([max(distance, manhattan), manhattan, name, x, y])
+
+    # The grid reads up to about two steps long, so the far end of the list is measured again
+    # exactly where a straight staircase to a cluster passes no obstacle
+    if grid is not None and measured:
+        boxes = obstacles(stage, halo)
+        far = max(entry[0] for entry in measured) - 3 * grid.step
+        for entry in measured:
+            if entry[0] < min(far, REACH - 3 * grid.step):
+                continue
+            _, manhattan, _, x, y = entry
+            clear = [abs(x - cx) + abs(y - cy) for cx, cy in centres
+                     if not any(min(x, cx) < b[2] and max(x, cx) > b[0] and min(y, cy) < b[3] and max(y, cy) > b[1]
+                                for b in boxes)]
+            if clear:
+                entry[0] = max(manhattan, min(entry[0], min(clear)))
+
+    worst = (-1.0, None, None, None)
+    for distance, manhattan, name, x, y in measured:
         if distance > REACH and legal:
-            findings.add(f"cell farther than {REACH:.0f} um from a cluster", f"{name} at ({x:.1f}, {y:.1f}) {distance:.1f} um")
+            rule = (f"cell farther than {REACH:.0f} um from a cluster around the macros" if manhattan > REACH else
+                    f"cell farther than {REACH:.0f} um from a cluster around the macros, within it Manhattan")
+            findings.add(rule, f"{name} at ({x:.1f}, {y:.1f}) {distance:.1f} um around, {manhattan:.1f} um Manhattan")
         if distance > worst[0]:
             worst = (distance, name, x, y)
-    return worst
+    return worst + ((grid.step if grid else None),)
+
+
+def channels(stage, halo):
+    """Channels between two macros that face each other with nothing between them, deeper
+    than they are wide, and wide enough for a row beside the halos: (names, axis, start,
+    end, box), the axis along the depth"""
+    macros = [(name, box) for name, master, box in stage.blocks if master.startswith("RM_")]
+    found = []
+    for first in range(len(macros)):
+        for second in range(first + 1, len(macros)):
+            (a_name, a), (b_name, b) = macros[first], macros[second]
+            for axis, across in ((0, 1), (1, 0)):
+                start, end = max(a[axis], b[axis]), min(a[axis + 2], b[axis + 2])
+                low, high = (a, b) if a[across + 2] <= b[across] else (b, a)
+                gap = high[across] - low[across + 2]
+                if end <= start or gap <= 0 or gap - 2 * halo[across] < ROW or end - start <= gap:
+                    continue
+                box = [0.0] * 4
+                box[axis], box[axis + 2] = start, end
+                box[across], box[across + 2] = low[across + 2], high[across]
+                between = [name for name, other in macros if name not in (a_name, b_name)
+                           and other[0] < box[2] and other[2] > box[0] and other[1] < box[3] and other[3] > box[1]]
+                if not between:
+                    found.append((f"{a_name} and {b_name}", "xy"[axis], start, end, tuple(box)))
+    return found
+
+
+def check_channels(stage, findings, halo):
+    """Clusters of its own in each macro channel, one in every stretch of REACH along its depth"""
+    results = []
+    centres = cluster_centres(stage)
+    for names, axis, start, end, box in channels(stage, halo):
+        index = "xy".index(axis)
+        inside = sorted(centre[index] for centre in centres
+                        if box[0] <= centre[0] <= box[2] and box[1] <= centre[1] <= box[3])
+        points = [start] + inside + [end]
+        widest = max(later - earlier for earlier, later in zip(points, points[1:]))
+        results.append((names, len(inside), end - start, widest))
+        if not inside or widest > REACH:
+            findings.add(f"macro channel without a cluster in every {REACH:.0f} um of its depth",
+                         f"between {names}, {end - start:.1f} um deep along {axis}, {len(inside)} clusters, "
+                         f"{widest:.1f} um without one")
+    return results
 
 
 def check_ties(stage, findings, used):
@@ -397,12 +579,40 @@ def report_used(report, stage, used):
     report.line()
 
 
+def list_channel_clusters(stage, halo, report):
+    found = channels(stage, halo)
+    if not found:
+        report.miss(f"{stage.name}: no macro channel")
+        report.finish()
+    names, axis, start, end, box = max(found, key=lambda channel: channel[3] - channel[2])
+    inside = [index for index, (x, y) in zip(sorted(stage.clusters), cluster_centres(stage))
+              if box[0] <= x <= box[2] and box[1] <= y <= box[3]]
+    report.line(f"{stage.name}: deepest macro channel between {names}, {end - start:.1f} um along {axis}")
+    if not inside:
+        report.miss(f"{stage.name}: no cluster inside the channel between {names}")
+        report.finish()
+    print("CHANNEL_CLUSTERS " + " ".join(map(str, inside)))
+    return 0
+
+
+def macro_halo(level, report):
+    """The keep-out halo round each macro, from the level's flow settings."""
+    config = layout.ROOT / "flow" / level / "config.mk"
+    settings, status, errors = layout.flow_settings(config, ("MACRO_HALO_X", "MACRO_HALO_Y"))
+    if status != 0 or len(settings) != 2:
+        report.miss(f"no MACRO_HALO_X and MACRO_HALO_Y from {config}: {errors[-300:]}")
+        report.finish()
+    return float(settings["MACRO_HALO_X"]), float(settings["MACRO_HALO_Y"])
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True, choices=sorted(REVISION_BITS))
     parser.add_argument("--build", type=pathlib.Path, help="the level's build folder (build/LEVEL)")
     parser.add_argument("--stages", default="all", choices=sorted(LAST_STAGE),
                         help="placed: through 3_place, cts: through 4_cts, all: through 6_final")
+    parser.add_argument("--channel-clusters", action="store_true",
+                        help="list the clusters inside the deepest macro channel of the last stage, and check nothing")
     parser.add_argument("--used", type=pathlib.Path,
                         help="a change's list of used spares (gate, kind, spare instance, tab-separated)")
     args = parser.parse_args()
@@ -411,6 +621,7 @@ def main():
 
     report = layout.Report(f"spares {args.level}")
     report.line(f"build {build}, stages {STAGES[0]} to {STAGES[last]}")
+    halo = macro_halo(args.level, report)
     tool = os.environ.get("CHECK_LAYOUT_EXE", "")
     if not tool:
         report.miss("no layout tool to read the databases: CHECK_LAYOUT_EXE is not set")
@@ -444,6 +655,8 @@ def main():
         report.miss(f"no spares: no cell named spare_* in any of {', '.join(present)}")
         report.finish()
     counted = stages[first:]
+    if args.channel_clusters:
+        return list_channel_clusters(counted[-1], halo, report)
     if first > 0:
         report.line(f"     spares first exist at {counted[0].name}")
 
@@ -452,14 +665,15 @@ def main():
         index = STAGES.index(stage.name)
         findings = Findings()
         check_names(stage, args.level, findings)
-        worst = check_reach(stage, findings, index >= FIRST_LEGAL_STAGE)
+        worst = check_reach(stage, findings, index >= FIRST_LEGAL_STAGE, halo)
+        in_channels = check_channels(stage, findings, halo) if index >= FIRST_LEGAL_STAGE else None
         check_ties(stage, findings, used)
         check_dont_touch(stage, findings)
         clocks = check_flops(stage, index, findings, used)
         check_revision(stage, findings)
         if args.used:
             check_used(stage, used, findings)
-        results[stage.name] = (findings, worst, clocks)
+        results[stage.name] = (findings, worst, clocks, in_channels)
 
     report.line()
     report.line(f"{'stage':<18} {'clusters':>8} " + " ".join(f"{kind:>{max(5, len(kind))}}" for kind in KINDS)
@@ -481,13 +695,20 @@ def main():
                      + (f" ({', '.join(changed)})" if changed else ""))
 
     for stage in counted:
-        findings, worst, clocks = results[stage.name]
+        findings, worst, clocks, in_channels = results[stage.name]
         if not worst:
             findings.report(report, stage.name, "")
             continue
         index = STAGES.index(stage.name)
-        reach = (f"every cell within {worst[0]:.1f} um of one" if index >= FIRST_LEGAL_STAGE
-                 else f"reach not held before legalization, up to {worst[0]:.1f} um")
+        reach = (f"every cell within {worst[0]:.1f} um of one around the macros (grid {worst[4]} um)"
+                 if index >= FIRST_LEGAL_STAGE
+                 else f"reach not held before legalization, up to {worst[0]:.1f} um Manhattan")
+        if in_channels:
+            reach += "; macro channels " + ", ".join(
+                f"{names} {depth:.0f} um deep with {count} clusters, at most {widest:.0f} um without one"
+                for names, count, depth, widest in in_channels)
+        elif in_channels is not None:
+            reach += "; no macro channel"
         leaves = f", on leaves of at most {LEAF_SINKS}" if index >= FIRST_TREE_STAGE else ""
         flops = ", ".join(f"{count} on {clock}" for clock, count in sorted(clocks.items()))
         ties = "inputs tied, outputs open" + (f" apart from the {len(used)} used" if args.used else "")

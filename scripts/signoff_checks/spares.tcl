@@ -69,6 +69,17 @@ proc root_port {net} {
   return none
 }
 
+# Core, and the macros and partitions that a spare net must go around
+set core [$block getCoreArea]
+puts "CORE [$core xMin] [$core yMin] [$core xMax] [$core yMax]"
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set box [$inst getBBox]
+    puts "BLOCK [$inst getName] [$master getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  }
+}
+
 # Standard cells that a cluster must serve, without fill, decap and tap cells, macros and partitions
 set cells 0
 foreach inst [$block getInsts] {

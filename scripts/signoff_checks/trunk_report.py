@@ -16,7 +16,7 @@ DISH_GATES = ("u_cg_dish0", "u_cg_dish1", "u_cg_dish2", "u_cg_dish3")
 
 def main():
     report = layout.Report("trunk_report")
-    layout.parasitics(["dbf_dish", "lychee_dbf"], report)
+    layout.parasitics([layout.PARTITION, layout.TOP], report)
 
     sessions = {}
     for corner in layout.CORNERS:
