@@ -35,6 +35,13 @@ include eco/timebase.mk
 include eco/timebase_checks.mk
 include eco/boundary_probe.mk
 include handoff.mk
+include square/source.mk
+include tools/square.mk
+include flow/dbf_dish_sq.mk
+include flow/lychee_dbf_sq.mk
+include scripts/square_checks.mk
+include square/signoff.mk
+include square/handoff.mk
 
 .PHONY: help model-test bench bench-dish ci signoff-quick-top signoff-quick-dish early-dish early-top clean
 

@@ -34,6 +34,16 @@ check spares-dish    make -s check-spares-dish-placed
 check equivalence    make equivalence-dish
 check early-dish     make -s early-dish
 check early-top      make -s early-top
+check released       make -s check-released
+check released-fails make -s check-released-fails
+
+# Square derivative: each level placed and held to its floorplan, and its constraints and
+# taps judged early. The top is placed on the partition's early views.
+check floorplan-dish-sq make check-dish-sq-floorplan
+check spares-dish-sq make -s check-spares-dish-sq-placed
+check early-dish-sq  make -s early-dish-sq
+check floorplan-top-sq make check-top-sq-floorplan TOP_SQ_VIEWS=build/dbf_dish_sq/views-early
+check early-top-sq   make -s early-top-sq
 
 echo "failed: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -5,6 +5,8 @@ set corner $::env(HANDOFF_CORNER)
 set mode $::env(HANDOFF_MODE)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(HANDOFF_SRAM)
+set dish [expr {[info exists ::env(HANDOFF_PARTITION_LEVEL)] ? $::env(HANDOFF_PARTITION_LEVEL) : "dbf_dish"}]
+set block [expr {[info exists ::env(HANDOFF_TOP_LEVEL)] ? $::env(HANDOFF_TOP_LEVEL) : "lychee_dbf"}]
 set tag "$level $corner $mode"
 set failures 0
 
@@ -43,22 +45,25 @@ proc quiet_step {what script} {
 }
 
 set macros [dict create \
-  dbf_dish {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} \
-  lychee_dbf {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist dbf_dish}]
+  $dish {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} \
+  $block [list RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist $dish]]
+if {$level ni [dict keys $macros]} {
+  stop "$level is neither the partition $dish nor the top $block"
+}
 set suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
 set cells [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 
 # Abstracts: the kit's cells, the SRAMs, the partition and the block
 set lefs [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef]
 foreach macro [dict get $macros $level] {
-  if {$macro eq "dbf_dish"} {
-    lappend lefs $handoff/lef/dbf_dish.lef
+  if {$macro eq $dish} {
+    lappend lefs $handoff/lef/$dish.lef
   } else {
     lappend lefs $sram/lef/$macro.lef
   }
 }
-if {$level eq "lychee_dbf"} {
-  lappend lefs $handoff/lef/lychee_dbf.lef
+if {$level eq $block} {
+  lappend lefs $handoff/lef/$block.lef
 }
 foreach lef $lefs {
   need_file $lef
@@ -73,7 +78,7 @@ if {[quiet_step "reading the LEF files" {
 
 set db [ord::get_db]
 set abstract_pins [dict create]
-foreach name [concat [dict get $macros $level] [expr {$level eq "lychee_dbf" ? "lychee_dbf" : ""}]] {
+foreach name [concat [dict get $macros $level] [expr {$level eq $block ? $block : ""}]] {
   set master [$db findMaster $name]
   if {$master eq "NULL"} {
     fail "no LEF macro $name"
@@ -94,8 +99,8 @@ foreach name [concat [dict get $macros $level] [expr {$level eq "lychee_dbf" ? "
 # Timing models of the corner
 set libraries [list $platform/lib/sg13g2_stdcell_$cells.lib]
 foreach macro [dict get $macros $level] {
-  if {$macro eq "dbf_dish"} {
-    lappend libraries $handoff/lib/dbf_dish_$corner.lib
+  if {$macro eq $dish} {
+    lappend libraries $handoff/lib/${dish}_$corner.lib
   } else {
     lappend libraries $sram/lib/${macro}_$suffix.lib
   }
@@ -138,6 +143,9 @@ set counts {}
 foreach macro [dict get $macros $level] {
   lappend counts "[expr {[dict exists $references $macro] ? [dict get $references $macro] : 0}] $macro"
 }
+if {$level eq $block && (![dict exists $references $dish] || [dict get $references $dish] != 4)} {
+  fail "the block does not hold four instances of the partition $dish"
+}
 if {![llength $unresolved]} {
   puts "ok   $tag: $level linked with the $corner models, [dict size $references] cell types,\
 [llength [get_cells *]] instances ([join $counts {, }])"
@@ -148,16 +156,16 @@ proc bit_names {objects} {
   return [lsort [lmap object $objects {get_full_name $object}]]
 }
 
-if {$level eq "lychee_dbf"} {
+if {$level eq $block} {
   set ports [bit_names [get_ports *]]
-  if {$ports ne [dict get $abstract_pins lychee_dbf]} {
+  if {$ports ne [dict get $abstract_pins $block]} {
     fail "the block's LEF pins and the netlist's ports differ"
   } else {
     puts "ok   $tag: the block's LEF has the netlist's [llength $ports] ports"
   }
-  set instance [lindex [get_cells -filter "ref_name == dbf_dish" *] 0]
+  set instance [lindex [get_cells -filter "ref_name == $dish" *] 0]
   set pins [lmap pin [bit_names [get_pins -of_objects $instance]] {string range $pin [string length [get_full_name $instance]/] end}]
-  if {[lsort $pins] ne [dict get $abstract_pins dbf_dish]} {
+  if {[lsort $pins] ne [dict get $abstract_pins $dish]} {
     fail "the partition's Liberty pins and its LEF pins differ"
   } else {
     puts "ok   $tag: the partition's Liberty and LEF agree on [llength $pins] pins"

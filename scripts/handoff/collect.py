@@ -5,18 +5,24 @@ import argparse
 import datetime
 import hashlib
 import pathlib
+import re
 import shutil
+import struct
 import subprocess
 import sys
+import tomllib
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 CORNERS = ("slow", "typ", "fast")
 MODES = ("func", "shift", "capture", "atspeed")
-LEVELS = ("dbf_dish", "lychee_dbf")
+RELEASED = ("dbf_dish", "lychee_dbf")
 REPORTS = {
     "trunk_report": ("both", "slow fast", "clk_dsp trunk (E1): gate arrivals, leaf insertion and skew per region"),
-    "enable_report": ("lychee_dbf", "slow fast, func shift", "regional gate enables (E2): setup at slow, hold at both"),
+    "enable_report": ("top", "slow fast, func shift", "regional gate enables (E2): setup at slow, hold at both"),
 }
+
+# A constraint file that reads another one from its own folder
+SOURCED = re.compile(r"^source \[file join \[file dirname \[info script\]\] (\S+)\]$", re.MULTILINE)
 
 ABSTRACT_NOTE = ("estimate: the partitions enter as their abstract (LEF obstructions and Liberty arcs); "
                  "flat timing with the partition's netlist and SPEF is the reference")
@@ -26,45 +32,77 @@ def entries(args):
     """(file in the hand-off, level, view, corner or mode, source, note) for every file."""
     partition = args.partition / "results"
     top = args.top / "results"
+    dish, block = args.levels
+    released = dict(zip(args.levels, RELEASED))
     rows = [
-        ("gds/dbf_dish.gds", "dbf_dish", "GDS", "-", partition / "6_final.gds", "routed partition, SRAMs merged"),
-        ("gds/lychee_dbf.gds", "lychee_dbf", "GDS", "-", top / "6_final.gds",
+        (f"gds/{dish}.gds", dish, "GDS", "-", partition / "6_final.gds", "routed partition, SRAMs merged"),
+        (f"gds/{block}.gds", block, "GDS", "-", top / "6_final.gds",
          "routed block, the four partitions and every SRAM merged"),
-        ("lef/dbf_dish.lef", "dbf_dish", "LEF abstract", "-", args.views / "dbf_dish.lef",
-         "from 6_final.odb by flow/dbf_dish/abstract.tcl, the abstract the top was built with"),
-        ("lef/lychee_dbf.lef", "lychee_dbf", "LEF abstract", "-", top / "6_final.def",
+        (f"lef/{dish}.lef", dish, "LEF abstract", "-", args.views / f"{dish}.lef",
+         f"from 6_final.odb by flow/{dish}/abstract.tcl, the abstract the top was built with"),
+        (f"lef/{block}.lef", block, "LEF abstract", "-", top / "6_final.def",
          "from the routed DEF by scripts/handoff/abstract.tcl, every used layer blocked, antenna values on every pin that reaches a cell"),
     ]
     for corner in CORNERS:
-        rows.append((f"lib/dbf_dish_{corner}.lib", "dbf_dish", "Liberty timing model", corner,
-                     args.views / f"dbf_dish_{corner}.lib",
-                     "from 6_final.odb by flow/dbf_dish/timing_view.tcl, extracted in the corner's own RC as in sign-off, "
+        rows.append((f"lib/{dish}_{corner}.lib", dish, "Liberty timing model", corner,
+                     args.views / f"{dish}_{corner}.lib",
+                     f"from 6_final.odb by flow/{dish}/timing_view.tcl, extracted in the corner's own RC as in sign-off, "
                      "the partition's clock tree inside the arcs; " + ABSTRACT_NOTE))
-    for level in LEVELS:
-        source = (partition if level == "dbf_dish" else top) / "6_final.def"
+    for level in args.levels:
+        source = (partition if level == dish else top) / "6_final.def"
         note = "from the routed DEF by scripts/handoff/extract.tcl, fill cells left out"
-        if level == "lychee_dbf":
-            note += "; u_dish0 to u_dish3 are dbf_dish instances, linked by its Liberty or its netlist"
+        if level == block:
+            note += f"; u_dish0 to u_dish3 are {dish} instances, linked by its Liberty or its netlist"
         rows.append((f"netlist/{level}.v", level, "netlist", "-", source, note))
         for corner in CORNERS:
             scale = args.cap_scale[corner]
             note = (f"from the routed DEF by scripts/handoff/extract.tcl, the kit's rules with "
                     f"capacitance x {scale:g} as in sign-off")
-            if level == "lychee_dbf":
+            if level == block:
                 note += ("; " + ABSTRACT_NOTE.replace("flat timing", "the partitions' own wires are in "
-                         f"dbf_dish_{corner}.spef (read_spef -path u_dishN), and flat timing"))
+                         f"{dish}_{corner}.spef (read_spef -path u_dishN), and flat timing"))
             rows.append((f"spef/{level}_{corner}.spef", level, "SPEF", corner, source, note))
         for mode in MODES:
-            rows.append((f"sdc/{level}.{mode}.sdc", level, "SDC", mode, ROOT / "constraints" / f"{level}.{mode}.sdc",
-                         "sources the sign-off command's sdc.tcl for at_mean_arrival, which gives -clock alone "
-                         "until ::clock_tree_built is set"))
-    rows.append(("pin_order.txt", "lychee_dbf", "pin order", "-", ROOT / "flow/lychee_dbf/pin_order.txt",
-                 "written by flow/lychee_dbf/pin_order.py, read by the top's floorplan"))
+            files = mode_constraints(level, mode)[1]
+            note = ("sources the sign-off command's sdc.tcl for at_mean_arrival, which gives -clock alone "
+                    "until ::clock_tree_built is set")
+            if released[level] != level:
+                shown = " and ".join(str(path.relative_to(ROOT)) for path in files)
+                way = "joined in one file" if len(files) > 1 else "copied"
+                note = f"{shown}, which signoff/{level}.toml reads in this mode, {way} under this level's name; " + note
+            rows.append((f"sdc/{level}.{mode}.sdc", level, "SDC", mode, " ".join(map(str, files)), note))
+    note = "written by flow/lychee_dbf/pin_order.py, read by the top's floorplan"
+    if block != RELEASED[1]:
+        note += ", the released block's pin order unchanged"
+    rows.append((f"pin_order{args.suffix}.txt", block, "pin order", "-", ROOT / "flow/lychee_dbf/pin_order.txt", note))
     for name, (level, scope, what) in REPORTS.items():
-        rows.append((f"reports/{name}.rpt", level, "report", scope,
+        switch = f" with CHECK_BLOCK={args.check_block}" if args.check_block != "released" else ""
+        rows.append((f"reports/{name}{args.suffix}.rpt", block if level == "top" else level, "report", scope,
                      f"{partition / '6_final.def'} {top / '6_final.def'}",
-                     f"{what}; scripts/signoff_checks/{name}.py in sign-off's RC corners (wire capacitance x1.12 slow, x0.88 fast)"))
+                     f"{what}; scripts/signoff_checks/{name}.py{switch} in sign-off's RC corners "
+                     "(wire capacitance x1.12 slow, x0.88 fast)"))
     return rows
+
+
+def mode_constraints(level, mode):
+    """The constraints that the level's sign-off reads in a mode, as one text in which each
+    file that sources another from its own folder holds that file's text in place, and the
+    files read."""
+    configuration = ROOT / "signoff" / f"{level}.toml"
+    with open(configuration, "rb") as stream:
+        modes = {entry.get("name"): entry.get("sdc", []) for entry in tomllib.load(stream).get("mode", [])}
+    if not modes.get(mode):
+        fail(f"{configuration} gives the mode {mode} no constraints")
+    files = []
+
+    def expand(path):
+        if not path.is_file() or path.stat().st_size == 0:
+            fail(f"missing or empty constraints {path}")
+        files.append(path)
+        return SOURCED.sub(lambda match: expand(path.parent / match.group(1)).rstrip("\n"), path.read_text())
+
+    text = "".join(expand(ROOT / name) for name in modes[mode])
+    return text, files
 
 
 def sram_models(folder):
@@ -98,9 +136,44 @@ def fail(message):
     sys.exit(1)
 
 
+def gds_structures(path):
+    """Names of every structure (STRNAME record) of a GDS file."""
+    data = path.read_bytes()
+    names = set()
+    position = 0
+    while position + 4 <= len(data):
+        length, record = struct.unpack_from(">HB", data, position)
+        if length < 4:
+            fail(f"{path}: a record of length {length} at byte {position}")
+        if record == 0x06:
+            names.add(data[position + 4:position + length].rstrip(b"\0").decode())
+        position += length
+    return names
+
+
+def cell_names(args):
+    """Each view carries its own level's cell name, so a merge of both blocks' views can
+    never take one partition for the other."""
+    dish, block = args.levels
+    for level in args.levels:
+        macros = re.findall(r"^MACRO (\S+)", (args.out / "lef" / f"{level}.lef").read_text(), re.MULTILINE)
+        if macros != [level]:
+            fail(f"lef/{level}.lef holds the macros {macros}, not {level}")
+    for corner in CORNERS:
+        text = (args.out / "lib" / f"{dish}_{corner}.lib").read_text()
+        cells = set(re.findall(r'^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)', text, re.MULTILINE))
+        if cells != {dish}:
+            fail(f"lib/{dish}_{corner}.lib models the cells {sorted(cells)}, not {dish}")
+    foreign = set(RELEASED) - set(args.levels)
+    for level, needed in ((dish, {dish}), (block, {dish, block})):
+        names = gds_structures(args.out / "gds" / f"{level}.gds")
+        if needed - names or names & foreign:
+            fail(f"gds/{level}.gds: structures {sorted(needed - names)} missing, {sorted(names & foreign)} of the other block")
+
+
 def report_verdict(name, args):
     """A report's verdict; a failing one stands only under a pending row of its own."""
-    path = args.out / "reports" / f"{name}.rpt"
+    path = args.out / "reports" / f"{name}{args.suffix}.rpt"
     status_file = args.work / f"{name}.status"
     if not status_file.is_file():
         fail(f"{name}: no exit status in {status_file}")
@@ -115,9 +188,9 @@ def report_verdict(name, args):
     if verdict == "PASS" and status == "0":
         return verdict
     pending = (ROOT / "signoff/pending").read_text().splitlines()
-    rows = [line.split()[0] for line in pending if line.startswith(f"{name}.")]
+    rows = [line.split()[0] for line in pending if line.startswith(f"{name}{args.suffix}.")]
     if status != "1" or not verdict.startswith("FAIL") or not rows:
-        fail(f"{name}: {verdict} (exit {status}) and no row of signoff/pending covers it")
+        fail(f"{name}{args.suffix}: {verdict} (exit {status}) and no row of signoff/pending covers it")
     return f"{verdict}, pending: {', '.join(rows)}"
 
 
@@ -130,17 +203,25 @@ def main():
     parser.add_argument("--views", type=pathlib.Path, required=True)
     parser.add_argument("--sram", type=pathlib.Path, required=True)
     parser.add_argument("--cap-scale", required=True)
+    parser.add_argument("--levels", nargs=2, default=RELEASED, metavar=("PARTITION", "TOP"))
+    parser.add_argument("--suffix", default="", help="of the pin order, the reports and their signoff/pending rows")
+    parser.add_argument("--check-block", default="released", help="CHECK_BLOCK of the reports")
+    parser.add_argument("--target", default="handoff")
     args = parser.parse_args()
+    args.levels = tuple(args.levels)
     words = args.cap_scale.split()
     args.cap_scale = {corner: float(scale) for corner, scale in zip(words[::2], words[1::2])}
     if set(args.cap_scale) != set(CORNERS):
         fail(f"capacitance scale needs {', '.join(CORNERS)}: {args.cap_scale}")
 
     rows = entries(args)
-    made = {"lef/lychee_dbf.lef"} | {row[0] for row in rows if row[2] in ("netlist", "SPEF", "report")}
+    made = {f"lef/{args.levels[1]}.lef"} | {row[0] for row in rows if row[2] in ("netlist", "SPEF", "report")}
     for name, level, view, scope, source, note in rows:
         target = args.out / name
-        if name not in made:
+        if view == "SDC" and len(source.split()) > 1:
+            target.parent.mkdir(parents=True, exist_ok=True)
+            target.write_text(mode_constraints(level, scope)[0])
+        elif name not in made:
             source = pathlib.Path(source)
             if not source.is_file() or source.stat().st_size == 0:
                 fail(f"missing or empty source {source}")
@@ -149,14 +230,18 @@ def main():
         if not target.is_file() or target.stat().st_size == 0:
             fail(f"missing or empty hand-off file {target}")
 
-    # Every SPEF carries its corner's capacitance unit
-    for level in LEVELS:
+    # Every SPEF carries its level's name and its corner's capacitance unit
+    for level in args.levels:
         for corner in CORNERS:
             with open(args.out / "spef" / f"{level}_{corner}.spef") as stream:
                 header = [next(stream) for _ in range(20)]
             units = [line.split()[1] for line in header if line.startswith("*C_UNIT")]
             if units != [f"{args.cap_scale[corner]:g}"]:
                 fail(f"spef/{level}_{corner}.spef has capacitance unit {units}, not {args.cap_scale[corner]:g}")
+            designs = [line.split()[1].strip('"') for line in header if line.startswith("*DESIGN ")]
+            if designs != [level]:
+                fail(f"spef/{level}_{corner}.spef is of the design {designs}, not {level}")
+    cell_names(args)
 
     verdicts = {name: report_verdict(name, args) for name in REPORTS}
 
@@ -170,14 +255,17 @@ def main():
                             capture_output=True, text=True).stdout.strip() or "unknown"
     now = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
     lines = [
-        "# Generated by scripts/handoff/collect.py (make handoff); do not edit",
+        f"# Generated by scripts/handoff/collect.py (make {args.target}); do not edit",
         f"# repository {commit}, written {now}",
         "# Corners: slow 1.08 V 125 C, typ 1.20 V 25 C, fast 1.32 V -40 C (SRAMs -55 C).",
         f"# SRAM models: {sram_models(args.sram)}",
-        f"# trunk_report: {verdicts['trunk_report']}",
-        f"# enable_report: {verdicts['enable_report']}",
-        "file\tlevel\tview\tcorner or mode\tsource\tmodified (source)\tsha256\tnote",
     ]
+    lines += [f"# {name}{args.suffix}: {verdict}" for name, verdict in verdicts.items()]
+    if args.levels != RELEASED:
+        lines.append(f"# Levels {args.levels[0]} and {args.levels[1]}; their constraints are the files that their "
+                     f"sign-off configurations give, the released {RELEASED[0]}.*.sdc and {RELEASED[1]}.*.sdc "
+                     "among them, under these levels' names")
+    lines.append("file\tlevel\tview\tcorner or mode\tsource\tmodified (source)\tsha256\tnote")
     for name, level, view, scope, source, note in rows:
         sources = str(source).split()
         stamps = ", ".join(datetime.datetime.fromtimestamp(pathlib.Path(path).stat().st_mtime, datetime.timezone.utc)
@@ -188,7 +276,7 @@ def main():
     (args.out / "manifest.tsv").write_text("\n".join(lines) + "\n")
     print(f"hand-off in {args.out}: {len(rows)} files and manifest.tsv")
     for name, verdict in verdicts.items():
-        print(f"{name}: {verdict}")
+        print(f"{name}{args.suffix}: {verdict}")
 
 
 if __name__ == "__main__":
