@@ -13,6 +13,20 @@ dbf_dish,setup_slack_ns,0.087589
 dbf_dish,synth_cells,38282
 dbf_dish,timed_endpoints,68448
 dbf_dish,wire_length_um,2.21344e+06
+dbf_dish_sq,bench_dish_cycles_per_sample,0.934
+dbf_dish_sq,cell_area_um2,724735
+dbf_dish_sq,core_area_um2,1.68606e+06
+dbf_dish_sq,die_area_um2,1.70844e+06
+dbf_dish_sq,excepted_endpoints,1872
+dbf_dish_sq,exceptions,24
+dbf_dish_sq,hold_slack_ns,0.107347
+dbf_dish_sq,max_delays_ns,47.407
+dbf_dish_sq,period_ns,7.407
+dbf_dish_sq,power_mw,55.8434
+dbf_dish_sq,setup_slack_ns,0.12691
+dbf_dish_sq,synth_cells,38356
+dbf_dish_sq,timed_endpoints,68484
+dbf_dish_sq,wire_length_um,2.22378e+06
 eco-lychee_dbf,bench_beam_cycles_per_sample,2
 eco-lychee_dbf,bench_dish_cycles_per_sample,0.935
 eco-lychee_dbf,bench_lms_loop_cycles,36
