@@ -35,6 +35,10 @@ include eco/timebase.mk
 include eco/timebase_checks.mk
 include eco/boundary_probe.mk
 include handoff.mk
+
+# The square derivative. Release 1.6's change copies the sources without square/, and its
+# copy reads none of these rules.
+ifneq ($(wildcard square/source.mk),)
 include square/source.mk
 include tools/square.mk
 include flow/dbf_dish_sq.mk
@@ -42,6 +46,7 @@ include flow/lychee_dbf_sq.mk
 include scripts/square_checks.mk
 include square/signoff.mk
 include square/handoff.mk
+endif
 
 .PHONY: help model-test bench bench-dish ci signoff-quick-top signoff-quick-dish early-dish early-top clean
 
