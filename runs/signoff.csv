@@ -59,3 +59,19 @@ lychee_dbf,setup_slack_ns,0.178248
 lychee_dbf,synth_cells,35789
 lychee_dbf,timed_endpoints,82309
 lychee_dbf,wire_length_um,5.43609e+06
+lychee_dbf_sq,bench_beam_cycles_per_sample,2
+lychee_dbf_sq,bench_dish_cycles_per_sample,0.935
+lychee_dbf_sq,bench_lms_loop_cycles,36
+lychee_dbf_sq,cell_area_um2,802157
+lychee_dbf_sq,core_area_um2,9.55515e+06
+lychee_dbf_sq,die_area_um2,9.60826e+06
+lychee_dbf_sq,excepted_endpoints,43751
+lychee_dbf_sq,exceptions,52
+lychee_dbf_sq,hold_slack_ns,0.074036
+lychee_dbf_sq,max_delays_ns,89.407
+lychee_dbf_sq,period_ns,7.407
+lychee_dbf_sq,power_mw,269.512
+lychee_dbf_sq,setup_slack_ns,0.233058
+lychee_dbf_sq,synth_cells,35855
+lychee_dbf_sq,timed_endpoints,82388
+lychee_dbf_sq,wire_length_um,5.03917e+06

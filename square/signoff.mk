@@ -23,3 +23,9 @@ signoff-sq:
 
 early-top-sq: build/lychee_dbf_sq/synth/synth.v
 	signoff run signoff/lychee_dbf_sq.toml --early build/lychee_dbf_sq/synth/synth.v --out build/signoff/early-lychee_dbf_sq
+
+# The derivative's layout picture, from the top's merged GDS
+.PHONY: readme-picture-sq
+
+readme-picture-sq: build/lychee_dbf_sq/results/6_final.gds flow/gds_picture.py
+	klayout -zz -r flow/gds_picture.py -rd gds=$< -rd png=doc/images/lychee_dbf_sq.png -rd width=800
