@@ -667,6 +667,111 @@ result.
      - ``make view-modes`` on the views (run Y1); the project's flat timing in all four
        modes (runs C5, W9)
 
+Review of the square derivative
+===============================
+
+Release 2.0 adds a derivative of the block for a square slot of at most 3,100 by 3,100 um,
+with release 1.6's function on base layers of its own, beside the released block. One
+reviewer read the requirements and the plan with the kit's macro and technology LEF files
+and recomputed its figures. The area, the 368 partition pins, the 377 south pins, the
+trunk of about 3.05 mm to the hub and the macro sizes held, and the power grid, scan,
+resets and the weight-update loop showed no fault. The six findings G1 to G6 were each
+fixed in the plan before work began. Two errors of fact were corrected as well. The pilot
+stores are 417 um wide, not 703 to 785 um like the other macros, and the longest run of
+an input bus is about 3.26 mm (dish 3's byte 0 near the west end), against 3.38 mm in the
+released block. The Specification, section Square derivative, describes the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - G1
+     - Stacked and flipped macros, a channel between them and the new ``clk_pkt`` root
+       need new code, and the plan had the derivative run the released scripts with new
+       parameters. A changed default or command order in a shared script would move
+       release 1.5's base layers, on which the timebase change stands, and
+       ``make check-base`` runs only in the full rebuild, outside CI.
+     - high
+     - Every file from which the released layouts and their sign-off are made stays as
+       in release 1.7, and the Makefile only gains lines. The derivative's scripts are
+       new files, which source released scripts unchanged. CI fails on a change to any
+       of those files, from a committed list with their checksums.
+     - ``make check-released`` and ``make check-released-fails``, both in CI, and both
+       as they must in a clean clone (run W10). There the released block gave SIGNOFF
+       PASS at both levels and equal base layers. ``make eco-signoff`` first stopped in
+       the change's copy of the sources, which holds no ``square/`` that the Makefile
+       included, a fault that the guard cannot see. With the derivative's includes read
+       only where ``square/`` exists (commit cdb1b19) the change's sign-off passed
+       (run W10), and its frozen probe ran again.
+   * - G2
+     - The channel between the stacked alignment buffers is about 700 um deep and lies
+       against the partition's west edge, so it is open only eastward. Metal1 to Metal4
+       are blocked over the macros. A cell at (10, 1147) has its nearest grid cluster at
+       (100, 900), 337 um away, and the routed spare net runs about 1.5 mm out through the
+       mouth and back. The top's beam buffer channel has the same shape.
+     - high
+     - Clusters inside each macro channel, at least one every 200 um along its depth.
+       The spare check measures reach along paths that cross no macro.
+     - the spare check on both levels (``make check-spares-sq``, and on the placed
+       partition in CI) and its failing case ``make check-spares-behind-macro-fails``,
+       which fails as it must (run Z7). The partition passes on Z3. The top fails on Z4
+       from its route stage on, with one spare flop on a clock leaf of nine sinks
+       (runs Z7 and Z11). Open for closure: every spare flop on a leaf of at most eight.
+   * - G3
+     - 2 x 1,319 + 37.8 + 417 + 7.56 = 3,100.36 um exceeds the slot. At the plan's lower
+       value of 333 um for the strip, the two stacked beam buffers leave 59 um, too little
+       for their channel and for the way of the last 75 south pins under them.
+     - medium
+     - Partition 1,295.04 x 1,319.22 um on the site and row grid, strip of 110 rows
+       (415.80 um). The strip holds the buffers' channel, the halos and a gap of 30 um
+       under the lower buffer, and the ``m_axis_*`` registers stand west of the buffers.
+     - the floorplan check of the placed top, ``make check-top-sq-floorplan``, in CI
+       on the top placed on the partition's early views; the routed top at
+       3,099.84 x 3,099.60 um (run Z4), with channels of 37.80 um and the partition at
+       51.75% in the project's floorplan check, which passes on Z3 and Z4 (run Z7)
+   * - G4
+     - The stage budgets did not add up to the leaf window. 1.95 + 0.4 + 2.55 = 4.90 ns is
+       above 4.85 ns, and 1.6 + 0.3 + 2.2 = 4.10 ns below 4.2 ns.
+     - low
+     - For the derivative's new trees, trunk 1.8 to 1.95 ns, gate cell 0.3 to 0.4 ns and
+       partition tree 2.2 to 2.5 ns, so that the leaves land at 4.3 to 4.85 ns.
+     - the flow's trunk and leaf figures on the routed top (run Z4): every leaf at
+       4.510 to 4.741 ns, but the partition tree reads 2.396 to 2.510 ns at the slew
+       that the dish gate's wire gives. The project's trunk report at the slow corner
+       (``make check-trunk_report-sq``, run Z7) passes the gates, insertion and skew,
+       but reads the LMS leaves at up to 4.876 ns, 26 ps past the window, at sign-off's
+       RC corner. Open for closure: the partition tree 0.03 to 0.05 ns earlier or a
+       buffer behind each dish gate, and the LMS leaves back inside 4.85 ns.
+   * - G5
+     - The plan claimed E1 unchanged, but with a shorter trunk the gates are reached near
+       0.9 ns at the fast corner, below the 1.6 ns bound.
+     - low
+     - The derivative measures the fast-corner arrival, lists it pending with the kit's
+       cause that the released block's three attempts showed, and claims E1 at the slow
+       corner only.
+     - the fast-corner gate arrival of the routed top, 0.789 to 0.830 ns (run Z4),
+       and the project's trunk report at the fast corner, which fails on it alone at
+       0.805 to 0.861 ns (run Z7). The figure stands in the derivative's pending list
+       with the kit's cause, and is not planned to close.
+   * - G6
+     - ``dbf_dish`` would exist at 1,956.96 x 873.18 um and at 1,295.04 x 1,319.22 um,
+       and ``lychee_dbf`` at both outlines, both handed off from one repository. A library
+       or GDS merge that reads both keeps one of each.
+     - low
+     - The derivative's views carry the cell names ``dbf_dish_sq`` and
+       ``lychee_dbf_sq``. The RTL modules keep their names, and the rename is made in the
+       derivative's copy of the sources.
+     - the cell names in the partition's netlist, LEF, Liberty and GDS (run Z3) and in
+       the top's GDS, which holds ``dbf_dish_sq`` under ``lychee_dbf_sq`` (runs Z4 and
+       Z9); sign-off's equivalence, LVS, macros and levels checks, which pass at both
+       levels (runs Z8 and Z10); the hand-off's own check that every LEF, Liberty, SPEF
+       and GDS carries its level's cell name and none of the released block's (run H9).
+
 Faults found after release
 ==========================
 

@@ -1192,6 +1192,399 @@ it places (``make check-spares-dish-placed``). ``make check-spares-fails`` remov
 cluster and opens one spare input in a copy of the placed partition, and passes only when
 the check then fails.
 
+Square derivative
+=================
+
+A second chip takes the block in a square slot, at most 3,100 um wide and 3,100 um tall,
+where the released block is 4,423.68 by 2,124.36 um. Release 2.0 adds a derivative of the
+block for that slot, beside the released one. The derivative carries the function of
+release 1.6 on base layers of its own, and its ``REVISION`` reads 0x00000200 (Interface
+specification, section REVISION). Its clocks, modes, port budgets, pin order, trunk and
+gates, utilization, channels, layers and IR drop are those of the sections above. Only its
+floorplan and the stage budgets of its clock trees differ, and this section gives them.
+
+Names
+-----
+
+The derivative's partition is ``dbf_dish_sq``, placed four times as ``u_dish0`` to
+``u_dish3``, and its top is ``lychee_dbf_sq``. Instances, clocks, modes and ports keep the
+released names. The hardened cells are a second layout of the same logic at another
+outline, and both blocks are handed off from this repository. A library or GDS merge that
+reads the views of both would keep only one cell of each name. The derivative's views
+(netlist, DEF, LEF, Liberty and GDS) therefore carry cell names of their own (Design
+review, G6). The RTL modules keep their names in ``rtl/``. The derivative's sources are a
+copy of the released ones with the timebase patch, a patch of its own for ``REVISION`` and
+the two modules renamed, and synthesis, equivalence, the benches and sign-off of the
+derivative work on that copy.
+
+The released block stays as release 1.7 left it (Design review, G1). Every file from
+which its layouts and sign-off are made (RTL, benches, model, constraints, flow scripts
+and their make includes, the timebase change and the sign-off configurations) is
+unchanged, so ``make`` still rebuilds release 1.5's base layers and the timebase change on
+them. The derivative's layout scripts are new files. Where a released script serves, they
+source it unchanged and set its variables in the derivative's own configuration. Several
+released top scripts find the partitions by their cell name, and the derivative runs them
+as they stand, with its own cell name put in place of the released one as each is read.
+``make check-released`` compares every released file with a committed list of checksums
+and checks that the Makefile keeps every line of release 1.7 in order. CI runs it and its
+failing case, ``make check-released-fails``.
+
+Outline
+-------
+
+The partition keeps the released core area, since its netlist is the same and its
+utilization must stay at or below 52%. Four such partitions, the spine, the channel
+between the rows and a strip fit the slot only in the released arrangement, two rows of
+two partitions on either side of a north-south spine, over a strip along the south edge.
+The slot's width sets the partition's width, the released core area sets its height, and
+the strip takes what is left of the slot's height.
+
+==========================================  ==========================================
+Dimension                                   Size (um)
+==========================================  ==========================================
+partition outline                           1295.04 x 1319.22
+partition core                              1285.44 x 1311.66 (2,678 sites, 347 rows)
+spine                                       500.16 wide
+strip                                       415.80 tall (110 rows)
+channel between the two rows of partitions  37.80 (10 rows)
+core, 2 x 1295.04 + 500.16 across and       3090.24 x 3092.04
+415.80 + 2 x 1319.22 + 37.80 up
+die                                         3099.84 x 3099.60
+margin to the die edge                      4.80 west and east, 3.78 south and north
+==========================================  ==========================================
+
+Across, the die is 2 x 1295.04 + 500.16 + 9.60 = 3099.84 um. With the released spine and
+margins a partition may be at most (3100 - 500.16 - 9.60) / 2 = 1295.12 um wide. Inside
+the released partition margins of 4.80 um that gives 2,678 whole sites, a core 1285.44 um
+wide. The released core of 1,685,654 um2 then needs 346.9 rows. The core takes 347 rows
+(1311.66 um), and with one row of margin at the north and the south the partition is
+1319.22 um tall. Its core has 1,686,060 um2, about 400 um2 more than released, and its
+outline 1,708,443 um2, within the 1,708,800 um2 allowed for the released partition.
+
+Up, the die is 2 x 1319.22 + 37.80 + 415.80 + 7.56 = 3099.60 um. The slot leaves the strip
+at most 416.20 um, or 110 whole rows (415.80 um), and a strip of 111 rows would make the
+die 3103.38 um tall. The released strip of 88 rows (332.64 um) would fit, but it cannot
+hold the beam buffers. The strip east of the spine is 1295.04 um long, too short for the
+two 702.83 um buffers side by side, and stacked they take 2 x 136.97 = 273.94 um of its
+height. That leaves 58.70 um in a strip of 88 rows for the channel between them, its
+halos and the way under the lower buffer for the south pins, and 141.86 um in a strip of
+110 rows (Design review, G3).
+
+We considered two other arrangements, and neither serves. With an east-west spine between the
+two rows of partitions, the four input buses, which come from the south edge, would have
+to climb to the hub through the plain channel between the two lower partitions, at most
+40 um wide. A spine narrower than 500.16 um cannot hold the pilot stores, which are
+416.64 um wide and are not rotated.
+
+The north row of partitions reaches the north edge of the core. The only plain channel
+is again the 37.80 um one between the rows, within the 40 um allowed.
+
+Partition of the derivative
+---------------------------
+
+Every macro of the block has its pins on Metal2 along one long edge. None is rotated,
+because a macro turned by 90 degrees would have its Metal2 pins reached across the layer's
+preferred direction. Over a macro Metal1 to Metal3 are blocked and Metal4 has no free
+track, so a channel between two macros that stand one above the other is reached only
+through its open ends. The partition's macros are stacked, because a core 1285.44 um
+wide holds neither the two alignment buffers side by side (1405.66 um before halos) nor
+one buffer beside the delay-phase table (1487.31 um).
+
+=====================  ===========  ======================================  =========
+Macro                  Orientation  Place in R0 (um)                        Pins face
+=====================  ===========  ======================================  =========
+``u_buffer0.u_macro``  R0           (4.80, 1178.47) to (707.63, 1315.44)    south
+``u_buffer1.u_macro``  MX           (4.80, 943.23) to (707.63, 1080.20)     north
+``u_table.u_macro``    MX           (4.80, 3.78) to (789.28, 122.56)        north
+=====================  ===========  ======================================  =========
+
+The two alignment buffers stand against the north edge at the west end, the first with
+its pins down and the second under it, flipped so that its pins face up. The channel
+between them holds the logic on their pins: the address, data and enable registers of
+both ports with the logic just ahead of the pins, the read data registers and the 510 tie
+cells on the macros' constant inputs. These take 27,700 um2 with their share of the clock
+tree. At a placement density of 0.62 they need about 44,700 um2, which is 17 rows along
+the 702.83 um buffers (45,164 um2). With the two 16 um halos and the part of a row left
+under the upper buffer, the channel is 98.27 um tall. The rest of the write engines and
+read ports, with the staging FIFOs, stays outside near the parser and the datapath. A
+first floorplan sized the channel for the whole write engines and read ports, 68 rows
+(289 um). The placer then drew a staging FIFO into it, 500 um from the parser, and placed
+setup missed by 1.65 ns. The channel is closed at the partition's west edge, so it is left
+only eastward, up to 703 um deep.
+
+The delay-phase table stands along the south edge at the west end, flipped so that its
+pins face up into the datapath. The datapath runs in the 788.67 um between the table's
+halo and the lower buffer's. The 582.61 um east of the alignment buffers, beside the
+interface pins, hold no macro, and the ingress, configuration and sum logic sit there
+near their ports as released.
+
+The pins are the released ones at the released offsets from the north-east corner, on
+every second Metal3 track of the east edge from 5.04 um below the corner down to
+338.52 um below it (y 1314.18 to 980.70 um), in the released groups and order. The top
+therefore meets each partition's pins at the hub exactly as in the released block. Power
+grid and scan chains are those of the released partition.
+
+The routed partition has 45,177 cells and a utilization of 51.8% (run Z3), which the
+floorplan check reads as 51.75% of the 52% allowed.
+
+Top of the derivative
+---------------------
+
+=============  ==========  ===========  ========================  ===============
+Instance       Place       Orientation  Lower-left corner (um)    Interface corner
+=============  ==========  ===========  ========================  ===============
+``u_dish0``    south-west  R0           (4.80, 419.58)            north-east
+``u_dish1``    south-east  MY           (1800.00, 419.58)         north-west
+``u_dish2``    north-west  MX           (4.80, 1776.60)           south-east
+``u_dish3``    north-east  R180         (1800.00, 1776.60)        south-west
+=============  ==========  ===========  ========================  ===============
+
+The partitions stand as released, with all four interface corners at the hub in the
+middle of the spine, which runs from x 1299.84 to 1800.00 um.
+
+============================  ==============================  ===========  =======================  =========
+Macro                         Place                           Orientation  Lower-left corner (um)   Pins face
+============================  ==============================  ===========  =======================  =========
+``u_pilot.u_store0.u_macro``  spine, above the north          R0           (1341.60, 2169.72)       south
+                              partitions' interface pins
+``u_pilot.u_store1.u_macro``  spine, ten rows under the       R0           (1341.60, 2937.06)       south
+                              north edge
+``u_beam0.u_macro``           east end of the strip, upper    R0           (2391.84, 272.16)        south
+``u_beam1.u_macro``           east end of the strip, lower    MX           (2391.84, 34.02)         north
+============================  ==============================  ===========  =======================  =========
+
+The pilot stores stand in the spine's north half as released, unrotated with 41.76 um to
+spare on each side, the store of set 0 clear above the north partitions' interface pins
+and the store of set 1 ten rows under the north edge.
+
+The beam buffers stand one above the other at the east end of the strip, against the
+core's east edge. Beam 0's buffer stands with its pins down, at least two rows under the
+partition above it on the row grid. Beam 1's buffer is flipped, with its pins up, and
+stands 30.24 um (8 rows) above the core's south edge. Of the 141.86 um that the
+buffers leave of the strip, the gap under the lower buffer takes 30.24 um and the space
+above the upper one 10.45 um. That leaves a channel of 101.17 um between them, 69.17 um
+of it between the halos. It holds the packer's write side and the egress's read side, both
+on the buffers' pin edges, and the packer's gate stands in its middle beside the write
+clocks. The last 75 south pins, the whole ``m_axis_*`` bus, lie on the last 615 um of the
+edge, all of it under the buffers. Their wires leave westward through the gap under the
+lower buffer to the ``m_axis_*`` registers, which stand west of the buffers.
+
+The top's own logic is drawn to four regions during global placement:
+
+* the AHB-Lite slave and the control logic at the west end of the strip, as released,
+* the packer and the egress in the strip east of the spine, around the beam buffers,
+  and in the strip under the spine above a band of 100 um along the south edge,
+* the input registers with their hold multiplexers in that band under the spine,
+* the hub, the LMS engine and the bridge's ``clk_dsp`` side in the spine, from the strip
+  up to the lower pilot store, as released.
+
+Beside the stacked buffers the east end of the strip keeps about 300,000 um2 of rows, and
+the packer and the egress with its prefetch FIFOs take about 276,000 um2 of cells. Their
+region was 97% full there at the first placement. It also takes the strip under the spine
+above the band, which brings it to 63%. The band keeps the input registers, from which the four
+buses climb the spine to their partitions. Left free, the north partitions' registers
+spread up the spine past the lower pilot store, and their buses crossed it twice on
+TopMetal1 alone.
+
+The routed top has 49,673 cells of its own, 802,150 um2, 33.0% of the core outside the
+partitions and macros (run Z4).
+
+Pins of the derivative
+----------------------
+
+=============================  ==============================================  =====================
+Edge                           Top ports                                       Spread
+=============================  ==============================================  =====================
+south                          ``s0_axis_*`` to ``s3_axis_*`` striped byte     377 pins over
+                               by byte, then ``m_axis_*`` at the east end,     3090.24 um, 8.20 um
+                               with ``clk_pkt`` and ``rst_pkt_n`` amid the     apart
+                               stripes
+west, within the strip         ``clk_dsp``, ``rst_dsp_n``, ``hclk``,           118 pins over
+                               ``hresetn``, ``ahb_*``                          415.80 um, 3.52 um
+                                                                               apart
+north, over the middle third   ``scan_en``, ``test_mode``, ``scan_in*``,       18 pins over
+of the spine                   ``scan_out*``                                   166.72 um
+=============================  ==============================================  =====================
+
+The order along each edge is the released one (section Pins), read from the same list. On
+the shorter south edge the pins stand 8.20 um apart, against 11.71 um released. The
+``clk_pkt`` pin, between bytes 3 and 4, lies at x 1189 um, west of the spine's mouth.
+The input buses are gathered along 3.1 mm of edge instead of 4.4 mm and climb 1.32 mm of
+spine to the hub instead of 0.87 mm. The longest run from an input register to a
+partition pin, dish 3's byte 0 near the west end to its nearest interface pin, is about
+3.26 mm, against 3.38 mm released, which met the partition's 4.0 ns ``clk_pkt`` budget.
+
+Clock budgets of the derivative
+-------------------------------
+
+The released stage budgets cannot all be met at once. Their upper ends add to
+1.95 + 0.4 + 2.55 = 4.90 ns, above the 4.85 ns end of the leaf window, and their lower ends
+to 1.6 + 0.3 + 2.2 = 4.10 ns, below its start at 4.2 ns (Design review, G4). The
+derivative's trees are built anew, so its budgets are made to add up inside the window.
+
+=======================================================  ==============================
+Stage                                                    Budget at the slow corner
+=======================================================  ==============================
+trunk, west root to each gate's clock pin                1.6 to 2.0 ns, aimed at 1.8 to
+                                                         1.95 ns
+gate cell                                                0.3 to 0.4 ns
+arrival at each partition's ``clk_dsp`` pin              2.1 to 2.35 ns, the four within
+                                                         0.15 ns
+partition tree, ``clk_dsp`` pin to every flop and macro  2.2 to 2.5 ns
+leaf window, every flop and macro pin in the block       4.3 to 4.85 ns
+leaf insertion, everywhere                               5.1 ns at most, skew 0.7 ns
+                                                         across the block and 0.5 ns
+                                                         within a partition
+=======================================================  ==============================
+
+The lower ends add to 1.8 + 0.3 + 2.2 = 4.3 ns and the upper ends to
+1.95 + 0.4 + 2.5 = 4.85 ns. A partition leaf therefore lands in the window whatever share
+each stage takes. The partition tree's budget is 0.3 ns wide, within the 0.5 ns of skew
+allowed in a partition. With the four gates within 0.15 ns the dish leaves spread over at
+most 0.45 ns, and the whole window is 0.55 ns wide, within the 0.7 ns allowed across the
+block.
+
+The trunk is built by the released script. It runs from the root at the ``clk_dsp`` pin
+along the strip, 30 um below the south partitions, to the spine, and up the spine to the
+hub, with a ``sg13g2_buf_16`` every 400 um, on Metal5 and TopMetal1 at twice the default
+width and spacing. Its runs are shorter than released, and three settings differ from the
+released ones. The delay cells ahead of the gates aim the gates at 1.76 ns on placement
+estimates, below the aimed window, because the routed trunk reaches them later than the
+estimate. Each dish gate stands 230 um into the spine from its partition's ``clk_dsp`` pin
+and 30 um along the spine away from the hub, and the first load of the LMS and packer
+gates stands 230 um from the gate. With the released distances of 210 and 150 um, the
+shorter wires of the square block left the gate cells under 0.3 ns. A longer rise along
+the spine slows the edge at the partition's pin, and the partition's tree then adds that to
+its own delay, so the rise is kept at 30 um.
+
+The partition's tree is built as released, with a chain of buffers at its ``clk_dsp``
+root that brings the tree into its budget. The chain aims the port registers at 2.34 ns
+when the tree is built, near the middle of the budget, because sign-off's extraction puts
+the routed tree about 0.09 ns later than the flow's. The tree builder's skew bound is
+0.1 ns, since at 0.2 ns it left the macros' clock pins 0.15 ns ahead of the flops.
+Sign-off measured the partition's mean ``clk_dsp`` insertion at 2.403 ns at the slow
+corner, with a skew of 0.218 ns (run Z5).
+
+The partition's configuration budgets are set as release 1.5 set the released ones, from
+the latest arrival at each configuration pin, measured flat at the slow corner on a routed
+derivative top with its partitions, plus 0.1 ns of margin.
+
+=============  ========  =================
+Input          Released  Square derivative
+=============  ========  =================
+``cfg_req``    2.963 ns  2.963 ns
+``cfg_we``     3.75 ns   3.7 ns
+``cfg_addr``   3.4 ns    3.5 ns
+``cfg_wdata``  5.05 ns   4.85 ns
+=============  ========  =================
+
+Three rounds of partition and top did not converge. The top's repair works to the views'
+arcs at those pins and nothing holds it to the budgets, so each routed top moved the latest
+arrivals by 0.7 to 0.9 ns. On the layouts that went to sign-off (runs Z3 and Z4)
+``cfg_addr`` arrives at 3.737 ns and ``cfg_wdata`` at 5.114 ns, beyond their budgets, and
+the project's check of the budgets fails (Runs, Square derivative, first pass).
+
+The routed top gives these figures at the slow corner, on the flow's extraction
+(run Z4):
+
+=======================================  ==============  ================================
+Figure                                   Budget          Routed top
+=======================================  ==============  ================================
+trunk to the four dish gates             1.8 to 1.95 ns  1.858 ns
+trunk to the LMS gate                    1.8 to 1.95 ns  1.889 ns
+trunk to the packer gate                 1.8 to 1.95 ns  1.906 ns
+gate cells                               0.3 to 0.4 ns   0.301 to 0.318 ns
+each partition's ``clk_dsp`` pin         2.1 to 2.35 ns  2.169 to 2.180 ns
+partition tree, from its view at the     2.2 to 2.5 ns   2.396 to 2.510 ns
+slew that reaches the pin
+every ``clk_dsp`` leaf of the block      4.3 to 4.85 ns  4.510 to 4.741 ns, skew 0.230 ns
+=======================================  ==============  ================================
+
+The partition's view puts its latest leaf 10 ps beyond the tree's budget, at the slew of
+0.265 to 0.281 ns that the wire from the dish gate gives at the pin. A dish gate needs
+about 260 to 270 um of wire to its pin to stay above 0.3 ns, and the view's tree is slower
+at the slew that this wire gives. Both budgets would hold at once with the partition's
+tree about 0.03 to 0.05 ns earlier, or with a buffer behind each dish gate. On the flow's
+extraction every leaf lies inside the window, 0.11 ns short of its end. The project's trunk
+report, at sign-off's RC corners, reads the leaves at 4.632 to 4.876 ns with a skew of
+0.245 ns (run Z7). There the LMS leaves end 26 ps past the window, and the insertion stays
+0.22 ns under the 5.1 ns limit.
+
+At the fast corner the routed trunk reaches the gates at 0.789 to 0.830 ns (run Z4),
+below the 1.6 ns bound, for the cause given in section Fast corner (Design review, G5).
+The derivative lists this arrival pending with that cause and claims E1 at the slow corner
+only. The block's leaves lie at 1.906 to 2.054 ns there, a skew of 0.147 ns.
+
+The ``clk_pkt`` root and its first branch point
+-----------------------------------------------
+
+The derivative's base layers are new, and its top takes the ``clk_pkt`` tree that section
+Spare flops and the ``clk_pkt`` tree announced for the next base layers. The root and the
+first branch point are placed by script before the tree builder runs:
+
+* a root buffer (``sg13g2_buf_16``) 10 um inside the core, north of the ``clk_pkt`` pin,
+* beside it a register tap (``sg13g2_buf_8``), which takes every ``clk_pkt`` sink of the
+  top itself (registers, beam buffer clock pins and spare flops),
+* from the root a spine branch, east along the foot of the strip to a line 40 um east of
+  the spine's middle, beside the ``clk_dsp`` trunk, and up the spine to a hub buffer
+  level with the middle of the four partitions' ``clk_pkt`` pins, with a buffer every
+  400 um,
+* from the hub buffer, one ``sg13g2_buf_8`` 12 um outside each partition's ``clk_pkt``
+  pin, which drives that pin alone.
+
+The spine branch is routed on Metal5 and TopMetal1 at twice the default width and
+spacing, like the ``clk_dsp`` trunk, and its cells and nets are kept from repair. The tree
+builder works below the register tap alone. The two branches are then balanced after the
+tree is built, after legalization, and again on extracted wires after detailed routing.
+The aim is the partitions' mean ``clk_pkt`` leaf, each partition counted at its pin's
+arrival plus the middle of its view's clock tree path. Where the top's registers are more
+than 0.06 ns ahead of it, delay cells are added at the register tap. Where they are more
+than 0.06 ns behind, the cells go ahead of the hub buffer. Each stage report gives the
+partition pins, their leaves and the top's sinks at both corners. On the routed top the
+top's sinks lie at a mean of 2.360 ns against the partitions' mean leaf of 2.379 ns at the
+slow corner, and at 1.008 against 1.002 ns at the fast corner (run Z4).
+
+The partition's own ``clk_pkt`` port registers are aimed at its tree's mean arrival,
+about 1.37 ns at the tree step, since sign-off found them 0.276 ns ahead of the mean at the
+released aim on the partition's first routed layout. Sign-off's port skew is now 0.098 ns
+(run Z5).
+
+Spare cells of the derivative
+-----------------------------
+
+Both levels are ready for metal-only changes as release 1.5's are, with clusters on the
+staggered grid within 200 um of every standard cell, spare flops on clock leaves and
+chains, the ``REVISION`` ties with the metal field at 0 and the top's ``clk_pkt`` chains
+within 1% of each other. A grid alone cannot serve a deep macro channel, since a cell in
+it reaches a cluster outside only through the channel's mouth. A cell at the closed end of
+the channel between the alignment buffers is about 340 um from the nearest grid cluster,
+and a spare net routed to it runs out through the mouth and back, about 1.5 mm (Design
+review, G2). Each macro channel therefore holds clusters of its own, at least one every
+200 um along its depth.
+
+In the partition every gap between two macros that overlap across, with no macro between
+them, counts as a channel. These are the 98.27 um between the alignment buffers and the
+820.67 um between the lower buffer and the table. Clusters stand inside each at most
+200 um apart along its depth and within 100 um of either end, and more are added until
+every row point of the channel lies within 185 um of a cluster inside it. The partition
+has 44 clusters, 5 of them in the channel between the alignment buffers (run Z3).
+
+In the top the channel between the beam buffers, 703 um deep and open to the west, holds
+four clusters 176 um apart along its depth, the first 88 um from its mouth. They are laid
+out like the grid's clusters, and each spare flop takes the clock of the functional flop
+nearest to it. They are fixed where they are placed, because legalization pushed them out
+through the mouth. With 71 clusters from the grid and 3 added for rows out of its reach,
+the top has 78 (run Z4). Its three ``clk_pkt`` chains hold 4,823, 4,823 and 4,822 flops
+(run Z4).
+
+The spare check measures each cell's reach to the nearest cluster along paths that cross
+no macro or partition, halos included, where release 1.5 measured the Manhattan distance.
+``make check-spares-sq`` runs it on both levels through the final database, and CI runs it
+on the placed partition (``make check-spares-dish-sq-placed``). Its failing case,
+``make check-spares-behind-macro-fails``, removes the clusters of one macro channel from a
+copy of the placed partition, and passes only when the check then names a cell that is out
+of reach around the macros but within 200 um by the Manhattan distance.
+
 Metal-only change of the timebase
 =================================
 

@@ -9,9 +9,95 @@ the sixteen weights with a pilot-directed LMS engine, and sends both beams out a
 packets. Configuration is over AHB-Lite. `clk_dsp` runs as a planned trunk to six
 regional clock gates. The design is described in the Specification, its ports and
 registers in the Interface specification, the review of the plan in the Design review,
-and what the chip must provide and receive in the Integration notes, all in `doc/`.
+and what the chip must provide and receive in the Integration notes, all in `doc/`. A
+derivative for a square slot (`dbf_dish_sq`, `lychee_dbf_sq`) is being laid out beside the
+released block, which it leaves as released.
 
 ![The routed block from the GDS of release 1.6's changed top (run W8; release 1.7 carries the same layout, and release 1.5's picture is the same, since the change moves no cell), placed cells by region: the four partitions, the top's cells in the spine and the south strip, the channels between the partitions, and the 16 SRAMs](doc/images/lychee_dbf.png)
+
+## Square derivative (release 2.0, first pass)
+
+A second chip takes the block in a slot at most 3,100 um wide and 3,100 um tall. The
+derivative lays the same logic out anew for it, as the partition `dbf_dish_sq` (placed
+four times) and the top `lychee_dbf_sq`, beside the released block, which stays as
+release 1.7 left it (Specification, section Square derivative; design review, Review of
+the square derivative). Its sources are a copy of the released ones under `build/square`
+with release 1.6's timebase patch, the patch `square/revision.patch` (`REVISION` reads
+0x00000200, base-layer revision 2, metal revision 0) and the two modules renamed, so every
+view (netlist, DEF, LEF, Liberty, GDS) carries the derivative's cell names. Its layout
+scripts are new files in `flow/dbf_dish_sq/` and `flow/lychee_dbf_sq/`, which source the
+released scripts unchanged wherever they serve. This is the first full pass. Figures are
+from commit d642906 and the runs named in the rows (Runs, Square derivative, first pass).
+
+![The square derivative's routed top from its GDS (run Z9): the four partitions with their stacked alignment buffers, the spine with the pilot stores in its north half, the strip with the stacked beam buffers at its east end](doc/images/lychee_dbf_sq.png)
+
+| item | derivative | bound |
+|---|---|---|
+| top outline | 3,099.84 x 3,099.60 um | slot 3,100 x 3,100 um |
+| partition outline | 1,295.04 x 1,319.22 um, core 2,678 sites by 347 rows (1,686,060 um2) | released core area, outline 1,708,800 um2 at most |
+| strip, spine, channel between partition rows | 110 rows (415.80 um), 500.16 um, 37.80 um | channel 40 um at most |
+| alignment-buffer channel (partition) | 98.27 um across, 702.83 um deep, open to the east | sized from the cells on the buffers' pins |
+| beam-buffer channel (top) | 101.17 um across, 30.24 um under the lower buffer for the last south pins | about 30 um |
+| pins | partition: 368 on every second Metal3 track (0.84 um) from the hub corner, at the released offsets; top: 377 south pins 8.20 um apart over the whole edge, 118 west within the strip, 18 north over the spine | |
+| routed utilization | partition 51.5% (own check, Z11) | 52% |
+| partition synthesized | 38,356 cells (sign-off's count; the derivative's configuration budgets change the mapping) | |
+| top synthesized | 35,855 cells | |
+
+| run | level | verdict | what failed |
+|---|---|---|---|
+| Z8 | `dbf_dish_sq`, four modes, without `--release` | **SIGNOFF PASS**, 30 passed | nothing (the first run, Z5, failed only `record`, which a new level cannot pass before its record run R14) |
+| Z10 | `lychee_dbf_sq`, four modes, without `--release` | **SIGNOFF PASS**, 31 passed, DRC and LVS clean | nothing (the first run, Z6, failed setup by 0.067 ns on four endpoints of the time bus, mended in the routed stage, and `levels` and `record` on the records then missing) |
+| Z11 | own checks on the derivative (`make own-checks-sq`) | fail | the configuration budget check (`cfg_addr`, `cfg_wdata`), the top's spare check (one spare flop on a leaf of 9 sinks), and the trunk report's fast-corner gate window under its pending row; flat timing in all four modes, enables, clock slew, floorplan figures and checks, `scan_en` settling, power and IR drop, the partition's spare check, scan shift with the capture cycles and the four-state reset pass |
+| H9 | hand-off (`make handoff-sq`, `make handoff-check-sq`) | pass | the trunk report's fast-corner gate window, under its pending row |
+
+Setup and hold, slow / fast corner, in ns:
+
+| mode | partition (Z8) setup | partition hold | top (Z10) setup | top hold | flat (Z11) setup | flat hold |
+|---|---|---|---|---|---|---|
+| `func` | +0.127 / +1.450 | +0.374 / +0.107 | +0.233 / +3.029 | +0.317 / +0.074 | +0.233 / +3.091 | +0.296 / +0.081 |
+| `shift` | +19.320 / +21.407 | +0.374 / +0.107 | +19.740 / +21.426 | +0.317 / +0.074 | +19.225 / +21.426 | +0.296 / +0.081 |
+| `capture` | +19.320 / +21.407 | +0.374 / +0.107 | +18.325 / +21.426 | +0.317 / +0.074 | +15.850 / +20.698 | +0.296 / +0.081 |
+| `atspeed` | +0.127 / +1.450 | +0.374 / +0.107 | +0.233 / +3.029 | +0.317 / +0.074 | +0.233 / +3.091 | +0.296 / +0.081 |
+
+| figure | bound | derivative |
+|---|---|---|
+| placed setup, slow (ideal clocks, scan flops, gates, OCV, uncertainty) | within about 5% of the period | partition -0.246 ns on its new budgets (Z3; repaired to +0.310 at the tree), top +0.095 ns (Z4) |
+| regional gate arrival, slow (trunk) | 1.8 to 1.95 ns | 1.863 to 1.937 ns (own trunk report at sign-off's RC, Z11) |
+| regional gate arrival, fast | 1.6 to 2.0 ns (E1) | 0.805 to 0.861 ns, pending for the kit's cause |
+| gate cell | 0.3 to 0.4 ns | 0.307 to 0.332 ns (Z11) |
+| partition tree at the dish gate's slew | 2.2 to 2.5 ns | 2.396 to 2.510 ns (partition view, Z4) |
+| `clk_dsp` leaves, slow | 4.3 to 4.85 ns, insertion 5.1 ns | 4.630 to 4.876 ns at sign-off's RC (Z7); 4.510 to 4.741 ns on the flow's extraction |
+| skew, block / partition | 0.7 / 0.5 ns | within both (own trunk report; sign-off's port skew 0.060 ns at the top, 0.031 ns in the partition) |
+| utilization | 52% | partition 51.5% routed |
+| power on the workload | 289.0 mW | 269.5 mW (partition 55.84 mW), Z10 |
+| static IR drop | 1.5% per level | top 0.108%, partition 0.056% |
+| gate enables (E2), every mode | slack >= 0 | pass (Z11) |
+| `scan_en` settling, slow, flat | 24 ns | rise 3.469 / fall 3.252 ns (Z11); fails as it must on a 1 ns bound and on a cut `SCE` pin |
+| bench, coverage, mutants on the derivative's sources | sign-off's | pass at both levels (Z8, Z10): partition 16 of 16 runs, coverage 99.7% / 99.4%, mutants 27 of 30 and 17 of 20; top 17 of 17, 97.6% / 97.2%, 26 of 30 and 18 of 20 |
+| throughput and loop | 2.0 beam, 0.935 dish cycles a sample, loop 36 cycles | 2, 0.935, 36 (Z10) |
+
+Open for closure (Runs, Square derivative, first pass):
+
+| item | figure | cause and fix planned |
+|---|---|---|
+| configuration budgets | flat arrivals `cfg_addr` 3.737 and `cfg_wdata` 5.114 ns at the latest partition against budgets of 3.5 and 4.85 ns less 0.1 ns (Z7) | Each top layout moved the arrivals by 0.5 to 0.9 ns, since nothing holds the top's repair to the partition's budgets and the partition's repair pulled one input buffer 600 um from its pin. The top's paths to the configuration pins need bounds from the budgets, and the partition's input buffers must stay at their pins, before another round can converge. |
+| spare flop on a long leaf | `spare_61_flop` on a leaf of 9 sinks from the route stage on | A step of the route stage adds a ninth sink; not yet traced. |
+| partition tree at the dish gate's slew | 2.396 to 2.510 ns against 2.2 to 2.5 ns | The dish gate needs about 260 um of wire for a cell delay of 0.3 ns, which slows the edge at the partition pin; the partition's root chain is to aim 0.03 to 0.05 ns earlier. |
+| LMS leaves at sign-off's corner | up to 4.876 ns against the 4.85 ns window (Z7) | The flow's extraction had them at 4.732 ns; the LMS branch is to be aimed lower. |
+| fast-corner gate window (E1) | 0.805 to 0.861 ns against 1.6 to 2.0 ns | The kit's cause shown by the released block's three attempts; pending (`trunk_report_sq.fast_gate_arrival`), and E1 is claimed at the slow corner only (design review, G5). |
+| partition's outline goal | 1,708,426 um2 | The locked limits of `dbf_dish_sq` hold no outline goal, where the released partition's held 1,708,800 um2; the project's floorplan check holds the outline instead. |
+| release bars | not run | Neither level has run under `--release`; both now have their record rows (R14, R15). |
+
+The released block was signed off again from a clean clone beside this work (run W10):
+`dbf_dish` SIGNOFF PASS (31 passed), `lychee_dbf` SIGNOFF PASS (32 passed) and
+`eco-lychee_dbf` SIGNOFF PASS (31 passed) with release 1.7's figures, `make check-base`
+found the rebuilt base layers equal to release 1.5's (94 items), and the own checks pass
+but the pending fast-corner gate window, as in release 1.7. `make check-released` holds 278
+released files and the Makefile's 119 released lines against `scripts/released_files.sha256`
+in CI, and `make check-released-fails` shows it failing on a changed byte, a changed
+Makefile line and a new RTL file. W10 found that the timebase change's sign-off stopped
+when the Makefile first included the derivative's files, which its copy of the sources
+lacks; the includes now stand in a block read only where `square/` exists.
 
 ## Release 1.7
 
@@ -224,7 +310,10 @@ It runs the reference model's checks, the partition's testbench (no listed miss)
 `signoff run --only lock,design,bench,coverage,mutants` on both levels, the patched copy of
 release 1.6's change with its configuration's `lock,design,bench`, the partition's
 flow through global placement with its floorplan, scan and spare-cell checks, equivalence of
-that netlist with the RTL, and the early constraint checks of both levels. Other targets:
+that netlist with the RTL, and the early constraint checks of both levels. Then the
+released-file check and its failing case, and for the square derivative both levels placed
+(the top on the partition's early views) with their floorplan checks, the partition's
+spare check and the early constraint checks of both levels. Other targets:
 
 | target | what it does |
 |---|---|
@@ -244,6 +333,13 @@ that netlist with the RTL, and the early constraint checks of both levels. Other
 | `make eco-boundary-probe` | release 1.6's patched bench on the patched sources (pass) and on a copy whose packets start one sample late (must fail on a packet) |
 | `make handoff` | the hand-off views in `build/handoff`, with the block's top from release 1.6's changed layout: GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode (`func`, `shift`, `capture`, `atspeed`), pin order, trunk and enable reports, manifest |
 | `make handoff-check` | reads the hand-off as an integrator would, at every level, corner and mode |
+| `make check-released`, `make check-released-fails` | the released files and the Makefile's released lines against `scripts/released_files.sha256`; and the check seen to fail on a changed byte, a changed Makefile line and a new RTL file |
+| `make synth-dish-sq`, `make synth-top-sq` | the square derivative's copy of the sources (`build/square/source`) and its synthesis at both levels |
+| `make dish-sq-through-gds views-dish-sq`, `make top-sq-through-gds` | the derivative's layouts to GDS and the partition's views |
+| `make signoff-dish-sq`, `make signoff-top-sq`, `make signoff-sq` | the derivative's sign-off at each level, and both with its own checks |
+| `make own-checks-sq` | the project's own checks on the derivative (they take `CHECK_BLOCK=square`) |
+| `make handoff-sq`, `make handoff-check-sq` | the derivative's hand-off in `build/handoff-sq`, every file under the derivative's cell names, and its check |
+| `make square-bench-fails` | the derivative's bench on sources with the timebase change alone, which must fail on `REVISION` |
 
 A stage is redone when the content of a file it reads changes, not its date. The tools
 it needs: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with the
@@ -266,4 +362,5 @@ a cache folder.
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `scripts/`, `tests/scan`, `tests/xprop`, `tests/proofs` | the project's own checks and the hand-off |
 | `eco/` | metal-only changes: `timebase/` and `timebase.mk`, release 1.6's change (patch, ECO script, sign-off configuration, base reference); `eco.tcl`, the ECO driver; `trial/`, the trial change of release 1.5's base layers (not released) |
+| `square/` | the square derivative's sources (its patch and rename of a copy), sign-off and hand-off targets; its layout scripts stand in `flow/dbf_dish_sq/` and `flow/lychee_dbf_sq/` |
 | `doc/`, `runs/` | specification, interface, integration notes and run records |
