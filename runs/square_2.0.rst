@@ -32,7 +32,7 @@ R15    04:01-04:24  record run of the top, rows in ``runs/signoff.csv``         
 Z10    04:01-04:42  sign-off of the top on Z9, four modes                       top
 H9     04:01-04:11  the derivative's hand-off and its check (``make             both
                     handoff-sq``, ``make handoff-check-sq``)
-Z11    from 04:47   the project's own checks on Z3 and Z9                       both
+Z11    04:47-05:10  the project's own checks on Z3 and Z9                       both
 =====  ===========  ==========================================================  ==========
 
 The layouts that went to sign-off are Z3's last round (02:08), Z4, and Z9, which differs
@@ -299,11 +299,13 @@ power and IR drop           fail; the partition's sign-off report was being
                             written again; the top reads 269.51 mW and 0.108%
 ==========================  =====================================================
 
-Z11 ran the same checks from 04:47 on the partition of Z3 and the top of Z9, with both
+Z11 ran the same checks from 04:47 to 05:10 on the partition of Z3 and the top of Z9, with both
 sign-off reports in place. Flat timing now passes in all four modes (setup +0.233 ns at
 slow in ``func`` and ``atspeed``, worst hold +0.081 ns at fast), and so does the power and
 IR drop check (top 269.51 mW, 0.108%; partition 55.84 mW, 0.056%). ``scan_en`` settles at
-the same 3.469 ns and 3.252 ns. It fails on the same three items as Z7: the configuration
+the same 3.469 ns and 3.252 ns. Scan shift, the capture cycles and their failing copies, the four-state reset (16,000
+samples, none unknown) and the floorplan checks pass again. It fails on the same three
+items as Z7: the configuration
 arrival (``cfg_addr`` 3.737 ns and ``cfg_wdata`` 5.114 ns at ``u_dish3``), the top's spare
 flop on a leaf of nine sinks, and the fast-corner gates, pending.
 

@@ -85,7 +85,7 @@ Open for closure (Runs, Square derivative, first pass):
 | partition tree at the dish gate's slew | 2.396 to 2.510 ns against 2.2 to 2.5 ns | The dish gate needs about 260 um of wire for a cell delay of 0.3 ns, which slows the edge at the partition pin; the partition's root chain is to aim 0.03 to 0.05 ns earlier. |
 | LMS leaves at sign-off's corner | up to 4.876 ns against the 4.85 ns window (Z7) | The flow's extraction had them at 4.732 ns; the LMS branch is to be aimed lower. |
 | fast-corner gate window (E1) | 0.805 to 0.861 ns against 1.6 to 2.0 ns | The kit's cause shown by the released block's three attempts; pending (`trunk_report_sq.fast_gate_arrival`), and E1 is claimed at the slow corner only (design review, G5). |
-| partition's outline goal | 1,708,426 um2 | The locked limits of `dbf_dish_sq` hold no outline goal, where the released partition's held 1,708,800 um2; the project's floorplan check holds the outline instead. |
+| partition's outline goal | 1,708,426 um2 | The locked limits of `dbf_dish_sq` hold no outline goal, where the released partition's held 1,708,800 um2; the project's floorplan check holds the partition to its planned core of 2,678 sites by 347 rows instead. |
 | release bars | not run | Neither level has run under `--release`; both now have their record rows (R14, R15). |
 
 The released block was signed off again from a clean clone beside this work (run W10):
