@@ -302,7 +302,7 @@ review or a failing test, and are recorded in `runs/`. Four were made since:
 
 ## Building and testing
 
-The test command, which CI runs on every landing (about 12 minutes on this machine, 746 s on commit 4eb7364):
+The test command, which CI runs on every landing (about 19 minutes on this machine, 1,110 s on commit 9ba7114, clean clone, empty HOME):
 
     make ci
 
