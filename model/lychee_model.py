@@ -1,5 +1,6 @@
 """Bit-exact reference model of the LYCHEE-DBF beamformer."""
 
+import copy
 from dataclasses import dataclass, field
 
 WORDS_PER_PACKET = 135
@@ -7,6 +8,7 @@ BEATS_PER_PACKET = 68
 SAMPLES_PER_PACKET = 128
 HEADER_WORDS = 7
 COUNT_WRAP = 67_500_000
+LAST_COUNT = COUNT_WRAP - 1
 PACKET_CLASS = 0x0002
 PACKET_TYPE = 0x1
 
@@ -248,15 +250,22 @@ def stream_samples(dish, packets, streams=None):
 # timebase
 
 class Timebase:
+    """Seconds, count and T. A count of LAST_COUNT or more ends the second at the next
+    sample time, so after a load of a count past the second T no longer equals
+    seconds x COUNT_WRAP + count."""
+
     def __init__(self, seconds=0, count=0):
         self.load(seconds, count)
 
     def load(self, seconds, count):
-        if not 0 <= count < COUNT_WRAP:
-            raise ValueError("count outside the second")
+        if not 0 <= count <= MASK32:
+            raise ValueError("count outside 32 bits")
         self.seconds = seconds & MASK32
         self.count = count
         self.time = sample_index(self.seconds, count)
+
+        # A load past the second, which no earlier sample time can be told from
+        self.origin = (self.time, self.seconds, count) if count >= COUNT_WRAP else None
 
     @property
     def T(self):
@@ -266,13 +275,25 @@ class Timebase:
         self.advance(1)
 
     def advance(self, steps):
+        if self.origin is not None:
+            behind = signed(self.time + steps - self.origin[0], 32)
+            if behind < 0:
+                raise ValueError("sample time before a load past the second")
+            if behind == 0:
+                self.time, self.seconds, self.count = self.origin
+                return
+        if steps > 0 and self.count >= LAST_COUNT:
+            self.seconds = (self.seconds + 1) & MASK32
+            self.count = 0
+            self.time = (self.time + 1) & MASK32
+            steps -= 1
         total = self.count + steps
         self.seconds = (self.seconds + total // COUNT_WRAP) & MASK32
         self.count = total % COUNT_WRAP
         self.time = (self.time + steps) & MASK32
 
     def at(self, time):
-        other = Timebase(self.seconds, self.count)
+        other = copy.copy(self)
         other.advance(signed(time - self.time, 32))
         return other
 
@@ -552,7 +573,7 @@ class Block:
 # register map
 
 IDENTITY = 0x4C594348
-BASE_REVISION = 1
+BASE_REVISION = 3
 METAL_REVISION = 0
 REVISION = (BASE_REVISION << 8) | METAL_REVISION
 

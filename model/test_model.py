@@ -86,7 +86,67 @@ def test_timebase_second_boundary():
     assert (timebase.seconds, timebase.count) == (5, COUNT_WRAP - 1)
     assert sample_index(5, COUNT_WRAP - 10, 12) == sample_index(6, 2)
     with pytest.raises(ValueError):
-        timebase.load(0, COUNT_WRAP)
+        timebase.load(0, 1 << 32)
+
+
+# Loads at the boundary: seconds and count over the next sample times, from the load on
+@pytest.mark.parametrize("count, expected", [
+    (67_499_998, [(7, 67_499_998), (7, 67_499_999), (8, 0), (8, 1)]),
+    (67_499_999, [(7, 67_499_999), (8, 0), (8, 1), (8, 2)]),
+    (67_500_000, [(7, 67_500_000), (8, 0), (8, 1), (8, 2)]),
+    (0x7FFFFFFF, [(7, 0x7FFFFFFF), (8, 0), (8, 1), (8, 2)]),
+    (0xFFFFFFFF, [(7, 0xFFFFFFFF), (8, 0), (8, 1), (8, 2)]),
+])
+def test_timebase_load_at_the_boundary(count, expected):
+    timebase = Timebase(7, count)
+    loaded = timebase.time
+    assert loaded == (7 * COUNT_WRAP + count) & MASK32
+    seen = []
+    for step in range(len(expected)):
+        seen.append((timebase.seconds, timebase.count))
+        assert timebase.time == (loaded + step) & MASK32
+        timebase.step()
+    assert seen == expected
+
+    # T runs on by one, and the stamps from T and from the load agree
+    later = Timebase(7, count)
+    later.advance(1000)
+    assert later.time == (loaded + 1000) & MASK32
+    lag = 2 if count == 67_499_998 else 1
+    assert (later.seconds, later.count) == (8, 1000 - lag)
+    assert (later.at(loaded).seconds, later.at(loaded).count) == (7, count)
+    stamp = later.at((loaded + 5) & MASK32)
+    assert (stamp.seconds, stamp.count) == (8, 5 - lag)
+
+
+def test_timebase_after_a_load_past_the_second():
+    timebase = Timebase(7, 67_500_000)
+    loaded = timebase.time
+    timebase.advance(10)
+    assert timebase.time != sample_index(timebase.seconds, timebase.count)
+    assert timebase.time == (sample_index(timebase.seconds, timebase.count) + 1) & MASK32
+    with pytest.raises(ValueError):
+        timebase.at((loaded - 1) & MASK32)
+
+    # A load of a good count restores T = seconds x 67,500,000 + count
+    timebase.load(9, 400)
+    timebase.advance(COUNT_WRAP)
+    assert (timebase.seconds, timebase.count) == (10, 400)
+    assert timebase.time == sample_index(10, 400)
+    assert timebase.at(sample_index(9, 399)).count == 399
+
+
+def test_output_packets_after_a_load_past_the_second():
+    block = Block(taps=2)
+    block.beam_ids = [0x100, 0x101]
+    timebase = Timebase(2, 0xFFFFFFFF)
+    first = timebase.time
+    results = block.run(first, (first + 400) & MASK32, ramp)
+    packets = block.pack(results, timebase)
+    start = (first + 127) & ~127
+    assert [packet.time for packet in packets if packet.beam == 0] == [start, start + 128]
+    for packet in packets:
+        assert (packet.words[4], packet.words[6]) == (3, packet.time - first - 1)
 
 
 # delay tracking
@@ -368,9 +428,9 @@ def test_output_packets():
 # registers
 
 def test_revision_reads_base_and_metal_revision():
-    assert constant_read(0x000C) == 0x00000100
+    assert constant_read(0x000C) == 0x00000300
     assert constant_read(0x000C) >> 16 == 0
-    assert (constant_read(0x000C) >> 8) & 0xFF == 1
+    assert (constant_read(0x000C) >> 8) & 0xFF == 3
     assert constant_read(0x000C) & 0xFF == 0
     assert constant_read(0x0000) == IDENTITY
     assert constant_read(0x0008) is None

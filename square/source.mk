@@ -1,5 +1,5 @@
 # Square derivative's sources (Specification, section Square derivative): a copy of the
-# released sources with the timebase change, the derivative's revision and its module names
+# block's sources with the derivative's revision and its module names
 SQUARE = build/square
 SQUARE_SOURCE = $(SQUARE)/source
 SQUARE_TIMEBASE = $(SQUARE)/timebase
@@ -21,8 +21,8 @@ tail -1 $(1).rename.log
 endef
 
 # The benches run from the project's root, so they read their case files from the copy
-$(SQUARE_SOURCE)/ready: $(call sums,eco/timebase/lychee_dbf.patch square/revision.patch square/source.mk square/rename.py $(SQUARE_COPIED_FILES))
-	$(call copy_sources,$(SQUARE_SOURCE),eco/timebase/lychee_dbf.patch square/revision.patch)
+$(SQUARE_SOURCE)/ready: $(call sums,square/revision.patch square/source.mk square/rename.py $(SQUARE_COPIED_FILES))
+	$(call copy_sources,$(SQUARE_SOURCE),square/revision.patch)
 	sed -i 's|"tests/cases/|"$(SQUARE_SOURCE)/tests/cases/|' $(SQUARE_SOURCE)/tb/lychee_dbf_tb.sv $(SQUARE_SOURCE)/tb/difi_checker.sv
 	sed -i 's|"tests/dish_cases/|"$(SQUARE_SOURCE)/tests/dish_cases/|' $(SQUARE_SOURCE)/tb/dish/dbf_dish_tb.sv
 	cd $(SQUARE_SOURCE) && python3 tests/cases/generate.py > ../cases.log 2>&1 || (tail -20 ../cases.log; exit 1)
@@ -41,10 +41,10 @@ square-source: $(SQUARE_SOURCE_SUMS)
 square-model-test: $(SQUARE_SOURCE_SUMS)
 	python3 -m pytest -q $(SQUARE_SOURCE)/model
 
-# The derivative's top bench on sources with the timebase change alone (REVISION 0x00000101)
-# must fail, and only on its reads of REVISION
-$(SQUARE_TIMEBASE)/ready: $(call sums,eco/timebase/lychee_dbf.patch square/source.mk square/rename.py $(SQUARE_COPIED_FILES))
-	$(call copy_sources,$(SQUARE_TIMEBASE),eco/timebase/lychee_dbf.patch)
+# The derivative's top bench on the block's own sources (REVISION 0x00000300) must fail, and
+# only on its reads of REVISION
+$(SQUARE_TIMEBASE)/ready: $(call sums,square/source.mk square/rename.py $(SQUARE_COPIED_FILES))
+	$(call copy_sources,$(SQUARE_TIMEBASE),)
 	touch $@
 
 square-bench-fails: $(SQUARE_SOURCE_SUMS) $(SQUARE_TIMEBASE)/ready
