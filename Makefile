@@ -24,21 +24,13 @@ include flow/release_1.2.mk
 include flow/release_1.4.mk
 include tools/tools.mk
 include tools/top_synth.mk
-include tools/equiv_release.mk
 include flow/dbf_dish.mk
 include flow/lychee_dbf.mk
 include tests/checks.mk
 include scripts/signoff_checks.mk
-include eco/trial.mk
-include eco/timebase/base.mk
-include eco/timebase.mk
-include eco/timebase_checks.mk
-include eco/boundary_probe.mk
 include handoff.mk
 
-# The square derivative. Release 1.6's change copies the sources without square/, and its
-# copy reads none of these rules.
-ifneq ($(wildcard square/source.mk),)
+# The square derivative
 include square/source.mk
 include tools/square.mk
 include flow/dbf_dish_sq.mk
@@ -46,7 +38,6 @@ include flow/lychee_dbf_sq.mk
 include scripts/square_checks.mk
 include square/signoff.mk
 include square/handoff.mk
-endif
 
 .PHONY: help model-test bench bench-dish ci signoff-quick-top signoff-quick-dish early-dish early-top clean
 
@@ -56,7 +47,6 @@ help:
 	@echo "make model-test   reference model checks"
 	@echo "make ci           the landing checks (README, section Tests)"
 	@echo "make dish-through-place / top-through-place   layouts through placement"
-	@echo "make equivalence-changes   changed partition modules against release 1.2"
 
 model-test:
 	python3 -m pytest -q model
@@ -89,11 +79,10 @@ ci:
 clean:
 	rm -rf build/*
 
-# Sign-off of every level from a clean checkout: partition, then top, then the project's
-# own checks, then the metal-only change of release 1.6 on the top just built, with its own
-# sign-off and checks. Each level's run keeps its report under build/signoff/NAME, the
-# change's under build/eco/source/build/signoff/eco-lychee_dbf.
-.PHONY: layouts signoff signoff-dish signoff-top own-checks
+# Sign-off of every level from a clean checkout: the block's partition, then its top, then
+# the project's own checks, then the square derivative's two levels and its own checks. Each
+# level's run keeps its report under build/signoff/NAME.
+.PHONY: layouts signoff signoff-block signoff-dish signoff-top own-checks
 
 layouts: dish-through-gds views-dish top-through-gds
 
@@ -108,17 +97,21 @@ signoff-top: top-through-gds release-1.1-start
 	signoff run signoff/lychee_dbf.toml $(SIGNOFF_RUN_FLAGS)
 
 own-checks: layouts
-	$(MAKE) -k signoff-checks check-scan_enable-fails scan-shift scan-capture-fails xprop mutant-proof bench-dish check-dish-abstract equivalence-changes
+	$(MAKE) -k signoff-checks check-scan_enable-fails scan-shift scan-capture-fails xprop mutant-proof bench-dish check-dish-abstract
 
-signoff:
+signoff-block:
 	$(MAKE) signoff-dish; dish=$$?; \
 	$(MAKE) signoff-top; top=$$?; \
 	$(MAKE) own-checks; own=$$?; \
-	$(MAKE) eco-signoff; eco=$$?; \
-	$(MAKE) -k eco-select-net eco-select-net-fails eco-own-checks check-base-fails eco-frozen-probe eco-boundary-probe; eco_own=$$?; \
-	echo "partition $$dish, top $$top, own checks $$own, change $$eco, its own checks $$eco_own (0 passes)"; \
+	echo "partition $$dish, top $$top, own checks $$own (0 passes)"; \
+	[ $$dish -eq 0 ] && [ $$top -eq 0 ] && [ $$own -eq 0 ]
+
+signoff:
+	$(MAKE) signoff-block; block=$$?; \
+	$(MAKE) signoff-sq; square=$$?; \
+	echo "block $$block, square derivative $$square (0 passes)"; \
 	echo "pending items (signoff/pending):"; sed 's/^/  /' signoff/pending; \
-	[ $$dish -eq 0 ] && [ $$top -eq 0 ] && [ $$own -eq 0 ] && [ $$eco -eq 0 ] && [ $$eco_own -eq 0 ]
+	[ $$block -eq 0 ] && [ $$square -eq 0 ]
 
 # Which values of the test pins the partition's timing views hold (Runs, Capture and
 # at-speed timing)

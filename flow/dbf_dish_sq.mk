@@ -54,6 +54,8 @@ $(DISH_SQ_BUILD)/placed/timing.rpt: $(DISH_SQ_BUILD)/results/3_place.odb $(call 
 	mv $(DISH_SQ_BUILD)/placed/dbf_dish.def $(DISH_SQ_BUILD)/placed/dbf_dish_sq.def
 	mv $(DISH_SQ_BUILD)/placed/dbf_dish.v $(DISH_SQ_BUILD)/placed/dbf_dish_sq.v
 
+$(DISH_SQ_BUILD)/placed/dbf_dish_sq.def $(DISH_SQ_BUILD)/placed/dbf_dish_sq.v: $(DISH_SQ_BUILD)/placed/timing.rpt ;
+
 picture-dish-sq: $(DISH_SQ_BUILD)/placed/dbf_dish_sq.png
 
 # The picture comes from OpenROAD itself, which reads the placed DEF

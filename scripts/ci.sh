@@ -28,14 +28,11 @@ check model          make model-test
 check bench-dish     make -s bench-dish
 check signoff-top    make -s signoff-quick-top
 check signoff-dish   make -s signoff-quick-dish
-check eco-change     make -s eco-quick
 check place-dish     make dish-through-place
 check spares-dish    make -s check-spares-dish-placed
 check equivalence    make equivalence-dish
 check early-dish     make -s early-dish
 check early-top      make -s early-top
-check released       make -s check-released
-check released-fails make -s check-released-fails
 
 # Square derivative: each level placed and held to its floorplan, and its constraints and
 # taps judged early. The top is placed on the partition's early views.

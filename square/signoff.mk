@@ -1,5 +1,5 @@
 # Sign-off of the square derivative: the partition, then the top on the partition's views
-SQUARE_SIGNOFF_FLAGS ?= -j 8
+SQUARE_SIGNOFF_FLAGS ?= -j 8 --release
 
 .PHONY: signoff-dish-sq signoff-top-sq signoff-sq
 
