@@ -141,7 +141,7 @@ first beat arrives while the dish is absent is drained and counted in ``COUNT_DI
 
 A fault in beats 0 to 3 drops the packet before any of its samples is written. A framing
 fault found later (``tlast`` early, ``tlast`` missing on beat 67, or another ``tkeep``)
-drops the packet too, but its samples up to that beat have been written. The write engine
+drops the packet too, but its samples before that beat have been written. The write engine
 then sends its write index again as a descriptor, which ends the run, so from the moment
 that descriptor is seen no sample of the partial packet is read. The next packet starts a
 new run, and the samples before it are read again only once the buffer is mature (section
@@ -178,9 +178,11 @@ Output packets
 
 Beam b sends packets with stream ID ``BEAMb_ID``, the OUI from ``CLASS_OUI``, TSI 0b01,
 TSF 0b01 and a 4-bit packet count of its own that starts at 0 after ``rst_dsp_n`` and
-advances for every packet, sent or dropped. Words 4 and 6 are the seconds and count of the
-packet's first sample time, and word 5 is 0. A packet holds y(b, T) for T = 128n to
-128n + 127. On beat 67, ``tdata[63:32]`` is 0.
+advances for every packet, sent or dropped. A packet carries the ``BEAMb_ID`` and
+``CLASS_OUI`` in force at some time between the write of its last sample and its first
+beat. Words 4 and 6 are the seconds and count of the packet's first sample time, and
+word 5 is 0. A packet holds y(b, T) for T = 128n to 128n + 127. On beat 67,
+``tdata[63:32]`` is 0.
 
 AHB-Lite
 ========
@@ -281,8 +283,9 @@ Address           Name              Access  Reset       Contents
 0x005C            ``PACK_DROP1``    RO      0           same, beam 1
 0x0100 + 4k       ``WEIGHT[k]``     RW      0           master weight of slot k = 8c + 2d + p,
                                                         {I[15:0], Q[15:0]}, k = 0 to 15
-0x0800 + 4i       ``PILOT0[i]``     RW      undefined   pilot store of set 0, entry i = 0 to 255
-0x0C00 + 4i       ``PILOT1[i]``     RW      undefined   pilot store of set 1
+0x0800 + 4i       ``PILOT0[i]``     RW      undefined   pilot store of set 0, entry i = 0 to 255,
+                                                        {I[15:0], Q[15:0]}
+0x0C00 + 4i       ``PILOT1[i]``     RW      undefined   pilot store of set 1, {I[15:0], Q[15:0]}
 0x1000 x (d + 1)  dish d window                         partition registers, d = 0 to 3, see
 + offset                                                Dish registers
 ================  ================  ======  ==========  =========================================
@@ -295,8 +298,11 @@ Bits     Field              Meaning
 =======  =================  ===========================================================
 3 to 0   ``dish_enable``    Bit d brings dish d up when it rises and shuts it down when
                             it falls.
-4        ``output_enable``  When set, the packer starts at the next sample time T with
-                            T mod 128 = 0. When cleared, the packet being written is
+4        ``output_enable``  ``output_enable`` is taken for each packet in sample time
+                            T0 + 8 of its first sample time T0 (T0 mod 128 = 0), and a
+                            write that lands in T0 + 6 or T0 + 7 may or may not count
+                            for it. When set, the packer starts with the next packet for
+                            which it is taken. When cleared, the packet being written is
                             finished and sent, and no further packet is started.
 5        ``pilot_enable``   When set, pilot windows follow the schedule. When cleared,
                             a window ends at the next sample time and a running round
@@ -307,18 +313,20 @@ Bits     Field              Meaning
 STATUS
 ------
 
-======  ====================================================
+======  ==========================================================================
 Bits    Meaning
-======  ====================================================
+======  ==========================================================================
 3 to 0  present, bit d is the dish's ``ctl_present``
 7 to 4  unmasked, bit 4 + d is 1 while the hub adds dish d
 8       a pilot window is active
-9       the LMS engine is busy, from T0 through T0 + 18 for a
-        round that starts at T0
+9       the LMS engine is busy, from the second cycle of T0 through the first
+        cycle of T0 + 18 for a round that starts at T0
 10      the beam-to-set map m
 11      a swap is armed or waiting for the engine to be idle
-12      the packer is writing or draining
-======  ====================================================
+12      the packer is writing a packet, from sample time T0 + 9 of its first
+        sample time T0, or samples it has written are still to be read by the
+        egress
+======  ==========================================================================
 
 REVISION
 --------
@@ -346,10 +354,11 @@ Time
 ----
 
 The timebase keeps the seconds, the count since the second and the sample time T. Reset
-sets all three to 0. T and the count advance by one in every sample time. A count of
-67,499,999 (0x0405F7DF) ends the second, so at the next sample time the seconds advance by
-one and the count restarts at 0. While every count is below 67,500,000, T = (seconds x
-67,500,000 + count) mod 2^32.
+sets all three to 0. After ``rst_dsp_n``, T is 0 until the fourth or fifth ``clk_dsp``
+edge after the release and then advances every two cycles. T and the count advance by one
+in every sample time. A count of 67,499,999 (0x0405F7DF) ends the second, so at the next
+sample time the seconds advance by one and the count restarts at 0. While every count is
+below 67,500,000, T = (seconds x 67,500,000 + count) mod 2^32.
 
 A write of 1 to ``TIME_LOAD`` loads the seconds and count last written to ``TIME_SEC`` and
 ``TIME_COUNT`` at the next sample time, and T with them. T is formed one bit of the seconds
@@ -387,12 +396,13 @@ Pilot schedule
 While ``CTRL.pilot_enable`` is 1, a window opens when T equals the next start, and stays
 open for L sample times. The next start is set to S at the first sample time boundary
 after ``pilot_enable`` rises or ``PILOT_START`` is written (with windows enabled), and at
-each opening it advances by P. A time load leaves the next start as it is. With P = 0
-there is one window. If a new opening falls inside an open window, the window stays open
-for L sample times from the new opening. With L = 0 no window opens. While
-``pilot_enable`` is 0 no start is kept. Because starts are found by equality, S must lie
-at least two sample times after the sample time in which the write lands, and a start in
-the past is reached only after T wraps, which takes 2^32 sample times (63.6 s).
+each opening it advances by P. L and P are taken when a window opens. A time load leaves
+the next start as it is. With P = 0 there is one window. If a new opening falls inside an
+open window, the window stays open for L sample times from the new opening. With L = 0 no
+window opens. While ``pilot_enable`` is 0 no start is kept. Because starts are found by
+equality, S must lie at least two sample times after the sample time in which the write
+lands, and a start in the past is reached only after T wraps, which takes 2^32 sample
+times (63.6 s).
 
 Swap
 ----
@@ -479,20 +489,20 @@ a packet of its own polarization, a packet can take up to 90 ns longer for each 
 that its write engine must send first.
 
 The bounds follow from the partition's structure. A packet is counted when its last beat
-leaves the parser (``COUNT_DISCARD`` counts it at its first beat, or at the shut-down). When
-the last beat is taken, at most seven beats stand ahead of it, six in the receive FIFO,
-which keeps four entries free, and one in the parser. Behind a full staging FIFO the parser
-passes one beat every two ``clk_pkt`` cycles, so the count comes at most 15 cycles (120 ns)
-after the last beat. An abort mark then waits behind at most 22 staged samples and three gap
-cycles, so a cut packet's last descriptor is counted at most 41 cycles (328 ns) after its
-last beat. On the read's side, the request toggle leaves two ``hclk`` cycles after the
-address phase, and the first snapshot that the read counts is copied at least four
-``clk_dsp`` cycles after the toggle. The answer is the second snapshot, which the packet
-side loads once it has seen the first one acknowledged, and which includes every count
-made up to two ``clk_pkt`` cycles after that copy. A read therefore includes every count
-made up to 20 + 29.6 + 16 = 65.6 ns after its address phase. The packet counters need 120 - 65.6 = 54.4 ns, so the bound of
-100 ns leaves 45.6 ns of margin, and ``COUNT_RESYNC`` needs 262.4 ns, so 400 ns leaves
-137.6 ns.
+leaves the parser (``COUNT_BAD`` counts it when its fault is found, and ``COUNT_DISCARD``
+at its first beat or at the shut-down). When the last beat is taken, at most seven beats
+stand ahead of it, six in the receive FIFO, which keeps four entries free, and one in the
+parser. Behind a full staging FIFO the parser passes one beat every two ``clk_pkt``
+cycles, so the count comes at most 15 cycles (120 ns) after the last beat. An abort mark
+then waits behind at most 22 staged samples and three gap cycles, so a cut packet's last
+descriptor is counted at most 41 cycles (328 ns) after its last beat. On the read's side,
+the request toggle leaves two ``hclk`` cycles after the address phase, and the first
+snapshot that the read counts is copied at least four ``clk_dsp`` cycles after the toggle.
+The answer is the second snapshot, which the packet side loads once it has seen the first
+one acknowledged, and which includes every count made up to two ``clk_pkt`` cycles after
+that copy. A read therefore includes every count made up to 20 + 29.6 + 16 = 65.6 ns after
+its address phase. The packet counters need 120 - 65.6 = 54.4 ns, so the bound of 100 ns
+leaves 45.6 ns of margin, and ``COUNT_RESYNC`` needs 262.4 ns, so 400 ns leaves 137.6 ns.
 
 A write to ``DELAY_INT`` commits {``DELAY_INT``, ``DELAY_FRAC`` holding, ``RATE``
 holding} as one value. D takes the written value at the next sample time and then moves
@@ -511,11 +521,11 @@ d = (W - s) mod 2^32, is good when
 * mature is set or d <= (W - R) mod 2^32.
 
 W is rebuilt on ``clk_dsp`` from the last descriptor plus the buffer writes counted since
-(Specification, section Data flow). Every read is invalid while ``ctl_present`` is 0,
-before the first descriptor after reset, after ``ctl_present`` rises and after a reset of
-the packet side. The view is also cleared, until the next descriptor, if the write count
-is ever seen to step by more than two between ``clk_dsp`` cycles, which no correct
-crossing produces. An invalid read gives 0.
+(Specification, section Data flow). Every read is invalid that is checked (in cycle
+a(T) + 2 + p) while ``ctl_present`` is 0, before the first descriptor after reset, after
+``ctl_present`` rises and after a reset of the packet side. The view is also cleared,
+until the next descriptor, if the write count is ever seen to step by more than two
+between ``clk_dsp`` cycles, which no correct crossing produces. An invalid read gives 0.
 
 The run-start test applies only until the buffer is mature, so an unbroken stream stays
 readable however long it runs.
@@ -588,11 +598,12 @@ return to their reset state.
 Each partition's ``clk_dsp`` side clears its W view. Its reads are invalid until the next
 descriptor, and count as underruns while the dish is present. The packer drops the packet
 it is writing, whose packet count is used up, and restarts with equal pointers at the next
-T with T mod 128 = 0. The partner's reset is seen on the ungated ``clk_dsp``, and the
-gates of absent dishes and of the packer open until the gated side of each crossing has
-been clocked and cleared. A packet on ``m_axis`` ends without ``tlast``, and a packet
-cut on an input bus is lost. If the source goes on with the rest of it after the release,
-that rest fails the header checks and counts once in ``COUNT_BAD``. A read of a
+T with T mod 128 = 0. Packet starts that pass while the packer is held cleared, after
+either reset, use no packet count. The partner's reset is seen on the ungated ``clk_dsp``,
+and the gates of absent dishes and of the packer open until the gated side of each
+crossing has been clocked and cleared. A packet on ``m_axis`` ends without ``tlast``, and
+a packet cut on an input bus is lost. If the source goes on with the rest of it after the
+release, that rest fails the header checks and counts once in ``COUNT_BAD``. A read of a
 packet-side counter in flight when the reset comes ends with ERROR and never hangs, and so
 do such reads while the reset is seen and for about 7 ``clk_dsp`` cycles after the core
 side sees it end.
@@ -705,11 +716,16 @@ packet is sent                                 egress by a few cycles.
 enabled                                        without being counted in ``PACK_DROP0`` or ``PACK_DROP1``, and
                                                its packet count is used up. It still fills its place in the beam
                                                buffer, and a packet whose first sample time passes meanwhile is
-                                               skipped in the same way. The next window start is kept and found
-                                               by equality, as is an armed swap, and a running round finishes.
-``output_enable`` set or cleared mid packet    When set, the first packet starts at the next T with
-                                               T mod 128 = 0. When cleared, the packet being written is finished
-                                               and sent.
+                                               skipped in the same way. A load that gives T the value it would
+                                               have had anyway is no jump, and nothing is dropped. The next
+                                               window start is kept and found by equality, as is an armed swap,
+                                               and a running round finishes.
+``output_enable`` set or cleared mid packet    It is taken for each packet in sample time T0 + 8 of its first
+                                               sample time T0 (T0 mod 128 = 0), and a write that lands in T0 + 6
+                                               or T0 + 7 may or may not count for it. When set, the packer starts
+                                               with the next packet for which it is taken. When cleared, the
+                                               packet being written is finished and sent, and no further packet
+                                               is started.
 beam buffer without room for a new packet      The whole packet is dropped and counted, and its packet count is
                                                used up.
 beam 0 and beam 1 packets ready together       Beam 0 is sent first.
@@ -770,7 +786,9 @@ Port             Dir  Width  Clock        Meaning
 ===============  ===  =====  ===========  =====================================================
 
 After ``rst_dsp_n`` is released, ``tap_valid`` and ``sum_valid`` stay 0 until the first
-sample time after the release reaches them, at most 24 ``clk_dsp`` cycles later. From then
+output. A release in the odd cycle of sample time T (with ``test_mode`` at 1, in the even
+cycle of T + 1) first gives one output of T. It is ``tap_valid`` with ``tap_pol`` = 1 and
+``tap_data`` = 0 in a(T) + 8, and ``sum_valid`` with zero sums in a(T) + 13. From then
 on ``tap_valid`` is 1 in every cycle and ``sum_valid`` is 1 exactly in the cycles
 a(T) + 13. ``tap_data`` is 0 while ``tap_valid`` is 0. The ``sum_`` outputs change only in
 a cycle with ``sum_valid`` = 1, so they hold P(d, b, T) until the next sample time, and

@@ -293,13 +293,14 @@ For dish d and beam b with set c = b XOR m(T):
 Error and LMS
 -------------
 
-Inside pilot windows the error is e(b, T) = pilot_c(T) - y(b, T) with c = b XOR m(T) and
-pilot_c(T) the entry T mod 256 of pilot store c (17 bits per component). Outside windows
+Inside pilot windows the error is e(b, T) = pilot_c(T) - y(b, T) (17 bits per component)
+with c = b XOR m(T) and pilot_c(T) the entry T mod 256 of pilot store c. Outside windows
 the pilot is zero.
 
 A round starts at every sample time T0 with T0 mod 16 = 0 inside a window. It latches
 m(T0), ``CTRL.mu`` and the eight taps f_p(T0), and updates the sixteen master weights in
-slot order k = 8c + 2d + p. For each present dish:
+slot order k = 8c + 2d + p. For each dish whose ``ctl_present`` is 1 in cycle a(T0) + 7,
+when the round takes the taps:
 
 * e = e(b, T0) with b = c XOR m(T0),
 * x = f_p(T0) of dish d,
@@ -771,7 +772,8 @@ Mode changes
 Bring-up of dish d (``CTRL.dish_enable`` bit d rises) opens its gate, clears the read
 side's view of W, sends the dish's four master weights on the weight bus and then sets
 ``ctl_present``. The packet side starts at the next packet start, and the hub unmasks the
-dish 16 sample times later, once its pipeline has flushed. Shut-down clears
+dish 16 sample times later, once its pipeline has flushed. How long the bring-up takes is
+free. ``STATUS`` bit d shows when ``ctl_present`` is set. Shut-down clears
 ``ctl_present`` and masks the dish in the hub at once. The packet side drops any packet
 in progress at once and reports idle, and the gate closes once ``ctl_idle`` is seen, at
 least 8 sample times later, so that the cleared ``ctl_present`` has crossed and the idle
