@@ -73,9 +73,20 @@ set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[7]}]
 # With test_mode the reset pins reach the flops straight. The tester holds them inactive
 # while a clock pulses and waits one test period after each edge, so each path is bounded
 # to the test period less the tester's 40%, and hold is not checked.
-set_max_delay 24.0 -ignore_clock_latency -from [get_ports {rst_dsp_n rst_pkt_n hresetn}]
+set_max_delay 24.0 -ignore_clock_latency -from [get_ports {rst_dsp_n rst_pkt_n}]
 # The tester's wait after each reset edge stands in for hold
-set_false_path -hold -from [get_ports {rst_dsp_n rst_pkt_n hresetn}]
+set_false_path -hold -from [get_ports {rst_dsp_n rst_pkt_n}]
+
+# hresetn keeps its timing against hclk, with the tester's budget, so recovery and
+# removal stay checked at the AHB slave's registers and at the hclk flops behind the
+# bypass.
+set_input_delay {*}$fabric -max $test_budget [get_ports hresetn]
+set_input_delay {*}$fabric -min 0.0 [get_ports hresetn]
+# Through the bypasses it also reaches the clk_dsp flops of the bridge's core side and of
+# the answer, which it meets asynchronously. Their bound of 24 ns counts from the hclk
+# edge, with the input delay, and the tester's wait after each edge stands in for hold.
+set_max_delay 24.0 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk_dsp]
+set_false_path -hold -from [get_ports hresetn] -to [get_clocks clk_dsp]
 
 # Crossings
 # One domain pulses in a capture, so a crossing's launch flop holds while the other domain

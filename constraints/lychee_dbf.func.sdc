@@ -101,14 +101,23 @@ if {[info exists ::env(FLOW_FREE_TEST_PINS)]} {
 }
 
 # Resets
-# The three resets assert asynchronously and release through synchronizers in the top
-# (the AHB capture registers see hresetn, which AHB-Lite releases on hclk): each path
-# from a reset pin is bounded to one period of its clock, and hold is left to the synchronizers.
+# rst_dsp_n and rst_pkt_n assert asynchronously and release through synchronizers in the
+# top, so each path from them is bounded to one period of its clock, and hold is left to
+# the synchronizers.
 set_max_delay 7.407 -ignore_clock_latency -from [get_ports rst_dsp_n]
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_pkt_n]
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports hresetn]
 # No hold relation exists between an asynchronous reset pin and the clocks
-set_false_path -hold -from [get_ports {rst_dsp_n rst_pkt_n hresetn}]
+set_false_path -hold -from [get_ports {rst_dsp_n rst_pkt_n}]
+
+# hresetn is released on an hclk edge within the AHB-Lite input budget, and the AHB slave's
+# address-phase and response registers take it directly, so recovery and removal are timed
+# there against hclk like any other AHB input.
+set_input_delay {*}$fabric -max 5.0 [get_ports hresetn]
+set_input_delay {*}$fabric -min 0.0 [get_ports hresetn]
+# Its synchronizers on clk_dsp (the bridge's and the answer's) take it asynchronously, so
+# those paths are bounded to one hclk period and hold is left to the synchronizers.
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk_dsp]
+set_false_path -hold -from [get_ports hresetn] -to [get_clocks clk_dsp]
 
 # Crossings
 # The three clocks are asynchronous. Gray pointers, handshake data and synchronized

@@ -70,10 +70,20 @@ set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[7]}]
 
 # Resets
 # With test_mode the reset pins reach the flops straight; they stay static during
-# shift, so each path is bounded to one shift period and hold is not checked.
-set_max_delay 40.0 -ignore_clock_latency -from [get_ports {rst_dsp_n rst_pkt_n hresetn}]
+# shift, so each path from rst_dsp_n and rst_pkt_n is bounded to one shift period and
+# hold is not checked.
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports {rst_dsp_n rst_pkt_n}]
 # No hold relation exists between a static reset pin and the clocks
-set_false_path -hold -from [get_ports {rst_dsp_n rst_pkt_n hresetn}]
+set_false_path -hold -from [get_ports {rst_dsp_n rst_pkt_n}]
+
+# hresetn keeps its timing against hclk, with the tester's budget, so recovery and removal
+# stay checked at the AHB slave's registers and at the hclk flops behind the bypass.
+set_input_delay {*}$fabric -max $shift_budget [get_ports hresetn]
+set_input_delay {*}$fabric -min 0.0 [get_ports hresetn]
+# Through the bypasses it also reaches the clk_dsp flops of the bridge's core side and of
+# the answer, which it meets asynchronously: bounded to one shift period, no hold.
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk_dsp]
+set_false_path -hold -from [get_ports hresetn] -to [get_clocks clk_dsp]
 
 # Crossings
 # The clocks stay asynchronous in shift, and paths between domains (synchronized

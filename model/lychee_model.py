@@ -366,6 +366,8 @@ class Block:
         self.position = [None] * DISHES
         self.pending = []
         self.busy_until = 0
+        self.last_round_step = None
+        self.last_time = None
 
         self.set_pilot_schedule(0, 0, 0)
         self.cancel_swap()
@@ -385,6 +387,13 @@ class Block:
         self.window_next = self.pilot_start
         self.window_armed = True
         self.window_remaining = 0
+        self.start_written = None
+
+    def write_pilot_start(self, start):
+        """PILOT_START written: the next start is taken at the next sample time, after
+        that sample time's opening and without touching the open window."""
+        self.pilot_start = start & MASK32
+        self.start_written = self.pilot_start
 
     def arm_swap(self, time):
         self.swap_time = time & MASK32
@@ -442,6 +451,12 @@ class Block:
                 self.window_armed = False
             else:
                 self.window_next = (self.window_next + self.pilot_period) & MASK32
+
+        # A written start sets only the next opening
+        if self.start_written is not None:
+            self.window_next = self.start_written
+            self.window_armed = True
+            self.start_written = None
         active = self.pilot_enable and self.window_remaining > 0
         if self.window_remaining > 0:
             self.window_remaining -= 1
@@ -456,6 +471,15 @@ class Block:
             self.map ^= 1
 
     def sample(self, time, streams):
+        # A time load moves the delay of an absent dish with T
+        if self.last_time is not None:
+            jump = signed(time - self.last_time - 1, 32)
+            for dish in range(DISHES):
+                if jump and not (self.present >> dish) & 1:
+                    moved = self.delay[dish] + self.rate[dish] * jump
+                    self.delay[dish] = moved & ((1 << DELAY_BITS) - 1)
+        self.last_time = time
+
         still_pending = []
         for update in self.pending:
             if update.effect_step <= self.step:
@@ -476,8 +500,7 @@ class Block:
                 positions[dish] = self.track(dish, time, streams if present else {})
             for polarization in range(POLARIZATIONS):
                 taps[dish][polarization] = self.fir(dish, polarization)
-            if present:
-                self.delay[dish] = (self.delay[dish] + self.rate[dish]) & ((1 << DELAY_BITS) - 1)
+            self.delay[dish] = (self.delay[dish] + self.rate[dish]) & ((1 << DELAY_BITS) - 1)
 
         partials = [[(0, 0)] * BEAMS for _ in range(DISHES)]
         sums = [(0, 0)] * BEAMS
@@ -498,9 +521,13 @@ class Block:
             pilots = [self.pilots[beam ^ swap_map][time % PILOT_ENTRIES] for beam in range(BEAMS)]
         errors = [csub(pilots[beam], beams[beam]) for beam in range(BEAMS)]
 
+        # A round start less than a round period after the last is skipped
         round_start = window and time % ROUND_PERIOD == 0
+        if self.last_round_step is not None and self.step - self.last_round_step < ROUND_PERIOD:
+            round_start = False
         updates = []
         if round_start:
+            self.last_round_step = self.step
             updates = self.lms_round(time, swap_map, taps, errors)
             self.busy_until = self.step + ROUND_LENGTH
 
@@ -633,6 +660,13 @@ def transfer(address, write=False, size=2):
     if address >= DISH_BASE:
         return ("OKAY", write and address % DISH_WINDOW < DISH_READ_ONLY)
     return ("OKAY", write)
+
+
+def waits_for_engine(address, write=False):
+    """Whether a mapped transfer waits until the LMS engine is idle. Only a pilot write
+    does; a pilot read is answered within the AHB-Lite bound also while rounds run."""
+    address &= 0x7FFF
+    return write and PILOT_BASE <= address < DISH_BASE
 
 
 def constant_read(address):

@@ -6,7 +6,7 @@ from lychee_model import (
     BEATS_PER_PACKET, COUNT_WRAP, IDENTITY, MASK32, SAMPLES_PER_PACKET, WORDS_PER_PACKET,
     Block, Timebase, beats_packet, check_beats, check_packet, constant_read, delay_value,
     difi_packet, packet_beats, parse_packet, rnd, sample_index, sat16, split_packets,
-    table_row, transfer, unpack_iq,
+    table_row, transfer, unpack_iq, waits_for_engine,
 )
 
 
@@ -336,6 +336,127 @@ def test_swap_deferral(length, armed, expected):
     block.arm_swap(armed)
     results = block.run(0, 90, ramp)
     assert [result.time for result in results if result.map] == list(range(expected, 91))
+
+
+# round decisions
+
+def window_block(start, length, mu=5):
+    block = lms_block()
+    block.mu = mu
+    block.set_pilot_schedule(start, length, 0)
+    return block
+
+
+def swap_time(results):
+    return next(result.time for result in results if result.map)
+
+
+@pytest.mark.parametrize("cleared, last_round, swapped", [(144, 128, 147), (145, 144, 163)])
+def test_pilot_enable_cleared_at_a_round_start(cleared, last_round, swapped):
+    # Window of 200 from 32 with a swap due at 72: a clear that takes effect at 144 leaves
+    # the round start 144 out of the window, one at 145 keeps it and its round
+    block = window_block(32, 200)
+    block.arm_swap(72)
+    results = block.run(0, cleared - 1, loud)
+    block.pilot_enable = False
+    results += block.run(cleared, 260, loud)
+
+    assert [result.time for result in results if result.window] == list(range(32, cleared))
+    rounds = [result.time for result in results if result.round]
+    assert rounds == list(range(32, last_round + 1, 16))
+    assert all(result.round == (result.window and result.time % 16 == 0) for result in results)
+    assert swap_time(results) == swapped
+
+
+def test_mu_is_latched_when_the_round_starts():
+    reference = window_block(32, 8, mu=7)
+    expected = [result.updates for result in reference.run(0, 60, loud)]
+
+    block = window_block(32, 8, mu=7)
+    results = block.run(0, 32, loud)
+    block.mu = 0
+    results += block.run(33, 60, loud)
+    assert [result.updates for result in results] == expected
+    assert all(update.new != update.old for update in results[32].updates)
+
+
+def test_start_written_in_a_window_keeps_its_length():
+    block = window_block(32, 48)
+    results = block.run(0, 47, loud)
+    block.write_pilot_start(3032)
+    results += block.run(48, 120, loud)
+    assert [result.time for result in results if result.window] == list(range(32, 80))
+    assert [result.time for result in results if result.round] == [32, 48, 64]
+    assert block.window_next == 3032 and block.window_armed
+
+
+@pytest.mark.parametrize("written, window", [(31, []), (32, list(range(32, 80)))])
+def test_start_written_at_an_opening(written, window):
+    # Taken before the opening's sample time, the new start replaces it. Taken in it, the
+    # window opens for its whole length and the new start only sets the next opening.
+    block = window_block(32, 48)
+    results = block.run(0, written - 1, loud)
+    block.write_pilot_start(3032)
+    results += block.run(written, 120, loud)
+    assert [result.time for result in results if result.window] == window
+
+
+# absent dish
+
+RATE = 0x0AE3C4
+
+
+def test_absent_dish_delay_moves_at_its_rate():
+    block = Block(taps=3)
+    block.present = 0b0111
+    block.unmasked = 0b0111
+    start = delay_value(86)
+    block.set_delay(3, start, RATE)
+    block.set_delay(2, start, RATE)
+    block.run(1000, 1886, ramp)
+    mask = (1 << 40) - 1
+    assert block.delay[3] == (start + 887 * RATE) & mask
+    assert block.delay[3] >> 24 == 86 + (887 * RATE >> 24)
+    assert block.delay[3] == block.delay[2]
+
+    # A time load moves it with T, and a present dish's delay by one step
+    block.run(1950, 1950, ramp)
+    assert block.delay[3] == (start + (887 + 64) * RATE) & mask
+    assert block.delay[2] == (start + 888 * RATE) & mask
+
+
+# round starts after a time load
+
+def test_round_start_close_to_the_last_is_skipped():
+    reference = window_block(32, 195, mu=4)
+    expected = [result for result in reference.run(0, 73, loud) if result.round]
+
+    # T jumps from 74 to 96, so the round start 96 comes 10 sample times after 64
+    block = window_block(32, 195, mu=4)
+    results = block.run(0, 73, loud) + block.run(96, 260, loud)
+    rounds = [result for result in results if result.round]
+    assert [result.time for result in rounds] == [32, 48, 64] + list(range(112, 241, 16))
+    assert [result.updates for result in rounds[:3]] == [result.updates for result in expected]
+    skipped = next(result for result in results if result.time == 96)
+    assert skipped.window and not skipped.round
+
+    # Rounds 16 apart are unchanged, and the skip counts sample times run, not T
+    assert all(later.step - earlier.step >= 16 for earlier, later in zip(rounds, rounds[1:]))
+
+
+# register accesses
+
+@pytest.mark.parametrize("address, write, waits", [
+    (0x0800 + 4 * 17, False, False),
+    (0x0C00 + 4 * 200, False, False),
+    (0x0800 + 4 * 17, True, True),
+    (0x0C00 + 4 * 255, True, True),
+    (0x0100, False, False),
+    (0x0100, True, False),
+    (0x1000 + 0x80C, False, False),
+])
+def test_only_pilot_writes_wait_for_the_engine(address, write, waits):
+    assert waits_for_engine(address, write) == waits
 
 
 # packets

@@ -124,10 +124,10 @@ reason = "each side's released reset, seen by the other side through two flops, 
 scheme = "qualified"
 from = ["u_ingress.u_engine0.desc_index", "u_ingress.u_engine1.desc_index"]
 to = ["u_ingress.u_receiver0.window_run_start", "u_ingress.u_receiver0.window_write_index", "u_ingress.u_receiver1.window_run_start", "u_ingress.u_receiver1.window_write_index"]
-reason = "the resync descriptor is held from its toggle request until the acknowledge returns, and taken on the synchronized request"
+reason = "the resync descriptor is held from its toggle request until the acknowledge returns, and taken on the synchronized request; no reset clears it, and the read side sees the packet reset one stage before the cleared request, so it takes a whole descriptor or none"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ingress.u_counters.snapshot"]
 to = ["u_ingress.u_counters.count_bad", "u_ingress.u_counters.count_discard", "u_ingress.u_counters.count_good", "u_ingress.u_counters.count_order", "u_ingress.u_counters.count_resync"]
-reason = "the counter snapshot is held from its toggle until the acknowledge, and copied on the synchronized toggle"
+reason = "the counter snapshot is held from its toggle until the acknowledge, and copied on the synchronized toggle; no reset clears it, and the read side sees the packet reset one stage before the cleared toggle, so it copies a whole snapshot or none"

@@ -68,6 +68,13 @@ modes = ["atspeed"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
+# hresetn is released on an hclk edge within the AHB-Lite input budget (Interface
+# specification, section Resets); in shift and capture it has the tester's budget
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func", "atspeed"]
+input_ns = [0.0, 5.0]
+
 # Scan ports in functional and at-speed capture modes: the tester's 40% share of each
 # chain clock's period
 [[timing.port]]
@@ -134,7 +141,7 @@ reason = "in scan and at-speed capture the tester holds each reset pin inactive 
 scheme = "other"
 from = ["hresetn"]
 modes = ["capture", "atspeed"]
-reason = "in scan and at-speed capture the tester holds hresetn inactive while any clock pulses and waits one test period after each edge (Integration notes, section Test protocol); with test_mode it also reaches clk_dsp flops straight, the configuration bridge's core side and the AHB crossing's answer registers, through the bypasses of their synchronizers"
+reason = "in scan and at-speed capture the tester holds hresetn inactive while any clock pulses and waits one test period after each edge (Integration notes, section Test protocol), and recovery and removal at its hclk flops are timed against hclk; with test_mode it also reaches clk_dsp flops straight, the configuration bridge's core side and the AHB crossing's answer registers, through the bypasses of their synchronizers, on paths bounded to 24 ns"
 
 [[crossing]]
 scheme = "reset"
@@ -144,7 +151,7 @@ modes = ["func"]
 
 [[crossing]]
 scheme = "reset"
-from = ["u_reset.pkt_released_q", "u_reset.u_sync_bridge.stage2", "u_reset.u_sync_pkt.stage2"]
+from = ["u_reset.pkt_released_q", "u_reset.u_sync_bridge.stage2", "u_reset.u_sync_pkt.stage2", "u_egress.snap_live"]
 reason = "a domain's released reset, seen by its partners through two flops, clears their side of every handshake"
 modes = ["func"]
 
@@ -152,31 +159,31 @@ modes = ["func"]
 # synchronizers' first stages on clk_dsp take it as in the functional mode
 [[crossing]]
 scheme = "reset"
-from = ["u_reset.pkt_released_q"]
+from = ["u_reset.pkt_released_q", "u_egress.snap_live"]
 modes = ["capture", "atspeed"]
-reason = "the packet domain's released reset reaches clk_dsp only through the two-flop synchronizers of the partner reset and of the running level, as in the functional mode; with test_mode the other released resets are bypassed and cross nowhere"
+reason = "the packet domain's released reset reaches clk_dsp only through the two-flop synchronizers of the partner reset, of the running level and of the sent counters' snapshot, as in the functional mode; with test_mode the other released resets are bypassed and cross nowhere"
 
 [[crossing]]
 scheme = "other"
 from = ["hresetn"]
-reason = "AHB-Lite asserts hresetn at any time and releases it on an hclk edge, so the slave's address-phase and response flops take it directly and see the first transfer after release (Interface specification, section Resets); its other loads are two-flop synchronizers"
+reason = "hresetn is asserted at any time and released on an hclk edge within the AHB-Lite input budget of 5.0 ns, as the Interface specification requires (section Resets), and recovery and removal are timed against hclk in every mode, so the slave's response flops take it directly, its request capture takes it as an enable, and both see the first transfer after release; its other loads are two-flop synchronizers, which test_mode bypasses while the pin stays static in shift"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb.req_addr", "u_ahb.req_write", "u_ahb.req_wdata"]
-reason = "the access is held from its request toggle until the acknowledge and taken on the synchronized toggle"
+reason = "the access is held from its request toggle until the acknowledge and taken on the synchronized toggle; no reset clears it and it holds still while hresetn is low, and the toggle that hresetn clears is never taken, because hresetn clears the core side's view of the toggle at once, two clk_dsp stages ahead of the cleared toggle"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_bridge.ack_rdata", "u_bridge.ack_error"]
-reason = "the answer changes only with the acknowledge toggle and is read on the synchronized toggle"
+reason = "the answer changes only with the acknowledge toggle and is read on the synchronized toggle; a core reset leaves it alone, and hresetn clears it only while the same pin holds the reading flops in reset"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_egress.snap_sent0", "u_egress.snap_sent1"]
-reason = "the sent-packet counts are held from their snapshot toggle until the acknowledge"
+reason = "the sent-packet counts have no reset, are loaded with their snapshot toggle and held until the acknowledge; the core side sees a packet reset through snap_live one stage ahead of the toggle, so it never takes the toggle that the reset clears"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_packer.desc_oui", "u_packer.desc_seconds", "u_packer.desc_number0", "u_packer.desc_number1", "u_packer.desc_fraction", "u_packer.desc_discard", "u_packer.desc_valid", "u_packer.desc_id0", "u_packer.desc_id1"]
-reason = "a packet's descriptor is held from its toggle until the egress acknowledges it, and taken on the synchronized toggle"
+reason = "a packet's descriptor has no reset, is loaded with its toggle and held until the egress acknowledges it, and is taken on the synchronized toggle; the egress refuses a toggle that arrives with the packer's cleared flag, which the toggle trails by one stage, so it never takes the toggle that a packer reset clears"

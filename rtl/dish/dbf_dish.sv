@@ -99,6 +99,7 @@ module dbf_dish #(
   logic [23:0] delay_frac;
   logic [24:0] delay_rate;
   logic [31:0] delay_now;
+  logic        catch_up;
 
   logic        table_req;
   logic        table_we;
@@ -210,6 +211,7 @@ module dbf_dish #(
     .commit_frac         (delay_frac),
     .commit_rate         (delay_rate),
     .delay_now           (delay_now),
+    .catch_up            (catch_up),
     .present             (ctl_present),
     .window0_valid       (window0_valid),
     .window0_write_index (window0_write_index),
@@ -317,6 +319,8 @@ module dbf_dish #(
     .delay_frac     (delay_frac),
     .delay_rate     (delay_rate),
     .delay_now      (delay_now),
+    .present        (ctl_present),
+    .catch_up       (catch_up),
     .count_good     (count_good),
     .count_bad      (count_bad),
     .count_order    (count_order),

@@ -1,8 +1,9 @@
 // Register port of the dish partition.
 // A request is taken once and answered with a one-cycle acknowledge. Table words go to the
 // phase table, which answers in its own time, and a read of a packet-side counter waits for
-// a fresh snapshot. Every other register is answered in the next cycle. A write of DELAY_INT
-// commits the integer delay with the fractional delay and rate holding registers.
+// a fresh snapshot. Every other register is answered in the next cycle. No answer is given
+// while the reader catches the delay up, and a write of DELAY_INT commits the integer delay
+// with the fractional delay and rate holding registers when it is answered.
 module dish_config (
   input  logic        clk,
   input  logic        rst_n,
@@ -26,6 +27,8 @@ module dish_config (
   output logic [23:0] delay_frac,
   output logic [24:0] delay_rate,
   input  logic [31:0] delay_now,
+  input  logic        present,
+  input  logic        catch_up,
 
   input  logic [15:0] count_good,
   input  logic [15:0] count_bad,
@@ -58,12 +61,15 @@ module dish_config (
   logic        counter_copied;
   logic        counter_done;
   logic [31:0] register_value;
+  logic        answer_due;
+  logic        answer_hold;
+  logic        answer;
+  logic        answer_wait;
 
   // Request decode
   assign start          = cfg_req && !active;
   assign table_access   = !cfg_addr[9];
   assign register_write = start && !table_access && cfg_we;
-  assign delay_commit   = register_write && (cfg_addr[8:0] == DELAY_INT);
   assign immediate      = start && !table_access && !counter_read;
 
   always_comb begin
@@ -97,13 +103,22 @@ module dish_config (
     endcase
   end
 
+  // Answer
+  // An absent dish's clock may have just restarted, and the reader sees the missed updates
+  // only in the cycle after that edge, so an access taken while absent waits one cycle.
+  assign answer_due   = immediate || table_ack || counter_done || answer_wait;
+  assign answer_hold  = catch_up || (start && !present);
+  assign answer       = answer_due && !answer_hold;
+  assign delay_commit = answer && !table_access && cfg_we && (cfg_addr[8:0] == DELAY_INT);
+
   // Handshake
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      active    <= 1'b0;
-      table_req <= 1'b0;
-      cfg_ack   <= 1'b0;
-      cfg_rdata <= '0;
+      active      <= 1'b0;
+      table_req   <= 1'b0;
+      cfg_ack     <= 1'b0;
+      cfg_rdata   <= '0;
+      answer_wait <= 1'b0;
     end else begin
       if (!cfg_req) begin
         active <= 1'b0;
@@ -117,12 +132,11 @@ module dish_config (
         table_req <= 1'b0;
       end
 
-      cfg_ack <= immediate || table_ack || counter_done;
+      cfg_ack     <= answer;
+      answer_wait <= answer_due && answer_hold;
 
-      if (immediate || counter_done) begin
-        cfg_rdata <= register_value;
-      end else if (table_ack) begin
-        cfg_rdata <= table_rdata;
+      if (answer) begin
+        cfg_rdata <= table_access ? table_rdata : register_value;
       end
     end
   end

@@ -69,7 +69,6 @@ module dish_counter_snapshot (
       ack_seen        <= 1'b0;
       request         <= 1'b0;
       snapshot_loaded <= 1'b0;
-      snapshot        <= '0;
     end else begin
       ack_seen <= ack_stage;
       if (!dsp_alive) begin
@@ -79,9 +78,17 @@ module dish_counter_snapshot (
         request         <= !request;
         snapshot_loaded <= 1'b0;
       end else if (request == ack_seen) begin
-        snapshot        <= {good, bad, order, discard, resync};
         snapshot_loaded <= 1'b1;
       end
+    end
+  end
+
+  // The snapshot has no reset, because clk_dsp may be taking it while our reset asserts.
+  // A reset clears only the request, which clk_dsp never takes, since it sees our reset one
+  // stage earlier.
+  always_ff @(posedge clk_pkt) begin
+    if (dsp_alive && !snapshot_loaded && (request == ack_seen)) begin
+      snapshot <= {good, bad, order, discard, resync};
     end
   end
 

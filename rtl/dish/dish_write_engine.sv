@@ -143,7 +143,6 @@ module dish_write_engine (
       state       <= STATE_RUN;
       run_ok      <= 1'b0;
       write_index <= '0;
-      desc_index  <= '0;
       desc_req    <= 1'b0;
       gap_count   <= '0;
     end else begin
@@ -167,7 +166,6 @@ module dish_write_engine (
             if (!handshake_idle) begin
               gap_count <= '0;
             end else begin
-              desc_index <= write_index;
               if (gap_count != 2'd2) begin
                 gap_count <= gap_count + 2'd1;
               end
@@ -191,6 +189,15 @@ module dish_write_engine (
       end else if (send_now) begin
         desc_req <= !desc_req;
       end
+    end
+  end
+
+  // The descriptor has no reset, because clk_dsp may be taking it while our reset asserts.
+  // A reset clears only the request, which the read side never takes, since it sees our
+  // reset one stage earlier.
+  always_ff @(posedge clk) begin
+    if (enable && (state == STATE_GAP) && handshake_idle) begin
+      desc_index <= write_index;
     end
   end
 

@@ -144,17 +144,24 @@ module ahb_slave (
     end
   end
 
-  // Address phase capture, reset by the bus reset itself. It takes every address phase
-  // aimed at us without waiting for hready, which is safe because AHB-Lite holds the
-  // address until hready rises. With hready looped back from our own hreadyout, the bench
-  // simulator updated hready before this capture read it and lost the address.
-  always_ff @(posedge hclk or negedge hresetn) begin
-    if (!hresetn) begin
-      req_addr  <= 13'd0;
-      req_write <= 1'b0;
-    end else if (ahb_hsel && ahb_htrans[1] && (state == STATE_IDLE || state == STATE_ERROR2)) begin
+  // Address phase capture. It takes every address phase aimed at us without waiting for
+  // hready, which is safe because AHB-Lite holds the address until hready rises. With hready
+  // looped back from our own hreadyout, the bench simulator updated hready before this
+  // capture read it and lost the address.
+  // The request payload has no reset, because the core side may be taking it while hresetn
+  // asserts. It holds still while hresetn is low, so the core side takes the access that the
+  // toggle announced, and nothing reads it before the first address phase has loaded it.
+  always_ff @(posedge hclk) begin
+    if (hresetn && ahb_hsel && ahb_htrans[1] && (state == STATE_IDLE || state == STATE_ERROR2)) begin
       req_addr  <= ahb_haddr[14:2];
       req_write <= ahb_hwrite;
+    end
+  end
+
+  // Write data of the request, without reset like its address
+  always_ff @(posedge hclk) begin
+    if (state == STATE_DATA && req_write) begin
+      req_wdata <= ahb_hwdata;
     end
   end
 
@@ -165,7 +172,6 @@ module ahb_slave (
       ahb_hreadyout <= 1'b1;
       ahb_hresp     <= 1'b0;
       ahb_hrdata    <= 32'd0;
-      req_wdata     <= 32'd0;
     end else begin
       case (state)
         STATE_IDLE, STATE_ERROR2: begin
@@ -188,9 +194,6 @@ module ahb_slave (
         end
 
         STATE_DATA: begin
-          if (req_write) begin
-            req_wdata <= ahb_hwdata;
-          end
           state <= STATE_ISSUE;
         end
 

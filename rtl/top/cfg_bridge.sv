@@ -210,7 +210,10 @@ module cfg_bridge (
             dish_q       <= dish_index;
             target_we    <= req_write;
             target_addr  <= req_addr[9:0];
-            target_wdata <= req_wdata;
+            // The request's write data has no reset and is loaded by writes alone
+            if (req_write) begin
+              target_wdata <= req_wdata;
+            end
             case (target)
               TARGET_CONTROL: begin
                 ctl_req <= 1'b1;

@@ -59,6 +59,7 @@ module egress (
   logic [1:0]       ready_delay;
   logic             packer_running;
   logic             cleared_seen;
+  logic             toggle_stage;
   logic             toggle_seen;
   logic [1:0][8:0]  write_gray_seen;
   logic [1:0][8:0]  write_pointer;
@@ -118,6 +119,10 @@ module egress (
   logic             skid_last;
 
   // Snapshot of the sent counters
+  logic             snap_live;
+  logic             snap_load;
+  logic             snap_live_seen;
+  logic             snap_req_stage;
   logic             snap_toggle;
   logic             snap_ack_seen;
   logic [15:0]      snap_sent0;
@@ -133,14 +138,23 @@ module egress (
     .q     (cleared_seen)
   );
 
-  // A toggle that a packer reset clears arrives with desc_valid 0, so it starts nothing and
-  // needs no ordering against the cleared flag
+  // The descriptor toggle gets one stage more than the cleared flag. A packer reset clears
+  // the toggle and sets the flag together, so the flag is always seen first and the cleared
+  // toggle is never taken as a descriptor, whose fields keep their last values.
   sync_2ff u_sync_toggle (
     .clk   (clk_pkt),
     .rst_n (rst_n),
     .d     (desc_toggle),
-    .q     (toggle_seen)
+    .q     (toggle_stage)
   );
+
+  always_ff @(posedge clk_pkt or negedge rst_n) begin
+    if (!rst_n) begin
+      toggle_seen <= 1'b0;
+    end else begin
+      toggle_seen <= toggle_stage;
+    end
+  end
 
   for (genvar bit_index = 0; bit_index < 9; bit_index++) begin : g_write_sync
     sync_2ff u_sync_write0 (
@@ -216,7 +230,8 @@ module egress (
   end
 
   // Packet queue
-  assign capture = (mode == MODE_RUN) && (toggle_seen != desc_ack) && ((queue_write - queue_head) != 3'd4);
+  assign capture = (mode == MODE_RUN) && !cleared_seen && (toggle_seen != desc_ack)
+                   && ((queue_write - queue_head) != 3'd4);
 
   always_ff @(posedge clk_pkt or negedge rst_n) begin
     if (!rst_n) begin
@@ -455,6 +470,10 @@ module egress (
   end
 
   // Sent counters into the core clock
+  // The snapshot has no reset, because the core side may be taking it while our reset
+  // asserts. The core side sees our reset through snap_live one stage before the request,
+  // so the toggle that our reset clears is never taken. Each snapshot is loaded on the edge
+  // that flips the toggle.
   sync_2ff u_sync_snap_ack (
     .clk   (clk_pkt),
     .rst_n (rst_n),
@@ -462,34 +481,56 @@ module egress (
     .q     (snap_ack_seen)
   );
 
+  assign snap_load = snap_live && (snap_ack_seen == snap_toggle);
+
   always_ff @(posedge clk_pkt or negedge rst_n) begin
     if (!rst_n) begin
+      snap_live   <= 1'b0;
       snap_toggle <= 1'b0;
-      snap_sent0  <= 16'd0;
-      snap_sent1  <= 16'd0;
-    end else if (snap_ack_seen == snap_toggle) begin
-      snap_toggle <= ~snap_toggle;
-      snap_sent0  <= sent_count[0];
-      snap_sent1  <= sent_count[1];
+    end else begin
+      snap_live <= 1'b1;
+      if (snap_load) begin
+        snap_toggle <= ~snap_toggle;
+      end
     end
   end
+
+  always_ff @(posedge clk_pkt) begin
+    if (snap_load) begin
+      snap_sent0 <= sent_count[0];
+      snap_sent1 <= sent_count[1];
+    end
+  end
+
+  sync_2ff u_sync_snap_live (
+    .clk   (clk_dsp),
+    .rst_n (dsp_rst_n),
+    .d     (snap_live),
+    .q     (snap_live_seen)
+  );
 
   sync_2ff u_sync_snap_req (
     .clk   (clk_dsp),
     .rst_n (dsp_rst_n),
     .d     (snap_toggle),
-    .q     (snap_req_seen)
+    .q     (snap_req_stage)
   );
 
   always_ff @(posedge clk_dsp or negedge dsp_rst_n) begin
     if (!dsp_rst_n) begin
-      snap_ack <= 1'b0;
-      sent0    <= 16'd0;
-      sent1    <= 16'd0;
-    end else if (snap_req_seen != snap_ack) begin
-      snap_ack <= snap_req_seen;
-      sent0    <= snap_sent0;
-      sent1    <= snap_sent1;
+      snap_req_seen <= 1'b0;
+      snap_ack      <= 1'b0;
+      sent0         <= 16'd0;
+      sent1         <= 16'd0;
+    end else begin
+      snap_req_seen <= snap_req_stage;
+      if (!snap_live_seen) begin
+        snap_ack <= snap_req_seen;
+      end else if (snap_req_seen != snap_ack) begin
+        snap_ack <= snap_req_seen;
+        sent0    <= snap_sent0;
+        sent1    <= snap_sent1;
+      end
     end
   end
 

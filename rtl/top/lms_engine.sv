@@ -2,9 +2,12 @@
 // A round that starts at sample time T0 keeps the eight taps f(T0) and the two errors e(T0),
 // then one complex multiply-accumulate updates slot k = 8c + 2d + p in cycle a(T0) + 19 + k
 // and the new weight is on the weight bus in a(T0) + 21 + k. Slots of dishes that were absent
-// when the taps were taken are skipped in place, and the map, mu and the errors are latched
-// in a(T0) + 17. Register writes are refused while pilot windows are enabled and otherwise
-// wait until no round is in flight, and bring-up loads use the bus cycles that rounds leave.
+// when the taps were taken are skipped in place. mu is latched in a(T0), and the map and the
+// errors in a(T0) + 17. A round starts whenever the time bus marks one, and the top's control
+// marks round starts at least 16 sample times apart. Register writes are refused while pilot
+// windows are enabled and otherwise wait until no round is in flight. Pilot reads use the odd
+// cycles of the pilot stores and do not wait, and bring-up loads use the bus cycles that
+// rounds leave.
 module lms_engine (
   input  logic             clk_lms,
   input  logic             rst_dsp_n,
@@ -72,6 +75,7 @@ module lms_engine (
   logic        mac_run;
   logic [3:0]  mac_slot;
   logic [3:0]  slot_now;
+  logic [3:0]  mu_begin;
   logic [3:0]  mu_round;
   logic [33:0] error_set0;
   logic [33:0] error_set1;
@@ -153,7 +157,7 @@ module lms_engine (
   assign rst_n = test_mode ? rst_dsp_n : local_rst_q;
 
   // Round front, from a(T0) to the first slot
-  assign round_begin  = time_round && !time_phase && pilot_enable && !front_active;
+  assign round_begin  = time_round && !time_phase;
   assign capture_pol0 = front_active && (front_count == CYCLE_TAP_POL0);
   assign capture_pol1 = front_active && (front_count == CYCLE_TAP_POL1);
 
@@ -162,9 +166,11 @@ module lms_engine (
       front_active <= 1'b0;
       front_count  <= '0;
       mac_first    <= 1'b0;
+      mu_begin     <= '0;
     end else if (round_begin) begin
       front_active <= 1'b1;
       front_count  <= 5'd1;
+      mu_begin     <= mu;
     end else if (front_active) begin
       front_active <= front_count != CYCLE_MAC;
       front_count  <= front_count + 5'd1;
@@ -194,6 +200,8 @@ module lms_engine (
   end
 
   // Slot sequence
+  // mu passes from mu_begin to mu_round at the first slot, because the last two slots of the
+  // round before still use mu_round after the next round has begun.
   assign mac_start = mac_first && error_valid && error_round;
   assign mac_run   = mac_start || mac_active;
   assign slot_now  = mac_start ? 4'd0 : mac_slot;
@@ -208,7 +216,7 @@ module lms_engine (
     end else if (mac_start) begin
       mac_active <= 1'b1;
       mac_slot   <= 4'd1;
-      mu_round   <= mu;
+      mu_round   <= mu_begin;
       error_set0 <= error_map ? error1 : error0;
       error_set1 <= error_map ? error0 : error1;
     end else if (mac_active) begin
@@ -338,7 +346,7 @@ module lms_engine (
   assign cfg_refused      = cfg_take && cfg_we && pilot_enable;
   assign cfg_weight_read  = cfg_take && !cfg_we && !cfg_is_pilot && !stage2_active;
   assign cfg_weight_write = cfg_take && cfg_we && !pilot_enable && !cfg_is_pilot && !busy_any;
-  assign cfg_pilot_start  = cfg_take && cfg_is_pilot && !cfg_refused && !busy_any;
+  assign cfg_pilot_start  = cfg_take && cfg_is_pilot && !cfg_refused && (!cfg_we || !busy_any);
   assign write_send       = cfg_weight_write && weight_target[cfg_slot[2:1]];
   assign load_send        = (access_state == ACCESS_LOAD) && !stage2_active && !stage3_valid;
 

@@ -78,6 +78,8 @@ module packer (
   logic            first_sample;
   logic            next_sample;
   logic            time_ok;
+  logic            send_waiting;
+  logic            send_now;
 
   // Packet-side status
   sync_2ff u_sync_ready (
@@ -160,15 +162,6 @@ module packer (
       packet_seconds  <= 32'd0;
       packet_fraction <= 32'd0;
       desc_toggle     <= 1'b0;
-      desc_seconds    <= 32'd0;
-      desc_fraction   <= 32'd0;
-      desc_number0    <= 4'd0;
-      desc_number1    <= 4'd0;
-      desc_valid      <= 2'b00;
-      desc_discard    <= 1'b0;
-      desc_id0        <= 32'd0;
-      desc_id1        <= 32'd0;
-      desc_oui        <= 24'd0;
     end else begin
       write_en <= 2'b00;
 
@@ -184,18 +177,9 @@ module packer (
         desc_toggle   <= 1'b0;
       end else begin
         // Handshake of a packet that completed while the last one was still open
-        if (commit_wait && !pending) begin
-          commit_wait   <= 1'b0;
-          desc_toggle   <= ~desc_toggle;
-          desc_seconds  <= packet_seconds;
-          desc_fraction <= packet_fraction;
-          desc_number0  <= packet_number[0];
-          desc_number1  <= packet_number[1];
-          desc_valid    <= writing;
-          desc_discard  <= discard;
-          desc_id0      <= beam0_id;
-          desc_id1      <= beam1_id;
-          desc_oui      <= class_oui;
+        if (send_waiting) begin
+          commit_wait <= 1'b0;
+          desc_toggle <= ~desc_toggle;
         end
 
         if (beam_valid && in_packet) begin
@@ -224,16 +208,7 @@ module packer (
             if (pending) begin
               commit_wait <= 1'b1;
             end else begin
-              desc_toggle   <= ~desc_toggle;
-              desc_seconds  <= packet_seconds;
-              desc_fraction <= packet_fraction;
-              desc_number0  <= packet_number[0];
-              desc_number1  <= packet_number[1];
-              desc_valid    <= writing;
-              desc_discard  <= discard || !next_sample;
-              desc_id0      <= beam0_id;
-              desc_id1      <= beam1_id;
-              desc_oui      <= class_oui;
+              desc_toggle <= ~desc_toggle;
             end
           end
         end else if (first_sample && output_enable && commit_wait) begin
@@ -265,6 +240,38 @@ module packer (
           end
         end
       end
+    end
+  end
+
+  // Descriptor of a completed packet
+  assign send_waiting = running && ready_seen && commit_wait && !pending;
+  assign send_now     = running && ready_seen && beam_valid && in_packet && slot_end && !pending;
+
+  // The descriptor has no reset, because the egress may be taking it while our reset
+  // asserts. A reset clears only the toggle, and the egress refuses a toggle that arrives
+  // with our cleared flag, so it takes a whole descriptor or none. Each descriptor is loaded
+  // on the edge that flips the toggle, so the egress never takes one that was not loaded.
+  always_ff @(posedge clk) begin
+    if (send_now) begin
+      desc_seconds  <= packet_seconds;
+      desc_fraction <= packet_fraction;
+      desc_number0  <= packet_number[0];
+      desc_number1  <= packet_number[1];
+      desc_valid    <= writing;
+      desc_discard  <= discard || !next_sample;
+      desc_id0      <= beam0_id;
+      desc_id1      <= beam1_id;
+      desc_oui      <= class_oui;
+    end else if (send_waiting) begin
+      desc_seconds  <= packet_seconds;
+      desc_fraction <= packet_fraction;
+      desc_number0  <= packet_number[0];
+      desc_number1  <= packet_number[1];
+      desc_valid    <= writing;
+      desc_discard  <= discard;
+      desc_id0      <= beam0_id;
+      desc_id1      <= beam1_id;
+      desc_oui      <= class_oui;
     end
   end
 

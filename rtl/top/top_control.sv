@@ -54,6 +54,7 @@ module top_control (
   localparam logic [31:0] SAMPLES_PER_SEC = 32'd67_500_000;
   localparam logic [31:0] LAST_COUNT      = 32'd67_499_999;
   localparam logic [4:0]  ROUND_TAIL      = 5'd18;
+  localparam logic [4:0]  ROUND_SPACED    = 5'd3;
   localparam logic [4:0]  LMS_TAIL        = 5'd24;
   localparam logic [31:0] LEAD_SAMPLES    = 32'd16;
 
@@ -326,9 +327,13 @@ module top_control (
   end
 
   // Window, round and swap for the next sample time, in the odd cycle
+  // A round start fewer than 16 sample times after the last, which only a time load makes, is
+  // skipped, because the engine runs one round at a time. The decision of the sample time k
+  // after a round start sees round_left = ROUND_TAIL + 1 - k, so ROUND_SPACED is its value
+  // for k = 16.
   assign window_open   = pilot_enable && window_armed && (next_sample == window_start);
   assign window_next   = pilot_enable && (window_open ? (pilot_length != 32'd0) : (window_left != 32'd0));
-  assign round_next    = window_next && (next_sample[3:0] == 4'd0);
+  assign round_next    = window_next && (next_sample[3:0] == 4'd0) && (round_left <= ROUND_SPACED);
   assign round_running = round_next || (round_left != 5'd0);
   assign lead_distance = window_start - next_sample;
   assign swap_hit      = swap_armed && (next_sample == swap_time);
@@ -369,23 +374,28 @@ module top_control (
           frame_count   <= next_count;
         end
 
-        // Window schedule
+        // Window length
+        if (!pilot_enable) begin
+          window_left <= 32'd0;
+        end else if (window_open) begin
+          window_left <= (pilot_length == 32'd0) ? 32'd0 : pilot_length - 32'd1;
+        end else if (window_left != 32'd0) begin
+          window_left <= window_left - 32'd1;
+        end
+
+        // Next start, where a written start replaces the advance of an opening
         if (!pilot_enable) begin
           window_armed <= 1'b0;
-          window_left  <= 32'd0;
         end else if (window_rearm) begin
           window_start <= pilot_start;
           window_armed <= 1'b1;
           window_rearm <= 1'b0;
         end else if (window_open) begin
-          window_left <= (pilot_length == 32'd0) ? 32'd0 : pilot_length - 32'd1;
           if (pilot_period == 32'd0) begin
             window_armed <= 1'b0;
           end else begin
             window_start <= window_start + pilot_period;
           end
-        end else if (window_left != 32'd0) begin
-          window_left <= window_left - 32'd1;
         end
 
         lead <= pilot_enable && window_armed && (lead_distance <= LEAD_SAMPLES);
@@ -451,11 +461,13 @@ module top_control (
           DISH_ABSENT: begin
             if (dish_enable[dish]) begin
               dish_state[dish] <= DISH_OPEN;
-              dish_timer[dish] <= 6'd3;
+              dish_timer[dish] <= 6'd48;
             end
           end
 
           // Gate open, weights then follow from the master copies
+          // The gate is open for 48 cycles before the load, because the partition brings an
+          // absent dish's delay forward within 40 cycles of its clock restarting.
           DISH_OPEN: begin
             if (dish_timer[dish] == 6'd0) begin
               dish_state[dish]      <= DISH_LOAD;
