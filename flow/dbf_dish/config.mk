@@ -85,7 +85,11 @@ export POST_PDN_TCL = $(DISH_FLOW_DIR)/post_pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.62
-export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+
+# No padding in detailed placement. With a site of padding the legalizer left one site
+# between u_reader.delay[25] and [27] and then refused its own result in the placement
+# check; without it the partition routes clean at 51.4% placed.
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
 
