@@ -14,15 +14,18 @@ are the same in both copies, so two reads of one address at one edge return the 
 and any other read returns a free word. The proof asserts that both copies write the table
 alike, which keeps its contents equal.
 
-Each step of the proof is one edge of the partition's gated clock, and three assumptions
-come from the specification. The second cycle after a reset release is even, and a present
-dish sees even and odd cycles alternate (Specification, section Reads of the delay-phase
-table). ctl_present is 0 in the first four cycles after the release: after a clk_dsp reset
-every dish is absent (CTRL resets to 0, Interface specification, section Registers), the
-top's control leaves reset four cycles before the partitions (Specification, section Reset
-structure), and a bring-up sets ctl_present only after sending four weights (Specification,
-section Mode changes). Without either of the first two the proof fails. A control without
-the third, where the first idle read counts as an underrun in one copy only, must fail.
+Each step of the proof is one edge of the partition's gated clock. The time bus is free, so
+a jump of T over a stopped clock and the reader's catch-up after it are covered, and each
+copy's register port holds its answer on its own reader's catch-up, as in the partition.
+Three assumptions come from the specification. The second cycle after a reset release is
+even, and a present dish sees even and odd cycles alternate (Specification, section Reads of
+the delay-phase table). ctl_present is 0 in the first four cycles after the release: after a
+clk_dsp reset every dish is absent (CTRL resets to 0, Interface specification, section
+Registers), the top's control leaves reset four cycles before the partitions (Specification,
+section Reset structure), and a bring-up sets ctl_present only after sending four weights
+(Specification, section Mode changes). Without either of the first two the proof fails. A
+control without the third, where the first idle read counts as an underrun in one copy only,
+must fail.
 
 The tap polarization passes the filter beside the tap valid, with tap data of zero. The
 weighting uses it to choose a weight for that zero data, and takes its own copy of it only
@@ -96,6 +99,7 @@ def copy(name, module):
   logic [{TAPS * 16 - 1}:0]        row_{name};
   logic                cfg_ack_{name};
   logic [31:0]         cfg_rdata_{name};
+  logic                catch_up_{name};
 
   {module} #(
     .TAPS ({TAPS})
@@ -109,6 +113,7 @@ def copy(name, module):
     .commit_frac         (delay_frac_{name}),
     .commit_rate         (delay_rate_{name}),
     .delay_now           (delay_now_{name}),
+    .catch_up            (catch_up_{name}),
     .present             (ctl_present),
     .window0_valid       (window0_valid),
     .window0_write_index (window0_write_index),
@@ -173,6 +178,8 @@ def copy(name, module):
     .delay_frac     (delay_frac_{name}),
     .delay_rate     (delay_rate_{name}),
     .delay_now      (delay_now_{name}),
+    .present        (ctl_present),
+    .catch_up       (catch_up_{name}),
     .count_good     (count_good),
     .count_bad      (count_bad),
     .count_order    (count_order),

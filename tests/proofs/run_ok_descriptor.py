@@ -6,10 +6,13 @@ logic of run_ok' for write engine 1 of dish 0, so run_ok keeps its value when a 
 begins. run_ok is read only in STATE_RUN, and the engine leaves STATE_GAP and STATE_SEND
 only through the branch that sets run_ok, so the kept value is never read. This script
 writes that variant of the engine and proves, with all inputs free and both copies starting
-in reset, that every output is equal. The staging FIFO is cut out of both copies and its
-outputs become free inputs shared by the two, which is exact as long as both copies pop
-alike, and the proof asserts that too. A control, which also keeps run_ok at the end of the
-descriptor, must fail the same proof.
+in reset, that every output is equal. desc_index has no reset, so the two copies may start
+with different words in it. The read side takes it only when it sees a request toggle, and
+the engine loads it before its first toggle, so desc_index is compared from the first
+request on. The staging FIFO is cut out of both copies and its outputs become free inputs
+shared by the two, which is exact as long as both copies pop alike, and the proof asserts
+that too. A control, which also keeps run_ok at the end of the descriptor, must fail the
+same proof.
 """
 
 import pathlib
@@ -72,13 +75,15 @@ def miter():
         ports = ["    .clk (clk)"] + [f"    .{name} ({name})" for name in INPUTS]
         ports += [f"    .{name} ({name}_{copy})" for name in OUTPUTS]
         connections[copy] = ",\n".join(ports)
-    checks = "".join(f"    {name}_equal: assert ({name}_design == {name}_variant);\n" for name in OUTPUTS)
+    checks = "".join(f"    {name}_equal: assert ({name}_design == {name}_variant);\n"
+                     for name in OUTPUTS if name != "desc_index")
     return f"""module engine_miter (
   input logic clk,
 {inputs}
 );
 
 {declarations}  logic first_step = 1'b1;
+  logic requested  = 1'b0;
 
   engine_design u_design (
 {connections['design']}
@@ -99,9 +104,23 @@ def miter():
     end
   end
 
-  // every output and the pop at all times
+  // desc_req leaves 0 only by a toggle, which follows the descriptor's load
+  always_ff @(posedge clk) begin
+    if (desc_req_design) begin
+      requested <= 1'b1;
+    end
+  end
+
+  // every other output and the pop at all times
   always_comb begin
 {checks}  end
+
+  // descriptor from the first request on
+  always_comb begin
+    if (requested || desc_req_design) begin
+      desc_index_equal: assert (desc_index_design == desc_index_variant);
+    end
+  end
 
 endmodule
 """
