@@ -64,6 +64,7 @@ module dish_reader #(
   logic        time_jump;
   logic        catch_up_start;
   logic        catch_up_hold;
+  logic        jump_owed;
   logic        catch_up_busy;
   logic [5:0]  catch_up_step;
   logic        multiply_last;
@@ -116,11 +117,21 @@ module dish_reader #(
   // and it adds one rate per sample time across a time load. A zero rate needs no catch-up.
   assign due_steps = sample - sample_late + {31'd0, phase};
   assign time_jump = started[1] && (due_steps != 32'd1) && (rate != 25'd0)
-                     && (!present || catch_up_busy);
+                     && (!present || jump_owed);
 
   assign catch_up_start = time_jump && !catch_up_busy && !commit_pending;
   assign catch_up_hold  = time_jump && catch_up_busy;
   assign catch_up       = catch_up_busy || catch_up_start || update_taken;
+
+  // A jump held while absent stays owed once ctl_present rises, so the span that the hold
+  // froze is still brought forward. A jump that comes while present is none.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      jump_owed <= 1'b0;
+    end else begin
+      jump_owed <= catch_up_hold || (jump_owed && time_jump && !catch_up_start);
+    end
+  end
 
   // Catch-up multiply
   // Rate x the signed count of due updates, one count bit a cycle from the low end. The count

@@ -466,10 +466,13 @@ module top_control (
           end
 
           // Gate open, weights then follow from the master copies
-          // The gate is open for 48 cycles before the load, because the partition brings an
-          // absent dish's delay forward within 40 cycles of its clock restarting.
+          // The gate is open for 48 cycles before the load, and again after a time load,
+          // because the partition brings an absent dish's delay forward within 40 cycles of
+          // its clock restarting or of a jump of T.
           DISH_OPEN: begin
-            if (dish_timer[dish] == 6'd0) begin
+            if (!ctl_phase && load_pending) begin
+              dish_timer[dish] <= 6'd48;
+            end else if (dish_timer[dish] == 6'd0) begin
               dish_state[dish]      <= DISH_LOAD;
               weight_load_req[dish] <= 1'b1;
             end
