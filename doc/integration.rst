@@ -289,9 +289,11 @@ Resets
 ======
 
 ``rst_dsp_n``, ``rst_pkt_n`` and ``hresetn`` are active low and independent. Each may be
-asserted at any time, asynchronously, alone or with the others, and they may be released
-in any order at any time relative to the clocks. The block synchronizes every release
-itself. Each assertion must last at least
+asserted at any time, asynchronously, alone or with the others. ``rst_dsp_n`` and
+``rst_pkt_n`` may be released in any order at any time relative to the clocks, and the
+block synchronizes their release itself. ``hresetn`` must be released synchronously to
+``hclk``, as AHB-Lite's HRESETn is, within the budget of the other AHB-Lite inputs
+(section Interface budgets). Each assertion must last at least
 
 * 320 ns in ``func``,
 * 1.28 us in ``shift``,
@@ -301,15 +303,22 @@ which covers the longest handshake that a reset must clear across the clock doma
 soon after its release each interface takes a transfer, is in the Interface
 specification, section Resets.
 
-The chip need not time the reset pins against any clock. Inside the block each path from
-a reset pin to its synchronizer is bounded to one period of its clock (40 ns in
-``shift``), and hold is not checked on them. In ``shift``, ``capture`` and ``atspeed`` the
-synchronizers are bypassed (``test_mode`` = 1) and the pins reach the flops directly, so
-all three resets must stay inactive while any clock pulses, and a reset edge needs one
-test period before the next pulse (section Test protocol). In both capture modes each path
-from a reset pin is bounded to 24 ns. With ``test_mode`` = 1, ``hresetn`` also reaches
-``clk_dsp`` flops directly: the configuration bridge's core side and the answer registers
-of the AHB crossing, whose synchronizers it passes.
+The chip need not time ``rst_dsp_n`` and ``rst_pkt_n`` against any clock. Inside the block
+each path from them to their synchronizers is bounded to one period of its clock (40 ns in
+``shift``), and hold is not checked on them. The chip must time ``hresetn`` like an
+AHB-Lite input, because the AHB slave takes it directly so that a transfer can start in
+the first ``hclk`` cycle after the release. Recovery and removal are checked there against
+``hclk`` in every mode, with the AHB-Lite budget in ``func`` and ``atspeed`` and the
+tester's in ``shift`` and ``capture`` (section Interface budgets). The paths from
+``hresetn`` to its two synchronizers on ``clk_dsp`` are bounded to one period, 10 ns in
+``func`` and 40 ns in ``shift``, without a hold check. In ``shift``, ``capture`` and
+``atspeed`` the synchronizers are bypassed (``test_mode`` = 1) and the pins reach the
+flops directly, so all three resets must stay inactive while any clock pulses, and a reset
+edge needs one test period before the next pulse (section Test protocol). In both capture
+modes each path from ``rst_dsp_n`` and ``rst_pkt_n``, and from ``hresetn`` into
+``clk_dsp``, is bounded to 24 ns without a hold check. With ``test_mode`` = 1, ``hresetn``
+also reaches ``clk_dsp`` flops directly: the configuration bridge's core side and the
+answer registers of the AHB crossing, whose synchronizers it passes.
 
 Interface budgets
 =================
@@ -318,30 +327,37 @@ The neighbors must meet the following budgets at the block's pins. Each counts f
 mean clock arrival at the block's registers (section Clocks). The block uses the rest of
 the period, and sign-off meets it with positive slack at both corners.
 
-===========  ======================  ===========  ==========================  ========================
-Interface    Ports                   Clock        Neighbor's share of the     Hold side
-                                                  period
-===========  ======================  ===========  ==========================  ========================
-input buses  ``sD_axis_tdata``,      ``clk_pkt``  the input arrives at most   the input changes no
-             ``tkeep``, ``tlast``,                3.2 ns after the edge       earlier than the edge
-             ``tvalid`` and
-             ``m_axis_tready``
-input ready  ``sD_axis_tready``      ``clk_pkt``  the output is needed 3.2    the receiver's hold time
-                                                  ns before the next edge     is at most 0 ns
-beam output  ``m_axis_tdata``,       ``clk_pkt``  the output is needed 3.6    the receiver's hold time
-             ``tkeep``, ``tlast``                 ns before the next edge     is at most 0 ns
-             and ``tvalid``
-AHB-Lite     every ``ahb_*`` input   ``hclk``     the input arrives at most   the input changes no
-                                                  5.0 ns after the edge       earlier than the edge
-AHB-Lite     ``ahb_hreadyout``,      ``hclk``     the output is needed 5.0    the receiver's hold time
-             ``ahb_hrdata`` and                   ns before the next edge     is at most 0 ns
-             ``ahb_hresp``
-scan, func   ``scan_in`` and         the chain's  40% of the chain clock's    0 ns, each way
-             ``scan_out``                         period, each way
-shift,       every signal port       its own      16 ns of the 40 ns period,  0 ns, each way
-capture                                           each way
-atspeed      every signal port       its own      as in ``func``              as in ``func``
-===========  ======================  ===========  ==========================  ========================
++-------------+------------------------+-------------+----------------------------+--------------------------+
+| Interface   | Ports                  | Clock       | Neighbor's share of the    | Hold side                |
+|             |                        |             | period                     |                          |
++=============+========================+=============+============================+==========================+
+| input buses | ``sD_axis_tdata``,     | ``clk_pkt`` | the input arrives at most  | the input changes no     |
+|             | ``tkeep``, ``tlast``,  |             | 3.2 ns after the edge      | earlier than the edge    |
+|             | ``tvalid`` and         |             |                            |                          |
+|             | ``m_axis_tready``      |             |                            |                          |
++-------------+------------------------+-------------+----------------------------+--------------------------+
+| input ready | ``sD_axis_tready``     | ``clk_pkt`` | the output is needed 3.2   | the receiver's hold time |
+|             |                        |             | ns before the next edge    | is at most 0 ns          |
++-------------+------------------------+-------------+----------------------------+--------------------------+
+| beam output | ``m_axis_tdata``,      | ``clk_pkt`` | the output is needed 3.6   | the receiver's hold time |
+|             | ``tkeep``, ``tlast``   |             | ns before the next edge    | is at most 0 ns          |
+|             | and ``tvalid``         |             |                            |                          |
++-------------+------------------------+-------------+----------------------------+--------------------------+
+| AHB-Lite    | every ``ahb_*`` input  | ``hclk``    | the input arrives at most  | the input changes no     |
+|             | and ``hresetn``        |             | 5.0 ns after the edge      | earlier than the edge    |
++-------------+------------------------+-------------+----------------------------+--------------------------+
+| AHB-Lite    | ``ahb_hreadyout``,     | ``hclk``    | the output is needed 5.0   | the receiver's hold time |
+|             | ``ahb_hrdata`` and     |             | ns before the next edge    | is at most 0 ns          |
+|             | ``ahb_hresp``          |             |                            |                          |
++-------------+------------------------+-------------+----------------------------+--------------------------+
+| scan, func  | ``scan_in`` and        | the chain's | 40% of the chain clock's   | 0 ns, each way           |
+|             | ``scan_out``           |             | period, each way           |                          |
++-------------+------------------------+-------------+----------------------------+--------------------------+
+| shift,      | every signal port      | its own     | 16 ns of the 40 ns period, | 0 ns, each way           |
+| capture     |                        |             | each way                   |                          |
++-------------+------------------------+-------------+----------------------------+--------------------------+
+| atspeed     | every signal port      | its own     | as in ``func``             | as in ``func``           |
++-------------+------------------------+-------------+----------------------------+--------------------------+
 
 Each output is specified into 10 fF (20 fF on the three AHB-Lite outputs), and each input
 is driven as by an ``sg13g2_buf_4``. Every port that the block uses is buffered inside it. The
@@ -401,15 +417,16 @@ The three reset pins stay inactive while any clock pulses. A pattern that tests 
 asserts and releases it with every clock stopped, and waits one test period after each
 reset edge before the next pulse. ``test_mode`` stays 1 from the first shift to the last.
 
-One domain at a time, because the domains' leaves lie apart: ``clk_dsp`` reaches its
-flops about 4.9 ns after its pin at the slow corner, ``clk_pkt`` about 2.1 ns. Pulsed
-together, every path between them would be a hold race of about 2.8 ns. With one domain
-pulsed the launching flop of a crossing holds while the other domain captures, so the
-constraints bound the crossings (40 ns in ``capture``, the functional bound in
-``atspeed``) and check no hold between domains. The waits after each ``scan_en`` and reset
-edge stand for the paths that no mode times: ``scan_en`` reaches its last scan-enable pin
-within 24 ns at the slow corner (a test period less the tester's 40%; figure in section
-Figures), and each path from a reset pin is bounded to 24 ns in both capture modes.
+One domain at a time, because the domains' leaves lie apart: ``clk_dsp`` reaches its flops
+about 4.9 ns after its pin at the slow corner, ``clk_pkt`` about 2.1 ns. Pulsed together,
+every path between them would be a hold race of about 2.8 ns. With one domain pulsed the
+launching flop of a crossing holds while the other domain captures, so the constraints
+bound the crossings (40 ns in ``capture``, the functional bound in ``atspeed``) and check
+no hold between domains. The waits after each ``scan_en`` and reset edge stand for the
+paths that no mode times: ``scan_en`` reaches its last scan-enable pin within 24 ns at the
+slow corner (a test period less the tester's 40%; figure in section Figures), and each
+path from a reset pin without a hold check is bounded to 24 ns in both capture modes
+(section Resets).
 
 With ``scan_en`` = 0 the six regional clock gates follow their enables, which are scan
 flops loaded by the shift, so a pattern can close a gate and its region keeps its values
@@ -556,12 +573,11 @@ Mode         Block (``lychee_dbf``)                  Partition (``dbf_dish``)
 ``capture`` is ``shift`` with ``scan_en`` = 0: every clock at 40 ns, setup uncertainty 1.2
 ns and hold 0.05 ns, the tester's 16 ns at every port each way. ``atspeed`` is ``func``
 with ``test_mode`` = 1: the functional periods, uncertainties and port budgets. In both,
-each path from a reset pin of the block is bounded to 24 ns with no hold check, and paths
-between clocks are bounded (40 ns in ``capture``, the shorter period of the pair in
-``atspeed``) with no hold check, as the test protocol allows. At the partition the reset
-ports stay clocked inputs with their hold checks, 16 ns in ``capture`` and the functional
-budgets in ``atspeed``, where ``test_mode`` makes them recovery and removal checks at every
-register of the partition.
+the reset pins are timed as in section Resets, and paths between clocks are bounded (40 ns
+in ``capture``, the shorter period of the pair in ``atspeed``) with no hold check, as the
+test protocol allows. At the partition the reset ports stay clocked inputs with their hold
+checks, 16 ns in ``capture`` and the functional budgets in ``atspeed``, where
+``test_mode`` makes them recovery and removal checks at every register of the partition.
 
 The chip times the block with the block's files. The partition's files serve only to
 time a partition alone, for example against its timing model. Each file sources the

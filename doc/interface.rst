@@ -22,7 +22,7 @@ Port                Dir  Width  Clock        Meaning
 ``clk_pkt``         in   1                   packet clock, 125 MHz, from the neighbor
 ``rst_pkt_n``       in   1      async        packet-side reset, active low
 ``hclk``            in   1                   fabric clock, 100 MHz
-``hresetn``         in   1      async        AHB-Lite reset, active low
+``hresetn``         in   1      ``hclk``     AHB-Lite reset, active low
 ``sD_axis_tdata``   in   64     ``clk_pkt``  dish D input data
 ``sD_axis_tkeep``   in   8      ``clk_pkt``  byte enables
 ``sD_axis_tlast``   in   1      ``clk_pkt``  last beat of a packet
@@ -90,12 +90,11 @@ buffer's read rate of one sample per cycle. A packet holds the bus for 109 cycle
 two packets of one 128-sample period take 218 of its 237 ``clk_pkt`` cycles.
 
 The neighbor may hold ``m_axis_tready`` at 0 for up to 16 cycles in any 237 consecutive
-``clk_pkt`` cycles, in one burst or spread out, without any packet being lost. The design
-was measured to tolerate 18 cycles in one burst per period, which leaves 2 cycles of
-margin. Beyond that the output falls behind, and
-a packet whose buffer space is still occupied when its first sample is due is dropped
-whole. It is counted in ``PACK_DROP0`` or ``PACK_DROP1``, its packet count is used up, so
-the gap shows in the next packet header, and no partial packet ever appears on the bus.
+``clk_pkt`` cycles, in one burst or spread out, without any packet being lost. Beyond that
+the output can fall behind, and a packet whose buffer space is still occupied when its
+first sample is due is dropped whole. It is counted in ``PACK_DROP0`` or ``PACK_DROP1``,
+its packet count is used up, so the gap shows in the next packet header, and no partial
+packet ever appears on the bus.
 
 While ``rst_pkt_n`` is asserted, ``m_axis_tvalid`` is 0. A packet that was on the bus when
 ``rst_pkt_n`` was asserted ends there without ``tlast``, and the neighbor is expected to be
@@ -214,11 +213,12 @@ cancel the following transfer after the first cycle.
 Every other transfer crosses into ``clk_dsp``, one at a time, and ``ahb_hreadyout`` is 0
 from the first cycle of its data phase until it completes. A plain register access takes
 about 10 to 14 wait states. It takes longer when it waits for the LMS engine, for an odd
-cycle at a partition, for a gate to open, or for a counter snapshot. A read of a dish's
-packet-side counter waits for a snapshot taken after the request reached the partition,
-and takes about 17 to 23 wait states. In ``func`` with all clocks running and no reset
-asserted, every transfer completes within 64 ``hclk`` cycles. The testbench must accept
-any number of wait states up to that bound.
+cycle at a partition, for a gate to open, for an absent dish to bring its delay forward
+after its clock has stopped (section Configuration port), or for a counter snapshot. A
+read of a dish's packet-side counter waits for a snapshot taken after the request reached
+the partition, and takes about 17 to 23 wait states. In ``func`` with all clocks running
+and no reset asserted, every transfer completes within 64 ``hclk`` cycles. The testbench
+must accept any number of wait states up to that bound.
 
 A transfer to a mapped address also ends with ERROR, and changes nothing, when
 
@@ -253,42 +253,65 @@ reset and are undefined until written.
 Register map
 ------------
 
-================  ================  ======  ==========  =========================================
-Address           Name              Access  Reset       Contents
-================  ================  ======  ==========  =========================================
-0x0000            ``ID``            RO      0x4C594348  block identity
-0x0004            ``CTRL``          RW      0           see below
-0x0008            ``STATUS``        RO      0           see below
-0x000C            ``REVISION``      RO      0x00000101  base-layer and metal revision, see below
-0x0010            ``TIME_SEC``      RW      0           seconds for the next load, reads the
-                                                        current seconds
-0x0014            ``TIME_COUNT``    RW      0           count for the next load, below
-                                                        67,500,000, reads the current count
-0x0018            ``TIME_LOAD``     WO      none        a 1 in bit 0 loads the time at the next
-                                                        sample time
-0x001C            ``TIME_SAMPLE``   RO      0           current sample time T
-0x0020            ``PILOT_START``   RW      0           first window start S
-0x0024            ``PILOT_LENGTH``  RW      0           window length L in sample times
-0x0028            ``PILOT_PERIOD``  RW      0           window period P, 0 for one window
-0x0030            ``SWAP_TIME``     RW      0           a write arms a swap at that sample time,
-                                                        a read returns the last written time
-0x0034            ``SWAP_CANCEL``   WO      none        a 1 in bit 0 disarms the swap
-0x0040            ``BEAM0_ID``      RW      0           output stream ID, beam 0
-0x0044            ``BEAM1_ID``      RW      0           output stream ID, beam 1
-0x0048            ``CLASS_OUI``     RW      0           output OUI in bits 23 to 0
-0x0050            ``PACK_SENT0``    RO      0           packets sent, beam 0, bits 15 to 0
-0x0054            ``PACK_SENT1``    RO      0           packets sent, beam 1
-0x0058            ``PACK_DROP0``    RO      0           packets dropped for lack of room, beam 0,
-                                                        bits 15 to 0
-0x005C            ``PACK_DROP1``    RO      0           same, beam 1
-0x0100 + 4k       ``WEIGHT[k]``     RW      0           master weight of slot k = 8c + 2d + p,
-                                                        {I[15:0], Q[15:0]}, k = 0 to 15
-0x0800 + 4i       ``PILOT0[i]``     RW      undefined   pilot store of set 0, entry i = 0 to 255,
-                                                        {I[15:0], Q[15:0]}
-0x0C00 + 4i       ``PILOT1[i]``     RW      undefined   pilot store of set 1, {I[15:0], Q[15:0]}
-0x1000 x (d + 1)  dish d window                         partition registers, d = 0 to 3, see
-+ offset                                                Dish registers
-================  ================  ======  ==========  =========================================
++------------------+------------------+--------+------------+-------------------------------------------+
+| Address          | Name             | Access | Reset      | Contents                                  |
++==================+==================+========+============+===========================================+
+| 0x0000           | ``ID``           | RO     | 0x4C594348 | block identity                            |
++------------------+------------------+--------+------------+-------------------------------------------+
+| 0x0004           | ``CTRL``         | RW     | 0          | see below                                 |
++------------------+------------------+--------+------------+-------------------------------------------+
+| 0x0008           | ``STATUS``       | RO     | 0          | see below                                 |
++------------------+------------------+--------+------------+-------------------------------------------+
+| 0x000C           | ``REVISION``     | RO     | 0x00000300 | base-layer and metal revision, see below  |
++------------------+------------------+--------+------------+-------------------------------------------+
+| 0x0010           | ``TIME_SEC``     | RW     | 0          | seconds for the next load, reads the      |
+|                  |                  |        |            | current seconds                           |
++------------------+------------------+--------+------------+-------------------------------------------+
+| 0x0014           | ``TIME_COUNT``   | RW     | 0          | count for the next load, below            |
+|                  |                  |        |            | 67,500,000, reads the current count       |
++------------------+------------------+--------+------------+-------------------------------------------+
+| 0x0018           | ``TIME_LOAD``    | WO     | none       | a 1 in bit 0 loads the time at the next   |
+|                  |                  |        |            | sample time                               |
++------------------+------------------+--------+------------+-------------------------------------------+
+| 0x001C           | ``TIME_SAMPLE``  | RO     | 0          | current sample time T                     |
++------------------+------------------+--------+------------+-------------------------------------------+
+| 0x0020           | ``PILOT_START``  | RW     | 0          | first window start S                      |
++------------------+------------------+--------+------------+-------------------------------------------+
+| 0x0024           | ``PILOT_LENGTH`` | RW     | 0          | window length L in sample times           |
++------------------+------------------+--------+------------+-------------------------------------------+
+| 0x0028           | ``PILOT_PERIOD`` | RW     | 0          | window period P, 0 for one window         |
++------------------+------------------+--------+------------+-------------------------------------------+
+| 0x0030           | ``SWAP_TIME``    | RW     | 0          | a write arms a swap at that sample time,  |
+|                  |                  |        |            | a read returns the last written time      |
++------------------+------------------+--------+------------+-------------------------------------------+
+| 0x0034           | ``SWAP_CANCEL``  | WO     | none       | a 1 in bit 0 disarms the swap             |
++------------------+------------------+--------+------------+-------------------------------------------+
+| 0x0040           | ``BEAM0_ID``     | RW     | 0          | output stream ID, beam 0                  |
++------------------+------------------+--------+------------+-------------------------------------------+
+| 0x0044           | ``BEAM1_ID``     | RW     | 0          | output stream ID, beam 1                  |
++------------------+------------------+--------+------------+-------------------------------------------+
+| 0x0048           | ``CLASS_OUI``    | RW     | 0          | output OUI in bits 23 to 0                |
++------------------+------------------+--------+------------+-------------------------------------------+
+| 0x0050           | ``PACK_SENT0``   | RO     | 0          | packets sent, beam 0, bits 15 to 0        |
++------------------+------------------+--------+------------+-------------------------------------------+
+| 0x0054           | ``PACK_SENT1``   | RO     | 0          | packets sent, beam 1                      |
++------------------+------------------+--------+------------+-------------------------------------------+
+| 0x0058           | ``PACK_DROP0``   | RO     | 0          | packets dropped for lack of room, beam 0, |
+|                  |                  |        |            | bits 15 to 0                              |
++------------------+------------------+--------+------------+-------------------------------------------+
+| 0x005C           | ``PACK_DROP1``   | RO     | 0          | same, beam 1                              |
++------------------+------------------+--------+------------+-------------------------------------------+
+| 0x0100 + 4k      | ``WEIGHT[k]``    | RW     | 0          | master weight of slot k = 8c + 2d + p,    |
+|                  |                  |        |            | {I[15:0], Q[15:0]}, k = 0 to 15           |
++------------------+------------------+--------+------------+-------------------------------------------+
+| 0x0800 + 4i      | ``PILOT0[i]``    | RW     | undefined  | pilot store of set 0, entry i = 0 to 255, |
+|                  |                  |        |            | {I[15:0], Q[15:0]}                        |
++------------------+------------------+--------+------------+-------------------------------------------+
+| 0x0C00 + 4i      | ``PILOT1[i]``    | RW     | undefined  | pilot store of set 1, {I[15:0], Q[15:0]}  |
++------------------+------------------+--------+------------+-------------------------------------------+
+| 0x1000 x (d + 1) | dish d window    |        |            | partition registers, d = 0 to 3, see Dish |
+| + offset         |                  |        |            | registers                                 |
++------------------+------------------+--------+------------+-------------------------------------------+
 
 CTRL
 ----
@@ -305,8 +328,8 @@ Bits     Field              Meaning
                             which it is taken. When cleared, the packet being written is
                             finished and sent, and no further packet is started.
 5        ``pilot_enable``   When set, pilot windows follow the schedule. When cleared,
-                            a window ends at the next sample time and a running round
-                            finishes.
+                            a window ends at the next sample time that the control
+                            logic decides, and a running round finishes.
 11 to 8  ``mu``             LMS step, 0 to 15, latched by each round at its start.
 =======  =================  ===========================================================
 
@@ -334,21 +357,20 @@ REVISION
 =======  =================  ===========================================================
 Bits     Field              Meaning
 =======  =================  ===========================================================
-7 to 0   ``metal``          Metal revision, 1 in release 1.6 (0 in release 1.5).
-15 to 8  ``base``           Base-layer revision, 1 in releases 1.5 and 1.6.
+7 to 0   ``metal``          Metal revision, 0 in release 1.8 (1 in release 1.6).
+15 to 8  ``base``           Base-layer revision, 3 in release 1.8 (1 in releases 1.5 and
+                            1.6).
 =======  =================  ===========================================================
 
 The metal field is set in the metal layers, one tie cell per bit, and counts the
 metal-only changes made to either level on the same base layers. The base field changes
 only with new base layers. ``REVISION`` reads the same after every reset.
 
-Release 1.5 reads 0x00000100 and release 1.6 reads 0x00000101. The two differ in how the
-timebase ends a second after a load of a count of 67,500,000 or more (section Time), so
-software that depends on it tells them apart by the metal field.
-
-The square derivative of release 2.0 reads 0x00000200, base-layer revision 2 and metal
-revision 0. Its new base layers carry release 1.6's timebase, so software tells it from
-release 1.5 by the base field.
+Release 1.8 reads 0x00000300, base-layer revision 3 and metal revision 0. The square
+derivative of release 2.0 reads 0x00000200, base-layer revision 2 and metal revision 0.
+Both carry release 1.6's timebase and the behaviour that this document gives. Release 1.5
+reads 0x00000100 and release 1.6 reads 0x00000101; the two differ in how the timebase ends
+a second after a load of a count of 67,500,000 or more (section Time).
 
 Time
 ----
@@ -368,21 +390,21 @@ within 33 ``clk_dsp`` cycles of such a write waits for it.
 Software must write a count below 67,500,000. The register does not check the value, and
 what follows the load of a larger count depends on the revision (section REVISION):
 
-==============  ===============================================================
-``REVISION``    After a load of a count of 67,500,000 or more
-==============  ===============================================================
-0x00000101      The count ends the second as 67,499,999 does. At the next
-(release 1.6)   sample time the seconds advance by one and the count restarts at
-                0. T counts on by one, so it no longer equals seconds x
-                67,500,000 + count until a count below 67,500,000 is loaded.
-0x00000100      The second ends only at a count of exactly 67,499,999, so the
-(release 1.5)   seconds stay as loaded until the count has wrapped through 2^32
-                and reached 67,499,999 again, which takes up to 2^32 sample times
-                (63.6 s). Every output packet sent in that time carries the same
-                integer seconds, and ``STATUS`` does not show it.
-0x00000200      As release 1.6.
-(release 2.0)
-==============  ===============================================================
++----------------+-----------------------------------------------------------------+
+| ``REVISION``   | After a load of a count of 67,500,000 or more                   |
++================+=================================================================+
+| 0x00000300,    | The count ends the second as 67,499,999 does. At the next       |
+| 0x00000200,    | sample time the seconds advance by one and the count restarts   |
+| 0x00000101     | at 0. T counts on by one, so it no longer equals seconds x      |
+| (releases 1.8, | 67,500,000 + count until a count below 67,500,000 is loaded.    |
+| 2.0, 1.6)      |                                                                 |
++----------------+-----------------------------------------------------------------+
+| 0x00000100     | The second ends only at a count of exactly 67,499,999, so the   |
+| (release 1.5)  | seconds stay as loaded until the count has wrapped through 2^32 |
+|                | and reached 67,499,999 again, which takes up to 2^32 sample     |
+|                | times (63.6 s). Every output packet sent in that time carries   |
+|                | the same integer seconds, and ``STATUS`` does not show it.      |
++----------------+-----------------------------------------------------------------+
 
 A count of 67,499,999 or below behaves alike in every revision. An output packet carries
 the seconds and count of its first sample time (section Output packets). If that sample
@@ -396,13 +418,15 @@ Pilot schedule
 While ``CTRL.pilot_enable`` is 1, a window opens when T equals the next start, and stays
 open for L sample times. The next start is set to S at the first sample time boundary
 after ``pilot_enable`` rises or ``PILOT_START`` is written (with windows enabled), and at
-each opening it advances by P. L and P are taken when a window opens. A time load leaves
-the next start as it is. With P = 0 there is one window. If a new opening falls inside an
-open window, the window stays open for L sample times from the new opening. With L = 0 no
-window opens. While ``pilot_enable`` is 0 no start is kept. Because starts are found by
-equality, S must lie at least two sample times after the sample time in which the write
-lands, and a start in the past is reached only after T wraps, which takes 2^32 sample
-times (63.6 s).
+each opening it advances by P. A written start sets only the next opening. A window that
+is open, or that opens at the boundary where the start is taken, keeps its length of L
+sample times, and a start taken at an opening replaces that opening's advance by P. L and
+P are taken when a window opens. A time load leaves the next start as it is. With P = 0
+there is one window. If a new opening falls inside an open window, the window stays open
+for L sample times from the new opening. With L = 0 no window opens. While
+``pilot_enable`` is 0 no start is kept. Because starts are found by equality, S must lie
+at least two sample times after the sample time in which the write lands, and a start in
+the past is reached only after T wraps, which takes 2^32 sample times (63.6 s).
 
 Swap
 ----
@@ -425,9 +449,11 @@ loads. Writes of weights and pilot entries get ERROR while ``CTRL.pilot_enable``
 Otherwise they wait until the LMS engine is idle.
 
 Reads of weights and pilot entries are allowed while windows are enabled. A pilot read
-waits until the engine is idle. A weight read is answered from the master copies at once
-(it waits only for a cycle in which the engine writes a master weight), so during a round
-it may return some slots before and some after that round's update.
+does not wait for the engine. It uses the pilot stores' odd cycles and completes within a
+few cycles, also inside windows and while a round runs. A weight read is answered from the
+master copies at once (it waits only for a cycle in which the engine writes a master
+weight), so during a round it may return some slots before and some after that round's
+update.
 
 Dish registers
 --------------
@@ -509,6 +535,10 @@ holding} as one value. D takes the written value at the next sample time and the
 by the committed rate. A rate can therefore only be changed together with the delay, and
 software that changes the rate must write the delay it wants at the commit.
 
+``DELAY_NOW`` reads D of the current sample time, also for an absent dish. After that
+dish's clock has stopped, an access to it waits until the partition has brought D forward
+(section Configuration port).
+
 Read validity
 =============
 
@@ -555,7 +585,10 @@ asynchronously. The minimum assertion is the same for all three, alone or togeth
 * 1.28 us in ``shift``.
 
 The Specification, section Crossings and resets, derives it. Release may happen in any
-order, at any time relative to the clocks.
+order. ``rst_dsp_n`` and ``rst_pkt_n`` may be released at any time relative to the clocks.
+``hresetn`` must be released synchronously to ``hclk``, as AHB-Lite's HRESETn is, no
+earlier than an ``hclk`` edge and within the input budget of the other AHB-Lite inputs
+(Integration notes, section Interface budgets).
 
 While a reset is asserted, the ports behind it take nothing.
 
@@ -578,15 +611,16 @@ gates are open until every partition has released.
 No dish is present after the reset. Each dish's packet side drops the packet in progress
 and then drains its bus, counting each packet in ``COUNT_DISCARD``. The egress finishes a
 packet that is already on ``m_axis``, because all its samples are in the buffer, then
-clears its pointers and acknowledges. The packer stays cleared until that acknowledge has
-come back through a synchronizer, and only then writes the beam buffer again. An AHB
-transfer in flight ends with ERROR, and so does every transfer taken while ``hclk`` still
-sees the reset. The acknowledge path of the register crossing is one stage longer than
-its reset synchronizer, so the reset is always seen first, and a transfer never hangs or
-ends with a false OKAY. The answer registers of the register crossing are cleared only by
-``hresetn``, so an acknowledge that is already crossing when the reset comes never
-completes a transfer with cleared data. The packet-side counters keep
-counting, and the next snapshot brings them back to ``clk_dsp``.
+clears its pointers and acknowledges. A packet whose descriptor the packer hands over as
+the reset comes leaves whole with its own header, or is not sent. The packer stays cleared
+until that acknowledge has come back through a synchronizer, and only then writes the beam
+buffer again. An AHB transfer in flight ends with ERROR, and so does every transfer taken
+while ``hclk`` still sees the reset. The acknowledge path of the register crossing is one
+stage longer than its reset synchronizer, so the reset is always seen first, and a
+transfer never hangs or ends with a false OKAY. The answer registers of the register
+crossing are cleared only by ``hresetn``, so an acknowledge that is already crossing when
+the reset comes never completes a transfer with cleared data. The packet-side counters
+keep counting, and the next snapshot brings them back to ``clk_dsp``.
 
 rst_pkt_n alone
 ---------------
@@ -612,10 +646,13 @@ hresetn alone
 -------------
 
 The AHB-Lite slave, the ``hclk`` side of the bridge, the crossing state of its ``clk_dsp``
-side and its answer registers return to their reset state. An access that the ``clk_dsp``
-side had already passed to its target is still carried out there, so a write takes effect
-and read data is dropped. The slave holds the next transfer until that access has
-finished. Registers keep their values.
+side and its answer registers return to their reset state. The address, direction and
+write data of the last access are not reset and hold still while ``hresetn`` is asserted,
+so an access that the ``clk_dsp`` side takes as the reset comes is carried out at its own
+address with its own data, or not at all. An access that the ``clk_dsp`` side had already
+passed to its target is still carried out there, so a write takes effect and read data is
+dropped. The slave holds the next transfer until that access has finished. Registers keep
+their values.
 
 Together
 --------
@@ -628,7 +665,9 @@ kept.
 First access after release
 --------------------------
 
-* The AHB address-phase capture and ``ahb_hreadyout`` are reset by ``hresetn`` directly.
+* The AHB slave's response registers, ``ahb_hreadyout`` among them, are reset by
+  ``hresetn`` directly, and its address-phase capture is enabled by ``hresetn``. Since
+  ``hresetn`` is released on an ``hclk`` edge, all of them leave reset in the same cycle.
   After ``hresetn``, a transfer may be started in the first cycle. It is held with
   ``ahb_hreadyout`` = 0 until the slave's internal reset has released and the bridge's
   ``clk_dsp`` side is clear, and is then carried out.
@@ -646,94 +685,128 @@ AHB transfers are carried out one at a time, so two register accesses never meet
 cases below are the places where an access meets the datapath, or two events of the
 datapath meet on one resource.
 
-=============================================  =================================================================
-Case                                           Outcome
-=============================================  =================================================================
-weight write during an LMS round               While ``pilot_enable`` is 1 it ends with ERROR and changes
-                                               nothing. With windows disabled it waits until the round has
-                                               finished, then writes the master copy and sends it to a present
-                                               dish.
-weight read during a round                     It is answered at once from the master copies and may return a
-                                               slot before or after the round's update.
-pilot read or write during a round             It waits until the engine is idle (a write also needs
-                                               ``pilot_enable`` at 0).
-weight write during the same dish's bring-up   Taken before the bring-up load starts, it changes the master copy
-                                               and the load carries it. Taken later, it waits until the load is
-                                               done and is then written and sent. Either way the dish ends with
-                                               the written value.
-weight write to a dish being shut down         The master copy is written. The weight is also sent if the dish
-                                               is still present when the write is carried out, and which of the
-                                               two happens is free.
-table word 1 write against the even-cycle      The row is written in an odd cycle, so a sample time reads either
-read                                           the whole old row or the whole new row. A row written in sample
-                                               time T is read from T + 1 on.
-table word 1 written twice without a word 0    Both writes use the same holding word.
-``DELAY_INT`` commit against the sample-time   The commit lands whole between two sample times and applies to
-boundary                                       both polarizations and both beams from the same T. Which boundary
-                                               it lands on, seen from AHB, is free.
-``DELAY_FRAC`` or ``RATE`` write alone         Only the holding register changes, and the running delay is kept.
-swap due inside a window or while a round      It waits until no window is active and the engine is idle, which
-runs                                           is from T0 + 19 after a round that started at T0. Then m toggles
-                                               at the next boundary, at all partitions and the engine at the
-                                               same T.
-round start against a swap                     A round latches m at its start and addresses weights by set, so a
-                                               later swap does not change which weights it updates.
-``SWAP_TIME`` write while a swap is armed or   The new time replaces the old one.
-due
-``SWAP_CANCEL`` or ``SWAP_TIME`` write         The swap is carried out at the end of the cycle before its sample
-against a due swap                             time. A write that reaches the control logic before that cycle
-                                               wins, and one in that cycle or later finds the swap done. Seen
-                                               from AHB, which of the two happens is free, and STATUS bit 10
-                                               shows the outcome.
-``pilot_enable`` cleared inside a window       The window ends at the next sample time and no round starts. A
-                                               running round finishes.
-``dish_enable`` bit changed during that        A bring-up finishes its weight load and then turns into a
-dish's bring-up or shut-down                   shut-down, even before the dish is unmasked. A shut-down
-                                               finishes, and a bring-up then starts if the bit is set.
-AHB access to a dish being shut down or        The gate opens for the access, which completes normally. The
-absent                                         shut-down goes on, and the gate closes after both.
-packet arriving while its dish comes up        A packet whose first beat arrived before the packet side saw
-                                               ``ctl_present`` rise is drained and counted in ``COUNT_DISCARD``.
-                                               The next one is taken.
-``ctl_present`` falling in a packet and        The packet is counted in ``COUNT_DISCARD``. The next beat is
-rising before its ``tlast``                    taken as a first beat, so the rest of the packet is drained and
-                                               counted once in ``COUNT_BAD`` (section Input acceptance).
-framing fault after the header                 The packet is counted in ``COUNT_BAD`` and a descriptor ends the
-                                               run. The beam samples that read it, or the packet before it, are
-                                               not specified.
-two packets of the same polarization in a row  Both are taken. The second waits behind the first with
-                                               back-pressure and is counted in ``COUNT_ORDER``, and no data is
-                                               lost.
-packet that does not continue W                A descriptor restarts the run. Samples before the run start are
-                                               invalid until the buffer is mature.
-dish counter read during its snapshot          The read waits for a snapshot that starts after the read reached
-                                               the partition, so it includes every packet counted before the
-                                               access began. Packets counted during the access may or may not be
-                                               included.
-``PACK_SENT0`` or ``PACK_SENT1`` read while a  It is answered at once from the latest snapshot, which trails the
-packet is sent                                 egress by a few cycles.
-``TIME_LOAD`` with the output or windows       T jumps at the next boundary. The packet being written is dropped
-enabled                                        without being counted in ``PACK_DROP0`` or ``PACK_DROP1``, and
-                                               its packet count is used up. It still fills its place in the beam
-                                               buffer, and a packet whose first sample time passes meanwhile is
-                                               skipped in the same way. A load that gives T the value it would
-                                               have had anyway is no jump, and nothing is dropped. The next
-                                               window start is kept and found by equality, as is an armed swap,
-                                               and a running round finishes.
-``output_enable`` set or cleared mid packet    It is taken for each packet in sample time T0 + 8 of its first
-                                               sample time T0 (T0 mod 128 = 0), and a write that lands in T0 + 6
-                                               or T0 + 7 may or may not count for it. When set, the packer starts
-                                               with the next packet for which it is taken. When cleared, the
-                                               packet being written is finished and sent, and no further packet
-                                               is started.
-beam buffer without room for a new packet      The whole packet is dropped and counted, and its packet count is
-                                               used up.
-beam 0 and beam 1 packets ready together       Beam 0 is sent first.
-AHB transfer while ``clk_dsp`` is in reset     ERROR.
-packet-side counter read while ``clk_pkt`` is  ERROR, also for about 7 ``clk_dsp`` cycles after the core side
-in reset                                       sees the reset end.
-resets asserted or released together           Each domain is cleared, and the release order is free.
-=============================================  =================================================================
++-----------------------------------------------+-------------------------------------------------------------------+
+| Case                                          | Outcome                                                           |
++===============================================+===================================================================+
+| weight write during an LMS round              | While ``pilot_enable`` is 1 it ends with ERROR and changes        |
+|                                               | nothing. With windows disabled it waits until the round has       |
+|                                               | finished, then writes the master copy and sends it to a present   |
+|                                               | dish.                                                             |
++-----------------------------------------------+-------------------------------------------------------------------+
+| weight read during a round                    | It is answered at once from the master copies and may return a    |
+|                                               | slot before or after the round's update.                          |
++-----------------------------------------------+-------------------------------------------------------------------+
+| pilot read or write during a round            | A read is answered at once. A write waits until the engine is     |
+|                                               | idle and also needs ``pilot_enable`` at 0.                        |
++-----------------------------------------------+-------------------------------------------------------------------+
+| weight write during the same dish's bring-up  | Taken before the bring-up load starts, it changes the master copy |
+|                                               | and the load carries it. Taken later, it waits until the load is  |
+|                                               | done and is then written and sent. Either way the dish ends with  |
+|                                               | the written value.                                                |
++-----------------------------------------------+-------------------------------------------------------------------+
+| weight write to a dish being shut down        | The master copy is written. The weight is also sent if the dish   |
+|                                               | is still present when the write is carried out, and which of the  |
+|                                               | two happens is free.                                              |
++-----------------------------------------------+-------------------------------------------------------------------+
+| table word 1 write against the even-cycle     | The row is written in an odd cycle, so a sample time reads either |
+| read                                          | the whole old row or the whole new row. A row written in sample   |
+|                                               | time T is read from T + 1 on.                                     |
++-----------------------------------------------+-------------------------------------------------------------------+
+| table word 1 written twice without a word 0   | Both writes use the same holding word.                            |
++-----------------------------------------------+-------------------------------------------------------------------+
+| ``DELAY_INT`` commit against the sample-time  | The commit lands whole between two sample times and applies to    |
+| boundary                                      | both polarizations and both beams from the same T. Which boundary |
+|                                               | it lands on, seen from AHB, is free.                              |
++-----------------------------------------------+-------------------------------------------------------------------+
+| ``DELAY_FRAC`` or ``RATE`` write alone        | Only the holding register changes, and the running delay is kept. |
++-----------------------------------------------+-------------------------------------------------------------------+
+| swap due inside a window or while a round     | It waits until no window is active and the engine is idle, which  |
+| runs                                          | is from T0 + 19 after a round that started at T0. Then m toggles  |
+|                                               | at the next boundary, at all partitions and the engine at the     |
+|                                               | same T.                                                           |
++-----------------------------------------------+-------------------------------------------------------------------+
+| round start against a swap                    | A round latches m at its start and addresses weights by set, so a |
+|                                               | later swap does not change which weights it updates.              |
++-----------------------------------------------+-------------------------------------------------------------------+
+| ``SWAP_TIME`` write while a swap is armed or  | The new time replaces the old one.                                |
+| due                                           |                                                                   |
++-----------------------------------------------+-------------------------------------------------------------------+
+| ``SWAP_CANCEL`` or ``SWAP_TIME`` write        | The swap is carried out at the end of the cycle before its sample |
+| against a due swap                            | time. A write that reaches the control logic before that cycle    |
+|                                               | wins, and one in that cycle or later finds the swap done. Seen    |
+|                                               | from AHB, which of the two happens is free, and STATUS bit 10     |
+|                                               | shows the outcome.                                                |
++-----------------------------------------------+-------------------------------------------------------------------+
+| ``pilot_enable`` cleared inside a window      | The control logic decides each sample time in the cycle before    |
+|                                               | it. A clear that reaches it before that cycle ends the window at  |
+|                                               | that sample time, with no round there. A clear that reaches it in |
+|                                               | that cycle leaves that sample time in the window, with its round  |
+|                                               | if one is due. A running round finishes.                          |
++-----------------------------------------------+-------------------------------------------------------------------+
+| ``dish_enable`` bit changed during that       | A bring-up finishes its weight load and then turns into a         |
+| dish's bring-up or shut-down                  | shut-down, even before the dish is unmasked. A shut-down          |
+|                                               | finishes, and a bring-up then starts if the bit is set.           |
++-----------------------------------------------+-------------------------------------------------------------------+
+| AHB access to a dish being shut down or       | The gate opens for the access, which completes normally once the  |
+| absent                                        | partition has brought its delay forward (section Configuration    |
+|                                               | port). The shut-down goes on, and the gate closes after both.     |
++-----------------------------------------------+-------------------------------------------------------------------+
+| packet arriving while its dish comes up       | A packet whose first beat arrived before the packet side saw      |
+|                                               | ``ctl_present`` rise is drained and counted in ``COUNT_DISCARD``. |
+|                                               | The next one is taken.                                            |
++-----------------------------------------------+-------------------------------------------------------------------+
+| ``ctl_present`` falling in a packet and       | The packet is counted in ``COUNT_DISCARD``. The next beat is      |
+| rising before its ``tlast``                   | taken as a first beat, so the rest of the packet is drained and   |
+|                                               | counted once in ``COUNT_BAD`` (section Input acceptance).         |
++-----------------------------------------------+-------------------------------------------------------------------+
+| framing fault after the header                | The packet is counted in ``COUNT_BAD`` and a descriptor ends the  |
+|                                               | run. The beam samples that read it, or the packet before it, are  |
+|                                               | not specified.                                                    |
++-----------------------------------------------+-------------------------------------------------------------------+
+| two packets of the same polarization in a row | Both are taken. The second waits behind the first with            |
+|                                               | back-pressure and is counted in ``COUNT_ORDER``, and no data is   |
+|                                               | lost.                                                             |
++-----------------------------------------------+-------------------------------------------------------------------+
+| packet that does not continue W               | A descriptor restarts the run. Samples before the run start are   |
+|                                               | invalid until the buffer is mature.                               |
++-----------------------------------------------+-------------------------------------------------------------------+
+| dish counter read during its snapshot         | The read waits for a snapshot that starts after the read reached  |
+|                                               | the partition, so it includes every packet counted before the     |
+|                                               | access began. Packets counted during the access may or may not be |
+|                                               | included.                                                         |
++-----------------------------------------------+-------------------------------------------------------------------+
+| ``PACK_SENT0`` or ``PACK_SENT1`` read while a | It is answered at once from the latest snapshot, which trails the |
+| packet is sent                                | egress by a few cycles.                                           |
++-----------------------------------------------+-------------------------------------------------------------------+
+| ``TIME_LOAD`` with the output or windows      | T jumps at the next boundary. The packet being written is dropped |
+| enabled                                       | without being counted in ``PACK_DROP0`` or ``PACK_DROP1``, and    |
+|                                               | its packet count is used up. It still fills its place in the beam |
+|                                               | buffer, and a packet whose first sample time passes meanwhile is  |
+|                                               | skipped in the same way. A load that gives T the value it would   |
+|                                               | have had anyway is no jump, and nothing is dropped. The next      |
+|                                               | window start is kept and found by equality, as is an armed swap,  |
+|                                               | and a running round finishes. A round start that comes fewer than |
+|                                               | 16 sample times after the last one is skipped.                    |
++-----------------------------------------------+-------------------------------------------------------------------+
+| ``output_enable`` set or cleared mid packet   | It is taken for each packet in sample time T0 + 8 of its first    |
+|                                               | sample time T0 (T0 mod 128 = 0), and a write that lands in T0 + 6 |
+|                                               | or T0 + 7 may or may not count for it. When set, the packer       |
+|                                               | starts with the next packet for which it is taken. When cleared,  |
+|                                               | the packet being written is finished and sent, and no further     |
+|                                               | packet is started.                                                |
++-----------------------------------------------+-------------------------------------------------------------------+
+| beam buffer without room for a new packet     | The whole packet is dropped and counted, and its packet count is  |
+|                                               | used up.                                                          |
++-----------------------------------------------+-------------------------------------------------------------------+
+| beam 0 and beam 1 packets ready together      | Beam 0 is sent first.                                             |
++-----------------------------------------------+-------------------------------------------------------------------+
+| AHB transfer while ``clk_dsp`` is in reset    | ERROR.                                                            |
++-----------------------------------------------+-------------------------------------------------------------------+
+| packet-side counter read while ``clk_pkt`` is | ERROR, also for about 7 ``clk_dsp`` cycles after the core side    |
+| in reset                                      | sees the reset end.                                               |
++-----------------------------------------------+-------------------------------------------------------------------+
+| resets asserted or released together          | Each domain is cleared, and the release order is free.            |
++-----------------------------------------------+-------------------------------------------------------------------+
 
 Partition ports
 ===============
@@ -819,23 +892,29 @@ partition was laid out (Runs, Configuration budgets of release 1.5). The project
 ``config_arrival`` check measures the arrival again on every layout and fails when the
 0.1 ns is no longer left. The measured figures in the table are those of that run.
 
-======================================  ===========  =========================  ===============
-Ports                                   Clock        Input or output budget     Hold side
-======================================  ===========  =========================  ===============
-``cfg_we``                              ``clk_dsp``  3.75 ns (3.647 ns          0 ns
-                                                     measured at ``u_dish1``)
-``cfg_addr``                            ``clk_dsp``  3.4 ns (3.256 ns           0 ns
-                                                     measured at ``u_dish1``)
-``cfg_wdata``                           ``clk_dsp``  5.05 ns (4.946 ns          0 ns
-                                                     measured at ``u_dish1``)
-every other ``clk_dsp`` port, scan      ``clk_dsp``  2.963 ns (40% of the       0 ns
-chains 0 and 1 in ``func``                           period)
-``in_*``, ``in_tready``,                ``clk_pkt``  4.0 ns (half the period)   0 ns
-``rst_pkt_n``, scan chains 2 and 3
-every signal port in ``shift`` and      its own      16 ns of the 40 ns period  0 ns
-``capture``
-every signal port in ``atspeed``        its own      as in ``func``             0 ns
-======================================  ===========  =========================  ===============
++----------------------------------------+-------------+---------------------------+-----------------+
+| Ports                                  | Clock       | Input or output budget    | Hold side       |
++========================================+=============+===========================+=================+
+| ``cfg_we``                             | ``clk_dsp`` | 3.75 ns (3.647 ns         | 0 ns            |
+|                                        |             | measured at ``u_dish1``)  |                 |
++----------------------------------------+-------------+---------------------------+-----------------+
+| ``cfg_addr``                           | ``clk_dsp`` | 3.4 ns (3.256 ns measured | 0 ns            |
+|                                        |             | at ``u_dish1``)           |                 |
++----------------------------------------+-------------+---------------------------+-----------------+
+| ``cfg_wdata``                          | ``clk_dsp`` | 5.05 ns (4.946 ns         | 0 ns            |
+|                                        |             | measured at ``u_dish1``)  |                 |
++----------------------------------------+-------------+---------------------------+-----------------+
+| every other ``clk_dsp`` port, scan     | ``clk_dsp`` | 2.963 ns (40% of the      | 0 ns            |
+| chains 0 and 1 in ``func``             |             | period)                   |                 |
++----------------------------------------+-------------+---------------------------+-----------------+
+| ``in_*``, ``in_tready``,               | ``clk_pkt`` | 4.0 ns (half the period)  | 0 ns            |
+| ``rst_pkt_n``, scan chains 2 and 3     |             |                           |                 |
++----------------------------------------+-------------+---------------------------+-----------------+
+| every signal port in ``shift`` and     | its own     | 16 ns of the 40 ns period | 0 ns            |
+| ``capture``                            |             |                           |                 |
++----------------------------------------+-------------+---------------------------+-----------------+
+| every signal port in ``atspeed``       | its own     | as in ``func``            | 0 ns            |
++----------------------------------------+-------------+---------------------------+-----------------+
 
 The buffers of the configuration inputs stand beside their pins, so the top's bus sees
 the same short load on every partition whatever the partition's placement.
@@ -854,12 +933,16 @@ the first one was copied, so it counts every packet seen before the request. Whi
 packet side is in reset there is no snapshot to wait for, and the read is answered at
 once, so that the top can refuse it. The partition itself never refuses an access.
 
+While ``ctl_present`` is 0, an access that would be answered in the next cycle is answered
+one cycle later. When ``clk_dsp`` restarts after a stop with ``ctl_present`` at 0, the
+partition first brings D forward (Specification, section Delay) and answers no access
+until then, at most 37 cycles after the first edge.
+
 ``cfg_rdata`` changes only in a cycle with ``cfg_ack`` = 1 and is cleared by
 ``rst_dsp_n``, so it holds the last answer between accesses. Its value with the
 acknowledge of a write is not specified. A counter read answered at once while the packet
 side is in reset returns the snapshot that the core side holds. That is the last snapshot
-taken before the reset, or 0 when a snapshot was copied while the reset was clearing the
-packet-side counters.
+copied before the reset, or 0 when none has been copied since ``rst_dsp_n``.
 
 Weight bus and control
 ----------------------
@@ -870,7 +953,9 @@ invalid and the packet side drains its input. When ``ctl_present`` falls, the pa
 drops the packet in progress at once (counted in ``COUNT_DISCARD``, with the framing of
 the section Input acceptance), and ``ctl_idle`` rises once the packet side is idle and its
 write engines are empty. When ``ctl_present`` rises, the read side's view of W is cleared
-and the packet side starts at the next packet start.
+and the packet side starts at the next packet start. At a bring-up the top keeps
+``clk_dsp`` running long enough before the weight load (Specification, section Mode
+changes) that D has been brought forward before ``ctl_present`` rises.
 
 The four weight registers are 0 after ``rst_dsp_n``. ``ctl_idle`` is 0 while ``rst_dsp_n``
 is asserted. Once the dish has been absent, its bus without beats and ``rst_pkt_n``

@@ -145,11 +145,11 @@ egress sends packet n of beam 0 and then of beam 1, which takes
 
   2 x 109 = 218 cycles.
 
-Of the 21 cycles left, the handover of the complete packet into ``clk_pkt`` and the return
-of the read pointer to ``clk_dsp`` take about 3. The other 18 are the time in each
-237-cycle packet period for which the neighbor may hold ``m_axis_tready`` low, and 18
-cycles in one burst per period were measured on the RTL. The Interface specification,
-section Beam output bus, promises 16 cycles, which leaves 2 cycles of margin.
+Of the 21 cycles left, the handover of the complete packet into ``clk_pkt`` (three
+synchronizer stages) and the return of the read pointer to ``clk_dsp`` take about 4. The
+other 17 are the time in each 237-cycle packet period for which the neighbor may hold
+``m_axis_tready`` low. The Interface specification, section Beam output bus, promises 16
+cycles, which leaves 1 cycle of margin.
 
 Read window
 -----------
@@ -297,10 +297,13 @@ Inside pilot windows the error is e(b, T) = pilot_c(T) - y(b, T) (17 bits per co
 with c = b XOR m(T) and pilot_c(T) the entry T mod 256 of pilot store c. Outside windows
 the pilot is zero.
 
-A round starts at every sample time T0 with T0 mod 16 = 0 inside a window. It latches
-m(T0), ``CTRL.mu`` and the eight taps f_p(T0), and updates the sixteen master weights in
-slot order k = 8c + 2d + p. For each dish whose ``ctl_present`` is 1 in cycle a(T0) + 7,
-when the round takes the taps:
+A round starts at every sample time T0 with T0 mod 16 = 0 inside a window, except that a
+round start fewer than 16 sample times after the last one, which only a time load can
+bring, is skipped. The control logic does not mark it, so no round runs there, and neither
+a waiting swap nor ``STATUS`` sees one. The running round finishes with its own map, mu,
+taps and errors. A round latches m(T0), ``CTRL.mu`` as it stands in a(T0), and the eight
+taps f_p(T0), and updates the sixteen master weights in slot order k = 8c + 2d + p. For
+each dish whose ``ctl_present`` is 1 in cycle a(T0) + 7, when the round takes the taps:
 
 * e = e(b, T0) with b = c XOR m(T0),
 * x = f_p(T0) of dish d,
@@ -317,6 +320,17 @@ D is a 40-bit unsigned 16.24 value. Each sample time D(T + 1) = D(T) + rate, a 4
 two's complement add, with the rate a signed 25-bit value in units of 2^-24 samples per
 sample time and a magnitude below 2^24. A committed delay replaces D at the next sample
 time boundary (see Pipeline offsets).
+
+The rule also holds while a dish is absent and its clock is stopped. While ``ctl_present``
+is 0, the partition compares T with the sample time of D's last update at every edge of
+its clock. When T has moved by other than one step, because the clock has restarted or T
+was loaded, it multiplies the rate by the change of T, taken as a signed 32-bit count, and
+adds the product in place of that sample time's update, so D follows T. This catch-up ends
+35 or 36 cycles after the clock restarts, and the partition answers no configuration
+access before then. With a rate of 0 there is nothing to catch up. A present dish, whose
+clock never stops, adds the rate once per sample time, also across a time load. A delay
+commit takes effect when its access is answered, so a ``DELAY_INT`` write that arrives
+during a catch-up replaces the caught-up value.
 
 Pipeline offsets
 ================
@@ -601,12 +615,12 @@ alternate. With packets back to back each polarization gets one packet every 222
 real-time rate and 20.7% in the power workload. Each bank therefore has a clock gate of its
 own, in the clock gate wrapper with ``SCE`` on ``scan_en``:
 
-=========================  ===================================  ====================
-Gate                       Bank                                 Enabled while
-=========================  ===================================  ====================
-``u_engineP.u_staging``    storage of polarization P's staging  a beat is pushed
-``.u_gate``                FIFO, ``entry[0:23]``
-=========================  ===================================  ====================
++---------------------------+-------------------------------------+----------------------+
+| Gate                      | Bank                                | Enabled while        |
++===========================+=====================================+======================+
+| ``u_engineP.u_staging``   | storage of polarization P's staging | a beat is pushed     |
+| ``.u_gate``               | FIFO, ``entry[0:23]``               |                      |
++---------------------------+-------------------------------------+----------------------+
 
 The enable is the push itself, because nothing else changes the storage. The FIFO's
 clear (the write engine's ``!enable``), a lone ``clk_pkt`` reset and a dish going absent
@@ -698,7 +712,10 @@ each domain's reset into the other domains            two-flop synchronizers tha
 
 The acknowledge of the AHB crossing passes one stage more than the reset synchronizer on
 the same path, so that ``hclk`` always sees a ``clk_dsp`` reset before a false
-acknowledge.
+acknowledge. In the same way the packer's descriptor toggle passes three stages on
+``clk_pkt``, one more than the packer's cleared flag, and the request of the sent-count
+snapshot passes three stages on ``clk_dsp``, one more than the egress's live flag. A
+toggle that a reset clears is therefore never taken as a new descriptor or snapshot.
 
 Reset structure
 ---------------
@@ -709,7 +726,8 @@ resets then pass three pipeline stages in the top on the ungated clock of their 
 one local stage on the gated clock in each partition, the LMS engine and the packer.
 Every stage is cleared asynchronously, so assertion reaches every flop of the domain at
 once, and release takes 2 + 3 + 1 = 6 cycles of the domain's clock. The AHB slave's
-address-phase capture and ``hreadyout`` logic are reset directly by ``hresetn``.
+response and ``hreadyout`` logic are reset directly by ``hresetn``, and its address-phase
+capture has no reset but is held while ``hresetn`` is asserted.
 
 The register path needs three resets of its own. The ``clk_dsp`` side of the AHB crossing
 is cleared by either ``rst_dsp_n`` or ``hresetn``, through a synchronizer on ``clk_dsp``,
@@ -722,11 +740,13 @@ synchronized view of the packet-side reset. The ``clk_dsp`` view stays asserted 
 7 cycles after it sees the release, which covers the partitions' own release stage and
 their synchronizer.
 
-A domain's reset clears its side of every crossing. The partner side sees it through its
+A domain's reset clears the toggles, pointers and flags on its side of every crossing but
+never the payload registers that the partner captures, which keep their last value, so the
+partner takes either a whole value or none. The partner side sees the reset through its
 synchronizer, which for the gated ``clk_dsp`` regions sits on the ungated clock in the
-top, opens the gates and clears its own side. The framing next to a crossing restarts
-with it. What each reset does alone and together is listed in the Interface
-specification, section Resets.
+top, opens the gates and clears its own side. The framing next to a crossing restarts with
+it. What each reset does alone and together is listed in the Interface specification,
+section Resets.
 
 Minimum reset length
 --------------------
@@ -737,18 +757,24 @@ crossing, and had that clear acknowledged back, because the domain may start a n
 handshake as soon as it releases. The longest chain is ``rst_pkt_n`` against the
 ``clk_dsp`` side of an absent dish, whose gate is closed.
 
-==================================================================  ======
-Step                                                                Stages
-==================================================================  ======
-top synchronizer on the ungated ``clk_dsp``, one more for sampling  3
-control decision and registered gate enable                         2
-first gated edge                                                    1
-partition's synchronizer of its ``rst_pkt_n`` on the gated clock    2
-clear of the partition's side of each crossing                      1
-clear acknowledged to ``clk_pkt``, one stage more than a reset      4
-synchronizer, with sampling
-total                                                               13
-==================================================================  ======
++--------------------------------------------------------------------+--------+
+| Step                                                               | Stages |
++====================================================================+========+
+| top synchronizer on the ungated ``clk_dsp``, one more for sampling | 3      |
++--------------------------------------------------------------------+--------+
+| control decision and registered gate enable                        | 2      |
++--------------------------------------------------------------------+--------+
+| first gated edge                                                   | 1      |
++--------------------------------------------------------------------+--------+
+| partition's synchronizer of its ``rst_pkt_n`` on the gated clock   | 2      |
++--------------------------------------------------------------------+--------+
+| clear of the partition's side of each crossing                     | 1      |
++--------------------------------------------------------------------+--------+
+| clear acknowledged to ``clk_pkt``, one stage more than a reset     | 4      |
+| synchronizer, with sampling                                        |        |
++--------------------------------------------------------------------+--------+
+| total                                                              | 13     |
++--------------------------------------------------------------------+--------+
 
 The other chains are shorter. ``rst_dsp_n`` against ``hclk`` takes 3 stages of
 synchronizer, 1 of clear, 2 for the ERROR response and 4 of acknowledge (10), and
@@ -769,16 +795,18 @@ new access until the bridge's ``clk_dsp`` side has finished any access still in 
 Mode changes
 ============
 
-Bring-up of dish d (``CTRL.dish_enable`` bit d rises) opens its gate, clears the read
-side's view of W, sends the dish's four master weights on the weight bus and then sets
-``ctl_present``. The packet side starts at the next packet start, and the hub unmasks the
-dish 16 sample times later, once its pipeline has flushed. How long the bring-up takes is
-free. ``STATUS`` bit d shows when ``ctl_present`` is set. Shut-down clears
-``ctl_present`` and masks the dish in the hub at once. The packet side drops any packet
-in progress at once and reports idle, and the gate closes once ``ctl_idle`` is seen, at
-least 8 sample times later, so that the cleared ``ctl_present`` has crossed and the idle
-flag is fresh. An absent dish's input bus is drained and its packets are counted as
-discarded.
+Bring-up of dish d (``CTRL.dish_enable`` bit d rises) opens its gate and keeps it open 48
+cycles while the partition brings its delay forward (section Delay). It then sends the
+dish's four master weights on the weight bus and sets ``ctl_present``. The read side's
+view of W is invalid while the dish is absent and becomes valid at the first descriptor
+after ``ctl_present`` rises. The packet side starts at the next packet start, and the hub
+unmasks the dish 16 sample times later, once its pipeline has flushed. How long the
+bring-up takes is free. ``STATUS`` bit d shows when ``ctl_present`` is set. Shut-down
+clears ``ctl_present`` and masks the dish in the hub at once. The packet side drops any
+packet in progress at once and reports idle, and the gate closes once ``ctl_idle`` is
+seen, at least 8 sample times later, so that the cleared ``ctl_present`` has crossed and
+the idle flag is fresh. An absent dish's input bus is drained and its packets are counted
+as discarded.
 
 Weight and pilot writes while pilot windows are enabled get an ERROR response. Once
 windows are disabled, they wait until the LMS engine is idle, at most one round's tail. A
@@ -803,17 +831,22 @@ four partitions stand in two rows of two on either side of a north-south spine, 
 strip that runs along the whole south edge. Widths are whole sites of 0.48 um and heights
 whole rows of 3.78 um, so every partition orientation keeps the routing grid.
 
-==========================================  ==========================================
-Dimension                                   Size (um)
-==========================================  ==========================================
-partition outline                           1956.96 x 873.18
-spine                                       500.16 wide
-strip                                       332.64 tall (88 rows)
-channel between the two rows of partitions  37.80 (10 rows)
-core, 2 x 1956.96 + 500.16 across and       4414.08 x 2116.80
-332.64 + 2 x 873.18 + 37.80 up
-margin to the die edge                      4.80 west and east, 3.78 south and north
-==========================================  ==========================================
++--------------------------------------------+--------------------------------------------+
+| Dimension                                  | Size (um)                                  |
++============================================+============================================+
+| partition outline                          | 1956.96 x 873.18                           |
++--------------------------------------------+--------------------------------------------+
+| spine                                      | 500.16 wide                                |
++--------------------------------------------+--------------------------------------------+
+| strip                                      | 332.64 tall (88 rows)                      |
++--------------------------------------------+--------------------------------------------+
+| channel between the two rows of partitions | 37.80 (10 rows)                            |
++--------------------------------------------+--------------------------------------------+
+| core, 2 x 1956.96 + 500.16 across and      | 4414.08 x 2116.80                          |
+| 332.64 + 2 x 873.18 + 37.80 up             |                                            |
++--------------------------------------------+--------------------------------------------+
+| margin to the die edge                     | 4.80 west and east, 3.78 south and north   |
++--------------------------------------------+--------------------------------------------+
 
 The north row of partitions reaches the north edge of the core, so the only plain channel
 is the 37.8 um one between the rows, within the 40 um allowed. The spine holds the hub,
@@ -914,16 +947,18 @@ buses, so its placement is set by wiring rather than by area.
 Pins
 ----
 
-======================  ============================================================
-Edge                    Top ports
-======================  ============================================================
-south                   ``s0_axis_*`` to ``s3_axis_*`` striped byte by byte, then
-                        ``m_axis_*`` at the east end, with ``clk_pkt`` and
-                        ``rst_pkt_n`` amid the stripes
-west, within the strip  ``clk_dsp``, ``rst_dsp_n``, ``hclk``, ``hresetn``, ``ahb_*``
-north, over the middle  ``scan_en``, ``test_mode``, ``scan_in*``, ``scan_out*``
-third of the spine
-======================  ============================================================
++------------------------+--------------------------------------------------------------+
+| Edge                   | Top ports                                                    |
++========================+==============================================================+
+| south                  | ``s0_axis_*`` to ``s3_axis_*`` striped byte by byte, then    |
+|                        | ``m_axis_*`` at the east end, with ``clk_pkt`` and           |
+|                        | ``rst_pkt_n`` amid the stripes                               |
++------------------------+--------------------------------------------------------------+
+| west, within the strip | ``clk_dsp``, ``rst_dsp_n``, ``hclk``, ``hresetn``, ``ahb_*`` |
++------------------------+--------------------------------------------------------------+
+| north, over the middle | ``scan_en``, ``test_mode``, ``scan_in*``, ``scan_out*``      |
+| third of the spine     |                                                              |
++------------------------+--------------------------------------------------------------+
 
 From west to east the south edge carries, for byte k from 0 to 7 and for dish d from 0 to
 3, ``sD_axis_tdata`` bits 8k + 7 down to 8k and then ``sD_axis_tkeep[k]``, with
@@ -1241,19 +1276,26 @@ two partitions on either side of a north-south spine, over a strip along the sou
 The slot's width sets the partition's width, the released core area sets its height, and
 the strip takes what is left of the slot's height.
 
-==========================================  ==========================================
-Dimension                                   Size (um)
-==========================================  ==========================================
-partition outline                           1295.04 x 1319.22
-partition core                              1285.44 x 1311.66 (2,678 sites, 347 rows)
-spine                                       500.16 wide
-strip                                       415.80 tall (110 rows)
-channel between the two rows of partitions  37.80 (10 rows)
-core, 2 x 1295.04 + 500.16 across and       3090.24 x 3092.04
-415.80 + 2 x 1319.22 + 37.80 up
-die                                         3099.84 x 3099.60
-margin to the die edge                      4.80 west and east, 3.78 south and north
-==========================================  ==========================================
++--------------------------------------------+--------------------------------------------+
+| Dimension                                  | Size (um)                                  |
++============================================+============================================+
+| partition outline                          | 1295.04 x 1319.22                          |
++--------------------------------------------+--------------------------------------------+
+| partition core                             | 1285.44 x 1311.66 (2,678 sites, 347 rows)  |
++--------------------------------------------+--------------------------------------------+
+| spine                                      | 500.16 wide                                |
++--------------------------------------------+--------------------------------------------+
+| strip                                      | 415.80 tall (110 rows)                     |
++--------------------------------------------+--------------------------------------------+
+| channel between the two rows of partitions | 37.80 (10 rows)                            |
++--------------------------------------------+--------------------------------------------+
+| core, 2 x 1295.04 + 500.16 across and      | 3090.24 x 3092.04                          |
+| 415.80 + 2 x 1319.22 + 37.80 up            |                                            |
++--------------------------------------------+--------------------------------------------+
+| die                                        | 3099.84 x 3099.60                          |
++--------------------------------------------+--------------------------------------------+
+| margin to the die edge                     | 4.80 west and east, 3.78 south and north   |
++--------------------------------------------+--------------------------------------------+
 
 Across, the die is 2 x 1295.04 + 500.16 + 9.60 = 3099.84 um. With the released spine and
 margins a partition may be at most (3100 - 500.16 - 9.60) / 2 = 1295.12 um wide. Inside
@@ -1394,19 +1436,19 @@ partitions and macros (run Z4).
 Pins of the derivative
 ----------------------
 
-=============================  ==============================================  =====================
-Edge                           Top ports                                       Spread
-=============================  ==============================================  =====================
-south                          ``s0_axis_*`` to ``s3_axis_*`` striped byte     377 pins over
-                               by byte, then ``m_axis_*`` at the east end,     3090.24 um, 8.20 um
-                               with ``clk_pkt`` and ``rst_pkt_n`` amid the     apart
-                               stripes
-west, within the strip         ``clk_dsp``, ``rst_dsp_n``, ``hclk``,           118 pins over
-                               ``hresetn``, ``ahb_*``                          415.80 um, 3.52 um
-                                                                               apart
-north, over the middle third   ``scan_en``, ``test_mode``, ``scan_in*``,       18 pins over
-of the spine                   ``scan_out*``                                   166.72 um
-=============================  ==============================================  =====================
++-------------------------------+------------------------------------------------+-----------------------+
+| Edge                          | Top ports                                      | Spread                |
++===============================+================================================+=======================+
+| south                         | ``s0_axis_*`` to ``s3_axis_*`` striped byte by | 377 pins over 3090.24 |
+|                               | byte, then ``m_axis_*`` at the east end, with  | um, 8.20 um apart     |
+|                               | ``clk_pkt`` and ``rst_pkt_n`` amid the stripes |                       |
++-------------------------------+------------------------------------------------+-----------------------+
+| west, within the strip        | ``clk_dsp``, ``rst_dsp_n``, ``hclk``,          | 118 pins over 415.80  |
+|                               | ``hresetn``, ``ahb_*``                         | um, 3.52 um apart     |
++-------------------------------+------------------------------------------------+-----------------------+
+| north, over the middle third  | ``scan_en``, ``test_mode``, ``scan_in*``,      | 18 pins over 166.72   |
+| of the spine                  | ``scan_out*``                                  | um                    |
++-------------------------------+------------------------------------------------+-----------------------+
 
 The order along each edge is the released one (section Pins), read from the same list. On
 the shorter south edge the pins stand 8.20 um apart, against 11.71 um released. The
@@ -1489,18 +1531,24 @@ the project's check of the budgets fails (Runs, Square derivative, first pass).
 The routed top gives these figures at the slow corner, on the flow's extraction
 (run Z4):
 
-=======================================  ==============  ================================
-Figure                                   Budget          Routed top
-=======================================  ==============  ================================
-trunk to the four dish gates             1.8 to 1.95 ns  1.858 ns
-trunk to the LMS gate                    1.8 to 1.95 ns  1.889 ns
-trunk to the packer gate                 1.8 to 1.95 ns  1.906 ns
-gate cells                               0.3 to 0.4 ns   0.301 to 0.318 ns
-each partition's ``clk_dsp`` pin         2.1 to 2.35 ns  2.169 to 2.180 ns
-partition tree, from its view at the     2.2 to 2.5 ns   2.396 to 2.510 ns
-slew that reaches the pin
-every ``clk_dsp`` leaf of the block      4.3 to 4.85 ns  4.510 to 4.741 ns, skew 0.230 ns
-=======================================  ==============  ================================
++-----------------------------------------+----------------+----------------------------------+
+| Figure                                  | Budget         | Routed top                       |
++=========================================+================+==================================+
+| trunk to the four dish gates            | 1.8 to 1.95 ns | 1.858 ns                         |
++-----------------------------------------+----------------+----------------------------------+
+| trunk to the LMS gate                   | 1.8 to 1.95 ns | 1.889 ns                         |
++-----------------------------------------+----------------+----------------------------------+
+| trunk to the packer gate                | 1.8 to 1.95 ns | 1.906 ns                         |
++-----------------------------------------+----------------+----------------------------------+
+| gate cells                              | 0.3 to 0.4 ns  | 0.301 to 0.318 ns                |
++-----------------------------------------+----------------+----------------------------------+
+| each partition's ``clk_dsp`` pin        | 2.1 to 2.35 ns | 2.169 to 2.180 ns                |
++-----------------------------------------+----------------+----------------------------------+
+| partition tree, from its view at the    | 2.2 to 2.5 ns  | 2.396 to 2.510 ns                |
+| slew that reaches the pin               |                |                                  |
++-----------------------------------------+----------------+----------------------------------+
+| every ``clk_dsp`` leaf of the block     | 4.3 to 4.85 ns | 4.510 to 4.741 ns, skew 0.230 ns |
++-----------------------------------------+----------------+----------------------------------+
 
 The partition's view puts its latest leaf 10 ps beyond the tree's budget, at the slew of
 0.265 to 0.281 ns that the wire from the dish gate gives at the pin. A dish gate needs
@@ -1688,18 +1736,23 @@ Release 1.6 therefore uses the registered form. The compare gets the cycle from
 ``next_count`` to the flop, and the incrementer starts from the flop's output. The ECO
 script's path report of the registered form's layout (run X5):
 
-============================================  ====================  ====================
-Path                                          Base                  Registered form
-============================================  ====================  ====================
-from ``count``, setup at slow                 +0.922 ns             +1.042 ns
-``next_count`` to ``spare_17_flop``, setup    none                  +2.426 ns
-at slow
-``spare_17_flop`` to ``next_seconds[29]``,    none                  +2.015 ns
-setup at slow
-from ``count``, hold at fast                  +0.192 ns             +0.193 ns
-from ``next_count``, hold at fast             +0.197 ns             +0.223 ns
-from the select, hold at fast                 none                  +0.391 ns
-============================================  ====================  ====================
++----------------------------------------------+----------------------+----------------------+
+| Path                                         | Base                 | Registered form      |
++==============================================+======================+======================+
+| from ``count``, setup at slow                | +0.922 ns            | +1.042 ns            |
++----------------------------------------------+----------------------+----------------------+
+| ``next_count`` to ``spare_17_flop``, setup   | none                 | +2.426 ns            |
+| at slow                                      |                      |                      |
++----------------------------------------------+----------------------+----------------------+
+| ``spare_17_flop`` to ``next_seconds[29]``,   | none                 | +2.015 ns            |
+| setup at slow                                |                      |                      |
++----------------------------------------------+----------------------+----------------------+
+| from ``count``, hold at fast                 | +0.192 ns            | +0.193 ns            |
++----------------------------------------------+----------------------+----------------------+
+| from ``next_count``, hold at fast            | +0.197 ns            | +0.223 ns            |
++----------------------------------------------+----------------------+----------------------+
+| from the select, hold at fast                | none                 | +0.391 ns            |
++----------------------------------------------+----------------------+----------------------+
 
 Spares used
 -----------
@@ -1783,15 +1836,18 @@ the change's DEF and GDS, and the partition as release 1.5 built it. Its ``[froz
 starts from the rebuilt base's DEF and keeps ``base_layers``, ports, pins, pin order and
 outline, and its goals allow no cell removed, resized or moved.
 
-==================================  ===========================  =============
-Figure of the ``frozen`` check      Run X7                       Run W8
-==================================  ===========================  =============
-``base_layers``, ports, pins, pin   0 changes each               0 changes each
-order, outline
-cells removed, resized, moved       0 each                       0 each
-cells added                         1                            1
-nets rerouted                       79                           79
-==================================  ===========================  =============
++------------------------------------+-----------------------------+---------------+
+| Figure of the ``frozen`` check     | Run X7                      | Run W8        |
++====================================+=============================+===============+
+| ``base_layers``, ports, pins, pin  | 0 changes each              | 0 changes     |
+| order, outline                     |                             | each          |
++------------------------------------+-----------------------------+---------------+
+| cells removed, resized, moved      | 0 each                      | 0 each        |
++------------------------------------+-----------------------------+---------------+
+| cells added                        | 1                           | 1             |
++------------------------------------+-----------------------------+---------------+
+| nets rerouted                      | 79                          | 79            |
++------------------------------------+-----------------------------+---------------+
 
 The cell counted as added is ``spare_revision_0``. The frozen figures count the cells of
 the written netlist, and in the base netlist the unconnected spare revision ties are
