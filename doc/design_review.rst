@@ -807,3 +807,71 @@ that mends it.
      - ``+test=time_step`` of the partition's bench, time loads and delay commits of
        every step in its other runs and in the top-level bench, and the model's
        hand-worked case
+
+Review of the fault mends (release 1.8)
+=======================================
+
+Release 1.8 mends eight faults that legal inputs showed in the LMS engine, the pilot
+schedule, the delay of an absent dish, two reset crossings and the release of ``hresetn``
+(Interface specification and Specification, in the sections each names). The mends change
+the plan in two places: an absent dish brings its delay forward when its clock restarts,
+and ``hresetn`` must be released synchronously to ``hclk`` and is timed at the AHB slave in
+every mode. One reviewer read the requirements, the plan and the eight chosen behaviours
+with the faults they answer, and worked cases through them, partly in a simulation of the
+partition's reader alone. The pilot reads, the round decision, mu, the window schedule and
+the skipped round start held in every case worked, and so did the AHB request's payload
+across ``hresetn`` and the four-state reset check. The packer's, egress's, write engine's
+and counter snapshot's crossings and scan were not worked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - N1
+     - An absent dish is brought up and T is loaded while its first catch-up runs, so the
+       jump is held behind it. ``ctl_present`` rises before the held span is brought
+       forward, and a present dish starts no catch-up, so the span is lost: D stays 1 to 9
+       rates behind for good. The same happens with a second load after ``ctl_present``
+       rises, which held the per-sample-time updates of a present dish.
+     - serious
+     - A held jump stays owed when ``ctl_present`` rises and is brought forward by the
+       next catch-up; a jump that comes while present starts no hold. A time load in the
+       bring-up's 48 open cycles starts them again.
+     - the partition bench's ``+test=presence``, with both cases (Runs, Release 1.8)
+   * - N2
+     - The catch-up was stated to end 35 or 36 cycles after the clock restarts, but a jump
+       during a catch-up chains a second one (69 cycles), and a gate closed in the middle
+       of one, by a packet reset while the dish is absent, continues it later.
+     - lesser
+     - The Specification, section Delay, gives 35 cycles more for each jump in a chain.
+     - the section's text; D was right in every such case worked
+   * - N3
+     - A commit answered in the sample time before a time load takes effect sets D at the
+       loaded T' to the committed value with no catch-up, which "replaces D at the next
+       sample time boundary" does not decide for an absent dish.
+     - lesser
+     - The committed value is D of the next sample time, whatever T a load gives it.
+     - the Specification, section Delay
+   * - N4
+     - A load while the dish is absent but its clock runs (shut-down, bring-up, an access)
+       is caught up too, and one that arrives in the cycle in which ``ctl_present`` rises
+       may go either way; the text spoke only of a stopped clock.
+     - lesser
+     - The Specification, section Delay, says D follows T while ``ctl_present`` is 0 and
+       that a load in the cycle of the rise is followed or not. Software should not load T
+       while a dish comes up.
+     - the section's text
+   * - N5
+     - The plan's test-mode text gives the reset pins no input delay and no hold check in
+       ``capture`` and ``atspeed``; ``hresetn`` now has an input delay and removal checked
+       in every mode.
+     - lesser
+     - The Integration notes, section Resets, give ``hresetn``'s budget in each mode (5.0 ns
+       in ``func`` and ``atspeed``, the tester's 16 ns in ``shift`` and ``capture``), and
+       this review records the change of plan.
+     - sign-off's timing in four modes (Runs, Release 1.8)

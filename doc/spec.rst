@@ -326,11 +326,21 @@ is 0, the partition compares T with the sample time of D's last update at every 
 its clock. When T has moved by other than one step, because the clock has restarted or T
 was loaded, it multiplies the rate by the change of T, taken as a signed 32-bit count, and
 adds the product in place of that sample time's update, so D follows T. This catch-up ends
-35 or 36 cycles after the clock restarts, and the partition answers no configuration
-access before then. With a rate of 0 there is nothing to catch up. A present dish, whose
-clock never stops, adds the rate once per sample time, also across a time load. A delay
-commit takes effect when its access is answered, so a ``DELAY_INT`` write that arrives
-during a catch-up replaces the caught-up value.
+35 or 36 cycles after the clock restarts or T jumps, and the partition answers no
+configuration access before then. A jump that comes during a catch-up is brought forward
+by a second one after it, also when ``ctl_present`` rises in between, so a chain of jumps
+takes 35 cycles more for each. A load that reaches the partition in the cycle in which
+``ctl_present`` rises is followed or not. With a rate of 0 there is nothing to catch up. A
+present dish, whose clock never stops, adds the rate once per sample time, also across a
+time load. A delay commit takes effect when its access is answered, and the committed
+value is D of the next sample time, whatever T a load gives it, so a ``DELAY_INT`` write
+that arrives during a catch-up replaces the caught-up value.
+
+Software should not load T while a dish comes up, from the ``CTRL`` write that brings it
+up until ``STATUS`` shows it present. A load in the bring-up's 48 open cycles starts them
+again, so its catch-up ends before the weights load, but one that takes effect while the
+weights load can leave the catch-up running up to 36 cycles after ``ctl_present`` rises,
+and the first sums that the hub adds for the dish then use a D that is still moving.
 
 Pipeline offsets
 ================
