@@ -329,8 +329,9 @@ adds the product in place of that sample time's update, so D follows T. This cat
 35 or 36 cycles after the clock restarts or T jumps, and the partition answers no
 configuration access before then. A jump that comes during a catch-up is brought forward
 by a second one after it, also when ``ctl_present`` rises in between, so a chain of jumps
-takes 35 cycles more for each. A load that reaches the partition in the cycle in which
-``ctl_present`` rises is followed or not. With a rate of 0 there is nothing to catch up. A
+takes 35 cycles more for each. The partition judges a load by ``ctl_present`` in
+a(T) + 1 of the loaded T, and a load with ``ctl_present`` rising in a(T) or a(T) + 1 is
+followed or not. With a rate of 0 there is nothing to catch up. A
 present dish, whose clock never stops, adds the rate once per sample time, also across a
 time load. A delay commit takes effect when its access is answered, and the committed
 value is D of the next sample time, whatever T a load gives it, so a ``DELAY_INT`` write
