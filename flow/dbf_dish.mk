@@ -124,10 +124,13 @@ DISH_VIEW_CORNERS = slow typ fast
 
 views-dish: $(DISH_VIEWS)/dbf_dish.lef $(foreach corner,$(DISH_VIEW_CORNERS),$(DISH_VIEWS)/dbf_dish_$(corner).lib) $(DISH_VIEWS)/dbf_dish.scan
 
-# Scan chain lengths, which the top's stitch needs to balance its chains
-$(DISH_VIEWS)/dbf_dish.scan: $(DISH_BUILD)/results/6_final.def flow/scan_chains.py
+# Scan chain lengths, which the top's stitch needs to balance its chains. They are traced on
+# the placed DEF: the chains are stitched at global placement and keep their flops, and the
+# tracer passes buffers but not the inverter pairs that repair after the tree puts on some
+# chains.
+$(DISH_VIEWS)/dbf_dish.scan: $(DISH_BUILD)/placed/timing.rpt flow/scan_chains.py
 	mkdir -p $(DISH_VIEWS)
-	python3 flow/scan_chains.py $< --chains $(words $(shell sed -n 's/^export SCAN_CHAIN_CLOCKS *= *//p' flow/dbf_dish/config.mk)) > $@.new
+	python3 flow/scan_chains.py $(DISH_BUILD)/placed/dbf_dish.def --chains $(words $(shell sed -n 's/^export SCAN_CHAIN_CLOCKS *= *//p' flow/dbf_dish/config.mk)) > $@.new
 	mv $@.new $@
 
 $(DISH_VIEWS)/dbf_dish.sdc: $(call sums,constraints/dbf_dish.func.sdc)

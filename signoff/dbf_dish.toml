@@ -128,8 +128,8 @@ from = ["u_ingress.u_counters.snapshot"]
 to = ["u_ingress.u_counters.count_bad", "u_ingress.u_counters.count_discard", "u_ingress.u_counters.count_good", "u_ingress.u_counters.count_order", "u_ingress.u_counters.count_resync"]
 reason = "the counter snapshot is held from its toggle until the acknowledge, and copied on the synchronized toggle; no reset clears it, and the read side sees the packet reset one stage before the cleared toggle, so it copies a whole snapshot or none"
 
-# Release 1.5: a new layout with spare cells on release 1.4's outline and pins
+# Releases 1.5 and 1.8: new layouts on release 1.4's outline and pins
 [frozen]
 start = "build/release_1.4/dbf_dish.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.5 lays the partition out anew with spare cells; its ports, pins, pin order and outline stay those of release 1.4, which the top's floorplan follows"
+reason = "releases 1.5 and 1.8 lay the partition out anew, release 1.8 with the mended RTL; its ports, pins, pin order and outline stay those of release 1.4, which the top's floorplan follows"

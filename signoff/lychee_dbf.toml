@@ -99,12 +99,12 @@ lef = "build/dbf_dish/views/dbf_dish.lef"
 gds = "build/dbf_dish/results/6_final.gds"
 lib = { slow = "build/dbf_dish/views/dbf_dish_slow.lib", typical = "build/dbf_dish/views/dbf_dish_typ.lib", fast = "build/dbf_dish/views/dbf_dish_fast.lib" }
 
-# Release 1.5: a new layout with spare cells and the new partition views on release 1.4's
-# outline and pins. Release 1.4's top layout is release 1.1's, byte for byte.
+# Releases 1.5 and 1.8: new layouts on release 1.4's outline and pins. Release 1.4's top
+# layout is release 1.1's, byte for byte.
 [frozen]
 start = "build/release_1.1/lychee_dbf.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.5 lays the top out anew with spare cells, the revision register and the new partition; its ports, pins, pin order and outline stay those of release 1.4"
+reason = "releases 1.5 and 1.8 lay the top out anew, release 1.8 with the mended RTL on the new partition; its ports, pins, pin order and outline stay those of release 1.4"
 
 [files]
 synth = "build/lychee_dbf/synth/synth.v"
