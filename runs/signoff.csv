@@ -1,18 +1,18 @@
 name,figure,value
-dbf_dish,bench_dish_cycles_per_sample,0.934
-dbf_dish,cell_area_um2,723677
+dbf_dish,bench_dish_cycles_per_sample,0.935
+dbf_dish,cell_area_um2,738655
 dbf_dish,core_area_um2,1.68567e+06
 dbf_dish,die_area_um2,1.70878e+06
 dbf_dish,excepted_endpoints,1872
 dbf_dish,exceptions,24
-dbf_dish,hold_slack_ns,0.126469
+dbf_dish,hold_slack_ns,0.12276
 dbf_dish,max_delays_ns,47.407
 dbf_dish,period_ns,7.407
-dbf_dish,power_mw,55.481
-dbf_dish,setup_slack_ns,0.087589
-dbf_dish,synth_cells,38282
-dbf_dish,timed_endpoints,68448
-dbf_dish,wire_length_um,2.21344e+06
+dbf_dish,power_mw,56.4728
+dbf_dish,setup_slack_ns,0.302772
+dbf_dish,synth_cells,39194
+dbf_dish,timed_endpoints,68664
+dbf_dish,wire_length_um,2.22315e+06
 dbf_dish_sq,bench_dish_cycles_per_sample,0.934
 dbf_dish_sq,cell_area_um2,724735
 dbf_dish_sq,core_area_um2,1.68606e+06
