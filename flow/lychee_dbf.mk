@@ -36,7 +36,7 @@ $(TOP_BUILD)/results/1_synth.odb: build/lychee_dbf/synth/synth.v $(call sums,con
 
 TOP_FLOORPLAN_SCRIPTS = $(addprefix flow/lychee_dbf/,revision_ties.tcl floorplan.tcl tracks.tcl macros.tcl rows.tcl guides.tcl \
   clock_gates.tcl regions.tcl pdn.tcl)
-TOP_PLACE_SCRIPTS = $(addprefix flow/lychee_dbf/,global_place_done.tcl scan_stitch.tcl port_buffers.tcl repair_placed.tcl) \
+TOP_PLACE_SCRIPTS = $(addprefix flow/lychee_dbf/,global_place_done.tcl scan_stitch.tcl port_buffers.tcl repair_placed.tcl revision_spares.tcl) \
   flow/spare_cells.tcl
 
 $(TOP_BUILD)/results/2_floorplan.odb: $(TOP_BUILD)/results/1_synth.odb $(call sums,flow/lychee_dbf/pin_order.txt) \
@@ -85,11 +85,11 @@ top-through-place: place-top timing-top picture-top route-check-top
 TOP_STAGE_REPORT = $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lychee_dbf/report_stage.tcl \
   STAGE_DIR=$(CURDIR)/$(TOP_BUILD)/stages
 TOP_CLOCK_SCRIPTS = $(addprefix flow/lychee_dbf/,clock_arrivals.tcl clock_trunk.tcl clock_layers.tcl \
-  clock_pads.tcl clock_branches.tcl post_cts.tcl)
+  clock_pads.tcl clock_branches.tcl post_cts.tcl config_bounds.tcl)
 
 cts-top: $(TOP_BUILD)/stages/4_cts.rpt
 
-$(TOP_BUILD)/results/4_cts.odb: $(TOP_BUILD)/results/3_place.odb $(call sums,constraints/lychee_dbf.func.sdc) $(call sums,$(TOP_CLOCK_SCRIPTS)) $(call sums,$(LAYOUT_TOOL_HOOKS))
+$(TOP_BUILD)/results/4_cts.odb: $(TOP_BUILD)/results/3_place.odb $(call sums,constraints/lychee_dbf.func.sdc constraints/dbf_dish.func.sdc) $(call sums,$(TOP_CLOCK_SCRIPTS)) $(call sums,$(LAYOUT_TOOL_HOOKS))
 	$(TOP_FLOW) do-cts
 
 grt-top: $(TOP_BUILD)/stages/5_1_grt.rpt $(TOP_BUILD)/stages/congestion.png
@@ -109,7 +109,7 @@ $(TOP_BUILD)/stages/congestion.png: $(TOP_BUILD)/results/5_1_grt.odb $(call sums
 
 route-top: $(TOP_BUILD)/stages/5_route.rpt
 
-$(TOP_BUILD)/results/5_route.odb: $(TOP_BUILD)/results/5_1_grt.odb $(call sums,$(LAYOUT_TOOL_HOOKS)) $(call sums,flow/lychee_dbf/post_route.tcl) $(call sums,flow/lychee_dbf/clock_routed_trim.tcl) \
+$(TOP_BUILD)/results/5_route.odb: $(TOP_BUILD)/results/5_1_grt.odb $(call sums,$(LAYOUT_TOOL_HOOKS)) $(call sums,flow/lychee_dbf/post_route.tcl flow/lychee_dbf/config_bounds.tcl) $(call sums,flow/lychee_dbf/clock_routed_trim.tcl) \
   $(call sums,$(addprefix flow/lychee_dbf/,partition_antennas.tcl antenna_signoff.tcl antenna_check.tcl))
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 

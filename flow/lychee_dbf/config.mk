@@ -138,6 +138,14 @@ export TOP_EXTRACTION_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 # Timing repair after the tree, with the port budgets taken from the built tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+
+# Configuration bounds
+# The repairs after the tree and after routing hold the bus to each partition's
+# configuration pins within the partition's budgets, less this margin: the flat check's
+# 0.1 ns and 0.1 ns for sign-off's extraction, which reads the bus later than the flow.
+export CONFIG_BUDGET_SDC = $(PROJECT_ROOT)/constraints/dbf_dish.func.sdc
+export CONFIG_RELEASED_SDC = $(PROJECT_ROOT)/constraints/dbf_dish.func.sdc
+export CONFIG_BOUND_MARGIN = 0.2
 export HOLD_SLACK_MARGIN = 0.1
 # Sign-off times the slow corner with 12% more wire capacitance than the flow's
 # extraction, which took up to 0.4 ns from long paths behind weak drivers (egress, packer

@@ -1,5 +1,6 @@
 # After the tree: the branches delayed into the leaf window, the constraints read again so
-# that the port budgets follow the tree, then setup and hold repair
+# that the port budgets follow the tree, with the configuration bounds, then setup and hold
+# repair
 source [file join [file dirname [info script]] clock_arrivals.tcl]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -10,6 +11,8 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source [file join [file dirname [info script]] config_bounds.tcl]
+::config_bound $::env(CONFIG_BOUND_MARGIN)
 
 repair_timing_helper
 detailed_placement

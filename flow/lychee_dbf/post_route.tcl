@@ -10,6 +10,9 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 source $::env(LAYOUT_STEPS_TCL)
+extract_for_timer $::env(TOP_EXTRACTION_RULES)
+source [file join [file dirname [info script]] config_bounds.tcl]
+::config_bound $::env(CONFIG_BOUND_MARGIN)
 repair_on_extracted_wires $::env(TOP_ROUTED_SETUP_MARGIN) $::env(TOP_ROUTED_HOLD_MARGIN) $::env(TOP_EXTRACTION_RULES)
 
 # Diodes for nets that repairs have cut in front of a partition pin, then sign-off's

@@ -19,11 +19,11 @@ EXAMPLES = 5
 
 
 def chain_flops():
-    """Scan flops of the whole block as the flow's stitch steps logged them: the top's own
-    and four times the partition's. The derivative's counts come from there, since its
-    spare clusters differ from the released block's."""
+    """Scan flops of the whole block: the top's own and four times the partition's. The
+    block's are fixed here (release 1.8: 6,546 and 5,679), and the derivative's come from
+    the flow's stitch logs, since its spare clusters differ from the block's."""
     if layout.BLOCK == "released":
-        return 28988
+        return 29262
     sys.path.insert(0, str(layout.ROOT / "scripts"))
     import scan_shift
     try:
