@@ -146,6 +146,9 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export CONFIG_BUDGET_SDC = $(PROJECT_ROOT)/constraints/dbf_dish.func.sdc
 export CONFIG_RELEASED_SDC = $(PROJECT_ROOT)/constraints/dbf_dish.func.sdc
 export CONFIG_BOUND_MARGIN = 0.2
+# Latest edge that the routed stage leaves at a load of a buffer or inverter on sign-off's
+# slow wires, 95% of the library's 2.507 ns limit at the slow corner
+export TOP_SLOW_EDGE_BOUND = 2.38
 export HOLD_SLACK_MARGIN = 0.1
 # Sign-off times the slow corner with 12% more wire capacitance than the flow's
 # extraction, which took up to 0.4 ns from long paths behind weak drivers (egress, packer

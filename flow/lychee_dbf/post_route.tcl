@@ -15,6 +15,18 @@ source [file join [file dirname [info script]] config_bounds.tcl]
 ::config_bound $::env(CONFIG_BOUND_MARGIN)
 repair_on_extracted_wires $::env(TOP_ROUTED_SETUP_MARGIN) $::env(TOP_ROUTED_HOLD_MARGIN) $::env(TOP_EXTRACTION_RULES)
 
+# Edges within 95% of the slew limit on sign-off's slow wires
+source [file join [file dirname [info script]] slow_edges.tcl]
+set slow_rules $::env(OBJECTS_DIR)/slow_rcx_patterns.rules
+::scaled_extraction_rules $::env(TOP_EXTRACTION_RULES) 1.12 $slow_rules
+utl::info FLW 986 "[::set_cut_resistances $::env(TECH_LEF)] cut layers take the technology LEF's resistance"
+extract_for_timer $slow_rules
+if {[::strengthen_slow_edges $::env(TOP_SLOW_EDGE_BOUND)] > 0} {
+  detailed_placement
+  detailed_route -droute_end_iter 64
+}
+extract_for_timer $::env(TOP_EXTRACTION_RULES)
+
 # Diodes for nets that repairs have cut in front of a partition pin, then sign-off's
 # antenna check until it passes
 source [file join [file dirname [info script]] antenna_signoff.tcl]
