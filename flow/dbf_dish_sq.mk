@@ -79,7 +79,8 @@ DISH_SQ_STAGE_REPORT = $(DISH_SQ_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dbf_dish/re
 cts-dish-sq: $(DISH_SQ_BUILD)/stages/4_cts.rpt
 
 $(DISH_SQ_BUILD)/results/4_cts.odb: $(DISH_SQ_BUILD)/results/3_place.odb $(call sums,$(DISH_SQ_SDC) $(DISH_SQ_RELEASED_SDC)) \
-  $(call sums,$(addprefix flow/dbf_dish/,clock_layers.tcl clock_sinks.tcl clock_root.tcl post_cts.tcl))
+  $(call sums,$(addprefix flow/dbf_dish/,clock_layers.tcl clock_sinks.tcl clock_root.tcl post_cts.tcl)) \
+  $(call sums,flow/dbf_dish_sq/post_cts.tcl)
 	$(DISH_SQ_FLOW) do-cts
 
 grt-dish-sq: $(DISH_SQ_BUILD)/stages/5_1_grt.rpt

@@ -35,7 +35,7 @@ $(TOP_SQ_BUILD)/results/1_synth.odb: build/lychee_dbf_sq/synth/synth.v $(call su
 TOP_SQ_FLOORPLAN_SCRIPTS = $(addprefix $(TOP_SQ_RELEASED)/,config.mk outline.py pin_order.txt revision_ties.tcl floorplan.tcl \
   tracks.tcl macros.tcl rows.tcl clock_gates.tcl regions.tcl pdn.tcl) flow/dbf_dish/scan_swap.tcl \
   $(addprefix flow/lychee_dbf_sq/,config.mk released.tcl floorplan.tcl macros.tcl rows.tcl guides.tcl pdn.tcl)
-TOP_SQ_PLACE_SCRIPTS = $(addprefix $(TOP_SQ_RELEASED)/,scan_stitch.tcl port_buffers.tcl repair_placed.tcl) flow/spare_cells.tcl \
+TOP_SQ_PLACE_SCRIPTS = $(addprefix $(TOP_SQ_RELEASED)/,scan_stitch.tcl port_buffers.tcl repair_placed.tcl revision_spares.tcl) flow/spare_cells.tcl \
   $(addprefix flow/lychee_dbf_sq/,global_place_done.tcl channel_spares.tcl)
 
 $(TOP_SQ_BUILD)/results/2_floorplan.odb: $(TOP_SQ_BUILD)/results/1_synth.odb $(call sums,$(TOP_SQ_FLOORPLAN_SCRIPTS))
@@ -89,8 +89,9 @@ top-sq-through-place: place-top-sq timing-top-sq picture-top-sq route-check-top-
 TOP_SQ_STAGE_REPORT = $(TOP_SQ_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lychee_dbf_sq/report_stage.tcl \
   STAGE_DIR=$(CURDIR)/$(TOP_SQ_BUILD)/stages
 TOP_SQ_CLOCK_SCRIPTS = $(addprefix $(TOP_SQ_RELEASED)/,clock_arrivals.tcl clock_trunk.tcl clock_layers.tcl \
-  clock_pads.tcl clock_branches.tcl post_cts.tcl) \
-  $(addprefix flow/lychee_dbf_sq/,clock_trunk.tcl clock_pkt_root.tcl clock_pkt_arrivals.tcl clock_pkt_branch.tcl post_cts.tcl)
+  clock_pads.tcl clock_branches.tcl post_cts.tcl config_bounds.tcl) \
+  $(addprefix flow/lychee_dbf_sq/,clock_trunk.tcl clock_pkt_root.tcl clock_pkt_arrivals.tcl clock_pkt_branch.tcl post_cts.tcl \
+    lms_branch.tcl test_pin_bounds.tcl) constraints/dbf_dish_sq.func.sdc constraints/dbf_dish.func.sdc
 
 cts-top-sq: $(TOP_SQ_BUILD)/stages/4_cts.rpt
 
@@ -118,8 +119,9 @@ $(TOP_SQ_BUILD)/stages/congestion.png: $(TOP_SQ_BUILD)/results/5_1_grt.odb $(cal
 route-top-sq: $(TOP_SQ_BUILD)/stages/5_route.rpt
 
 $(TOP_SQ_BUILD)/results/5_route.odb: $(TOP_SQ_BUILD)/results/5_1_grt.odb $(call sums,$(LAYOUT_TOOL_HOOKS)) \
-  $(call sums,$(addprefix $(TOP_SQ_RELEASED)/,post_route.tcl clock_routed_trim.tcl partition_antennas.tcl antenna_signoff.tcl antenna_check.tcl)) \
-  $(call sums,$(addprefix flow/lychee_dbf_sq/,post_route.tcl clock_pkt_routed.tcl clock_pkt_arrivals.tcl released.tcl))
+  $(call sums,$(addprefix $(TOP_SQ_RELEASED)/,post_route.tcl clock_routed_trim.tcl partition_antennas.tcl antenna_signoff.tcl antenna_check.tcl config_bounds.tcl)) \
+  $(call sums,$(addprefix flow/lychee_dbf_sq/,post_route.tcl clock_pkt_routed.tcl clock_pkt_arrivals.tcl released.tcl test_pin_bounds.tcl \
+    lms_branch_routed.tcl spare_leaves.tcl))
 	$(TOP_SQ_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final-top-sq: $(TOP_SQ_BUILD)/stages/6_final.rpt

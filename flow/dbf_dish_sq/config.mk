@@ -49,13 +49,18 @@ export DISH_CHANNEL_SPARE_PITCH = 200
 # Clock tree
 # The partition tree lies in 2.2 to 2.5 ns at the slow corner, so that with a trunk of 1.8
 # to 1.95 ns and a gate of 0.3 to 0.4 ns the leaves land at 4.3 to 4.85 ns. Sign-off's
-# extraction puts the routed tree about 0.09 ns after the flow's, so the port registers
-# are aimed 0.065 ns below the released aim, near the window's middle at sign-off. The
-# skew bound is halved, since at 0.2 ns the tree builder left the SRAM clock pins 0.15 ns
-# ahead of the flops.
+# extraction puts the routed tree about 0.09 ns after the flow's. The dish gate's wire
+# reaches the pin with an edge of 0.27 to 0.30 ns, at which the view's tree is about
+# 0.14 ns later than from a sharp edge, so the port registers are aimed at 2.30 ns, which
+# keeps the view's latest leaf about 0.02 ns inside the window at that edge. The skew
+# bound is halved, since at 0.2 ns the tree builder left the SRAM clock pins 0.15 ns ahead
+# of the flops.
 export DISH_DSP_TREE_WINDOW = 2.2 2.5
-export DISH_DSP_PORT_AIM = 2.34
+export DISH_DSP_PORT_AIM = 2.30
 export CTS_MAX_SKEW = 0.1
+# After the tree the configuration inputs' buffers are held at their pins, then the
+# released root delay and repair run
+export POST_CTS_TCL = $(DISH_SQ_FLOW_DIR)/post_cts.tcl
 # The clk_pkt tree spans the taller partition, with its mean near 1.37 ns at the tree
 # step. The port registers are aimed at that mean: at the released 1.125 ns sign-off found
 # them 0.276 ns ahead of it.

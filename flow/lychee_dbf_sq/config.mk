@@ -51,6 +51,9 @@ export INPUT_REGISTER_BAND = 100
 # end could otherwise reach only through its mouth
 export POST_GLOBAL_PLACE_TCL = $(SQUARE_FLOW_DIR)/global_place_done.tcl
 export SPARE_CHANNEL_PITCH = 180
+# Spare flops stand on clock leaves of at most this many loads, the library's fanout limit
+# on clock nets, after the routed stage's antenna diodes too
+export SPARE_LEAF_SINKS = 8
 
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(SQUARE_FLOW_DIR)/global_route.tcl
@@ -72,7 +75,25 @@ export GATE_LOAD_DISTANCE = 230
 export DISH_GATE_DISTANCE = 230
 export DISH_GATE_RISE = 30
 export PRE_CTS_TCL = $(SQUARE_FLOW_DIR)/clock_trunk.tcl
+# Leaves of seven sinks at most, one under the fanout limit, so that a diode that the
+# antenna rounds put beside a sink leaves the leaf within the limit
+export CTS_BRANCH_ARGS = -sink_clustering_size 7 -max_skew 0.15 -apply_ndr none
 export POST_CTS_TCL = $(SQUARE_FLOW_DIR)/post_cts.tcl
+# The LMS branch is aimed this much below the others. Its tree spreads over about 0.1 ns,
+# and sign-off's RC corner reads its leaves about 0.145 ns later than the flow, so at the
+# common aim its latest leaves would end past 4.85 ns.
+export LMS_BRANCH_LOWER = 0.05
+# After routing, the latest LMS leaf on the flow's extraction stays this far under the
+# window's end: sign-off's extraction reads it 0.145 ns later, and 0.035 ns is kept in hand.
+export LMS_ROUTED_MARGIN = 0.18
+
+# Configuration bounds
+# The repairs after the tree and after routing hold the bus to each partition's
+# configuration pins within the partition's budgets, less this margin: the flat check's
+# 0.1 ns and 0.1 ns for sign-off's extraction, which reads the bus later than the flow.
+export CONFIG_BUDGET_SDC = $(SQUARE_ROOT)/constraints/dbf_dish_sq.func.sdc
+export CONFIG_RELEASED_SDC = $(SQUARE_ROOT)/constraints/dbf_dish.func.sdc
+export CONFIG_BOUND_MARGIN = 0.2
 
 # clk_pkt root
 # A root buffer beside the port drives a run up the spine to four pin buffers, one beside

@@ -1,15 +1,22 @@
 # After detailed routing: the clk_pkt branches balanced on extracted wires, then the routed
-# trim and repair as released, stronger drivers where sign-off's slow wires need them, and
-# the released antenna rounds
+# trim as released with the LMS branch's latest leaf held under the window's end, the
+# routed repair with the configuration bounds, stronger drivers where sign-off's slow
+# wires need them, the released antenna rounds, and spare flops kept on leaves of at most
+# eight loads
 source [file join [file dirname [info script]] clock_pkt_routed.tcl]
 source [file join [file dirname [info script]] released.tcl]
 ::source_released clock_routed_trim.tcl
+source [file join [file dirname [info script]] lms_branch_routed.tcl]
 
 # Port budgets from the routed and trimmed tree, as in the released routed stage
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 source $::env(LAYOUT_STEPS_TCL)
+extract_for_timer $::env(TOP_EXTRACTION_RULES)
+source [file join [file dirname [info script]] test_pin_bounds.tcl]
+source [file join $::env(RELEASED_TOP_DIR) config_bounds.tcl]
+::config_bound $::env(CONFIG_BOUND_MARGIN)
 repair_on_extracted_wires $::env(TOP_ROUTED_SETUP_MARGIN) $::env(TOP_ROUTED_HOLD_MARGIN) $::env(TOP_EXTRACTION_RULES)
 
 # Sign-off times the slow corner with the rules' capacitance times 1.12. Repair chains of
@@ -81,3 +88,15 @@ if {[::strengthen_slow_drivers $::env(TOP_ROUTED_SETUP_MARGIN) $slow_driver_slew
 }
 
 ::source_released antenna_signoff.tcl
+
+# Spare flops off leaves that the diodes filled, and the antenna rounds again on the nets
+# routed anew
+source [file join [file dirname [info script]] spare_leaves.tcl]
+global_route -start_incremental
+set spare_nets [::spare_leaves_free $::env(SPARE_LEAF_SINKS)]
+if {[llength $spare_nets]} {
+  ::antenna_reroute $spare_nets
+  ::source_released antenna_signoff.tcl
+} else {
+  global_route -end_incremental
+}
