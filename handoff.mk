@@ -5,8 +5,9 @@ PDK_ROOT ?= /opt/pdk
 HANDOFF ?= build/handoff
 HANDOFF_WORK ?= $(HANDOFF)-work
 HANDOFF_DISH ?= build/dbf_dish
-# Release 1.6: the top is the metal-only change of release 1.5's routed top (eco/timebase.mk)
-HANDOFF_TOP ?= $(ECO_LAYOUT)
+# The top is named by absolute path, which no rule of its flow makes, so the hand-off reads
+# the signed-off layout as it stands and never merges its GDS again
+HANDOFF_TOP ?= $(CURDIR)/build/lychee_dbf
 HANDOFF_VIEWS ?= $(HANDOFF_DISH)/views
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift capture atspeed

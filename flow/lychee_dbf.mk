@@ -120,7 +120,7 @@ $(TOP_BUILD)/results/6_final.odb $(TOP_BUILD)/results/6_final.def &: $(TOP_BUILD
 
 gds-top: $(TOP_BUILD)/results/6_final.gds
 
-$(TOP_BUILD)/results/6_final.gds: $(TOP_BUILD)/results/6_final.def $(DISH_BUILD)/results/6_final.gds check-dish-abstract
+$(TOP_BUILD)/results/6_final.gds: $(TOP_BUILD)/results/6_final.def $(DISH_BUILD)/results/6_final.gds | check-dish-abstract
 	$(TOP_FLOW) do-gds
 
 # Timing, the trunk report and utilization of one stage's database, at both corners
