@@ -4,9 +4,9 @@ PDK_ROOT ?= /opt/pdk
 
 HANDOFF ?= build/handoff
 HANDOFF_WORK ?= $(HANDOFF)-work
-HANDOFF_DISH ?= build/dbf_dish
-# The top is named by absolute path, which no rule of its flow makes, so the hand-off reads
-# the signed-off layout as it stands and never merges its GDS again
+HANDOFF_DISH ?= $(CURDIR)/build/dbf_dish
+# Both levels are named by absolute path, which no rule of their flows makes, so the hand-off
+# reads the signed-off layouts as they stand and never merges a GDS again
 HANDOFF_TOP ?= $(CURDIR)/build/lychee_dbf
 HANDOFF_VIEWS ?= $(HANDOFF_DISH)/views
 HANDOFF_CORNERS = slow typ fast
