@@ -1246,7 +1246,7 @@ Square derivative
 A second chip takes the block in a square slot, at most 3,100 um wide and 3,100 um tall,
 where the released block is 4,423.68 by 2,124.36 um. Release 2.0 adds a derivative of the
 block for that slot, beside the released one. The derivative carries the function of
-release 1.6 on base layers of its own, and its ``REVISION`` reads 0x00000200 (Interface
+release 1.8 on base layers of its own, and its ``REVISION`` reads 0x00000200 (Interface
 specification, section REVISION). Its clocks, modes, port budgets, pin order, trunk and
 gates, utilization, channels, layers and IR drop are those of the sections above. Only its
 floorplan and the stage budgets of its clock trees differ, and this section gives them.
@@ -1261,21 +1261,15 @@ outline, and both blocks are handed off from this repository. A library or GDS m
 reads the views of both would keep only one cell of each name. The derivative's views
 (netlist, DEF, LEF, Liberty and GDS) therefore carry cell names of their own (Design
 review, G6). The RTL modules keep their names in ``rtl/``. The derivative's sources are a
-copy of the released ones with the timebase patch, a patch of its own for ``REVISION`` and
-the two modules renamed, and synthesis, equivalence, the benches and sign-off of the
-derivative work on that copy.
+copy of the block's with a patch of its own for ``REVISION`` and the two modules renamed,
+and synthesis, equivalence, the benches and sign-off of the derivative work on that copy.
 
-The released block stays as release 1.7 left it (Design review, G1). Every file from
-which its layouts and sign-off are made (RTL, benches, model, constraints, flow scripts
-and their make includes, the timebase change and the sign-off configurations) is
-unchanged, so ``make`` still rebuilds release 1.5's base layers and the timebase change on
-them. The derivative's layout scripts are new files. Where a released script serves, they
-source it unchanged and set its variables in the derivative's own configuration. Several
-released top scripts find the partitions by their cell name, and the derivative runs them
-as they stand, with its own cell name put in place of the released one as each is read.
-``make check-released`` compares every released file with a committed list of checksums
-and checks that the Makefile keeps every line of release 1.7 in order. CI runs it and its
-failing case, ``make check-released-fails``.
+Both blocks are laid out from the same RTL. The derivative's layout scripts are files of
+their own. Where one of the block's scripts serves, they source it and set its variables in
+the derivative's own configuration. Several of the block's top scripts find the partitions
+by their cell name, and the derivative runs them as they stand, with its own cell name put
+in place of the block's as each is read. A change to a shared script therefore changes
+both layouts, and both are laid out and signed off again after one.
 
 Outline
 -------
@@ -1379,8 +1373,10 @@ every second Metal3 track of the east edge from 5.04 um below the corner down to
 therefore meets each partition's pins at the hub exactly as in the released block. Power
 grid and scan chains are those of the released partition.
 
-The routed partition has 45,177 cells and a utilization of 51.8% (run Z3), which the
-floorplan check reads as 51.75% of the 52% allowed.
+The routed partition has 46,018 cells and a utilization of 52.31% of the core less macros
+(run Z12), over the 52% allowed: the catch-up of an absent dish's delay (section Delay)
+added about 9,800 um2, and a core large enough for 52% would pass the outline's bound, so
+the miss stands open.
 
 Top of the derivative
 ---------------------
@@ -1441,8 +1437,8 @@ buses climb the spine to their partitions. Left free, the north partitions' regi
 spread up the spine past the lower pilot store, and their buses crossed it twice on
 TopMetal1 alone.
 
-The routed top has 49,673 cells of its own, 802,150 um2, 33.0% of the core outside the
-partitions and macros (run Z4).
+The routed top has 50,452 cells of its own, 810,267 um2, 33.3% of the core outside the
+partitions and macros (run Z13).
 
 Pins of the derivative
 ----------------------
@@ -1513,12 +1509,13 @@ the spine slows the edge at the partition's pin, and the partition's tree then a
 its own delay, so the rise is kept at 30 um.
 
 The partition's tree is built as released, with a chain of buffers at its ``clk_dsp``
-root that brings the tree into its budget. The chain aims the port registers at 2.34 ns
-when the tree is built, near the middle of the budget, because sign-off's extraction puts
-the routed tree about 0.09 ns later than the flow's. The tree builder's skew bound is
+root that brings the tree into its budget. The chain aims the port registers at 2.30 ns
+when the tree is built, so that the view's latest leaf stays inside 2.5 ns at the 0.25 to
+0.30 ns edge that the dish gate's wire gives at the pin, and sign-off's extraction puts the
+routed tree about 0.09 ns later than the flow's. The tree builder's skew bound is
 0.1 ns, since at 0.2 ns it left the macros' clock pins 0.15 ns ahead of the flops.
-Sign-off measured the partition's mean ``clk_dsp`` insertion at 2.403 ns at the slow
-corner, with a skew of 0.218 ns (run Z5).
+Sign-off measured the partition's mean ``clk_dsp`` insertion at 2.372 ns at the slow
+corner, with a skew of 0.223 ns (run W13).
 
 The partition's configuration budgets are set as release 1.5 set the released ones, from
 the latest arrival at each configuration pin, measured flat at the slow corner on a routed
@@ -1533,48 +1530,54 @@ Input          Released  Square derivative
 ``cfg_wdata``  5.05 ns   4.85 ns
 =============  ========  =================
 
-Three rounds of partition and top did not converge. The top's repair works to the views'
-arcs at those pins and nothing holds it to the budgets, so each routed top moved the latest
-arrivals by 0.7 to 0.9 ns. On the layouts that went to sign-off (runs Z3 and Z4)
-``cfg_addr`` arrives at 3.737 ns and ``cfg_wdata`` at 5.114 ns, beyond their budgets, and
-the project's check of the budgets fails (Runs, Square derivative, first pass).
+The top's repairs after the tree and after routing hold the bus to each partition's
+configuration pins within these budgets less 0.2 ns, by path delay bounds that only the
+layout reads: the views' arcs at those pins leave the top more time than the budgets, and
+left free each routed top moved the latest arrivals by 0.7 to 0.9 ns. The partition keeps
+its configuration input buffers beside their pins from the tree on. The block's top does
+the same with its own budgets.
+
+The top's tree builds leaves of at most seven sinks, one under the fanout limit, so that
+an antenna diode beside a sink leaves the leaf within the limit, and a spare flop on a leaf
+that the diodes take past eight loads moves to a leaf with room. The LMS branch is aimed
+0.05 ns below the others when the tree is built and held after routing with its latest
+leaf 0.18 ns under the window's end on the flow's extraction, which sign-off's reads about
+0.145 ns later. For the top's repairs only, ``scan_en`` is bounded at the six regional gates'
+``SCE`` pins to half the shift period: sign-off holds ``scan_en`` at 0 in ``func`` and
+``atspeed`` and times those pins in ``shift``, and the packer's gate, about 3 mm from the
+``scan_en`` pin, otherwise stopped the routed repair before the LMS paths behind it.
 
 The routed top gives these figures at the slow corner, on the flow's extraction
-(run Z4):
+(run Z13):
 
 +-----------------------------------------+----------------+----------------------------------+
 | Figure                                  | Budget         | Routed top                       |
 +=========================================+================+==================================+
-| trunk to the four dish gates            | 1.8 to 1.95 ns | 1.858 ns                         |
+| trunk to the four dish gates            | 1.8 to 1.95 ns | 1.908 ns                         |
 +-----------------------------------------+----------------+----------------------------------+
-| trunk to the LMS gate                   | 1.8 to 1.95 ns | 1.889 ns                         |
+| trunk to the LMS gate                   | 1.8 to 1.95 ns | 1.911 ns                         |
 +-----------------------------------------+----------------+----------------------------------+
-| trunk to the packer gate                | 1.8 to 1.95 ns | 1.906 ns                         |
+| trunk to the packer gate                | 1.8 to 1.95 ns | 1.904 ns                         |
 +-----------------------------------------+----------------+----------------------------------+
-| gate cells                              | 0.3 to 0.4 ns  | 0.301 to 0.318 ns                |
+| gate cells                              | 0.3 to 0.4 ns  | 0.304 to 0.321 ns                |
 +-----------------------------------------+----------------+----------------------------------+
-| each partition's ``clk_dsp`` pin        | 2.1 to 2.35 ns | 2.169 to 2.180 ns                |
+| each partition's ``clk_dsp`` pin        | 2.1 to 2.35 ns | 2.215 to 2.226 ns                |
 +-----------------------------------------+----------------+----------------------------------+
-| partition tree, from its view at the    | 2.2 to 2.5 ns  | 2.396 to 2.510 ns                |
+| partition tree, from its view at the    | 2.2 to 2.5 ns  | 2.372 to 2.466 ns                |
 | slew that reaches the pin               |                |                                  |
 +-----------------------------------------+----------------+----------------------------------+
-| every ``clk_dsp`` leaf of the block     | 4.3 to 4.85 ns | 4.510 to 4.741 ns, skew 0.230 ns |
+| every ``clk_dsp`` leaf of the block     | 4.3 to 4.85 ns | 4.551 to 4.701 ns, skew 0.150 ns |
 +-----------------------------------------+----------------+----------------------------------+
 
-The partition's view puts its latest leaf 10 ps beyond the tree's budget, at the slew of
-0.265 to 0.281 ns that the wire from the dish gate gives at the pin. A dish gate needs
-about 260 to 270 um of wire to its pin to stay above 0.3 ns, and the view's tree is slower
-at the slew that this wire gives. Both budgets would hold at once with the partition's
-tree about 0.03 to 0.05 ns earlier, or with a buffer behind each dish gate. On the flow's
-extraction every leaf lies inside the window, 0.11 ns short of its end. The project's trunk
-report, at sign-off's RC corners, reads the leaves at 4.632 to 4.876 ns with a skew of
-0.245 ns (run Z7). There the LMS leaves end 26 ps past the window, and the insertion stays
-0.22 ns under the 5.1 ns limit.
+The project's trunk report, at sign-off's RC corners, reads the gates at 1.860 to
+1.900 ns and the leaves at 4.604 to 4.775 ns with a skew of 0.171 ns (run C7), inside the
+window, and the insertion 0.33 ns under the 5.1 ns limit.
 
-At the fast corner the routed trunk reaches the gates at 0.789 to 0.830 ns (run Z4),
-below the 1.6 ns bound, for the cause given in section Fast corner (Design review, G5).
-The derivative lists this arrival pending with that cause and claims E1 at the slow corner
-only. The block's leaves lie at 1.906 to 2.054 ns there, a skew of 0.147 ns.
+At the fast corner the routed trunk reaches the gates at 0.810 to 0.829 ns (run Z13;
+0.807 to 0.846 ns in the trunk report), below the 1.6 ns bound, for the cause given in
+section Fast corner (Design review, G5). The derivative lists this arrival pending with
+that cause and claims E1 at the slow corner only. The block's leaves lie at 1.890 to
+2.065 ns there, a skew of 0.175 ns.
 
 The ``clk_pkt`` root and its first branch point
 -----------------------------------------------
@@ -1602,13 +1605,13 @@ arrival plus the middle of its view's clock tree path. Where the top's registers
 than 0.06 ns ahead of it, delay cells are added at the register tap. Where they are more
 than 0.06 ns behind, the cells go ahead of the hub buffer. Each stage report gives the
 partition pins, their leaves and the top's sinks at both corners. On the routed top the
-top's sinks lie at a mean of 2.360 ns against the partitions' mean leaf of 2.379 ns at the
-slow corner, and at 1.008 against 1.002 ns at the fast corner (run Z4).
+top's sinks lie at a mean of 2.391 ns against the partitions' mean leaf of 2.402 ns at the
+slow corner, and at 1.032 against 1.008 ns at the fast corner (run Z13).
 
 The partition's own ``clk_pkt`` port registers are aimed at its tree's mean arrival,
 about 1.37 ns at the tree step, since sign-off found them 0.276 ns ahead of the mean at the
-released aim on the partition's first routed layout. Sign-off's port skew is now 0.098 ns
-(run Z5).
+released aim on the partition's first routed layout. Sign-off's port skew is now 0.156 ns
+(run W13).
 
 Spare cells of the derivative
 -----------------------------
