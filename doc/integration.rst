@@ -11,18 +11,64 @@ must provide at the block's pins and what the block hands over. Behaviour at the
 specified in the Interface specification, and every budget is derived in the
 Specification.
 
-Release 1.6 is release 1.5's block with one change of the top made in the metal layers
-alone: the timebase's second ends at a count of 67,499,999 or more. The whole sign-off run
-W8 of the run table in ``runs/``, under the release bars, ended SIGNOFF PASS for the
-partition, for release 1.5's top rebuilt from its scripts and for the changed top, as
-release 1.5's run W7 had for the block and the partition. One item of the project's own
-checks stays open, the fast-corner gate arrival of the clock trunk, and section Open items
-says what it means for the chip. The row of the partition's port clock arrivals
-(``dish_views.port_clock_arrival``) is retired with the view comparison that it came from.
-The measured timing, drop and power figures are collected in section Figures.
+Release 1.8 lays both levels out anew on release 1.4's outline, pins and pin order. Its
+logic mends the LMS engine, the pilot schedule, the delay of an absent dish and two reset
+crossings, its constraints time the release of ``hresetn``, and it carries release 1.6's
+end of the second in its sources. The whole sign-off of the partition, run W15 of the run
+table in ``runs/``, ended SIGNOFF PASS under the release bars, and the block's, run W16,
+ended SIGNOFF PASS too. Two items of the project's own checks stay open, the fast-corner gate arrival
+of the clock trunk and the partition's utilization, and section Open items says what they
+mean for the chip. The measured timing, drop and power figures are collected in section
+Figures.
 
 What changes for an integrator
 ==============================
+
+Release 1.8
+-----------
+
+Release 1.8 (runs W15 and W16) lays both levels out anew on new base layers. Its ports,
+pins, pin order and outline are release 1.4's, and sign-off's frozen check holds them at
+each level. For the chip:
+
+* ``REVISION`` reads 0x00000300, base-layer revision 3 and metal revision 0 (section
+  Revision register).
+* ``hresetn`` must be released synchronously to ``hclk``, within the AHB-Lite input budget
+  of 5.0 ns after the edge, where earlier releases took its release at any time (section
+  Resets). The hand-off's SDCs time recovery and removal of ``hresetn`` at the AHB slave's
+  registers in every mode.
+* A dish's bring-up keeps its gate open 48 cycles longer before its weights load, while
+  the partition brings the dish's delay forward over its absence (Specification, sections
+  Delay and Mode changes). The length of a bring-up is free, so software must poll
+  ``STATUS`` until the dish shows present instead of assuming a length. Software should
+  not load T while a dish comes up.
+* An access to an absent dish whose clock has stopped waits about 36 ``clk_dsp`` cycles
+  more, while the partition brings its delay forward. Every transfer still completes
+  within 64 ``hclk`` cycles (Interface specification, section AHB-Lite).
+* A pilot read completes within a few cycles also inside pilot windows. A pilot write
+  still waits until the LMS engine is idle (Interface specification, section Weights and
+  pilots).
+* The other mends change outcomes only where the documents now state them. A round starts
+  exactly when the top's control decides it, also when a clear of ``pilot_enable`` lands in
+  the deciding cycle, and takes ``CTRL.mu`` at its start. A written ``PILOT_START`` sets only
+  the next opening, and a round start fewer than 16 sample times after the last is skipped
+  (Specification, section Error and LMS, and Interface specification, sections Pilot
+  schedule and Where requests meet). The crossings keep their payload through resets, so a
+  packet leaves with its own header and an access is carried out at its own address, or
+  not at all (Specification, section Reset structure).
+* The timebase ends a second as in release 1.6 (Interface specification, section Time),
+  now from the base layers, so every spare cell of both levels is unused.
+* The block's GDS, abstract, netlists and SPEF are new, and so are the partition's GDS,
+  abstract and timing views. The block's abstract keeps release 1.4's outline, pins and
+  supply straps, and the antenna values on its pins come from the new routing. The
+  hand-off takes the top from its own layout (section Hand-off).
+* The block's eight scan chains hold 29,262 flops, against 28,988 in release 1.5 (section
+  Scan and test pins).
+* The block's setup margin is +0.043 ns at the slow corner and its hold margin +0.084 ns
+  at the fast corner (+0.178 and +0.091 ns in release 1.6), and the block draws 272.3 mW
+  at the workload (268.8 mW). The partition's setup and hold margins are +0.303 and
+  +0.123 ns (+0.088 and +0.126 ns), and each partition draws 56.5 mW (55.5 mW). The partition's routed
+  utilization is 52.76% against the 52% target (section Open items).
 
 Release 1.6
 -----------
@@ -142,7 +188,7 @@ the block's pins:
 * Ports, registers and behaviour at the ports are as in release 1.2. The top's setup
   margin is now +0.029 ns (on ``cfg_wdata`` into dish 1), against +0.093 ns.
 
-The sections below hold for release 1.6. Its block keeps release 1.4's outline, pins, pin
+The sections below hold for release 1.8. Its block keeps release 1.4's outline, pins, pin
 order and supply straps, which are also release 1.1's, and its abstract differs from
 theirs only in the antenna values of its pins.
 
@@ -179,7 +225,8 @@ that ``make handoff`` wrote from the layout of run W3. The top was rebuilt in re
 and every pin of its abstract is where release 1.0 had it; release 1.2 keeps release 1.1's
 top layout byte for byte. Release 1.5 lays the top out anew, and the abstract written from
 its layout has every pin, obstruction and supply strap exactly where release 1.4's has
-them. Release 1.6 changes only wiring inside the top and keeps its pins and pin order.
+them. Release 1.8 lays the top out anew again, with every pin and supply strap where
+release 1.4 has them.
 
 =====  ======  ====  ==========================  ================  ============================================
 Edge   Layer   Pins  Span from the south-west    Pitch             Order
@@ -272,9 +319,9 @@ Clock        Source and pin        Period, func   Uncertainty, setup /    Ports 
 Every port budget counts from the mean arrival of its clock at the block's registers, so
 the neighbor must clock its launching and capturing flops at the same time as the block
 clocks its port registers. These mean arrivals are listed in section Figures for each
-corner. ``clk_pkt``, for example, reaches the top's registers about 2.1 ns after its pin
+corner. ``clk_pkt``, for example, reaches the top's registers about 1.9 ns after its pin
 at the slow corner, so the packet neighbor's flops on these buses must be clocked about
-2.1 ns after the edge reaches the block's ``clk_pkt`` pin. The port registers
+1.9 ns after the edge reaches the block's ``clk_pkt`` pin. The port registers
 of each bus lie close to the mean (port skew in section Figures).
 
 ``clk_dsp`` reaches no data port in ``func`` apart from scan, but the chip's tree
@@ -377,16 +424,16 @@ and ``scan_out[i]``.
 ======  ===========  ==============================
 Chain   Shift clock  Length in flops
 ======  ===========  ==============================
-0 to 3  ``clk_dsp``  3,612, 3,611, 3,611 and 3,611
-4 to 6  ``clk_pkt``  4,815 each
-7       ``hclk``     98
+0 to 3  ``clk_dsp``  3,680, 3,680, 3,680 and 3,679
+4 to 6  ``clk_pkt``  4,816, 4,816 and 4,815
+7       ``hclk``     96
 ======  ===========  ==============================
 
-The lengths are those of the scan shift simulation of the routed netlists of run W7, which
+The lengths are those of the scan shift simulation of release 1.8's routed netlists, which
 shifted a pattern through every chain, and each agrees with the chain as the flow stitched
-it. The changed top of release 1.6 gives the same lengths (run C4), and the spare flop
-that the change uses stays on its chain. Every flop is on a chain, the spare flops
-included (62 in the top and 35 in each partition, section Spare cells). In ``shift`` all three clock pins run at
+it. The 29,262 flops are the top's 6,546 and each partition's 5,679. Every flop is on a
+chain, the spare flops included (62 in the top and 35 in each partition, section Spare
+cells). In ``shift`` all three clock pins run at
 25 MHz with ``scan_en`` = 1 and ``test_mode`` = 1. ``scan_en`` makes every flop shift and
 forces the six regional clock gates on, and ``test_mode`` makes the reset synchronizers
 pass the pin resets. In ``func`` both are 0. From release 1.7 two more modes time the
@@ -418,8 +465,8 @@ asserts and releases it with every clock stopped, and waits one test period afte
 reset edge before the next pulse. ``test_mode`` stays 1 from the first shift to the last.
 
 One domain at a time, because the domains' leaves lie apart: ``clk_dsp`` reaches its flops
-about 4.9 ns after its pin at the slow corner, ``clk_pkt`` about 2.1 ns. Pulsed together,
-every path between them would be a hold race of about 2.8 ns. With one domain pulsed the
+about 4.8 ns after its pin at the slow corner, ``clk_pkt`` about 1.9 ns. Pulsed together,
+every path between them would be a hold race of about 2.9 ns. With one domain pulsed the
 launching flop of a crossing holds while the other domain captures, so the constraints
 bound the crossings (40 ns in ``capture``, the functional bound in ``atspeed``) and check
 no hold between domains. The waits after each ``scan_en`` and reset edge stand for the
@@ -453,32 +500,32 @@ Every spare flop takes the clock of the flops around it and stands on a scan cha
 clock like any other flop. How the clusters are placed and protected is in the
 Specification, section Spare cells.
 
-Release 1.6 uses 32 spare cells of the top, in clusters 0, 1, 17, 25 and 26 in the strip
-west of the spine, among them ``spare_17_flop`` on the ungated ``clk_dsp``, and the
-revision tie ``spare_revision_0``. That leaves 1,029 of the top's 1,062 spare cells (the
-clusters' own ties not counted) and 61 of its 62 spare flops, and every spare of the
-partition. No antenna diode was used. The Specification, section Metal-only change of the
-timebase, lists the cells by cluster.
+Release 1.8 has new base layers and no metal-only change on them, so every spare cell is
+unused. These are the top's 1,062 spare cells (the clusters' own ties not counted), among
+them 62 flops, and each partition's 595, among them 35 flops.
 
 Revision register
 -----------------
 
-``REVISION`` at 0x000C reads 0x00000101 in release 1.6 and 0x00000100 in release 1.5. A
-write is ignored with OKAY, and release 1.4 and earlier answered this address with ERROR.
+``REVISION`` at 0x000C reads 0x00000300 in release 1.8. Release 1.6 read 0x00000101 and
+release 1.5 0x00000100. A write is ignored with OKAY, and release 1.4 and earlier answered
+this address with ERROR.
 
 ========  =====  ==================================================================
 Bits      Value  Meaning
 ========  =====  ==================================================================
 31 to 16  0      unused
-15 to 8   1      base-layer revision, which changes only with new base layers
-7 to 0    1      metal revision, which every metal-only change of either level on
-                 these base layers increments (0 in release 1.5)
+15 to 8   3      base-layer revision, which changes only with new base layers (1 in
+                 releases 1.5 and 1.6)
+7 to 0    0      metal revision, which every metal-only change of either level on
+                 these base layers increments (1 in release 1.6)
 ========  =====  ==================================================================
 
 The metal field is set in the top's metal layers, one tie cell per bit, so software can
-tell two metal revisions of one base apart. Release 1.6's metal revision 1 marks the
-timebase's new end of the second. The register is specified in the Interface
-specification, section REVISION.
+tell two metal revisions of one base apart. Base-layer revision 3 marks release 1.8's new
+base layers, which carry release 1.6's end of the second in their logic. Revision 2 is the
+square derivative's. The register is specified in the Interface specification, section
+REVISION.
 
 Inventory
 ---------
@@ -492,28 +539,27 @@ and gates, and names the gates that it passes.
 The partition is listed in its own coordinates (orientation R0), by thirds of its core from
 west to east. Its interface pins are on its east edge, so in the block the east third of
 every partition lies beside the spine. Both levels' tables were printed from the final
-layouts of run W7. The partition's spare flops behind a gate stand behind the two
-bank gates of the staging FIFOs (Specification, section Bank gates). In the block every
-partition's ``clk_dsp`` spare flops stand behind its regional gate as well. Release 1.6
-moves no cell and changes no clock, so the tables hold for it too, with the spares above
-in use.
+layouts of release 1.8, those of runs W15 and W16. The partition's spare flops behind a
+gate stand behind the two bank gates of the staging FIFOs (Specification, section Bank
+gates). In the block every partition's ``clk_dsp`` spare flops stand behind its regional
+gate as well.
 
 .. printed by scripts/spare_inventory.py from build/dbf_dish/results/6_final.def
 
 ===============================  ========  ====================  ====================  =======================
 Region                           Clusters  Flops on ``clk_dsp``  Flops on ``clk_pkt``  Of these, behind a gate
 ===============================  ========  ====================  ====================  =======================
-west third (x 5 to 654 um)       13        10                    3                     0
-middle third (x 654 to 1303 um)  9         2                     7                     5
-east third (x 1303 to 1952 um)   13        8                     5                     2
-total                            35        20                    15                    7
+west third (x 5 to 654 um)       13        8                     5                     0
+middle third (x 654 to 1303 um)  9         3                     6                     3
+east third (x 1303 to 1952 um)   13        9                     4                     1
+total                            35        20                    15                    4
 ===============================  ========  ====================  ====================  =======================
 
 ========================================  =====================
 Clock gate                                Spare flops behind it
 ========================================  =====================
-``u_ingress.u_engine0.u_staging.u_gate``  3
-``u_ingress.u_engine1.u_staging.u_gate``  4
+``u_ingress.u_engine0.u_staging.u_gate``  2
+``u_ingress.u_engine1.u_staging.u_gate``  2
 ========================================  =====================
 
 The top is listed in the block's coordinates, by the strip along the south edge and the
@@ -524,38 +570,37 @@ spine above it, which hold all of the top's rows.
 ============================================  ========  ====================  ====================  =================  =======================
 Region                                        Clusters  Flops on ``clk_dsp``  Flops on ``clk_pkt``  Flops on ``hclk``  Of these, behind a gate
 ============================================  ========  ====================  ====================  =================  =======================
-strip, west of the spine (x 5 to 1962 um)     17        9                     5                     3                  2
-strip, under the spine (x 1962 to 2462 um)    3         2                     1                     0                  2
-strip, east of the spine (x 2462 to 4419 um)  13        2                     11                    0                  2
-spine, north of the strip (y 336 um up)       29        29                    0                     0                  18
-total                                         62        42                    17                    3                  24
+strip, west of the spine (x 5 to 1962 um)     17        9                     7                     1                  2
+strip, under the spine (x 1962 to 2462 um)    3         2                     1                     0                  1
+strip, east of the spine (x 2462 to 4419 um)  13        4                     9                     0                  4
+spine, north of the strip (y 336 um up)       29        29                    0                     0                  20
+total                                         62        44                    17                    1                  27
 ============================================  ========  ====================  ====================  =================  =======================
 
 =============  =====================
 Clock gate     Spare flops behind it
 =============  =====================
-``u_cg_lms``   21
-``u_cg_pack``  3
+``u_cg_lms``   22
+``u_cg_pack``  5
 =============  =====================
 
 Each bit of the ``REVISION`` metal field is driven by a tie cell of its own, and a spare tie
 of the other value, ``spare_revision_0`` to ``spare_revision_7``, stands beside it in the
-strip west of the spine. All eight bits read 0 in release 1.5, so every tie in use is a low
+strip west of the spine. All eight bits read 0 in release 1.8, so every tie in use is a low
 tie and every spare a high tie. A metal-only change sets a bit by moving its connection
-from the one to the other. Release 1.6 does so for bit 0, whose load is now on
-``spare_revision_0``, and the table shows the ties as the base layers hold them.
+from the one to the other.
 
 ===  ===========================================================  ===================================  =============
 Bit  Tie in use                                                   Spare tie                            Spare at (um)
 ===  ===========================================================  ===================================  =============
-0    ``u_control.u_metal_revision0.g_cell.u_tie`` (sg13g2_tielo)  ``spare_revision_0`` (sg13g2_tiehi)  496.3, 217.4
-1    ``u_control.u_metal_revision1.g_cell.u_tie`` (sg13g2_tielo)  ``spare_revision_1`` (sg13g2_tiehi)  501.1, 236.2
-2    ``u_control.u_metal_revision2.g_cell.u_tie`` (sg13g2_tielo)  ``spare_revision_2`` (sg13g2_tiehi)  491.0, 240.0
-3    ``u_control.u_metal_revision3.g_cell.u_tie`` (sg13g2_tielo)  ``spare_revision_3`` (sg13g2_tiehi)  503.5, 232.5
-4    ``u_control.u_metal_revision4.g_cell.u_tie`` (sg13g2_tielo)  ``spare_revision_4`` (sg13g2_tiehi)  503.0, 221.1
-5    ``u_control.u_metal_revision5.g_cell.u_tie`` (sg13g2_tielo)  ``spare_revision_5`` (sg13g2_tiehi)  505.4, 243.8
-6    ``u_control.u_metal_revision6.g_cell.u_tie`` (sg13g2_tielo)  ``spare_revision_6`` (sg13g2_tiehi)  490.6, 209.8
-7    ``u_control.u_metal_revision7.g_cell.u_tie`` (sg13g2_tielo)  ``spare_revision_7`` (sg13g2_tiehi)  493.0, 213.6
+0    ``u_control.u_metal_revision0.g_cell.u_tie`` (sg13g2_tielo)  ``spare_revision_0`` (sg13g2_tiehi)  498.2, 236.2
+1    ``u_control.u_metal_revision1.g_cell.u_tie`` (sg13g2_tielo)  ``spare_revision_1`` (sg13g2_tiehi)  505.0, 236.2
+2    ``u_control.u_metal_revision2.g_cell.u_tie`` (sg13g2_tielo)  ``spare_revision_2`` (sg13g2_tiehi)  488.6, 236.2
+3    ``u_control.u_metal_revision3.g_cell.u_tie`` (sg13g2_tielo)  ``spare_revision_3`` (sg13g2_tiehi)  494.4, 217.4
+4    ``u_control.u_metal_revision4.g_cell.u_tie`` (sg13g2_tielo)  ``spare_revision_4`` (sg13g2_tiehi)  511.7, 232.5
+5    ``u_control.u_metal_revision5.g_cell.u_tie`` (sg13g2_tielo)  ``spare_revision_5`` (sg13g2_tiehi)  509.3, 243.8
+6    ``u_control.u_metal_revision6.g_cell.u_tie`` (sg13g2_tielo)  ``spare_revision_6`` (sg13g2_tiehi)  493.4, 206.0
+7    ``u_control.u_metal_revision7.g_cell.u_tie`` (sg13g2_tielo)  ``spare_revision_7`` (sg13g2_tiehi)  508.3, 228.7
 ===  ===========================================================  ===================================  =============
 
 Constraints by mode
@@ -591,10 +636,13 @@ Hand-off
 ========
 
 ``make handoff`` writes the hand-off folder (``build/handoff``, or the folder named by
-``HANDOFF``) from the routed layouts of both levels, and ``make handoff-check`` checks a
-hand-off folder as an integrator would read it. Neither writes into the layouts' own
-folders. ``LEVEL`` below is ``lychee_dbf`` or ``dbf_dish``, ``CORNER`` is ``slow``,
-``typ`` or ``fast``, and ``MODE`` is ``func``, ``shift``, ``capture`` or ``atspeed``.
+``HANDOFF``) from the routed layouts of both levels, the top's in ``build/lychee_dbf`` and
+the partition's in ``build/dbf_dish`` (``HANDOFF_TOP`` and ``HANDOFF_DISH`` name others).
+``make handoff-check`` checks a hand-off folder as an integrator would read it. Neither
+writes into the layouts' own folders. ``make handoff`` reads the top's layout as it stands,
+so it never starts the top's flow or merges the top's GDS again. ``LEVEL`` below is
+``lychee_dbf`` or ``dbf_dish``, ``CORNER`` is ``slow``, ``typ`` or ``fast``, and ``MODE`` is
+``func``, ``shift``, ``capture`` or ``atspeed``.
 
 ===============================  ============================================================
 File                             Contents
@@ -648,29 +696,38 @@ metal-only change and the partition from release 1.5's layout. ``make handoff`` 
 and ``make handoff-check`` 57 s, and the check passed. Release 1.7's hand-off (run H8) adds the
 ``capture`` and ``atspeed`` SDCs of both levels; ``make handoff`` took 240 s and ``make
 handoff-check`` 76 s, reading each level at every corner in all four modes, and the check
-passed.
+passed. Release 1.8's hand-off takes both levels from their new layouts, and the top from
+its own layout again.
 
 Open items
 ==========
 
-One item of the project's own checks stays open in release 1.6, as in release 1.5, and
-stands in ``signoff/pending``.
+Two items of the project's own checks stay open in release 1.8 and stand in
+``signoff/pending``.
 
-=========================  ==================================  ==================================================
-Item                       Pending key                         Meaning for the chip
-=========================  ==================================  ==================================================
-fast-corner gate arrival   ``trunk_report.fast_gate_arrival``  The six regional gates are reached at 0.821 to
-                                                               0.869 ns at the fast corner, before the 1.6 to
-                                                               2.0 ns window (1.867 to 1.944 ns at the slow
-                                                               corner). Every kit cell is 2.2 to 2.4 times
-                                                               faster there, wire 1.24 to 1.38 times, against the
-                                                               window's ratio of 1.25 (Specification, section
-                                                               Fast corner). The window is a budget inside the
-                                                               block. The gate enables close at both corners with
-                                                               margin, and the leaf insertion and skew are met,
-                                                               so the chip sees no timing fault. It means that
-                                                               exit criterion E1 is not fully met.
-=========================  ==================================  ==================================================
+=========================  ===========================================  ==================================================
+Item                       Pending key                                  Meaning for the chip
+=========================  ===========================================  ==================================================
+fast-corner gate arrival   ``trunk_report.fast_gate_arrival``           The six regional gates are reached at 0.820 to
+                                                                        0.880 ns at the fast corner, before the 1.6 to
+                                                                        2.0 ns window (1.877 to 1.972 ns at the slow
+                                                                        corner). Every kit cell is 2.2 to 2.4 times
+                                                                        faster there, wire 1.24 to 1.38 times, against the
+                                                                        window's ratio of 1.25 (Specification, section
+                                                                        Fast corner). The window is a budget inside the
+                                                                        block. The gate enables close at both corners with
+                                                                        margin, and the leaf insertion and skew are met,
+                                                                        so the chip sees no timing fault. It means that
+                                                                        exit criterion E1 is not fully met.
+partition utilization      ``floorplan_figures.partition_utilization``  The partition's routed cells fill 52.76% of its
+                                                                        core less the macros (51.3% placed), against the
+                                                                        requirements' 52%. The delay catch-up of an
+                                                                        absent dish adds about 9,800 um2 of cells inside
+                                                                        release 1.4's outline. The partition passes
+                                                                        sign-off on that outline, routing and DRC
+                                                                        included, so the chip sees no change. It means
+                                                                        that the utilization target is not met.
+=========================  ===========================================  ==================================================
 
 The row of the partition's port clocks (pending key ``dish_views.port_clock_arrival``)
 compared the partition's port-register clock arrivals with those of releases 1.2 and 1.3,
@@ -683,6 +740,53 @@ rows were removed earlier.
 
 Figures
 =======
+
+The figures below are release 1.8's. Sign-off's come from run W15 for the partition and
+run W16 for the block, which sign-off times with the partition's Liberty views. The trunk
+and enable reports are the project's own checks on the same routed layouts, on both
+netlists and their wires extracted in sign-off's RC corners.
+
+====================================================  =================  =================  ==========
+Figure                                                Slow corner        Fast corner        Source
+====================================================  =================  =================  ==========
+``clk_dsp`` insertion, every flop and macro pin       4.887 ns at most   2.115 ns at most   trunk
+``clk_dsp`` skew, whole block                         0.262 ns           0.119 ns           trunk
+``clk_dsp`` skew, within a partition                  0.131 ns           0.044 ns           trunk
+regional gate clock pins (window 1.6 to 2.0 ns)       1.877 to 1.972 ns  0.820 to 0.880 ns  trunk
+``clk_dsp`` mean arrival, top's own registers         4.761 ns           2.043 ns           sign-off
+``clk_pkt`` mean arrival, top's own registers         1.854 ns           0.876 ns           sign-off
+``hclk`` mean arrival, top's own registers            0.402 ns           0.178 ns           sign-off
+setup slack in ``func``, block with partition views   +0.043 ns          +2.412 ns          sign-off
+hold slack, block with partition views                +0.261 ns          +0.084 ns          sign-off
+setup slack in ``func``, partition                    +0.303 ns          +1.327 ns          sign-off
+hold slack, partition                                 +0.332 ns          +0.123 ns          sign-off
+recovery in ``func``, worst of the block              +1.207 ns          +3.898 ns          sign-off
+removal in ``func``, worst (``hresetn`` at slow)      +0.614 ns          +0.167 ns          sign-off
+gate enables, setup                                   +3.368 ns          not checked        enable
+gate enables, hold                                    +3.075 ns          +1.247 ns          enable
+setup slack in ``atspeed``, block / partition         +0.043 / +0.303    +2.412 / +1.327    sign-off
+hold slack in ``atspeed``, block / partition          +0.261 / +0.332    +0.084 / +0.123    sign-off
+setup slack in ``capture``, block / partition         +1.283 / +19.255   +5.343 / +21.379   sign-off
+partition recovery in ``atspeed``, reset ports        +0.839 ns          +2.525 ns          sign-off
+partition removal in ``atspeed``, reset ports         +0.482 ns          +0.172 ns          sign-off
+====================================================  =================  =================  ==========
+
+==============================================================  ================  ========
+Figure                                                          Value             Source
+==============================================================  ================  ========
+port skew, registers on the port paths, worst corner            0.084 ns          sign-off
+static IR drop of the partition, per rail, at the workload      0.050% (0.60 mV)  sign-off
+static IR drop of the top, per rail, at the workload            0.112% (1.35 mV)  sign-off
+power of the block with its four partitions, at the workload    272.3 mW          sign-off
+==============================================================  ================  ========
+
+The partition's power in the block is that of the partition's own bench's workload,
+56.5 mW each (55.5 mW in release 1.5). The partition has 39,194 synthesized cells and
+738,655 um2 of cells, fill left out. ``make handoff`` copies the trunk and enable reports of the
+same layouts into the hand-off's ``reports/``.
+
+Releases 1.5 to 1.7
+-------------------
 
 The figures below are from run W7 on release 1.5, whose partition release 1.6 carries
 unchanged. On release 1.6's changed top the project's own checks (run C4) gave flat timing,
@@ -731,5 +835,4 @@ power of the block with its four partitions, at the workload    268.8 mW        
 ==============================================================  ================  ========
 
 The partition's power in the block is that of the partition's own bench's workload,
-55.5 mW each (55.0 mW in release 1.4). ``make handoff`` copies the trunk and enable reports
-of the same layouts into the hand-off's ``reports/``.
+55.5 mW each (55.0 mW in release 1.4).
