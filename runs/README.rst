@@ -119,6 +119,39 @@ R15   lychee_dbf_sq  record, four modes         sign-off     +0.233      0      
 Z10   lychee_dbf_sq  sign-off on Z9, 4 modes    sign-off     +0.233      0         +0.074 fast   n/a       0      802,160      `square_2.0`_
 H9    both           derivative's hand-off      hand-off     n/a         n/a       n/a           n/a       n/a    n/a          `square_2.0`_
 Z11   both           own checks on Z3 and Z9    sign-off     +0.233      0         +0.081 fast   n/a       n/a    n/a          `square_2.0`_
+B9    lychee_dbf     new tests, before / after  bench        n/a         n/a       n/a           n/a       n/a    n/a          `release_1.8`_
+B10   dbf_dish       absent delay, time loads   bench        n/a         n/a       n/a           n/a       n/a    n/a          `release_1.8`_
+E1    dbf_dish       mended RTL, first place    placement    n/r         n/r       n/r           n/a       n/a    n/r          `release_1.8`_
+E2    dbf_dish       no placement padding       GDS          +0.244      0         +0.137 fast   n/r       0      n/r          `release_1.8`_
+E3    dbf_dish       final RTL, its views       GDS          +0.398      0         +0.137 fast   n/r       0      738,655      `release_1.8`_
+U1    dbf_dish       power recovery at route    global rt    n/a         n/a       n/a           n/a       n/a    n/a          `release_1.8`_
+U2    dbf_dish       area recovery after tree   GDS          +0.227      0         n/r           n/r       0      732,007      `release_1.8`_
+U3    dbf_dish       chain buffers stripped     tree         +0.213      0         n/r           n/a       n/a    n/r          `release_1.8`_
+E4    lychee_dbf     top on E3's views          GDS          +0.208      0         +0.105 fast   n/r       0      n/r          `release_1.8`_
+E5    lychee_dbf     cfg bounds, ties fixed     placement    n/a         n/a       n/a           n/a       n/a    n/a          `release_1.8`_
+E6    lychee_dbf     ties fixed when legal      placement    n/a         n/a       n/a           n/a       n/a    n/a          `release_1.8`_
+E7    lychee_dbf     spare ties placed clear    GDS          +0.146      0         +0.099 fast   n/r       0      n/r          `release_1.8`_
+E8    lychee_dbf     slow edges, flow's wires   GDS          +0.146      0         +0.099 fast   n/r       0      n/r          `release_1.8`_
+E9    lychee_dbf     slow edges, cut R          GDS          +0.146      0         +0.099 fast   n/r       0      786,760      `release_1.8`_
+R16   dbf_dish       record, four modes         sign-off     +0.303      0         +0.123 fast   n/a       n/a    738,655      `release_1.8`_
+W11   dbf_dish       sign-off, release bars     sign-off     +0.303      0         +0.123 fast   n/a       0      738,655      `release_1.8`_
+R17   lychee_dbf     record, four modes         sign-off     +0.043      0         +0.084 fast   n/a       n/a    786,760      `release_1.8`_
+W12   lychee_dbf     sign-off, stopped at LVS   sign-off     +0.043      0         +0.084 fast   n/a       n/r    786,760      `release_1.8`_
+W15   dbf_dish       sign-off on present GDS    sign-off     +0.303      0         +0.123 fast   n/a       0      738,655      `release_1.8`_
+R20   lychee_dbf     power record, levels       sign-off     n/a         n/a       n/a           n/a       n/a    n/a          `release_1.8`_
+W16   lychee_dbf     sign-off, release bars     sign-off     +0.043      0         +0.084 fast   n/a       0      786,760      `release_1.8`_
+C6    both           own checks on E3 and E9    sign-off     +0.043      0         +0.069 fast   n/a       n/a    n/a          `release_1.8`_
+H10   both           hand-off of release 1.8    hand-off     n/a         n/a       n/a           n/a       n/a    n/a          `release_1.8`_
+Z12   both           derivative on 1.8's RTL    sign-off     -0.246      -1.286    +0.045 fast   n/r       n/a    n/r          `square_2.0`_
+Z13   lychee_dbf_sq  scan_en bound at gates     GDS          +0.299      0         +0.099 fast   n/r       0      810,267      `square_2.0`_
+R18   dbf_dish_sq    record, four modes         sign-off     +0.099      0         +0.109 fast   n/a       n/a    732,457      `square_2.0`_
+W13   dbf_dish_sq    sign-off, release bars     sign-off     +0.099      0         +0.109 fast   n/a       0      732,457      `square_2.0`_
+R19   lychee_dbf_sq  record, four modes         sign-off     +0.259      0         +0.076 fast   n/a       n/a    810,267      `square_2.0`_
+W14   lychee_dbf_sq  sign-off, record failed    sign-off     +0.259      0         +0.076 fast   n/a       0      810,267      `square_2.0`_
+R21   lychee_dbf_sq  power record, levels       sign-off     n/a         n/a       n/a           n/a       n/a    n/a          `square_2.0`_
+W17   lychee_dbf_sq  sign-off, release bars     sign-off     +0.259      0         +0.076 fast   n/a       0      810,267      `square_2.0`_
+C7    both           derivative's own checks    sign-off     +0.099      0         +0.076 fast   n/a       n/a    n/a          `square_2.0`_
+H11   both           derivative's hand-off      hand-off     n/a         n/a       n/a           n/a       n/a    n/a          `square_2.0`_
 ====  =============  =========================  ===========  ==========  ========  ============  ========  =====  ===========  ==========================
 
 .. _first_synthesis: first_synthesis.rst
@@ -154,4 +187,5 @@ Z11   both           own checks on Z3 and Z9    sign-off     +0.233      0      
 .. _release_1.6: release_1.6.rst
 .. _capture_atspeed_1.7: capture_atspeed_1.7.rst
 .. _release_1.7: release_1.7.rst
+.. _release_1.8: release_1.8.rst
 .. _square_2.0: square_2.0.rst

@@ -13,20 +13,20 @@ dbf_dish,setup_slack_ns,0.302772
 dbf_dish,synth_cells,39194
 dbf_dish,timed_endpoints,68664
 dbf_dish,wire_length_um,2.22315e+06
-dbf_dish_sq,bench_dish_cycles_per_sample,0.934
-dbf_dish_sq,cell_area_um2,724735
+dbf_dish_sq,bench_dish_cycles_per_sample,0.935
+dbf_dish_sq,cell_area_um2,732457
 dbf_dish_sq,core_area_um2,1.68606e+06
 dbf_dish_sq,die_area_um2,1.70844e+06
 dbf_dish_sq,excepted_endpoints,1872
 dbf_dish_sq,exceptions,24
-dbf_dish_sq,hold_slack_ns,0.107347
+dbf_dish_sq,hold_slack_ns,0.108715
 dbf_dish_sq,max_delays_ns,47.407
 dbf_dish_sq,period_ns,7.407
-dbf_dish_sq,power_mw,55.8434
-dbf_dish_sq,setup_slack_ns,0.12691
-dbf_dish_sq,synth_cells,38356
-dbf_dish_sq,timed_endpoints,68484
-dbf_dish_sq,wire_length_um,2.22378e+06
+dbf_dish_sq,power_mw,55.9013
+dbf_dish_sq,setup_slack_ns,0.098768
+dbf_dish_sq,synth_cells,39138
+dbf_dish_sq,timed_endpoints,68700
+dbf_dish_sq,wire_length_um,2.21279e+06
 eco-lychee_dbf,bench_beam_cycles_per_sample,2
 eco-lychee_dbf,bench_dish_cycles_per_sample,0.935
 eco-lychee_dbf,bench_lms_loop_cycles,36
@@ -46,32 +46,32 @@ eco-lychee_dbf,wire_length_um,5.44721e+06
 lychee_dbf,bench_beam_cycles_per_sample,2
 lychee_dbf,bench_dish_cycles_per_sample,0.935
 lychee_dbf,bench_lms_loop_cycles,36
-lychee_dbf,cell_area_um2,810097
+lychee_dbf,cell_area_um2,786760
 lychee_dbf,core_area_um2,9.34372e+06
 lychee_dbf,die_area_um2,9.39749e+06
-lychee_dbf,excepted_endpoints,43739
-lychee_dbf,exceptions,52
-lychee_dbf,hold_slack_ns,0.091452
+lychee_dbf,excepted_endpoints,42196
+lychee_dbf,exceptions,59
+lychee_dbf,hold_slack_ns,0.083953
 lychee_dbf,max_delays_ns,89.407
 lychee_dbf,period_ns,7.407
-lychee_dbf,power_mw,268.79
-lychee_dbf,setup_slack_ns,0.178248
-lychee_dbf,synth_cells,35789
-lychee_dbf,timed_endpoints,82309
-lychee_dbf,wire_length_um,5.43609e+06
+lychee_dbf,power_mw,272.313
+lychee_dbf,setup_slack_ns,0.043495
+lychee_dbf,synth_cells,35928
+lychee_dbf,timed_endpoints,81459
+lychee_dbf,wire_length_um,5.40921e+06
 lychee_dbf_sq,bench_beam_cycles_per_sample,2
 lychee_dbf_sq,bench_dish_cycles_per_sample,0.935
 lychee_dbf_sq,bench_lms_loop_cycles,36
-lychee_dbf_sq,cell_area_um2,802157
+lychee_dbf_sq,cell_area_um2,810267
 lychee_dbf_sq,core_area_um2,9.55515e+06
 lychee_dbf_sq,die_area_um2,9.60826e+06
-lychee_dbf_sq,excepted_endpoints,43751
-lychee_dbf_sq,exceptions,52
-lychee_dbf_sq,hold_slack_ns,0.074036
+lychee_dbf_sq,excepted_endpoints,42196
+lychee_dbf_sq,exceptions,59
+lychee_dbf_sq,hold_slack_ns,0.075791
 lychee_dbf_sq,max_delays_ns,89.407
 lychee_dbf_sq,period_ns,7.407
-lychee_dbf_sq,power_mw,269.512
-lychee_dbf_sq,setup_slack_ns,0.233058
-lychee_dbf_sq,synth_cells,35855
-lychee_dbf_sq,timed_endpoints,82388
-lychee_dbf_sq,wire_length_um,5.03917e+06
+lychee_dbf_sq,power_mw,269.587
+lychee_dbf_sq,setup_slack_ns,0.258891
+lychee_dbf_sq,synth_cells,35912
+lychee_dbf_sq,timed_endpoints,81523
+lychee_dbf_sq,wire_length_um,5.05989e+06

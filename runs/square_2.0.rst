@@ -442,3 +442,92 @@ Not run or not finished
 * The fix of the time bus was judged by a trial in a scratch folder with sign-off's timing
   group, then by the whole sign-off of Z10; the trial has no run name of its own.
 * E1 is not claimed at the fast corner.
+
+Second pass, on release 1.8's RTL
+---------------------------------
+
+The derivative takes release 1.8's RTL with its own ``REVISION`` patch, so both levels
+were laid out and signed off again, with the first pass's open items closed in the same
+layouts.
+
+=====  ===========  ==========================================================  ==========
+run    UTC          what                                                        level
+=====  ===========  ==========================================================  ==========
+Z12    16:26-16:35  both levels on release 1.8's RTL (commit 4c2952a)           both
+Z13    16:44-16:51  top again with ``scan_en`` bounded at the gates' ``SCE``    top
+R18    16:44-16:56  record run of the partition                                 partition
+W13    16:59-17:18  sign-off of the partition, ``--release``, four modes        partition
+R19    16:59-17:12  record run of the top                                       top
+W14    17:19-17:40  sign-off of the top, ``--release``: ``record`` failed       top
+R21    17:42-17:44  the top's power recorded again with ``levels``              top
+W17    17:48-18:10  sign-off of the top again, ``--release``, four modes        top
+C7     17:35-18:11  the project's own checks on Z12 and Z13                     both
+=====  ===========  ==========================================================  ==========
+
+The first pass's items (table in the README of that pass) were closed thus. The top's
+repairs hold the bus to each partition's configuration pins within the partition's budgets
+less 0.2 ns, by path delay bounds that only the layout reads, and the partition keeps its
+44 configuration input buffers beside their pins: flat ``cfg_addr`` now arrives at
+2.685 ns and ``cfg_wdata`` at 3.911 ns, against 3.5 and 4.85 ns. The top's tree builds
+leaves of at most seven sinks and a spare flop on a leaf that antenna diodes take past
+eight moves to one with room; the spare check passes at every stage. The partition's
+``clk_dsp`` ports are aimed at 2.30 ns, and the view's tree reads 2.368 to 2.471 ns at the
+gate's edge, against 2.5 ns. The LMS branch is aimed 0.05 ns lower and held after routing
+0.18 ns under the window's end, and its leaves read 4.643 to 4.732 ns at sign-off's RC.
+
+Z12's top routed with -0.207 ns on the flow's figures, and sign-off's timing read
+-0.246 ns on 18 endpoints from ``u_hub.error_map`` into the LMS engine's products. The
+flow's routed repair had stopped on ``u_cg_pack.u_cell/SCE``, which the layout's
+constraints time from a free ``scan_en`` at the functional budgets and which, 3 mm from
+the ``scan_en`` pin, stayed 0.3 ns short. Sign-off holds ``scan_en`` at 0 in ``func`` and
+``atspeed`` and times those pins in ``shift`` alone. Z13 bounds ``scan_en`` at the six
+gates' ``SCE`` pins to half the shift period for the top's repairs only, and the repair
+then closed: +0.299 / +0.071 ns on the flow's figures, +0.259 / +0.076 ns at sign-off.
+
+W14 failed only ``record``: R19, which left out ``levels``, recorded the top's power alone
+(46.0 mW) where the whole run reads the block with its partitions (269.6 mW). R21 recorded
+the power again with ``levels``.
+
+Z12's partition reads 52.31% of its core less macros, against 52% (``floorplan_figures_sq``,
+pending). The smallest core that holds 52%, 349 rows, makes the outline 1,718,233 um2
+against the architecture's 1,708,800 um2 and would take four rows from the strip or the
+channel, so the core stays at 2,678 sites by 347 rows.
+
+Sign-off's verdicts under ``--release``, four modes::
+
+    SIGNOFF PASS dbf_dish_sq: 30 passed; not applicable: frozen, rebuilt, levels, faults      (W13)
+    SIGNOFF FAIL lychee_dbf_sq (not signed off): 30 passed; failed: record                    (W14)
+            fail power_mw: 269.59, recorded as 45.982 (within 0.92)
+    SIGNOFF PASS lychee_dbf_sq: 31 passed; not applicable: frozen, rebuilt, faults             (W17)
+
+=======================  ==================  ==================  ==================
+figure                   first pass (Z10)    W13 / W17           bound
+=======================  ==================  ==================  ==================
+partition setup / hold   +0.127 / +0.107 ns  +0.099 / +0.109 ns  slack >= 0
+top setup / hold         +0.233 / +0.074 ns  +0.259 / +0.076 ns  slack >= 0
+top ``capture`` setup    +18.325 ns          +2.397 ns           slack >= 0
+power of the block       269.5 mW            269.6 mW            289.0 mW
+static IR drop           0.108% / 0.056%     0.112% / 0.040%     1.5% each
+partition mutants        27 / 30, 17 / 20    27 / 30, 18 / 20    26 / 30, 14 / 20
+top mutants              26 / 30, 18 / 20    26 / 30, 14 / 20    26 / 30, 14 / 20
+=======================  ==================  ==================  ==================
+
+The top's ``capture`` figure falls with ``hresetn``'s new input budget of 16 ns in that
+mode, as in release 1.8 (Runs, Release 1.8). The top's control mutants sit at the bar:
+their survivors include three in the mended logic (the restart of a bring-up's open
+cycles on a time load, the update left out after a catch-up's product, and the presence
+term of a time jump), which want better tests of the top bench (README, Open items).
+
+The own checks (C7, ``make own-checks-sq``) fail only on the partition's utilization and
+the pending fast-corner gate window::
+
+    trunk_report: FAIL, 6 misses       (fast gates 0.807 to 0.846 ns; slow 1.860 to 1.900 ns, leaves 4.604 to 4.775 ns)
+    floorplan_figures: FAIL, 1 misses  (MISS partition utilization 52.31%, at most 52.0%)
+    enable_report, clock_slew, flat_timing, config_arrival, scan_enable, spares: PASS
+    power_ir: PASS                     (269.59 mW; IR drop 0.040% + 0.112%)
+    check-scan_enable-sq-fails, scan-shift-sq, scan-capture-fails-sq, xprop-sq,
+    check-spares-behind-macro-fails, check-dish-sq-routed, check-top-sq-routed: pass
+
+Flat timing (C7): ``func`` and ``atspeed`` setup +0.099 / +3.092 ns, ``shift`` +18.397 /
++21.530 ns, ``capture`` +2.397 / +5.717 ns, hold +0.310 / +0.076 ns in every mode.
+
