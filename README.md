@@ -194,7 +194,7 @@ review or a failing test, and are recorded in `runs/`. Those since:
 
 ## Building and testing
 
-The test command, which CI runs on every landing (about 19 minutes on this machine; the last measured run is named in Runs):
+The test command, which CI runs on every landing (about 15 minutes on this machine, 912 s on commit e7fb2cf, clean clone, empty HOME):
 
     make ci
 
