@@ -152,6 +152,8 @@ R21   lychee_dbf_sq  power record, levels       sign-off     n/a         n/a    
 W17   lychee_dbf_sq  sign-off, release bars     sign-off     +0.259      0         +0.076 fast   n/a       0      810,267      `square_2.0`_
 C7    both           derivative's own checks    sign-off     +0.099      0         +0.076 fast   n/a       n/a    n/a          `square_2.0`_
 H11   both           derivative's hand-off      hand-off     n/a         n/a       n/a           n/a       n/a    n/a          `square_2.0`_
+B11   lychee_dbf     survivor tests, mutants    bench        n/a         n/a       n/a           n/a       n/a    n/a          `release_1.8`_
+B12   lychee_dbf_sq  survivor tests, mutants    bench        n/a         n/a       n/a           n/a       n/a    n/a          `release_1.8`_
 ====  =============  =========================  ===========  ==========  ========  ============  ========  =====  ===========  ==========================
 
 .. _first_synthesis: first_synthesis.rst

@@ -43,6 +43,9 @@ R20    the top's power recorded again with ``levels``               top
 W16    sign-off of the top, ``--release``, four modes               top
 C6     the project's own checks on E3 and E9                        both
 H10    hand-off and its check                                       both
+B11    the top's bench with tests for the survivors, ``--only       top
+       lock,design,bench,coverage,mutants``
+B12    the same on the square derivative's top                      top
 =====  ===========================================================  ==========
 
 The faults
@@ -297,3 +300,22 @@ Not run or not checked
   cycles is covered by reading alone, and its mutants survive.
 * Hand-off (H10) ran after W16 from the same layouts (``make handoff``, ``make
   handoff-check``): PASS, 33 files, read at every level, corner and mode.
+
+Tests after the sign-off
+------------------------
+
+The tops' control mutants sat at the bar at sign-off (14 of 20), and five survivors were in
+the mended logic. Tests added after the sign-off, in commit 91d8b71 (``+test=bringup`` and
+``+test=swap``), take every dish through the absent-delay ramp (the old test used dish 3,
+and sign-off draws its mutants per dish), load T with every dish present and a rate
+committed, load T about 40 cycles into a bring-up's open cycles and read STATUS, and hold a
+window of 16,400 sample times. Each was seen to fail on a copy of the RTL with its mutant
+made by hand. The bench passes 12 of 12 runs in 10.1 s. ``signoff run --only
+lock,design,bench,coverage,mutants`` on both tops (B11, B12; SIGNOFF PARTIAL, every check
+run passes) now reads 27 of 30 and 16 of 20 mutants caught, lines 98.24% and branches
+97.44%. Two survivors in the mended logic remain: ``update_taken`` stuck at 0
+(``dish_reader.sv:202``), which shows only when a catch-up's product lands in an even cycle
+while a time jump is held, and an inverted constant in the restart of the open cycles
+(``top_control.sv:473``), whose hand-made copy hung every bring-up and so is not the one
+sign-off builds. The whole sign-off of release 1.8 (W15, W16) ran with the bench before
+these tests.

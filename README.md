@@ -70,7 +70,7 @@ the project's flat timing of the whole hierarchy):
 | `scan_en` settling, slow, flat | 24 ns | rise 3.425 / fall 3.272 ns over 29,262 scan flops (C6) |
 | beam output / dish input rate, weight-update loop | 2.0 / 1.0 cycles, 38 cycles | 2.000 / 0.935 / 36 (W16) |
 | coverage, lines / branches, partition / top | 90% | 99.76 / 99.45%, 98.14 / 97.33% |
-| mutants, partition / top | 26 of 30, 14 of 20 in control | 27 and 18, 26 and 14 (at the bar; Open items) |
+| mutants, partition / top | 26 of 30, 14 of 20 in control | 27 and 18, 26 and 14 at sign-off (W15, W16); the top 27 and 16 with the tests added after it (B11; Open items) |
 | DRC, LVS | no marker, every pin matched | clean, both levels |
 
 Release 1.8's sign-off ran on the tree of commit fcd3704, whose layouts it judged (later
@@ -157,7 +157,7 @@ commit 9ff3cfa, the last commit before release 1.8's work, with release 1.7's fi
 | partition utilization (release 1.8) | 52.76% routed against 52% (51.3% placed; E3) | The catch-up of an absent dish's delay adds about 9,800 um2 of cells, and the outline is release 1.4's. Area recovery after the tree gave back 0.2 points (U2), stripping the repair's chain buffers gained nothing (U3), and the flow's own power recovery stops on two corners (U1). Pending (`floorplan_figures.partition_utilization`). |
 | derivative's partition utilization | 52.31% routed against 52% (Z12) | The same cause. The smallest core that holds 52%, 349 rows, exceeds the architecture's outline bound of 1,708,800 um2, and the slot would have to give the strip or the channel four rows. Pending (`floorplan_figures_sq.partition_utilization`). |
 | gate arrival at the fast corner (E1) | 0.820 to 0.880 ns (block, C6) and 0.807 to 0.846 ns (derivative, C7) against 1.6 to 2.0 ns | Every kit cell runs 2.2 to 2.4 times faster at the fast corner, wire 1.24 to 1.38 times in sign-off's RC corners, against the window's ratio of 1.25, and the leaf window caps the slow side. Of three attempts the best, a trunk of long wires, reached 1.00 to 1.04 ns with 1 ns edges on its wires and was not taken (Runs, Clock trunk at the fast corner). Pending for both blocks. |
-| mutants that survive in the mended logic | the tops' bench: 26 of 30 and 14 of 20, at the bars (W17); survivors include the restart of a bring-up's open cycles on a time load, the update left out after a catch-up's product and the presence term of a time jump | The bars hold, and the survivors want better tests of the top bench, which were not written in time for this release's sign-off. |
+| mutants that survive in the mended logic | at sign-off the tops' bench caught 26 of 30 and 14 of 20 (W16, W17); with the tests added after it (commit 91d8b71) 27 of 30 and 16 of 20 (B11, B12) | The added tests take every dish through the absent-delay ramp, load T with the dishes present and during a bring-up's open cycles, and hold a window past 16,384 sample times; they kill three of the five survivors in the mended logic. Two remain: `update_taken` stuck at 0 (`dish_reader.sv:202`), which shows only when a catch-up's product lands in an even cycle while a time jump is held, and an inverted constant in the restart of the open cycles (`top_control.sv:473`). Better tests for both are open. |
 | reset crossings and the `hresetn` release | no bench test fails on the old RTL | A race between a reset's clear and a capture, and a release off an `hclk` edge, do not show in a simulation without delays; the crossing reasons of the sign-off configurations and sign-off's recovery and removal checks cover them. |
 | bring-up sweep | 36 to 65 `hclk` cycles after the write | The sweep was moved round the later edge of `ctl_present`, but that it straddles the edge was not measured. |
 | layout-only constraints | the configuration bounds (both tops) and `scan_en` at the regional gates' `SCE` pins (the derivative's top) | Path delay bounds that only the layout reads, each with its reason in its script; sign-off's constraints carry none of them. |
