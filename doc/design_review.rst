@@ -707,7 +707,8 @@ released block. The Specification, section Square derivative, describes the resu
        the change's copy of the sources, which holds no ``square/`` that the Makefile
        included, a fault that the guard cannot see. With the derivative's includes read
        only where ``square/`` exists (commit cdb1b19) the change's sign-off passed
-       (run W10), and its frozen probe ran again.
+       (run W10), and its frozen probe ran again. Release 1.8 lays both blocks out anew
+       from one RTL, so the guard left the build and CI then; it runs at commit 9ff3cfa.
    * - G2
      - The channel between the stacked alignment buffers is about 700 um deep and lies
        against the partition's west edge, so it is open only eastward. Metal1 to Metal4
