@@ -194,7 +194,7 @@ review or a failing test, and are recorded in `runs/`. Those since:
 
 ## Building and testing
 
-The test command, which CI runs on every landing (about 15 minutes on this machine, 912 s on commit e7fb2cf, clean clone, empty HOME):
+The test command, which CI runs on every landing (about 17 minutes on this machine, 1,025 s on commit e64f52f, clean clone, empty HOME):
 
     make ci
 
