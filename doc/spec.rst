@@ -800,7 +800,9 @@ in layout and may grow. The minimum length of each reset is therefore
 
 Two handshakes are not bounded by this figure and wait on their own acknowledge instead.
 After a ``clk_dsp`` reset the packer stays cleared until the egress has finished a packet
-already on ``m_axis``, which back-pressure can stretch. After ``hresetn`` the slave holds a
+already on ``m_axis``, and the beam 1 packet of the same sample time if the beam 0 packet
+was within two beats of its end when the egress saw the reset, which back-pressure can
+stretch. After ``hresetn`` the slave holds a
 new access until the bridge's ``clk_dsp`` side has finished any access still in flight.
 
 Mode changes
@@ -1652,33 +1654,38 @@ of reach around the macros but within 200 um by the Manhattan distance.
 Metal-only change of the timebase
 =================================
 
-Release 1.6 changes when the timebase ends a second, as a metal-only change of the top on
-release 1.5's base layers. The second now ends at a count of 67,499,999 or more, where
-release 1.5 ended it only at 67,499,999, and the metal field of ``REVISION`` becomes 1
-(Interface specification, sections Time and REVISION). The partition is not touched, and
-release 1.6 carries release 1.5's partition layout and views.
+Release 1.6 changed when the timebase ends a second, as a metal-only change of the top on
+release 1.5's base layers. The second ends at a count of 67,499,999 or more, where release
+1.5 ended it only at 67,499,999 (Interface specification, section Time), and the metal
+field of ``REVISION`` became 1. The partition was not touched, and release 1.6 carried
+release 1.5's partition layout and views.
 
-The frozen design stays as release 1.5 left it, so ``make`` still rebuilds both levels of
-release 1.5. The change to the RTL, the reference model and its tests, the bench's case
-generator and its packet checker is a patch, ``eco/timebase/lychee_dbf.patch``, which
-``make`` applies to a copy of the sources in ``build/eco/source``. That copy is the project
-root of the change's own sign-off. The layout change is a script,
-``eco/timebase/lychee_dbf.tcl``, which ``eco/eco.tcl`` runs on a copy of the top's routed
-database.
+The sources carry this change since release 1.8, and both levels are laid out from them.
+The change's patch, ``eco/timebase/lychee_dbf.patch``, its layout script,
+``eco/timebase/lychee_dbf.tcl``, its sign-off configuration and its checks stay in the tree
+outside the build and CI, and they run at commit 9ff3cfa. The rest of this section is the
+record of release 1.6 at that commit.
+
+At that commit the frozen design stayed as release 1.5 left it, so ``make`` rebuilt both
+levels of release 1.5. ``make`` applied the patch, which changed the RTL, the reference
+model and its tests, the bench's case generator and its packet checker, to a copy of the
+sources in ``build/eco/source``, the project root of the change's own sign-off.
+``eco/eco.tcl`` ran the layout script on a copy of the top's routed database.
 
 The register
 ------------
 
-In the patched copy, ``top_control`` gains one register, ``count_end``, reset to 0 with the
+In the patched copy, ``top_control`` gained one register, ``count_end``, reset to 0 with the
 rest of the timebase. It takes ``next_count >= LAST_COUNT`` in every ``clk_dsp`` cycle, and
 the even cycle's select of the next seconds and count reads it where release 1.5 read
 ``count == LAST_COUNT``. ``next_count`` changes only at the end of the even cycle, and
 ``count`` takes it at the end of the odd one, when ``count_end`` takes its compare. So
 ``count_end`` holds count >= 67,499,999 whenever the even cycle reads it. The paths into
-and out of ``count_end`` are ordinary one-cycle paths, with no timing exception. ``METAL_REVISION`` becomes 1.
+and out of ``count_end`` are ordinary one-cycle paths, with no timing exception. ``METAL_REVISION`` became 1.
 
-The layout builds the same register from a spare flop, and sign-off's equivalence check
-matches that flop to ``count_end`` with the same clock, reset and next state.
+The layout of release 1.6 built the same register from a spare flop, and sign-off's
+equivalence check matched that flop to ``count_end`` with the same clock, reset and next
+state.
 
 The select net
 --------------
@@ -1706,7 +1713,7 @@ Pin                 Cell       Function
 ``next_count[0]`` does not read it. At 67,499,999, an odd count, the wrap and the increment
 both give bit 0 = 0, so synthesis left the select out of that bit. Above 67,499,999 an even
 count increments to bit 0 = 1 where the wrap needs 0, so bit 0 needs a gate of its own. A
-spare ``nor2`` of ``count[0]`` and the new select drives the one pin of ``next_count[0]``'s
+spare ``nor2`` of ``count[0]`` and the new select drove the one pin of ``next_count[0]``'s
 cone that takes the inverted ``count[0]`` (``_36705_/A1``, an ``a22oi``). The script finds
 that pin by query and stops unless there is exactly one.
 
@@ -1746,8 +1753,8 @@ stages that takes 4.1 ns of the cycle, and the compare from spares gave the sele
 after ``count``, where the synthesized equality gave it after 1.2 ns. At the fast corner the
 trial had +3.896 ns of setup and +0.237 ns of hold.
 
-Release 1.6 therefore uses the registered form. The compare gets the cycle from
-``next_count`` to the flop, and the incrementer starts from the flop's output. The ECO
+Release 1.6 therefore used the registered form. The compare got the cycle from
+``next_count`` to the flop, and the incrementer started from the flop's output. The ECO
 script's path report of the registered form's layout (run X5):
 
 +----------------------------------------------+----------------------+----------------------+
@@ -1771,7 +1778,7 @@ script's path report of the registered form's layout (run X5):
 Spares used
 -----------
 
-The registered form uses 32 cells in five clusters of the top and the revision tie
+The registered form used 32 cells in five clusters of the top and the revision tie
 ``spare_revision_0``. Some gates stand in for others. An ``a21oi`` or ``o21ai`` with one
 input tied serves as a ``nand2`` or ``nor2``, and a ``mux2`` as an ``and2`` or ``or2``.
 
@@ -1789,9 +1796,9 @@ Cluster                Cells  Kinds
 ``spare_revision_0``   1      tie-high, which now drives bit 0 of the metal field
 =====================  =====  ======================================================
 
-That leaves 1,029 of the top's 1,062 spare cells (the clusters' own ties not counted) and
-61 of its 62 spare flops. ``spare_17_flop`` stays on its scan chain. The partition's 35
-clusters are not touched. The longest nets of the change are the select,
+That left 1,029 of the top's 1,062 spare cells (the clusters' own ties not counted) and
+61 of its 62 spare flops. ``spare_17_flop`` stayed on its scan chain. The partition's 35
+clusters were not touched. The longest nets of the change were the select,
 ``eco_second_end``, at 477 um with 6 pins, and compare nets of up to 382 um.
 
 No antenna diode was needed (Design review, N3). The router repairs antenna violations
@@ -1802,8 +1809,8 @@ since no net needed one.
 Masks
 -----
 
-``make eco-masks`` compares the GDS of the change with that of the base, layer by layer,
-and names the nets whose wiring differs. Nine masks change:
+``make eco-masks`` compared the GDS of the change with that of the base, layer by layer,
+and named the nets whose wiring differs. Nine masks changed:
 
 ==================  ================================================================
 Layers              Change
@@ -1816,30 +1823,30 @@ Via4, Metal5        wires removed only: 7 Metal5 shapes and 6 Via4 placements of
                     ``u_control.count[0]`` (which gained the bit 0 gate)
 ==================  ================================================================
 
-TopMetal1, TopMetal2 and every front-end layer are unchanged. The router routes each
+TopMetal1, TopMetal2 and every front-end layer were unchanged. The router routes each
 touched net again as a whole, so a net that only gains or loses a pin changes every layer
-it used. The wiring of 79 nets differs. Via4 and Metal5 change only for that reason.
+it used. The wiring of 79 nets differed. Via4 and Metal5 changed only for that reason.
 Keeping the untouched wires of those three nets would save two masks, which was not
 tried.
 
 Base comparison
 ---------------
 
-The change may only start from a base that equals release 1.5's (Design review, N1). The
-GDS writer stamps the time into its headers, so two builds of the same geometry differ
-byte for byte, and the base is compared by content. ``scripts/base_layers.py`` digests the
+The change could only start from a base that equals release 1.5's (Design review, N1).
+The GDS writer stamps the time into its headers, so two builds of the same geometry differ
+byte for byte, and the base was compared by content. ``scripts/base_layers.py`` digests the
 DEF text without comment and stamp lines, whole and by section, and the GDS with one digest
 per layer and datatype over every cell's shapes, plus one of the hierarchy. The reference,
 ``eco/timebase/base_1.5.digest``, was taken from the build of run W7 and holds 94 items for
 both levels.
 
-``make check-base`` digests the rebuilt final DEF and GDS of both levels and compares them
-with the reference. The copy of the base that the change starts from is made only after it
-passes. On the rebuild used for the change it found all 94 items equal. The DEF files were
+``make check-base`` digested the rebuilt final DEF and GDS of both levels and compared them
+with the reference. The copy of the base that the change started from was made only after
+it passed. On the rebuild used for the change it found all 94 items equal. The DEF files were
 the same byte for byte, and the GDS files differed in their bytes but not in their shapes.
-``make check-base-fails`` shows that the comparison can fail. A top GDS with one Metal2 box
-moved by 5 nm fails on layer 10/0, and a partition DEF with one routing coordinate changed
-fails on its NETS section.
+``make check-base-fails`` showed that the comparison can fail. A top GDS with one Metal2
+box moved by 5 nm failed on layer 10/0, and a partition DEF with one routing coordinate
+changed failed on its NETS section.
 
 Sign-off of the change
 ----------------------
@@ -1868,8 +1875,8 @@ the written netlist, and in the base netlist the unconnected spare revision ties
 written with an empty port list (``sg13g2_tiehi spare_revision_0 ();``). Once the change
 connects the tie, the figure counts it as added, while ``base_layers`` finds the same cells
 in the same places and the ECO script's own comparison of the cell lists finds none added,
-removed, resized or moved. ``make eco-frozen-probe`` shows it on a copy of the changed DEF
-with ``spare_revision_1`` also joined to a net of its own, which gives 2 cells added. The same
+removed, resized or moved. ``make eco-frozen-probe`` showed it on a copy of the changed DEF
+with ``spare_revision_1`` also joined to a net of its own, which gave 2 cells added. The same
 cause explains the 1 cell added of release 1.5's trial change (Runs, Trial metal-only
 change). The figure counts the netlist correctly, so no goal is set on it and no pending
 row is kept.
@@ -1878,45 +1885,48 @@ The change's verdict under ``--release`` in run W8 is SIGNOFF PASS, 31 checks pa
 lock, rebuilt and faults not applicable, with setup +0.178 ns at slow and hold +0.091 ns at
 fast, as release 1.5's top.
 
-The change's run reads its lock check as not applicable: from the patched copy's root,
-sign-off finds no locked reference to compare the copied limits with. The top's own run in
-the same ``make signoff`` compares them. Its ``levels``
-and LVS checks read the partition's whole sign-off run of the same ``make signoff``,
-copied into the patched copy.
+The change's run read its lock check as not applicable, since from the patched copy's root
+sign-off found no locked reference to compare the copied limits with. The top's own run in
+the same ``make signoff`` compared them. The change's ``levels`` and LVS checks read the
+partition's whole sign-off run of the same ``make signoff``, copied into the patched
+copy.
 
 Verification
 ------------
 
-The top bench of the patched copy checks the new behavior in its ``seconds`` run, since
-the bench already has sign-off's maximum of twelve runs. With all four dishes streaming,
-the run loads counts of 67,499,998, 67,499,999, 67,500,000, 0x7FFFFFFF and 0xFFFFFFFF.
-After each load it checks T, the count against T less the loaded T, ``TIME_SEC``,
+The top bench of the patched copy checked the new behavior in its ``seconds`` run, since
+the bench already had sign-off's maximum of twelve runs. With all four dishes streaming,
+the run loaded counts of 67,499,998, 67,499,999, 67,500,000, 0x7FFFFFFF and 0xFFFFFFFF.
+After each load it checked T, the count against T less the loaded T, ``TIME_SEC``,
 ``TIME_COUNT``, ``REVISION`` and several output packets with their exact timestamps and
-payloads. The packet checker now takes a packet's sample time from the expected record
-that it matches, since after a bad load the timestamp no longer gives T. The run takes
-493 us of simulated time (399 us before), and all twelve runs take 9.0 s (8.8 s before).
+payloads. The packet checker took a packet's sample time from the expected record that it
+matched, since after a bad load the timestamp no longer gives T. The run took 493 us of
+simulated time (399 us before), and all twelve runs took 9.0 s (8.8 s before).
 
-On release 1.5's RTL the ``writes``, ``seconds`` and ``resets_all`` runs fail, first on
+On release 1.5's RTL the ``writes``, ``seconds`` and ``resets_all`` runs failed, first on
 ``REVISION`` and then, at the load of 67,500,000, on the count, ``TIME_SEC`` and the
-packets' timestamps. A copy with only ``REVISION`` wrong fails those three runs on
-``REVISION``, and a copy with only the compare left as an equality fails ``seconds`` on the
-count, ``TIME_SEC`` and the timestamps. On the patched RTL all twelve pass (run B7), with
-coverage of 97.645% of lines and 97.202% of branches and mutants 26 of 30 and 18 of 20 in
-control logic, the survivors being release 1.5's. No mutant of the draw falls in
-``top_control``. The reference model takes any 32-bit count, and its tests cover the five
-loads. The bench never loads a count at the first sample time of a packet, so the one
+packets' timestamps. A copy with only ``REVISION`` wrong failed those three runs on
+``REVISION``, and a copy with only the compare left as an equality failed ``seconds`` on
+the count, ``TIME_SEC`` and the timestamps. On the patched RTL all twelve passed (run B7),
+with coverage of 97.645% of lines and 97.202% of branches and mutants 26 of 30 and 18 of 20
+in control logic, the survivors being release 1.5's. No mutant of the draw fell in
+``top_control``. The reference model took any 32-bit count, and its tests covered the five
+loads. The bench never loaded a count at the first sample time of a packet, so the one
 packet that carries the loaded count of 67,500,000 or more (Interface specification,
-section Time) is not exercised.
+section Time) was not exercised.
 
-The project's own checks on the changed top (``make eco-own-checks``, run C4) give flat
+The project's own checks on the changed top (``make eco-own-checks``, run C4) gave flat
 timing, the trunk report and the enables within 2 ps of release 1.5's figures, with the
 trunk's fast-corner gate window still missed as since release 1.0. The clock slew check
-passes, all eight scan chains shift with their release 1.5 lengths, and the four-state
+passed, all eight scan chains shifted with their release 1.5 lengths, and the four-state
 reset check on the patched RTL and the spare check with the change's list of spares in use
-pass.
+passed.
 
 Make targets
 ------------
+
+At commit 9ff3cfa the Makefile had these targets for the change. The present Makefile has
+none of them.
 
 =========================  ==========================================================
 Target                     Does
@@ -1936,9 +1946,9 @@ Target                     Does
 ``eco-quick``              the change's lock, design and bench checks, in CI
 =========================  ==========================================================
 
-``make signoff`` runs both levels as before, then the change's sign-off, its own checks,
-``check-base-fails`` and the probe, and passes only if all of them pass. ``make handoff``
-takes the changed top.
+At that commit ``make signoff`` ran both levels, then the change's sign-off, its own checks,
+``check-base-fails`` and the probe, and passed only if all of them passed. ``make handoff``
+took the changed top.
 
 Ports and registers
 ===================
