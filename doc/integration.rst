@@ -40,8 +40,7 @@ each level. For the chip:
 * A dish's bring-up keeps its gate open 48 cycles longer before its weights load, while
   the partition brings the dish's delay forward over its absence (Specification, sections
   Delay and Mode changes). The length of a bring-up is free, so software must poll
-  ``STATUS`` until the dish shows present instead of assuming a length. Software should
-  not load T while a dish comes up.
+  ``STATUS`` until the dish shows present instead of assuming a length.
 * An access to an absent dish whose clock has stopped waits about 36 ``clk_dsp`` cycles
   more, while the partition brings its delay forward. Every transfer still completes
   within 64 ``hclk`` cycles (Interface specification, section AHB-Lite).

@@ -831,7 +831,8 @@ Port             Dir  Width  Clock        Meaning
 ``in_tvalid``    in   1      ``clk_pkt``  a beat, which the partition must take
 ``in_tready``    out  1      ``clk_pkt``  registered, 1 while at least 4 of the 8 FIFO entries
                                           are free
-``time_sample``  in   32     ``clk_dsp``  sample time T
+``time_sample``  in   32     ``clk_dsp``  sample time T, or while the dish is absent a count of
+                                          sample times (Specification, section Pipeline offsets)
 ``time_phase``   in   1      ``clk_dsp``  0 in the even cycle (polarization 0), 1 in the odd
 ``time_swap``    in   1      ``clk_dsp``  m(T), a level aligned with ``time_sample``
 ``cfg_req``      in   1      ``clk_dsp``  request, held until the cycle after ``cfg_ack``

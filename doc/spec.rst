@@ -321,34 +321,35 @@ two's complement add, with the rate a signed 25-bit value in units of 2^-24 samp
 sample time and a magnitude below 2^24. A committed delay replaces D at the next sample
 time boundary (see Pipeline offsets).
 
-The rule also holds while a dish is absent and its clock is stopped. While ``ctl_present``
-is 0, the partition compares T with the sample time of D's last update at every edge of
-its clock. When T has moved by other than one step, because the clock has restarted or T
-was loaded, it multiplies the rate by the change of T, taken as a signed 32-bit count, and
-adds the product in place of that sample time's update, so D follows T. This catch-up ends
-35 or 36 cycles after the clock restarts or T jumps, and the partition answers no
-configuration access before then. A jump that comes during a catch-up is brought forward
-by a second one after it, also when ``ctl_present`` rises in between, so a chain of jumps
-takes 35 cycles more for each. The partition judges a load by ``ctl_present`` in
-a(T) + 1 of the loaded T, and a load with ``ctl_present`` rising in a(T) or a(T) + 1 is
-followed or not. With a rate of 0 there is nothing to catch up. A
-present dish, whose clock never stops, adds the rate once per sample time, also across a
-time load. A delay commit takes effect when its access is answered, and the committed
-value is D of the next sample time, whatever T a load gives it, so a ``DELAY_INT`` write
-that arrives during a catch-up replaces the caught-up value.
-
-Software should not load T while a dish comes up, from the ``CTRL`` write that brings it
-up until ``STATUS`` shows it present. A load in the bring-up's 48 open cycles starts them
-again, so its catch-up ends before the weights load, but one that takes effect while the
-weights load can leave the catch-up running up to 36 cycles after ``ctl_present`` rises,
-and the first sums that the hub adds for the dish then use a D that is still moving.
+The rule also holds while a dish is absent and its clock is stopped, and across a time
+load. While a dish is absent, its partition's time bus carries a count of sample times that
+a time load does not move (section Pipeline offsets). While ``ctl_present`` is 0, the
+partition compares that count with the count of D's last update at every edge of its
+clock. When it has moved by other than one step, because the clock has restarted, the
+partition multiplies the rate by the change, taken as a signed 32-bit count, and adds the
+product in place of that sample time's update, so D has moved by the rate once for every
+sample time that passed. This catch-up ends 35 or 36 cycles after the clock restarts, and
+the partition answers no configuration access before then. A restart that comes during a
+catch-up is brought forward by a second catch-up after it, also when ``ctl_present`` rises
+in between, so a chain of restarts takes 35 cycles more for each. With a rate of 0 there is
+nothing to catch up. A present dish, whose clock never stops, adds the rate once per sample
+time, also across a time load. A delay commit takes effect when its access is answered,
+and the committed value is D of the next sample time, whatever T a load gives it, so a
+``DELAY_INT`` write that arrives during a catch-up replaces the caught-up value.
 
 Pipeline offsets
 ================
 
 The time bus (``time_sample``, ``time_phase``, ``time_swap``) is driven from registers in
-the top and is equal at all four partitions in every cycle. Let a(T) be the cycle in which
-``time_sample`` = T and ``time_phase`` = 0 at the partition ports. All offsets below are
+the top. ``time_phase`` and ``time_swap`` are equal at all four partitions in every cycle,
+and so is ``time_sample`` at every partition whose dish is present. Each partition has a
+``time_sample`` register of its own. From the fall of the partition's ``ctl_present`` it
+counts on from the last T, by one every sample time, and a time load does not move it. At
+the first sample time after ``ctl_present`` rises it returns to T, and the partition takes
+that change as one update (section Delay). The register follows T only while ``CTRL``
+keeps the dish enabled in that cycle and the next, so every value of T, a load's included,
+reaches the partition while its ``ctl_present`` is 1. Let a(T) be the cycle in which
+``time_sample`` = T and ``time_phase`` = 0 at the partition ports of a present dish. All offsets below are
 exact, because the hub and the LMS engine count on them.
 
 ======================  =========  =============================================

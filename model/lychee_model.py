@@ -367,7 +367,6 @@ class Block:
         self.pending = []
         self.busy_until = 0
         self.last_round_step = None
-        self.last_time = None
 
         self.set_pilot_schedule(0, 0, 0)
         self.cancel_swap()
@@ -471,15 +470,6 @@ class Block:
             self.map ^= 1
 
     def sample(self, time, streams):
-        # A time load moves the delay of an absent dish with T
-        if self.last_time is not None:
-            jump = signed(time - self.last_time - 1, 32)
-            for dish in range(DISHES):
-                if jump and not (self.present >> dish) & 1:
-                    moved = self.delay[dish] + self.rate[dish] * jump
-                    self.delay[dish] = moved & ((1 << DELAY_BITS) - 1)
-        self.last_time = time
-
         still_pending = []
         for update in self.pending:
             if update.effect_step <= self.step:

@@ -419,9 +419,9 @@ def test_absent_dish_delay_moves_at_its_rate():
     assert block.delay[3] >> 24 == 86 + (887 * RATE >> 24)
     assert block.delay[3] == block.delay[2]
 
-    # A time load moves it with T, and a present dish's delay by one step
+    # Across a time load both move by one step
     block.run(1950, 1950, ramp)
-    assert block.delay[3] == (start + (887 + 64) * RATE) & mask
+    assert block.delay[3] == (start + 888 * RATE) & mask
     assert block.delay[2] == (start + 888 * RATE) & mask
 
 

@@ -59,7 +59,6 @@ module egress (
   logic [1:0]       ready_delay;
   logic             packer_running;
   logic             cleared_seen;
-  logic             toggle_stage;
   logic             toggle_seen;
   logic [1:0][8:0]  write_gray_seen;
   logic [1:0][8:0]  write_pointer;
@@ -138,23 +137,14 @@ module egress (
     .q     (cleared_seen)
   );
 
-  // The descriptor toggle gets one stage more than the cleared flag. A packer reset clears
-  // the toggle and sets the flag together, so the flag is always seen first and the cleared
-  // toggle is never taken as a descriptor, whose fields keep their last values.
+  // The packer keeps its cleared flag and the descriptor toggle three cycles apart, so the
+  // flag is seen to rise before the toggle falls and to fall after it.
   sync_2ff u_sync_toggle (
     .clk   (clk_pkt),
     .rst_n (rst_n),
     .d     (desc_toggle),
-    .q     (toggle_stage)
+    .q     (toggle_seen)
   );
-
-  always_ff @(posedge clk_pkt or negedge rst_n) begin
-    if (!rst_n) begin
-      toggle_seen <= 1'b0;
-    end else begin
-      toggle_seen <= toggle_stage;
-    end
-  end
 
   for (genvar bit_index = 0; bit_index < 9; bit_index++) begin : g_write_sync
     sync_2ff u_sync_write0 (

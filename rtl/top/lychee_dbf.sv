@@ -118,6 +118,7 @@ module lychee_dbf (
 
   // Control
   logic [31:0]      time_sample;
+  logic [3:0][31:0] dish_time;
   logic             time_phase;
   logic             time_swap;
   logic             time_window;
@@ -362,6 +363,7 @@ module lychee_dbf (
     .pack_drop0        (pack_drop0),
     .pack_drop1        (pack_drop1),
     .time_sample       (time_sample),
+    .dish_time         (dish_time),
     .time_phase        (time_phase),
     .time_swap         (time_swap),
     .time_window       (time_window),
@@ -455,7 +457,7 @@ module lychee_dbf (
     .in_tlast    (in_tlast[0]),
     .in_tvalid   (in_tvalid[0]),
     .in_tready   (in_tready[0]),
-    .time_sample (time_sample),
+    .time_sample (dish_time[0]),
     .time_phase  (time_phase),
     .time_swap   (time_swap),
     .cfg_req     (dish_req[0]),
@@ -493,7 +495,7 @@ module lychee_dbf (
     .in_tlast    (in_tlast[1]),
     .in_tvalid   (in_tvalid[1]),
     .in_tready   (in_tready[1]),
-    .time_sample (time_sample),
+    .time_sample (dish_time[1]),
     .time_phase  (time_phase),
     .time_swap   (time_swap),
     .cfg_req     (dish_req[1]),
@@ -531,7 +533,7 @@ module lychee_dbf (
     .in_tlast    (in_tlast[2]),
     .in_tvalid   (in_tvalid[2]),
     .in_tready   (in_tready[2]),
-    .time_sample (time_sample),
+    .time_sample (dish_time[2]),
     .time_phase  (time_phase),
     .time_swap   (time_swap),
     .cfg_req     (dish_req[2]),
@@ -569,7 +571,7 @@ module lychee_dbf (
     .in_tlast    (in_tlast[3]),
     .in_tvalid   (in_tvalid[3]),
     .in_tready   (in_tready[3]),
-    .time_sample (time_sample),
+    .time_sample (dish_time[3]),
     .time_phase  (time_phase),
     .time_swap   (time_swap),
     .cfg_req     (dish_req[3]),

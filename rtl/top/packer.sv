@@ -80,6 +80,10 @@ module packer (
   logic            time_ok;
   logic            send_waiting;
   logic            send_now;
+  logic [5:0]      clear_history;
+  logic            toggle_clear;
+  logic            resume_ok;
+  logic            toggle_flip;
 
   // Packet-side status
   sync_2ff u_sync_ready (
@@ -161,25 +165,22 @@ module packer (
       write_data      <= '0;
       packet_seconds  <= 32'd0;
       packet_fraction <= 32'd0;
-      desc_toggle     <= 1'b0;
     end else begin
       write_en <= 2'b00;
 
       if (!running || !ready_seen) begin
-        running       <= ready_seen && !running;
-        cleared       <= !(ready_seen && !running);
+        running       <= ready_seen && !running && resume_ok;
+        cleared       <= !(ready_seen && !running && resume_ok);
         in_packet     <= 1'b0;
         discard       <= 1'b0;
         commit_wait   <= 1'b0;
         fill          <= 7'd0;
         writing       <= 2'b00;
         write_pointer <= '0;
-        desc_toggle   <= 1'b0;
       end else begin
         // Handshake of a packet that completed while the last one was still open
         if (send_waiting) begin
           commit_wait <= 1'b0;
-          desc_toggle <= ~desc_toggle;
         end
 
         if (beam_valid && in_packet) begin
@@ -207,8 +208,6 @@ module packer (
             in_packet <= 1'b0;
             if (pending) begin
               commit_wait <= 1'b1;
-            end else begin
-              desc_toggle <= ~desc_toggle;
             end
           end
         end else if (first_sample && output_enable && commit_wait) begin
@@ -246,11 +245,33 @@ module packer (
   // Descriptor of a completed packet
   assign send_waiting = running && ready_seen && commit_wait && !pending;
   assign send_now     = running && ready_seen && beam_valid && in_packet && slot_end && !pending;
+  assign toggle_flip  = send_waiting || send_now;
+
+  // Descriptor toggle
+  // The toggle has no reset, so a reset cannot move it in the same instant as the cleared
+  // flag. It falls once the flag has stood for three cycles, and the packer runs again only
+  // three cycles after that. Three cycles exceed a clk_pkt period plus the crossing's bound,
+  // so the packet side, which synchronizes both, sees the flag rise before the toggle falls
+  // and the toggle fall before the flag falls.
+  always_ff @(posedge clk) begin
+    clear_history <= {clear_history[4:0], cleared};
+  end
+
+  assign toggle_clear = cleared && (clear_history[2:0] == 3'b111);
+  assign resume_ok    = cleared && (clear_history == 6'b111111);
+
+  always_ff @(posedge clk) begin
+    if (toggle_clear) begin
+      desc_toggle <= 1'b0;
+    end else if (toggle_flip) begin
+      desc_toggle <= ~desc_toggle;
+    end
+  end
 
   // The descriptor has no reset, because the egress may be taking it while our reset
-  // asserts. A reset clears only the toggle, and the egress refuses a toggle that arrives
-  // with our cleared flag, so it takes a whole descriptor or none. Each descriptor is loaded
-  // on the edge that flips the toggle, so the egress never takes one that was not loaded.
+  // asserts. The egress refuses a toggle that changes while it sees our cleared flag, so it
+  // takes a whole descriptor or none. Each descriptor is loaded on the edge that flips the
+  // toggle, so the egress never takes one that was not loaded.
   always_ff @(posedge clk) begin
     if (send_now) begin
       desc_seconds  <= packet_seconds;

@@ -27,6 +27,7 @@ module top_control (
   input  logic [15:0] pack_drop0,
   input  logic [15:0] pack_drop1,
   output logic [31:0] time_sample,
+  output logic [3:0][31:0] dish_time,
   output logic        time_phase,
   output logic        time_swap,
   output logic        time_window,
@@ -88,6 +89,8 @@ module top_control (
   localparam logic [5:0] WORD_PACK_DROP1   = 6'd23;
 
   logic [3:0]  dish_enable;
+  logic [3:0]  dish_enable_next;
+  logic [3:0]  dish_tracking;
   logic        ctl_phase;
   logic        access;
   logic        write_access;
@@ -443,6 +446,27 @@ module top_control (
 
   assign time_phase = ctl_phase;
 
+  // Partition time buses
+  // A partition's bus carries T while its dish is present. From the fall of ctl_present it
+  // counts on by one each sample time and a time load does not move it, so the catch-up after
+  // the partition's clock restarts adds the rate once for each sample time that passed. The
+  // bus returns to T at the first sample time after ctl_present rises, which the partition
+  // takes as one update. A bus follows T only while CTRL keeps the dish enabled in this
+  // cycle and the next, so every value of T, a load's included, reaches the partition while
+  // ctl_present is 1.
+  assign dish_enable_next = (write_access && ctl_addr == WORD_CTRL) ? ctl_wdata[3:0] : dish_enable;
+  assign dish_tracking    = dish_present & dish_enable & dish_enable_next;
+
+  always_ff @(posedge clk_dsp or negedge rst_n) begin
+    if (!rst_n) begin
+      dish_time <= '0;
+    end else if (ctl_phase) begin
+      for (int dish = 0; dish < 4; dish++) begin
+        dish_time[dish] <= dish_tracking[dish] ? next_sample : dish_time[dish] + 32'd1;
+      end
+    end
+  end
+
   // Dish bring-up and shut-down
   for (genvar dish = 0; dish < 4; dish++) begin : g_dish
     always_ff @(posedge clk_dsp or negedge rst_n) begin
@@ -466,13 +490,10 @@ module top_control (
           end
 
           // Gate open, weights then follow from the master copies
-          // The gate is open for 48 cycles before the load, and again after a time load,
-          // because the partition brings an absent dish's delay forward within 40 cycles of
-          // its clock restarting or of a jump of T.
+          // The gate is open for 48 cycles before the load, because the partition brings an
+          // absent dish's delay forward within 40 cycles of its clock restarting.
           DISH_OPEN: begin
-            if (!ctl_phase && load_pending) begin
-              dish_timer[dish] <= 6'd48;
-            end else if (dish_timer[dish] == 6'd0) begin
+            if (dish_timer[dish] == 6'd0) begin
               dish_state[dish]      <= DISH_LOAD;
               weight_load_req[dish] <= 1'b1;
             end
