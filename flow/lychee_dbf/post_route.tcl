@@ -15,13 +15,17 @@ source [file join [file dirname [info script]] config_bounds.tcl]
 ::config_bound $::env(CONFIG_BOUND_MARGIN)
 repair_on_extracted_wires $::env(TOP_ROUTED_SETUP_MARGIN) $::env(TOP_ROUTED_HOLD_MARGIN) $::env(TOP_EXTRACTION_RULES)
 
-# Edges within 95% of the slew limit on sign-off's slow wires
+# Edges within 95% of the slew limit on sign-off's slow wires, and drivers of paths under
+# the routed setup margin there with edges of at most 0.75 ns
 source [file join [file dirname [info script]] slow_edges.tcl]
 set slow_rules $::env(OBJECTS_DIR)/slow_rcx_patterns.rules
+set slow_driver_slew 0.75
 ::scaled_extraction_rules $::env(TOP_EXTRACTION_RULES) 1.12 $slow_rules
 utl::info FLW 986 "[::set_cut_resistances $::env(TECH_LEF)] cut layers take the technology LEF's resistance"
 extract_for_timer $slow_rules
-if {[::strengthen_slow_edges $::env(TOP_SLOW_EDGE_BOUND)] > 0} {
+set slow_edges [::strengthen_slow_edges $::env(TOP_SLOW_EDGE_BOUND)]
+set slow_drivers [::strengthen_slow_drivers $::env(TOP_ROUTED_SETUP_MARGIN) $slow_driver_slew]
+if {$slow_edges + $slow_drivers > 0} {
   detailed_placement
   detailed_route -droute_end_iter 64
 }

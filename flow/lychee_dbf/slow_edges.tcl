@@ -4,6 +4,9 @@
 # drives a long wire can end past a pin's slew limit there (2.516 ns against 2.507 ns on one
 # net of 2.8 mm, which the flow's own extraction read at 1.42 ns). Every buffer and inverter
 # whose loads see an edge over the bound on such wires is made stronger until they do not.
+# On the same wires, a small buffer or inverter that drives a long wire on a path under the
+# routed setup margin is made stronger until its own edge is within a tighter bound, since
+# the routed repair sizes such chains for the nominal wires alone.
 
 # Each cut layer's resistance from the technology LEF
 proc ::set_cut_resistances {lef} {
@@ -91,6 +94,41 @@ proc ::strengthen_slow_edges {bound} {
     }
     puts "slow edge [$inst getName]: ${family}_$old to ${family}_$size, latest load edge [format %.3f [::load_edge $pin]] ns"
     incr changed
+  }
+  return $changed
+}
+
+# Buffers and inverters on paths under the margin at the slow corner, until their own edge
+# is within the bound
+proc ::strengthen_slow_drivers {margin bound} {
+  set block [ord::get_db_block]
+  set drivers {}
+  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 10000 -endpoint_path_count 1 \
+                  -slack_max $margin] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+      if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+      set cell [get_cells -of_objects $pin]
+      if {![regexp {^(sg13g2_(?:inv|buf))_(\d+)$} [get_property $cell ref_name] -> family size]} continue
+      dict set drivers [get_full_name $cell] [list $pin $family $size]
+    }
+  }
+  set changed 0
+  dict for {name item} $drivers {
+    lassign $item pin family size
+    set old $size
+    foreach larger {2 4 8 16} {
+      if {[get_property $pin slew_max] <= $bound} break
+      if {$larger <= $size} continue
+      replace_cell [get_cells $name] [get_lib_cells ${family}_$larger]
+      set size $larger
+    }
+    if {$size != $old} {
+      puts "slow driver $name: ${family}_$old to ${family}_$size, edge [format %.3f [get_property $pin slew_max]] ns"
+      incr changed
+    }
   }
   return $changed
 }
