@@ -506,24 +506,26 @@ them 62 flops, and each partition's 595, among them 35 flops.
 Revision register
 -----------------
 
-``REVISION`` at 0x000C reads 0x00000300 in release 1.8. Release 1.6 read 0x00000101 and
-release 1.5 0x00000100. A write is ignored with OKAY, and release 1.4 and earlier answered
+``REVISION`` at 0x000C reads 0x00000400 in release 1.9. Release 1.8 read 0x00000300,
+release 1.6 0x00000101 and release 1.5 0x00000100. A write is ignored with OKAY, and release 1.4 and earlier answered
 this address with ERROR.
 
 ========  =====  ==================================================================
 Bits      Value  Meaning
 ========  =====  ==================================================================
 31 to 16  0      unused
-15 to 8   3      base-layer revision, which changes only with new base layers (1 in
-                 releases 1.5 and 1.6)
+15 to 8   4      base-layer revision, which changes only with new base layers (3 in
+                 release 1.8, 1 in releases 1.5 and 1.6)
 7 to 0    0      metal revision, which every metal-only change of either level on
                  these base layers increments (1 in release 1.6)
 ========  =====  ==================================================================
 
 The metal field is set in the top's metal layers, one tie cell per bit, so software can
-tell two metal revisions of one base apart. Base-layer revision 3 marks release 1.8's new
-base layers, which carry release 1.6's end of the second in their logic. Revision 2 is the
-square derivative's. The register is specified in the Interface specification, section
+tell two metal revisions of one base apart. Base-layer revision 4 marks release 1.9's new
+base layers of the top, whose partitions keep release 1.8's, and revision 3 marked release
+1.8's, the first to carry release 1.6's end of the second in their logic. The square
+derivative of release 2.1 reads revision 3 (2 in release 2.0). The register is specified
+in the Interface specification, section
 REVISION.
 
 Inventory

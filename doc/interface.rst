@@ -90,8 +90,11 @@ buffer's read rate of one sample per cycle. A packet holds the bus for 109 cycle
 two packets of one 128-sample period take 218 of its 237 ``clk_pkt`` cycles.
 
 The neighbor may hold ``m_axis_tready`` at 0 for up to 16 cycles in any 237 consecutive
-``clk_pkt`` cycles, in one burst or spread out, without any packet being lost. Beyond that
-the output can fall behind, and a packet whose buffer space is still occupied when its
+``clk_pkt`` cycles, in one burst or spread out, without any packet being lost. The design
+was measured to tolerate 18 cycles in one burst per period, at every phase of the period,
+which leaves 2 cycles of margin, and no packet was lost with random bursts of up to 20 low
+cycles in any 237 (Integration notes, section Figures). Beyond that the output can fall
+behind, and a packet whose buffer space is still occupied when its
 first sample is due is dropped whole. It is counted in ``PACK_DROP0`` or ``PACK_DROP1``,
 its packet count is used up, so the gap shows in the next packet header, and no partial
 packet ever appears on the bus.
@@ -262,7 +265,7 @@ Register map
 +------------------+------------------+--------+------------+-------------------------------------------+
 | 0x0008           | ``STATUS``       | RO     | 0          | see below                                 |
 +------------------+------------------+--------+------------+-------------------------------------------+
-| 0x000C           | ``REVISION``     | RO     | 0x00000300 | base-layer and metal revision, see below  |
+| 0x000C           | ``REVISION``     | RO     | 0x00000400 | base-layer and metal revision, see below  |
 +------------------+------------------+--------+------------+-------------------------------------------+
 | 0x0010           | ``TIME_SEC``     | RW     | 0          | seconds for the next load, reads the      |
 |                  |                  |        |            | current seconds                           |
@@ -357,18 +360,20 @@ REVISION
 =======  =================  ===========================================================
 Bits     Field              Meaning
 =======  =================  ===========================================================
-7 to 0   ``metal``          Metal revision, 0 in release 1.8 (1 in release 1.6).
-15 to 8  ``base``           Base-layer revision, 3 in release 1.8 (1 in releases 1.5 and
-                            1.6).
+7 to 0   ``metal``          Metal revision, 0 in release 1.9 (1 in release 1.6).
+15 to 8  ``base``           Base-layer revision, 4 in release 1.9 (3 in release 1.8, 1 in
+                            releases 1.5 and 1.6).
 =======  =================  ===========================================================
 
 The metal field is set in the metal layers, one tie cell per bit, and counts the
 metal-only changes made to either level on the same base layers. The base field changes
 only with new base layers. ``REVISION`` reads the same after every reset.
 
-Release 1.8 reads 0x00000300, base-layer revision 3 and metal revision 0. The square
-derivative of release 2.0 reads 0x00000200, base-layer revision 2 and metal revision 0.
-Both carry release 1.6's timebase and the behaviour that this document gives. Release 1.5
+Release 1.9 reads 0x00000400, base-layer revision 4 and metal revision 0. The square
+derivative of release 2.1 reads 0x00000300, base-layer revision 3 and metal revision 0.
+Both carry release 1.6's timebase and the behaviour that this document gives. Release 1.8
+read 0x00000300 and the derivative's release 2.0 read 0x00000200; they moved an absent
+dish's delay by rate x a time load's jump (Specification, section Delay). Release 1.5
 reads 0x00000100 and release 1.6 reads 0x00000101; the two differ in how the timebase ends
 a second after a load of a count of 67,500,000 or more (section Time).
 
@@ -393,11 +398,13 @@ what follows the load of a larger count depends on the revision (section REVISIO
 +----------------+-----------------------------------------------------------------+
 | ``REVISION``   | After a load of a count of 67,500,000 or more                   |
 +================+=================================================================+
-| 0x00000300,    | The count ends the second as 67,499,999 does. At the next       |
-| 0x00000200,    | sample time the seconds advance by one and the count restarts   |
-| 0x00000101     | at 0. T counts on by one, so it no longer equals seconds x      |
-| (releases 1.8, | 67,500,000 + count until a count below 67,500,000 is loaded.    |
-| 2.0, 1.6)      |                                                                 |
+| 0x00000400,    | The count ends the second as 67,499,999 does. At the next       |
+| 0x00000300,    | sample time the seconds advance by one and the count restarts   |
+| 0x00000200,    | at 0. T counts on by one, so it no longer equals seconds x      |
+| 0x00000101     | 67,500,000 + count until a count below 67,500,000 is loaded.    |
+| (releases 1.9  |                                                                 |
+| and 1.8, 2.1   |                                                                 |
+| and 2.0, 1.6)  |                                                                 |
 +----------------+-----------------------------------------------------------------+
 | 0x00000100     | The second ends only at a count of exactly 67,499,999, so the   |
 | (release 1.5)  | seconds stay as loaded until the count has wrapped through 2^32 |

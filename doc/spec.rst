@@ -145,11 +145,12 @@ egress sends packet n of beam 0 and then of beam 1, which takes
 
   2 x 109 = 218 cycles.
 
-Of the 21 cycles left, the handover of the complete packet into ``clk_pkt`` (three
-synchronizer stages) and the return of the read pointer to ``clk_dsp`` take about 4. The
-other 17 are the time in each 237-cycle packet period for which the neighbor may hold
-``m_axis_tready`` low. The Interface specification, section Beam output bus, promises 16
-cycles, which leaves 1 cycle of margin.
+Of the 21 cycles left, the handover of the complete packet into ``clk_pkt`` (two
+synchronizer stages) and the return of the read pointer to ``clk_dsp`` take about 3. The
+other 18 are the time in each 237-cycle packet period for which the neighbor may hold
+``m_axis_tready`` low, and the tolerance probe measured 18 cycles in one burst per period
+at every phase of the period (Runs, Release 1.9). The Interface specification, section
+Beam output bus, promises 16 cycles, which leaves 2 cycles of margin.
 
 Read window
 -----------
@@ -724,10 +725,14 @@ each domain's reset into the other domains            two-flop synchronizers tha
 
 The acknowledge of the AHB crossing passes one stage more than the reset synchronizer on
 the same path, so that ``hclk`` always sees a ``clk_dsp`` reset before a false
-acknowledge. In the same way the packer's descriptor toggle passes three stages on
-``clk_pkt``, one more than the packer's cleared flag, and the request of the sent-count
-snapshot passes three stages on ``clk_dsp``, one more than the egress's live flag. A
-toggle that a reset clears is therefore never taken as a new descriptor or snapshot.
+acknowledge. The packer keeps its cleared flag and the descriptor toggle three ``clk_dsp``
+cycles apart. The toggle has no reset and falls only once the flag has stood three cycles,
+and the packer runs again only three cycles after that. Three cycles, 22.2 ns, exceed a
+``clk_pkt`` period and the crossing's bound of 7.407 ns together, so the egress, which
+synchronizes both in two stages, sees the flag rise before the toggle falls and the toggle
+fall before the flag falls. The request of the sent-count snapshot passes three stages on
+``clk_dsp``, one more than the egress's live flag. A toggle that a reset or a clear moves
+is therefore never taken as a new descriptor or snapshot.
 
 Reset structure
 ---------------
@@ -1248,9 +1253,9 @@ Square derivative
 
 A second chip takes the block in a square slot, at most 3,100 um wide and 3,100 um tall,
 where the released block is 4,423.68 by 2,124.36 um. Release 2.0 adds a derivative of the
-block for that slot, beside the released one. The derivative carries the function of
-release 1.8 on base layers of its own, and its ``REVISION`` reads 0x00000200 (Interface
-specification, section REVISION). Its clocks, modes, port budgets, pin order, trunk and
+block for that slot, beside the released one. The derivative carries the function of the
+block's release 1.9 on base layers of its own (release 2.1), and its ``REVISION`` reads
+0x00000300 (Interface specification, section REVISION). Its clocks, modes, port budgets, pin order, trunk and
 gates, utilization, channels, layers and IR drop are those of the sections above. Only its
 floorplan and the stage budgets of its clock trees differ, and this section gives them.
 

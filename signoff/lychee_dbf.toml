@@ -186,4 +186,4 @@ reason = "the sent-packet counts have no reset, are loaded with their snapshot t
 [[crossing]]
 scheme = "qualified"
 from = ["u_packer.desc_oui", "u_packer.desc_seconds", "u_packer.desc_number0", "u_packer.desc_number1", "u_packer.desc_fraction", "u_packer.desc_discard", "u_packer.desc_valid", "u_packer.desc_id0", "u_packer.desc_id1"]
-reason = "a packet's descriptor has no reset, is loaded with its toggle and held until the egress acknowledges it, and is taken on the synchronized toggle; the egress refuses a toggle that arrives with the packer's cleared flag, which the toggle trails by one stage, so it never takes the toggle that a packer reset clears"
+reason = "a packet's descriptor has no reset, is loaded with its toggle and held until the egress acknowledges it, and is taken on the synchronized toggle; the packer keeps its cleared flag and the toggle three clk_dsp cycles apart, more than a clk_pkt period plus the crossing bound, and the egress refuses a toggle while it sees the flag, so it never takes the toggle that a packer reset or clear moves"

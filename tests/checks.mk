@@ -1,7 +1,7 @@
 # Project checks beside sign-off: scan shift through every chain and capture cycles at the top,
-# four-state reset of the top, and the proofs about surviving mutants that sign-off's own proof
-# leaves undecided
-.PHONY: scan-shift scan-shift-dish scan-shift-top scan-capture-fails xprop mutant-proof
+# four-state reset of the top, the proofs about surviving mutants that sign-off's own proof
+# leaves undecided, and the beam output's tolerance of m_axis_tready low
+.PHONY: scan-shift scan-shift-dish scan-shift-top scan-capture-fails xprop mutant-proof tolerance
 
 scan-shift: scan-shift-dish scan-shift-top
 
@@ -29,3 +29,8 @@ mutant-proof:
 		python3 tests/proofs/$$proof.py || failed="$$failed $$proof"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "mutant proofs failed:$$failed"; exit 1; fi
+
+# Largest burst of m_axis_tready low per 237-cycle period without a lost packet, 12 seeds a
+# pattern (Interface specification, section Beam output bus)
+tolerance:
+	tests/tolerance/run.sh
