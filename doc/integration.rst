@@ -11,18 +11,42 @@ must provide at the block's pins and what the block hands over. Behaviour at the
 specified in the Interface specification, and every budget is derived in the
 Specification.
 
-Release 1.8 lays both levels out anew on release 1.4's outline, pins and pin order. Its
-logic mends the LMS engine, the pilot schedule, the delay of an absent dish and two reset
-crossings, its constraints time the release of ``hresetn``, and it carries release 1.6's
-end of the second in its sources. The whole sign-off of the partition, run W15 of the run
-table in ``runs/``, ended SIGNOFF PASS under the release bars, and the block's, run W16,
-ended SIGNOFF PASS too. Two items of the project's own checks stay open, the fast-corner gate arrival
-of the clock trunk and the partition's utilization, and section Open items says what they
-mean for the chip. The measured timing, drop and power figures are collected in section
+Release 1.9 lays the block's top out anew on release 1.4's outline, pins and pin order,
+with two mends in its logic: the delay of a dish that is absent while T is loaded, and the
+beam output's tolerance of ``m_axis_tready`` low. It keeps release 1.8's partition layout
+and views. The whole sign-off of the partition, run W18 of the run table in ``runs/``,
+ended SIGNOFF PASS under the release bars, and the block's, run W19, ended W19_VERDICT_SHORT.
+Two items of the project's own checks stay open, the fast-corner gate arrival of the clock
+trunk and the partition's utilization, and section Open items says what they mean for the
+chip. The measured timing, drop and power figures are collected in section
 Figures.
 
 What changes for an integrator
 ==============================
+
+Release 1.9
+-----------
+
+Release 1.9 (runs W18 and W19) lays the top out anew on new base layers and keeps release
+1.8's partition. Its ports, pins, pin order and outline are release 1.4's, and sign-off's
+frozen check holds them. For the chip:
+
+* ``REVISION`` reads 0x00000400, base-layer revision 4 and metal revision 0 (section
+  Revision register).
+* A dish's delay moves by its rate once every sample time, also while the dish is absent
+  and across a time load, so software may load T at any time, also while a dish is absent
+  or comes up (Specification, section Delay). A time load no longer starts a bring-up's 48
+  open cycles again.
+* The beam output was measured to tolerate 18 cycles of ``m_axis_tready`` low in one
+  burst per 237-cycle period again, 2 cycles above the 16 promised (Interface
+  specification, section Beam output bus).
+* The block's GDS, abstract, netlist and SPEF are new. The partition's GDS, abstract and
+  timing views are release 1.8's, and the hand-off takes them from the same layout.
+* The block's eight scan chains hold 29,395 flops, against 29,262 in release 1.8 (section
+  Scan and test pins).
+* The block's setup margin is +0.166 ns at the slow corner and its hold margin +0.080 ns
+  at the fast corner (+0.043 and +0.084 ns in release 1.8), and the block draws 274.1 mW
+  at the workload (272.3 mW). The partition's figures are release 1.8's.
 
 Release 1.8
 -----------
@@ -187,7 +211,7 @@ the block's pins:
 * Ports, registers and behaviour at the ports are as in release 1.2. The top's setup
   margin is now +0.029 ns (on ``cfg_wdata`` into dish 1), against +0.093 ns.
 
-The sections below hold for release 1.8. Its block keeps release 1.4's outline, pins, pin
+The sections below hold for release 1.9. Its block keeps release 1.4's outline, pins, pin
 order and supply straps, which are also release 1.1's, and its abstract differs from
 theirs only in the antenna values of its pins.
 
@@ -224,8 +248,8 @@ that ``make handoff`` wrote from the layout of run W3. The top was rebuilt in re
 and every pin of its abstract is where release 1.0 had it; release 1.2 keeps release 1.1's
 top layout byte for byte. Release 1.5 lays the top out anew, and the abstract written from
 its layout has every pin, obstruction and supply strap exactly where release 1.4's has
-them. Release 1.8 lays the top out anew again, with every pin and supply strap where
-release 1.4 has them.
+them. Releases 1.8 and 1.9 lay the top out anew again, with every pin and supply strap
+where release 1.4 has them.
 
 =====  ======  ====  ==========================  ================  ============================================
 Edge   Layer   Pins  Span from the south-west    Pitch             Order
@@ -423,14 +447,14 @@ and ``scan_out[i]``.
 ======  ===========  ==============================
 Chain   Shift clock  Length in flops
 ======  ===========  ==============================
-0 to 3  ``clk_dsp``  3,680, 3,680, 3,680 and 3,679
-4 to 6  ``clk_pkt``  4,816, 4,816 and 4,815
+0 to 3  ``clk_dsp``  3,714, 3,714, 3,714 and 3,713
+4 to 6  ``clk_pkt``  4,815, 4,815 and 4,814
 7       ``hclk``     96
 ======  ===========  ==============================
 
-The lengths are those of the scan shift simulation of release 1.8's routed netlists, which
-shifted a pattern through every chain, and each agrees with the chain as the flow stitched
-it. The 29,262 flops are the top's 6,546 and each partition's 5,679. Every flop is on a
+The lengths are those of the scan shift simulation of release 1.9's routed netlists (run
+C8), which shifted a pattern through every chain, and each agrees with the chain as the
+flow stitched it. The 29,395 flops are the top's 6,679 and each partition's 5,679. Every flop is on a
 chain, the spare flops included (62 in the top and 35 in each partition, section Spare
 cells). In ``shift`` all three clock pins run at
 25 MHz with ``scan_en`` = 1 and ``test_mode`` = 1. ``scan_en`` makes every flop shift and
@@ -499,8 +523,8 @@ Every spare flop takes the clock of the flops around it and stands on a scan cha
 clock like any other flop. How the clusters are placed and protected is in the
 Specification, section Spare cells.
 
-Release 1.8 has new base layers and no metal-only change on them, so every spare cell is
-unused. These are the top's 1,062 spare cells (the clusters' own ties not counted), among
+Release 1.9 has new base layers in the top, its partition keeps release 1.8's, and neither
+has a metal-only change, so every spare cell is unused. These are the top's 1,062 spare cells (the clusters' own ties not counted), among
 them 62 flops, and each partition's 595, among them 35 flops.
 
 Revision register
@@ -539,8 +563,9 @@ and gates, and names the gates that it passes.
 
 The partition is listed in its own coordinates (orientation R0), by thirds of its core from
 west to east. Its interface pins are on its east edge, so in the block the east third of
-every partition lies beside the spine. Both levels' tables were printed from the final
-layouts of release 1.8, those of runs W15 and W16. The partition's spare flops behind a
+every partition lies beside the spine. The partition's table was printed from the final
+layout of release 1.8, which release 1.9 carries (run W18), and the top's from release
+1.9's (run W19). The partition's spare flops behind a
 gate stand behind the two bank gates of the staging FIFOs (Specification, section Bank
 gates). In the block every partition's ``clk_dsp`` spare flops stand behind its regional
 gate as well.
@@ -571,37 +596,37 @@ spine above it, which hold all of the top's rows.
 ============================================  ========  ====================  ====================  =================  =======================
 Region                                        Clusters  Flops on ``clk_dsp``  Flops on ``clk_pkt``  Flops on ``hclk``  Of these, behind a gate
 ============================================  ========  ====================  ====================  =================  =======================
-strip, west of the spine (x 5 to 1962 um)     17        9                     7                     1                  2
-strip, under the spine (x 1962 to 2462 um)    3         2                     1                     0                  1
+strip, west of the spine (x 5 to 1962 um)     17        11                    5                     1                  1
+strip, under the spine (x 1962 to 2462 um)    3         2                     1                     0                  2
 strip, east of the spine (x 2462 to 4419 um)  13        4                     9                     0                  4
-spine, north of the strip (y 336 um up)       29        29                    0                     0                  20
-total                                         62        44                    17                    1                  27
+spine, north of the strip (y 336 um up)       29        29                    0                     0                  19
+total                                         62        46                    15                    1                  26
 ============================================  ========  ====================  ====================  =================  =======================
 
 =============  =====================
 Clock gate     Spare flops behind it
 =============  =====================
-``u_cg_lms``   22
+``u_cg_lms``   21
 ``u_cg_pack``  5
 =============  =====================
 
 Each bit of the ``REVISION`` metal field is driven by a tie cell of its own, and a spare tie
 of the other value, ``spare_revision_0`` to ``spare_revision_7``, stands beside it in the
-strip west of the spine. All eight bits read 0 in release 1.8, so every tie in use is a low
+strip west of the spine. All eight bits read 0 in release 1.9, so every tie in use is a low
 tie and every spare a high tie. A metal-only change sets a bit by moving its connection
 from the one to the other.
 
 ===  ===========================================================  ===================================  =============
 Bit  Tie in use                                                   Spare tie                            Spare at (um)
 ===  ===========================================================  ===================================  =============
-0    ``u_control.u_metal_revision0.g_cell.u_tie`` (sg13g2_tielo)  ``spare_revision_0`` (sg13g2_tiehi)  498.2, 236.2
-1    ``u_control.u_metal_revision1.g_cell.u_tie`` (sg13g2_tielo)  ``spare_revision_1`` (sg13g2_tiehi)  505.0, 236.2
-2    ``u_control.u_metal_revision2.g_cell.u_tie`` (sg13g2_tielo)  ``spare_revision_2`` (sg13g2_tiehi)  488.6, 236.2
-3    ``u_control.u_metal_revision3.g_cell.u_tie`` (sg13g2_tielo)  ``spare_revision_3`` (sg13g2_tiehi)  494.4, 217.4
-4    ``u_control.u_metal_revision4.g_cell.u_tie`` (sg13g2_tielo)  ``spare_revision_4`` (sg13g2_tiehi)  511.7, 232.5
-5    ``u_control.u_metal_revision5.g_cell.u_tie`` (sg13g2_tielo)  ``spare_revision_5`` (sg13g2_tiehi)  509.3, 243.8
-6    ``u_control.u_metal_revision6.g_cell.u_tie`` (sg13g2_tielo)  ``spare_revision_6`` (sg13g2_tiehi)  493.4, 206.0
-7    ``u_control.u_metal_revision7.g_cell.u_tie`` (sg13g2_tielo)  ``spare_revision_7`` (sg13g2_tiehi)  508.3, 228.7
+0    ``u_control.u_metal_revision0.g_cell.u_tie`` (sg13g2_tielo)  ``spare_revision_0`` (sg13g2_tiehi)  522.2, 179.6
+1    ``u_control.u_metal_revision1.g_cell.u_tie`` (sg13g2_tielo)  ``spare_revision_1`` (sg13g2_tiehi)  557.8, 179.6
+2    ``u_control.u_metal_revision2.g_cell.u_tie`` (sg13g2_tielo)  ``spare_revision_2`` (sg13g2_tiehi)  539.5, 172.0
+3    ``u_control.u_metal_revision3.g_cell.u_tie`` (sg13g2_tielo)  ``spare_revision_3`` (sg13g2_tiehi)  577.4, 168.2
+4    ``u_control.u_metal_revision4.g_cell.u_tie`` (sg13g2_tielo)  ``spare_revision_4`` (sg13g2_tiehi)  598.1, 172.0
+5    ``u_control.u_metal_revision5.g_cell.u_tie`` (sg13g2_tielo)  ``spare_revision_5`` (sg13g2_tiehi)  601.4, 168.2
+6    ``u_control.u_metal_revision6.g_cell.u_tie`` (sg13g2_tielo)  ``spare_revision_6`` (sg13g2_tiehi)  584.6, 168.2
+7    ``u_control.u_metal_revision7.g_cell.u_tie`` (sg13g2_tielo)  ``spare_revision_7`` (sg13g2_tiehi)  589.4, 172.0
 ===  ===========================================================  ===================================  =============
 
 Constraints by mode
@@ -697,13 +722,14 @@ metal-only change and the partition from release 1.5's layout. ``make handoff`` 
 and ``make handoff-check`` 57 s, and the check passed. Release 1.7's hand-off (run H8) adds the
 ``capture`` and ``atspeed`` SDCs of both levels; ``make handoff`` took 240 s and ``make
 handoff-check`` 76 s, reading each level at every corner in all four modes, and the check
-passed. Release 1.8's hand-off takes both levels from their new layouts, and the top from
-its own layout again.
+passed. Release 1.8's hand-off took both levels from their new layouts. Release 1.9's
+(run H12) takes the top from its new layout and the partition from release 1.8's, which it
+carries unchanged.
 
 Open items
 ==========
 
-Two items of the project's own checks stay open in release 1.8 and stand in
+Two items of the project's own checks stay open in release 1.9 and stand in
 ``signoff/pending``.
 
 =========================  ===========================================  ==================================================
@@ -742,32 +768,33 @@ rows were removed earlier.
 Figures
 =======
 
-The figures below are release 1.8's. Sign-off's come from run W15 for the partition and
-run W16 for the block, which sign-off times with the partition's Liberty views. The trunk
-and enable reports are the project's own checks on the same routed layouts, on both
-netlists and their wires extracted in sign-off's RC corners.
+The figures below are release 1.9's. Sign-off's come from run W18 for the partition, on
+release 1.8's layout, and run W19 for the block, which sign-off times with the partition's
+Liberty views. The trunk and enable reports are the project's own checks on the same
+routed layouts (run C8), on both netlists and their wires extracted in sign-off's RC
+corners.
 
 ====================================================  =================  =================  ==========
 Figure                                                Slow corner        Fast corner        Source
 ====================================================  =================  =================  ==========
-``clk_dsp`` insertion, every flop and macro pin       4.887 ns at most   2.115 ns at most   trunk
-``clk_dsp`` skew, whole block                         0.262 ns           0.119 ns           trunk
+``clk_dsp`` insertion, every flop and macro pin       4.860 ns at most   2.102 ns at most   trunk
+``clk_dsp`` skew, whole block                         0.162 ns           0.096 ns           trunk
 ``clk_dsp`` skew, within a partition                  0.131 ns           0.044 ns           trunk
-regional gate clock pins (window 1.6 to 2.0 ns)       1.877 to 1.972 ns  0.820 to 0.880 ns  trunk
-``clk_dsp`` mean arrival, top's own registers         4.761 ns           2.043 ns           sign-off
-``clk_pkt`` mean arrival, top's own registers         1.854 ns           0.876 ns           sign-off
-``hclk`` mean arrival, top's own registers            0.402 ns           0.178 ns           sign-off
-setup slack in ``func``, block with partition views   +0.043 ns          +2.412 ns          sign-off
-hold slack, block with partition views                +0.261 ns          +0.084 ns          sign-off
+regional gate clock pins (window 1.6 to 2.0 ns)       1.804 to 1.950 ns  0.791 to 0.873 ns  trunk
+``clk_dsp`` mean arrival, top's own registers         4.764 ns           2.053 ns           sign-off
+``clk_pkt`` mean arrival, top's own registers         1.884 ns           0.878 ns           sign-off
+``hclk`` mean arrival, top's own registers            0.456 ns           0.200 ns           sign-off
+setup slack in ``func``, block with partition views   +0.166 ns          +2.926 ns          sign-off
+hold slack, block with partition views                +0.236 ns          +0.080 ns          sign-off
 setup slack in ``func``, partition                    +0.303 ns          +1.327 ns          sign-off
 hold slack, partition                                 +0.332 ns          +0.123 ns          sign-off
-recovery in ``func``, worst of the block              +1.207 ns          +3.898 ns          sign-off
-removal in ``func``, worst (``hresetn`` at slow)      +0.614 ns          +0.167 ns          sign-off
-gate enables, setup                                   +3.368 ns          not checked        enable
-gate enables, hold                                    +3.075 ns          +1.247 ns          enable
-setup slack in ``atspeed``, block / partition         +0.043 / +0.303    +2.412 / +1.327    sign-off
-hold slack in ``atspeed``, block / partition          +0.261 / +0.332    +0.084 / +0.123    sign-off
-setup slack in ``capture``, block / partition         +1.283 / +19.255   +5.343 / +21.379   sign-off
+recovery in ``func``, worst of the block              +0.945 ns          +3.759 ns          sign-off
+removal in ``func``, worst of the block               +0.722 ns          +0.239 ns          sign-off
+gate enables, setup                                   +3.300 ns          not checked        enable
+gate enables, hold                                    +3.071 ns          +1.248 ns          enable
+setup slack in ``atspeed``, block / partition         +0.166 / +0.303    +2.926 / +1.327    sign-off
+hold slack in ``atspeed``, block / partition          +0.236 / +0.332    +0.080 / +0.123    sign-off
+setup slack in ``capture``, block / partition         +3.032 / +19.255   +6.034 / +21.379   sign-off
 partition recovery in ``atspeed``, reset ports        +0.839 ns          +2.525 ns          sign-off
 partition removal in ``atspeed``, reset ports         +0.482 ns          +0.172 ns          sign-off
 ====================================================  =================  =================  ==========
@@ -775,16 +802,28 @@ partition removal in ``atspeed``, reset ports         +0.482 ns          +0.172 
 ==============================================================  ================  ========
 Figure                                                          Value             Source
 ==============================================================  ================  ========
-port skew, registers on the port paths, worst corner            0.084 ns          sign-off
+port skew, registers on the port paths, worst corner            0.062 ns          sign-off
 static IR drop of the partition, per rail, at the workload      0.050% (0.60 mV)  sign-off
-static IR drop of the top, per rail, at the workload            0.112% (1.35 mV)  sign-off
-power of the block with its four partitions, at the workload    272.3 mW          sign-off
+static IR drop of the top, per rail, at the workload            0.109% (1.31 mV)  sign-off
+power of the block with its four partitions, at the workload    274.1 mW          sign-off
+``m_axis_tready`` low per 237 cycles, one burst a period        18 cycles         probe
+``m_axis_tready`` low per 237 cycles, random bursts             20 cycles         probe
 ==============================================================  ================  ========
 
 The partition's power in the block is that of the partition's own bench's workload,
 56.5 mW each (55.5 mW in release 1.5). The partition has 39,194 synthesized cells and
-738,655 um2 of cells, fill left out. ``make handoff`` copies the trunk and enable reports of the
-same layouts into the hand-off's ``reports/``.
+738,655 um2 of cells, fill left out. The probe is ``make tolerance`` (run B14), 12 seeds of
+each pattern on the top's bench, and the figures are the largest low times at which no
+run lost a packet. ``make handoff`` copies the trunk and enable reports of the same
+layouts into the hand-off's ``reports/``.
+
+Release 1.8
+-----------
+
+Release 1.8's figures differ from release 1.9's only in the top. Its block had setup
++0.043 / +2.412 ns and hold +0.261 / +0.084 ns (run W16), 272.3 mW and an IR drop of
+0.112%, with the gate clock pins at 1.877 to 1.972 ns (slow) and 0.820 to 0.880 ns (fast)
+in run C6.
 
 Releases 1.5 to 1.7
 -------------------

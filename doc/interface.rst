@@ -91,8 +91,8 @@ two packets of one 128-sample period take 218 of its 237 ``clk_pkt`` cycles.
 
 The neighbor may hold ``m_axis_tready`` at 0 for up to 16 cycles in any 237 consecutive
 ``clk_pkt`` cycles, in one burst or spread out, without any packet being lost. The design
-was measured to tolerate 18 cycles in one burst per period, at every phase of the period,
-which leaves 2 cycles of margin, and no packet was lost with random bursts of up to 20 low
+was measured to tolerate 18 cycles in one burst per period, at phases spread over the
+whole period with 12 seeds, which leaves 2 cycles of margin, and no packet was lost with random bursts of up to 20 low
 cycles in any 237 (Integration notes, section Figures). Beyond that the output can fall
 behind, and a packet whose buffer space is still occupied when its
 first sample is due is dropped whole. It is counted in ``PACK_DROP0`` or ``PACK_DROP1``,

@@ -149,7 +149,7 @@ Of the 21 cycles left, the handover of the complete packet into ``clk_pkt`` (two
 synchronizer stages) and the return of the read pointer to ``clk_dsp`` take about 3. The
 other 18 are the time in each 237-cycle packet period for which the neighbor may hold
 ``m_axis_tready`` low, and the tolerance probe measured 18 cycles in one burst per period
-at every phase of the period (Runs, Release 1.9). The Interface specification, section
+at phases spread over the whole period with 12 seeds (Runs, Release 1.9). The Interface specification, section
 Beam output bus, promises 16 cycles, which leaves 2 cycles of margin.
 
 Read window
@@ -343,13 +343,15 @@ Pipeline offsets
 
 The time bus (``time_sample``, ``time_phase``, ``time_swap``) is driven from registers in
 the top. ``time_phase`` and ``time_swap`` are equal at all four partitions in every cycle,
-and so is ``time_sample`` at every partition whose dish is present. Each partition has a
-``time_sample`` register of its own. From the fall of the partition's ``ctl_present`` it
-counts on from the last T, by one every sample time, and a time load does not move it. At
-the first sample time after ``ctl_present`` rises it returns to T, and the partition takes
-that change as one update (section Delay). The register follows T only while ``CTRL``
-keeps the dish enabled in that cycle and the next, so every value of T, a load's included,
-reaches the partition while its ``ctl_present`` is 1. Let a(T) be the cycle in which
+and so is ``time_sample`` at every partition whose dish is present, except in the sample
+time in which ``ctl_present`` rises and in that of a ``CTRL`` write that clears the dish,
+which the hub masks. Each partition has a ``time_sample`` register of its own. From the
+sample time of a ``CTRL`` write that clears the dish, up to two cycles before its
+``ctl_present`` falls, it counts on from the last T, by one every sample time, and a time
+load does not move it. At the first sample time after ``ctl_present`` rises it returns to
+T, and the partition takes that change as one update (section Delay). The register follows
+T only while ``CTRL`` keeps the dish enabled in that cycle and the next, so every value of
+T, a load's included, reaches the partition while its ``ctl_present`` is 1. Let a(T) be the cycle in which
 ``time_sample`` = T and ``time_phase`` = 0 at the partition ports of a present dish. All offsets below are
 exact, because the hub and the LMS engine count on them.
 

@@ -154,6 +154,22 @@ C7    both           derivative's own checks    sign-off     +0.099      0      
 H11   both           derivative's hand-off      hand-off     n/a         n/a       n/a           n/a       n/a    n/a          `square_2.0`_
 B11   lychee_dbf     survivor tests, mutants    bench        n/a         n/a       n/a           n/a       n/a    n/a          `release_1.8`_
 B12   lychee_dbf_sq  survivor tests, mutants    bench        n/a         n/a       n/a           n/a       n/a    n/a          `release_1.8`_
+B13   lychee_dbf     tests of the two faults    bench        n/a         n/a       n/a           n/a       n/a    n/a          `release_1.9`_
+B14   lychee_dbf     tolerance probe            bench        n/a         n/a       n/a           n/a       n/a    n/a          `release_1.9`_
+E10   lychee_dbf     mended top, REVISION 3     GDS          -0.071      -0.102    n/r           n/r       0      n/r          `release_1.9`_
+E11   lychee_dbf     slow drivers strengthened  GDS          n/r         0         n/r           n/r       0      n/r          `release_1.9`_
+E12   lychee_dbf     REVISION 4, release top    GDS          +0.166      0         +0.080 fast   n/r       0      803,756      `release_1.9`_
+Z14   both           derivative on 1.9's RTL    GDS          +0.096      0         +0.046 fast   n/r       0      824,360      `release_1.9`_
+W18   dbf_dish       sign-off, release bars     sign-off     +0.303      0         +0.123 fast   n/a       0      738,655      `release_1.9`_
+W20   dbf_dish_sq    sign-off, release bars     sign-off     +0.099      0         +0.109 fast   n/a       0      732,457      `release_1.9`_
+R22   lychee_dbf     record, four modes         sign-off     +0.166      0         +0.080 fast   n/a       n/a    803,756      `release_1.9`_
+W19   lychee_dbf     sign-off, release bars     sign-off     +0.166      0         +0.080 fast   n/a       0      803,756      `release_1.9`_
+R23   lychee_dbf_sq  record, four modes         sign-off     +0.096      0         +0.046 fast   n/a       n/a    824,360      `release_1.9`_
+W21   lychee_dbf_sq  sign-off, release bars     sign-off     +0.096      0         +0.046 fast   n/a       0      824,360      `release_1.9`_
+C8    both           own checks on E3 and E12   sign-off     +0.166      0         +0.050 fast   n/a       n/a    n/a          `release_1.9`_
+C9    both           derivative's own checks    sign-off     +0.096      0         +0.045 fast   n/a       n/a    n/a          `release_1.9`_
+H12   both           hand-off of release 1.9    hand-off     n/a         n/a       n/a           n/a       n/a    n/a          `release_1.9`_
+H13   both           derivative's hand-off      hand-off     n/a         n/a       n/a           n/a       n/a    n/a          `release_1.9`_
 ====  =============  =========================  ===========  ==========  ========  ============  ========  =====  ===========  ==========================
 
 .. _first_synthesis: first_synthesis.rst
@@ -191,3 +207,4 @@ B12   lychee_dbf_sq  survivor tests, mutants    bench        n/a         n/a    
 .. _release_1.7: release_1.7.rst
 .. _release_1.8: release_1.8.rst
 .. _square_2.0: square_2.0.rst
+.. _release_1.9: release_1.9.rst

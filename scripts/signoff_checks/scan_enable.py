@@ -20,10 +20,10 @@ EXAMPLES = 5
 
 def chain_flops():
     """Scan flops of the whole block: the top's own and four times the partition's. The
-    block's are fixed here (release 1.8: 6,546 and 5,679), and the derivative's come from
+    block's are fixed here (release 1.9: 6,679 and 5,679), and the derivative's come from
     the flow's stitch logs, since its spare clusters differ from the block's."""
     if layout.BLOCK == "released":
-        return 29262
+        return 29395
     sys.path.insert(0, str(layout.ROOT / "scripts"))
     import scan_shift
     try:
