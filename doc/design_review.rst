@@ -876,3 +876,51 @@ and counter snapshot's crossings and scan were not worked.
        in ``func`` and ``atspeed``, the tester's 16 ns in ``shift`` and ``capture``), and
        this review records the change of plan.
      - sign-off's timing in four modes (Runs, Release 1.8)
+
+Review of release 1.9's mends
+=============================
+
+Release 1.9 gives each partition a time bus register of its own in the top, which a time
+load does not move while the dish is absent, and keeps the packer's cleared flag and
+descriptor toggle three ``clk_dsp`` cycles apart (Runs, Release 1.9). The outcome of
+finding N4 is replaced: an absent dish's delay no longer follows T, and software may load
+T at any time (Specification, section Delay). One review read both mends and worked them
+in a harness of the top's control joined to the partition's reader through a clock gate,
+60 seeds of 40 rounds of shut-downs, absences with loads, packet-side resets, accesses and
+bring-ups with loads across them, each round checking that D moved by the rate once per
+sample time. The orderings of the packer and the egress were reasoned from the RTL and the
+crossing bounds, not simulated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - P1
+     - A partition's ``time_sample`` carries the count, not T, in the sample time in
+       which ``ctl_present`` rises and from the sample time of a ``CTRL`` write that
+       clears the dish, up to two cycles before ``ctl_present`` falls. The Specification
+       said the bus equals T at every present partition and counts from the fall.
+     - lesser
+     - The hub masks those sample times; the Specification, section Pipeline offsets,
+       now names both.
+     - the section's text; the harness's checks of D
+   * - P2
+     - The tolerance was stated as measured "at every phase of the period", while the
+       probe moves the burst by 5 to 13 cycles with 12 seeds, and the Interface
+       specification cited a section that held no tolerance figure.
+     - lesser
+     - The documents say "at phases spread over the whole period with 12 seeds", and the
+       Integration notes, section Figures, hold both tolerance figures.
+     - the probe's table (Runs, Release 1.9)
+   * - P3
+     - An ``rst_dsp_n`` shorter than about 45 ns could let the packer resume on the
+       egress's stale ready.
+     - lesser
+     - Below the 320 ns minimum (Specification, section Minimum reset length), so not a
+       legal input; release 1.8 has it too.
+     - none
