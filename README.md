@@ -129,7 +129,7 @@ laid both levels out anew with `REVISION` 0x00000300, and was signed off at both
 under the release bars in four modes (partition +0.303 / +0.123 ns, top +0.043 / +0.084 ns,
 272.3 mW). Its delay of an absent dish still moved with a time load's jump, and its
 descriptor toggle's extra stage lowered the beam output's tolerance to 17 cycles a period,
-which release 1.9 mends (Runs, Release 1.8).
+which release 1.9 mends (Runs, Release 1.8 and Release 1.9).
 
 Release 1.7 (commit 4eb7364, tag `release-1.7`, runs W9 and H8) timed the scan capture
 cycle and at-speed capture as modes of their own, `capture` and `atspeed`, at both levels
@@ -155,7 +155,7 @@ commit 9ff3cfa, the last commit before release 1.8's work, with release 1.7's fi
 
 | item | figure | cause and state |
 |---|---|---|
-| partition utilization (release 1.8) | 52.76% routed against 52% (51.3% placed; E3) | The catch-up of an absent dish's delay adds about 9,800 um2 of cells, and the outline is release 1.4's. Area recovery after the tree gave back 0.2 points (U2), stripping the repair's chain buffers gained nothing (U3), and the flow's own power recovery stops on two corners (U1). Pending (`floorplan_figures.partition_utilization`). |
+| partition utilization (releases 1.8 and 1.9) | 52.76% routed against 52% (51.3% placed; E3) | The catch-up of an absent dish's delay adds about 9,800 um2 of cells, and the outline is release 1.4's. Area recovery after the tree gave back 0.2 points (U2), stripping the repair's chain buffers gained nothing (U3), and the flow's own power recovery stops on two corners (U1). Pending (`floorplan_figures.partition_utilization`). |
 | derivative's partition utilization | 52.31% routed against 52% (Z12) | The same cause. The smallest core that holds 52%, 349 rows, exceeds the architecture's outline bound of 1,708,800 um2, and the slot would have to give the strip or the channel four rows. Pending (`floorplan_figures_sq.partition_utilization`). |
 | gate arrival at the fast corner (E1) | 0.791 to 0.873 ns (block, C8) and 0.801 to 0.858 ns (derivative, C9) against 1.6 to 2.0 ns | Every kit cell runs 2.2 to 2.4 times faster at the fast corner, wire 1.24 to 1.38 times in sign-off's RC corners, against the window's ratio of 1.25, and the leaf window caps the slow side. Of three attempts the best, a trunk of long wires, reached 1.00 to 1.04 ns with 1 ns edges on its wires and was not taken (Runs, Clock trunk at the fast corner). Pending for both blocks. |
 | mutants that survive in the mended logic | the top's bench caught 27 of 30 and 17 of 20 in control at sign-off (W19) | Of release 1.8's survivors in the mended logic, `update_taken` stuck at 0 (`dish_reader.sv:202`) remains in the top's draw; it shows only when a catch-up's product lands in an even cycle while a restart is held. The inverted constant in the restart of the open cycles left with that logic. A better test for `update_taken` is open. |
@@ -200,7 +200,7 @@ review or a failing test, and are recorded in `runs/`. Those since:
 
 ## Building and testing
 
-The test command, which CI runs on every landing (about 17 minutes on this machine, 1,025 s on commit e64f52f, clean clone, empty HOME):
+The test command, which CI runs on every landing (about 17 minutes on this machine: 14 of 14 checks passed in 986 s on commit cea331e, clean clone, empty HOME, the system's PATH; later commits change documents only):
 
     make ci
 
