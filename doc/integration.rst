@@ -15,7 +15,8 @@ Release 1.9 lays the block's top out anew on release 1.4's outline, pins and pin
 with two mends in its logic: the delay of a dish that is absent while T is loaded, and the
 beam output's tolerance of ``m_axis_tready`` low. It keeps release 1.8's partition layout
 and views. The whole sign-off of the partition, run W18 of the run table in ``runs/``,
-ended SIGNOFF PASS under the release bars, and the block's, run W19, ended W19_VERDICT_SHORT.
+ended SIGNOFF PASS under the release bars, and the block's, run W19, ended SIGNOFF PASS
+with 32 checks passed.
 Two items of the project's own checks stay open, the fast-corner gate arrival of the clock
 trunk and the partition's utilization, and section Open items says what they mean for the
 chip. The measured timing, drop and power figures are collected in section

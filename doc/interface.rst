@@ -616,10 +616,12 @@ FIR history, weights, W view and ``COUNT_UNDERRUN``) return to their reset state
 gates are open until every partition has released.
 
 No dish is present after the reset. Each dish's packet side drops the packet in progress
-and then drains its bus, counting each packet in ``COUNT_DISCARD``. The egress finishes a
-packet that is already on ``m_axis``, and the beam 1 packet of the same sample time if the
-beam 0 packet was within two beats of its end when the egress saw the reset, because all
-their samples are in the buffer, then clears its pointers and acknowledges. A packet whose descriptor the packer hands over as
+and then drains its bus, counting each packet in ``COUNT_DISCARD``. The egress finishes
+forming a packet that is already on ``m_axis``, and the beam 1 packet of the same sample
+time if the beam 0 packet was within two beats of its end when the egress saw the reset,
+because all their samples are in the buffer, then clears its pointers and acknowledges;
+the last two beats or fewer may still wait on ``m_axis`` and leave before any later
+packet. A packet whose descriptor the packer hands over as
 the reset comes leaves whole with its own header, or is not sent. The packer stays cleared
 until that acknowledge has come back through a synchronizer, and only then writes the beam
 buffer again. An AHB transfer in flight ends with ERROR, and so does every transfer taken

@@ -807,10 +807,10 @@ in layout and may grow. The minimum length of each reset is therefore
 * 32 x 40 ns = 1.28 us in ``shift``.
 
 Two handshakes are not bounded by this figure and wait on their own acknowledge instead.
-After a ``clk_dsp`` reset the packer stays cleared until the egress has finished a packet
-already on ``m_axis``, and the beam 1 packet of the same sample time if the beam 0 packet
-was within two beats of its end when the egress saw the reset, which back-pressure can
-stretch. After ``hresetn`` the slave holds a
+After a ``clk_dsp`` reset the packer stays cleared until the egress has formed the last
+beat of a packet already on ``m_axis``, and of the beam 1 packet of the same sample time if
+the beam 0 packet was within two beats of its end when the egress saw the reset, which
+back-pressure can stretch. After ``hresetn`` the slave holds a
 new access until the bridge's ``clk_dsp`` side has finished any access still in flight.
 
 Mode changes

@@ -101,7 +101,7 @@ the runs named in the rows (Runs, Square derivative; Runs, Release 1.9).
 |---|---|---|---|
 | W20 | `dbf_dish_sq` | **SIGNOFF PASS**, 30 passed | nothing |
 | W21 | `lychee_dbf_sq` | **SIGNOFF PASS**, 31 passed, DRC and LVS clean | nothing |
-| C9 | own checks (`make own-checks-sq`) | C9_VERDICT | the partition's utilization (52.31%) and the trunk report's fast-corner gate window, both pending; C9_REST |
+| C9 | own checks (`make own-checks-sq`) | all pass but two | the partition's utilization (52.31%) and the trunk report's fast-corner gate window, both pending; every other check of the target passes (Runs, Release 1.9) |
 
 | mode | partition (W20) setup | hold | top (W21) setup | hold | flat (C9) setup | hold |
 |---|---|---|---|---|---|---|
