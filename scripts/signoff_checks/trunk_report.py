@@ -13,6 +13,10 @@ PARTITION_SKEW = 0.5
 REGIONS = ("u_dish0", "u_dish1", "u_dish2", "u_dish3", "lms", "pack", "ungated")
 DISH_GATES = ("u_cg_dish0", "u_cg_dish1", "u_cg_dish2", "u_cg_dish3")
 
+# Earliest fast-corner gate arrival that each block's documents state; a new layout must
+# not reach any gate sooner (Integration notes, section Open items)
+FAST_GATE_FLOOR = {"released": 0.820, "square": 0.807}
+
 
 def main():
     report = layout.Report("trunk_report")
@@ -61,6 +65,13 @@ def judge(report, corner, gates_text, leaves_text):
         cause = ", which the fast corner can't reach" if corner == "fast" and max(values) < GATE_WINDOW[0] else ""
         report.check(inside, f"{corner} {gate} clock pin reached at {values[0]:.3f} ns (top), {values[1]:.3f} ns (flat), "
                              f"window {GATE_WINDOW[0]} to {GATE_WINDOW[1]} ns{cause}")
+
+    if corner == "fast":
+        floor = FAST_GATE_FLOOR[layout.BLOCK]
+        earliest = min(((min(float(arrival), float(flat_gates[gate][2])), gate)
+                        for gate, (_, _, arrival, _) in top_gates.items()))
+        report.check(earliest[0] >= floor, f"fast earliest gate {earliest[1]} reached at {earliest[0]:.3f} ns, "
+                                           f"no sooner than the stated {floor:.3f} ns")
 
     dish_arrivals = [float(top_gates[gate][2]) for gate in DISH_GATES]
     spread = max(dish_arrivals) - min(dish_arrivals)
