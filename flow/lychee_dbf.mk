@@ -109,7 +109,7 @@ $(TOP_BUILD)/stages/congestion.png: $(TOP_BUILD)/results/5_1_grt.odb $(call sums
 
 route-top: $(TOP_BUILD)/stages/5_route.rpt
 
-$(TOP_BUILD)/results/5_route.odb: $(TOP_BUILD)/results/5_1_grt.odb $(call sums,$(LAYOUT_TOOL_HOOKS)) $(call sums,flow/lychee_dbf/post_route.tcl flow/lychee_dbf/config_bounds.tcl flow/lychee_dbf/slow_edges.tcl) $(call sums,flow/lychee_dbf/clock_routed_trim.tcl) \
+$(TOP_BUILD)/results/5_route.odb: $(TOP_BUILD)/results/5_1_grt.odb $(call sums,$(LAYOUT_TOOL_HOOKS)) $(call sums,flow/lychee_dbf/post_route.tcl flow/lychee_dbf/config_bounds.tcl flow/lychee_dbf/slow_edges.tcl) $(call sums,flow/lychee_dbf/clock_routed_trim.tcl flow/lychee_dbf/clock_layers.tcl) \
   $(call sums,$(addprefix flow/lychee_dbf/,partition_antennas.tcl antenna_signoff.tcl antenna_check.tcl))
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 

@@ -126,6 +126,9 @@ export TRUNK_STRIP_CLEARANCE = 30
 export TRUNK_LAYERS = Metal5-TopMetal1
 export TRUNK_GATE_AIM = 1.80
 export TRUNK_GATE_WINDOW = 1.80 1.95
+# Earliest fast-corner gate arrival that the block states, and the routed trim's aim for a
+# gate under it, both read on the flow's extraction
+export TRUNK_GATE_FAST_FLOOR = 0.820 0.830
 export TRUNK_PAD_CELLS = sg13g2_dlygate4sd3_1 0.65 sg13g2_dlygate4sd1_1 0.3 sg13g2_buf_2 0.12 sg13g2_buf_1 0.07
 export BRANCH_PAD_CELLS = sg13g2_dlygate4sd3_1 0.65 sg13g2_dlygate4sd1_1 0.3 sg13g2_buf_2 0.12 sg13g2_buf_1 0.07
 export LEAF_WINDOW = 4.2 4.85
