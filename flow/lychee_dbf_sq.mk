@@ -119,7 +119,7 @@ $(TOP_SQ_BUILD)/stages/congestion.png: $(TOP_SQ_BUILD)/results/5_1_grt.odb $(cal
 route-top-sq: $(TOP_SQ_BUILD)/stages/5_route.rpt
 
 $(TOP_SQ_BUILD)/results/5_route.odb: $(TOP_SQ_BUILD)/results/5_1_grt.odb $(call sums,$(LAYOUT_TOOL_HOOKS)) \
-  $(call sums,$(addprefix $(TOP_SQ_RELEASED)/,post_route.tcl clock_routed_trim.tcl partition_antennas.tcl antenna_signoff.tcl antenna_check.tcl config_bounds.tcl)) \
+  $(call sums,$(addprefix $(TOP_SQ_RELEASED)/,post_route.tcl clock_routed_trim.tcl clock_layers.tcl partition_antennas.tcl antenna_signoff.tcl antenna_check.tcl config_bounds.tcl)) \
   $(call sums,$(addprefix flow/lychee_dbf_sq/,post_route.tcl clock_pkt_routed.tcl clock_pkt_arrivals.tcl released.tcl test_pin_bounds.tcl \
     lms_branch_routed.tcl spare_leaves.tcl))
 	$(TOP_SQ_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

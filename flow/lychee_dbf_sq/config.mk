@@ -64,6 +64,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(SQUARE_FLOW_DIR)/global_route.tcl
 # 4.85 ns. The gates are aimed under the window, since the routed trunk reached them 0.14
 # to 0.18 ns later than its placement estimate.
 export TRUNK_GATE_AIM = 1.76
+export TRUNK_GATE_FAST_FLOOR = 0.807 0.817
 export LEAF_WINDOW = 4.3 4.85
 # The LMS and packer gates' first load stands farther out than released, since their
 # shorter wires here left the gate cell under 0.3 ns
