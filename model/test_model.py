@@ -549,9 +549,9 @@ def test_output_packets():
 # registers
 
 def test_revision_reads_base_and_metal_revision():
-    assert constant_read(0x000C) == 0x00000500
+    assert constant_read(0x000C) == 0x00000400
     assert constant_read(0x000C) >> 16 == 0
-    assert (constant_read(0x000C) >> 8) & 0xFF == 5
+    assert (constant_read(0x000C) >> 8) & 0xFF == 4
     assert constant_read(0x000C) & 0xFF == 0
     assert constant_read(0x0000) == IDENTITY
     assert constant_read(0x0008) is None

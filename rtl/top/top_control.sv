@@ -50,7 +50,7 @@ module top_control (
 );
 
   localparam logic [31:0] ID_VALUE        = 32'h4C59_4348;
-  localparam logic [7:0]  BASE_REVISION   = 8'd5;
+  localparam logic [7:0]  BASE_REVISION   = 8'd4;
   localparam logic [7:0]  METAL_REVISION  = 8'd0;
   localparam logic [31:0] SAMPLES_PER_SEC = 32'd67_500_000;
   localparam logic [31:0] LAST_COUNT      = 32'd67_499_999;
