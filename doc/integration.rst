@@ -11,12 +11,11 @@ must provide at the block's pins and what the block hands over. Behaviour at the
 specified in the Interface specification, and every budget is derived in the
 Specification.
 
-Release 1.9 lays the block's top out anew on release 1.4's outline, pins and pin order,
-with two mends in its logic: the delay of a dish that is absent while T is loaded, and the
-beam output's tolerance of ``m_axis_tready`` low. It keeps release 1.8's partition layout
-and views. The whole sign-off of the partition, run W18 of the run table in ``runs/``,
-ended SIGNOFF PASS under the release bars, and the block's, run W19, ended SIGNOFF PASS
-with 32 checks passed.
+Release 1.10 routes the block's top again from release 1.9's placement, so
+that no regional gate is reached at the fast corner sooner than the 0.820 ns stated for
+release 1.8, and keeps release 1.8's partition layout and views. The whole sign-off of the
+partition, run W22 of the run table in ``runs/``, ended SIGNOFF PASS under the release
+bars, and the block's, run W23, ended SIGNOFF PASS with 32 checks passed.
 Two items of the project's own checks stay open, the fast-corner gate arrival of the clock
 trunk and the partition's utilization, and section Open items says what they mean for the
 chip. The measured timing, drop and power figures are collected in section
@@ -24,6 +23,27 @@ Figures.
 
 What changes for an integrator
 ==============================
+
+Release 1.10
+------------
+
+Release 1.10 (runs W22 and W23) keeps release 1.9's synthesized netlist, placement and
+clock trees. Its top is routed again with one more pad cell ahead of the LMS gate, and the
+repairs after routing differ from release 1.9's in 56 other cells (14 added, 17 removed
+and 25 of another type or size). Its ports, pins, pin order and outline are release
+1.4's. For the chip:
+
+* ``REVISION`` reads 0x00000400, as in release 1.9. The register does not tell the two
+  releases apart (section Revision register).
+* The LMS gate's clock pin is reached at 1.912 ns at the slow corner and 0.835 ns at the
+  fast one (1.804 and 0.791 ns in release 1.9), and the six gates at 0.821 to 0.873 ns at
+  the fast corner. Every other trunk, leaf and skew figure is within 1 ps of release
+  1.9's (section Figures).
+* The block's GDS, abstract, netlist and SPEF are new. The partition's GDS, abstract and
+  timing views are release 1.8's.
+* The block's setup margin is +0.150 ns at the slow corner and its hold margin +0.080 ns
+  at the fast corner (+0.166 and +0.080 ns in release 1.9), and it draws 274.1 mW at the
+  workload, as release 1.9 does.
 
 Release 1.9
 -----------
@@ -212,7 +232,7 @@ the block's pins:
 * Ports, registers and behaviour at the ports are as in release 1.2. The top's setup
   margin is now +0.029 ns (on ``cfg_wdata`` into dish 1), against +0.093 ns.
 
-The sections below hold for release 1.9. Its block keeps release 1.4's outline, pins, pin
+The sections below hold for release 1.10. Its block keeps release 1.4's outline, pins, pin
 order and supply straps, which are also release 1.1's, and its abstract differs from
 theirs only in the antenna values of its pins.
 
@@ -524,14 +544,14 @@ Every spare flop takes the clock of the flops around it and stands on a scan cha
 clock like any other flop. How the clusters are placed and protected is in the
 Specification, section Spare cells.
 
-Release 1.9 has new base layers in the top, its partition keeps release 1.8's, and neither
-has a metal-only change, so every spare cell is unused. These are the top's 1,062 spare cells (the clusters' own ties not counted), among
+Release 1.10 keeps release 1.9's placement in the top, its partition keeps release 1.8's,
+and neither has a metal-only change, so every spare cell is unused. These are the top's 1,062 spare cells (the clusters' own ties not counted), among
 them 62 flops, and each partition's 595, among them 35 flops.
 
 Revision register
 -----------------
 
-``REVISION`` at 0x000C reads 0x00000400 in release 1.9. Release 1.8 read 0x00000300,
+``REVISION`` at 0x000C reads 0x00000400 in releases 1.9 and 1.10. Release 1.8 read 0x00000300,
 release 1.6 0x00000101 and release 1.5 0x00000100. A write is ignored with OKAY, and release 1.4 and earlier answered
 this address with ERROR.
 
@@ -548,10 +568,12 @@ Bits      Value  Meaning
 The metal field is set in the top's metal layers, one tie cell per bit, so software can
 tell two metal revisions of one base apart. Base-layer revision 4 marks release 1.9's new
 base layers of the top, whose partitions keep release 1.8's, and revision 3 marked release
-1.8's, the first to carry release 1.6's end of the second in their logic. The square
-derivative of release 2.1 reads revision 3 (2 in release 2.0). The register is specified
-in the Interface specification, section
-REVISION.
+1.8's, the first to carry release 1.6's end of the second in their logic. Release 1.10
+keeps release 1.9's synthesized netlist and placement, but its pad cell ahead of the LMS
+gate and the repairs after routing change the top's base layers in 57 cells. It still
+reads revision 4, so software cannot tell releases 1.9 and 1.10 apart. The square
+derivative reads revision 3 in releases 2.1 and 2.2 alike (2 in release 2.0). The register
+is specified in the Interface specification, section REVISION.
 
 Inventory
 ---------
@@ -565,8 +587,8 @@ and gates, and names the gates that it passes.
 The partition is listed in its own coordinates (orientation R0), by thirds of its core from
 west to east. Its interface pins are on its east edge, so in the block the east third of
 every partition lies beside the spine. The partition's table was printed from the final
-layout of release 1.8, which release 1.9 carries (run W18), and the top's from release
-1.9's (run W19). The partition's spare flops behind a
+layout of release 1.8, which release 1.10 carries (run W22), and the top's from release
+1.10's (run W23). The partition's spare flops behind a
 gate stand behind the two bank gates of the staging FIFOs (Specification, section Bank
 gates). In the block every partition's ``clk_dsp`` spare flops stand behind its regional
 gate as well.
@@ -725,22 +747,24 @@ and ``make handoff-check`` 57 s, and the check passed. Release 1.7's hand-off (r
 handoff-check`` 76 s, reading each level at every corner in all four modes, and the check
 passed. Release 1.8's hand-off took both levels from their new layouts. Release 1.9's
 (run H12) takes the top from its new layout and the partition from release 1.8's, which it
-carries unchanged.
+carries unchanged, and so does release 1.10's (run H14).
 
 Open items
 ==========
 
-Two items of the project's own checks stay open in release 1.9 and stand in
+Two items of the project's own checks stay open in release 1.10 and stand in
 ``signoff/pending``.
 
 =========================  ===========================================  ==================================================
 Item                       Pending key                                  Meaning for the chip
 =========================  ===========================================  ==================================================
-fast-corner gate arrival   ``trunk_report.fast_gate_arrival``           The six regional gates are reached at 0.820 to
-                                                                        0.880 ns at the fast corner, before the 1.6 to
-                                                                        2.0 ns window (1.877 to 1.972 ns at the slow
-                                                                        corner). Every kit cell is 2.2 to 2.4 times
-                                                                        faster there, wire 1.24 to 1.38 times, against the
+fast-corner gate arrival   ``trunk_report.fast_gate_arrival``           The six regional gates are reached at 0.821 to
+                                                                        0.873 ns at the fast corner, before the 1.6 to
+                                                                        2.0 ns window (1.875 to 1.951 ns at the slow
+                                                                        corner), and no sooner than the 0.820 ns of
+                                                                        release 1.8, which the trunk report holds.
+                                                                        Every kit cell is 2.2 to 2.4 times faster
+                                                                        there, wire 1.24 to 1.38 times, against the
                                                                         window's ratio of 1.25 (Specification, section
                                                                         Fast corner). The window is a budget inside the
                                                                         block. The gate enables close at both corners with
@@ -769,33 +793,33 @@ rows were removed earlier.
 Figures
 =======
 
-The figures below are release 1.9's. Sign-off's come from run W18 for the partition, on
-release 1.8's layout, and run W19 for the block, which sign-off times with the partition's
+The figures below are release 1.10's. Sign-off's come from run W22 for the partition, on
+release 1.8's layout, and run W23 for the block, which sign-off times with the partition's
 Liberty views. The trunk and enable reports are the project's own checks on the same
-routed layouts (run C8), on both netlists and their wires extracted in sign-off's RC
+routed layouts (run C11), on both netlists and their wires extracted in sign-off's RC
 corners.
 
 ====================================================  =================  =================  ==========
 Figure                                                Slow corner        Fast corner        Source
 ====================================================  =================  =================  ==========
 ``clk_dsp`` insertion, every flop and macro pin       4.860 ns at most   2.102 ns at most   trunk
-``clk_dsp`` skew, whole block                         0.162 ns           0.096 ns           trunk
-``clk_dsp`` skew, within a partition                  0.131 ns           0.044 ns           trunk
-regional gate clock pins (window 1.6 to 2.0 ns)       1.804 to 1.950 ns  0.791 to 0.873 ns  trunk
+``clk_dsp`` skew, whole block                         0.161 ns           0.096 ns           trunk
+``clk_dsp`` skew, within a partition                  0.130 ns           0.044 ns           trunk
+regional gate clock pins (window 1.6 to 2.0 ns)       1.875 to 1.951 ns  0.821 to 0.873 ns  trunk
 ``clk_dsp`` mean arrival, top's own registers         4.764 ns           2.053 ns           sign-off
 ``clk_pkt`` mean arrival, top's own registers         1.884 ns           0.878 ns           sign-off
-``hclk`` mean arrival, top's own registers            0.456 ns           0.200 ns           sign-off
-setup slack in ``func``, block with partition views   +0.166 ns          +2.926 ns          sign-off
+``hclk`` mean arrival, top's own registers            0.454 ns           0.199 ns           sign-off
+setup slack in ``func``, block with partition views   +0.150 ns          +2.926 ns          sign-off
 hold slack, block with partition views                +0.236 ns          +0.080 ns          sign-off
 setup slack in ``func``, partition                    +0.303 ns          +1.327 ns          sign-off
 hold slack, partition                                 +0.332 ns          +0.123 ns          sign-off
-recovery in ``func``, worst of the block              +0.945 ns          +3.759 ns          sign-off
-removal in ``func``, worst of the block               +0.722 ns          +0.239 ns          sign-off
-gate enables, setup                                   +3.300 ns          not checked        enable
-gate enables, hold                                    +3.071 ns          +1.248 ns          enable
-setup slack in ``atspeed``, block / partition         +0.166 / +0.303    +2.926 / +1.327    sign-off
+recovery in ``func``, worst of the block              +0.956 ns          +3.759 ns          sign-off
+removal in ``func``, worst of the block               +0.722 ns          +0.240 ns          sign-off
+gate enables, setup                                   +3.299 ns          not checked        enable
+gate enables, hold                                    +3.009 ns          +1.248 ns          enable
+setup slack in ``atspeed``, block / partition         +0.150 / +0.303    +2.926 / +1.327    sign-off
 hold slack in ``atspeed``, block / partition          +0.236 / +0.332    +0.080 / +0.123    sign-off
-setup slack in ``capture``, block / partition         +3.032 / +19.255   +6.034 / +21.379   sign-off
+setup slack in ``capture``, block / partition         +3.039 / +19.255   +6.037 / +21.379   sign-off
 partition recovery in ``atspeed``, reset ports        +0.839 ns          +2.525 ns          sign-off
 partition removal in ``atspeed``, reset ports         +0.482 ns          +0.172 ns          sign-off
 ====================================================  =================  =================  ==========
@@ -817,6 +841,15 @@ The partition's power in the block is that of the partition's own bench's worklo
 each pattern on the top's bench, and the figures are the largest low times at which no
 run lost a packet. ``make handoff`` copies the trunk and enable reports of the same
 layouts into the hand-off's ``reports/``.
+
+Release 1.9
+-----------
+
+Release 1.9's figures differ from release 1.10's only in the top's trunk and timing. Its
+block had setup +0.166 / +2.926 ns in ``func`` and +3.032 / +6.034 ns in ``capture``
+(run W19), with the gate clock pins at 1.804 to 1.950 ns (slow) and 0.791 to 0.873 ns
+(fast), the LMS gate the earliest at the fast corner, and the enables' hold at +3.071 ns
+at the slow corner in run C8.
 
 Release 1.8
 -----------

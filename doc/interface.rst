@@ -360,17 +360,18 @@ REVISION
 =======  =================  ===========================================================
 Bits     Field              Meaning
 =======  =================  ===========================================================
-7 to 0   ``metal``          Metal revision, 0 in release 1.9 (1 in release 1.6).
-15 to 8  ``base``           Base-layer revision, 4 in release 1.9 (3 in release 1.8, 1 in
-                            releases 1.5 and 1.6).
+7 to 0   ``metal``          Metal revision, 0 in releases 1.9 and 1.10 (1 in release 1.6).
+15 to 8  ``base``           Base-layer revision, 4 in releases 1.9 and 1.10 (3 in release
+                            1.8, 1 in releases 1.5 and 1.6).
 =======  =================  ===========================================================
 
 The metal field is set in the metal layers, one tie cell per bit, and counts the
 metal-only changes made to either level on the same base layers. The base field changes
 only with new base layers. ``REVISION`` reads the same after every reset.
 
-Release 1.9 reads 0x00000400, base-layer revision 4 and metal revision 0. The square
-derivative of release 2.1 reads 0x00000300, base-layer revision 3 and metal revision 0.
+Releases 1.9 and 1.10 read 0x00000400, base-layer revision 4 and metal revision 0. The
+square derivative of releases 2.1 and 2.2 reads 0x00000300, base-layer revision 3 and
+metal revision 0.
 Both carry release 1.6's timebase and the behaviour that this document gives. Release 1.8
 read 0x00000300 and the derivative's release 2.0 read 0x00000200; they moved an absent
 dish's delay by rate x a time load's jump (Specification, section Delay). Release 1.5
@@ -402,9 +403,9 @@ what follows the load of a larger count depends on the revision (section REVISIO
 | 0x00000300,    | sample time the seconds advance by one and the count restarts   |
 | 0x00000200,    | at 0. T counts on by one, so it no longer equals seconds x      |
 | 0x00000101     | 67,500,000 + count until a count below 67,500,000 is loaded.    |
-| (releases 1.9  |                                                                 |
-| and 1.8, 2.1   |                                                                 |
-| and 2.0, 1.6)  |                                                                 |
+| (releases 1.10 |                                                                 |
+| to 1.8, 2.2 to |                                                                 |
+| 2.0, 1.6)      |                                                                 |
 +----------------+-----------------------------------------------------------------+
 | 0x00000100     | The second ends only at a count of exactly 67,499,999, so the   |
 | (release 1.5)  | seconds stay as loaded until the count has wrapped through 2^32 |

@@ -523,8 +523,11 @@ the strip, 30 um below the south partitions, to the mouth of the spine, and nort
 spine to the hub, where the four dish gates stand. From the hub a run goes on north to the
 LMS gate below the lower pilot store, and from the mouth a run goes east along the strip
 to the packer gate. Buffers (``sg13g2_buf_16``) stand every 400 um, and delay cells in
-front of each gate bring its arrival into 1.80 to 1.95 ns, aimed at 1.80 ns. Three taps
-(``sg13g2_buf_8``) off the trunk feed the ungated leaves west of the spine, in it and east
+front of each gate bring its arrival into 1.80 to 1.95 ns, aimed at 1.80 ns. After
+routing, a gate that the flow's extraction reaches sooner than 0.820 ns at the fast corner
+gets one more delay cell, or a smaller buffer in the one nearest it, as long as its slow
+arrival stays under 1.95 ns and the partitions' leaves stay in their window (section Fast
+corner). Three taps (``sg13g2_buf_8``) off the trunk feed the ungated leaves west of the spine, in it and east
 of it. Each dish gate stands about 210 um into the spine from its partition's ``clk_dsp``
 pin and drives a buffer beside the pin; the wire loads the gate to about 0.3 ns, and the
 buffer gives the partition's tree a sharp edge.
@@ -590,8 +593,14 @@ to 1.38 in sign-off's RC corners, since its capacitance moves by 12% each way an
 resistance not at all; a trunk of pure wire would reach at most 2.0 / 1.27 = 1.57 ns. The
 buffer trunk aimed higher in its window reached 0.90 ns before the dish leaves left the
 4.85 ns leaf window. A trunk of long single wires reached 1.00 to 1.04 ns while keeping
-the other budgets, with edges of about 1 ns on its wires, and was not taken. The design's
-trunk reaches the gates at 0.80 to 0.87 ns.
+the other budgets, with edges of about 1 ns on its wires, and was not taken.
+
+The design's trunk reaches the gates at 0.82 to 0.87 ns. The pads in front of the gates
+are set for the slow corner, so a gate low in its slow window is early at the fast one
+too, and each 0.1 ns gained at slow buys only about 0.045 ns at fast. The routed stage
+therefore holds each gate to a floor at the fast corner, 0.820 ns for the block and
+0.807 ns for the square derivative, the earliest arrivals that earlier releases measured,
+and the trunk report misses when any gate is reached sooner.
 
 Gate enables
 ------------
@@ -1256,7 +1265,7 @@ Square derivative
 A second chip takes the block in a square slot, at most 3,100 um wide and 3,100 um tall,
 where the released block is 4,423.68 by 2,124.36 um. Release 2.0 adds a derivative of the
 block for that slot, beside the released one. The derivative carries the function of the
-block's release 1.9 on base layers of its own (release 2.1), and its ``REVISION`` reads
+block's release 1.10 on base layers of its own (release 2.2), and its ``REVISION`` reads
 0x00000300 (Interface specification, section REVISION). Its clocks, modes, port budgets, pin order, trunk and
 gates, utilization, channels, layers and IR drop are those of the sections above. Only its
 floorplan and the stage budgets of its clock trees differ, and this section gives them.
@@ -1558,36 +1567,37 @@ leaf 0.18 ns under the window's end on the flow's extraction, which sign-off's r
 ``scan_en`` pin, otherwise stopped the routed repair before the LMS paths behind it.
 
 The routed top gives these figures at the slow corner, on the flow's extraction
-(run Z13):
+(run Z18):
 
 +-----------------------------------------+----------------+----------------------------------+
 | Figure                                  | Budget         | Routed top                       |
 +=========================================+================+==================================+
-| trunk to the four dish gates            | 1.8 to 1.95 ns | 1.908 ns                         |
+| trunk to the four dish gates            | 1.8 to 1.95 ns | 1.938 to 1.939 ns                |
 +-----------------------------------------+----------------+----------------------------------+
-| trunk to the LMS gate                   | 1.8 to 1.95 ns | 1.911 ns                         |
+| trunk to the LMS gate                   | 1.8 to 1.95 ns | 1.898 ns                         |
 +-----------------------------------------+----------------+----------------------------------+
-| trunk to the packer gate                | 1.8 to 1.95 ns | 1.904 ns                         |
+| trunk to the packer gate                | 1.8 to 1.95 ns | 1.910 ns                         |
 +-----------------------------------------+----------------+----------------------------------+
-| gate cells                              | 0.3 to 0.4 ns  | 0.304 to 0.321 ns                |
+| gate cells                              | 0.3 to 0.4 ns  | 0.306 to 0.323 ns                |
 +-----------------------------------------+----------------+----------------------------------+
-| each partition's ``clk_dsp`` pin        | 2.1 to 2.35 ns | 2.215 to 2.226 ns                |
+| each partition's ``clk_dsp`` pin        | 2.1 to 2.35 ns | 2.247 to 2.262 ns                |
 +-----------------------------------------+----------------+----------------------------------+
-| partition tree, from its view at the    | 2.2 to 2.5 ns  | 2.372 to 2.466 ns                |
+| partition tree, from its view at the    | 2.2 to 2.5 ns  | 2.373 to 2.468 ns                |
 | slew that reaches the pin               |                |                                  |
 +-----------------------------------------+----------------+----------------------------------+
-| every ``clk_dsp`` leaf of the block     | 4.3 to 4.85 ns | 4.551 to 4.701 ns, skew 0.150 ns |
+| every ``clk_dsp`` leaf of the block     | 4.3 to 4.85 ns | 4.501 to 4.730 ns, skew 0.229 ns |
 +-----------------------------------------+----------------+----------------------------------+
 
-The project's trunk report, at sign-off's RC corners, reads the gates at 1.860 to
-1.900 ns and the leaves at 4.604 to 4.775 ns with a skew of 0.171 ns (run C7), inside the
-window, and the insertion 0.33 ns under the 5.1 ns limit.
+The project's trunk report, at sign-off's RC corners, reads the gates at 1.873 to
+1.931 ns and the leaves at 4.594 to 4.790 ns with a skew of 0.196 ns (run C12), inside the
+window, and the insertion 0.31 ns under the 5.1 ns limit.
 
-At the fast corner the routed trunk reaches the gates at 0.810 to 0.829 ns (run Z13;
-0.807 to 0.846 ns in the trunk report), below the 1.6 ns bound, for the cause given in
-section Fast corner (Design review, G5). The derivative lists this arrival pending with
-that cause and claims E1 at the slow corner only. The block's leaves lie at 1.890 to
-2.065 ns there, a skew of 0.175 ns.
+At the fast corner the routed trunk reaches the gates at 0.809 to 0.832 ns (run Z18;
+0.813 to 0.858 ns in the trunk report), below the 1.6 ns bound, for the cause given in
+section Fast corner (Design review, G5), and no sooner than release 2.0's 0.807 ns, which
+the routed stage and the trunk report hold. The derivative lists this arrival pending with
+that cause and claims E1 at the slow corner only. The block's leaves lie at 1.905 to
+2.099 ns there, a skew of 0.194 ns.
 
 The ``clk_pkt`` root and its first branch point
 -----------------------------------------------

@@ -14,65 +14,76 @@ derivative for a square slot (`dbf_dish_sq`, `lychee_dbf_sq`) is laid out from t
 RTL beside the block. The tools the project needs are the `signoff` command, which is its
 sign-off, and those that the Tools document in `tools/` names.
 
-![The routed block from release 1.9's GDS (run E12), placed cells by region: the four partitions, the top's cells in the spine and the south strip, the channels between the partitions, and the 16 SRAMs](doc/images/lychee_dbf.png)
+![The routed block from release 1.10's GDS (run E17), placed cells by region: the four partitions, the top's cells in the spine and the south strip, the channels between the partitions, and the 16 SRAMs](doc/images/lychee_dbf.png)
 
-## Release 1.9
+## Release 1.10
 
-Release 1.9 mends two faults of release 1.8 in the top's RTL and lays the top out anew on
-new base layers; the partition's RTL is unchanged, and so are its layout and views
-(Runs, Release 1.9). `REVISION` reads 0x00000400 (base-layer revision 4). What changes for
-the chip is in the Integration notes, section Release 1.9: software may load T at any
-time, also while a dish is absent or comes up. Figures are from commit c760de2 (layout
-E12, the partition of release 1.8's layout E3) and the runs named in the rows.
+Release 1.10 routes the block's top again so that no regional gate is reached at the fast
+corner sooner than the 0.820 ns stated for release 1.8, where release 1.9's layout reached
+the LMS gate at 0.791 ns. The top's routed stage now holds every gate to that floor, and
+the trunk report misses when a gate is reached sooner (Runs, Release 1.10 and release 2.2).
+The RTL, synthesized netlist, placement and clock trees are release 1.9's. The routed top
+has the new pad and 56 other cells that the repairs after routing set differently, and
+`REVISION` still reads 0x00000400, so software cannot tell the two releases apart (Open
+items). The partition is release 1.8's layout. Figures are from commit be86543 (layout
+E17, the partition of release 1.8's layout E3) and the runs named in the rows.
 
-| fault | what a legal input gave | the change | the test (run B13), before / after |
-|---|---|---|---|
-| delay of a dish absent while T is loaded | dish 3, absent across a load of +1,834,200, read Dint 0x2C72 where 0x00E6 is due; every dish with a rate took rate x the jump at its bring-up | each partition's time bus is a register of its own in the top: T while the dish is present, from a `CTRL` write that clears it a count of sample times that a load does not move (Specification, Delay and Pipeline offsets) | `+test=bringup`: 41 mismatches (the load above, the typical start, loads of +16 and -16, twelve loads across a bring-up) / pass |
-| `m_axis_tready` tolerance lowered to 17 cycles a period | 18 low cycles in every 237 lost packets in 7 of 12 sweeps (B14 on 41cf1e4's RTL) | the packer keeps its cleared flag and the descriptor toggle three `clk_dsp` cycles apart where it clears, and the egress drops the toggle's extra stage (Specification, Crossings) | `+test=packets`: 6 packets lost / pass; `make tolerance` (B14): 17 cycles before, 18 after (19 loses), as release 1.7 |
+| gate, trunk report at sign-off's RC corners | release 1.9 (C10), slow / fast | release 1.10 (C11), slow / fast |
+|---|---|---|
+| `u_cg_dish0` to `u_cg_dish3` | 1.875 to 1.876 / 0.821 to 0.822 ns | 1.875 to 1.876 / 0.821 to 0.822 ns |
+| `u_cg_lms` | 1.804 / 0.791 ns | 1.912 / 0.835 ns |
+| `u_cg_pack` | 1.950 / 0.873 ns | 1.951 / 0.873 ns |
+| earliest gate at fast, no sooner than 0.820 ns | `u_cg_lms` 0.791 ns, the check's miss | `u_cg_dish2` 0.821 ns, passes |
+| leaves, slow / fast | 4.699 to 4.860 / 2.006 to 2.102 ns | 4.699 to 4.860 / 2.006 to 2.102 ns |
+| block skew, slow / fast | 0.162 / 0.096 ns | 0.161 / 0.096 ns |
+
+The cause was the slow-only trim after routing: it read the LMS gate at 1.952 ns, over its
+window's top, and took out a `buf_2`, which left the gate low in its slow window and early
+at the fast corner. The routed stage now puts a `buf_2` back ahead of that gate and takes
+the time out again behind it.
 
 | level | verdict (`--release`, four modes) | what is open |
 |---|---|---|
-| partition `dbf_dish` (run W18, on release 1.8's layout) | **SIGNOFF PASS**, 31 checks pass, DRC and LVS included | nothing in sign-off |
-| top `lychee_dbf` (run W19) | **SIGNOFF PASS**, 32 checks pass, four modes, crossings, `levels`, `record`, DRC and LVS included | nothing in sign-off |
-| own checks (run C8) | all pass but two: flat timing and enables in four modes, clock slew, configuration budgets, `scan_en` settling and its failing case, scan shift and capture with their failing copies, four-state reset, mutant proofs, spares, power and IR drop | the partition's routed utilization, 52.76% against 52%, and the trunk report's fast-corner gate window, both pending (Open items) |
+| partition `dbf_dish` (run W22, on release 1.8's layout) | **SIGNOFF PASS**, 31 checks pass, DRC and LVS included | nothing in sign-off |
+| top `lychee_dbf` (run W23) | **SIGNOFF PASS**, 32 checks pass, four modes, crossings, `levels`, `record`, DRC and LVS included | nothing in sign-off |
+| own checks (run C11) | all pass but two: the trunk report's fast-corner floor, flat timing and enables in four modes, clock slew, configuration budgets, `scan_en` settling and its failing case, scan shift and capture with their failing copies, four-state reset, mutant proofs, spares, the partition's bench and abstract, power and IR drop | the partition's routed utilization, 52.76% against 52%, and the trunk report's fast-corner gate window, both pending (Open items) |
 
 Setup and hold, slow / fast corner, in ns (sign-off with the partition's views, flat by
 the project's flat timing of the whole hierarchy):
 
-| mode | partition (W18) setup | hold | top (W19) setup | hold | flat (C8) setup | hold |
+| mode | partition (W22) setup | hold | top (W23) setup | hold | flat (C11) setup | hold |
 |---|---|---|---|---|---|---|
-| `func` | +0.303 / +1.327 | +0.332 / +0.123 | +0.166 / +2.926 | +0.236 / +0.080 | +0.166 / +2.860 | +0.236 / +0.050 |
-| `shift` | +19.255 / +21.379 | +0.332 / +0.123 | +18.968 / +21.287 | +0.236 / +0.080 | +19.032 / +21.353 | +0.236 / +0.050 |
-| `capture` | +19.255 / +21.379 | +0.332 / +0.123 | +3.032 / +6.034 | +0.236 / +0.080 | +3.032 / +6.034 | +0.236 / +0.050 |
-| `atspeed` | +0.303 / +1.327 | +0.332 / +0.123 | +0.166 / +2.926 | +0.236 / +0.080 | +0.166 / +2.860 | +0.236 / +0.050 |
+| `func` | +0.303 / +1.327 | +0.332 / +0.123 | +0.150 / +2.926 | +0.236 / +0.080 | +0.150 / +2.860 | +0.236 / +0.050 |
+| `shift` | +19.255 / +21.379 | +0.332 / +0.123 | +18.968 / +21.287 | +0.236 / +0.080 | +19.039 / +21.353 | +0.236 / +0.050 |
+| `capture` | +19.255 / +21.379 | +0.332 / +0.123 | +3.039 / +6.037 | +0.236 / +0.080 | +3.039 / +6.037 | +0.236 / +0.050 |
+| `atspeed` | +0.303 / +1.327 | +0.332 / +0.123 | +0.150 / +2.926 | +0.236 / +0.080 | +0.150 / +2.860 | +0.236 / +0.050 |
 
-| target | bound | release 1.9 |
+| target | bound | release 1.10 |
 |---|---|---|
-| regional gate arrival, slow (trunk) | 1.6 to 2.0 ns, aimed 1.8 to 1.95 | 1.804 to 1.950 ns (C8) |
-| regional gate arrival, fast | 1.6 to 2.0 ns (E1) | 0.791 to 0.873 ns, pending for the kit's cause |
-| `clk_dsp` insertion, slow / fast | 5.1 ns at most | 4.860 / 2.102 ns (C8) |
-| skew, block / partition, slow | 0.7 / 0.5 ns | 0.162 / 0.131 ns (C8) |
-| gate enables (E2), setup slow / hold fast, every mode | slack >= 0 | +3.300 / +1.248 ns (C8) |
+| regional gate arrival, slow (trunk) | 1.6 to 2.0 ns, aimed 1.8 to 1.95 | 1.875 to 1.951 ns (C11) |
+| regional gate arrival, fast | 1.6 to 2.0 ns (E1) | 0.821 to 0.873 ns, pending for the kit's cause, no sooner than 0.820 ns |
+| `clk_dsp` insertion, slow / fast | 5.1 ns at most | 4.860 / 2.102 ns (C11) |
+| skew, block / partition, slow | 0.7 / 0.5 ns | 0.161 / 0.130 ns (C11) |
+| gate enables (E2), setup slow / hold fast, every mode | slack >= 0 | +3.299 / +1.248 ns (C11) |
 | partition utilization, routed | 52% | 52.76%, missed (pending; placed 51.3%; the partition of release 1.8) |
 | channels between partitions | 40 um at most | 37.80 um |
-| power on the workload | 289.0 mW | 274.1 mW (partition 56.5 mW), W19 |
+| power on the workload | 289.0 mW | 274.1 mW (partition 56.5 mW), W23 |
 | static IR drop | 1.5% per level | top 0.109%, partition 0.050% |
-| configuration arrivals, flat | budget less 0.1 ns | `cfg_wdata` 4.394 ns against 5.05 ns, the others wider (C8) |
-| `scan_en` settling, slow, flat | 24 ns | rise 3.406 / fall 3.219 ns over 29,395 scan flops (C8) |
-| `m_axis_tready` low per 237 cycles | 16 promised (plan about 20) | 18 in one burst a period at phases over the whole period, 20 in random bursts (B14) |
-| beam output / dish input rate, weight-update loop | 2.0 / 1.0 cycles, 38 cycles | 2.000 / 0.935 / 36 (W19) |
+| configuration arrivals, flat | budget less 0.1 ns | `cfg_wdata` 4.394 ns against 5.05 ns, the others wider (C11) |
+| `scan_en` settling, slow, flat | 24 ns | rise 3.412 / fall 3.220 ns over 29,395 scan flops (C11) |
+| `m_axis_tready` low per 237 cycles | 16 promised (plan about 20) | 18 in one burst a period at phases over the whole period, 20 in random bursts (B14, on release 1.9's RTL, which release 1.10 keeps) |
+| beam output / dish input rate, weight-update loop | 2.0 / 1.0 cycles, 38 cycles | 2.000 / 0.935 / 36 (W23) |
 | coverage, lines / branches, partition / top | 90% | 99.76 / 99.45%, 98.29 / 97.35% |
-| mutants, partition / top | 26 of 30, 14 of 20 in control | 27 and 18 (W18), 27 and 17 (W19); `update_taken` stuck at 0 survives (Open items) |
-| DRC, LVS | no marker, every pin matched | clean, both levels (W18, W19) |
+| mutants, partition / top | 26 of 30, 14 of 20 in control | 27 and 18 (W22), 27 and 17 (W23); `update_taken` stuck at 0 survives (Open items) |
+| DRC, LVS | no marker, every pin matched | clean, both levels (W22, W23) |
 
-Release 1.9's sign-off ran on the tree of commit dd762fe, whose sources and layouts are
-those of c760de2: the partition's sign-off under the release bars on release 1.8's
-layout (W18), the top's record run (R22) and its sign-off (W19), then the project's own
-checks (C8) and the hand-off and its check (H12). The top's last setup miss, 0.071 ns on
-a repair chain over a long wire at sign-off's slow wires (E10), was mended by a scripted
-step of the top's routed stage that strengthens the drivers of such paths (E11).
+Release 1.10's sign-off ran on the tree of commit be86543 with only documents changed
+beside it: the partition's sign-off under the release bars on release 1.8's layout (W22,
+begun at 2b84023; no commit between touches the partition), the top's record run (R24)
+and its sign-off (W23), then the project's own checks (C11) and the hand-off and its check
+(H14).
 
-## Square derivative (release 2.1)
+## Square derivative (release 2.2)
 
 A second chip takes the block in a slot at most 3,100 um wide and 3,100 um tall. The
 derivative lays the same RTL out anew for it, as the partition `dbf_dish_sq` (placed four
@@ -82,45 +93,56 @@ review, Review of the square derivative). Its sources are a copy of the block's 
 base-layer revision 3, metal revision 0) and the two modules renamed, so every view
 (netlist, DEF, LEF, Liberty, GDS) carries the derivative's cell names. Its layout scripts
 are files of their own in `flow/dbf_dish_sq/` and `flow/lychee_dbf_sq/`, which source the
-block's scripts wherever they serve. Release 2.1 carries release 1.9's RTL, so both mends
-of release 1.9 hold for it, and lays both levels out again with it (run Z14); the
-partition's RTL and layout figures are release 2.0's. Figures are from commit c760de2 and
-the runs named in the rows (Runs, Square derivative; Runs, Release 1.9).
+block's scripts wherever they serve. Release 2.2 carries release 1.9's RTL and release
+2.1's netlists, placement and clock trees, and routes the top again with the fast-corner
+floor, 0.807 ns as release 2.0 stated (run Z18): the pads nearest the hub and the LMS gate
+are `buf_1` cells, which brings the dish gates from 0.801 to 0.821 ns at the fast corner.
+The partition's layout figures are release 2.0's. Figures are from commit be86543 and the
+runs named in the rows (Runs, Square derivative; Runs, Release 1.10 and release 2.2).
 
-![The square derivative's routed top from its GDS (run Z14): the four partitions with their stacked alignment buffers, the spine with the pilot stores in its north half, the strip with the stacked beam buffers at its east end](doc/images/lychee_dbf_sq.png)
+![The square derivative's routed top from its GDS (run Z18): the four partitions with their stacked alignment buffers, the spine with the pilot stores in its north half, the strip with the stacked beam buffers at its east end](doc/images/lychee_dbf_sq.png)
 
 | item | derivative | bound |
 |---|---|---|
 | top outline | 3,099.84 x 3,099.60 um | slot 3,100 x 3,100 um |
 | partition outline | 1,295.04 x 1,319.22 um, core 2,678 sites by 347 rows (1,686,060 um2) | outline 1,708,800 um2 at most |
 | strip, spine, channel between partition rows | 110 rows (415.80 um), 500.16 um, 37.80 um | channel 40 um at most |
-| routed utilization, partition | 52.31% (Z12, Z14) | 52%, missed (pending) |
+| routed utilization, partition | 52.31% (Z12, Z14, Z18) | 52%, missed (pending) |
 | partition / top synthesized | 39,138 / 36,710 cells | |
 
 | run | level | verdict (`--release`, four modes) | what failed |
 |---|---|---|---|
-| W20 | `dbf_dish_sq` | **SIGNOFF PASS**, 30 passed | nothing |
-| W21 | `lychee_dbf_sq` | **SIGNOFF PASS**, 31 passed, DRC and LVS clean | nothing |
-| C9 | own checks (`make own-checks-sq`) | all pass but two | the partition's utilization (52.31%) and the trunk report's fast-corner gate window, both pending; every other check of the target passes (Runs, Release 1.9) |
+| W24 | `dbf_dish_sq` | **SIGNOFF PASS**, 30 passed | nothing |
+| W25 | `lychee_dbf_sq` | **SIGNOFF PASS**, 31 passed, DRC and LVS clean | nothing |
+| C12 | own checks (`make own-checks-sq`) | all pass but two | the partition's utilization (52.31%) and the trunk report's fast-corner gate window, both pending; the trunk report's fast-corner floor and every other check of the target pass (Runs, Release 1.10 and release 2.2) |
 
-| mode | partition (W20) setup | hold | top (W21) setup | hold | flat (C9) setup | hold |
+| mode | partition (W24) setup | hold | top (W25) setup | hold | flat (C12) setup | hold |
 |---|---|---|---|---|---|---|
-| `func` | +0.099 / +1.491 | +0.319 / +0.109 | +0.096 / +2.653 | +0.290 / +0.046 | +0.096 / +2.653 | +0.288 / +0.045 |
-| `shift` | +19.272 / +21.415 | +0.319 / +0.109 | +18.294 / +20.753 | +0.290 / +0.046 | +18.294 / +20.753 | +0.288 / +0.045 |
-| `capture` | +19.272 / +21.415 | +0.319 / +0.109 | +2.294 / +5.671 | +0.290 / +0.046 | +2.294 / +5.671 | +0.288 / +0.045 |
-| `atspeed` | +0.099 / +1.491 | +0.319 / +0.109 | +0.096 / +2.653 | +0.290 / +0.046 | +0.096 / +2.653 | +0.288 / +0.045 |
+| `func` | +0.099 / +1.491 | +0.319 / +0.109 | +0.180 / +2.662 | +0.329 / +0.067 | +0.099 / +2.662 | +0.270 / +0.067 |
+| `shift` | +19.272 / +21.415 | +0.319 / +0.109 | +18.290 / +20.762 | +0.329 / +0.067 | +18.290 / +20.762 | +0.270 / +0.067 |
+| `capture` | +19.272 / +21.415 | +0.319 / +0.109 | +2.290 / +5.665 | +0.329 / +0.067 | +2.289 / +5.665 | +0.270 / +0.067 |
+| `atspeed` | +0.099 / +1.491 | +0.319 / +0.109 | +0.180 / +2.662 | +0.329 / +0.067 | +0.099 / +2.662 | +0.270 / +0.067 |
 
 | figure | bound | derivative |
 |---|---|---|
-| regional gate arrival, slow / fast | 1.6 to 2.0 ns | 1.856 to 1.931 ns / 0.801 to 0.858 ns, fast pending (C9) |
-| `clk_dsp` leaves, slow | 4.2 to 4.85 ns, 5.1 ns at most | 4.586 to 4.760 ns, skew 0.175 ns (C9) |
-| partition tree at the dish gate's slew | 2.2 to 2.5 ns | 2.372 to 2.466 ns (Z13; not read again on Z14) |
-| configuration arrivals, flat, latest partition | budget less 0.1 ns | `cfg_req` 1.071, `cfg_we` 2.582, `cfg_addr` 2.988, `cfg_wdata` 4.320 ns against 2.963, 3.7, 3.5, 4.85 ns (C9) |
-| power on the workload | 289.0 mW | 271.5 mW (partition 55.9 mW), W21 |
+| regional gate arrival, slow / fast | 1.6 to 2.0 ns | 1.873 to 1.931 ns / 0.813 to 0.858 ns, fast pending, no sooner than 0.807 ns (C12; 1.856 to 1.931 / 0.801 to 0.858 ns in release 2.1) |
+| `clk_dsp` leaves, slow | 4.2 to 4.85 ns, 5.1 ns at most | 4.594 to 4.790 ns, skew 0.196 ns (C12; 4.586 to 4.760 ns and 0.175 ns in release 2.1, since the dish gates' later arrival carries the partitions' leaves) |
+| partition tree at the dish gate's slew | 2.2 to 2.5 ns | 2.373 to 2.468 ns (Z18) |
+| configuration arrivals, flat, latest partition | budget less 0.1 ns | `cfg_req` 1.023, `cfg_we` 2.531, `cfg_addr` 2.941, `cfg_wdata` 4.256 ns against 2.963, 3.7, 3.5, 4.85 ns (C12) |
+| power on the workload | 289.0 mW | 271.5 mW (partition 55.9 mW), W25 |
 | static IR drop | 1.5% per level | top 0.115%, partition 0.040% |
-| bench, coverage, mutants | sign-off's bars | partition 99.76% / 99.45%, 27 of 30 and 18 of 20; top 98.29% / 97.35%, 27 of 30 and 17 of 20 (W21) |
+| bench, coverage, mutants | sign-off's bars | partition 99.76% / 99.45%, 27 of 30 and 18 of 20 (W24); top 98.29% / 97.35%, 27 of 30 and 17 of 20 (W25) |
 
 ## Earlier releases
+
+Release 1.9 (commit c760de2 for its layouts, 1e110b8 for its last documents; runs W18,
+W19, C8 and H12) mended two faults of release 1.8 in the top's RTL, the delay of a dish
+absent while T is loaded and the beam output's tolerance of `m_axis_tready` low, laid the
+top out anew with `REVISION` 0x00000400, and was signed off at both levels under the
+release bars in four modes (top +0.166 / +0.080 ns, 274.1 mW). Its routed trim left the
+LMS gate at 0.791 ns at the fast corner, which release 1.10 mends. The derivative's
+release 2.1 (runs W20, W21, C9 and H13) carried the same RTL and reached its dish gates
+at 0.801 ns, which release 2.2 mends.
 
 Release 1.8 (commit fcd3704 for its layouts, 396ac69 for its last documents; runs W15,
 W16, C6 and H10) mended eight faults that legal inputs showed in the LMS engine, the pilot
@@ -155,9 +177,11 @@ commit 9ff3cfa, the last commit before release 1.8's work, with release 1.7's fi
 
 | item | figure | cause and state |
 |---|---|---|
-| partition utilization (releases 1.8 and 1.9) | 52.76% routed against 52% (51.3% placed; E3) | The catch-up of an absent dish's delay adds about 9,800 um2 of cells, and the outline is release 1.4's. Area recovery after the tree gave back 0.2 points (U2), stripping the repair's chain buffers gained nothing (U3), and the flow's own power recovery stops on two corners (U1). Pending (`floorplan_figures.partition_utilization`). |
+| partition utilization (releases 1.8 to 1.10) | 52.76% routed against 52% (51.3% placed; E3) | The catch-up of an absent dish's delay adds about 9,800 um2 of cells, and the outline is release 1.4's. Area recovery after the tree gave back 0.2 points (U2), stripping the repair's chain buffers gained nothing (U3), and the flow's own power recovery stops on two corners (U1). Pending (`floorplan_figures.partition_utilization`). |
 | derivative's partition utilization | 52.31% routed against 52% (Z12) | The same cause. The smallest core that holds 52%, 349 rows, exceeds the architecture's outline bound of 1,708,800 um2, and the slot would have to give the strip or the channel four rows. Pending (`floorplan_figures_sq.partition_utilization`). |
-| gate arrival at the fast corner (E1) | 0.791 to 0.873 ns (block, C8) and 0.801 to 0.858 ns (derivative, C9) against 1.6 to 2.0 ns | Every kit cell runs 2.2 to 2.4 times faster at the fast corner, wire 1.24 to 1.38 times in sign-off's RC corners, against the window's ratio of 1.25, and the leaf window caps the slow side. Of three attempts the best, a trunk of long wires, reached 1.00 to 1.04 ns with 1 ns edges on its wires and was not taken (Runs, Clock trunk at the fast corner). Pending for both blocks. |
+| gate arrival at the fast corner (E1) | 0.821 to 0.873 ns (block, C11) and 0.813 to 0.858 ns (derivative, C12) against 1.6 to 2.0 ns, no sooner than release 1.8's 0.820 ns and release 2.0's 0.807 ns | Every kit cell runs 2.2 to 2.4 times faster at the fast corner, wire 1.24 to 1.38 times in sign-off's RC corners, against the window's ratio of 1.25, and the leaf window caps the slow side. Of three attempts the best, a trunk of long wires, reached 1.00 to 1.04 ns with 1 ns edges on its wires and was not taken (Runs, Clock trunk at the fast corner). Pending for both blocks. |
+| `REVISION` of releases 1.9 and 1.10 | both read 0x00000400 (the derivative's 2.1 and 2.2 both 0x00000300) | Release 1.10 keeps release 1.9's synthesized netlist and placement, adds one pad cell and routes the top again, so its base layers differ in 57 cells, but its base-layer revision does not. Raising it changes synthesis and the whole layout, and that layout (E16) made the leaf insertion and skew worse (4.965 / 0.280 ns against 4.860 / 0.162 ns), so it was not taken. Software cannot tell the two releases apart. |
+| fast floor of the routed stage | judged on the flow's extraction | The flow's extraction read the gates 0.002 to 0.039 ns sooner at the fast corner than the trunk report on release 1.9's and 2.1's tops, so the floor errs early; the resize of a pad was estimated on its old wires and, on the derivative's LMS gate, moved the trunk report's figure by less than 1 ps. The trunk report is the check. |
 | mutants that survive in the mended logic | the top's bench caught 27 of 30 and 17 of 20 in control at sign-off (W19) | Of release 1.8's survivors in the mended logic, `update_taken` stuck at 0 (`dish_reader.sv:202`) remains in the top's draw; it shows only when a catch-up's product lands in an even cycle while a restart is held. The inverted constant in the restart of the open cycles left with that logic. A better test for `update_taken` is open. |
 | reset crossings and the `hresetn` release | no bench test fails on the old RTL | A race between a reset's clear and a capture, and a release off an `hclk` edge, do not show in a simulation without delays; the crossing reasons of the sign-off configurations and sign-off's recovery and removal checks cover them. |
 | bring-up sweep | 36 to 65 `hclk` cycles after the write | The sweep was moved round the later edge of `ctl_present`, but that it straddles the edge was not measured. |
@@ -168,7 +192,7 @@ commit 9ff3cfa, the last commit before release 1.8's work, with release 1.7's fi
 | m_axis_tready tolerance (plan) | 18 cycles in one burst per period measured at phases over the whole period, 20 in random bursts (B14), 16 promised | Short of the plan's about 20 cycles in one burst: two packets take 218 of the 239 cycles, and the handover and the pointer's return about 3. The probe rests on 12 seeds a pattern, and its sweep can step over a narrow weak phase (it found the loss at 18 on 41cf1e4's RTL in 7 of 12 seeds). |
 | tests of small time loads | loads of +16 and -16 sample times with a dish absent | An access to an absent dish lands within a window of about 15 sample times, so a load of a few sample times does not show in `DELAY_NOW`; the beams would be needed. The large loads' checks are 2 to 4 samples wide. |
 | back-pressure seeds of `+test=packets` | 3 and 10, chosen by a scan of 40 seeds on 41cf1e4's RTL | The burst seed was the only one of 40 that caught that RTL; a change of the case's earlier sections may need them chosen again. |
-| derivative's partition rebuilt on bench changes | its synthesis reads the sums of the whole source copy | Any change of the benches or cases starts the derivative's partition flow again from synthesis; release 1.9's run Z14 laid it out again from unchanged RTL, with the same figures as release 2.0 (W20). |
+| derivative's partition rebuilt on bench changes | its synthesis reads the sums of the whole source copy | Any change of the benches or cases, or of the derivative's patch, starts the derivative's partition flow again from synthesis; runs Z14 and Z18 laid it out again from unchanged RTL, Z14 with release 2.0's figures to the last digit and Z18 with Z14's DEF and timing views byte for byte (W24). |
 | partition abstract | outline, pins and obstructions equal to release 1.4's | A new layout routes its pins anew, so the pins' antenna values change. `check-dish-abstract` compares all but those lines. |
 | power figures | sign-off counts the two-port buffers' enables as independent | About 2 to 4 mW a partition low (Runs, Power of release 1.3); the block is within the target either way. |
 | capture cycles (release 1.7) | function only | The scan simulation has no delays; the partition has no capture test of its own (its flops are inside the top's captures). |
@@ -188,19 +212,20 @@ review or a failing test, and are recorded in `runs/`. Those since:
 | 1a27ef0, 4c2952a | the eight mends: `lms_engine`, `top_control`, `dish_reader`, `dish_config`, `packer`, `egress`, `ahb_slave`, `cfg_bridge`, `dish_write_engine`, `dish_counter_snapshot` | faults shown by legal inputs, each with a test that fails before (Runs, Release 1.8; design review, Review of the fault mends) |
 | 73a083a | `top_control`: a time bus register for each partition that a load does not move while its dish is absent, and no restart of the open cycles on a load; `packer`, `egress`: the cleared flag and the descriptor toggle kept three cycles apart, the toggle's extra stage gone | two faults shown by legal inputs, each with a test that fails before (Runs, Release 1.9) |
 | c760de2 | `REVISION` 0x00000400 | release 1.9's new top layout |
+| 22efb59, be86543 | `REVISION` 0x00000500, then reverted | a base-layer revision for release 1.10's top; reverted because the new synthesis changed the whole top layout (Runs, Release 1.10 and release 2.2) |
 
 | item | frozen value |
 |---|---|
 | filter length `TAPS` | 2 (planned 3; Runs, First synthesis and the choice of TAPS) |
-| partition `dbf_dish`, synthesized | 39,194 cells, 5,644 registers in releases 1.8 and 1.9 (sign-off's count; 38,282 and 5,578 in release 1.5) |
-| top `lychee_dbf`, own logic, synthesized | 36,827 cells, 6,617 registers in release 1.9 (35,928 and 6,484 in release 1.8) |
+| partition `dbf_dish`, synthesized | 39,194 cells, 5,644 registers in releases 1.8 to 1.10 (sign-off's count; 38,282 and 5,578 in release 1.5) |
+| top `lychee_dbf`, own logic, synthesized | 36,827 cells, 6,617 registers in releases 1.9 and 1.10 (35,928 and 6,484 in release 1.8) |
 | macros | 10 `RM_IHPSG13_2P_256x32_c2_bm_bist` (alignment and beam buffers), 4 `RM_IHPSG13_1P_256x64_c2_bm_bist` (delay-phase tables), 2 `RM_IHPSG13_1P_256x32_c2_bm_bist` (pilot stores) |
 | partition outline | 1956.96 x 873.18 um, placed four times |
 | block outline | 4423.68 x 2124.36 um |
 
 ## Building and testing
 
-The test command, which CI runs on every landing (about 17 minutes on this machine: 14 of 14 checks passed in 986 s on commit cea331e, clean clone, empty HOME, the system's PATH; later commits change documents only):
+The test command, which CI runs on every landing (about 17 to 20 minutes on this machine: 14 of 14 checks passed in 1,180 s on commit be86543, clean clone, empty HOME, the system's PATH, beside the derivative's own checks; later commits change documents only):
 
     make ci
 
