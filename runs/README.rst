@@ -170,6 +170,25 @@ C8    both           own checks on E3 and E12   sign-off     +0.166      0      
 C9    both           derivative's own checks    sign-off     +0.096      0         +0.045 fast   n/a       n/a    n/a          `release_1.9`_
 H12   both           hand-off of release 1.9    hand-off     n/a         n/a       n/a           n/a       n/a    n/a          `release_1.9`_
 H13   both           derivative's hand-off      hand-off     n/a         n/a       n/a           n/a       n/a    n/a          `release_1.9`_
+C10   both           trunk floor on 1.9, 2.1    sign-off     n/a         n/a       n/a           n/a       n/a    n/a          `release_1.10`_
+E13   lychee_dbf     floor on scaled wires      route        n/r         n/r       n/r           n/r       n/r    n/r          `release_1.10`_
+Z15   lychee_dbf_sq  floor on scaled wires      route        n/r         n/r       n/r           n/r       n/r    n/r          `release_1.10`_
+E14   lychee_dbf     floor, no leaf bound       route        n/r         n/r       n/r           n/r       n/r    n/r          `release_1.10`_
+E15   lychee_dbf     floor as committed, copy   GDS          n/r         n/r       n/r           n/r       0      n/r          `release_1.10`_
+Z16   lychee_dbf_sq  floor, copy                GDS          n/r         n/r       n/r           n/r       0      n/r          `release_1.10`_
+E16   lychee_dbf     REVISION 5, not taken      GDS          n/r         n/r       n/r           n/r       n/r    n/r          `release_1.10`_
+E17   lychee_dbf     fast floor, release 1.10   GDS          +0.150      0         +0.080 fast   n/r       0      803,678      `release_1.10`_
+Z18   both           fast floor, release 2.2    GDS          +0.180      0         +0.067 fast   n/r       0      825,884      `release_1.10`_
+W22   dbf_dish       sign-off, release bars     sign-off     +0.303      0         +0.123 fast   n/a       0      738,655      `release_1.10`_
+W24   dbf_dish_sq    sign-off, release bars     sign-off     +0.099      0         +0.109 fast   n/a       0      732,457      `release_1.10`_
+R24   lychee_dbf     record, four modes         sign-off     +0.150      0         +0.080 fast   n/a       n/a    803,678      `release_1.10`_
+W23   lychee_dbf     sign-off, release bars     sign-off     +0.150      0         +0.080 fast   n/a       0      803,678      `release_1.10`_
+R25   lychee_dbf_sq  record, four modes         sign-off     +0.180      0         +0.067 fast   n/a       n/a    825,884      `release_1.10`_
+W25   lychee_dbf_sq  sign-off, release bars     sign-off     +0.180      0         +0.067 fast   n/a       0      825,884      `release_1.10`_
+C11   both           own checks on E3 and E17   sign-off     +0.150      0         +0.050 fast   n/a       n/a    n/a          `release_1.10`_
+C12   both           derivative's own checks    sign-off     +0.099      0         +0.067 fast   n/a       n/a    n/a          `release_1.10`_
+H14   both           hand-off of release 1.10   hand-off     n/a         n/a       n/a           n/a       n/a    n/a          `release_1.10`_
+H15   both           derivative's hand-off      hand-off     n/a         n/a       n/a           n/a       n/a    n/a          `release_1.10`_
 ====  =============  =========================  ===========  ==========  ========  ============  ========  =====  ===========  ==========================
 
 .. _first_synthesis: first_synthesis.rst
@@ -208,3 +227,4 @@ H13   both           derivative's hand-off      hand-off     n/a         n/a    
 .. _release_1.8: release_1.8.rst
 .. _square_2.0: square_2.0.rst
 .. _release_1.9: release_1.9.rst
+.. _release_1.10: release_1.10.rst

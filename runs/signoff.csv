@@ -46,7 +46,7 @@ eco-lychee_dbf,wire_length_um,5.44721e+06
 lychee_dbf,bench_beam_cycles_per_sample,2
 lychee_dbf,bench_dish_cycles_per_sample,0.935
 lychee_dbf,bench_lms_loop_cycles,36
-lychee_dbf,cell_area_um2,803756
+lychee_dbf,cell_area_um2,803678
 lychee_dbf,core_area_um2,9.34372e+06
 lychee_dbf,die_area_um2,9.39749e+06
 lychee_dbf,excepted_endpoints,42958
@@ -54,24 +54,24 @@ lychee_dbf,exceptions,59
 lychee_dbf,hold_slack_ns,0.080422
 lychee_dbf,max_delays_ns,89.407
 lychee_dbf,period_ns,7.407
-lychee_dbf,power_mw,274.096
-lychee_dbf,setup_slack_ns,0.166341
+lychee_dbf,power_mw,274.1
+lychee_dbf,setup_slack_ns,0.150463
 lychee_dbf,synth_cells,36827
 lychee_dbf,timed_endpoints,83030
-lychee_dbf,wire_length_um,5.64673e+06
+lychee_dbf,wire_length_um,5.64653e+06
 lychee_dbf_sq,bench_beam_cycles_per_sample,2
 lychee_dbf_sq,bench_dish_cycles_per_sample,0.935
 lychee_dbf_sq,bench_lms_loop_cycles,36
-lychee_dbf_sq,cell_area_um2,824360
+lychee_dbf_sq,cell_area_um2,825884
 lychee_dbf_sq,core_area_um2,9.55515e+06
 lychee_dbf_sq,die_area_um2,9.60826e+06
 lychee_dbf_sq,excepted_endpoints,42952
 lychee_dbf_sq,exceptions,59
-lychee_dbf_sq,hold_slack_ns,0.045527
+lychee_dbf_sq,hold_slack_ns,0.0669
 lychee_dbf_sq,max_delays_ns,89.407
 lychee_dbf_sq,period_ns,7.407
-lychee_dbf_sq,power_mw,271.529
-lychee_dbf_sq,setup_slack_ns,0.095894
+lychee_dbf_sq,power_mw,271.535
+lychee_dbf_sq,setup_slack_ns,0.17983
 lychee_dbf_sq,synth_cells,36710
 lychee_dbf_sq,timed_endpoints,83091
-lychee_dbf_sq,wire_length_um,5.48669e+06
+lychee_dbf_sq,wire_length_um,5.49023e+06
