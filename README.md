@@ -225,7 +225,7 @@ review or a failing test, and are recorded in `runs/`. Those since:
 
 ## Building and testing
 
-The test command, which CI runs on every landing (about 17 to 20 minutes on this machine: 14 of 14 checks passed in 1,180 s on commit be86543, clean clone, empty HOME, the system's PATH, beside the derivative's own checks; later commits change documents only):
+The test command, which CI runs on every landing (about 17 to 20 minutes on this machine: 14 of 14 checks passed in 1,180 s on commit be86543, clean clone, empty HOME, the system's PATH, beside the derivative's own checks; later commits change documents, run records and pictures only):
 
     make ci
 
